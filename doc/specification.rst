@@ -1,0 +1,310 @@
+Remote interference canceller
+=============================
+
+The canceller removes ducted downlink interference from the eight uplink antenna streams of a TDD
+base station. Each antenna has a lane partition (``ric_lane``, instances ``u_lane0`` to ``u_lane7``
+from north to south), which subtracts a regenerated replica of the interference from every sample and
+tracks each path's complex tap with a Kalman update. The top (``ric_top``) detects the aggressor's
+reference sequence and its strongest delayed paths on one selected antenna, regenerates the aggressor
+waveform at each path's delay, and runs one covariance and gain engine for all eight antennas, which
+see the same regressors. Software controls the block over AHB-Lite. Ports and registers are given in
+the interface chapter.
+
+The number of tracked paths P is the parameter ``NUM_PATHS`` of both levels (3 to 5). Each path has
+its own multipliers in the lane, so every rate and recursion below holds for 3, 4 and 5 paths.
+
+Numbers
+-------
+
+Every quantity is a two's-complement integer. The real value that it stands for is given as a format
+Qm.f (m integer bits including the sign, f fraction bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits (I and Q each)
+     - format
+   * - antenna sample y, residual e, replica r
+     - 16
+     - Q1.15
+   * - waveform sample w, regressor u
+     - 12
+     - Q1.11
+   * - tap h
+     - 18
+     - Q2.16
+   * - gain k
+     - 16
+     - Q4.12
+   * - covariance entries, v, noise R and Q
+     - 24
+     - Q2.22
+   * - decimated feed x
+     - 16
+     - Q1.15
+   * - candidate sample c
+     - 4
+     - integer -8 to 7
+   * - correlation sum
+     - 32
+     - integer
+
+Two operations recur. ``rnd(x, s)`` is ``(x + 2^(s-1)) >> s`` with an arithmetic shift, which rounds
+half up. ``satN(x)`` limits x to the N-bit range, -2^(N-1) to 2^(N-1) - 1. A complex product
+(a + jb)(c + jd) is ``(ac - bd) + j(ad + bc)`` formed at full width before any rounding.
+
+Timing
+------
+
+``clk_core`` runs at 983.04 MHz, eight times ``clk_rif``. Every eighth core edge coincides with a
+``clk_rif`` edge. A sample of antenna k is captured at a ``clk_rif``\ k edge E; it enters the core
+domain at the second core edge after E, which starts slot cycle 0 of its slot. All lanes share one
+slot timing, which the top takes from a toggle register on ``clk_rif0`` sampled in ``clk_core``,
+because the eight radio-interface clocks are aligned. Paths between ``clk_rif``\ k and ``clk_core``
+are ordinary single-cycle paths between related clocks.
+
+The top's slot, block, period and frame counters start at the first ``frame_strobe`` after reset
+while ``CTRL.run`` is 1. A ``frame_strobe`` sampled high at core edge S marks the sample captured at
+the first ``clk_rif`` edge at or after S as the first sample of a frame. The counters then run
+freely. A later strobe is only compared with the count: one that marks any other sample sets
+``STATUS.early``, and a frame start that no strobe marks sets ``STATUS.missing``. Neither moves the
+count.
+
+Lane partition
+--------------
+
+Input stage
+~~~~~~~~~~~
+
+``ant_in_iq`` and ``ant_in_valid`` are captured on every ``clk_rif`` edge and moved to the core at
+slot cycle 0 as y and its valid flag. An invalid sample is taken as y = 0.
+
+Replica and subtraction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each sample the lane forms, with the active taps h_p and the sample's regressors u_p::
+
+    acc = sum over p of h_p * u_p          (complex, full width)
+    r   = rnd(acc, 12)                     (I and Q)
+    e   = sat16(y - r)                     when LANE_CTRL.cancel is 1
+    e   = y                                when it is 0
+
+The replica of a sample uses the active taps as they stand while its regressor words arrive, which is
+the slot before the sample enters. Regressor words and the replica pipeline thus finish before the
+sample arrives. e is registered in slot cycle 1.
+
+Kalman tap update
+~~~~~~~~~~~~~~~~~
+
+On an observation sample that is valid, with ``LANE_CTRL.cancel`` at 1, each path's tap is updated
+with the gain k_p that came with the sample's regressors::
+
+    d   = k_p * e                          (complex, full width)
+    h_p = sat18(h_p + rnd(d, 11))          (I and Q)
+
+The product is formed in slot cycles 2 to 4 and the tap is written in slot cycle 5, so the next
+sample still uses the old taps and the one after uses the new ones. The recursion closes in 16 core
+cycles. An invalid observation sample updates nothing, so a gap on one antenna freezes that lane's
+taps.
+
+Restored taps are written ahead of time into a shadow copy by tap-write words and take effect on a
+frame action (interface chapter, Lane bus). Every frame action moves the outgoing taps into the shadow
+copy, from which a save reads them. Taps and shadow taps are zero after ``rst_core_n``.
+
+Residual power monitor
+~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor counts samples in windows of 2^W slots (W from ``LANE_CTRL``). In each slot with a valid
+sample it adds ``yI^2 + yQ^2`` to an input sum and ``eI^2 + eQ^2`` to a residual sum. After the last
+slot of a window it latches ``MON_INPUT = input sum >> W`` and ``MON_RESID = residual sum >> W``
+together, increments ``MON_COUNT`` and clears both sums. The first window starts with the first slot
+after ``rst_core_n`` ends, and a new one starts after each write to ``LANE_CTRL``.
+
+Decimating feed
+~~~~~~~~~~~~~~~
+
+The feed is a 32-tap low-pass filter, decimating by 8 to 15.36 Msps, on the sequence s of samples
+(y or e, selected by ``LANE_CTRL.feed``; zero for an invalid sample; zero before the first sample
+after reset). For the observation sample of each block, at index i::
+
+    x = sat16(rnd(sum over t = 0..31 of H[t] * s[i - t], 15))      (I and Q)
+
+with H = -39, -59, -91, -130, -162, -159, -90, 79, 370, 787, 1313, 1906, 2506, 3042, 3446, 3665,
+3665, 3446, 3042, 2506, 1906, 1313, 787, 370, 79, -90, -159, -162, -130, -91, -59, -39 (sum 32768).
+x leaves on ``ret_feed_iq`` with ``ret_feed_valid`` 24 core cycles after the observation sample
+entered the core.
+
+Output stage
+~~~~~~~~~~~~
+
+e and its valid flag are moved to ``clk_rif`` and leave on ``ant_out_iq`` (zero when invalid) and
+``ant_out_valid``. A sample captured at ``clk_rif`` edge t appears at the output register at edge
+t + 2 and is captured downstream at edge t + 3. The port latency, counted from capture at the input to
+capture by the downstream register, is therefore 3 ``clk_rif`` cycles on every lane, within the
+limit of 3.
+
+Top
+---
+
+Sequencer
+~~~~~~~~~
+
+The sequencer keeps the slot (8 cycles), block, period (1024 blocks) and frame counters, the frame
+count, and the uplink pattern. Block b of a frame is uplink when bit ``(b / U) mod 32`` of
+``UL_PATTERN`` is 1, with U = ``UL_UNIT``.
+
+Software arms changes in ``ARM``: new path delays, a waveform bank swap, a save of the running state
+to set s, a restore from set r, and a clear. Armed changes are taken together at a frame start. In
+the regressor generator and the engine they take effect one block before it, because these work one
+block ahead, and in the lanes at the frame's first sample. A change armed at least 8 blocks before a
+frame start is taken there, provided that the tap loading of a restore and the readback of an
+earlier save have ended; otherwise it waits for the next frame start. When a change is taken, its
+``ARM`` bits clear and ``STATUS.change`` is set.
+
+The lanes' frame action is clear when a clear is taken, load when a restore is taken, snapshot when
+only a save is taken, and none otherwise. A clear also sets the covariance to ``P_INIT`` times the
+identity, and a restore loads it from the record, ahead of the frame's first block. A save writes the
+covariance as it stood after the last block of the old frame and, once the frame action has passed,
+the lanes' shadow taps, into set s. With a restore and a save of the same set, the restore reads the
+record before the save writes it.
+
+The first block after a change sends zero gains, and the engine then only adds Q.
+
+Regressor generator
+~~~~~~~~~~~~~~~~~~~
+
+The active bank holds one period of the aggressor waveform at 30.72 Msps: 2048 complex samples,
+eight to a 256-bit word (sample j at bits 24(j mod 8) to 24(j mod 8) + 23, I low), bits 192 to 255
+unused. For path p and sample n of the period::
+
+    j   = (n - DELAY_p) mod 8192
+    a   = j >> 2,  f = j mod 4
+    acc = sum over m = -1..2 of C[f][m] * w[(a + m) mod 2048]       (I and Q)
+    u_p = sat12(rnd(acc, 10))
+
+.. list-table:: Interpolator coefficients C[f][m] (cubic Lagrange, scaled by 1024)
+   :header-rows: 1
+
+   * - f
+     - m = -1
+     - m = 0
+     - m = 1
+     - m = 2
+   * - 0
+     - 0
+     - 1024
+     - 0
+     - 0
+   * - 1
+     - -56
+     - 840
+     - 280
+     - -40
+   * - 2
+     - -64
+     - 576
+     - 576
+     - -64
+   * - 3
+     - -40
+     - 280
+     - 840
+     - -56
+
+The generator keeps two words per path, so it reads a word about every 32 samples for each path. The
+regressors are broadcast once per slot to every lane, and those of each observation sample also go to
+the engine one block ahead.
+
+Covariance and gain engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine holds the P x P Hermitian covariance: P real diagonal entries d_i and complex entries c_ij
+above it (i < j), with P_ji the conjugate of P_ij. For each block b it computes the gains that are
+broadcast with the regressors u of the block's observation sample.
+
+A full update is made in a block that is uplink, while counting, and is not the first after a change::
+
+    v_i  = sat24(rnd(sum over j of P_ij * conj(u_j), 11))                 (I and Q)
+    s    = rnd(sum over i of Re(u_i * v_i), 11) + R_NOISE, limited to 1 .. 2^31 - 1
+    z    = bit length of s (1 to 31)
+    m    = (s * 2^16) >> z                       (2^15 <= m < 2^16)
+    q    = floor(2^31 / m)                       (2^15 < q <= 2^16)
+    k_i  = sat16(rnd(v_i * q, z + 3))                                     (I and Q)
+    d_i  = clamp(d_i - rnd(Re(k_i * conj(v_i)), 12) + Q_NOISE, 0, 2^23 - 1)
+    c_ij = sat24(c_ij - rnd(k_i * conj(v_j), 12))                         (I and Q, i < j)
+
+``GAIN_UPDATES`` counts these blocks. In every other block the gains are zero and only
+``d_i = min(d_i + Q_NOISE, 2^23 - 1)`` is done. Both rounding steps of the covariance use the values
+of v and k of the same block. The engine uses two complex multiply-accumulate units with three-stage
+pipelines and an exact reciprocal, and closes the recursion within its 64 cycles. The covariance
+registers are written only in idle cycles at the end of a block, where save and restore also reach
+them. The covariance is zero after ``rst_core_n``.
+
+Correlator
+~~~~~~~~~~
+
+Eight correlator lanes, one per candidate c, test 64 lags each on the feed of the antenna that
+``CORR_CTRL`` selects. An integration covers the 1024 blocks of one period, with x[m] the feed sample
+of block m of that period. ``CORR_CTRL`` is read at each period start. For every block m and lag L
+(0 to 63) lane c forms::
+
+    A_c[L] = sum over m = 0..1023 of x[m] * conj(c_c[(m - L) mod 1024])
+
+as a read-modify-write of its register file, one lag per cycle. In the first pass of an integration
+the product is written alone, so the result depends only on samples of that integration, whatever
+the register file held. After the last pass the sums go to the peak search in lag order. Candidate
+sample i of sequence c is bits 8(i mod 8) to 8(i mod 8) + 7 of word i >> 3 (I in the low nibble).
+Sums are 32 bits (I in bits 31 to 0 of the register file word, Q above) and cannot overflow, since
+1024 products of 21 bits stay below 2^31.
+
+Peak search
+~~~~~~~~~~~
+
+The magnitude of a sum is ``max(|I|, |Q|) + (min(|I|, |Q|) >> 1)`` with ``|-2^31|`` taken as
+2^31 - 1. Lag L of candidate c is a local maximum when its magnitude is at least that of lags L - 1
+and L + 1 of the same candidate, where lags -1 and 64 count as zero. For each candidate the search
+keeps the P largest local maxima, a lower lag first among equal magnitudes. The candidate whose
+largest is greatest, the lower index among equals, is reported in ``DET_CAND`` and ``DET_PATH``, and
+its P entries, strongest first, are written to the path history with the frame count. Then
+``STATUS.detect`` is set.
+
+History entry: bits 5 to 0 lag, 8 to 6 candidate, 11 to 9 rank, 15 to 12 zero, 47 to 16 magnitude,
+63 to 48 frame count. Entries are written at ``HIST_PTR``, which then advances modulo 128.
+
+Saved states
+~~~~~~~~~~~~
+
+A record holds 8 x P taps of 36 bits and the P^2 covariance values at 24 bits, 2040 bits at P = 5.
+The tap of lane k and path p lies at bit 36(Pk + p) (I in the low 18 bits). Covariance value v lies at
+bit 288P + 24v: first d_0 to d_(P-1), then Re and Im of each c_ij in row order (i < j). Bits above are
+written as zero. Bit b of record r is bit b mod 256 of record word w = b >> 8, which is stored in
+state SRAM w mod 2 at address 4r + (w >> 1).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+   * - candidate sequences
+     - ``fakeram7_128x64``
+     - 8
+   * - correlation accumulators
+     - ``fakeregfile_64x64``
+     - 8
+   * - active waveform banks
+     - ``fakeram7_256x256``
+     - 2
+   * - path history
+     - ``fakeram7_128x64``
+     - 1
+   * - saved states
+     - ``fakeram7_64x256``
+     - 2
+
+The macros have a typical view only, so their timing carries a 10% derate, and figures that rest on
+it are estimates. Their read data appears one cycle after the read.
