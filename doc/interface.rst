@@ -307,7 +307,7 @@ Lane registers, through kinds 3 and 4 (``bc_addr``):
      - ``SHADOW_I``\ p, ``SHADOW_Q``\ p
      - R
      - shadow tap of path p, sign-extended to 32 bits
-   * - 16 + 2p, 17 + 2p
+   * - 20 + 2p, 21 + 2p
      - ``TAP_I``\ p, ``TAP_Q``\ p
      - R
      - active tap of path p, sign-extended to 32 bits
@@ -424,7 +424,7 @@ Control and status registers (offset from 0x0000):
      - ``P_INIT``
      - RW
      - 0x4_0000
-     - [23:0] covariance diagonal loaded by a clear
+     - [22:0] covariance diagonal loaded by a clear
    * - 0x2C
      - ``CORR_CTRL``
      - RW

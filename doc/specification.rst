@@ -25,9 +25,12 @@ Qm.f (m integer bits including the sign, f fraction bits).
    * - quantity
      - bits (I and Q each)
      - format
-   * - antenna sample y, residual e, replica r
+   * - antenna sample y, residual e
      - 16
      - Q1.15
+   * - replica r
+     - full width, not limited
+     - Q.15
    * - waveform sample w, regressor u
      - 12
      - Q1.11
@@ -67,7 +70,11 @@ are ordinary single-cycle paths between related clocks.
 The top's slot, block, period and frame counters start at the first ``frame_strobe`` after reset
 while ``CTRL.run`` is 1. A ``frame_strobe`` sampled high at core edge S marks the sample captured at
 the first ``clk_rif`` edge at or after S as the first sample of a frame. The counters then run
-freely. A later strobe is only compared with the count: one that marks any other sample sets
+freely. The frame that the first strobe marks is frame 0. Its first sample gets no regressor words,
+so it has a zero replica, updates no tap and feeds zero to the correlator. Until a change is taken
+the active delays are zero and bank 0 is active, and no change is taken at the start of frame 0.
+Each sample's regressors use the delays and bank in force for the frame that the sample belongs to.
+A later strobe is only compared with the count: one that marks any other sample sets
 ``STATUS.early``, and a frame start that no strobe marks sets ``STATUS.missing``. Neither moves the
 count.
 
@@ -119,7 +126,8 @@ The monitor counts samples in windows of 2^W slots (W from ``LANE_CTRL``). In ea
 sample it adds ``yI^2 + yQ^2`` to an input sum and ``eI^2 + eQ^2`` to a residual sum. After the last
 slot of a window it latches ``MON_INPUT = input sum >> W`` and ``MON_RESID = residual sum >> W``
 together, increments ``MON_COUNT`` and clears both sums. The first window starts with the first slot
-after ``rst_core_n`` ends, and a new one starts after each write to ``LANE_CTRL``.
+after ``rst_core_n`` ends. A write to ``LANE_CTRL`` drops the unfinished window and starts a new one
+with the next slot.
 
 Decimating feed
 ~~~~~~~~~~~~~~~
@@ -163,7 +171,8 @@ earlier save have ended; otherwise it waits for the next frame start. When a cha
 ``ARM`` bits clear and ``STATUS.change`` is set.
 
 The lanes' frame action is clear when a clear is taken, load when a restore is taken, snapshot when
-only a save is taken, and none otherwise. A clear also sets the covariance to ``P_INIT`` times the
+only a save is taken, and none otherwise. A clear takes precedence over a restore armed with it, for
+the taps and for the covariance. A clear also sets the covariance to ``P_INIT`` times the
 identity, and a restore loads it from the record, ahead of the frame's first block. A save writes the
 covariance as it stood after the last block of the old frame and, once the frame action has passed,
 the lanes' shadow taps, into set s. With a restore and a save of the same set, the restore reads the
@@ -264,9 +273,11 @@ Peak search
 The magnitude of a sum is ``max(|I|, |Q|) + (min(|I|, |Q|) >> 1)`` with ``|-2^31|`` taken as
 2^31 - 1. Lag L of candidate c is a local maximum when its magnitude is at least that of lags L - 1
 and L + 1 of the same candidate, where lags -1 and 64 count as zero. For each candidate the search
-keeps the P largest local maxima, a lower lag first among equal magnitudes. The candidate whose
+keeps the P largest local maxima, a lower lag first among equal magnitudes. A candidate with fewer
+than P local maxima fills its list with entries of lag 0 and magnitude 0. The candidate whose
 largest is greatest, the lower index among equals, is reported in ``DET_CAND`` and ``DET_PATH``, and
-its P entries, strongest first, are written to the path history with the frame count. Then
+its P entries, strongest first, are written to the path history with the frame count of the frame
+in which the integrated period lies. Then
 ``STATUS.detect`` is set.
 
 History entry: bits 5 to 0 lag, 8 to 6 candidate, 11 to 9 rank, 15 to 12 zero, 47 to 16 magnitude,

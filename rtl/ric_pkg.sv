@@ -34,6 +34,6 @@ package ric_pkg;
   localparam logic [4:0] LANE_MON_INPUT = 5'd2;
   localparam logic [4:0] LANE_MON_RESID = 5'd3;
   localparam logic [4:0] LANE_SHADOW_BASE = 5'd8;
-  localparam logic [4:0] LANE_TAP_BASE = 5'd16;
+  localparam logic [4:0] LANE_TAP_BASE = 5'd20;
 
 endpackage
