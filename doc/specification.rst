@@ -319,3 +319,104 @@ Memories
 
 The macros have a typical view only, so their timing carries a 10% derate, and figures that rest on
 it are estimates. Their read data appears one cycle after the read.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source port
+     - period
+     - setup / hold uncertainty
+     - reaches
+   * - ``clk_core``
+     - ``clk_core``
+     - 1.01725 ns
+     - 30 / 8 ps
+     - both levels
+   * - ``clk_rif0`` to ``clk_rif7`` (``clk_rif`` in the lane)
+     - ``clk_rif0`` to ``clk_rif7``
+     - 8.138 ns
+     - 200 / 8 ps
+     - input and output stage of lane k, and the top's phase register (``clk_rif0``)
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns
+     - 75 / 8 ps
+     - the ``hclk`` half of the AHB bridge
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - 100 / 8 ps
+     - every register, mode ``shift`` only
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1 and the clock
+multiplexer beside each clock port of the top selects ``scan_clk``, so both clock pins of every lane
+carry ``scan_clk``. Every clock gate takes ``scan_en`` as its test enable.
+
+``clk_rif``\ k and ``clk_core`` are related clocks: every path between them is timed as an ordinary
+single-cycle path, with no multicycle or false path, and needs no synchronizer. ``hclk`` is
+asynchronous to both. Its two crossings (request and acknowledge toggles, each through a two-stage
+synchronizer) carry held address and data, which are bounded by ``set_max_delay
+-ignore_clock_latency`` to one ``clk_core`` period and have no hold check.
+
+Floorplan
+---------
+
+The die is a rectangle 1.4 times as tall as wide. The lanes are stacked north to south,
+``u_lane0`` nearest the north region, with their west edges beside their input pins and their east
+edges against the east region. The north region holds the AHB logic under a free stretch of the north
+edge and the correlator, whose 16 macros stand in two rows, candidate SRAM beside its register file,
+with the correlator logic between the rows; the path history SRAM lies beside the peak search. The
+east region holds the two waveform and two state SRAMs in a column along the east edge with their
+pins facing west, and between them and the lanes the regressor generator, the covariance engine and
+the lane bus registers. A west column at most 12 um wide holds the input port buffers, the
+``clk_rif`` multiplexers and the rif reset synchronizers.
+
+The sizes follow from the measured cell areas:
+
+- lane core area = lane cell area after scan, tree and repair / 0.58;
+- top area without the lanes = (top cell area + macro area) / 0.52, with 13,821 um2 of macros
+  (nine ``fakeram7_128x64`` at 361.2 um2, eight ``fakeregfile_64x64`` at 234.1, two
+  ``fakeram7_256x256`` at 2,793.0 and two ``fakeram7_64x256`` at 1,556.1);
+- die area = top area without the lanes + eight lane footprints, with height = 1.4 x width.
+
+The measured figures and the outline drawn from them are kept in the runs record and fixed at RTL
+freeze. Macros are turned only R0 or MY, because the fakeram pins lie on one edge in M4, and face
+their logic. Their halos leave room for pin access and for hold buffers on their inputs. Partitions
+route M1 to M6 and the top M1 to M7; M8 and M9 carry power.
+
+Clock tree and skew schedule
+----------------------------
+
+``clk_core`` enters on the east edge where the trunk to the north region and the lane stack is
+shortest, and reaches each lane's ``clk_core`` pin through the east region. Insertion from the port
+to any register is at most 595 ps at every corner, and skew among registers at most 100 ps apart from
+scheduled offsets of at most 150 ps. Inside a lane the ``clk_rif`` tree is built to the ``clk_core``
+tree's latency; at the top, lane k's ``clk_rif`` is delayed to match the arrival at its ``clk_core``
+pin.
+
+The schedule is a committed file that the clock stage applies. It starts from every SRAM and register
+file clock pin at least 30 ps early at the fast corner (the macros' 50 ps hold does not scale with the
+corner), and from loop registers of the tap and covariance recursions where a stage misses the
+period. Lanes get no offset, because a late lane clock would only cost hold buffers on every ``bc_``
+bit at the top.
+
+Power
+-----
+
+Both levels have M1 and M2 rails and M5 and M6 straps; the lane's supply pins are on M6. The top has a
+mesh on M8 and M9 fed from bumps on a 50 um grid, each modelled as source points on the M9 straps
+under a 16 um pad, with a row of each rail's bumps over the correlator macros, which draw about
+5 W/mm2. The static drop limit of 3% of a rail is shared as 1% in the lanes and 2% at the top, with
+6 mW for each ``fakeram7_256x256``, 4 mW for each ``fakeram7_64x256`` and 2 mW for each other macro.
+
+Test
+----
+
+Full scan, with four chains a lane (three on ``clk_core``, one on ``clk_rif``) and four at the top
+(three on ``clk_core``, one on ``hclk``). No chain mixes clock domains or ends on a synchronizer's
+first stage. Hold buffers stay under 8% of standard-cell area in the lanes and 10% at the top, and
+SLVT cells at most 25% of cells.
