@@ -25,7 +25,7 @@ First review
      - serious
      - A sum is ranked only as a local maximum over lags L - 1 and L + 1 of its candidate; P maxima are
        kept per candidate and the strongest candidate is reported with its P paths.
-     - top bench ``detect`` (R1)
+     - top bench ``workload`` (R1)
    * - R2
      - A waveform bank of 2048 samples at 122.88 Msps covered a quarter of the 66.67 us sequence.
      - serious
@@ -59,12 +59,12 @@ First review
      - serious
      - An invalid observation sample updates nothing in its lane; outside the uplink pattern the
        engine only adds Q and sends zero gains.
-     - top bench ``gaps`` (R6); lane bench
+     - top bench ``frame`` (R6); lane bench ``control``
    * - R7
      - SRAM write staging committed stale parts of a word.
      - serious
      - Replaced after the second review (S1): every AHB write is a complete read-modify-write.
-     - top bench ``memories`` (R7)
+     - top bench ``frame`` (R7)
    * - R8
      - The north region could not hold its macros.
      - serious
@@ -106,7 +106,7 @@ First review
      - Monitor results read in two transfers could pair different windows.
      - minor
      - Both results and a window count are latched together.
-     - lane bench ``monitor`` and top bench ``gaps`` (R15)
+     - lane bench ``control`` and top bench ``frame`` (R15)
    * - R16
      - Samples and strobes around a reset release were undefined.
      - minor
@@ -131,7 +131,7 @@ Second review
      - serious
      - Every 32-bit AHB write is a complete read-modify-write with no other access to that SRAM in
        between, acknowledged after the write-back. There is no staging register.
-     - top bench ``memories`` (R7): six of eight parts of the last waveform word, then a swap
+     - top bench ``frame`` (R7): six of eight parts of the last waveform word, then a swap
    * - S2
      - Saving set A while restoring set B at the same frame stored B's taps beside A's covariance.
      - serious
@@ -142,7 +142,7 @@ Second review
      - The first correlation after a reset added to old or random accumulator contents.
      - serious
      - The first pass of every integration writes the product alone.
-     - top bench ``detect`` (R1): ``rst_core_n`` in mid-integration; sign-off's gate simulation starts
+     - top bench ``workload`` (R1): ``rst_core_n`` in mid-integration; sign-off's gate simulation starts
        memories at random values
    * - S4
      - The plan's port latency of three cycles counted to the output register, which made the real
@@ -150,7 +150,7 @@ Second review
      - serious
      - The output register is updated at edge t + 2, and latency is counted from capture at the input
        to capture downstream: 3 cycles.
-     - top bench ``workload``: ``FIGURE port_latency_rif_cycles`` and the spread; lane bench
+     - top bench ``workload``: ``FIGURE port_latency_rif_cycles`` and the spread; lane bench ``datapath``
    * - S5
      - An asynchronously asserted reset synchronizer output drove synchronous logic in the other
        domain between clock edges.

@@ -439,7 +439,7 @@ Control and status registers (offset from 0x0000):
      - ``DET_CAND``
      - R
      - 0
-     - [2:0] strongest candidate of the last integration; [31:16] frame count at its end
+     - [2:0] strongest candidate of the last integration; [31:16] count of the frame in which the integrated period lies
    * - 0x54 + 4p
      - ``DET_PATH``\ p
      - R

@@ -10,8 +10,10 @@ waveform at each path's delay, and runs one covariance and gain engine for all e
 see the same regressors. Software controls the block over AHB-Lite. Ports and registers are given in
 the interface chapter.
 
-The number of tracked paths P is the parameter ``NUM_PATHS`` of both levels (3 to 5). Each path has
-its own multipliers in the lane, so every rate and recursion below holds for 3, 4 and 5 paths.
+The number of tracked paths P is the parameter ``NUM_PATHS`` of both levels (3 to 5). A slot has
+eight core cycles, so one complex multiplier in the lane serves every path of the replica, one path
+a cycle, and a second one serves every path of the tap update. Every rate and recursion below holds
+for 3, 4 and 5 paths.
 
 Numbers
 -------
@@ -110,9 +112,11 @@ with the gain k_p that came with the sample's regressors::
     d   = k_p * e                          (complex, full width)
     h_p = sat18(h_p + rnd(d, 11))          (I and Q)
 
-The product is formed in slot cycles 2 to 4 and the tap is written in slot cycle 5, so the next
-sample still uses the old taps and the one after uses the new ones. The recursion closes in 16 core
-cycles. An invalid observation sample updates nothing, so a gap on one antenna freezes that lane's
+The product of path p is formed in slot cycles 2 + p to 4 + p and its tap is written in slot cycle
+5 + p. The regressor word of path p for the next sample arrives in slot cycle p, before that write,
+and the word for the sample after in slot cycle 8 + p, after it. The next sample therefore still
+uses the old taps and the one after uses the new ones, and the recursion closes in 16 core cycles
+for every P up to 5. An invalid observation sample updates nothing, so a gap on one antenna freezes that lane's
 taps.
 
 Restored taps are written ahead of time into a shadow copy by tap-write words and take effect on a

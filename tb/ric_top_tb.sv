@@ -1,0 +1,1620 @@
+// Canceller top-level testbench
+`timescale 1ns / 1ps
+
+module ric_top_tb;
+  import ric_pkg::*;
+
+  localparam int P = NUM_PATHS;
+  localparam int LANES = 8;
+  localparam int PERIOD = 8192;
+  localparam int MAX_BLOCKS = 5120;
+  localparam int MAX_EXACT = 512;
+  localparam int RING = 128;
+  localparam int AHB_TIMEOUT = 4000;
+
+  // hclk is 400 MHz with an odd start and a slightly long period, so its phase drifts against clk_core
+  localparam real HCLK_HIGH_NS = 1.254;
+  localparam real HCLK_LOW_NS = 1.255;
+  localparam real HCLK_START_NS = 0.3137;
+  localparam real DRIVE_NS = 0.2;
+
+  // plan word indices, as tests/cases/make_vectors.py writes them
+  localparam int PLAN_P = 0;
+  localparam int PLAN_PATHS = 2;
+  localparam int PLAN_NOISE = 3;
+  localparam int PLAN_SEED = 4;
+  localparam int PLAN_ANTENNA = 5;
+  localparam int PLAN_FRAME_PERIODS = 6;
+  localparam int PLAN_Q_NOISE = 7;
+  localparam int PLAN_UL_UNIT = 8;
+  localparam int PLAN_UL_PATTERN = 9;
+  localparam int PLAN_BLOCKS = 10;
+  localparam int PLAN_GAPS = 11;
+  localparam int PLAN_CAND_MASK = 12;
+  localparam int PLAN_EXACT = 13;
+  localparam int PLAN_CANCEL_OFF = 14;
+  localparam int PLAN_R_NOISE = 15;
+  localparam int PLAN_SOURCE = 16;
+  localparam int PLAN_DELAY = 24;
+  localparam int PLAN_TAPS = 32;
+  localparam int PLAN_GAP = 160;
+  localparam int PLAN_DET = 192;
+  localparam int PLAN_HIST_PTR = 198;
+  localparam int PLAN_HIST = 200;
+  localparam int PLAN_DELAYS_A = 210;
+  localparam int PLAN_DELAYS_B = 215;
+  localparam int PLAN_GAIN_BASE = 220;
+  localparam int PLAN_POWER_LANES = 222;
+  localparam int PLAN_TAP_CHECK = 224;
+  localparam int PLAN_RECORD_A = 256;
+  localparam int PLAN_RECORD_W = 384;
+  localparam int PLAN_WORDS = 512;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CTRL = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_IRQ_EN = 16'h000C;
+  localparam logic [15:0] REG_ARM = 16'h0010;
+  localparam logic [15:0] REG_FRAME_PERIODS = 16'h0014;
+  localparam logic [15:0] REG_UL_PATTERN = 16'h0018;
+  localparam logic [15:0] REG_UL_UNIT = 16'h001C;
+  localparam logic [15:0] REG_R_NOISE = 16'h0020;
+  localparam logic [15:0] REG_Q_NOISE = 16'h0024;
+  localparam logic [15:0] REG_P_INIT = 16'h0028;
+  localparam logic [15:0] REG_CORR_CTRL = 16'h002C;
+  localparam logic [15:0] REG_DELAY = 16'h0030;
+  localparam logic [15:0] REG_DET_CAND = 16'h0050;
+  localparam logic [15:0] REG_DET_PATH = 16'h0054;
+  localparam logic [15:0] REG_HIST_PTR = 16'h0068;
+  localparam logic [15:0] REG_FRAME_COUNT = 16'h006C;
+  localparam logic [15:0] REG_GAIN_UPDATES = 16'h0070;
+  localparam logic [15:0] REG_CORE_CYCLES = 16'h0074;
+  localparam logic [15:0] LANE_BASE = 16'h0100;
+  localparam logic [15:0] HISTORY_BASE = 16'h0800;
+  localparam logic [15:0] CANDIDATE_BASE = 16'h2000;
+  localparam logic [15:0] STATE_BASE = 16'h4000;
+  localparam logic [15:0] BANK_BASE = 16'h8000;
+
+  // output check modes
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_PASS = 1;
+  localparam int CHECK_MODEL = 2;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+
+  logic clk_core = 1'b0;
+  logic [LANES-1:0] clk_rif = '0;
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+  int core_edge = -1;
+  int rif_edge = -1;
+  int hclk_edge = -1;
+  real period_ns = 1.01725;
+
+  // Generate clk_core and the eight clk_rif at 1:8 from one process, so their edges coincide
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_edge = core_edge + 1;
+      if (core_edge % 8 == 0) begin
+        rif_edge = rif_edge + 1;
+        {clk_rif, clk_core} = {{LANES{1'b1}}, 1'b1};
+      end else if (core_edge % 8 == 4) begin
+        {clk_rif, clk_core} = {{LANES{1'b0}}, 1'b1};
+      end else begin
+        clk_core = 1'b1;
+      end
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  // Generate hclk with its own phase
+  initial begin
+    #(HCLK_START_NS);
+    forever begin
+      hclk_edge = hclk_edge + 1;
+      hclk = 1'b1;
+      #(HCLK_HIGH_NS);
+      hclk = 1'b0;
+      #(HCLK_LOW_NS);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+
+  logic rst_core_n = 1'b0;
+  logic [LANES-1:0] rst_rif_n = '0;
+  logic hresetn = 1'b0;
+  logic [31:0] ant_in_iq [LANES];
+  logic ant_in_valid [LANES];
+  logic [31:0] ant_out_iq [LANES];
+  logic ant_out_valid [LANES];
+  logic frame_strobe = 1'b0;
+  logic hsel = 1'b0;
+  logic [15:0] haddr = '0;
+  logic [1:0] htrans = '0;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [2:0] hburst = '0;
+  logic [3:0] hprot = 4'h3;
+  logic [31:0] hwdata = '0;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic irq;
+  logic [35:0] scan_out;
+
+  ric_top dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clk_rif0       (clk_rif[0]),
+    .clk_rif1       (clk_rif[1]),
+    .clk_rif2       (clk_rif[2]),
+    .clk_rif3       (clk_rif[3]),
+    .clk_rif4       (clk_rif[4]),
+    .clk_rif5       (clk_rif[5]),
+    .clk_rif6       (clk_rif[6]),
+    .clk_rif7       (clk_rif[7]),
+    .rst_rif_n      (rst_rif_n),
+    .ant_in0_iq     (ant_in_iq[0]),
+    .ant_in1_iq     (ant_in_iq[1]),
+    .ant_in2_iq     (ant_in_iq[2]),
+    .ant_in3_iq     (ant_in_iq[3]),
+    .ant_in4_iq     (ant_in_iq[4]),
+    .ant_in5_iq     (ant_in_iq[5]),
+    .ant_in6_iq     (ant_in_iq[6]),
+    .ant_in7_iq     (ant_in_iq[7]),
+    .ant_in0_valid  (ant_in_valid[0]),
+    .ant_in1_valid  (ant_in_valid[1]),
+    .ant_in2_valid  (ant_in_valid[2]),
+    .ant_in3_valid  (ant_in_valid[3]),
+    .ant_in4_valid  (ant_in_valid[4]),
+    .ant_in5_valid  (ant_in_valid[5]),
+    .ant_in6_valid  (ant_in_valid[6]),
+    .ant_in7_valid  (ant_in_valid[7]),
+    .ant_out0_iq    (ant_out_iq[0]),
+    .ant_out1_iq    (ant_out_iq[1]),
+    .ant_out2_iq    (ant_out_iq[2]),
+    .ant_out3_iq    (ant_out_iq[3]),
+    .ant_out4_iq    (ant_out_iq[4]),
+    .ant_out5_iq    (ant_out_iq[5]),
+    .ant_out6_iq    (ant_out_iq[6]),
+    .ant_out7_iq    (ant_out_iq[7]),
+    .ant_out0_valid (ant_out_valid[0]),
+    .ant_out1_valid (ant_out_valid[1]),
+    .ant_out2_valid (ant_out_valid[2]),
+    .ant_out3_valid (ant_out_valid[3]),
+    .ant_out4_valid (ant_out_valid[4]),
+    .ant_out5_valid (ant_out_valid[5]),
+    .ant_out6_valid (ant_out_valid[6]),
+    .ant_out7_valid (ant_out_valid[7]),
+    .frame_strobe   (frame_strobe),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .hsel           (hsel),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hwrite         (hwrite),
+    .hsize          (hsize),
+    .hburst         (hburst),
+    .hprot          (hprot),
+    .hwdata         (hwdata),
+    .hready         (hreadyout),
+    .hrdata         (hrdata),
+    .hreadyout      (hreadyout),
+    .hresp          (hresp),
+    .irq            (irq),
+    .test_mode      (1'b0),
+    .scan_clk       (scan_clk),
+    .scan_en        (1'b0),
+    .scan_in        (36'h0),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bookkeeping
+
+  string test_name = "workload";
+  int origin = 1 << 30;
+  bit use_plan = 1'b0;
+  int errors = 0;
+  int max_reports = 16;
+  int checked_samples = 0;
+  int checked_blocks = 0;
+  int checked_reads = 0;
+
+  // Report a mismatch, the first few in full
+  function automatic void fail(input string what);
+    errors++;
+    if (errors <= max_reports) begin
+      if (use_plan) begin
+        $display("MISMATCH %s (%0.3f us, sample %0d of the run)", what, $realtime / 1000.0, rif_edge - origin);
+      end else begin
+        $display("MISMATCH %s (%0.3f us)", what, $realtime / 1000.0);
+      end
+    end
+  endfunction
+
+  function automatic void note(input string what);
+    $display("[%0.1f us] %s", $realtime / 1000.0, what);
+  endfunction
+
+  // Stop a hung run
+  initial begin
+    real limit_us;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("reports=%d", max_reports));
+    limit_us = test_name == "frame" ? 300.0 : (test_name == "resets" ? 60.0 : 220.0);
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog expired after %0.1f us in run %s", limit_us, test_name);
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fixed-point helpers, as the specification defines them
+
+  function automatic longint rnd(input longint value, input int shift);
+    return (value + (64'sd1 <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint sat(input longint value, input int bits);
+    longint high;
+    high = (64'sd1 <<< (bits - 1)) - 1;
+    if (value > high) begin
+      return high;
+    end
+    if (value < -high - 1) begin
+      return -high - 1;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] hash32(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846CA68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stimulus: the run's plan, waveforms, candidates and the antenna samples made from them
+
+  logic [31:0] plan [PLAN_WORDS];
+  logic [23:0] wave [2 * 2048];
+  logic [63:0] candidates [8 * 128];
+  logic [255:0] block_mem [MAX_BLOCKS];
+  logic [319:0] exact_mem [MAX_EXACT];
+  logic [31:0] info [1];
+  logic [31:0] y_mem [LANES][PERIOD];
+  bit valid_mem [LANES][PERIOD];
+  int block_count = 0;
+  int exact_count = 0;
+  int frame_length = PERIOD;
+
+  int interpolator [4][4] = '{'{0, 1024, 0, 0}, '{-56, 840, 280, -40}, '{-64, 576, 576, -64},
+                              '{-40, 280, 840, -56}};
+
+  // Regressor of one path, as the regressor generator forms it
+  function automatic void regressor(input int source, input int delay, input int n, output longint u_i,
+                                    output longint u_q);
+    int j;
+    int a;
+    int f;
+    longint acc_i;
+    longint acc_q;
+    logic [23:0] sample;
+    j = ((n - delay) % PERIOD + PERIOD) % PERIOD;
+    a = j >> 2;
+    f = j & 3;
+    acc_i = 0;
+    acc_q = 0;
+    for (int m = -1; m <= 2; m++) begin
+      sample = wave[source * 2048 + ((a + m + 2048) % 2048)];
+      acc_i += longint'(interpolator[f][m + 1]) * longint'($signed(sample[11:0]));
+      acc_q += longint'(interpolator[f][m + 1]) * longint'($signed(sample[23:12]));
+    end
+    u_i = sat(rnd(acc_i, 10), 12);
+    u_q = sat(rnd(acc_q, 10), 12);
+  endfunction
+
+  function automatic longint noise(input int lane, input int n, input int part);
+    int amplitude;
+    logic [31:0] value;
+    amplitude = int'(plan[PLAN_NOISE]);
+    if (amplitude == 0) begin
+      return 0;
+    end
+    value = hash32(((plan[PLAN_SEED] * 8 + 32'(lane)) * PERIOD + 32'(n)) * 2 + 32'(part));
+    return longint'(value % (2 * amplitude + 1)) - longint'(amplitude);
+  endfunction
+
+  // Build one period of every antenna's samples from the true paths
+  task automatic build_stimulus();
+    longint u_i [8];
+    longint u_q [8];
+    longint acc_i;
+    longint acc_q;
+    longint h_i;
+    longint h_q;
+    int paths;
+    paths = int'(plan[PLAN_PATHS]);
+    for (int n = 0; n < PERIOD; n++) begin
+      for (int q = 0; q < paths; q++) begin
+        regressor(int'(plan[PLAN_SOURCE + q]), int'(plan[PLAN_DELAY + q]), n, u_i[q], u_q[q]);
+      end
+      for (int k = 0; k < LANES; k++) begin
+        acc_i = 0;
+        acc_q = 0;
+        for (int q = 0; q < paths; q++) begin
+          h_i = longint'($signed(plan[PLAN_TAPS + 16 * k + 2 * q]));
+          h_q = longint'($signed(plan[PLAN_TAPS + 16 * k + 2 * q + 1]));
+          acc_i += h_i * u_i[q] - h_q * u_q[q];
+          acc_q += h_i * u_q[q] + h_q * u_i[q];
+        end
+        y_mem[k][n] = {16'(sat(rnd(acc_q, 12) + noise(k, n, 1), 16)), 16'(sat(rnd(acc_i, 12) + noise(k, n, 0), 16))};
+        valid_mem[k][n] = 1'b1;
+      end
+    end
+    for (int g = 0; g < int'(plan[PLAN_GAPS]); g++) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (plan[PLAN_GAP + 4 * g][k]) begin
+          for (int n = int'(plan[PLAN_GAP + 4 * g + 1]); n < int'(plan[PLAN_GAP + 4 * g + 2]); n++) begin
+            valid_mem[k][n] = 1'b0;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Load the vector files of the run
+  task automatic load_vectors();
+    $readmemh("tests/cases/vectors_info.hex", info);
+    if (info[0] != 32'(P)) begin
+      $display("BENCH FAIL vectors were generated for %0d paths, the design has %0d", info[0], P);
+      $finish;
+    end
+    $readmemh({"tests/cases/top_", test_name, "_plan.hex"}, plan);
+    $readmemh({"tests/cases/top_", test_name, "_wave.hex"}, wave);
+    $readmemh({"tests/cases/top_", test_name, "_blocks.hex"}, block_mem);
+    $readmemh({"tests/cases/top_", test_name, "_exact.hex"}, exact_mem);
+    $readmemh("tests/cases/top_candidates.hex", candidates);
+    block_count = int'(plan[PLAN_BLOCKS]);
+    exact_count = int'(plan[PLAN_EXACT]);
+    frame_length = PERIOD * int'(plan[PLAN_FRAME_PERIODS]);
+    if (plan[PLAN_P] != 32'(P) || block_count == 0) begin
+      $display("BENCH FAIL plan of run %s is missing or was made for other paths", test_name);
+      $finish;
+    end
+    build_stimulus();
+    note($sformatf("run %s: %0d paths tracked, %0d model blocks, %0d exact samples", test_name, P,
+                   block_count, exact_count));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Antenna drivers
+
+  logic [32:0] driven [LANES][RING];
+
+  // Drive the sample that the next clk_rif edge captures, like an upstream register
+  always @(posedge clk_rif[0]) begin
+    int edge_next;
+    int n;
+    logic [32:0] sample;
+    edge_next = rif_edge + 1;
+    n = ((edge_next - origin) % PERIOD + PERIOD) % PERIOD;
+    for (int k = 0; k < LANES; k++) begin
+      if (use_plan) begin
+        sample = {valid_mem[k][n], y_mem[k][n]};
+      end else begin
+        sample = {edge_next % 23 != 7, hash32(32'(edge_next) ^ (32'(k) << 28))};
+      end
+      ant_in_iq[k] <= sample[31:0];
+      ant_in_valid[k] <= sample[32];
+      driven[k][edge_next % RING] = {sample[32], sample[32] ? sample[31:0] : 32'h0};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output checkers
+
+  int check_mode = CHECK_NONE;
+  bit xcheck = 1'b0;
+  int skip_from [LANES];
+  int skip_to [LANES];
+  int zero_from [LANES];
+  int zero_to [LANES];
+  int loose_from [LANES];
+  int loose_to [LANES];
+  logic [32:0] captured [LANES][RING];
+  logic [31:0] hash_acc [LANES];
+  bit hash_ok [LANES];
+  int exact_ptr = 0;
+
+  // throughput window
+  bit rate_enable = 1'b0;
+  int rate_first [LANES];
+  int rate_last [LANES];
+  int rate_count [LANES];
+
+  // residual power window
+  bit power_enable = 1'b0;
+  real power_in = 0.0;
+  real power_out = 0.0;
+
+  initial begin
+    for (int k = 0; k < LANES; k++) begin
+      skip_from[k] = 0;
+      skip_to[k] = 0;
+      zero_from[k] = 0;
+      zero_to[k] = 0;
+      loose_from[k] = 0;
+      loose_to[k] = 0;
+      rate_count[k] = 0;
+      ant_in_iq[k] = '0;
+      ant_in_valid[k] = 1'b0;
+    end
+  end
+
+  function automatic logic [31:0] fnv(input logic [31:0] value, input logic [31:0] word);
+    return (value ^ word) * 32'h01000193;
+  endfunction
+
+  // Capture every residual three rif edges after its input, like the downstream register
+  always @(posedge clk_rif[0]) begin
+    int sample;
+    int n;
+    logic [32:0] got;
+    logic [32:0] want;
+    logic [32:0] exact;
+    bit exact_here;
+    sample = rif_edge - 3;
+    n = sample - origin;
+    exact_here = 1'b0;
+    if (check_mode == CHECK_MODEL) begin
+      while (exact_ptr < exact_count && int'(exact_mem[exact_ptr][31:0]) < n) begin
+        exact_ptr++;
+      end
+      exact_here = exact_ptr < exact_count && int'(exact_mem[exact_ptr][31:0]) == n;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      got = {ant_out_valid[k], ant_out_iq[k]};
+      captured[k][(sample + RING) % RING] = got;
+      if (xcheck && $isunknown(got)) begin
+        fail($sformatf("antenna %0d residual is unknown", k));
+      end else if (sample >= zero_from[k] && sample < zero_to[k]) begin
+        if (got != 33'h0) begin
+          fail($sformatf("antenna %0d sample %0d must be zero and invalid around its rif reset, got valid %0b %08h",
+                         k, sample, got[32], got[31:0]));
+        end
+      end else if (sample >= skip_from[k] && sample < skip_to[k]) begin
+        hash_ok[k] = 1'b0;
+      end else if (check_mode == CHECK_PASS || (check_mode == CHECK_MODEL && n < 0)) begin
+        want = driven[k][(sample + RING) % RING];
+        checked_samples++;
+        if (got != want && !(sample >= loose_from[k] && sample < loose_to[k] && got == 33'h0)) begin
+          fail($sformatf("antenna %0d sample %0d: got valid %0b I %0d Q %0d, expected the input valid %0b I %0d Q %0d",
+                         k, n, got[32], $signed(got[15:0]), $signed(got[31:16]), want[32],
+                         $signed(want[15:0]), $signed(want[31:16])));
+        end
+      end else if (check_mode == CHECK_MODEL && n < block_count * 8) begin
+        checked_samples++;
+        if (n % 8 == 0) begin
+          hash_acc[k] = 32'h811C9DC5;
+          hash_ok[k] = 1'b1;
+        end
+        hash_acc[k] = fnv(fnv(hash_acc[k], got[31:0]), {31'h0, got[32]});
+        if (exact_here) begin
+          exact = exact_mem[exact_ptr][32 + 36 * k +: 33];
+          if (got != exact) begin
+            fail($sformatf("antenna %0d sample %0d: got valid %0b I %0d Q %0d, the model gives valid %0b I %0d Q %0d",
+                           k, n, got[32], $signed(got[15:0]), $signed(got[31:16]), exact[32],
+                           $signed(exact[15:0]), $signed(exact[31:16])));
+          end
+        end
+        if (n % 8 == 7 && hash_ok[k]) begin
+          checked_blocks++;
+          if (hash_acc[k] != block_mem[n / 8][32 * k +: 32]) begin
+            fail($sformatf("antenna %0d block %0d (samples %0d to %0d of the run) differs from the model",
+                           k, n / 8, n - 7, n));
+          end
+        end
+      end
+      if (rate_enable && got[32]) begin
+        if (rate_count[k] == 0) begin
+          rate_first[k] = core_edge;
+        end
+        rate_last[k] = core_edge;
+        rate_count[k]++;
+      end
+      if (power_enable && n >= 0 && plan[PLAN_POWER_LANES][k]) begin
+        power_in += real'($signed(y_mem[k][n % PERIOD][15:0])) ** 2 + real'($signed(y_mem[k][n % PERIOD][31:16])) ** 2;
+        power_out += real'($signed(got[15:0])) ** 2 + real'($signed(got[31:16])) ** 2;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame strobe and resets on clk_core
+
+  int strobe_edges [16];
+  int strobe_next = 0;
+
+  initial begin
+    for (int i = 0; i < 16; i++) begin
+      strobe_edges[i] = -1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    bit pulse;
+    pulse = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      if (strobe_edges[i] == core_edge + 1) begin
+        pulse = 1'b1;
+      end
+    end
+    frame_strobe <= pulse;
+  end
+
+  // Sample frame_strobe high at core edge 8 * (origin + n) - phase, which marks sample n
+  function automatic void strobe_at(input int n, input int phase);
+    strobe_edges[strobe_next % 16] = 8 * (origin + n) - phase;
+    strobe_next++;
+  endfunction
+
+  task automatic wait_sample(input int n);
+    wait (rif_edge >= origin + n);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    int target;
+    target = core_edge + cycles;
+    wait (core_edge >= target);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+
+  logic s_ready = 1'b1;
+  logic s_resp = 1'b0;
+  logic [31:0] s_rdata = '0;
+  logic s_hresetn = 1'b0;
+  realtime hclk_time = 0.0;
+
+  // Sample the slave's outputs at every hclk edge, like the master's input registers
+  always @(posedge hclk) begin
+    hclk_time = $realtime;
+    s_ready <= hreadyout;
+    s_resp <= hresp;
+    s_rdata <= hrdata;
+    s_hresetn <= hresetn;
+  end
+
+  bit op_write [32];
+  logic [15:0] op_addr [32];
+  logic [31:0] op_wdata [32];
+  logic [2:0] op_size [32];
+  logic [1:0] op_trans [32];
+  logic [31:0] op_rdata [32];
+  bit op_error [32];
+  int op_waits [32];
+  bit ahb_aborted = 1'b0;
+  semaphore ahb_lock = new(1);
+  bit bus_shared = 1'b0;
+
+  task automatic ahb_edge();
+    @(posedge hclk);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic ahb_present(input int i);
+    hsel = 1'b1;
+    haddr = op_addr[i];
+    htrans = op_trans[i];
+    hwrite = op_write[i];
+    hsize = op_size[i];
+    hburst = 3'($urandom_range(0, 7));
+    hprot = 4'($urandom);
+  endtask
+
+  task automatic ahb_idle();
+    hsel = 1'($urandom);
+    htrans = 2'b00;
+    haddr = 16'($urandom);
+    hwrite = 1'($urandom);
+    hsize = 3'd2;
+  endtask
+
+  // Run count transfers back to back, each address phase during the previous data phase
+  task automatic ahb_run(input int count);
+    int next;
+    int data;
+    int guard;
+    bit error_first;
+    next = 0;
+    data = -1;
+    guard = 0;
+    error_first = 1'b0;
+    ahb_aborted = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      op_waits[i] = 0;
+      op_error[i] = 1'b1;
+      op_rdata[i] = '0;
+    end
+    if (count > 0) begin
+      ahb_present(0);
+    end
+    forever begin
+      ahb_edge();
+      guard++;
+      if (!s_hresetn) begin
+        ahb_aborted = 1'b1;
+        ahb_idle();
+        break;
+      end
+      if (s_ready) begin
+        if (data >= 0) begin
+          op_rdata[data] = s_rdata;
+          op_error[data] = s_resp;
+          if (s_resp && !error_first) begin
+            fail($sformatf("ERROR response to %04h without its first cycle", op_addr[data]));
+          end
+        end
+        error_first = 1'b0;
+        if (next < count) begin
+          data = next;
+          next++;
+        end else begin
+          data = -1;
+        end
+        hwdata = (data >= 0 && op_write[data]) ? op_wdata[data] : $urandom;
+        if (next < count) begin
+          ahb_present(next);
+        end else begin
+          ahb_idle();
+        end
+        if (data < 0) begin
+          break;
+        end
+      end else begin
+        if (data >= 0) begin
+          op_waits[data]++;
+        end
+        error_first = s_resp;
+      end
+      if (guard > AHB_TIMEOUT) begin
+        $display("BENCH FAIL AHB transfer to %04h hangs", op_addr[data < 0 ? 0 : data]);
+        $finish;
+      end
+    end
+  endtask
+
+  // Move to the drive point after an hclk edge, where every transfer starts
+  task automatic ahb_align();
+    if ($realtime < hclk_time + DRIVE_NS - 0.001 || $realtime > hclk_time + DRIVE_NS + 0.001) begin
+      ahb_edge();
+    end
+  endtask
+
+  task automatic ahb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output bit error);
+    ahb_lock.get(1);
+    ahb_align();
+    op_write[0] = write;
+    op_addr[0] = addr;
+    op_wdata[0] = wdata;
+    op_size[0] = size;
+    op_trans[0] = 2'b10;
+    ahb_run(1);
+    rdata = op_rdata[0];
+    error = op_error[0] || ahb_aborted;
+    ahb_lock.put(1);
+  endtask
+
+  task automatic ahb_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    ahb_access(1'b1, addr, data, 3'd2, unused, error);
+    if (error) begin
+      fail($sformatf("write of %08h to %04h answered ERROR", data, addr));
+    end
+  endtask
+
+  task automatic ahb_read(input logic [15:0] addr, output logic [31:0] data);
+    bit error;
+    ahb_access(1'b0, addr, 32'h0, 3'd2, data, error);
+    if (error) begin
+      fail($sformatf("read of %04h answered ERROR", addr));
+    end
+  endtask
+
+  task automatic read_expect(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    checked_reads++;
+    if (data !== expected) begin
+      fail($sformatf("%s at %04h: read %08h, expected %08h", what, addr, data, expected));
+    end
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] addr, input logic [2:0] size, input string what);
+    logic [31:0] data;
+    bit error;
+    ahb_access(write, addr, 32'hDEAD_0000 ^ 32'(addr), size, data, error);
+    checked_reads++;
+    if (!error) begin
+      fail($sformatf("%s at %04h was answered OKAY, the specification requires ERROR", what, addr));
+    end
+  endtask
+
+  // Lane register access through the top
+  function automatic logic [15:0] lane_reg(input int lane, input int register);
+    return LANE_BASE + 16'(lane * 'h80 + register * 4);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  // Hold every reset for the given lengths from now, then release them in their own time
+  task automatic reset_all(input int core_cycles, input int rif_cycles, input int hclk_cycles);
+    fork
+      begin
+        rst_core_n = 1'b0;
+        #(period_ns * core_cycles);
+        rst_core_n = 1'b1;
+      end
+      begin
+        rst_rif_n = '0;
+        #(period_ns * 8.0 * rif_cycles);
+        rst_rif_n = '1;
+      end
+      begin
+        hresetn = 1'b0;
+        repeat (hclk_cycles) begin
+          @(posedge hclk);
+        end
+        #(DRIVE_NS);
+        hresetn = 1'b1;
+      end
+    join
+  endtask
+
+  // Wait until the bridge answers OKAY, and return the hclk cycles that it took
+  task automatic wait_ahb_ready(output int attempts);
+    logic [31:0] data;
+    bit error;
+    attempts = 0;
+    do begin
+      ahb_access(1'b0, REG_ID, 32'h0, 3'd2, data, error);
+      attempts++;
+      if (attempts > 200) begin
+        $display("BENCH FAIL the AHB slave still answers ERROR long after reset");
+        $finish;
+      end
+    end while (error);
+    if (data != 32'h5249_C000 + 32'(P)) begin
+      fail($sformatf("ID reads %08h, expected %08h", data, 32'h5249_C000 + 32'(P)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Setup steps
+
+  task automatic bring_up();
+    int attempts;
+    reset_all(40, 6, 12);
+    wait_ahb_ready(attempts);
+    xcheck = 1'b1;
+    note($sformatf("out of reset, ID read after %0d attempts", attempts));
+  endtask
+
+  task automatic configure();
+    ahb_write(REG_FRAME_PERIODS, plan[PLAN_FRAME_PERIODS]);
+    ahb_write(REG_Q_NOISE, plan[PLAN_Q_NOISE]);
+    ahb_write(REG_R_NOISE, plan[PLAN_R_NOISE]);
+    ahb_write(REG_UL_UNIT, plan[PLAN_UL_UNIT]);
+    ahb_write(REG_UL_PATTERN, plan[PLAN_UL_PATTERN]);
+    for (int k = 0; k < LANES; k++) begin
+      if (plan[PLAN_CANCEL_OFF][k]) begin
+        ahb_write(lane_reg(k, 0), 32'h0000_0400);
+      end
+    end
+  endtask
+
+  task automatic write_delays(input int index);
+    for (int p = 0; p < P; p++) begin
+      ahb_write(REG_DELAY + 16'(4 * p), plan[index + p]);
+    end
+  endtask
+
+  task automatic write_candidates();
+    for (int c = 0; c < 8; c++) begin
+      if (!plan[PLAN_CAND_MASK][c]) begin
+        continue;
+      end
+      for (int w = 0; w < 128; w++) begin
+        ahb_write(CANDIDATE_BASE + 16'(c * 'h400 + 8 * w), candidates[c * 128 + w][31:0]);
+        ahb_write(CANDIDATE_BASE + 16'(c * 'h400 + 8 * w + 4), candidates[c * 128 + w][63:32]);
+      end
+    end
+    note($sformatf("candidate sequences written (mask %02h)", plan[PLAN_CAND_MASK][7:0]));
+  endtask
+
+  function automatic logic [255:0] bank_word(input int source, input int w);
+    logic [255:0] word;
+    word = '0;
+    for (int j = 0; j < 8; j++) begin
+      word[24 * j +: 24] = wave[source * 2048 + 8 * w + j];
+    end
+    return word;
+  endfunction
+
+  // Write the six used parts of every word of a bank, the last word last. Leave the bus free for
+  // a cycle after each write while another thread shares it, because the semaphore is not fair.
+  task automatic write_bank(input int bank, input int source);
+    logic [255:0] word;
+    for (int w = 0; w < 256; w++) begin
+      word = bank_word(source, w);
+      for (int part = 0; part < 6; part++) begin
+        ahb_write(BANK_BASE + 16'(bank * 'h2000 + 32 * w + 4 * part), word[32 * part +: 32]);
+        if (bus_shared) begin
+          ahb_edge();
+        end
+      end
+    end
+    note($sformatf("waveform bank %0d written", bank));
+  endtask
+
+  task automatic check_record(input int set, input int index, input string what);
+    logic [31:0] data;
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < 64; i++) begin
+      ahb_read(STATE_BASE + 16'(set * 'h100 + 4 * i), data);
+      checked_reads++;
+      if (data != plan[index + i]) begin
+        wrong++;
+        if (wrong <= 3) begin
+          fail($sformatf("%s: word %0d of set %0d reads %08h, the model gives %08h", what, i, set, data,
+                         plan[index + i]));
+        end
+      end
+    end
+    if (wrong == 0) begin
+      note($sformatf("%s: set %0d matches the model", what, set));
+    end
+  endtask
+
+  // Start counting with sample 0 of frame 0 a hundred samples from now
+  task automatic start_counting(input int phase, input bit model);
+    ahb_write(REG_CTRL, 32'h1);
+    origin = rif_edge + 100;
+    use_plan = 1'b1;
+    exact_ptr = 0;
+    strobe_at(0, phase);
+    check_mode = model ? CHECK_MODEL : CHECK_PASS;
+    note($sformatf("frame strobe in phase %0d marks frame 0", phase));
+  endtask
+
+  task automatic poll_status(input int bit_index, input int limit_us, input string what);
+    logic [31:0] data;
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    do begin
+      ahb_read(REG_STATUS, data);
+      if (!data[bit_index]) begin
+        #(500.0);
+      end
+    end while (!data[bit_index] && $realtime < deadline);
+    if (!data[bit_index]) begin
+      fail($sformatf("STATUS bit %0d (%s) not set within %0d us", bit_index, what, limit_us));
+    end
+  endtask
+
+  task automatic check_detection(input string finding);
+    logic [31:0] data;
+    poll_status(0, 80, "detection done");
+    note($sformatf("%s: detection done", finding));
+    read_expect(REG_DET_CAND, plan[PLAN_DET], {finding, " DET_CAND"});
+    for (int p = 0; p < P; p++) begin
+      read_expect(REG_DET_PATH + 16'(4 * p), plan[PLAN_DET + 1 + p], $sformatf("%s DET_PATH%0d", finding, p));
+    end
+    read_expect(REG_HIST_PTR, plan[PLAN_HIST_PTR], {finding, " HIST_PTR"});
+    for (int r = 0; r < P; r++) begin
+      read_expect(HISTORY_BASE + 16'(8 * r), plan[PLAN_HIST + 2 * r], $sformatf("%s history entry %0d low", finding, r));
+      read_expect(HISTORY_BASE + 16'(8 * r + 4), plan[PLAN_HIST + 2 * r + 1],
+                  $sformatf("%s history entry %0d high", finding, r));
+    end
+    ahb_read(REG_DET_CAND, data);
+    note($sformatf("%s: candidate %0d, lags %0d %0d %0d", finding, data[2:0], plan[PLAN_DET + 1][5:0],
+                   plan[PLAN_DET + 2][5:0], plan[PLAN_DET + 3][5:0]));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Measurements
+
+  // Pass-through latency of each antenna, from the rings of driven and captured samples
+  task automatic measure_latency(output int largest, output int smallest);
+    int latency;
+    bit match;
+    int last;
+    largest = 0;
+    smallest = 99;
+    last = rif_edge - 8;
+    for (int k = 0; k < LANES; k++) begin
+      latency = 0;
+      for (int delay = 1; delay <= 6 && latency == 0; delay++) begin
+        match = 1'b1;
+        for (int e = last - 80; e < last - 6; e++) begin
+          if (captured[k][(e + delay - 3 + RING) % RING] != driven[k][(e + RING) % RING]) begin
+            match = 1'b0;
+          end
+        end
+        if (match) begin
+          latency = delay;
+        end
+      end
+      if (latency == 0) begin
+        fail($sformatf("antenna %0d: no latency of 1 to 6 rif cycles gives back its input", k));
+        latency = 99;
+      end
+      largest = latency > largest ? latency : largest;
+      smallest = latency < smallest ? latency : smallest;
+    end
+  endtask
+
+  // Count full updates over exactly 64 K core cycles; each read is bracketed by a second one
+  task automatic measure_gain_rate(input int blocks, output real cycles_per_update, output int updates);
+    logic [31:0] first_a;
+    logic [31:0] first_b;
+    logic [31:0] second_a;
+    logic [31:0] second_b;
+    logic [31:0] cycles_a;
+    logic [31:0] cycles_b;
+    int launch;
+    cycles_per_update = 0.0;
+    updates = 0;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      launch = core_edge + 8;
+      wait (core_edge >= launch);
+      ahb_read(REG_GAIN_UPDATES, first_a);
+      ahb_read(REG_GAIN_UPDATES, first_b);
+      ahb_read(REG_CORE_CYCLES, cycles_a);
+      wait (core_edge >= launch + 64 * blocks);
+      ahb_read(REG_GAIN_UPDATES, second_a);
+      ahb_read(REG_GAIN_UPDATES, second_b);
+      ahb_read(REG_CORE_CYCLES, cycles_b);
+      if (first_a == first_b && second_a == second_b) begin
+        updates = int'(second_a - first_a);
+        cycles_per_update = 64.0 * blocks / updates;
+        if ((cycles_b - cycles_a) < 32'(64 * blocks - 8) || (cycles_b - cycles_a) > 32'(64 * blocks + 8)) begin
+          fail($sformatf("CORE_CYCLES advanced %0d over %0d core cycles", cycles_b - cycles_a, 64 * blocks));
+        end
+        return;
+      end
+    end
+    fail("GAIN_UPDATES changed under every bracketed read");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  // Sustained traffic: a restart in mid-integration, detection on one antenna, then a period of
+  // tracking on all eight (R1, R2)
+  task automatic run_workload();
+    logic [31:0] data;
+    int attempts;
+    int largest;
+    int smallest;
+    int updates;
+    int expected_updates;
+    real per_update;
+    real per_sample;
+    load_vectors();
+    bring_up();
+    check_candidate_parts();
+    configure();
+    ahb_write(REG_CORR_CTRL, 32'h1 | plan[PLAN_ANTENNA] << 4);
+    write_candidates();
+
+    // rst_core_n in mid-integration leaves partial sums in the accumulators
+    start_counting(5, 1'b0);
+    wait_sample(1000);
+    for (int k = 0; k < LANES; k++) begin
+      skip_from[k] = rif_edge - 4;
+      skip_to[k] = rif_edge + 16;
+    end
+    #(0.37);
+    rst_core_n = 1'b0;
+    #(period_ns * 32.0);
+    rst_core_n = 1'b1;
+    wait_ahb_ready(attempts);
+    read_expect(REG_STATUS, 32'h0, "R1 workload: STATUS after rst_core_n in mid-integration");
+    read_expect(REG_CORR_CTRL, 32'h0, "R1 workload: CORR_CTRL after rst_core_n");
+    note($sformatf("R1 workload: rst_core_n for 32 cycles in mid-integration, ID read after %0d attempts", attempts));
+
+    // the integration of frame 0 must not depend on the old sums
+    configure();
+    ahb_write(REG_CORR_CTRL, 32'h1 | plan[PLAN_ANTENNA] << 4);
+    ahb_write(REG_IRQ_EN, 32'h9);
+    write_delays(PLAN_DELAYS_A);
+    start_counting(0, 1'b1);
+    for (int f = 1; f <= 2; f++) begin
+      strobe_at(f * frame_length, 0);
+    end
+    write_bank(1, 0);
+    ahb_write(REG_ARM, 32'h13);
+    read_expect(REG_ARM, 32'h13, "R5 workload: ARM pending");
+    ahb_read(REG_STATUS, data);
+    if (!data[9] || data[0]) begin
+      fail($sformatf("STATUS %08h with a change armed in frame 0, expected pending and no detection yet", data));
+    end
+
+    // latency on the pass-through samples of frame 0
+    wait_sample(5000);
+    measure_latency(largest, smallest);
+    $display("FIGURE port_latency_rif_cycles %0d", largest);
+    $display("FIGURE port_latency_spread_rif_cycles %0d", largest - smallest);
+    if (largest != 3 || smallest != 3) begin
+      fail($sformatf("port latency %0d to %0d rif cycles, the specification gives 3 on every lane", smallest,
+                     largest));
+    end
+
+    // detection at the start of frame 1, where the change is taken
+    wait_sample(frame_length + 100);
+    check_detection("R1 workload");
+    if (irq !== 1'b1) begin
+      fail("irq low with STATUS.detect and STATUS.change set and enabled");
+    end
+    ahb_read(REG_STATUS, data);
+    if (!data[3] || data[9] || !data[10]) begin
+      fail($sformatf("STATUS %08h in frame 1: expected the change taken, nothing pending, bank 1 active", data));
+    end
+    read_expect(REG_ARM, 32'h0, "R5 workload: ARM after the change");
+    ahb_write(REG_STATUS, 32'h9);
+    wait_core(8);
+    if (irq !== 1'b0) begin
+      fail("irq stays high after STATUS was cleared");
+    end
+
+    // throughput over frame 1
+    rate_enable = 1'b1;
+    measure_gain_rate(128, per_update, updates);
+    $display("FIGURE core_cycles_per_gain_update %0.3f", per_update);
+    if (updates != 128) begin
+      fail($sformatf("%0d gain updates in 128 uplink blocks", updates));
+    end
+    ahb_read(REG_GAIN_UPDATES, data);
+    expected_updates = int'(plan[PLAN_GAIN_BASE]) + (rif_edge - origin - frame_length) / 8 - 1;
+    if (int'(data) < expected_updates - 3 || int'(data) > expected_updates + 1) begin
+      fail($sformatf("GAIN_UPDATES %0d, the model counts about %0d", data, expected_updates));
+    end
+    wait_sample(2 * frame_length - 1024);
+    power_enable = 1'b1;
+    wait_sample(2 * frame_length);
+    power_enable = 1'b0;
+    rate_enable = 1'b0;
+    wait_sample(2 * frame_length + 64);
+    per_sample = 0.0;
+    for (int k = 0; k < LANES; k++) begin
+      if (rate_count[k] < 2) begin
+        fail($sformatf("antenna %0d gave %0d valid residuals while tracking", k, rate_count[k]));
+      end else if (real'(rate_last[k] - rate_first[k]) / (rate_count[k] - 1) > per_sample) begin
+        per_sample = real'(rate_last[k] - rate_first[k]) / (rate_count[k] - 1);
+      end
+    end
+    $display("FIGURE core_cycles_per_sample %0.3f", per_sample);
+    note($sformatf("R2 workload: residual %0.1f dB below the input over the last 1024 samples of the period",
+                   10.0 * $log10((power_out + 1.0) / power_in)));
+    if (power_out * 100.0 > power_in) begin
+      fail("R2 workload: the residual is less than 20 dB below the input after a period of tracking");
+    end
+  endtask
+
+  // Candidate words written in parts and interleaved, then cleared again (R7)
+  task automatic check_candidate_parts();
+    logic [15:0] base;
+    base = CANDIDATE_BASE + 16'h1C00;
+    ahb_write(base + 16'h4, 32'h1111_2222);
+    ahb_write(base + 16'h8, 32'h3333_4444);
+    ahb_write(base + 16'h0, 32'h5555_6666);
+    ahb_write(base + 16'hC, 32'h7777_8888);
+    ahb_write(base + 16'h4, 32'h9999_AAAA);
+    read_expect(base + 16'h0, 32'h5555_6666, "R7 workload: candidate 7 word 0 low");
+    read_expect(base + 16'h4, 32'h9999_AAAA, "R7 workload: candidate 7 word 0 high");
+    read_expect(base + 16'h8, 32'h3333_4444, "R7 workload: candidate 7 word 1 low");
+    read_expect(base + 16'hC, 32'h7777_8888, "R7 workload: candidate 7 word 1 high");
+    ahb_write(base + 16'hC, 32'hBBBB_CCCC);
+    read_expect(base + 16'h8, 32'h3333_4444, "R7 workload: low part kept after a write of the high part alone");
+    read_expect(base + 16'hC, 32'hBBBB_CCCC, "R7 workload: high part written alone");
+    for (int i = 0; i < 4; i++) begin
+      ahb_write(base + 16'(4 * i), 32'h0);
+    end
+  endtask
+
+  // Frame changes, strobe phases, an early and a missing strobe (R5, R14), memories in use (R7),
+  // an antenna with invalid samples and a downlink period on all (R6), monitor pairs (R15)
+  task automatic run_frame();
+    logic [31:0] data;
+    load_vectors();
+    bring_up();
+    configure();
+    ahb_write(REG_IRQ_EN, 32'h6);
+    write_delays(PLAN_DELAYS_A);
+
+    // a record written in parts, interleaved with another set, odd words first
+    for (int i = 1; i < 64; i += 2) begin
+      ahb_write(STATE_BASE + 16'(9 * 'h100 + 4 * i), plan[PLAN_RECORD_W + i]);
+      ahb_write(STATE_BASE + 16'(11 * 'h100 + 4 * i), 32'(i) * 32'h0101_0101);
+    end
+    for (int i = 0; i < 64; i += 2) begin
+      ahb_write(STATE_BASE + 16'(11 * 'h100 + 4 * i), ~(32'(i) * 32'h0101_0101));
+      ahb_write(STATE_BASE + 16'(9 * 'h100 + 4 * i), plan[PLAN_RECORD_W + i]);
+    end
+    check_record(9, PLAN_RECORD_W, "R7 frame: record written in parts");
+    for (int i = 0; i < 64; i++) begin
+      read_expect(STATE_BASE + 16'(11 * 'h100 + 4 * i), (i % 2) ? 32'(i) * 32'h0101_0101 : ~(32'(i) * 32'h0101_0101),
+                  "R7 frame: interleaved set 11");
+    end
+
+    // frame 0: the whole bank, six of the eight parts of its last word last, then the change
+    start_counting(2, 1'b1);
+    strobe_at(frame_length, 7);
+    strobe_at(frame_length, 5);
+    strobe_at(frame_length, 3);
+    strobe_at(frame_length, 1);
+    expect_error(1'b1, BANK_BASE + 16'd32 * 16'd10, 3'd2, "R7 frame: write to the active bank");
+    write_bank(1, 0);
+    ahb_write(REG_ARM, 32'h13);
+    read_expect(REG_STATUS, 32'h0000_0300, "R5 frame: STATUS in frame 0, counting with a change pending");
+    expect_error(1'b1, BANK_BASE + 16'h2000 + 16'd32 * 16'd255, 3'd2,
+                 "R7 frame: write to the bank that an armed swap will read");
+    expect_error(1'b1, BANK_BASE + 16'd32 * 16'd10, 3'd2, "R7 frame: write to the active bank");
+    for (int part = 0; part < 6; part++) begin
+      read_expect(BANK_BASE + 16'h2000 + 16'd32 * 16'd255 + 16'(4 * part), bank_word(0, 255) >> (32 * part),
+                  "R7 frame: last word of bank 1, written in six parts");
+    end
+
+    // frame 1: strobes in phases 7, 5, 3 and 1 all mark its first sample
+    wait_sample(frame_length + 100);
+    strobe_at(2 * frame_length, 6);
+    strobe_at(2 * frame_length, 4);
+    strobe_at(2 * frame_length, 2);
+    strobe_at(2 * frame_length, 0);
+    strobe_at(2 * frame_length, -1);
+    ahb_read(REG_STATUS, data);
+    if (data[2:1] != 2'b00 || !data[3] || !data[10]) begin
+      fail($sformatf("R5 frame: STATUS %08h at frame 1, expected the change taken, bank 1 and no strobe error", data));
+    end
+    if (irq !== 1'b0) begin
+      fail("R5 frame: irq high with no enabled status bit set");
+    end
+    ahb_write(REG_STATUS, 32'h8);
+    bus_shared = 1'b1;
+    fork
+      write_bank(0, 1);
+      frame_one_checks();
+    join
+    bus_shared = 1'b0;
+    if (rif_edge > origin + 2 * frame_length - 100) begin
+      fail("the bench wrote bank 0 too late to arm the change for frame 2");
+    end
+    expect_error(1'b1, BANK_BASE + 16'h2000 + 16'd32 * 16'd7 + 16'd8, 3'd2, "R7 frame: write to the active bank");
+    read_expect(BANK_BASE + 16'h2000 + 16'd32 * 16'd7 + 16'd8, bank_word(0, 7) >> 64,
+                "R7 frame: active bank read between the generator's reads");
+    write_delays(PLAN_DELAYS_B);
+    wait_sample(frame_length + 6500);
+    ahb_write(REG_ARM, 32'h0000_930F);
+
+    // frame 2: restore of set 9 with a save of set 3, new delays and the shifted bank; the strobe
+    // one core cycle after the frame's capture edge marks the next sample
+    wait_sample(2 * frame_length + 50);
+    ahb_read(REG_STATUS, data);
+    if (!data[1] || !data[3] || data[10]) begin
+      fail($sformatf("R5 frame: STATUS %08h at frame 2, expected early set, the change taken and bank 0", data));
+    end
+    if (irq !== 1'b1) begin
+      fail("R5 frame: irq low with STATUS.early set and enabled");
+    end
+    ahb_write(REG_STATUS, 32'hA);
+    wait_core(8);
+    if (irq !== 1'b0) begin
+      fail("R5 frame: irq stays high after STATUS.early was cleared");
+    end
+    wait_sample(2 * frame_length + 1000);
+    check_record(3, PLAN_RECORD_A, "R14 frame: set 3 saved at frame 2 while set 9 was restored");
+
+    // an early strobe in mid-frame, the restore of set 3 for frame 3, then no strobe at frame 3
+    strobe_at(2 * frame_length + 3000, 0);
+    wait_sample(2 * frame_length + 3050);
+    ahb_read(REG_STATUS, data);
+    if (!data[1]) begin
+      fail($sformatf("R5 frame: STATUS %08h after an early strobe", data));
+    end
+    ahb_write(REG_STATUS, 32'hF);
+    wait_sample(2 * frame_length + 4000);
+    ahb_write(REG_ARM, 32'h0000_3008);
+    wait_sample(3 * frame_length + 100);
+    ahb_read(REG_STATUS, data);
+    if (!data[2] || data[1] || !data[3]) begin
+      fail($sformatf("R5 frame: STATUS %08h at frame 3 without a strobe, expected missing and the change taken", data));
+    end
+    read_expect(REG_FRAME_COUNT, 32'h3, "R5 frame: FRAME_COUNT");
+    wait_sample(3 * frame_length + 1024);
+  endtask
+
+  // Frame 1 checks beside the bank writes: monitor pairs of lane 7, frozen taps of lanes 2 and 0
+  task automatic frame_one_checks();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] input_power;
+    logic [31:0] residual_power;
+    logic [31:0] data;
+    int pairs;
+    int lane;
+    pairs = 0;
+    while (rif_edge < origin + frame_length + 800) begin
+      ahb_read(lane_reg(7, 1), count_before);
+      ahb_read(lane_reg(7, 2), input_power);
+      ahb_read(lane_reg(7, 3), residual_power);
+      ahb_read(lane_reg(7, 1), count_after);
+      checked_reads++;
+      if (count_after == count_before && input_power != residual_power) begin
+        fail($sformatf("R15 frame: lane 7 MON_INPUT %08h and MON_RESID %08h differ with cancellation off (count %0d to %0d)",
+                       input_power, residual_power, count_before, count_after));
+      end
+      if (count_after == count_before) begin
+        pairs++;
+      end
+    end
+    note($sformatf("R15 frame: %0d monitor pairs read within one window of lane 7", pairs));
+    for (int check = 0; check < 2; check++) begin
+      wait_sample(frame_length + (check == 0 ? 1700 : 2700));
+      lane = int'(plan[PLAN_TAP_CHECK + 12 * check]);
+      for (int p = 0; p < P; p++) begin
+        read_expect(lane_reg(lane, int'(LANE_TAP_BASE) + 2 * p), plan[PLAN_TAP_CHECK + 12 * check + 1 + 2 * p],
+                    $sformatf("R6 frame: lane %0d TAP_I%0d frozen", lane, p));
+        read_expect(lane_reg(lane, int'(LANE_TAP_BASE) + 2 * p + 1), plan[PLAN_TAP_CHECK + 12 * check + 2 + 2 * p],
+                    $sformatf("R6 frame: lane %0d TAP_Q%0d frozen", lane, p));
+      end
+      if (rif_edge - origin >= frame_length + (check == 0 ? 2300 : 3072)) begin
+        fail("R6 frame: the bench read the taps after the end of the gap");
+      end
+    end
+    note("R6 frame: taps of lane 2 frozen in its gap and of lane 0 in the downlink period");
+    ahb_read(lane_reg(7, 1), data);
+    if (data < 32'(frame_length / 16)) begin
+      fail($sformatf("R15 frame: lane 7 completed %0d windows of 16 samples in over a period", data));
+    end
+  endtask
+
+  // Register map, reset values and the responses of the slave
+  task automatic check_register_map();
+    logic [31:0] data;
+    logic [31:0] cycles;
+    read_expect(REG_CTRL, 32'h0, "reset value of CTRL");
+    read_expect(REG_STATUS, 32'h0, "reset value of STATUS");
+    read_expect(REG_IRQ_EN, 32'h0, "reset value of IRQ_EN");
+    read_expect(REG_ARM, 32'h0, "reset value of ARM");
+    read_expect(REG_FRAME_PERIODS, 32'd150, "reset value of FRAME_PERIODS");
+    read_expect(REG_UL_PATTERN, 32'hFFFF_FFFF, "reset value of UL_PATTERN");
+    read_expect(REG_UL_UNIT, 32'h1, "reset value of UL_UNIT");
+    read_expect(REG_R_NOISE, 32'h10, "reset value of R_NOISE");
+    read_expect(REG_Q_NOISE, 32'h1, "reset value of Q_NOISE");
+    read_expect(REG_P_INIT, 32'h4_0000, "reset value of P_INIT");
+    read_expect(REG_CORR_CTRL, 32'h0, "reset value of CORR_CTRL");
+    for (int p = 0; p < P; p++) begin
+      read_expect(REG_DELAY + 16'(4 * p), 32'h0, "reset value of DELAY");
+      read_expect(REG_DET_PATH + 16'(4 * p), 32'h0, "reset value of DET_PATH");
+    end
+    read_expect(REG_DET_CAND, 32'h0, "reset value of DET_CAND");
+    read_expect(REG_HIST_PTR, 32'h0, "reset value of HIST_PTR");
+    read_expect(REG_FRAME_COUNT, 32'h0, "reset value of FRAME_COUNT");
+    read_expect(REG_GAIN_UPDATES, 32'h0, "reset value of GAIN_UPDATES");
+    ahb_read(REG_CORE_CYCLES, cycles);
+    ahb_read(REG_CORE_CYCLES, data);
+    if (data == cycles) begin
+      fail("CORE_CYCLES does not count");
+    end
+
+    // writable fields and their widths
+    ahb_write(REG_DELAY, 32'hFFFF_FFFF);
+    read_expect(REG_DELAY, 32'h0000_1FFF, "DELAY0 width");
+    ahb_write(REG_DELAY, 32'h0);
+    ahb_write(REG_R_NOISE, 32'hFFFF_FFFF);
+    read_expect(REG_R_NOISE, 32'h00FF_FFFF, "R_NOISE width");
+    ahb_write(REG_R_NOISE, 32'h10);
+
+    // undefined offsets read zero, read-only registers ignore writes
+    ahb_write(REG_ID, 32'h1234_5678);
+    read_expect(REG_ID, 32'h5249_C000 + 32'(P), "ID after a write");
+    ahb_write(REG_HIST_PTR, 32'h55);
+    read_expect(REG_HIST_PTR, 32'h0, "HIST_PTR after a write");
+    ahb_write(16'h0078, 32'hFFFF_FFFF);
+    read_expect(16'h0078, 32'h0, "undefined offset 0x78");
+    read_expect(16'h00FC, 32'h0, "undefined offset 0xFC");
+    if (P < 5) begin
+      read_expect(REG_DELAY + 16'(4 * P), 32'h0, "DELAY of a path beyond P");
+    end
+
+    // lane registers through the top
+    read_expect(lane_reg(3, 0), 32'h0000_0A02, "LANE_CTRL reset value");
+    ahb_write(lane_reg(3, 0), 32'hFFFF_FFFF);
+    read_expect(lane_reg(3, 0), 32'h0000_0F03, "LANE_CTRL write mask");
+    ahb_write(lane_reg(3, 0), 32'h0000_0A02);
+    ahb_write(lane_reg(3, 1), 32'h1234);
+    read_expect(lane_reg(3, 1), 32'h0, "MON_COUNT after a write");
+    read_expect(lane_reg(6, 31), 32'h0, "undefined lane register");
+
+    // responses that must be ERROR
+    expect_error(1'b0, REG_STATUS, 3'd1, "halfword read");
+    expect_error(1'b1, REG_CTRL, 3'd0, "byte write");
+    expect_error(1'b0, REG_STATUS + 16'd2, 3'd2, "unaligned read");
+    expect_error(1'b0, 16'h0500, 3'd2, "read of an unmapped address");
+    expect_error(1'b1, 16'h0C00, 3'd2, "write to an unmapped address");
+    expect_error(1'b0, 16'h1000, 3'd2, "read of an unmapped address");
+    expect_error(1'b0, 16'h5000, 3'd2, "read of an unmapped address");
+    expect_error(1'b0, 16'hC000, 3'd2, "read of an unmapped address");
+    expect_error(1'b1, HISTORY_BASE, 3'd2, "write to the path history");
+    read_expect(REG_CTRL, 32'h0, "CTRL after a refused byte write");
+
+    // IDLE and BUSY get a zero-wait OKAY, pipelined between real transfers
+    ahb_lock.get(1);
+    ahb_align();
+    op_write[0] = 1'b1;
+    op_addr[0] = REG_P_INIT;
+    op_wdata[0] = 32'h0012_3456;
+    op_size[0] = 3'd2;
+    op_trans[0] = 2'b10;
+    op_write[1] = 1'b0;
+    op_addr[1] = REG_P_INIT;
+    op_size[1] = 3'd2;
+    op_trans[1] = 2'b00;
+    op_write[2] = 1'b0;
+    op_addr[2] = REG_P_INIT;
+    op_size[2] = 3'd2;
+    op_trans[2] = 2'b10;
+    op_write[3] = 1'b1;
+    op_addr[3] = REG_CTRL;
+    op_size[3] = 3'd2;
+    op_trans[3] = 2'b01;
+    op_write[4] = 1'b0;
+    op_addr[4] = REG_ID;
+    op_size[4] = 3'd2;
+    op_trans[4] = 2'b10;
+    ahb_run(5);
+    ahb_lock.put(1);
+    for (int i = 0; i < 5; i++) begin
+      if (op_error[i]) begin
+        fail($sformatf("pipelined transfer %0d answered ERROR", i));
+      end
+    end
+    if (op_waits[1] != 0 || op_waits[3] != 0) begin
+      fail($sformatf("IDLE and BUSY waited %0d and %0d cycles, expected none", op_waits[1], op_waits[3]));
+    end
+    if (op_rdata[2] != 32'h0012_3456 || op_rdata[4] != 32'h5249_C000 + 32'(P)) begin
+      fail($sformatf("pipelined reads gave %08h and %08h", op_rdata[2], op_rdata[4]));
+    end
+    ahb_write(REG_P_INIT, 32'h4_0000);
+    note("register map, reset values and slave responses checked");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets (R3, R4, R16)
+
+  // Release a reset of one lane's clk_rif in mid-cycle and check what is lost around it
+  task automatic rif_reset_alone(input int k);
+    int edge_after;
+    @(posedge clk_rif[0]);
+    #(period_ns * 8.0 * 0.45);
+    edge_after = rif_edge + 1;
+    rst_rif_n[k] = 1'b0;
+    loose_from[k] = edge_after - 2;
+    loose_to[k] = edge_after;
+    zero_from[k] = edge_after;
+    zero_to[k] = edge_after + 8;
+    #(period_ns * 8.0 * 4.0);
+    rst_rif_n[k] = 1'b1;
+    wait (rif_edge >= edge_after + 14);
+  endtask
+
+  // A core reset alone at its minimum length, an offset after the start of a transfer
+  task automatic core_reset_during(input real offset_ns, input bit write);
+    logic [31:0] data;
+    bit error;
+    int attempts;
+    int released;
+    ahb_write(REG_R_NOISE, 32'h0000_1234);
+    fork
+      begin
+        ahb_access(write, write ? REG_R_NOISE : REG_ID, 32'h0000_4321, 3'd2, data, error);
+      end
+      begin
+        #(offset_ns);
+        for (int k = 0; k < LANES; k++) begin
+          skip_from[k] = rif_edge - 4;
+          skip_to[k] = rif_edge + 16;
+        end
+        rst_core_n = 1'b0;
+        #(period_ns * 32.0);
+        rst_core_n = 1'b1;
+        released = hclk_edge;
+      end
+    join
+    if (!error && !write && data != 32'h5249_C000 + 32'(P)) begin
+      fail($sformatf("R3 resets: read of ID across rst_core_n returned %08h with OKAY", data));
+    end
+
+    // the first access after release is refused until the release reaches hclk
+    wait (hclk_edge >= released + 1);
+    ahb_access(1'b0, REG_ID, 32'h0, 3'd2, data, error);
+    if (!error) begin
+      fail("R3 resets: access in the first hclk cycle after rst_core_n answered OKAY");
+    end
+    wait_ahb_ready(attempts);
+    if (attempts > 4) begin
+      fail($sformatf("R16 resets: %0d transfers refused after rst_core_n, more than its synchronizer explains", attempts));
+    end
+    read_expect(REG_R_NOISE, 32'h10, "R3 resets: R_NOISE after rst_core_n (a replayed write would show)");
+    ahb_write(REG_R_NOISE, 32'h0000_0ABC);
+    read_expect(REG_R_NOISE, 32'h0000_0ABC, "R3 resets: write and read back after rst_core_n");
+  endtask
+
+  // hresetn alone at its minimum length, some hclk cycles after a write starts
+  task automatic ahb_reset_during(input int cycles);
+    logic [31:0] data;
+    bit error;
+    logic [31:0] previous;
+    previous = 32'h0000_1000 + 32'(cycles);
+    ahb_write(REG_P_INIT, previous);
+    fork
+      begin
+        ahb_access(1'b1, REG_P_INIT, 32'h0000_2000 + 32'(cycles), 3'd2, data, error);
+      end
+      begin
+        repeat (cycles) begin
+          @(posedge hclk);
+        end
+        #(DRIVE_NS);
+        hresetn = 1'b0;
+        repeat (8) begin
+          @(posedge hclk);
+        end
+        #(DRIVE_NS);
+      end
+    join
+
+    // a transfer in the first cycle after release waits for the core half and is served
+    ahb_lock.get(1);
+    hresetn = 1'b1;
+    op_write[0] = 1'b0;
+    op_addr[0] = REG_P_INIT;
+    op_size[0] = 3'd2;
+    op_trans[0] = 2'b10;
+    op_write[1] = 1'b1;
+    op_addr[1] = REG_P_INIT;
+    op_wdata[1] = 32'h0000_3000 + 32'(cycles);
+    op_size[1] = 3'd2;
+    op_trans[1] = 2'b10;
+    op_write[2] = 1'b0;
+    op_addr[2] = REG_P_INIT;
+    op_size[2] = 3'd2;
+    op_trans[2] = 2'b10;
+    ahb_run(3);
+    ahb_lock.put(1);
+    if (op_error[0] || op_error[1] || op_error[2]) begin
+      fail($sformatf("R4 resets: transfers from the first hclk cycle after hresetn answered ERROR (%0b%0b%0b)",
+                     op_error[0], op_error[1], op_error[2]));
+    end
+    if (op_rdata[0] != previous && op_rdata[0] != 32'h0000_2000 + 32'(cycles)) begin
+      fail($sformatf("R4 resets: P_INIT reads %08h after hresetn, expected %08h or the interrupted write", op_rdata[0], previous));
+    end
+    if (op_rdata[2] != 32'h0000_3000 + 32'(cycles)) begin
+      fail($sformatf("R4 resets: write after hresetn reads back %08h", op_rdata[2]));
+    end
+    #(300.0);
+    read_expect(REG_P_INIT, 32'h0000_3000 + 32'(cycles), "R3 resets: P_INIT long after hresetn");
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    bit error;
+    int attempts;
+
+    // all resets together at their minimum lengths, from whatever state the simulator started in
+    check_mode = CHECK_PASS;
+    for (int k = 0; k < LANES; k++) begin
+      skip_from[k] = -100;
+      skip_to[k] = 16;
+    end
+    fork
+      reset_all(32, 4, 8);
+      begin
+        wait (hresetn === 1'b1);
+        ahb_access(1'b0, REG_ID, 32'h0, 3'd2, data, error);
+        if (!error) begin
+          fail("R4 resets: access right after hresetn, with clk_core still in reset, answered OKAY");
+        end
+      end
+    join
+    xcheck = 1'b1;
+    wait_ahb_ready(attempts);
+    note($sformatf("R16 resets: all resets together at their minimum lengths; ID after %0d attempts", attempts));
+    read_expect(REG_CTRL, 32'h0, "R16 resets: CTRL after reset");
+    read_expect(REG_STATUS, 32'h0, "R16 resets: STATUS after reset");
+    read_expect(lane_reg(5, int'(LANE_TAP_BASE)), 32'h0, "R16 resets: lane 5 TAP_I0 after reset");
+    read_expect(lane_reg(5, 0), 32'h0000_0A02, "R16 resets: lane 5 LANE_CTRL after reset");
+    check_register_map();
+
+    // traffic with the sequencer counting and gains held at zero
+    ahb_write(REG_Q_NOISE, 32'h0);
+    ahb_write(REG_CORR_CTRL, 32'h1);
+    ahb_write(REG_CTRL, 32'h1);
+    strobe_at(rif_edge + 20 - origin, 0);
+    wait_core(400);
+    read_expect(REG_STATUS, 32'h0000_0100, "R16 resets: STATUS while counting");
+
+    // each rif reset alone in mid-traffic
+    for (int k = 0; k < LANES; k++) begin
+      rif_reset_alone(k);
+    end
+    note("R16 resets: each rst_rif_n alone for 4 cycles; samples up to the fifth edge after release are lost");
+
+    // hresetn alone in each cycle of a transfer, then a transfer in the first cycle after release
+    for (int cycles = 0; cycles < 10; cycles++) begin
+      ahb_reset_during(cycles);
+    end
+    read_expect(REG_STATUS, 32'h0000_0100, "R4 resets: counting goes on through hresetn");
+    note("R3 R4 resets: hresetn alone in each of 10 hclk cycles of a write");
+
+    // rst_core_n alone across the whole handshake, reads and writes
+    for (int step = 0; step < 24; step++) begin
+      core_reset_during(0.3 + step * 1.13, step % 2 == 1);
+    end
+    read_expect(REG_STATUS, 32'h0, "R16 resets: counters stop after rst_core_n");
+    note("R3 resets: rst_core_n alone at 24 offsets across a transfer");
+
+    // all three together in mid-traffic
+    for (int k = 0; k < LANES; k++) begin
+      skip_from[k] = rif_edge - 4;
+      skip_to[k] = rif_edge + 24;
+    end
+    reset_all(32, 4, 8);
+    wait_ahb_ready(attempts);
+    read_expect(REG_R_NOISE, 32'h10, "R16 resets: R_NOISE after all resets");
+    wait_core(400);
+  endtask
+
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    #1;
+    if (test_name == "workload") begin
+      run_workload();
+    end else if (test_name == "frame") begin
+      run_frame();
+    end else if (test_name == "resets") begin
+      run_resets();
+    end else begin
+      fail({"unknown run ", test_name});
+    end
+    note($sformatf("run %s: %0d residuals in %0d model blocks and %0d register values checked", test_name,
+                   checked_samples, checked_blocks, checked_reads));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d mismatches", errors);
+    end
+    $finish;
+  end
+
+endmodule

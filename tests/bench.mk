@@ -1,0 +1,72 @@
+# Testbenches under Verilator
+
+BENCH_DIR ?= build/bench
+BENCH_JOBS ?= 2
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+VERILATOR ?= verilator
+CLK_CORE_NS ?= 1.01725
+
+# Build as sign-off does, with registers at zero unless a run asks for random values and C++ at
+# -O1, so that run times compare
+VERILATOR_BENCH = $(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_JOBS) \
+	--x-initial unique --x-assign unique --MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
+
+# Kit cells that the RTL instantiates come from the kit's own models
+KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LIBRARIES = $(addprefix -v $(KIT_VERILOG)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v)
+
+LANE_SOURCES := rtl/ric_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) $(wildcard models/*.v)
+TOP_SOURCES := $(LANE_SOURCES) $(wildcard rtl/top/*.sv)
+
+LANE_RUNS := datapath control
+TOP_RUNS := workload frame resets
+
+# The resets run starts from random register and memory contents
+TOP_ARGS_resets := +verilator+rand+reset+2 +verilator+seed+5
+
+.PHONY: bench bench-lane bench-top bench-vectors
+.PHONY: $(addprefix bench-lane-,$(LANE_RUNS)) $(addprefix bench-top-,$(TOP_RUNS))
+
+bench: bench-lane bench-top
+
+# Regenerate the vector files from the reference model
+bench-vectors:
+	$(PYTHON) tests/cases/make_vectors.py
+
+$(BENCH_DIR)/lane/Vric_lane_tb: $(LANE_SOURCES) tb/ric_lane_tb.sv
+	@echo "building the lane bench"
+	@mkdir -p $(BENCH_DIR)/lane
+	$(VERILATOR_BENCH) --top-module ric_lane_tb -Mdir $(BENCH_DIR)/lane $^ $(KIT_LIBRARIES) > $(BENCH_DIR)/lane/build.log 2>&1 \
+		|| (tail -40 $(BENCH_DIR)/lane/build.log; exit 1)
+
+$(BENCH_DIR)/top/Vric_top_tb: $(TOP_SOURCES) tb/ric_top_tb.sv
+	@echo "building the top bench"
+	@mkdir -p $(BENCH_DIR)/top
+	$(VERILATOR_BENCH) --top-module ric_top_tb -Mdir $(BENCH_DIR)/top $^ $(KIT_LIBRARIES) > $(BENCH_DIR)/top/build.log 2>&1 \
+		|| (tail -40 $(BENCH_DIR)/top/build.log; exit 1)
+
+# Run one bench run and keep its log; the run passes when its last line is BENCH PASS
+define bench_run
+	@echo "running $(1) +test=$(2)"
+	@mkdir -p $(BENCH_DIR)/logs
+	@start=$$(date +%s.%N); \
+	$(BENCH_DIR)/$(1)/V$(3) +test=$(2) $(4) +period_ns=$(CLK_CORE_NS) > $(BENCH_DIR)/logs/$(1)_$(2).log 2>&1; \
+	status=$$?; \
+	end=$$(date +%s.%N); \
+	grep -E "^(FIGURE|MISMATCH|BENCH)" $(BENCH_DIR)/logs/$(1)_$(2).log | head -20; \
+	last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$(1)_$(2).log | tail -1); \
+	awk -v s=$$start -v e=$$end -v l="$(1) $(2): $$last" 'BEGIN { printf "%s (%.1f s)\n", l, e - s }'; \
+	test $$status -eq 0 && test "$$last" = "BENCH PASS"
+endef
+
+bench-lane: $(addprefix bench-lane-,$(LANE_RUNS))
+
+bench-top: $(addprefix bench-top-,$(TOP_RUNS))
+
+$(addprefix bench-lane-,$(LANE_RUNS)): bench-lane-%: $(BENCH_DIR)/lane/Vric_lane_tb
+	$(call bench_run,lane,$*,ric_lane_tb,)
+
+$(addprefix bench-top-,$(TOP_RUNS)): bench-top-%: $(BENCH_DIR)/top/Vric_top_tb
+	$(call bench_run,top,$*,ric_top_tb,$(TOP_ARGS_$*))
