@@ -1,0 +1,694 @@
+// Saved-state controller
+module ric_state_ctrl
+  import ric_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // sequencer
+  input  logic        counting,
+  input  logic        take,
+  input  logic        take_save,
+  input  logic        take_restore,
+  input  logic        take_clear,
+  input  logic [3:0]  save_set,
+  input  logic [3:0]  restore_set,
+  input  logic        handover_start,
+  input  logic        frame_passed,
+  output logic        busy,
+
+  // covariance engine
+  input  logic [23:0] p_init,
+  input  logic [23:0] q_noise,
+  input  logic        engine_busy,
+  output logic        cov_we,
+  output logic [4:0]  cov_index,
+  output logic [23:0] cov_wdata,
+  input  logic [23:0] cov_rdata,
+
+  // lane bus
+  output logic        lb_req,
+  output logic [2:0]  lb_kind,
+  output logic [2:0]  lb_lane,
+  output logic [4:0]  lb_addr,
+  output logic [35:0] lb_word,
+  input  logic        lb_grant,
+  input  logic        lb_answer_valid,
+  // shadow taps are read sign-extended; only their 18 bits are kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] lb_answer,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // AHB memory port, addr = set * 64 + part
+  input  logic        state_req,
+  input  logic        state_write,
+  input  logic [9:0]  state_addr,
+  input  logic [31:0] state_wdata,
+  output logic        state_ack,
+  output logic [31:0] state_rdata,
+  output logic        state_err
+);
+
+  localparam int P = NUM_PATHS;
+  localparam int VALUES = P * P;
+  localparam int TAPS = NUM_LANES * P;
+  localparam logic [5:0] COV_PART = 6'(9 * P);
+  localparam logic [3:0] MERGE_WORD = 4'(P);
+  localparam logic [4:0] SHADOW_LAST = LANE_SHADOW_BASE + 5'(2 * P - 1);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOAD_TAPS,
+    WAIT_HANDOVER,
+    HANDOVER,
+    WAIT_FRAME,
+    READBACK,
+    MERGE_READ,
+    MERGE_WRITE
+  } phase_t;
+
+  phase_t phase;
+
+  // State SRAM pair: record word w of set r is in SRAM w mod 2 at 4r + w / 2
+  logic         sram_ce    [2];
+  logic         sram_we    [2];
+  logic [5:0]   sram_addr  [2];
+  logic [255:0] sram_wdata [2];
+  logic [255:0] sram_rdata [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_sram
+    ric_sram_64x256 u_sram (
+      .clk   (clk),
+      .ce    (sram_ce[b]),
+      .we    (sram_we[b]),
+      .addr  (sram_addr[b]),
+      .wdata (sram_wdata[b]),
+      .rdata (sram_rdata[b])
+    );
+  end
+
+  // Change being carried out
+  logic       do_save;
+  logic       do_restore;
+  logic       do_clear;
+  logic [3:0] set_save;
+  logic [3:0] set_restore;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      do_save <= 1'b0;
+      do_restore <= 1'b0;
+      do_clear <= 1'b0;
+      set_save <= 4'd0;
+      set_restore <= 4'd0;
+    end else if (take && phase == IDLE) begin
+      do_save <= take_save;
+      do_restore <= take_restore;
+      do_clear <= take_clear;
+      set_save <= save_set;
+      set_restore <= restore_set;
+    end
+  end
+
+  assign busy = phase != IDLE;
+
+  // The frame action can pass before the handover has written its last word
+  logic passed_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || phase == IDLE || phase == READBACK) begin
+      passed_seen <= 1'b0;
+    end else if (frame_passed) begin
+      passed_seen <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Record read stream: a window of three 32-bit parts
+  // ---------------------------------------------------------------
+  logic [31:0] read_slot [3];
+  logic [1:0]  read_valid;
+  logic [4:0]  read_offset;
+  logic [5:0]  read_part;
+  logic        read_active;
+  logic        read_start;
+  logic [5:0]  read_start_part;
+  logic        read_wide;
+  logic        read_fetch;
+  logic        read_inflight;
+  logic        read_inflight_sram;
+  logic [2:0]  read_inflight_part;
+  logic [95:0] read_window;
+  logic [35:0] read_field;
+  logic [6:0]  read_end;
+  logic        read_ready;
+  logic        read_take;
+  logic [6:0]  read_total;
+  logic [1:0]  read_drop;
+  logic [1:0]  read_kept;
+  logic [31:0] read_arrival;
+  logic        read_port_free;
+
+  assign read_window = {read_slot[2], read_slot[1], read_slot[0]};
+  assign read_field = read_window[7'(read_offset) +: 36];
+  assign read_end = 7'(read_offset) + (read_wide ? 7'd36 : 7'd24);
+  assign read_ready = read_active && read_end <= {read_valid, 5'd0};
+  assign read_total = read_take ? read_end : 7'(read_offset);
+  assign read_drop = read_total[6:5];
+  assign read_kept = read_valid - read_drop;
+  assign read_fetch = read_active && !read_start && read_port_free
+      && (3'(read_valid) + 3'(read_inflight) < 3'd3);
+  assign read_arrival = sram_rdata[read_inflight_sram][32*read_inflight_part +: 32];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 2'd0;
+      read_offset <= 5'd0;
+      read_part <= 6'd0;
+      read_inflight <= 1'b0;
+    end else if (read_start) begin
+      read_valid <= 2'd0;
+      read_offset <= 5'd0;
+      read_part <= read_start_part;
+      read_inflight <= 1'b0;
+    end else begin
+      read_inflight <= read_fetch;
+      if (read_fetch) begin
+        read_part <= read_part + 6'd1;
+      end
+      read_offset <= read_total[4:0];
+      read_valid <= read_kept + 2'(read_inflight);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_inflight_sram <= read_part[3];
+    read_inflight_part <= read_part[2:0];
+    for (int k = 0; k < 3; k++) begin
+      if (read_inflight && 2'(k) == read_kept) begin
+        read_slot[k] <= read_arrival;
+      end else if (k + int'(read_drop) < 3) begin
+        read_slot[k] <= read_slot[k + int'(read_drop)];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Record write stream: fields to parts, parts to 256-bit words
+  // ---------------------------------------------------------------
+  logic [67:0]  write_bits;
+  logic [6:0]   write_fill;
+  logic         write_insert;
+  logic [35:0]  write_field;
+  logic         write_wide;
+  logic         write_flush;
+  logic         write_filler;
+  logic         write_start;
+  logic [3:0]   write_start_word;
+  logic         emit;
+  logic [31:0]  emit_part;
+  logic [255:0] word_bits;
+  logic [3:0]   word_count;
+  logic [3:0]   word_index;
+  logic         word_full;
+  logic         word_write;
+  logic         word_merge;
+  logic         word_clk;
+
+  assign emit = !write_insert
+      && (write_fill >= 7'd32 || (write_flush && write_fill != 7'd0) || write_filler);
+  assign emit_part = (write_fill != 7'd0) ? write_bits[31:0] : 32'd0;
+  assign word_full = word_count == 4'd8;
+  assign word_merge = word_index == MERGE_WORD;
+  assign word_write = word_full && (phase == HANDOVER || (phase == READBACK && !word_merge));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_start) begin
+      write_bits <= 68'd0;
+      write_fill <= 7'd0;
+    end else if (write_insert) begin
+      write_bits <= write_bits | (68'(write_field) << write_fill);
+      write_fill <= write_fill + (write_wide ? 7'd36 : 7'd24);
+    end else if (emit) begin
+      write_bits <= write_bits >> 32;
+      write_fill <= (write_fill >= 7'd32) ? write_fill - 7'd32 : 7'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_count <= 4'd0;
+      word_index <= 4'd0;
+    end else if (write_start) begin
+      word_count <= (write_start_word == 4'd0) ? 4'd0 : 4'(P);
+      word_index <= write_start_word;
+    end else begin
+      if (word_write) begin
+        word_index <= word_index + 4'd1;
+      end
+      if (word_write) begin
+        word_count <= emit ? 4'd1 : 4'd0;
+      end else if (emit) begin
+        word_count <= word_count + 4'd1;
+      end
+    end
+  end
+
+  ric_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_bits <= {emit_part, word_bits[255:32]};
+  end
+
+  // ---------------------------------------------------------------
+  // Restore: taps to the lanes' shadow copies
+  // ---------------------------------------------------------------
+  logic [2:0] tap_lane;
+  logic [2:0] tap_path;
+  logic       tap_last;
+
+  assign tap_last = tap_lane == 3'(NUM_LANES - 1) && tap_path == 3'(P - 1);
+
+  // ---------------------------------------------------------------
+  // Save: read back the shadow taps after the frame action
+  // ---------------------------------------------------------------
+  logic [2:0]  back_lane;
+  logic [4:0]  back_reg;
+  logic        back_issued_all;
+  logic        back_cooldown;
+  logic [7:0]  back_answers;
+  logic        back_answered_all;
+  logic [17:0] back_real;
+  logic        back_request;
+
+  assign back_request = phase == READBACK && !back_issued_all && !back_cooldown;
+  assign back_answered_all = back_answers == 8'(2 * TAPS);
+
+  // ---------------------------------------------------------------
+  // Handover: one covariance value at a time through the engine port
+  // ---------------------------------------------------------------
+  typedef enum logic [2:0] {
+    STEP_READ,
+    STEP_SECOND,
+    STEP_ADD,
+    STEP_WRITE,
+    STEP_FLUSH,
+    STEP_DONE
+  } step_t;
+
+  step_t       step;
+  logic [4:0]  value_index;
+  logic [4:0]  base_index;
+  logic        base_valid;
+  logic [25:0] base_value;
+  logic        base_fill;
+  logic [25:0] current_base;
+  logic [25:0] add_input;
+  logic [25:0] add_sum;
+  logic [23:0] add_result;
+  logic [23:0] write_value;
+  logic        load;
+  logic        value_diagonal;
+  logic        value_last;
+  logic        save_pending;
+  logic [23:0] save_value;
+
+  assign load = do_restore || do_clear;
+  assign value_diagonal = value_index < 5'(P);
+  assign value_last = value_index == 5'(VALUES - 1);
+  assign base_fill = phase == HANDOVER && !base_valid && base_index < 5'(VALUES)
+      && (!do_restore || read_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || handover_start) begin
+      base_valid <= 1'b0;
+      base_index <= 5'd0;
+    end else begin
+      if (base_fill) begin
+        base_valid <= 1'b1;
+        base_index <= base_index + 5'd1;
+      end else if (step == STEP_READ && base_valid && !engine_busy && phase == HANDOVER) begin
+        base_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (base_fill) begin
+      if (do_restore) begin
+        base_value <= {{2{read_field[23]}}, read_field[23:0]};
+      end else if (do_clear && base_index < 5'(P)) begin
+        base_value <= {2'b00, p_init};
+      end else begin
+        base_value <= 26'd0;
+      end
+    end
+  end
+
+  // d + Q limited to 2^23 - 1
+  assign add_sum = add_input + {2'b00, q_noise};
+  assign add_result = ($signed(add_sum) > 26'sd8388607) ? 24'h7F_FFFF : add_sum[23:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || handover_start) begin
+      step <= STEP_READ;
+      value_index <= 5'd0;
+    end else if (phase == HANDOVER) begin
+      case (step)
+        STEP_READ: begin
+          if (base_valid && !engine_busy) begin
+            step <= STEP_SECOND;
+          end
+        end
+        STEP_SECOND: begin
+          if (value_diagonal) begin
+            step <= STEP_ADD;
+          end else if (value_last) begin
+            step <= STEP_FLUSH;
+          end else begin
+            step <= STEP_READ;
+            value_index <= value_index + 5'd1;
+          end
+        end
+        STEP_ADD: begin
+          step <= STEP_WRITE;
+        end
+        STEP_WRITE: begin
+          if (value_last) begin
+            step <= STEP_FLUSH;
+          end else begin
+            step <= STEP_READ;
+            value_index <= value_index + 5'd1;
+          end
+        end
+        STEP_FLUSH: begin
+          if (!do_save || word_index == 4'd8) begin
+            step <= STEP_DONE;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step == STEP_READ) begin
+      current_base <= base_value;
+    end
+    if (step == STEP_SECOND) begin
+      add_input <= load ? current_base : {{2{cov_rdata[23]}}, cov_rdata};
+    end
+    if (step == STEP_ADD) begin
+      write_value <= add_result;
+    end
+  end
+
+  // Engine port
+  assign cov_index = value_index;
+  assign cov_we = phase == HANDOVER
+      && ((step == STEP_WRITE) || (step == STEP_SECOND && !value_diagonal && load));
+  assign cov_wdata = (step == STEP_WRITE) ? write_value : current_base[23:0];
+
+  // Old values of a save, inserted one cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      save_pending <= 1'b0;
+    end else begin
+      save_pending <= phase == HANDOVER && step == STEP_SECOND && do_save;
+    end
+    save_value <= cov_rdata;
+  end
+
+  // ---------------------------------------------------------------
+  // Stream control by phase
+  // ---------------------------------------------------------------
+  always_comb begin
+    read_start = 1'b0;
+    read_start_part = 6'd0;
+    read_wide = 1'b1;
+    read_take = 1'b0;
+    write_start = 1'b0;
+    write_start_word = 4'd0;
+    write_insert = 1'b0;
+    write_field = 36'd0;
+    write_wide = 1'b1;
+    write_flush = 1'b0;
+    write_filler = 1'b0;
+    lb_req = 1'b0;
+    lb_kind = BC_TAP_WRITE;
+    lb_lane = tap_lane;
+    lb_addr = {2'b00, tap_path};
+    lb_word = read_field;
+
+    case (phase)
+      IDLE: begin
+        read_start = take && take_restore;
+      end
+      LOAD_TAPS: begin
+        lb_req = read_ready;
+        read_take = read_ready && lb_grant;
+      end
+      WAIT_HANDOVER: begin
+        read_start = handover_start;
+        read_start_part = COV_PART;
+        write_start = handover_start;
+        write_start_word = MERGE_WORD;
+      end
+      HANDOVER: begin
+        read_wide = 1'b0;
+        read_take = base_fill && do_restore;
+        write_wide = 1'b0;
+        write_insert = save_pending;
+        write_field = {12'd0, save_value};
+        write_flush = do_save && step == STEP_FLUSH && write_fill < 7'd32;
+        write_filler = write_flush && write_fill == 7'd0 && word_index != 4'd8;
+      end
+      WAIT_FRAME: begin
+        write_start = frame_passed || passed_seen;
+      end
+      READBACK: begin
+        lb_req = back_request;
+        lb_kind = BC_REG_READ;
+        lb_lane = back_lane;
+        lb_addr = back_reg;
+        write_insert = lb_answer_valid && back_answers[0];
+        write_field = {lb_answer[17:0], back_real};
+        write_filler = back_answered_all && write_fill == 7'd0 && !word_full;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------
+  // Phase sequence
+  // ---------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      tap_lane <= 3'd0;
+      tap_path <= 3'd0;
+    end else begin
+      case (phase)
+        IDLE: begin
+          tap_lane <= 3'd0;
+          tap_path <= 3'd0;
+          if (take && (take_save || take_restore || take_clear)) begin
+            phase <= take_restore ? LOAD_TAPS : WAIT_HANDOVER;
+          end
+        end
+        LOAD_TAPS: begin
+          if (!counting) begin
+            phase <= IDLE;
+          end else if (read_take) begin
+            if (tap_last) begin
+              phase <= WAIT_HANDOVER;
+            end else if (tap_path == 3'(P - 1)) begin
+              tap_path <= 3'd0;
+              tap_lane <= tap_lane + 3'd1;
+            end else begin
+              tap_path <= tap_path + 3'd1;
+            end
+          end
+        end
+        WAIT_HANDOVER: begin
+          if (!counting) begin
+            phase <= IDLE;
+          end else if (handover_start) begin
+            phase <= HANDOVER;
+          end
+        end
+        HANDOVER: begin
+          if (step == STEP_DONE) begin
+            phase <= do_save ? WAIT_FRAME : IDLE;
+          end
+        end
+        WAIT_FRAME: begin
+          if (!counting) begin
+            phase <= IDLE;
+          end else if (frame_passed || passed_seen) begin
+            phase <= READBACK;
+          end
+        end
+        READBACK: begin
+          if (word_full && word_merge) begin
+            phase <= MERGE_READ;
+          end
+        end
+        MERGE_READ: begin
+          phase <= MERGE_WRITE;
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign read_active = phase == LOAD_TAPS || (phase == HANDOVER && do_restore);
+
+  // Read-back requests, one every other cycle, and their answers in order
+  always_ff @(posedge clk) begin
+    if (!rst_n || phase != READBACK) begin
+      back_lane <= 3'd0;
+      back_reg <= LANE_SHADOW_BASE;
+      back_issued_all <= 1'b0;
+      back_cooldown <= 1'b0;
+      back_answers <= 8'd0;
+    end else begin
+      back_cooldown <= lb_grant;
+      if (lb_grant) begin
+        if (back_reg == SHADOW_LAST) begin
+          back_reg <= LANE_SHADOW_BASE;
+          back_lane <= back_lane + 3'd1;
+          if (back_lane == 3'(NUM_LANES - 1)) begin
+            back_issued_all <= 1'b1;
+          end
+        end else begin
+          back_reg <= back_reg + 5'd1;
+        end
+      end
+      if (lb_answer_valid) begin
+        back_answers <= back_answers + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lb_answer_valid && !back_answers[0]) begin
+      back_real <= lb_answer[17:0];
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // AHB transfers, served while no change is in progress
+  // ---------------------------------------------------------------
+  logic       ahb_read;
+  logic       ahb_write_back;
+  logic       ahb_accept;
+  logic       ahb_sram;
+  logic [5:0] ahb_word_addr;
+  logic [2:0] ahb_part;
+
+  assign ahb_sram = state_addr[3];
+  assign ahb_word_addr = {state_addr[9:6], state_addr[5:4]};
+  assign ahb_part = state_addr[2:0];
+  assign ahb_accept = state_req && phase == IDLE && !take && !ahb_read && !ahb_write_back && !state_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahb_read <= 1'b0;
+      ahb_write_back <= 1'b0;
+      state_ack <= 1'b0;
+    end else begin
+      ahb_read <= ahb_accept;
+      ahb_write_back <= ahb_read && state_write;
+      state_ack <= (ahb_read && !state_write) || ahb_write_back;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahb_read) begin
+      state_rdata <= sram_rdata[ahb_sram][32*ahb_part +: 32];
+    end
+  end
+
+  assign state_err = 1'b0;
+
+  // ---------------------------------------------------------------
+  // SRAM ports: word writes, then the merge, then stream reads, then AHB
+  // ---------------------------------------------------------------
+  logic [255:0] merge_word;
+  logic [255:0] ahb_word;
+  logic [255:0] part_mask;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      part_mask[32*k +: 32] = (ahb_part == 3'(k)) ? 32'hFFFF_FFFF : 32'd0;
+    end
+  end
+
+  assign merge_word = {sram_rdata[MERGE_WORD[0]][255:32*P], word_bits[32*P-1:0]};
+  assign ahb_word = (sram_rdata[ahb_sram] & ~part_mask) | ({8{state_wdata}} & part_mask);
+
+  // Only one SRAM of the pair is written in a cycle, so both take the same data
+  logic [255:0] write_data;
+
+  always_comb begin
+    if (ahb_write_back) begin
+      write_data = ahb_word;
+    end else if (phase == MERGE_WRITE) begin
+      write_data = merge_word;
+    end else begin
+      write_data = word_bits;
+    end
+  end
+
+  always_comb begin
+    read_port_free = 1'b1;
+    for (int b = 0; b < 2; b++) begin
+      sram_ce[b] = 1'b0;
+      sram_we[b] = 1'b0;
+      sram_addr[b] = {set_restore, read_part[5:4]};
+      sram_wdata[b] = write_data;
+    end
+
+    if (ahb_read || ahb_write_back) begin
+      read_port_free = 1'b0;
+    end
+
+    if (word_write) begin
+      sram_ce[word_index[0]] = 1'b1;
+      sram_we[word_index[0]] = 1'b1;
+      sram_addr[word_index[0]] = {set_save, word_index[2:1]};
+      if (word_index[0] == read_part[3]) begin
+        read_port_free = 1'b0;
+      end
+    end else if (phase == MERGE_READ || phase == MERGE_WRITE) begin
+      sram_ce[MERGE_WORD[0]] = 1'b1;
+      sram_we[MERGE_WORD[0]] = phase == MERGE_WRITE;
+      sram_addr[MERGE_WORD[0]] = {set_save, MERGE_WORD[2:1]};
+    end
+
+    if (read_fetch) begin
+      sram_ce[read_part[3]] = 1'b1;
+    end
+
+    if (ahb_accept) begin
+      sram_ce[ahb_sram] = 1'b1;
+      sram_addr[ahb_sram] = ahb_word_addr;
+    end else if (ahb_write_back) begin
+      sram_ce[ahb_sram] = 1'b1;
+      sram_we[ahb_sram] = 1'b1;
+      sram_addr[ahb_sram] = ahb_word_addr;
+    end
+  end
+
+endmodule
