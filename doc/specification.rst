@@ -275,8 +275,10 @@ Peak search
 ~~~~~~~~~~~
 
 The magnitude of a sum is ``max(|I|, |Q|) + (min(|I|, |Q|) >> 1)`` with ``|-2^31|`` taken as
-2^31 - 1. Lag L of candidate c is a local maximum when its magnitude is at least that of lags L - 1
-and L + 1 of the same candidate, where lags -1 and 64 count as zero. For each candidate the search
+2^31 - 1. Lag L of candidate c is a local maximum when its magnitude is at least that of lag L - 1
+and larger than that of lag L + 1 of the same candidate, where lags -1 and 64 count as zero. A path
+half way between two lags, which gives them equal magnitudes, thus takes one place, at the later
+lag. For each candidate the search
 keeps the P largest local maxima, a lower lag first among equal magnitudes. A candidate with fewer
 than P local maxima fills its list with entries of lag 0 and magnitude 0. The candidate whose
 largest is greatest, the lower index among equals, is reported in ``DET_CAND`` and ``DET_PATH``, and

@@ -1,6 +1,8 @@
 // Canceller constants
 package ric_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // tracked paths per antenna, 3 to 5
   localparam int NUM_PATHS = 4;
 
@@ -35,5 +37,7 @@ package ric_pkg;
   localparam logic [4:0] LANE_MON_RESID = 5'd3;
   localparam logic [4:0] LANE_SHADOW_BASE = 5'd8;
   localparam logic [4:0] LANE_TAP_BASE = 5'd20;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

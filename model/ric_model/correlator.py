@@ -117,7 +117,7 @@ class Detection:
 def peak_search(sums, num_paths):
     """Rank local maxima per candidate and report the strongest candidate.
 
-    A lag is a local maximum when its magnitude is at least that of lags L - 1 and L + 1
+    A lag is a local maximum when its magnitude is at least that of lag L - 1 and larger than that of lag L + 1
     (lags -1 and 64 count as zero). Each candidate keeps its num_paths largest, a lower
     lag first among equals. The reported candidate has the greatest largest maximum, the
     lower index among equals. A candidate with fewer local maxima than num_paths is
@@ -130,7 +130,7 @@ def peak_search(sums, num_paths):
         for lag, value in enumerate(row):
             left = row[lag - 1] if lag > 0 else 0
             right = row[lag + 1] if lag < NUM_LAGS - 1 else 0
-            if value >= left and value >= right:
+            if value >= left and value > right:
                 maxima.append((lag, value))
         maxima.sort(key=lambda entry: (-entry[1], entry[0]))
         kept = maxima[:num_paths]

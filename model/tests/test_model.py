@@ -334,7 +334,7 @@ def peak_search_rules():
     expect(rm.magnitude((3, -8)), 9, "8 + 3 >> 1")
     expect(rm.magnitude((-7, -7)), 10, "7 + 7 >> 1")
 
-    # plateau at lags 5 and 6 holds two places; lags -1 and 64 count as zero
+    # plateau at lags 5 and 6 holds one place, at lag 6; lags -1 and 64 count as zero
     sums = sums_from_magnitudes({
         0: {5: 100, 6: 100, 20: 90, 40: 100},
         3: {0: 100, 63: 50},
@@ -343,8 +343,8 @@ def peak_search_rules():
     })
     detection = rm.peak_search(sums, 3)
     expect(detection.candidate, 0, "lower index among equal candidates")
-    expect(detection.paths, [(5, 100), (6, 100), (40, 100)], "lower lag first among equals")
-    expect(detection.per_candidate[3], [(0, 100), (63, 50), (2, 0)], "edge lags, then zero maxima")
+    expect(detection.paths, [(6, 100), (40, 100), (20, 90)], "one place for a plateau, lower lag first among equals")
+    expect(detection.per_candidate[3], [(0, 100), (63, 50), (0, 0)], "edge lags, then padding")
     sums[2][33] = (-101, 0)
     expect(rm.peak_search(sums, 3).candidate, 2, "strongest candidate")
 

@@ -15,6 +15,7 @@ module ric_correlator
   // detection results
   output logic                    detect_done,
   output logic [2:0]              det_cand,
+  output logic [15:0]             det_frame,
   output logic [NUM_PATHS*38-1:0] det_paths,
   output logic [6:0]              hist_ptr,
 
@@ -129,6 +130,8 @@ module ric_correlator
   always_ff @(posedge frame_clk) begin
     end_frame_count <= frame_count;
   end
+
+  assign det_frame = end_frame_count;
 
   // Read one candidate word a slot, 4 cycles after the feed and every 8
   // cycles from there. Step 0 reads the new head word when the index starts

@@ -209,7 +209,8 @@ module ric_peak_search
       held_rising[c] <= mag_start | (magnitude[c] >= held_mag[c]);
     end
 
-    assign peak[c] = held_valid & held_rising[c] & ~(mag_valid & (magnitude[c] > held_mag[c]));
+    // Require a strict drop to lag L + 1, so that two equal neighbours count once
+    assign peak[c] = held_valid & held_rising[c] & (mag_valid ? (held_mag[c] > magnitude[c]) : (held_mag[c] != '0));
 
     always_ff @(posedge insert_clk) begin
       insert_mag[c] <= held_mag[c];

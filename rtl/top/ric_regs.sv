@@ -42,6 +42,7 @@ module ric_regs
   input  logic                    counting,
   input  logic                    active_bank,
   input  logic [2:0]              det_cand,
+  input  logic [15:0]             det_frame_count,
   input  logic [NUM_PATHS*38-1:0] det_paths,
   input  logic [6:0]              hist_ptr,
   input  logic [15:0]             frame_count,
@@ -477,7 +478,7 @@ module ric_regs
     if (!rst_n) begin
       det_frame <= 16'd0;
     end else begin
-      det_frame <= frame_count;
+      det_frame <= det_frame_count;
     end
   end
 

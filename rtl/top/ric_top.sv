@@ -222,6 +222,7 @@ module ric_top
   logic                    counting;
   logic                    active_bank;
   logic [2:0]              det_cand;
+  logic [15:0]             det_frame;
   logic [P*38-1:0]         det_paths;
   logic [6:0]              hist_ptr;
   logic [15:0]             frame_count;
@@ -296,6 +297,7 @@ module ric_top
     .counting       (counting),
     .active_bank    (active_bank),
     .det_cand       (det_cand),
+    .det_frame_count (det_frame),
     .det_paths      (det_paths),
     .hist_ptr       (hist_ptr),
     .frame_count    (frame_count),
@@ -499,6 +501,7 @@ module ric_top
     .frame_count (frame_count),
     .detect_done (detect_done),
     .det_cand    (det_cand),
+    .det_frame   (det_frame),
     .det_paths   (det_paths),
     .hist_ptr    (hist_ptr),
     .cand_req    (cand_req),
