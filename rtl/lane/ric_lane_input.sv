@@ -1,0 +1,89 @@
+// Lane input stage
+module ric_lane_input
+  import ric_pkg::*;
+(
+  input  logic        clk_rif,
+  input  logic        rst_rif_n,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [31:0] ant_in_iq,
+  input  logic        ant_in_valid,
+  output logic [2:0]  slot,
+  output logic [31:0] sample,
+  output logic        sample_valid
+);
+
+  // capture the antenna sample
+  logic [31:0] capture_iq;
+  logic        capture_valid;
+  logic        rif_toggle;
+
+  always_ff @(posedge clk_rif) begin
+    capture_iq <= ant_in_iq;
+  end
+
+  always_ff @(posedge clk_rif) begin
+    if (!rst_rif_n) begin
+      capture_valid <= 1'b0;
+      rif_toggle <= 1'b0;
+    end else begin
+      capture_valid <= ant_in_valid;
+      rif_toggle <= ~rif_toggle;
+    end
+  end
+
+  // find the last cycle of each slot from the toggle
+  logic toggle_sampled;
+  logic toggle_last;
+  logic slot_end;
+
+  always_ff @(posedge clk) begin
+    toggle_sampled <= rif_toggle;
+    toggle_last <= toggle_sampled;
+  end
+
+  assign slot_end = toggle_sampled ^ toggle_last;
+
+  // The slot counter has no reset and stays locked to the toggle through a
+  // core reset, so that the first slot after the release is already aligned.
+  logic [2:0] slot_q;
+
+  always_ff @(posedge clk) begin
+    if (slot_end) begin
+      slot_q <= 3'd0;
+    end else begin
+      slot_q <= slot_q + 3'd1;
+    end
+  end
+
+  assign slot = slot_q;
+
+  // Move the sample to the core at the start of slot cycle 0, zero when
+  // invalid and while in reset. The toggle also triggers the load, so that the
+  // first sample after power-up is taken before the counter has locked.
+  logic load;
+  logic sample_clk;
+
+  assign load = slot_end || slot_q == 3'd7;
+
+  ric_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample <= (capture_valid && rst_n) ? capture_iq : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+    end else if (load) begin
+      sample_valid <= capture_valid;
+    end
+  end
+
+endmodule
