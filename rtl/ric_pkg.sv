@@ -4,7 +4,7 @@ package ric_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // tracked paths per antenna, 3 to 5
-  localparam int NUM_PATHS = 4;
+  localparam int NUM_PATHS = 3;
 
   localparam int NUM_LANES = 8;
   localparam int NUM_CANDIDATES = 8;
