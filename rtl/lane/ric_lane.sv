@@ -66,11 +66,18 @@ module ric_lane
   logic [31:0]                       mon_input;
   logic [31:0]                       mon_resid;
 
+  // Register the core reset at the pin, like every other input
+  logic core_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    core_rst_n <= rst_core_n;
+  end
+
   ric_lane_input u_input (
     .clk_rif      (clk_rif),
     .rst_rif_n    (rst_rif_n),
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .ant_in_iq    (ant_in_iq),
     .ant_in_valid (ant_in_valid),
@@ -81,7 +88,7 @@ module ric_lane
 
   ric_lane_receiver u_receiver (
     .clk                (clk_core),
-    .rst_n              (rst_core_n),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .slot               (slot),
     .bc_slot            (bc_slot),
@@ -114,7 +121,7 @@ module ric_lane
 
   ric_lane_replica u_replica (
     .clk             (clk_core),
-    .rst_n           (rst_core_n),
+    .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .slot            (slot),
     .regressor_valid (regressor_valid),
@@ -127,7 +134,7 @@ module ric_lane
 
   ric_lane_subtract u_subtract (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .slot           (slot),
     .sample         (sample),
@@ -141,7 +148,7 @@ module ric_lane
 
   ric_lane_tap_update u_tap_update (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .slot         (slot),
     .observation  (sample_observation),
@@ -156,7 +163,7 @@ module ric_lane
 
   ric_lane_taps u_taps (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .tap_write    (tap_write),
     .tap_value    (tap_value),
@@ -170,7 +177,7 @@ module ric_lane
 
   ric_lane_monitor u_monitor (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .slot      (slot),
     .sample    (sample),
@@ -184,7 +191,7 @@ module ric_lane
 
   ric_lane_feed u_feed (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .slot           (slot),
     .observation    (sample_observation),

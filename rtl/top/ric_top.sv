@@ -104,10 +104,11 @@ module ric_top
     .clk_out     (hclk_int)
   );
 
-  // Reset synchronizers; the lanes get the core reset three registers later
+  // Reset synchronizers; the lanes get the core reset three registers later,
+  // the last of them at the lane's pin
   logic       core_rst_n;
   logic [7:0] rif_rst_n;
-  logic [1:0] lane_rst_pipe;
+  logic       lane_rst_pipe;
   logic [7:0] lane_rst_n;
 
   ric_reset_sync u_core_reset_sync (
@@ -132,8 +133,8 @@ module ric_top
   end
 
   always_ff @(posedge clk_core_int) begin
-    lane_rst_pipe <= {lane_rst_pipe[0], core_rst_n};
-    lane_rst_n <= {NUM_LANES{lane_rst_pipe[1]}};
+    lane_rst_pipe <= core_rst_n;
+    lane_rst_n <= {NUM_LANES{lane_rst_pipe}};
   end
 
   // AHB slave and bridge
