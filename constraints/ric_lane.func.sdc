@@ -1,0 +1,67 @@
+# Lane constraints, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# clk_core
+create_clock -name clk_core -period 1017.25 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# clk_rif, one eighth of clk_core with coinciding edges
+create_clock -name clk_rif -period 8138 [get_ports clk_rif]
+set_clock_uncertainty -setup 200 [get_clocks clk_rif]
+set_clock_uncertainty -hold 8 [get_clocks clk_rif]
+
+# Hold the scan controls at 0. This mode is the functional one, in which the
+# flip-flops take D and every clock gate follows its functional enable.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Derate 5% for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets
+#
+# Every lane pin is registered on both sides, so each budget is one hop of the
+# top split between the two levels, counted from the mean clock arrival.
+#
+# Lane bus and core reset (clk_core). The top launches bc_ and rst_core_n from
+# its east-region registers, which sit beside the middle of the lane stack, and
+# captures ret_ there. The hop has 1017.25 - 30 = 987 ps. The top keeps 500 ps
+# for the register's clock-to-output (about 60 ps at the slow corner with the
+# derate) and up to half the stack of buffered wire (about 160 um, 300 ps),
+# with margin. The lane keeps 487 ps for its pin buffer and the setup of its pin
+# register, or for clock-to-output and output buffer on ret_. The minimum input
+# delay is the clock-to-output of the top register at the fast corner (20 ps);
+# the minimum output delay assumes no wire at all.
+#
+# Antenna ports (clk_rif). The top's budgets (3700/400 ps in, 3300 ps out) grow
+# by the top's own share: 100 ps for the port buffer and the west column up to
+# the lane's west pins, and 150 ps across the east region from the lane's east
+# edge to the die's east pins.
+#
+# rif reset (clk_rif). Launched by the top's rif reset synchronizer in the west
+# column, beside the lane's west edge: 1000 ps of the 8138 ps period.
+#
+# Scan ports. They are static in this mode. They are timed on clk_core with the
+# lane bus budget so that every scan input endpoint stays constrained.
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -max 500 [get_ports {bc_* rst_core_n scan_in*}]
+set_input_delay {*}$core_outside -min 20 [get_ports {bc_* rst_core_n scan_in*}]
+set_output_delay {*}$core_outside -max 500 [get_ports {ret_* scan_out*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {ret_* scan_out*}]
+
+set rif_outside [at_mean_arrival clk_rif]
+set_input_delay {*}$rif_outside -max 3800 [get_ports ant_in_*]
+set_input_delay {*}$rif_outside -min 400 [get_ports ant_in_*]
+set_input_delay {*}$rif_outside -max 1000 [get_ports rst_rif_n]
+set_input_delay {*}$rif_outside -min 20 [get_ports rst_rif_n]
+set_output_delay {*}$rif_outside -max 3450 [get_ports ant_out_*]
+set_output_delay {*}$rif_outside -min 0 [get_ports ant_out_*]

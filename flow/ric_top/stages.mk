@@ -1,0 +1,34 @@
+# Top stage settings
+
+# Floorplan
+#
+# The die is 1.4 times as tall as wide. Its area is the lanes' footprints plus
+# the top's own cells and SRAMs at the utilization target; the own cell area
+# is counted with its scan twins and a share for tree and repair.
+export TOP_UTILIZATION = 0.52
+export TOP_GROWTH = 0.12
+export TOP_ASPECT = 1.4
+export LANE_GAP = 2.16
+export WEST_COLUMN = 10.8
+export MACRO_HALO = 4.32
+export EAST_LOGIC_WIDTH = 15
+export CORRELATOR_BAND = 20
+export CORRELATOR_CHANNEL = 10.8
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+#
+# Setup repair after placement did not finish a first pass in 25 minutes at
+# 120,000 cells and 1,118 failing endpoints, so the top is repaired after the
+# tree instead, and its placement figures are before repair.
+export PLACE_DENSITY = 0.60
+export PLACE_REPAIR_TIMING = 0
+
+# Scan chains, clock:index, three on clk_core and one on hclk
+export SCAN_CHAINS = clk_core:32 clk_core:33 clk_core:34 hclk:35
+
+# Flip-flops that stay out of the chains: the synchronizers
+export SCAN_EXCLUDE = *_sync/*

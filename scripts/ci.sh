@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+status=0
+
+# Start the function checks of both levels beside the flow
+echo "starting sign-off function checks (lock, design, bench, mutants)"
+signoff run signoff/ric_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function -j 3 \
+  > build/ci/lane_function.log 2>&1 &
+lane_function=$!
+signoff run signoff/ric_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function -j 4 \
+  > build/ci/top_function.log 2>&1 &
+top_function=$!
+
+# Check the reference model
+echo "running the reference model's tests"
+python3 model/tests/test_model.py > build/ci/model.log 2>&1 || { echo "FAIL model tests"; status=1; }
+tail -n 1 build/ci/model.log
+
+# Take the lane through placement and hold it to the flow and floorplan checks
+for target in check-lane-flow test-check-flow check-lane-floorplan test-check-floorplan early-lane top-synth early-top; do
+  echo "make $target"
+  if ! make --no-print-directory "$target" > "build/ci/$target.log" 2>&1; then
+    echo "FAIL make $target"
+    tail -n 30 "build/ci/$target.log"
+    status=1
+  else
+    grep -E "^(PASS|FAIL|SIGNOFF) " "build/ci/$target.log" | tail -n 12
+  fi
+done
+
+# Collect the function checks
+for job in lane top; do
+  pid_var="${job}_function"
+  if ! wait "${!pid_var}"; then
+    echo "FAIL sign-off function checks of ric_$job"
+    status=1
+  fi
+  grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" "build/ci/${job}_function.log"
+done
+
+if [ "$status" -eq 0 ]; then
+  echo "CI PASS"
+else
+  echo "CI FAIL"
+fi
+exit "$status"
