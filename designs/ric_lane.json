@@ -54,7 +54,9 @@
     "seconds": 20,
     "plusargs": [
       "+test=datapath",
-      "+test=control"
+      "+test=control",
+      "+test=datapath +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=control +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/specification.rst",

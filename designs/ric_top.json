@@ -92,7 +92,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -126,7 +126,8 @@
     "plusargs": [
       "+test=workload",
       "+test=frame",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

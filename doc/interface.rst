@@ -319,7 +319,8 @@ retries when it changed.
 AHB-Lite slave
 --------------
 
-The slave answers 32-bit transfers (``hsize`` = 2) at word-aligned addresses. A transfer of another
+The slave answers 32-bit transfers (``hsize`` = 2) at word-aligned addresses. While ``hresetn`` is
+low, ``hreadyout`` is high and ``hresp`` is OKAY, as AHB-Lite requires. A transfer of another
 size, at an unaligned or unmapped address, a write to a read-only region, and any transfer while
 either half of the bridge is in reset, gets a two-cycle ERROR response. IDLE and BUSY transfers get
 a zero-wait OKAY. Every other transfer waits (``hreadyout`` low) while the bridge passes it to

@@ -141,6 +141,11 @@ module ric_lane_tb;
       $display("BENCH FAIL vectors were generated for %0d paths, the design has %0d", info[0], P);
       $finish;
     end
+    // Clear the memories first, so that a random start leaves no slot marked beyond the file
+    for (int i = 0; i < MAX_SLOTS; i++) begin
+      stim[i] = '0;
+      expect_mem[i] = '0;
+    end
     $readmemh({"tests/cases/lane_", test_name, "_stim.hex"}, stim);
     $readmemh({"tests/cases/lane_", test_name, "_expect.hex"}, expect_mem);
     while (slot_count < MAX_SLOTS && stim[slot_count][37] === 1'b1) begin

@@ -17,6 +17,7 @@ module ric_top_tb;
   localparam real HCLK_LOW_NS = 1.255;
   localparam real HCLK_START_NS = 0.3137;
   localparam real DRIVE_NS = 0.2;
+  localparam real SCAN_HALF_NS = 5.0;
 
   // plan word indices, as tests/cases/make_vectors.py writes them
   localparam int PLAN_P = 0;
@@ -45,9 +46,11 @@ module ric_top_tb;
   localparam int PLAN_DELAYS_B = 215;
   localparam int PLAN_GAIN_BASE = 220;
   localparam int PLAN_POWER_LANES = 222;
+  localparam int PLAN_ANTENNA_SECOND = 223;
   localparam int PLAN_TAP_CHECK = 224;
   localparam int PLAN_RECORD_A = 256;
   localparam int PLAN_RECORD_W = 384;
+  localparam int PLAN_DET_SECOND = 448;
   localparam int PLAN_WORDS = 512;
 
   // register map
@@ -87,7 +90,9 @@ module ric_top_tb;
   logic clk_core = 1'b0;
   logic [LANES-1:0] clk_rif = '0;
   logic hclk = 1'b0;
-  logic scan_clk = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_clk;
+  logic hclk_port;
   int core_edge = -1;
   int rif_edge = -1;
   int hclk_edge = -1;
@@ -96,7 +101,8 @@ module ric_top_tb;
   // Generate clk_core and the eight clk_rif at 1:8 from one process, so their edges coincide
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
+    scan_mode = 1'($test$plusargs("test=scan"));
+    while (!scan_mode) begin
       #(period_ns / 2.0);
       core_edge = core_edge + 1;
       if (core_edge % 8 == 0) begin
@@ -112,9 +118,19 @@ module ric_top_tb;
     end
   end
 
-  // Generate hclk with its own phase
+  // Generate hclk with its own phase. In the scan run the same generator makes scan_clk at 100 MHz,
+  // and every other clock port stays low.
   initial begin
     #(HCLK_START_NS);
+    if ($test$plusargs("test=scan")) begin
+      forever begin
+        hclk_edge = hclk_edge + 1;
+        hclk = 1'b1;
+        #(SCAN_HALF_NS);
+        hclk = 1'b0;
+        #(SCAN_HALF_NS);
+      end
+    end
     forever begin
       hclk_edge = hclk_edge + 1;
       hclk = 1'b1;
@@ -123,6 +139,9 @@ module ric_top_tb;
       #(HCLK_LOW_NS);
     end
   end
+
+  assign scan_clk = scan_mode & hclk;
+  assign hclk_port = !scan_mode & hclk;
 
   // ---------------------------------------------------------------------------
   // Device under test
@@ -194,7 +213,7 @@ module ric_top_tb;
     .ant_out6_valid (ant_out_valid[6]),
     .ant_out7_valid (ant_out_valid[7]),
     .frame_strobe   (frame_strobe),
-    .hclk           (hclk),
+    .hclk           (hclk_port),
     .hresetn        (hresetn),
     .hsel           (hsel),
     .haddr          (haddr),
@@ -209,7 +228,7 @@ module ric_top_tb;
     .hreadyout      (hreadyout),
     .hresp          (hresp),
     .irq            (irq),
-    .test_mode      (1'b0),
+    .test_mode      (scan_mode),
     .scan_clk       (scan_clk),
     .scan_en        (1'b0),
     .scan_in        (36'h0),
@@ -249,7 +268,7 @@ module ric_top_tb;
     real limit_us;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("reports=%d", max_reports));
-    limit_us = test_name == "frame" ? 300.0 : (test_name == "resets" ? 60.0 : 220.0);
+    limit_us = test_name == "frame" ? 300.0 : (test_name == "resets" || test_name == "scan" ? 60.0 : 220.0);
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog expired after %0.1f us in run %s", limit_us, test_name);
     $finish;
@@ -468,6 +487,13 @@ module ric_top_tb;
     return (value ^ word) * 32'h01000193;
   endfunction
 
+  // Power of every residual, for the monitor check
+  longint resid_power [LANES][PERIOD];
+
+  function automatic longint square_sum(input logic [31:0] iq);
+    return longint'($signed(iq[15:0])) ** 2 + longint'($signed(iq[31:16])) ** 2;
+  endfunction
+
   // Capture every residual three rif edges after its input, like the downstream register
   always @(posedge clk_rif[0]) begin
     int sample;
@@ -488,6 +514,9 @@ module ric_top_tb;
     for (int k = 0; k < LANES; k++) begin
       got = {ant_out_valid[k], ant_out_iq[k]};
       captured[k][(sample + RING) % RING] = got;
+      if (n >= 0) begin
+        resid_power[k][n % PERIOD] = square_sum(got[31:0]);
+      end
       if (xcheck && $isunknown(got)) begin
         fail($sformatf("antenna %0d residual is unknown", k));
       end else if (sample >= zero_from[k] && sample < zero_to[k]) begin
@@ -597,6 +626,20 @@ module ric_top_tb;
     s_resp <= hresp;
     s_rdata <= hrdata;
     s_hresetn <= hresetn;
+  end
+
+  // Check that hreadyout is high after an hclk edge that saw hresetn low, as AHB-Lite requires of a
+  // slave in reset
+  bit hreset_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    hreset_seen = !hresetn;
+  end
+
+  always @(negedge hclk) begin
+    if (hreset_seen && hreadyout !== 1'b1) begin
+      fail("hreadyout is low while hresetn is asserted");
+    end
   end
 
   bit op_write [32];
@@ -920,23 +963,28 @@ module ric_top_tb;
     end
   endtask
 
-  task automatic check_detection(input string finding);
+  task automatic check_detection(input string finding, input int base = PLAN_DET);
     logic [31:0] data;
+    int entry;
     poll_status(0, 80, "detection done");
     note($sformatf("%s: detection done", finding));
-    read_expect(REG_DET_CAND, plan[PLAN_DET], {finding, " DET_CAND"});
+    read_expect(REG_DET_CAND, plan[base], {finding, " DET_CAND"});
     for (int p = 0; p < P; p++) begin
-      read_expect(REG_DET_PATH + 16'(4 * p), plan[PLAN_DET + 1 + p], $sformatf("%s DET_PATH%0d", finding, p));
+      read_expect(REG_DET_PATH + 16'(4 * p), plan[base + 1 + p], $sformatf("%s DET_PATH%0d", finding, p));
     end
-    read_expect(REG_HIST_PTR, plan[PLAN_HIST_PTR], {finding, " HIST_PTR"});
+    read_expect(REG_HIST_PTR, plan[base + PLAN_HIST_PTR - PLAN_DET], {finding, " HIST_PTR"});
+
+    // the entries end at HIST_PTR
     for (int r = 0; r < P; r++) begin
-      read_expect(HISTORY_BASE + 16'(8 * r), plan[PLAN_HIST + 2 * r], $sformatf("%s history entry %0d low", finding, r));
-      read_expect(HISTORY_BASE + 16'(8 * r + 4), plan[PLAN_HIST + 2 * r + 1],
-                  $sformatf("%s history entry %0d high", finding, r));
+      entry = (int'(plan[base + PLAN_HIST_PTR - PLAN_DET]) - P + r + 128) % 128;
+      read_expect(HISTORY_BASE + 16'(8 * entry), plan[base + PLAN_HIST - PLAN_DET + 2 * r],
+                  $sformatf("%s history entry %0d low", finding, entry));
+      read_expect(HISTORY_BASE + 16'(8 * entry + 4), plan[base + PLAN_HIST - PLAN_DET + 2 * r + 1],
+                  $sformatf("%s history entry %0d high", finding, entry));
     end
     ahb_read(REG_DET_CAND, data);
-    note($sformatf("%s: candidate %0d, lags %0d %0d %0d", finding, data[2:0], plan[PLAN_DET + 1][5:0],
-                   plan[PLAN_DET + 2][5:0], plan[PLAN_DET + 3][5:0]));
+    note($sformatf("%s: candidate %0d, lags %0d %0d %0d", finding, data[2:0], plan[base + 1][5:0],
+                   plan[base + 2][5:0], plan[base + 3][5:0]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1019,6 +1067,7 @@ module ric_top_tb;
     int expected_updates;
     real per_update;
     real per_sample;
+    logic [LANES-1:0] gap_lanes;
     load_vectors();
     bring_up();
     check_candidate_parts();
@@ -1069,6 +1118,17 @@ module ric_top_tb;
                      largest));
     end
 
+    // Point CORR_CTRL at other antennas in mid-period, the last one for the next period. It is read
+    // only at period starts, so this detection must not change.
+    if (rif_edge - origin > 5600) begin
+      fail("workload: the CORR_CTRL change comes too late in the period");
+    end
+    wait_sample(5600);
+    ahb_write(REG_CORR_CTRL, 32'h1 | ((plan[PLAN_ANTENNA] + 3) % 8) << 4);
+    wait_sample(6400);
+    ahb_write(REG_CORR_CTRL, 32'h1 | plan[PLAN_ANTENNA_SECOND] << 4);
+    read_expect(REG_CORR_CTRL, 32'h1 | plan[PLAN_ANTENNA_SECOND] << 4, "workload: CORR_CTRL changed in mid-period");
+
     // detection at the start of frame 1, where the change is taken
     wait_sample(frame_length + 100);
     check_detection("R1 workload");
@@ -1098,17 +1158,24 @@ module ric_top_tb;
     if (int'(data) < expected_updates - 3 || int'(data) > expected_updates + 1) begin
       fail($sformatf("GAIN_UPDATES %0d, the model counts about %0d", data, expected_updates));
     end
+    check_monitor("R2 workload");
     wait_sample(2 * frame_length - 1024);
     power_enable = 1'b1;
     wait_sample(2 * frame_length);
     power_enable = 1'b0;
     rate_enable = 1'b0;
     wait_sample(2 * frame_length + 64);
+    check_detection("R1 workload: second antenna", PLAN_DET_SECOND);
+    // an antenna with a gap in its samples gives no rate
+    gap_lanes = '0;
+    for (int g = 0; g < int'(plan[PLAN_GAPS]); g++) begin
+      gap_lanes |= plan[PLAN_GAP + 4 * g][LANES-1:0];
+    end
     per_sample = 0.0;
     for (int k = 0; k < LANES; k++) begin
       if (rate_count[k] < 2) begin
         fail($sformatf("antenna %0d gave %0d valid residuals while tracking", k, rate_count[k]));
-      end else if (real'(rate_last[k] - rate_first[k]) / (rate_count[k] - 1) > per_sample) begin
+      end else if (!gap_lanes[k] && real'(rate_last[k] - rate_first[k]) / (rate_count[k] - 1) > per_sample) begin
         per_sample = real'(rate_last[k] - rate_first[k]) / (rate_count[k] - 1);
       end
     end
@@ -1118,6 +1185,71 @@ module ric_top_tb;
     if (power_out * 100.0 > power_in) begin
       fail("R2 workload: the residual is less than 20 dB below the input after a period of tracking");
     end
+  endtask
+
+  // Read MON_INPUT and MON_RESID of every lane, bracketed by MON_COUNT, and compare them with the sums
+  // over a window of 2^W samples that ends between the start of the reads and their end (W at its
+  // reset value 10). The window start is not known to the sample, so every end in that span is tried.
+  task automatic check_monitor(input string finding);
+    localparam int W = 10;
+    int first;
+    int last;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] input_mean;
+    logic [31:0] resid_mean;
+    longint input_sum;
+    longint resid_sum;
+    bit input_found;
+    bit resid_found;
+    int index;
+    for (int k = 0; k < LANES; k++) begin
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        first = rif_edge - origin;
+        ahb_read(lane_reg(k, 1), count_before);
+        ahb_read(lane_reg(k, 2), input_mean);
+        ahb_read(lane_reg(k, 3), resid_mean);
+        ahb_read(lane_reg(k, 1), count_after);
+        last = rif_edge - origin;
+        if (count_before == count_after) begin
+          break;
+        end
+      end
+      wait_sample(last + 8);
+      checked_reads += 2;
+      if (count_before != count_after || count_before == 0) begin
+        fail($sformatf("%s: lane %0d MON_COUNT %0d then %0d", finding, k, count_before, count_after));
+        continue;
+      end
+      input_sum = 0;
+      resid_sum = 0;
+      for (int n = first - 1100 - (1 << W) + 1; n <= first - 1100; n++) begin
+        index = n % PERIOD;
+        input_sum += valid_mem[k][index] ? square_sum(y_mem[k][index]) : 0;
+        resid_sum += resid_power[k][index];
+      end
+      input_found = 1'b0;
+      resid_found = 1'b0;
+      for (int n = first - 1100; n <= last; n++) begin
+        input_found |= input_mean == 32'(input_sum >>> W);
+        resid_found |= resid_mean == 32'(resid_sum >>> W);
+        index = (n + 1) % PERIOD;
+        input_sum += valid_mem[k][index] ? square_sum(y_mem[k][index]) : 0;
+        resid_sum += resid_power[k][index];
+        index = (n + 1 - (1 << W)) % PERIOD;
+        input_sum -= valid_mem[k][index] ? square_sum(y_mem[k][index]) : 0;
+        resid_sum -= resid_power[k][index];
+      end
+      if (!input_found) begin
+        fail($sformatf("%s: lane %0d MON_INPUT %0d is the mean of no window of %0d input samples", finding, k,
+                       input_mean, 1 << W));
+      end
+      if (!resid_found) begin
+        fail($sformatf("%s: lane %0d MON_RESID %0d is the mean of no window of %0d residuals", finding, k,
+                       resid_mean, 1 << W));
+      end
+    end
+    note($sformatf("%s: MON_INPUT and MON_RESID of every lane match a window of the traffic", finding));
   endtask
 
   // Candidate words written in parts and interleaved, then cleared again (R7)
@@ -1150,6 +1282,8 @@ module ric_top_tb;
     configure();
     ahb_write(REG_IRQ_EN, 32'h6);
     write_delays(PLAN_DELAYS_A);
+    ahb_write(REG_CORR_CTRL, 32'h1 | plan[PLAN_ANTENNA] << 4);
+    write_candidates();
 
     // a record written in parts, interleaved with another set, odd words first
     for (int i = 1; i < 64; i += 2) begin
@@ -1198,6 +1332,7 @@ module ric_top_tb;
     if (irq !== 1'b0) begin
       fail("R5 frame: irq high with no enabled status bit set");
     end
+    check_detection("R6 frame: detection on the antenna with invalid samples");
     ahb_write(REG_STATUS, 32'h8);
     bus_shared = 1'b1;
     fork
@@ -1525,6 +1660,33 @@ module ric_top_tb;
     read_expect(REG_P_INIT, 32'h0000_3000 + 32'(cycles), "R3 resets: P_INIT long after hresetn");
   endtask
 
+  // test_mode high with scan_clk alone toggling: every register must then run from scan_clk, so
+  // register accesses to the top and to the lanes work
+  task automatic run_scan();
+    int attempts;
+    note("scan: test_mode high, scan_clk at 100 MHz, the other clock ports low");
+    rst_core_n = 1'b0;
+    rst_rif_n = '0;
+    hresetn = 1'b0;
+    repeat (8) begin
+      @(posedge hclk);
+    end
+    #(DRIVE_NS);
+    {rst_core_n, rst_rif_n, hresetn} = '1;
+    wait_ahb_ready(attempts);
+    note($sformatf("scan: ID read after %0d attempts", attempts));
+    read_expect(REG_R_NOISE, 32'h10, "scan: R_NOISE reset value");
+    ahb_write(REG_R_NOISE, 32'h0000_0ABC);
+    read_expect(REG_R_NOISE, 32'h0000_0ABC, "scan: R_NOISE written and read back");
+    for (int k = 0; k < LANES; k++) begin
+      read_expect(lane_reg(k, 0), 32'h0000_0A02, $sformatf("scan: lane %0d LANE_CTRL reset value", k));
+      ahb_write(lane_reg(k, 0), 32'((4 + k) << 8 | (k & 3)));
+    end
+    for (int k = 0; k < LANES; k++) begin
+      read_expect(lane_reg(k, 0), 32'((4 + k) << 8 | (k & 3)), $sformatf("scan: lane %0d LANE_CTRL read back", k));
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     bit error;
@@ -1604,6 +1766,8 @@ module ric_top_tb;
       run_frame();
     end else if (test_name == "resets") begin
       run_resets();
+    end else if (test_name == "scan") begin
+      run_scan();
     end else begin
       fail({"unknown run ", test_name});
     end

@@ -21,13 +21,15 @@ LANE_SOURCES := rtl/ric_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*
 TOP_SOURCES := $(LANE_SOURCES) $(wildcard rtl/top/*.sv)
 
 LANE_RUNS := datapath control
-TOP_RUNS := workload frame resets
+TOP_RUNS := workload frame resets scan
 
-# The resets run starts from random register and memory contents
+# The resets run starts from random register and memory contents, and so do the lane's random runs
 TOP_ARGS_resets := +verilator+rand+reset+2 +verilator+seed+5
+LANE_RANDOM_ARGS_datapath := +verilator+rand+reset+2 +verilator+seed+7
+LANE_RANDOM_ARGS_control := +verilator+rand+reset+2 +verilator+seed+8
 
 .PHONY: bench bench-lane bench-top bench-vectors
-.PHONY: $(addprefix bench-lane-,$(LANE_RUNS)) $(addprefix bench-top-,$(TOP_RUNS))
+.PHONY: $(addprefix bench-lane-,$(LANE_RUNS)) $(addprefix bench-lane-random-,$(LANE_RUNS)) $(addprefix bench-top-,$(TOP_RUNS))
 
 bench: bench-lane bench-top
 
@@ -47,26 +49,30 @@ $(BENCH_DIR)/top/Vric_top_tb: $(TOP_SOURCES) tb/ric_top_tb.sv
 	$(VERILATOR_BENCH) --top-module ric_top_tb -Mdir $(BENCH_DIR)/top $^ $(KIT_LIBRARIES) > $(BENCH_DIR)/top/build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/top/build.log; exit 1)
 
-# Run one bench run and keep its log; the run passes when its last line is BENCH PASS
+# Run one bench run and keep its log (named with the optional suffix); the run passes when its last
+# line is BENCH PASS
 define bench_run
-	@echo "running $(1) +test=$(2)"
+	@echo "running $(1) +test=$(2) $(4)"
 	@mkdir -p $(BENCH_DIR)/logs
 	@start=$$(date +%s.%N); \
-	$(BENCH_DIR)/$(1)/V$(3) +test=$(2) $(4) +period_ns=$(CLK_CORE_NS) > $(BENCH_DIR)/logs/$(1)_$(2).log 2>&1; \
+	$(BENCH_DIR)/$(1)/V$(3) +test=$(2) $(4) +period_ns=$(CLK_CORE_NS) > $(BENCH_DIR)/logs/$(1)_$(2)$(5).log 2>&1; \
 	status=$$?; \
 	end=$$(date +%s.%N); \
-	grep -E "^(FIGURE|MISMATCH|BENCH)" $(BENCH_DIR)/logs/$(1)_$(2).log | head -20; \
-	last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$(1)_$(2).log | tail -1); \
-	awk -v s=$$start -v e=$$end -v l="$(1) $(2): $$last" 'BEGIN { printf "%s (%.1f s)\n", l, e - s }'; \
+	grep -E "^(FIGURE|MISMATCH|BENCH)" $(BENCH_DIR)/logs/$(1)_$(2)$(5).log | head -20; \
+	last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$(1)_$(2)$(5).log | tail -1); \
+	awk -v s=$$start -v e=$$end -v l="$(1) $(2)$(5): $$last" 'BEGIN { printf "%s (%.1f s)\n", l, e - s }'; \
 	test $$status -eq 0 && test "$$last" = "BENCH PASS"
 endef
 
-bench-lane: $(addprefix bench-lane-,$(LANE_RUNS))
+bench-lane: $(addprefix bench-lane-,$(LANE_RUNS)) $(addprefix bench-lane-random-,$(LANE_RUNS))
 
 bench-top: $(addprefix bench-top-,$(TOP_RUNS))
 
 $(addprefix bench-lane-,$(LANE_RUNS)): bench-lane-%: $(BENCH_DIR)/lane/Vric_lane_tb
 	$(call bench_run,lane,$*,ric_lane_tb,)
+
+$(addprefix bench-lane-random-,$(LANE_RUNS)): bench-lane-random-%: $(BENCH_DIR)/lane/Vric_lane_tb
+	$(call bench_run,lane,$*,ric_lane_tb,$(LANE_RANDOM_ARGS_$*),_random)
 
 $(addprefix bench-top-,$(TOP_RUNS)): bench-top-%: $(BENCH_DIR)/top/Vric_top_tb
 	$(call bench_run,top,$*,ric_top_tb,$(TOP_ARGS_$*))

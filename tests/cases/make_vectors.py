@@ -524,9 +524,11 @@ PLAN_DELAYS_B = 215
 PLAN_GAIN_BASE = 220
 PLAN_GAIN_FRAME = 221
 PLAN_POWER_LANES = 222
+PLAN_ANTENNA_SECOND = 223
 PLAN_TAP_CHECK = 224
 PLAN_RECORD_A = 256
 PLAN_RECORD_W = 384
+PLAN_DET_SECOND = 448
 PLAN_WORDS = 512
 
 RUN_IDS = {"workload": 1, "frame": 3}
@@ -748,15 +750,16 @@ def put_taps(run, index, lane):
         run.plan[index + 2 + 2 * p] = to_field(tap_q, 32)
 
 
-def put_detection(run, detection):
+def put_detection(run, detection, base=PLAN_DET):
+    """DET_CAND, DET_PATH, HIST_PTR and the history entries of a detection, at base in the plan."""
     plan = run.plan
-    plan[PLAN_DET] = run.model.det_cand
+    plan[base] = run.model.det_cand
     for p in range(run.num_paths):
-        plan[PLAN_DET + 1 + p] = run.model.det_path[p]
-    plan[PLAN_HIST_PTR] = run.model.hist_ptr
+        plan[base + 1 + p] = run.model.det_path[p]
+    plan[base + PLAN_HIST_PTR - PLAN_DET] = run.model.hist_ptr
     for rank, entry in enumerate(detection.history_entries):
-        plan[PLAN_HIST + 2 * rank] = entry & 0xFFFF_FFFF
-        plan[PLAN_HIST + 2 * rank + 1] = entry >> 32
+        plan[base + PLAN_HIST - PLAN_DET + 2 * rank] = entry & 0xFFFF_FFFF
+        plan[base + PLAN_HIST - PLAN_DET + 2 * rank + 1] = entry >> 32
 
 
 def power_report(run, first, last, lanes=0xFF):
@@ -776,15 +779,18 @@ def power_report(run, first, last, lanes=0xFF):
 
 
 def top_workload(num_paths, candidates):
-    """A restart in mid-integration, detection on one antenna, then a period of tracking on all eight."""
+    """A restart in mid-integration, detection on one antenna with a gap in its samples, then a period
+    of tracking on all eight while a second antenna is correlated."""
     run = TopRun("workload", num_paths, 101, candidates)
     rng = run.rng
-    antenna = 3
+    antenna = 4
+    second = 0
     run.plan[PLAN_ANTENNA] = antenna
-    run.plan[PLAN_CAND_MASK] = 1 << 6 | 1 << 2
-    run.plan[PLAN_POWER_LANES] = 0xFF & ~(1 << antenna)
-    run.waves[0] = waveform_from(candidates[6], rng)
-    run.waves[1] = waveform_from(candidates[2], rng)
+    run.plan[PLAN_ANTENNA_SECOND] = second
+    run.plan[PLAN_CAND_MASK] = 1 << 3 | 1 << 4
+    run.plan[PLAN_POWER_LANES] = 0xFF & ~(1 << antenna) & ~(1 << second)
+    run.waves[0] = waveform_from(candidates[3], rng)
+    run.waves[1] = waveform_from(candidates[4], rng)
     run.noise_amplitude = 24
 
     # a path between lags 20 and 21, a weaker one at lag 37, and on the correlated antenna
@@ -795,9 +801,11 @@ def top_workload(num_paths, candidates):
     weak[antenna] = 0.3
     other = [0.0] * NUM_LANES
     other[antenna] = 0.3
+    other[second] = 0.9
     run.add_path(0, 8 * 20 - 12, strong)
     run.add_path(0, software_delay(37), weak)
     run.add_path(1, software_delay(9), other)
+    run.add_gap(1 << antenna, 2000, 2160)
     run.build_inputs()
     model = run.start_model()
     model.corr_ctrl = 1 | antenna << 4
@@ -809,32 +817,45 @@ def top_workload(num_paths, candidates):
     # frame 0 integrates while the change for frame 1 is armed
     run.run_to(4000)
     model.arm(Change(delays=True, bank_swap=True, clear=True))
+
+    # CORR_CTRL selects the second antenna for the next period
+    run.run_to(6400)
+    model.corr_ctrl = 1 | second << 4
     run.run_to(PERIOD + 200)
     detection = model.detections[0]
     lags = [lag for lag, _ in detection.paths]
-    assert detection.candidate == 6, detection
+    assert detection.candidate == 3, detection
     assert 37 in lags and (20 in lags) != (21 in lags), lags
-    others = peak_search(detection.sums, num_paths).per_candidate[2]
+    others = peak_search(detection.sums, num_paths).per_candidate[4]
     put_detection(run, detection)
 
     # track frame 1, with a few blocks of frame 2
-    run.run_to(2 * PERIOD + 64)
+    run.run_to(2 * PERIOD + 200)
+    assert len(model.detections) == 2, model.detections
+    detection_second = model.detections[1]
+    assert detection_second.candidate == 4, detection_second
+    put_detection(run, detection_second, PLAN_DET_SECOND)
     run.plan[PLAN_GAIN_FRAME] = 1
     run.plan[PLAN_GAIN_BASE] = sum(1 for block in model.blocks if block.full_update and block.frame < 1)
     assert all(block.full_update for block in model.blocks if block.frame == 1 and block.block > 0)
     run.add_exact(PERIOD - 16, PERIOD + 256)
     run.add_exact(2 * PERIOD - 64, 2 * PERIOD + 64)
     input_power, residual_power = power_report(run, 2 * PERIOD - 1024, 2 * PERIOD, run.plan[PLAN_POWER_LANES])
-    print(f"  workload: candidate 6 lags {lags}, candidate 2 best {others[0]} not reported; "
+    print(f"  workload: candidate 3 lags {lags}, candidate 4 best {others[0]} not reported; "
+          f"then candidate 4 lags {[lag for lag, _ in detection_second.paths]} on antenna {second}; "
           f"residual {10 * np.log10(residual_power / input_power):.1f} dB below the input at the end of frame 1")
     return run
 
 
 def top_frame(num_paths, candidates):
     """Frame changes with gaps: clear, save with a restore of another set, delay change with a bank swap,
-    restore of the saved set; an antenna with invalid samples and a downlink period on all."""
+    restore of the saved set; an antenna with invalid samples and a downlink period on all, which is
+    also the correlated one."""
     run = TopRun("frame", num_paths, 303, candidates)
     rng = run.rng
+    antenna = 2
+    run.plan[PLAN_ANTENNA] = antenna
+    run.plan[PLAN_CAND_MASK] = 1 << 1
     run.waves[0] = waveform_from(candidates[1], rng)
     shift = 16
     run.waves[1] = [run.waves[0][(j + shift) % 2048] for j in range(2048)]
@@ -848,6 +869,7 @@ def top_frame(num_paths, candidates):
     run.add_gap(0xFF, 320 * BLOCK, 384 * BLOCK)
     run.build_inputs()
     model = run.start_model()
+    model.corr_ctrl = 1 | antenna << 4
     delays_a = tracked_delays(num_paths, [96, 240])
     delays_b = [(d + 4 * shift) % PERIOD for d in delays_a]
     run.plan[PLAN_DELAYS_A:PLAN_DELAYS_A + num_paths] = delays_a
@@ -869,6 +891,10 @@ def top_frame(num_paths, candidates):
 
     # frame 1: taps frozen in the gap of lane 2 and in the downlink period
     run.run_to(PERIOD + 1800)
+    detection = model.detections[0]
+    assert detection.candidate == 1, detection
+    put_detection(run, detection)
+    print(f"  frame: candidate 1 lags {[lag for lag, _ in detection.paths]} on antenna {antenna}, with a gap")
     put_taps(run, PLAN_TAP_CHECK, 2)
     gap_taps = run.taps_of(2)
     run.run_to(PERIOD + 2299)
