@@ -1318,11 +1318,15 @@ module ric_top_tb;
                   "R7 frame: last word of bank 1, written in six parts");
     end
 
-    // frame 1: strobes in phases 7, 5, 3 and 1 all mark its first sample
+    // frame 1: strobes in all eight phases before its first sample mark that sample
     wait_sample(frame_length + 100);
+    strobe_at(2 * frame_length, 7);
     strobe_at(2 * frame_length, 6);
+    strobe_at(2 * frame_length, 5);
     strobe_at(2 * frame_length, 4);
+    strobe_at(2 * frame_length, 3);
     strobe_at(2 * frame_length, 2);
+    strobe_at(2 * frame_length, 1);
     strobe_at(2 * frame_length, 0);
     strobe_at(2 * frame_length, -1);
     ahb_read(REG_STATUS, data);
