@@ -101,8 +101,14 @@ The first floorplan check of the top failed three ways:
    FAIL scan chains (17)
      g_rif\[1\].u_rif_reset_sync/retime\[0\]$_DFF_P_ is on no chain
 
-The halo blockages were soft, and global placement filled them, so they are
-now hard until hold repair needs the room. The pin-side list of the top wrote
+The halo blockages were soft, and global placement filled them. Hard
+blockages over rows that tapcell had kept (its row halo was 2.16 um) then
+failed legalization with tap cells inside them (``DPL-0004 Placed in rows
+check failed (4582)``), so the rows are now cut by the full 4.32 um halo and
+the blockages are hard. The 148 output port buffers on the east edge lie
+behind the SRAM column and its halo, beyond the detailed placer's default
+reach of 27 um (``DPL-0036``), so the top's detailed placement searches up to
+1000 um. The pin-side list of the top wrote
 ``scan_in\[3[2-5]\]`` inside a braced list, which dropped the backslashes, so
 the check expected the wrong side; the list is now built with ``list``. The
 retiming flip-flops of the rif reset synchronizers run on ``clk_rif0`` to

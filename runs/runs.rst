@@ -1,13 +1,15 @@
 Runs
 ====
 
-Each row is one run of the flow on the RTL as it stood at the time. Timing is
-at the slow corner (setup) and the fast corner (hold) with the functional SDC:
-5% OCV, the clock uncertainties, scan flip-flops and clock gates in, and ideal
-clocks, since no tree is built before placement. Overflow and DRC are counted
-from global routing on, so placement runs have none. Area is the standard-cell
-area reported by OpenROAD, taps included, and utilization is over the core (the
-lane) or over the core less the lane footprints (the top).
+Each row is one run of the flow on the RTL as it stood at the time, so the
+cell count (after synthesis, standard cells only) is given with it. Timing is
+at the slow corner for setup and the fast corner for hold, with the functional
+SDC: 5% OCV, the clock uncertainties, scan flip-flops and clock gates in, and
+ideal clocks, since no tree is built before placement. Overflow and DRC come
+from global routing on, so placement runs have none. Area is OpenROAD's
+design area (cells, taps and macros) with its utilization of the core; the
+top's own utilization, without the lanes, is in parentheses. Top figures rest
+on the lane's views from its placed database and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,7 @@ lane) or over the core less the lane footprints (the top).
      - DRC
      - area (um2)
    * - 1
-     - ric_lane
+     - lane, 312 um wide
      - detailed placement
      - 56,506
      - +11.8
@@ -33,7 +35,7 @@ lane) or over the core less the lane footprints (the top).
      - not routed
      - 8,444 (52%)
    * - 2
-     - ric_lane
+     - lane, 312 um wide
      - detailed placement
      - 55,815
      - +4.1
@@ -42,5 +44,58 @@ lane) or over the core less the lane footprints (the top).
      - not routed
      - not routed
      - 8,219 (51%)
+   * - 3
+     - lane, 312 um wide
+     - detailed placement
+     - 28,242
+     - -42.3
+     - -691.9
+     - +15.3
+     - not routed
+     - not routed
+     - 4,121 (51%)
+   * - 4
+     - lane, 232 um wide
+     - detailed placement
+     - 28,242
+     - +5.4
+     - 0
+     - +15.2
+     - not routed
+     - not routed
+     - 4,101 (51%)
+   * - 5
+     - top, lane views of run 1
+     - detailed placement, no setup repair
+     - 107,896
+     - -425.0
+     - -126,785
+     - -10.7
+     - not routed
+     - not routed
+     - 166,587 (79%; own 39%)
+   * - 6
+     - top, lane views of run 4
+     - detailed placement, no setup repair
+     - 99,132
+     - -223.6
+     - -58,041
+     - -9.6
+     - not routed
+     - not routed
+     - 97,060 (77%; own 49%)
+   * - 7
+     - lane, 232 um wide
+     - detailed placement
+     - 27,317
+     - +64.0
+     - 0
+     - +15.4
+     - not routed
+     - not routed
+     - 4,006 (52%)
 
-Records of the runs that decided something are in ``flow_bringup.rst``.
+The records of these runs, with the causes and fixes, are in
+``flow_bringup.rst``. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are
+excerpts of the placement reports of the last run of each level, and the
+pictures show the lane's placement density and the top's floorplan.

@@ -17,6 +17,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.65
+export DETAIL_PLACE_DISPLACEMENT = 500 100
 export PLACE_REPAIR_TIMING = 1
 
 # Scan chains, clock:index, three on clk_core and one on clk_rif

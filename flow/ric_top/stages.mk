@@ -14,8 +14,8 @@ export MACRO_HALO = 4.32
 export EAST_LOGIC_WIDTH = 15
 export CORRELATOR_BAND = 20
 export CORRELATOR_CHANNEL = 10.8
-export MACRO_ROWS_HALO_X = 2.16
-export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ROWS_HALO_X = 4.32
+export MACRO_ROWS_HALO_Y = 4.32
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -25,10 +25,13 @@ export MAX_ROUTING_LAYER = M7
 # 120,000 cells and 1,118 failing endpoints, so the top is repaired after the
 # tree instead, and its placement figures are before repair.
 export PLACE_DENSITY = 0.60
+export DETAIL_PLACE_DISPLACEMENT = 1000 200
 export PLACE_REPAIR_TIMING = 0
 
 # Scan chains, clock:index, three on clk_core and one on hclk
 export SCAN_CHAINS = clk_core:32 clk_core:33 clk_core:34 hclk:35
 
-# Flip-flops that stay out of the chains: the synchronizers
-export SCAN_EXCLUDE = *_sync/*
+# Flip-flops that stay out of the chains: the synchronizers, and the sequencer's
+# clk_rif0 toggle register, the top's only register on a rif clock, for which
+# the top has no chain
+export SCAN_EXCLUDE = *_sync/* u_sequencer/rif_toggle*

@@ -39,11 +39,13 @@ set block [ord::get_db_block]
 # Check that every object the SDC names exists
 verdict "constraints match the design" $unmatched
 
-# Check that every endpoint is constrained, every register clocked and no loop left
-tee -variable setup_log -quiet {check_setup -verbose}
+# Check that every endpoint is constrained, every register clocked and no loop
+# left. A port without a delay is no fault by itself: the asynchronous resets
+# have a maximum delay instead, and a path from any other such port shows up
+# as an unconstrained endpoint.
+tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
 set problems [lsearch -all -inline -not [split [string trim $setup_log] \n] {}]
 verdict "check_setup is clean" $problems
-
 
 # Check the macros' placement
 set problems {}

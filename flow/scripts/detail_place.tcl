@@ -4,9 +4,11 @@ source $::env(PROJECT_SCRIPTS)/load.tcl
 source $::env(PROJECT_SCRIPTS)/report.tcl
 load_stage 3_1_place_gp.odb
 
-# Legalize
+# Legalize. At the top the output port buffers sit on the east edge behind the
+# SRAM column and its halo, more than 27 um from rows, so the search reaches
+# further there (DETAIL_PLACE_DISPLACEMENT, in sites and rows).
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
@@ -15,7 +17,7 @@ estimate_parasitics -placement
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
   global_connect
-  detailed_placement
+  detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
   check_placement -verbose
   estimate_parasitics -placement
 }

@@ -58,9 +58,20 @@ dict for {clock indices} $chains {
     set index [lindex $indices $c]
     set first [expr {$c * $count / $chain_count}]
     set last [expr {($c + 1) * $count / $chain_count - 1}]
-    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-    for {set i $first} {$i <= $last} {incr i} {
-      set inst [lindex [lindex $ordered $i] 2]
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set previous [$port getNet]
+
+    # Start the chain at whichever end lies nearer its scan input
+    set members [lmap entry [lrange $ordered $first $last] {lindex $entry 2}]
+    set pin [$port getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [[lindex $members 0] getLocation] head_x head_y
+    lassign [[lindex $members end] getLocation] tail_x tail_y
+    if {abs($tail_x - $pin_x) + abs($tail_y - $pin_y) < abs($head_x - $pin_x) + abs($head_y - $pin_y)} {
+      set members [lreverse $members]
+    }
+    foreach inst $members {
       set scan_input [$inst findITerm SI]
       $scan_input disconnect
       $scan_input connect $previous
@@ -73,7 +84,7 @@ dict for {clock indices} $chains {
     set port [$block findBTerm "scan_out\[$index\]"]
     $port disconnect
     $port connect $previous
-    puts "Chain $index on $clock: [expr {$last - $first + 1}] flip-flops"
+    puts "Chain $index on $clock: [llength $members] flip-flops"
   }
 }
 

@@ -179,8 +179,8 @@ for {set c 0} {$c < 8} {incr c} {
 set history_x [expr {$core_x0 + 4 * $pair_width}]
 place $history $history_x [lindex $rows 1] R0
 
-# Keep logic out of the SRAM halos. The blockages are taken off again when hold
-# buffers need the room.
+# Keep logic out of the SRAM halos. Tapcell cuts the rows there by the same
+# width, so the placer and the taps leave the pin edges free for routing.
 foreach inst [concat $column $candidates $accumulators [list $history]] {
   set box [$inst getBBox]
   odb::dbBlockage_create $block \
