@@ -165,3 +165,44 @@ Second review
      - The top's slot counter takes its phase from a ``clk_rif0`` toggle register; ``frame_strobe``
        marks the sample captured at the first ``clk_rif`` edge at or after it.
      - top bench ``frame``: all eight strobe phases
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - With a complex multiplier for every path in both the replica and the tap update, a lane
+       synthesized to 56,577 cells at four paths, 2.6 times its planned size.
+     - serious
+     - One complex multiplier serves the replica of every path and one the tap update, one path a
+       slot cycle. The tap of path p is written in slot cycle 5 + p, between the words of the next
+       two samples, so the recursion still closes in 16 cycles for five paths.
+     - runs size-0 and size-1; lane bench ``datapath`` and top bench ``workload`` (bit-exact
+       residuals against the model)
+   * - L2
+     - A path exactly half way between two lags gives equal magnitudes, and the rule "at least as
+       large as both neighbours" ranked both lags, which R1 meant to prevent.
+     - serious
+     - A lag must be at least as large as its predecessor and larger than its successor.
+     - the model's own test ``peak_search_rules``; top bench ``workload`` (R1)
+   * - L3
+     - The lane used ``rst_core_n`` from its pin as the reset of every register, so the whole reset
+       tree sat in the top-to-lane hop and set the lane's worst setup paths.
+     - minor
+     - The lane registers the core reset at its pin; the top's pipeline is one register shorter.
+     - runs 2 and 7 (worst paths before and after)
+   * - L4
+     - The top synthesizes to 99,122 cells of its own against 19,000 planned, so the block comes to
+       317,658 cells against 195,000.
+     - serious
+     - None yet. The peak search, the correlator lanes, the engine and the regressor words are the
+       parts to reduce; the choice of paths follows.
+     - run size-2; ``signoff/pending`` (size)
