@@ -11,8 +11,8 @@ with a 10% derate, so they are estimates.
 Threshold voltages
 ------------------
 
-The lane was synthesized once with ``ASAP7_USE_VT = LVT RVT SLVT``, on the RTL
-of run 3, in a scratch build:
+The lane was synthesized once with ``ASAP7_USE_VT = LVT RVT SLVT``, in a build
+of its own, on the RTL as it stood a few minutes before run 3:
 
 .. code-block:: text
 
@@ -58,20 +58,40 @@ and 312 um wide. The width was derived again from the top's plan (232 um, run
 4: +5.4 ps), and the RTL of run 7 registers the reset at the pin, after which
 no port path is within 60 ps of failing.
 
-Lane after placement (run 7)
+Scan chain ends (runs 8 to 10)
+------------------------------
+
+Run 8 put the top's worst path on a scan input:
+
+.. code-block:: text
+
+   slack_ps  depth  startpoint    endpoint
+   -185.3    5      scan_in[32]   u_correlator/g_lane[4].u_lane/partial_i_carry[13]$_DFF_P_/SI
+
+Chains were cut from one serpentine order of the flip-flops, so a chain could
+start at the far side of the die from its scan input, which has only 500 ps in
+the functional mode. Each chain now starts at whichever end lies nearer its
+scan input. The lane's worst path, also a scan input, went from +64.0 ps (run 7)
+to +80.6 ps (run 9). The top's scan-input paths left the worst list, but run 10
+placed the correlator and the peak search farther apart and ended 489 ps worse,
+at -674.1 ps on ``u_correlator/g_lane[5].u_lane/sum[31]`` to
+``u_correlator/u_peak_search/abs_i[1][49]`` (23 cells, five of them wire
+buffers). Without setup repair the top's figures move this much from one
+placement to the next.
+
+Lane after placement (run 9)
 ----------------------------
 
 .. code-block:: text
 
-   wns_ps 64.0   tns_ps 0.0   (slow)      whs_ps 15.4   (fast, ideal clocks)
+   wns_ps 80.6   tns_ps 0.0   (slow)      whs_ps 15.4   (fast, ideal clocks)
    LVT 11232 (42.1%)   RVT 15459 (57.9%)   SLVT 0
 
    slack_ps  depth  startpoint                         endpoint
-   134.5     15     u_tap_update/path[2]$_SDFF_PN0_/QN  u_taps/g_path[2].active_q[22]$_SDFF_PP0_/D
-   134.9     15     u_tap_update/path[2]$_SDFF_PN0_/QN  u_taps/g_path[1].active_q[23]$_SDFF_PP0_/D
+   135.3     15     u_tap_update/path[2]$_SDFF_PN0_/QN  u_taps/g_path[2].active_q[22]$_SDFF_PP0_/D
 
 The worst register-to-register path is the tap write-back, 15 cells deep, with
-134.5 ps to spare. ``signoff run signoff/ric_lane.toml --early`` on this
+135 ps to spare. ``signoff run signoff/ric_lane.toml --early`` on this
 placement gave:
 
 .. code-block:: text
@@ -83,9 +103,9 @@ placement gave:
    PASS  sdc          21 of 21 items passed
    SIGNOFF PARTIAL ric_lane (not signed off)
 
-The floorplan check passed on it (utilization 51.6% against 58%, 223 pins on
-their sides, four chains of 1,047, 1,048, 1,048 and 100 flip-flops, each on one
-clock).
+The flow check and the floorplan check passed on it (utilization 51.6%
+against 58%, 223 pins on their sides, four chains of 1,047, 1,048, 1,048 and
+100 flip-flops, each on one clock).
 
 Top floorplan check (run 6)
 ---------------------------
@@ -114,7 +134,12 @@ the check expected the wrong side; the list is now built with ``list``. The
 retiming flip-flops of the rif reset synchronizers run on ``clk_rif0`` to
 ``clk_rif7``, for which the top has no chain. Synchronizer flip-flops now stay
 plain (``SCAN_EXCLUDE``), as a chain must neither end on a synchronizer nor
-mix clocks.
+mix clocks. Run 8 then showed one more: ``u_sequencer/rif_toggle``, the top's
+only register on ``clk_rif0``, which also stays out of the chains until the top
+has a chain for that clock. Since run 10 the check passes on the top
+(utilization 47.7% of the core less the lanes, 21 SRAMs R0 or MY, halos clear,
+eight lanes stacked 2.16 um apart, 724 pins on their sides, chains of 4,435,
+4,435, 4,435 and 88 flip-flops).
 
 hresetn bound
 -------------
@@ -124,31 +149,50 @@ at -275.7 ps. The clock-to-clock bound of 1017.25 ps counted the AHB input
 delay of 1250 ps too. ``hresetn`` now has its own bound of that input delay
 plus one ``clk_core`` period (2267.25 ps).
 
-Top timing repair
------------------
+Top timing repair (runs 10 and 11)
+----------------------------------
 
 ``repair_timing -setup`` after the top's placement did not finish its first
-pass in 25 minutes (120,000 cells, 1,118 failing endpoints), and was stopped.
-The top's placement figures are therefore before any setup repair. Failing
-endpoints of run 6 by start and end module, at the slow corner:
+pass in 25 minutes (120,000 cells, 1,118 failing endpoints) and was stopped, so
+runs 5 to 10 are before any setup repair. Repairing only the worst endpoint in
+each pass (``-repair_tns 0 -max_passes 20``) took 34 s on run 10, swapped 824
+cells to LVT and took the top from -674.1 to -434.1 ps (TNS from -93,671 to
+-41,523 ps, run 11). Failing endpoints of run 11 by start and end module, at
+the slow corner:
 
 .. code-block:: text
 
    start -> end                         endpoints   worst (ps)
-   u_sequencer -> u_state_ctrl                133     -223.6
-   u_state_ctrl -> u_state_ctrl                45     -213.3
-   u_sequencer -> u_regressor_gen              98     -197.9
-   u_correlator -> u_correlator                45     -160.8
-   u_ahb_bridge -> u_state_ctrl               361     -136.4
-   u_ahb_bridge -> u_regressor_gen             55     -119.6
-   u_state_ctrl -> u_lane_bus                  13     -108.0
-   u_cov_engine -> u_cov_engine                69      -76.6
-   u_regressor_gen -> u_regressor_gen          27      -63.6
+   u_correlator -> u_correlator               142     -434.1
+   u_correlator -> scan_out[32]                 1     -235.9
+   u_state_ctrl -> u_state_ctrl               142     -199.6
+   u_sequencer -> u_regressor_gen             100     -152.6
+   u_ahb_bridge -> u_regressor_gen             73     -100.8
+   u_ahb_bridge -> u_state_ctrl                95      -91.2
+   u_regressor_gen -> u_regressor_gen          16      -89.1
+   u_sequencer -> u_lane_bus                    2      -75.6
+   u_cov_engine -> u_cov_engine                47      -73.6
+   u_sequencer -> u_state_ctrl                 49      -42.9
 
-The worst paths run 22 to 23 cells from ``u_sequencer/slot_phase`` to
-``u_state_ctrl/read_slot``, and 19 cells from ``u_state_ctrl/phase`` to the
-state SRAMs' ``addr_in``. Both decode the slot phase in the same cycle as the
-selection that they drive, and want a register after the decode.
+The worst paths, for the owners of the RTL:
+
+.. code-block:: text
+
+   slack_ps  depth  startpoint                                    endpoint
+   -434.1    21     u_correlator/g_lane[5].u_lane/sum[2]          u_correlator/u_peak_search/abs_i[1][57]
+   -431.3    25     u_correlator/g_lane[5].u_lane/sum[2]          u_correlator/u_peak_search/abs_i[1][49]
+   -222.7    17     u_correlator/g_lane[4].u_lane/partial_q_carry[8]  u_correlator/g_lane[4].u_lane/term_q[20]
+   -199.6    20     u_state_ctrl/phase[0]                          u_state_ctrl/g_sram[1].u_sram/u_macro/addr_in[2]
+   -152.6    15     u_sequencer/slot_phase[1]                      u_regressor_gen/window_q[2][4]
+
+A correlator lane's sum goes through the peak search's magnitude (a carry chain
+of AO21 cells) in one cycle, and in run 10 through five wire buffers as well. The other paths cross 15 to 20 cells
+in one cycle, against the 12 to 15 that one stage holds at 983 MHz at the slow
+corner: from the state controller's state register (``u_state_ctrl/phase``) to
+the state SRAMs' ``addr_in``, and from the sequencer's ``slot_phase`` to the
+regressor generator's ``window_i`` and ``window_q``. The scan output path is a
+chain that ends far from ``scan_out[32]``, which has 500 ps outside in the
+functional mode.
 
 What was not checked
 --------------------

@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow on the RTL as it stood at the time, so the
-cell count (after synthesis, standard cells only) is given with it. Timing is
-at the slow corner for setup and the fast corner for hold, with the functional
-SDC: 5% OCV, the clock uncertainties, scan flip-flops and clock gates in, and
-ideal clocks, since no tree is built before placement. Overflow and DRC come
+cell count (after synthesis, standard cells only) is given with it.
+``NUM_PATHS`` went from 4 to 3 during these runs, as ``size.rst`` records.
+Timing is at the slow corner for setup and the fast corner for hold, with the
+functional SDC: 5% OCV, the clock uncertainties, scan flip-flops and clock
+gates in, and ideal clocks, since no tree is built before placement. Overflow and DRC come
 from global routing on, so placement runs have none. Area is OpenROAD's
 design area (cells, taps and macros) with its utilization of the core; the
 top's own utilization, without the lanes, is in parentheses. Top figures rest
@@ -94,6 +95,46 @@ on the lane's views from its placed database and are estimates.
      - not routed
      - not routed
      - 4,006 (52%)
+   * - 8
+     - top, lane views of run 7
+     - detailed placement, no setup repair
+     - 99,130
+     - -185.3
+     - -32,193
+     - -10.1
+     - not routed
+     - not routed
+     - 94,958 (75%; own 48%)
+   * - 9
+     - lane, run 7 with chains starting at their inputs
+     - detailed placement
+     - 27,317
+     - +80.6
+     - 0
+     - +15.4
+     - not routed
+     - not routed
+     - 4,006 (52%)
+   * - 10
+     - top, run 8 with chains starting at their inputs
+     - detailed placement, no setup repair
+     - 99,130
+     - -674.1
+     - -93,671
+     - -8.0
+     - not routed
+     - not routed
+     - 95,044 (75%; own 48%)
+   * - 11
+     - top, run 10 with repair of the worst endpoint
+     - detailed placement
+     - 99,130
+     - -434.1
+     - -41,523
+     - -8.0
+     - not routed
+     - not routed
+     - 95,044 (75%; own 48%)
 
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst``. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are

@@ -19,6 +19,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.65
 export DETAIL_PLACE_DISPLACEMENT = 500 100
 export PLACE_REPAIR_TIMING = 1
+export PLACE_REPAIR_ARGS =
 
 # Scan chains, clock:index, three on clk_core and one on clk_rif
 export SCAN_CHAINS = clk_core:0 clk_core:1 clk_core:2 clk_rif:3

@@ -21,12 +21,14 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 #
-# Setup repair after placement did not finish a first pass in 25 minutes at
-# 120,000 cells and 1,118 failing endpoints, so the top is repaired after the
-# tree instead, and its placement figures are before repair.
+# A full setup repair after placement did not finish its first pass in 25
+# minutes at 120,000 cells and 1,118 failing endpoints. Repairing only the
+# worst endpoint in each pass (-repair_tns 0) took 34 s and mostly swaps
+# threshold voltages, which also lifts the paths around it.
 export PLACE_DENSITY = 0.60
 export DETAIL_PLACE_DISPLACEMENT = 1000 200
-export PLACE_REPAIR_TIMING = 0
+export PLACE_REPAIR_TIMING = 1
+export PLACE_REPAIR_ARGS = -repair_tns 0 -max_passes 20
 
 # Scan chains, clock:index, three on clk_core and one on hclk
 export SCAN_CHAINS = clk_core:32 clk_core:33 clk_core:34 hclk:35

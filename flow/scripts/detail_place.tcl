@@ -15,7 +15,7 @@ estimate_parasitics -placement
 
 # Repair setup on the legal placement, then legalize what moved
 if {$::env(PLACE_REPAIR_TIMING)} {
-  repair_timing -setup -setup_margin 0 -skip_last_gasp
+  repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$::env(PLACE_REPAIR_ARGS)
   global_connect
   detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
   check_placement -verbose

@@ -7,7 +7,7 @@ a Kalman update. The top (`ric_top`) detects the aggressor's reference sequence 
 regenerates the aggressor waveform at each path's delay, and runs one covariance and gain engine for
 all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is ASAP7 at 983.04 MHz.
 
-![Lane after detailed placement](runs/ric_lane_place.png)
+![Top after detailed placement](runs/ric_top_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed; no clock tree, routing or GDS
 exists yet, and `signoff` has run only its function checks and its early constraint checks. The
@@ -20,9 +20,9 @@ figures below come from the RTL of commit a8e9442 (unchanged since), the benches
 | west-to-east port latency | at most 3 `clk_rif` cycles, equal on every antenna | 3, spread 0 | top bench `workload` |
 | tap recursion | within 16 core cycles | 16 by construction, checked by the benches' bit-exact residuals | lane bench `datapath` |
 | covariance recursion | within 64 core cycles | gains ready at engine cycle 34 of 64 at three paths | engine schedule |
-| worst setup slack, slow corner, placed | at least 0 (work goal -51 ps before the tree) | +64.0 ps (lane); -223.6 ps (top, no setup repair, estimate on the lane's placed views) | runs 7 and 6 |
-| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | run 7 |
-| lane utilization | 58% | 52% after placement, before tree and repair | run 7 |
+| worst setup slack, slow corner, placed | at least 0 (work goal -51 ps before the tree) | +80.6 ps (lane); -434.1 ps (top, estimate on the lane's placed views) | runs 9 and 11 |
+| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | runs 9 and 11 |
+| lane utilization | 58% | 51.6% after placement, before tree and repair | run 9 |
 | cells, one lane | about 22,000 | 27,317 at synthesis | run size-2 (`runs/size.rst`) |
 | cells, top without lanes | about 19,000 | 99,122 at synthesis | run size-2 |
 | clock insertion, skew, offsets | at most 595 ps, 100 ps, 150 ps | not built yet | |
@@ -40,8 +40,12 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
 - The top's own logic synthesizes to 99,122 cells against 38,000 planned, so `size` fails at 1.5
   times (`signoff/pending`), and eight lanes and the top come to 317,658 cells against about 195,000. The peak search, the correlator lanes, the engine's two complex multiply-accumulate
   units and the regressor generator's word registers are the largest parts; they are the next work.
-- The top's placed setup slack is -223.6 ps without setup repair, outside the -51 ps goal; the lane
-  meets it with +64.0 ps.
+- The top's placed setup slack is -434.1 ps (run 11), outside the -51 ps goal; the lane meets it
+  with +80.6 ps (run 9). The top's worst paths run from a correlator lane's sum into the peak
+  search's magnitude (21 to 25 levels), inside a correlator lane, from the state controller to a
+  state SRAM address and from the sequencer into the regressor generator: long paths to fix in the
+  RTL. Its own utilization is 47.7% against 52%, because the 1.4:1 die and the lane stack set the
+  width.
 - Two mutants survive that change nothing defined at the ports: a correlator lane's register-file
   row order (`ric_corr_lane`, product lag bit 3) and the lane's `clk_rif` toggle stuck after a rif
   reset (`ric_lane_input`). The mutant bars pass (top 29 of 30 and 20 of 20, lane 30 of 30 and 19
