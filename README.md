@@ -52,6 +52,8 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   of 20).
 - The lane's `clk_rif` reset reaches its registers without a pin register; all other lane inputs
   are registered at the pin.
+- The second review's reset-assertion case (S5) is fixed in the RTL, but sign-off's crossing check,
+  which shows the synchronizers' structure, has not run yet.
 - Clock tree with the skew schedule, routing, GDS, the full `signoff` run, the project's own scripts
   for flat timing, scan shift, four-state simulation, insertion, skew, hold-buffer share and IR, and
   the RTL freeze.
