@@ -28,7 +28,9 @@ module ric_corr_lane
   input  logic [2:0]  sample_index,
   input  logic [31:0] feed_sample,
 
-  output logic [63:0] sum
+  // last pass, one cycle ahead of its sums
+  input  logic        dump_load,
+  output logic [29:0] magnitude
 );
 
   logic        capture_head;
@@ -81,6 +83,18 @@ module ric_corr_lane
   logic [5:0]  add_lag;
   logic        write_valid;
   logic [5:0]  write_lag;
+  logic [63:0] sum;
+
+  logic        absolute_load;
+  logic        order_load;
+  logic        magnitude_load;
+  logic        absolute_clk;
+  logic        order_clk;
+  logic        magnitude_clk;
+  logic [29:0] absolute_i;
+  logic [29:0] absolute_q;
+  logic [29:0] larger;
+  logic [28:0] half_smaller;
 
   // One row of a 16 x 4 product: x shifted by the bit's weight, inverted
   // for a negative weight. The inverted row needs a one added, which the
@@ -129,6 +143,19 @@ module ric_corr_lane
     high_plain = a[31:16] + b[31:16];
     high_carry = a[31:16] + b[31:16] + 16'd1;
     return {low[16] ? high_carry : high_plain, low[15:0]};
+  endfunction
+
+  // Fold a sum to its absolute value in 30 bits. A sum adds 1024 products of
+  // at most 2^19, so it stays within 2^29, every magnitude fits in 30 bits,
+  // and the -2^31 case of the magnitude rule never arises.
+  function automatic logic [29:0] fold(input logic negative, input logic [29:0] value);
+    logic [29:0] inverted;
+    logic [15:0] low;
+    logic [14:0] high;
+    inverted = value ^ {30{negative}};
+    low = {1'b0, inverted[14:0]} + {15'd0, negative};
+    high = low[15] ? inverted[29:15] + 15'd1 : inverted[29:15];
+    return {high, low[14:0]};
   endfunction
 
   // Store the candidate sequence
@@ -323,6 +350,60 @@ module ric_corr_lane
     write_lag <= add_lag;
     sum[31:0] <= add_select(old_sum[31:0], {{11{term_i[20]}}, term_i});
     sum[63:32] <= add_select(old_sum[63:32], {{11{term_q[20]}}, term_q});
+  end
+
+  // Time the magnitude stages of the dump
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      absolute_load <= 1'b0;
+      order_load <= 1'b0;
+      magnitude_load <= 1'b0;
+    end else begin
+      absolute_load <= dump_load;
+      order_load <= absolute_load;
+      magnitude_load <= order_load;
+    end
+  end
+
+  ric_clock_gate u_absolute_gate (
+    .clk         (clk),
+    .enable      (absolute_load),
+    .test_enable (scan_en),
+    .gated_clk   (absolute_clk)
+  );
+
+  ric_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (order_load),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  ric_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (magnitude_load),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  // Approximate the magnitude of each dumped sum
+  always_ff @(posedge absolute_clk) begin
+    absolute_i <= fold(sum[31], sum[29:0]);
+    absolute_q <= fold(sum[63], sum[61:32]);
+  end
+
+  always_ff @(posedge order_clk) begin
+    if (absolute_i >= absolute_q) begin
+      larger <= absolute_i;
+      half_smaller <= absolute_q[29:1];
+    end else begin
+      larger <= absolute_q;
+      half_smaller <= absolute_i[29:1];
+    end
+  end
+
+  always_ff @(posedge magnitude_clk) begin
+    magnitude <= larger + {1'b0, half_smaller};
   end
 
 endmodule

@@ -91,9 +91,8 @@ module ric_correlator
   logic        lag_odd;
   logic [2:0]  lag_index;
 
-  logic [4:0]  dump_valid_pipe;
-  logic [4:0]  dump_start_pipe;
-  logic [NUM_CANDIDATES*64-1:0] lane_sums;
+  logic [7:0]  dump_valid_pipe;
+  logic [NUM_CANDIDATES*30-1:0] lane_magnitudes;
 
   // Count cycles from each feed sample
   always_ff @(posedge clk) begin
@@ -307,18 +306,18 @@ module ric_correlator
       .select_odd   (lag_odd),
       .sample_index (lag_index),
       .feed_sample  (block_sample),
-      .sum          (lane_sums[64*c +: 64])
+      .dump_load    (dump_valid_pipe[3]),
+      .magnitude    (lane_magnitudes[30*c +: 30])
     );
   end
 
-  // Mark the sums of the last pass, five cycles behind the lag control
+  // Mark the last pass, whose sums the lanes hold five cycles behind the lag
+  // control and whose magnitudes they send three cycles later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dump_valid_pipe <= '0;
-      dump_start_pipe <= '0;
     end else begin
-      dump_valid_pipe <= {dump_valid_pipe[3:0], lag_valid & pass_last};
-      dump_start_pipe <= {dump_start_pipe[3:0], lag_valid & pass_last & (lag == 6'd0)};
+      dump_valid_pipe <= {dump_valid_pipe[6:0], lag_valid & pass_last};
     end
   end
 
@@ -326,9 +325,8 @@ module ric_correlator
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .dump_valid   (dump_valid_pipe[4]),
-    .dump_start   (dump_start_pipe[4]),
-    .dump_sums    (lane_sums),
+    .dump_valid   (dump_valid_pipe[7]),
+    .magnitudes   (lane_magnitudes),
     .frame_number (end_frame_count),
     .detect_done  (detect_done),
     .det_cand     (det_cand),

@@ -6,10 +6,9 @@ module ric_peak_search
   input  logic                         rst_n,
   input  logic                         scan_en,
 
-  // sums of the last pass, all candidates in lag order
+  // magnitudes of the last pass, all candidates in lag order
   input  logic                         dump_valid,
-  input  logic                         dump_start,
-  input  logic [NUM_CANDIDATES*64-1:0] dump_sums,
+  input  logic [NUM_CANDIDATES*30-1:0] magnitudes,
   input  logic [15:0]                  frame_number,
 
   output logic                         detect_done,
@@ -41,50 +40,42 @@ module ric_peak_search
     HIST_CAPTURE
   } hist_state_t;
 
-  logic        abs_valid;
-  logic        abs_start;
-  logic        order_valid;
-  logic        order_start;
   logic        mag_valid;
   logic        mag_start;
   logic        held_valid;
   logic        insert_last;
-  logic        abs_clk;
-  logic        order_clk;
   logic        mag_clk;
   logic        held_clk;
   logic        insert_clk;
 
-  logic [30:0] abs_i [NUM_CANDIDATES];
-  logic [30:0] abs_q [NUM_CANDIDATES];
-  logic [30:0] larger [NUM_CANDIDATES];
-  logic [29:0] half_smaller [NUM_CANDIDATES];
-  logic [31:0] magnitude [NUM_CANDIDATES];
-  logic [31:0] held_mag [NUM_CANDIDATES];
+  logic [29:0] magnitude [NUM_CANDIDATES];
+  logic [29:0] held_mag [NUM_CANDIDATES];
   logic        held_rising [NUM_CANDIDATES];
   logic [5:0]  held_lag;
+  logic [NUM_CANDIDATES-1:0] rising;
   logic [NUM_CANDIDATES-1:0] peak;
   logic [NUM_CANDIDATES-1:0] insert_valid;
-  logic [31:0] insert_mag [NUM_CANDIDATES];
+  logic [29:0] insert_mag [NUM_CANDIDATES];
   logic [5:0]  insert_lag;
 
   logic        list_clear;
   logic        lists_done;
   logic [NUM_PATHS-1:0]        list_valid [NUM_CANDIDATES];
-  logic [NUM_PATHS-1:0][31:0]  list_mag [NUM_CANDIDATES];
+  logic [NUM_PATHS-1:0][29:0]  list_mag [NUM_CANDIDATES];
   logic [NUM_PATHS-1:0][5:0]   list_lag [NUM_CANDIDATES];
 
   search_state_t search_state;
   logic [2:0]  scan_cand;
   logic [2:0]  best_cand;
-  logic [31:0] best_mag;
-  logic [31:0] top_mag;
+  logic [29:0] best_mag;
+  logic [29:0] top_mag;
   logic        scan_clk;
   logic        compare_valid;
   logic        compare_first;
   logic [2:0]  compare_cand;
-  logic [31:0] compare_mag;
-  logic [NUM_PATHS*38-1:0] winner_paths;
+  logic [29:0] compare_mag;
+  logic [2:0]  view_cand;
+  logic [NUM_PATHS*38-1:0] view_paths;
   logic        det_clk;
   logic [2:0]  write_rank;
   logic [37:0] write_path;
@@ -100,69 +91,24 @@ module ric_peak_search
   logic        write_clk;
   logic        answer_clk;
 
-  // Fold a sum to its absolute value, with |-2^31| taken as 2^31 - 1. The
-  // increment is split in halves with a carry select.
-  function automatic logic [30:0] fold(input logic [31:0] value);
-    logic [31:0] inverted;
-    logic [16:0] low;
-    logic [15:0] high;
-    inverted = value ^ {32{value[31]}};
-    low = {1'b0, inverted[15:0]} + {16'd0, value[31]};
-    high = low[16] ? inverted[31:16] + 16'd1 : inverted[31:16];
-    return {high[14:0], low[15:0]} | {31{high[15]}};
-  endfunction
-
-  // Add in two halves with a carry select
-  function automatic logic [31:0] add_select(input logic [31:0] a, input logic [31:0] b);
-    logic [16:0] low;
-    logic [15:0] high_plain;
-    logic [15:0] high_carry;
-    low = {1'b0, a[15:0]} + {1'b0, b[15:0]};
-    high_plain = a[31:16] + b[31:16];
-    high_carry = a[31:16] + b[31:16] + 16'd1;
-    return {low[16] ? high_carry : high_plain, low[15:0]};
-  endfunction
-
   // Pipe the stage valid flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      abs_valid <= 1'b0;
-      abs_start <= 1'b0;
-      order_valid <= 1'b0;
-      order_start <= 1'b0;
       mag_valid <= 1'b0;
       mag_start <= 1'b0;
       held_valid <= 1'b0;
       insert_last <= 1'b0;
     end else begin
-      abs_valid <= dump_valid;
-      abs_start <= dump_start;
-      order_valid <= abs_valid;
-      order_start <= abs_start;
-      mag_valid <= order_valid;
-      mag_start <= order_start;
+      mag_valid <= dump_valid;
+      mag_start <= dump_valid & ~mag_valid;
       held_valid <= mag_valid;
       insert_last <= held_valid & ~mag_valid;
     end
   end
 
-  ric_clock_gate u_abs_gate (
-    .clk         (clk),
-    .enable      (dump_valid),
-    .test_enable (scan_en),
-    .gated_clk   (abs_clk)
-  );
-
-  ric_clock_gate u_order_gate (
-    .clk         (clk),
-    .enable      (abs_valid),
-    .test_enable (scan_en),
-    .gated_clk   (order_clk)
-  );
-
   ric_clock_gate u_mag_gate (
     .clk         (clk),
-    .enable      (order_valid),
+    .enable      (dump_valid),
     .test_enable (scan_en),
     .gated_clk   (mag_clk)
   );
@@ -181,36 +127,23 @@ module ric_peak_search
     .gated_clk   (insert_clk)
   );
 
-  // Approximate the magnitudes and find the local maxima
+  // Find the local maxima. One comparison of lag L + 1 with lag L gives both
+  // the rise into L + 1 and the strict drop after L.
   for (genvar c = 0; c < NUM_CANDIDATES; c++) begin : g_magnitude
-    always_ff @(posedge abs_clk) begin
-      abs_i[c] <= fold(dump_sums[64*c +: 32]);
-      abs_q[c] <= fold(dump_sums[64*c+32 +: 32]);
-    end
-
-    always_ff @(posedge order_clk) begin
-      if (abs_i[c] >= abs_q[c]) begin
-        larger[c] <= abs_i[c];
-        half_smaller[c] <= abs_q[c][30:1];
-      end else begin
-        larger[c] <= abs_q[c];
-        half_smaller[c] <= abs_i[c][30:1];
-      end
-    end
-
     always_ff @(posedge mag_clk) begin
-      magnitude[c] <= add_select({1'b0, larger[c]}, {2'd0, half_smaller[c]});
+      magnitude[c] <= magnitudes[30*c +: 30];
     end
 
-    // Hold lag L until lag L + 1 arrives. Lag -1 counts as zero, so lag 0
-    // always rises, and after lag 63 nothing arrives, which counts as zero.
+    assign rising[c] = (magnitude[c] >= held_mag[c]);
+
+    // Lag -1 counts as zero, so lag 0 always rises, and after lag 63 nothing
+    // arrives, which counts as zero
     always_ff @(posedge held_clk) begin
       held_mag[c] <= magnitude[c];
-      held_rising[c] <= mag_start | (magnitude[c] >= held_mag[c]);
+      held_rising[c] <= mag_start | rising[c];
     end
 
-    // Require a strict drop to lag L + 1, so that two equal neighbours count once
-    assign peak[c] = held_valid & held_rising[c] & (mag_valid ? (held_mag[c] > magnitude[c]) : (held_mag[c] != '0));
+    assign peak[c] = held_valid & held_rising[c] & (mag_valid ? ~rising[c] : (held_mag[c] != '0));
 
     always_ff @(posedge insert_clk) begin
       insert_mag[c] <= held_mag[c];
@@ -239,38 +172,23 @@ module ric_peak_search
 
   // Keep the largest local maxima of each candidate, strongest first. A new
   // maximum goes behind every entry at least as large, because it has the
-  // higher lag. Each maximum is compared with the list a cycle early, and the
-  // result is corrected for the maximum inserted meanwhile. Maxima in
-  // adjacent lags are equal, so the later one ranks just behind the earlier.
+  // higher lag. Each maximum is compared with the list a cycle before it is
+  // inserted. No maximum can be inserted in between, because two adjacent
+  // lags are never both local maxima.
   for (genvar c = 0; c < NUM_CANDIDATES; c++) begin : g_list
     logic [NUM_PATHS-1:0] early_keep;
-    logic [NUM_PATHS-1:0] list_keep;
     logic [NUM_PATHS-1:0] keep;
     logic [NUM_PATHS-1:0] take;
     logic [NUM_PATHS-1:1] from_new;
-    logic [NUM_PATHS-1:0] took;
-    logic [NUM_PATHS-1:0] took_new;
 
     always_ff @(posedge clk) begin
-      list_keep <= early_keep;
+      keep <= early_keep;
     end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        took <= '0;
-        took_new <= '0;
-      end else begin
-        took <= take;
-        took_new <= take & {from_new, 1'b1};
-      end
-    end
-
-    assign keep = (took & took_new) | (~took & list_keep);
 
     for (genvar i = 0; i < NUM_PATHS; i++) begin : g_entry
       logic        entry_gated_clk;
       logic        entry_valid;
-      logic [31:0] entry_mag;
+      logic [29:0] entry_mag;
       logic [5:0]  entry_lag;
 
       assign early_keep[i] = list_valid[c][i] & (list_mag[c][i] >= held_mag[c]);
@@ -313,8 +231,18 @@ module ric_peak_search
     end
   end
 
+  // Read one candidate's list, first each in turn and then the winner's.
+  // Ranks without a local maximum read as zero.
+  assign view_cand = (search_state == SEARCH_LOAD) ? best_cand : scan_cand;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      view_paths[38*p +: 38] = {2'b00, list_mag[view_cand][p], list_lag[view_cand][p]} & {38{list_valid[view_cand][p]}};
+    end
+  end
+
   // Scan the candidates for the strongest, the lower index among equals
-  assign top_mag = list_mag[scan_cand][0];
+  assign top_mag = view_paths[35:6];
   assign write_load = (search_state == SEARCH_WRITE);
 
   always_ff @(posedge clk) begin
@@ -391,13 +319,7 @@ module ric_peak_search
     end
   end
 
-  // Report the winner's paths, zero for ranks without a local maximum
-  always_comb begin
-    for (int p = 0; p < NUM_PATHS; p++) begin
-      winner_paths[38*p +: 38] = {list_mag[best_cand][p], list_lag[best_cand][p]} & {38{list_valid[best_cand][p]}};
-    end
-  end
-
+  // Report the winner's paths
   ric_clock_gate u_det_gate (
     .clk         (clk),
     .enable      ((search_state == SEARCH_LOAD) | ~rst_n),
@@ -411,7 +333,7 @@ module ric_peak_search
       det_paths <= '0;
     end else begin
       det_cand <= best_cand;
-      det_paths <= winner_paths;
+      det_paths <= view_paths;
     end
   end
 
