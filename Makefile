@@ -18,14 +18,34 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	STAGE_DIR=$(abspath $(BUILD))/$(1) \
 	LANE_VIEWS=$(LANE_DIR)/abstract \
+	LANE_GDS=$(LANE_DIR)/6_final.gds \
 	PROJECT_SCRIPTS=$(CURDIR)/flow/scripts \
 	FLOW_LEVEL_DIR=$(CURDIR)/flow/$(1)
 
 stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(3)
 
-STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/report.tcl
-LANE_SETTINGS := flow/ric_lane/stages.mk flow/ric_lane/pin_sides.tcl
-TOP_SETTINGS := flow/ric_top/stages.mk flow/ric_top/pin_sides.tcl
+# Content stamps
+#
+# A stage reruns when the content of one of its sources or settings changes,
+# not its date, because a fresh checkout gives every file a new date. Each
+# source has a checksum file under build/stamps that is rewritten only when
+# the checksum changes.
+STAMP_DIR := $(abspath $(BUILD))/stamps
+stamped = $(addprefix $(STAMP_DIR)/,$(addsuffix .md5,$(1)))
+
+$(STAMP_DIR)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+STAGE_SCRIPTS := $(call stamped,flow/scripts/load.tcl flow/scripts/report.tcl)
+LANE_SETTINGS := $(call stamped,flow/ric_lane/stages.mk flow/ric_lane/pin_sides.tcl)
+LANE_ROUTE_SETTINGS := $(call stamped,flow/ric_lane/clock_route.mk)
+TOP_SETTINGS := $(call stamped,flow/ric_top/stages.mk flow/ric_top/pin_sides.tcl)
+CTS_SCRIPTS := $(call stamped,flow/scripts/clock_tree.tcl flow/scripts/clock_schedule.tcl)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-abstract
 .PHONY: top-synth top-floorplan top-place
@@ -38,7 +58,7 @@ LANE_FLOW_SOURCES := rtl/ric_pkg.sv rtl/common/ric_clock_gate.sv \
 
 lane-synth: $(LANE_DIR)/1_synth.v
 
-$(LANE_DIR)/1_synth.v: $(LANE_FLOW_SOURCES) constraints/ric_lane.func.sdc flow/ric_lane/config.mk
+$(LANE_DIR)/1_synth.v: $(call stamped,$(LANE_FLOW_SOURCES)) $(call stamped,constraints/ric_lane.func.sdc) $(call stamped,flow/ric_lane/config.mk)
 	mkdir -p $(LANE_DIR)
 	$(call orfs,ric_lane) clean_synth
 	$(call orfs,ric_lane) synth
@@ -47,36 +67,61 @@ $(LANE_DIR)/1_synth.v: $(LANE_FLOW_SOURCES) constraints/ric_lane.func.sdc flow/r
 # Lane floorplan: outline, pins, tapcells, grid, scan flip-flops
 lane-floorplan: $(LANE_DIR)/2_4_scan.odb
 
-$(LANE_DIR)/2_1_floorplan.odb: $(LANE_SETTINGS) $(LANE_DIR)/1_synth.v flow/scripts/ric_lane_floorplan.tcl $(STAGE_SCRIPTS) \
-		constraints/ric_lane.func.sdc
+$(LANE_DIR)/2_1_floorplan.odb: $(LANE_SETTINGS) $(LANE_DIR)/1_synth.v $(call stamped,flow/scripts/ric_lane_floorplan.tcl) $(STAGE_SCRIPTS) \
+		$(call stamped,constraints/ric_lane.func.sdc)
 	$(call stage,ric_lane,ric_lane_floorplan,2_1_floorplan)
 
-$(LANE_DIR)/2_2_tapcell.odb: $(LANE_SETTINGS) $(LANE_DIR)/2_1_floorplan.odb flow/scripts/tapcell.tcl
+$(LANE_DIR)/2_2_tapcell.odb: $(LANE_SETTINGS) $(LANE_DIR)/2_1_floorplan.odb $(call stamped,flow/scripts/tapcell.tcl)
 	$(call stage,ric_lane,tapcell,2_2_tapcell)
 
-$(LANE_DIR)/2_3_pdn.odb: $(LANE_SETTINGS) $(LANE_DIR)/2_2_tapcell.odb flow/scripts/ric_lane_pdn.tcl
+$(LANE_DIR)/2_3_pdn.odb: $(LANE_SETTINGS) $(LANE_DIR)/2_2_tapcell.odb $(call stamped,flow/scripts/ric_lane_pdn.tcl)
 	$(call stage,ric_lane,ric_lane_pdn,2_3_pdn)
 
-$(LANE_DIR)/2_4_scan.odb: $(LANE_SETTINGS) $(LANE_DIR)/2_3_pdn.odb flow/scripts/scan_replace.tcl
+$(LANE_DIR)/2_4_scan.odb: $(LANE_SETTINGS) $(LANE_DIR)/2_3_pdn.odb $(call stamped,flow/scripts/scan_replace.tcl)
 	$(call stage,ric_lane,scan_replace,2_4_scan)
 
 # Lane placement
 lane-place: $(LANE_DIR)/3_2_place_dp.odb
 
-$(LANE_DIR)/3_1_place_gp.odb: $(LANE_SETTINGS) $(LANE_DIR)/2_4_scan.odb flow/scripts/global_place.tcl $(STAGE_SCRIPTS)
+$(LANE_DIR)/3_1_place_gp.odb: $(LANE_SETTINGS) $(LANE_DIR)/2_4_scan.odb $(call stamped,flow/scripts/global_place.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_lane,global_place,3_1_place_gp)
 
-$(LANE_DIR)/3_2_place_dp.odb: $(LANE_SETTINGS) $(LANE_DIR)/3_1_place_gp.odb flow/scripts/detail_place.tcl $(STAGE_SCRIPTS)
+$(LANE_DIR)/3_2_place_dp.odb: $(LANE_SETTINGS) $(LANE_DIR)/3_1_place_gp.odb $(call stamped,flow/scripts/detail_place.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_lane,detail_place,3_2_place_dp)
+
+# Lane clock tree, routing and final database
+.PHONY: lane-cts lane-route lane-final lane-gds
+lane-cts: $(LANE_DIR)/4_cts.odb
+lane-route: $(LANE_DIR)/5_2_route.odb
+lane-final: $(LANE_DIR)/6_final.odb
+lane-gds: $(LANE_DIR)/6_final.gds
+
+$(LANE_DIR)/4_cts.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/3_2_place_dp.odb $(CTS_SCRIPTS) $(STAGE_SCRIPTS) \
+		$(call stamped,flow/ric_lane/clock_schedule.tsv)
+	$(call stage,ric_lane,clock_tree,4_cts)
+
+$(LANE_DIR)/5_1_grt.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/4_cts.odb $(call stamped,flow/scripts/global_route.tcl) $(STAGE_SCRIPTS)
+	$(call stage,ric_lane,global_route,5_1_grt)
+
+$(LANE_DIR)/5_2_route.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/5_1_grt.odb $(call stamped,flow/scripts/detail_route.tcl) $(STAGE_SCRIPTS)
+	$(call stage,ric_lane,detail_route,5_2_route)
+
+$(LANE_DIR)/6_final.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/5_2_route.odb $(call stamped,flow/scripts/final.tcl) $(STAGE_SCRIPTS)
+	$(call stage,ric_lane,final,6_final)
+
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.odb
+	$(call orfs,ric_lane) do-gds
+	cp $(LANE_DIR)/orfs/results/asap7/ric_lane/base/6_final.gds $@
 
 # Lane abstract for the top, from the placed database
 lane-abstract: $(LANE_DIR)/abstract/ric_lane.lef
 
-# These views rest on ideal clocks and estimated wires, so the top's figures
-# from them are estimates.
-LANE_ABSTRACT_SOURCE ?= 3_2_place_dp.odb
+# The views come from the routed lane, timed on its extracted wires. A placed
+# lane (LANE_ABSTRACT_SOURCE=3_2_place_dp.odb) gives views on ideal clocks and
+# estimated wires, from which the top's figures are estimates.
+LANE_ABSTRACT_SOURCE ?= 6_final.odb
 
-$(LANE_DIR)/abstract/ric_lane.lef: $(LANE_DIR)/$(LANE_ABSTRACT_SOURCE) flow/scripts/abstract.tcl constraints/ric_lane.func.sdc
+$(LANE_DIR)/abstract/ric_lane.lef: $(LANE_DIR)/$(LANE_ABSTRACT_SOURCE) $(call stamped,flow/scripts/abstract.tcl) $(call stamped,constraints/ric_lane.func.sdc)
 	$(call stage,ric_lane,abstract,abstract_slow) ABSTRACT_CORNER=slow ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
 	$(call stage,ric_lane,abstract,abstract_fast) ABSTRACT_CORNER=fast ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
 	$(call stage,ric_lane,abstract,abstract_typical) ABSTRACT_CORNER=typical ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
@@ -86,8 +131,11 @@ TOP_FLOW_SOURCES := rtl/ric_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/to
 
 top-synth: $(TOP_DIR)/1_synth.v
 
-$(TOP_DIR)/1_synth.v: $(TOP_FLOW_SOURCES) constraints/ric_top.func.sdc flow/ric_top/config.mk \
-		$(LANE_DIR)/abstract/ric_lane.lef
+# The top reads the lane's LEF, which keeps its content while only the lane's
+# timing views change, so the top follows the LEF's content
+$(TOP_DIR)/1_synth.v: $(call stamped,$(TOP_FLOW_SOURCES)) $(call stamped,constraints/ric_top.func.sdc) $(call stamped,flow/ric_top/config.mk) \
+		| $(LANE_DIR)/abstract/ric_lane.lef
+$(TOP_DIR)/1_synth.v: $(call stamped,$(LANE_DIR)/abstract/ric_lane.lef)
 	mkdir -p $(TOP_DIR)
 	$(call orfs,ric_top) clean_synth
 	$(call orfs,ric_top) synth
@@ -96,27 +144,54 @@ $(TOP_DIR)/1_synth.v: $(TOP_FLOW_SOURCES) constraints/ric_top.func.sdc flow/ric_
 # Top floorplan
 top-floorplan: $(TOP_DIR)/2_4_scan.odb
 
-$(TOP_DIR)/2_1_floorplan.odb: $(TOP_SETTINGS) $(TOP_DIR)/1_synth.v flow/scripts/ric_top_floorplan.tcl $(STAGE_SCRIPTS) \
-		constraints/ric_top.func.sdc
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_SETTINGS) $(TOP_DIR)/1_synth.v $(call stamped,flow/scripts/ric_top_floorplan.tcl) $(STAGE_SCRIPTS) \
+		$(call stamped,constraints/ric_top.func.sdc)
 	$(call stage,ric_top,ric_top_floorplan,2_1_floorplan)
 
-$(TOP_DIR)/2_2_tapcell.odb: $(TOP_SETTINGS) $(TOP_DIR)/2_1_floorplan.odb flow/scripts/tapcell.tcl
+$(TOP_DIR)/2_2_tapcell.odb: $(TOP_SETTINGS) $(TOP_DIR)/2_1_floorplan.odb $(call stamped,flow/scripts/tapcell.tcl)
 	$(call stage,ric_top,tapcell,2_2_tapcell)
 
-$(TOP_DIR)/2_3_pdn.odb: $(TOP_SETTINGS) $(TOP_DIR)/2_2_tapcell.odb flow/scripts/ric_top_pdn.tcl
+$(TOP_DIR)/2_3_pdn.odb: $(TOP_SETTINGS) $(TOP_DIR)/2_2_tapcell.odb $(call stamped,flow/scripts/ric_top_pdn.tcl)
 	$(call stage,ric_top,ric_top_pdn,2_3_pdn)
 
-$(TOP_DIR)/2_4_scan.odb: $(TOP_SETTINGS) $(TOP_DIR)/2_3_pdn.odb flow/scripts/scan_replace.tcl
+$(TOP_DIR)/2_4_scan.odb: $(TOP_SETTINGS) $(TOP_DIR)/2_3_pdn.odb $(call stamped,flow/scripts/scan_replace.tcl)
 	$(call stage,ric_top,scan_replace,2_4_scan)
 
 # Top placement
 top-place: $(TOP_DIR)/3_2_place_dp.odb
+.PHONY: top-cts top-route top-final top-gds
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
+TOP_ROUTE_SETTINGS := $(call stamped,flow/ric_top/clock_route.mk)
 
-$(TOP_DIR)/3_1_place_gp.odb: $(TOP_SETTINGS) $(TOP_DIR)/2_4_scan.odb flow/scripts/global_place.tcl $(STAGE_SCRIPTS)
+$(TOP_DIR)/3_1_place_gp.odb: $(TOP_SETTINGS) $(TOP_DIR)/2_4_scan.odb $(call stamped,flow/scripts/global_place.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_top,global_place,3_1_place_gp)
 
-$(TOP_DIR)/3_2_place_dp.odb: $(TOP_SETTINGS) $(TOP_DIR)/3_1_place_gp.odb flow/scripts/detail_place.tcl $(STAGE_SCRIPTS)
+$(TOP_DIR)/3_2_place_dp.odb: $(TOP_SETTINGS) $(TOP_DIR)/3_1_place_gp.odb $(call stamped,flow/scripts/detail_place.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_top,detail_place,3_2_place_dp)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/3_2_place_dp.odb $(CTS_SCRIPTS) $(STAGE_SCRIPTS) \
+		$(call stamped,flow/ric_top/clock_schedule.tsv)
+	$(call stage,ric_top,clock_tree,4_cts)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/4_cts.odb $(call stamped,flow/scripts/global_route.tcl) $(STAGE_SCRIPTS)
+	$(call stage,ric_top,global_route,5_1_grt)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_1_grt.odb $(call stamped,flow/scripts/detail_route.tcl) $(STAGE_SCRIPTS)
+	$(call stage,ric_top,detail_route,5_2_route)
+
+$(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_2_route.odb $(call stamped,flow/scripts/final.tcl) $(STAGE_SCRIPTS)
+	$(call stage,ric_top,final,6_final)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
+	$(call orfs,ric_top) do-gds
+	cp $(TOP_DIR)/orfs/results/asap7/ric_top/base/6_final.gds $@
+
+# The project's own checks: scan shift, four-state simulation and the targets
+# that sign-off does not measure
+include scripts/checks.mk
 
 # Flow checks
 #
@@ -195,3 +270,37 @@ flow-ci: check-lane-flow check-lane-floorplan test-check-flow test-check-floorpl
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Sign-off of both levels from their final databases, the lane first, since
+# the top reads its views and its run's verdict
+.PHONY: signoff signoff-lane signoff-top handoff
+signoff-lane: $(LANE_DIR)/6_final.gds $(LANE_DIR)/abstract/ric_lane.lef
+	signoff run signoff/ric_lane.toml
+
+signoff-top: $(TOP_DIR)/6_final.gds signoff-lane
+	signoff run signoff/ric_top.toml
+
+signoff: signoff-lane signoff-top
+
+# Hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF and the SDC of
+# both modes
+HANDOFF := $(abspath $(BUILD))/handoff
+
+handoff: $(LANE_DIR)/6_final.gds $(LANE_DIR)/abstract/ric_lane.lef $(TOP_DIR)/6_final.gds
+	mkdir -p $(HANDOFF)/ric_lane $(HANDOFF)/ric_top
+	cp $(LANE_DIR)/6_final.gds $(HANDOFF)/ric_lane/ric_lane.gds
+	cp $(LANE_DIR)/6_final.v $(HANDOFF)/ric_lane/ric_lane.v
+	cp $(LANE_DIR)/6_final.spef $(HANDOFF)/ric_lane/ric_lane.spef
+	cp $(LANE_DIR)/abstract/ric_lane.lef $(LANE_DIR)/abstract/ric_lane_*.lib $(HANDOFF)/ric_lane/
+	cp constraints/ric_lane.func.sdc constraints/ric_lane.shift.sdc $(HANDOFF)/ric_lane/
+	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/ric_top/ric_top.gds
+	cp $(TOP_DIR)/6_final.v $(HANDOFF)/ric_top/ric_top.v
+	cp $(TOP_DIR)/6_final.spef $(HANDOFF)/ric_top/ric_top.spef
+	cp constraints/ric_top.func.sdc constraints/ric_top.shift.sdc $(HANDOFF)/ric_top/
+	cp flow/ric_top/clock_schedule.tsv $(TOP_DIR)/reports/clock_schedule_4_cts.tsv $(HANDOFF)/ric_top/
+
+runs/ric_lane_final.png: $(LANE_DIR)/6_final.odb
+	$(call image,ric_lane,$<,$@,0.4)
+
+runs/ric_top_final.png: $(TOP_DIR)/6_final.odb
+	$(call image,ric_top,$<,$@,0.6)

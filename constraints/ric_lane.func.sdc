@@ -15,7 +15,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk_rif]
 # Hold the scan controls at 0. This mode is the functional one, in which the
 # flip-flops take D and every clock gate follows its functional enable.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow's own sessions set FLOW_SCAN_FREE and leave scan_en free, so that
+# their hold repair also sees each scan flip-flop's output to the next one's
+# scan input, which mode shift times at scan_clk.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Derate 5% for on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -60,7 +65,13 @@ set_output_delay {*}$core_outside -min 0 [get_ports {ret_* scan_out*}]
 
 set rif_outside [at_mean_arrival clk_rif]
 set_input_delay {*}$rif_outside -max 3800 [get_ports ant_in_*]
-set_input_delay {*}$rif_outside -min 400 [get_ports ant_in_*]
+# The flow's own sessions (FLOW_SCAN_FREE) take the antenna inputs with no
+# minimum delay, as mode shift does, so that hold repair covers that mode too.
+set antenna_min 400
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set antenna_min 0
+}
+set_input_delay {*}$rif_outside -min $antenna_min [get_ports ant_in_*]
 set_input_delay {*}$rif_outside -max 1000 [get_ports rst_rif_n]
 set_input_delay {*}$rif_outside -min 20 [get_ports rst_rif_n]
 set_output_delay {*}$rif_outside -max 3450 [get_ports ant_out_*]

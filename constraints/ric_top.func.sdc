@@ -22,7 +22,12 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # Hold the scan controls at 0. The clock multiplexers then pass the
 # functional clocks, and every clock gate follows its functional enable.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow's own sessions set FLOW_SCAN_FREE and leave scan_en free, so that
+# their hold repair also sees each scan flip-flop's output to the next one's
+# scan input, which mode shift times at scan_clk.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Derate 5% for on-chip variation
 set_timing_derate -early 0.95 -cell_delay

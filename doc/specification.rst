@@ -268,8 +268,8 @@ as a read-modify-write of its register file, one lag per cycle. In the first pas
 the product is written alone, so the result depends only on samples of that integration, whatever
 the register file held. After the last pass the sums go to the peak search in lag order. Candidate
 sample i of sequence c is bits 8(i mod 8) to 8(i mod 8) + 7 of word i >> 3 (I in the low nibble).
-Sums are 32 bits (I in bits 31 to 0 of the register file word, Q above) and cannot overflow, since
-1024 products of 21 bits stay below 2^31.
+Sums are 32 bits (I in bits 31 to 0 of the register file word, Q above). Each product has I and Q
+within ±2^19, so every sum stays within ±2^29 and every magnitude below 2^30.
 
 Peak search
 ~~~~~~~~~~~

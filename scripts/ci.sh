@@ -7,11 +7,11 @@ mkdir -p build/ci
 status=0
 
 # Start the function checks of both levels beside the flow
-echo "starting sign-off function checks (lock, design, bench, mutants)"
-signoff run signoff/ric_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function -j 3 \
+echo "starting sign-off function checks (lock, design, bench, coverage, mutants)"
+signoff run signoff/ric_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_function -j 3 \
   > build/ci/lane_function.log 2>&1 &
 lane_function=$!
-signoff run signoff/ric_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function -j 4 \
+signoff run signoff/ric_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function -j 4 \
   > build/ci/top_function.log 2>&1 &
 top_function=$!
 
@@ -21,7 +21,8 @@ python3 model/tests/test_model.py > build/ci/model.log 2>&1 || { echo "FAIL mode
 tail -n 1 build/ci/model.log
 
 # Take the lane through placement and hold it to the flow and floorplan checks
-for target in check-lane-flow test-check-flow check-lane-floorplan test-check-floorplan early-lane top-synth early-top; do
+for target in check-lane-flow test-check-flow check-lane-floorplan test-check-floorplan early-lane top-synth early-top \
+    four-state-lane four-state-top scan-shift-lane test-checks; do
   echo "make $target"
   if ! make --no-print-directory "$target" > "build/ci/$target.log" 2>&1; then
     echo "FAIL make $target"

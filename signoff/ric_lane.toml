@@ -1,6 +1,10 @@
 include = "signoff/ric_lane.limits.toml"
 design = "designs/ric_lane.json"
 
+# clk_rif is clk_core divided by eight outside the block, with coinciding
+# edges, and the two are timed as related clocks with no synchronizer
+related_clocks = [["clk_rif", "clk_core"]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ric_lane.func.sdc"]
@@ -61,3 +65,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after synthesis and are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_word[56]", "bc_word[57]", "bc_word[58]", "bc_word[59]", "bc_word[60]", "bc_word[61]", "bc_word[62]", "bc_word[63]"]
+reason = "no kind of lane bus word uses bits 63 to 56 (interface, lane bus); the bus keeps its 64-bit words"

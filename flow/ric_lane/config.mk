@@ -37,3 +37,4 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Floorplan, placement and scan settings
 include $(PROJECT_ROOT)/flow/ric_lane/stages.mk
+include $(PROJECT_ROOT)/flow/ric_lane/clock_route.mk

@@ -21,6 +21,12 @@ LANE_VIEWS ?= $(PROJECT_ROOT)/build/ric_lane/abstract
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(LANE_VIEWS)/ric_lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_VIEWS)/ric_lane_slow.lib
 
+# The lane's own GDS goes into the merge. The SRAMs have none, so their cells
+# stay empty there.
+LANE_GDS ?= $(PROJECT_ROOT)/build/ric_lane/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
 # Synthesis, as for the lane, without SLVT
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
@@ -36,3 +42,4 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/ric_lane
 
 # Floorplan, placement and scan settings
 include $(PROJECT_ROOT)/flow/ric_top/stages.mk
+include $(PROJECT_ROOT)/flow/ric_top/clock_route.mk

@@ -16,6 +16,8 @@ export CORRELATOR_BAND = 20
 export CORRELATOR_CHANNEL = 10.8
 export MACRO_ROWS_HALO_X = 4.32
 export MACRO_ROWS_HALO_Y = 4.32
+export CLOCK_ENTRY_CHANNEL = 10.8
+export CLOCK_ENTRY_MUX = u_clk_core_mux/u_mux
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -26,8 +26,20 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sdc
-read_sdc $views/$::env(DESIGN_NAME)_views.sdc
-estimate_parasitics -placement
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+
+# Time a routed source on its extracted wires and built tree, a placed one on
+# estimated wires and ideal clocks
+set spef [file rootname $::env(STAGE_DIR)/$::env(ABSTRACT_SOURCE)].spef
+if {[file exists $spef]} {
+  set ::clock_tree_built 1
+  read_sdc $views/$::env(DESIGN_NAME)_views.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  read_sdc $views/$::env(DESIGN_NAME)_views.sdc
+  estimate_parasitics -placement
+}
 
 # Write the timing view of this corner, and the LEF with the slow one
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib

@@ -82,14 +82,37 @@ dict for {clock indices} $chains {
       set previous [$output getNet]
     }
     set port [$block findBTerm "scan_out\[$index\]"]
+    set tied [$port getNet]
     $port disconnect
     $port connect $previous
+
+    # Remove the tie cell that held the scan output low before stitching, so
+    # that its net no longer bears the port's name
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+      foreach iterm [$tied getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if {[llength [$tied getITerms]] == 0} {
+        odb::dbNet_destroy $tied
+      }
+    }
     puts "Chain $index on $clock: [llength $members] flip-flops"
   }
 }
 
 # Drop the logic that drove the scan outputs before stitching
 eliminate_dead_logic
+
+# Give each tie cell's load a tie cell of its own beside it. Synthesis keeps
+# the hierarchy, so constant inputs of a submodule share one tie cell, which
+# drove 435 pins in the lane (3.2 ns of slew).
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout

@@ -27,12 +27,23 @@ proc set_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
-# Load the database that the previous stage saved, with the flow's SDC
-proc load_stage {odb} {
+# Load the database that the previous stage saved, with the flow's SDC. Once
+# the tree is built, the SDC is read with clock_tree_built set, so that port
+# budgets count from the tree's mean arrival, and clocks are propagated. From
+# then on scan_en is left free (FLOW_SCAN_FREE, see the functional SDC), so
+# that hold repair covers the shift paths too.
+proc load_stage {odb {tree_built 0}} {
   source $::env(PLATFORM_TCL)
   read_libraries
   read_db $::env(STAGE_DIR)/$odb
+  set ::clock_tree_built $tree_built
+  if {$tree_built} {
+    set ::env(FLOW_SCAN_FREE) 1
+  }
   read_sdc $::env(SDC_FILE)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_layers
   set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -136,16 +136,32 @@ foreach master {fakeram7_64x256 fakeram7_256x256} {
     lappend column $inst
   }
 }
-set column_height [expr {-2 * $halo}]
+#
+# The column splits in two halves around a channel at its middle, where
+# clk_core enters. Its multiplexer stands at the pin, so that the port drives
+# a short wire and the trunk starts at the east edge.
+set entry $::env(CLOCK_ENTRY_CHANNEL)
+set column_height [expr {-2 * $halo + $entry}]
 foreach inst $column {
   set column_height [expr {$column_height + [um [[$inst getMaster] getHeight]] + 2 * $halo}]
 }
 set y [expr {$core_y0 + max(0.0, ($stack_height - $column_height) / 2)}]
+set half [expr {[llength $column] / 2}]
 foreach inst $column {
   set master [$inst getMaster]
+  if {[lsearch -exact $column $inst] == $half} {
+    set entry_y [expr {$y - $halo + $entry / 2}]
+    set y [expr {$y + $entry}]
+  }
   place $inst [expr {$core_x1 - [um [$master getWidth]]}] $y R0
   set y [expr {$y + [um [$master getHeight]] + 2 * $halo}]
 }
+set mux [$block findInst $::env(CLOCK_ENTRY_MUX)]
+$mux setOrient R0
+set mux_x [expr {$core_x0 + round(($core_x1 - 2.0 - $core_x0) / 0.054) * 0.054}]
+set mux_y [expr {$core_y0 + floor(($entry_y - $core_y0) / 0.27) * 0.27}]
+$mux setLocation [dbu $mux_x] [dbu $mux_y]
+$mux setPlacementStatus FIRM
 
 # Place the correlator's candidate and accumulator macros in two rows of
 # four pairs in the north region, with the correlator logic between the rows.
@@ -192,8 +208,8 @@ foreach inst [concat $column $candidates $accumulators [list $history]] {
 #
 # Each lane's antenna, rif clock, rif reset and scan pins sit at its height,
 # inputs on the west edge and outputs on the east. clk_core and rst_core_n enter
-# the east edge at the middle of the die, where the trunk to the north region
-# and to the farthest lane is shortest. The rest go to the north edge east of the
+# the east edge in the channel at the middle of the SRAM column, where the trunk
+# to the north region and to the farthest lane is short. The rest go to the north edge east of the
 # correlator rows, over the AHB logic.
 source $::env(FLOW_LEVEL_DIR)/pin_sides.tcl
 set placed {}
@@ -208,8 +224,7 @@ for {set k 0} {$k < 8} {incr k} {
   set_io_pin_constraint -pin_names $east -region right:$low-$high
   set placed [concat $placed $west $east]
 }
-set middle [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names {clk_core rst_core_n} -region right:[expr {$middle - 2}]-[expr {$middle + 2}]
+set_io_pin_constraint -pin_names {clk_core rst_core_n} -region right:[expr {$entry_y - 2}]-[expr {$entry_y + 2}]
 set_io_pin_constraint -pin_names {frame_strobe scan_clk} -region left:[expr {$stack_top + 2}]-[expr {$die_height - 2}]
 set placed [concat $placed clk_core rst_core_n frame_strobe scan_clk]
 set north {}

@@ -1,0 +1,26 @@
+# Lane clock tree and routing settings
+
+# Clock tree
+#
+# Buffers are LVT, the first threshold voltage of synthesis. clk_rif's tree has
+# about a hundred sinks against three thousand on clk_core, so its root gets
+# buffers until its mean arrival matches clk_core's, and the crossing between
+# them starts balanced. The lane has no macro and no scheduled offset.
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_MATCH = clk_rif:clk_core
+export CLOCK_SCHEDULE = $(PROJECT_ROOT)/flow/ric_lane/clock_schedule.tsv
+export CTS_REPAIR_ARGS =
+export HOLD_MARGIN = 15
+export CLOCK_MAX_WIRE = 60
+
+# Routing
+#
+# Clock nets route on M4 to M6, where the tree's wire estimate lies. M2 carries
+# most cell pins and keeps half its tracks free for detailed routing.
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15
+export GRT_REPAIR_ARGS =

@@ -1,0 +1,14 @@
+# Detailed routing
+
+source $::env(PROJECT_SCRIPTS)/load.tcl
+load_stage 5_1_grt.odb 1
+
+# Route on the same layers as the global route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route \
+  -output_drc $::env(STAGE_DIR)/reports/5_2_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+save_stage 5_2_route.odb

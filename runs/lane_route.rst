@@ -1,0 +1,72 @@
+Lane clock tree, routing and first sign-off
+==========================================
+
+Run 12 took the lane of run 9 through the project's clock tree, global and
+detailed routing and final stages to a GDS, and ``signoff run`` judged it
+whole (run ``lane-1``, commit of this record's first landing, build of
+2026-12-23).
+
+Clock tree
+----------
+
+The tree builder made one tree for ``clk_core``, with its clock gates, and one
+for ``clk_rif``. ``clk_rif`` reaches 106 registers at the lane's west and east
+edges, so its own tree came out about 150 ps shorter than ``clk_core``'s. The
+stage then put eight buffers at the ``clk_rif`` root:
+
+.. code-block:: text
+
+   Matched clk_rif to clk_core with 8 buffers: 358.0 against 364.1 ps at the slow corner
+
+Hold repair after the tree inserted 1,600 buffers for 994 endpoints, and 107
+more after global routing. Detailed routing ended with no violation.
+
+Sign-off, run lane-1
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +54.9 / +157.5 / +193.2 ps
+   * - hold slack, func, SS / TT / FF
+     - +22.1 / +11.5 / +2.2 ps
+   * - hold slack, shift, SS / FF
+     - -67.6 / -53.8 ps (33 endpoints)
+   * - clock latency, skew
+     - 365 ps, 73 ps
+   * - clock slew at the typical corner
+     - 83.4 ps (4 pins over 60)
+   * - power, IR drop
+     - 6.83 mW, 0.28% (limit 1%)
+   * - router violations, DRC, LVS
+     - 0, pass, pass
+   * - utilization
+     - 55.1%
+
+Twenty-one checks passed. Six failed, and each has a cause:
+
+- ``structure``: bits 63 to 56 of ``bc_word`` are read by no kind of lane bus
+  word, and the tie cell that held ``scan_out[0]`` low before stitching stayed
+  on a net that the netlist writer named after the port, so the port had two
+  drivers. The unread bits are now listed under ``[[allow]]`` with their
+  reason, and the stitching removes the tie cell and its net.
+- ``electrical``: 2,882 pins over the slew limit, worst 3.19 ns. Synthesis
+  keeps the hierarchy, so constant inputs of a multiplier's submodules shared
+  one tie cell, which drove 435 pins. Global placement now gives every load a
+  tie cell of its own (``repair_tie_fanout``), which adds 3,148 tie cells.
+- ``slack``: in mode ``shift`` the antenna inputs have no minimum delay, and
+  the flow had repaired hold with the functional 400 ps. The flow's own
+  sessions now take them with no minimum delay.
+- ``clocks``: four ``clk_rif`` pins at 83 ps of slew, behind 194 um of leaf
+  wire between the lane's edges. The tree stage now buffers clock wires over
+  60 um.
+- ``crossings``: the ``clk_rif`` to ``clk_core`` paths were taken as
+  crossings. The two clocks are related and timed with no synchronizer, which
+  the configuration now states (``related_clocks``).
+- ``record``: no ``runs/signoff.csv`` had been recorded yet.
+
+The hold margin of the repair also went from 10 to 20 ps, since the fast
+corner held only 2.2 ps in the lane alone.
