@@ -255,7 +255,8 @@ the same word in the same cycle.
 
 Regressor words for sample n+1 arrive in slot cycles 0 to P-1 of the slot in which sample n enters
 the core (``bc_slot`` marks slot cycle 0), with the word of path p in slot cycle p. A slot without
-regressor words gives a zero replica. The other kinds use slot cycles P to 7. A frame action is sent
+regressor words gives a zero replica. The other kinds use slot cycles P to 7, and any slot cycle
+while no regressor words are sent (``CTRL.run`` is 0). A frame action is sent
 in slot cycle 7 of the slot in which the second-to-last sample before the frame enters the core, the
 last cycle before the regressors of the frame's first sample arrive, and acts at the end of that
 cycle:
@@ -505,7 +506,7 @@ Where requests meet
      - Each 32-bit write is a whole read-modify-write before the next transfer starts, so every order of parts and addresses gives the word that the last write of each part left.
    * - lane register
      - AHB against save readback and restore loading
-     - The lane bus serves one request a cycle in slot cycles P to 7. Engine traffic goes first; an AHB access waits.
+     - The lane bus serves one request a cycle in slot cycles P to 7. Engine traffic goes first; an AHB access waits. Restore and save traffic uses at most every other cycle.
 
 Resets
 ------

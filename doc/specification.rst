@@ -225,7 +225,7 @@ unused. For path p and sample n of the period::
      - 840
      - -56
 
-The generator keeps two words per path, so it reads a word about every 32 samples for each path. The
+For each path the generator keeps the word that holds sample a + 3 and the last four samples of the word before it, so it reads a word about every 32 samples for each path. The
 regressors are broadcast once per slot to every lane, and those of each observation sample also go to
 the engine one block ahead.
 

@@ -23,15 +23,16 @@ module ric_cmac
 );
 
   // The unit forms re = +-a_re b_re +- a_im b_im and im = +-a_im b_re - a_re b_im.
-  // The addend is sampled two cycles after its product is issued, in time for
-  // the accumulate stage, and replaces the old sum when accumulate was low.
+  // The sum is kept in carry-save form and added up only in the last stage. The
+  // addend is taken two cycles after its product is issued and replaces the old
+  // sum when accumulate was low.
 
   localparam int WIDTH = 42;
   localparam int DIGITS = 9;
   localparam int ROWS = 2 * DIGITS + 1;
 
   typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
-  typedef logic [2:0][WIDTH-1:0] partial_t;
+  typedef logic [3:0][WIDTH-1:0] partial_t;
 
   // Offset for the 18 rows whose sign bits are inverted
   function automatic logic [WIDTH-1:0] sign_constant();
@@ -113,13 +114,12 @@ module ric_cmac
     return rows;
   endfunction
 
-  // Reduce 19 rows to 3 with five carry-save levels
+  // Reduce 19 rows to 4 with four carry-save levels
   function automatic partial_t compress_rows(input rows_t rows);
     logic [12:0][WIDTH-1:0] level1;
     logic [8:0][WIDTH-1:0] level2;
     logic [5:0][WIDTH-1:0] level3;
-    logic [3:0][WIDTH-1:0] level4;
-    partial_t level5;
+    partial_t level4;
 
     for (int g = 0; g < 6; g++) begin
       level1[2*g] = csa_sum(rows[3*g], rows[3*g+1], rows[3*g+2]);
@@ -142,16 +142,31 @@ module ric_cmac
       level4[2*g] = csa_sum(level3[3*g], level3[3*g+1], level3[3*g+2]);
       level4[2*g+1] = csa_carry(level3[3*g], level3[3*g+1], level3[3*g+2]);
     end
-
-    level5[0] = csa_sum(level4[0], level4[1], level4[2]);
-    level5[1] = csa_carry(level4[0], level4[1], level4[2]);
-    level5[2] = level4[3];
-    return level5;
+    return level4;
   endfunction
 
-  // Add the three remaining rows
-  function automatic logic [WIDTH-1:0] add_partial(input partial_t rows);
-    return csa_sum(rows[0], rows[1], rows[2]) + csa_carry(rows[0], rows[1], rows[2]);
+  // Add four product rows to a sum in carry-save form, leaving two rows
+  function automatic logic [1:0][WIDTH-1:0] merge_rows(
+    input partial_t         rows,
+    input logic [WIDTH-1:0] base_sum,
+    input logic [WIDTH-1:0] base_carry
+  );
+    logic [3:0][WIDTH-1:0] level1;
+    logic [2:0][WIDTH-1:0] level2;
+    logic [1:0][WIDTH-1:0] level3;
+
+    level1[0] = csa_sum(rows[0], rows[1], rows[2]);
+    level1[1] = csa_carry(rows[0], rows[1], rows[2]);
+    level1[2] = csa_sum(rows[3], base_sum, base_carry);
+    level1[3] = csa_carry(rows[3], base_sum, base_carry);
+
+    level2[0] = csa_sum(level1[0], level1[1], level1[2]);
+    level2[1] = csa_carry(level1[0], level1[1], level1[2]);
+    level2[2] = level1[3];
+
+    level3[0] = csa_sum(level2[0], level2[1], level2[2]);
+    level3[1] = csa_carry(level2[0], level2[1], level2[2]);
+    return level3;
   endfunction
 
   logic [23:0] a_re_q;
@@ -169,15 +184,17 @@ module ric_cmac
   logic valid1;
   logic accumulate1;
 
-  logic [WIDTH-1:0] product_re;
-  logic [WIDTH-1:0] product_im;
-  logic [WIDTH-1:0] addend_re_q;
-  logic [WIDTH-1:0] addend_im_q;
+  logic [WIDTH-1:0] sum_re;
+  logic [WIDTH-1:0] carry_re;
+  logic [WIDTH-1:0] sum_im;
+  logic [WIDTH-1:0] carry_im;
+  logic [WIDTH-1:0] base_sum_re;
+  logic [WIDTH-1:0] base_carry_re;
+  logic [WIDTH-1:0] base_sum_im;
+  logic [WIDTH-1:0] base_carry_im;
+  logic [1:0][WIDTH-1:0] merged_re;
+  logic [1:0][WIDTH-1:0] merged_im;
   logic valid2;
-  logic accumulate2;
-
-  logic [WIDTH-1:0] base_re;
-  logic [WIDTH-1:0] base_im;
 
   // Register operands
   always_ff @(posedge clk) begin
@@ -191,7 +208,7 @@ module ric_cmac
     accumulate0 <= accumulate;
   end
 
-  // Form the rows and reduce them to three
+  // Form the rows and reduce them to four
   always_ff @(posedge clk) begin
     partial_re <= compress_rows(booth_rows(a_re_q, b_re_q, negate_re_re_q,
                                            a_im_q, b_im_q, negate_im_im_q));
@@ -200,23 +217,28 @@ module ric_cmac
     accumulate1 <= accumulate0;
   end
 
-  // Add up the product
+  // Accumulate in carry-save form, or start from the addend
+  assign base_sum_re = accumulate1 ? sum_re : addend_re;
+  assign base_carry_re = accumulate1 ? carry_re : '0;
+  assign base_sum_im = accumulate1 ? sum_im : addend_im;
+  assign base_carry_im = accumulate1 ? carry_im : '0;
+  assign merged_re = merge_rows(partial_re, base_sum_re, base_carry_re);
+  assign merged_im = merge_rows(partial_im, base_sum_im, base_carry_im);
+
   always_ff @(posedge clk) begin
-    product_re <= add_partial(partial_re);
-    product_im <= add_partial(partial_im);
-    addend_re_q <= addend_re;
-    addend_im_q <= addend_im;
-    accumulate2 <= accumulate1;
+    if (valid1) begin
+      sum_re <= merged_re[0];
+      carry_re <= merged_re[1];
+      sum_im <= merged_im[0];
+      carry_im <= merged_im[1];
+    end
   end
 
-  // Accumulate
-  assign base_re = accumulate2 ? acc_re : addend_re_q;
-  assign base_im = accumulate2 ? acc_im : addend_im_q;
-
+  // Add up the sum
   always_ff @(posedge clk) begin
     if (valid2) begin
-      acc_re <= base_re + product_re;
-      acc_im <= base_im + product_im;
+      acc_re <= sum_re + carry_re;
+      acc_im <= sum_im + carry_im;
     end
   end
 

@@ -14,8 +14,6 @@ module ric_cov_engine
   output logic                     done,
   output logic [NUM_PATHS*32-1:0]  gain,
   output logic                     busy,
-  input  logic                     cov_clear,
-  input  logic [23:0]              p_init,
   input  logic                     cov_we,
   input  logic [4:0]               cov_index,
   input  logic [23:0]              cov_wdata,
@@ -224,6 +222,7 @@ module ric_cov_engine
   logic [4:0] sum_length;
   logic [15:0] divisor;
   logic [4:0] gain_shift;
+  logic [ACC_W-1:0] gain_round;
   logic reciprocal_done;
   logic [16:0] quotient;
   logic quotient_ready;
@@ -239,6 +238,15 @@ module ric_cov_engine
   logic [1:0] acc_valid;
   logic [ACC_W-1:0] acc_re [2];
   logic [ACC_W-1:0] acc_im [2];
+
+  // Copy the noise registers, so that their paths from the register block end here
+  logic [23:0] r_value;
+  logic [23:0] q_value;
+
+  always_ff @(posedge clk) begin
+    r_value <= r_noise;
+    q_value <= q_noise;
+  end
 
   assign start_full = start & ~running & full_update;
   assign start_partial = start & ~running & ~full_update;
@@ -308,6 +316,7 @@ module ric_cov_engine
     op_t tag3;
     logic [23:0] entry0_re;
     logic [23:0] entry0_im;
+    logic diagonal0;
     logic [25:0] entry1_re;
     logic [23:0] entry1_im;
     logic [ACC_W-1:0] addend_re;
@@ -347,15 +356,40 @@ module ric_cov_engine
       end
     end
 
+    // The operation after op is held in a register and the one after that
+    // read from op_index, so that finish and start only pick among registers
+    // and constants
+    op_t following;
+    logic following_pending;
+    op_t second;
+
+    assign second = PROGRAM[(int'(op_index) + 2) * OP_W +: OP_W];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         op_index <= 5'd0;
         op <= PROGRAM[OP_W-1:0];
         pending <= 1'b1;
+        following <= PROGRAM[OP_W +: OP_W];
+        following_pending <= LENGTH > 1;
       end else if (finish | start_partial | advance) begin
         op_index <= next_index;
-        op <= PROGRAM[next_index*OP_W +: OP_W];
-        pending <= int'(next_index) < LENGTH;
+        if (finish) begin
+          op <= PROGRAM[OP_W-1:0];
+          pending <= LENGTH > 0;
+          following <= PROGRAM[OP_W +: OP_W];
+          following_pending <= LENGTH > 1;
+        end else if (start_partial) begin
+          op <= PROGRAM[UPDATE_START*OP_W +: OP_W];
+          pending <= UPDATE_START < LENGTH;
+          following <= PROGRAM[(UPDATE_START + 1)*OP_W +: OP_W];
+          following_pending <= UPDATE_START + 1 < LENGTH;
+        end else begin
+          op <= following;
+          pending <= following_pending;
+          following <= second;
+          following_pending <= int'(op_index) + 2 < LENGTH;
+        end
       end
     end
 
@@ -420,8 +454,9 @@ module ric_cov_engine
       tag3 <= tag2;
       entry0_re <= entry_re;
       entry0_im <= entry_im;
+      diagonal0 <= diagonal;
       entry1_re <= {{2{entry0_re[23]}}, entry0_re}
-                 + ((tag0.row == tag0.col) ? {2'b00, q_noise} : 26'd0);
+                 + (diagonal0 ? {2'b00, q_value} : 26'd0);
       entry1_im <= entry0_im;
     end
 
@@ -431,12 +466,12 @@ module ric_cov_engine
     always_comb begin
       case (tag1.kind)
         OP_SUM: begin
-          addend_re = {7'd0, r_noise, 11'h400};
+          addend_re = {7'd0, r_value, 11'h400};
           addend_im = ACC_W'(1024);
         end
         OP_GAIN: begin
-          addend_re = ACC_W'(1) << (gain_shift - 5'd1);
-          addend_im = ACC_W'(1) << (gain_shift - 5'd1);
+          addend_re = gain_round;
+          addend_im = gain_round;
         end
         OP_UPDATE: begin
           addend_re = {{4{entry1_re[25]}}, entry1_re, 12'h7FF};
@@ -554,6 +589,11 @@ module ric_cov_engine
     end
   end
 
+  // Rounding constant of the gains, ready long before the quotient
+  always_ff @(posedge clk) begin
+    gain_round <= ACC_W'(1) << (gain_shift - 5'd1);
+  end
+
   ric_reciprocal u_reciprocal (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -562,6 +602,22 @@ module ric_cov_engine
     .done     (reciprocal_done),
     .quotient (quotient)
   );
+
+  // Take the state controller's writes into registers beside the values.
+  // A write lands a cycle later, while the controller reads another value.
+  logic        write_valid;
+  logic [4:0]  write_index;
+  logic [23:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= cov_we;
+    end
+    write_index <= cov_index;
+    write_data <= cov_wdata;
+  end
 
   // Hold the covariance, one gated register per record value
   for (genvar index = 0; index < VALUES; index++) begin : g_value
@@ -573,25 +629,21 @@ module ric_cov_engine
     logic update;
     logic software;
     logic [23:0] update_data;
-    logic [23:0] software_data;
     logic value_clk;
     logic [23:0] stored;
 
     assign update = acc_valid[UNIT] && post_kind[UNIT] == OP_UPDATE
                   && post_row[UNIT] == 3'(ROW) && post_col[UNIT] == 3'(COL);
-    assign software = software_access & (cov_clear | (cov_we & (cov_index == 5'(index))));
+    assign software = software_access & write_valid & (write_index == 5'(index));
 
     if (ROW == COL) begin : g_diagonal
       logic [23:0] updated;
       assign updated = saturate24({acc_re[UNIT][ACC_W-1], acc_re[UNIT][ACC_W-1:12]});
       assign update_data = (full_mode && acc_re[UNIT][ACC_W-1]) ? 24'd0 : updated;
-      assign software_data = cov_clear ? p_init : cov_wdata;
     end else if (index == cross_value(ROW, COL)) begin : g_real
       assign update_data = saturate24({acc_re[UNIT][ACC_W-1], acc_re[UNIT][ACC_W-1:12]});
-      assign software_data = cov_clear ? 24'd0 : cov_wdata;
     end else begin : g_imag
       assign update_data = saturate24({acc_im[UNIT][ACC_W-1], acc_im[UNIT][ACC_W-1:12]});
-      assign software_data = cov_clear ? 24'd0 : cov_wdata;
     end
 
     ric_clock_gate u_value_gate (
@@ -605,7 +657,7 @@ module ric_cov_engine
       if (!rst_n) begin
         stored <= 24'd0;
       end else if (software) begin
-        stored <= software_data;
+        stored <= write_data;
       end else begin
         stored <= update_data;
       end

@@ -4,7 +4,7 @@ module ric_lane_bus
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic [2:0]              slot_phase,
+  input  logic                    slot_sync,
 
   // broadcast of the current slot
   input  logic                    bc_words,
@@ -12,7 +12,7 @@ module ric_lane_bus
   input  logic                    bc_gains,
   input  logic [23:0]             regressor,
   input  logic [NUM_PATHS*32-1:0] gain,
-  input  logic                    frame_action_valid,
+  input  logic                    frame_action_slot,
   input  logic [1:0]              frame_action,
 
   // decimated feed of one antenna
@@ -26,7 +26,7 @@ module ric_lane_bus
   input  logic [2:0]              sc_lane,
   input  logic [4:0]              sc_addr,
   input  logic [35:0]             sc_word,
-  output logic                    sc_grant,
+  output logic                    sc_ready,
   output logic                    sc_answer_valid,
   output logic [31:0]             sc_answer,
 
@@ -52,22 +52,44 @@ module ric_lane_bus
 
   localparam logic [2:0] FIRST_TRAFFIC = 3'(NUM_PATHS);
 
-  // Give slot cycles P to 7 to the frame action, then the state controller, then AHB
+  // Slot phase, locked to the radio-interface toggle as in the sequencer
+  logic [2:0] phase;
+  logic [2:0] phase_next;
+
+  assign phase_next = slot_sync ? 3'd3 : phase + 3'd1;
+
+  always_ff @(posedge clk) begin
+    phase <= phase_next;
+  end
+
+  // Give slot cycles P to 7 to the frame action, then the state controller, then
+  // AHB. The state controller learns a cycle ahead whether its request is taken.
+  // Without regressor words every cycle is free for AHB, which matters in test
+  // mode: clk_rif then runs at the core rate and holds the phase at 3.
   logic        traffic_cycle;
   logic        action_now;
+  logic        sc_grant;
   logic        ahb_pending;
   logic        ahb_grant;
   logic [31:0] path_gain;
 
-  assign traffic_cycle = slot_phase >= FIRST_TRAFFIC;
-  assign action_now = frame_action_valid && slot_phase == 3'd7;
-  assign sc_grant = traffic_cycle && !action_now && sc_req;
+  assign traffic_cycle = phase >= FIRST_TRAFFIC || !bc_words;
+  assign action_now = frame_action_slot && phase == 3'd7;
+  assign sc_grant = sc_ready && sc_req;
   assign ahb_grant = traffic_cycle && !action_now && !sc_req && lane_req && !ahb_pending && !lane_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sc_ready <= 1'b0;
+    end else begin
+      sc_ready <= phase_next >= FIRST_TRAFFIC && !(phase_next == 3'd7 && frame_action_slot);
+    end
+  end
 
   always_comb begin
     path_gain = 32'd0;
     for (int p = 0; p < NUM_PATHS; p++) begin
-      if (slot_phase == 3'(p)) begin
+      if (phase == 3'(p)) begin
         path_gain = gain[32*p +: 32];
       end
     end
@@ -88,8 +110,8 @@ module ric_lane_bus
       source_kind <= BC_IDLE;
       source_sel <= '0;
     end else begin
-      source_slot <= slot_phase == 3'd0;
-      source_obs <= slot_phase == 3'd0 && bc_obs_slot;
+      source_slot <= phase == 3'd0;
+      source_obs <= phase == 3'd0 && bc_obs_slot;
       source_sel <= '0;
       if (!traffic_cycle) begin
         source_kind <= bc_words ? BC_REGRESSOR : BC_IDLE;
@@ -109,7 +131,7 @@ module ric_lane_bus
 
   always_ff @(posedge clk) begin
     if (!traffic_cycle) begin
-      source_addr <= {2'b00, slot_phase};
+      source_addr <= {2'b00, phase};
       source_word <= {8'd0, bc_gains ? path_gain : 32'd0, regressor};
     end else if (action_now) begin
       source_addr <= {3'b000, frame_action};
@@ -184,13 +206,14 @@ module ric_lane_bus
     if (!rst_n) begin
       answer_valid <= 1'b0;
       answer_ahb <= 1'b0;
+      sc_answer_valid <= 1'b0;
     end else begin
       answer_valid <= read_valid[4];
       answer_ahb <= read_by_ahb[4];
+      sc_answer_valid <= read_valid[4] && !read_by_ahb[4];
     end
   end
 
-  assign sc_answer_valid = answer_valid && !answer_ahb;
   assign sc_answer = answer_word;
   assign lane_rdata = answer_word;
 

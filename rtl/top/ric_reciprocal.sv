@@ -27,6 +27,7 @@ module ric_reciprocal
   logic [15:0] digits;
   logic power_of_two;
   logic [2:0] step;
+  logic last_step;
 
   logic [15:0] first_b;
   logic [15:0] first_c;
@@ -36,6 +37,7 @@ module ric_reciprocal
 
   logic [18:0] shifted;
   logic [19:0] trial [1:7];
+  logic [8:1] fits;
   logic [2:0] digit;
   logic [15:0] next_remainder;
 
@@ -48,8 +50,9 @@ module ric_reciprocal
   assign minus_times3 = (16'h0002 ^ first_b ^ first_c) + {first_majority, 1'b0};
   assign minus_times2 = 16'd0 - {divisor_q[14:0], 1'b0};
 
-  // Compare the shifted remainder with one to seven divisors
-  assign shifted = (step == 3'd6) ? {1'b0, remainder, 2'b00} : {remainder, 3'b000};
+  // Compare the shifted remainder with one to seven divisors. The trials that
+  // fit form a run from the first, so the digit is where the run ends.
+  assign shifted = last_step ? {1'b0, remainder, 2'b00} : {remainder, 3'b000};
 
   always_comb begin
     trial[1] = {1'b0, shifted} - {4'b0000, divisor_q};
@@ -59,23 +62,28 @@ module ric_reciprocal
     trial[5] = {1'b0, shifted} - {1'b0, times5};
     trial[6] = {1'b0, shifted} - {1'b0, times3, 1'b0};
     trial[7] = {1'b0, shifted} - {1'b0, times7};
-    digit = 3'd0;
-    next_remainder = shifted[15:0];
     for (int k = 1; k <= 7; k++) begin
-      if (!trial[k][19]) begin
-        digit = 3'(k);
-        next_remainder = trial[k][15:0];
-      end
+      fits[k] = !trial[k][19];
     end
+    fits[8] = 1'b0;
+    next_remainder = {16{!fits[1]}} & shifted[15:0];
+    for (int k = 1; k <= 7; k++) begin
+      next_remainder = next_remainder | ({16{fits[k] && !fits[k+1]}} & trial[k][15:0]);
+    end
+    digit[2] = fits[4];
+    digit[1] = (fits[2] && !fits[4]) || fits[6];
+    digit[0] = (fits[1] && !fits[2]) || (fits[3] && !fits[4]) || (fits[5] && !fits[6]) || fits[7];
   end
 
   // Step through the digits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= 3'd0;
+      last_step <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= step == 3'd6;
+      last_step <= step == 3'd5 && !start;
       if (start) begin
         step <= 3'd1;
       end else if (step == 3'd6) begin
@@ -105,7 +113,7 @@ module ric_reciprocal
         digits <= 16'd2;
         remainder <= minus_times2;
       end
-    end else if (step == 3'd6) begin
+    end else if (last_step) begin
       digits <= {digits[13:0], digit[1:0]};
       remainder <= next_remainder;
     end else if (step != 3'd0) begin

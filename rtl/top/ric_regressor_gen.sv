@@ -7,11 +7,10 @@ module ric_regressor_gen
   input  logic                    scan_en,
 
   // sequencer
+  input  logic                    slot_sync,
   input  logic                    run,
   input  logic                    counting,
   input  logic                    count_start,
-  input  logic [2:0]              slot_phase,
-  input  logic                    slot_start,
   input  logic                    last_old,
   input  logic                    last_old_next,
   input  logic                    take_delays,
@@ -39,12 +38,25 @@ module ric_regressor_gen
 );
 
   localparam int P = NUM_PATHS;
-  localparam int REQUESTS = 2 * P;
+  localparam int HELD = 12;
+  localparam int ACC = 21;
+  localparam int ROWS = 13;
 
-  // Generator cycle: path p issues in cycle p, the engine in cycle 7
+  typedef logic [23:0] sample_t;
+  typedef logic [ROWS-1:0][ACC-1:0] rows_t;
+  typedef logic [3:0][ACC-1:0] partial_t;
+
+  // Generator cycle: path p issues in cycle p, the engine in cycle 7. The
+  // counter is locked to the radio-interface toggle as the sequencer's slot
+  // phase is, four cycles ahead of it.
   logic [2:0] cycle;
+  logic [2:0] cycle_next;
 
-  assign cycle = slot_phase + 3'd4;
+  assign cycle_next = slot_sync ? 3'd7 : cycle + 3'd1;
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle_next;
+  end
 
   // Bank SRAMs
   logic         sram_ce    [2];
@@ -113,14 +125,20 @@ module ric_regressor_gen
 
   // Broadcast side follows the engine side after the last old sample
   logic running;
+  logic running_next;
   logic switch_seen;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    running_next = running;
     if (!rst_n || !run) begin
-      running <= 1'b0;
+      running_next = 1'b0;
     end else if (cycle == 3'd7) begin
-      running <= 1'b1;
+      running_next = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    running <= running_next;
   end
 
   always_ff @(posedge clk) begin
@@ -131,7 +149,7 @@ module ric_regressor_gen
       if (cycle == 3'd7) begin
         switch_seen <= last_old;
       end
-      if (slot_start && switch_seen) begin
+      if (cycle == 3'd0 && switch_seen) begin
         bank_broadcast <= bank_engine;
       end
     end
@@ -140,122 +158,115 @@ module ric_regressor_gen
   assign active_bank = bank_broadcast;
 
   // Position (n - d) mod 8192 and bank of each path's next issue
-  logic [12:0] position  [P];
-  logic        path_bank [P];
+  logic [12:0] position      [P];
+  logic [12:0] position_next [P];
+  logic        path_bank     [P];
+  logic        path_bank_next[P];
   logic        issue_path;
-  logic [2:0]  issue_index;
 
   assign issue_path = running && cycle < 3'(P);
-  assign issue_index = cycle;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < P; p++) begin
+      position_next[p] = position[p];
+      path_bank_next[p] = path_bank[p];
       if (!rst_n) begin
-        position[p] <= 13'd0;
-        path_bank[p] <= 1'b0;
+        position_next[p] = 13'd0;
+        path_bank_next[p] = 1'b0;
       end else if (cycle == 3'd7 && run && !running) begin
         // repeat the words of sample 1 until counting starts
-        position[p] <= 13'd1 - delay_engine[p];
-        path_bank[p] <= bank_engine;
+        position_next[p] = 13'd1 - delay_engine[p];
+        path_bank_next[p] = bank_engine;
       end else if (count_start) begin
         // the next generator slot serves sample 2
-        position[p] <= 13'd2 - delay_engine[p];
-        path_bank[p] <= bank_engine;
-      end else if (issue_path && issue_index == 3'(p) && counting) begin
+        position_next[p] = 13'd2 - delay_engine[p];
+        path_bank_next[p] = bank_engine;
+      end else if (issue_path && cycle == 3'(p) && counting) begin
         if (last_old) begin
-          position[p] <= 13'd0 - delay_engine[p];
-          path_bank[p] <= bank_engine;
+          position_next[p] = 13'd0 - delay_engine[p];
+          path_bank_next[p] = bank_engine;
         end else begin
-          position[p] <= position[p] + 13'd1;
+          position_next[p] = position[p] + 13'd1;
         end
       end
     end
   end
 
-  // Plan the words of each path's following sample three cycles before its issue
-  logic [2:0]  plan_index;
-  logic        plan_valid;
-  logic        plan_switch;
-  logic [12:0] plan_position;
-  logic [7:0]  plan_word;
-  logic        plan_bank;
-  logic [8:0]  want [P];
-
-  assign plan_index = cycle + 3'd3;
-  assign plan_valid = plan_index < 3'(P);
-  assign plan_switch = (plan_index >= 3'd3) ? last_old : last_old_next;
-
-  always_comb begin
-    plan_position = 13'd0;
-    plan_bank = 1'b0;
+  always_ff @(posedge clk) begin
     for (int p = 0; p < P; p++) begin
-      if (plan_index == 3'(p)) begin
-        plan_position = plan_switch ? 13'd0 - delay_engine[p] : position[p] + 13'(counting);
-        plan_bank = plan_switch ? bank_engine : path_bank[p];
-      end
+      position[p] <= position_next[p];
+      path_bank[p] <= path_bank_next[p];
     end
   end
 
-  // word of sample a - 1, with a = position >> 2
-  assign plan_word = 8'((plan_position - 13'd4) >> 5);
+  // Plan the word of each path's following sample three cycles before its
+  // issue. A path holds twelve samples: the last four of word W - 1 and word W,
+  // with W the word of sample a + 3. They cover a - 1 to a + 2 of this sample
+  // and of the next one, which the start of counting may bring in early.
+  logic [2:0]  plan_index;
+  logic        plan_switch;
+  logic [8:0]  want     [P];
+  logic [8:0]  previous [P];
 
+  assign plan_index = cycle + 3'd3;
+  assign plan_switch = (plan_index >= 3'd3) ? last_old : last_old_next;
+
+  // The words for a counting and a waiting slot are formed apart, so that
+  // counting only selects between them. Word W - 1 is planned with W.
   always_ff @(posedge clk) begin
     for (int p = 0; p < P; p++) begin
       if (!rst_n) begin
         want[p] <= 9'd0;
-      end else if (plan_valid && plan_index == 3'(p)) begin
-        want[p] <= {plan_bank, plan_word};
+        previous[p] <= 9'd0;
+      end else if (plan_index == 3'(p)) begin
+        if (plan_switch) begin
+          want[p] <= {bank_engine, 8'((13'd12 - delay_engine[p]) >> 5)};
+          previous[p] <= {bank_engine, 8'((13'd0 - 13'd20 - delay_engine[p]) >> 5)};
+        end else if (counting) begin
+          want[p] <= {path_bank[p], 8'((position[p] + 13'd13) >> 5)};
+          previous[p] <= {path_bank[p], 8'((position[p] - 13'd19) >> 5)};
+        end else begin
+          want[p] <= {path_bank[p], 8'((position[p] + 13'd12) >> 5)};
+          previous[p] <= {path_bank[p], 8'((position[p] - 13'd20) >> 5)};
+        end
       end
     end
   end
 
-  // Two words per path, the even word and the odd word of a pair
-  logic [9:0]   tag       [REQUESTS];
-  logic [8:0]   tag_want  [REQUESTS];
-  logic         request   [REQUESTS];
-  logic         pending   [REQUESTS];
+  // Read word W - 1 first, which then moves into the tail, and W after it
+  logic [9:0] word_tag [P];
+  logic [9:0] tail_tag [P];
+  logic [8:0] target   [P];
+  logic       request  [P];
+  logic       pending  [P];
 
-  for (genvar r = 0; r < REQUESTS; r++) begin : g_tag_want
-    localparam int PATH = r / 2;
-    localparam logic ODD = 1'(r % 2);
+  for (genvar p = 0; p < P; p++) begin : g_request
+    logic word_previous;
+    logic complete;
 
-    logic [7:0] word_base;
-    logic [7:0] word;
-
-    assign word_base = want[PATH][7:0];
-    assign word = (word_base[0] == ODD) ? word_base : word_base + 8'd1;
-    assign tag_want[r] = {want[PATH][8], word};
-    assign request[r] = running && !(tag[r][9] && tag[r][8:0] == tag_want[r]);
+    assign word_previous = word_tag[p] == {1'b1, previous[p]};
+    assign complete = word_tag[p] == {1'b1, want[p]} && tail_tag[p] == {1'b1, previous[p]};
+    assign target[p] = word_previous ? want[p] : previous[p];
+    assign request[p] = running && !complete;
   end
 
-  // Pick at most one path word a cycle, lowest path first, from requests
-  // registered a cycle earlier. The slot schedule leaves room for that stage:
-  // path p may be granted from cycle p - 1 to p + 5 for its issue in p + 8,
-  // and the five paths need at most ten grants in that span.
+  // Pick at most one path read a cycle, lowest path first, from requests
+  // registered a cycle earlier. Path p may be granted from cycle p - 1 to
+  // p + 5 for its issue in p + 8; after a jump every path needs two reads,
+  // two cycles apart, and five paths then fit that span.
   logic       path_grant;
-  logic [3:0] path_grant_index;
+  logic [2:0] path_grant_index;
   logic       path_grant_bank;
   logic [7:0] path_grant_word;
   logic       path_granted;
 
   always_comb begin
     path_grant = 1'b0;
-    path_grant_index = 4'd0;
-    for (int r = REQUESTS - 1; r >= 0; r--) begin
-      if (pending[r]) begin
+    path_grant_index = 3'd0;
+    for (int p = P - 1; p >= 0; p--) begin
+      if (pending[p]) begin
         path_grant = 1'b1;
-        path_grant_index = 4'(r);
-      end
-    end
-  end
-
-  // a request granted now shows in the register only after the tag has moved
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < REQUESTS; r++) begin
-      if (!rst_n) begin
-        pending[r] <= 1'b0;
-      end else begin
-        pending[r] <= request[r] && !(path_granted && path_grant_index == 4'(r));
+        path_grant_index = 3'(p);
       end
     end
   end
@@ -263,10 +274,21 @@ module ric_regressor_gen
   always_comb begin
     path_grant_bank = 1'b0;
     path_grant_word = 8'd0;
-    for (int r = 0; r < REQUESTS; r++) begin
-      if (path_grant_index == 4'(r)) begin
-        path_grant_bank = tag_want[r][8];
-        path_grant_word = tag_want[r][7:0];
+    for (int p = 0; p < P; p++) begin
+      if (path_grant_index == 3'(p)) begin
+        path_grant_bank = target[p][8];
+        path_grant_word = target[p][7:0];
+      end
+    end
+  end
+
+  // a request granted now shows in the register only after the tag has moved
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < P; p++) begin
+      if (!rst_n) begin
+        pending[p] <= 1'b0;
+      end else begin
+        pending[p] <= request[p] && !(path_granted && path_grant_index == 3'(p));
       end
     end
   end
@@ -279,52 +301,68 @@ module ric_regressor_gen
   logic [7:0]  engine_previous;
   logic        engine_first_ok;
   logic        engine_second_ok;
+  logic        engine_second_ok_next;
   logic        engine_request;
   logic [7:0]  engine_word;
   logic        engine_grant;
   logic [12:0] engine_delay;
 
-  always_comb begin
-    engine_delay = 13'd0;
-    for (int p = 0; p < P; p++) begin
-      if (engine_path == 3'(p)) begin
-        engine_delay = delay_engine[p];
+  // Register the delay of the path that the next cycle serves: a start
+  // switches to path 0 and possibly to the new delays at the same edge
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run || eng_compute) begin
+      engine_delay <= (eng_compute && eng_switch_delays) ? delays_next[12:0] : delay_engine[0];
+    end else if (engine_active && cycle == 3'd7 && engine_second_ok) begin
+      engine_delay <= delay_engine[0];
+      for (int p = 1; p < P; p++) begin
+        if (engine_path + 3'd1 == 3'(p)) begin
+          engine_delay <= delay_engine[p];
+        end
       end
     end
   end
 
   assign engine_previous = 8'((engine_position - 13'd4) >> 5);
   assign engine_request = engine_active
-      && ((cycle == 3'd3) || (cycle == 3'd5 && engine_first_ok));
-  assign engine_word = (cycle == 3'd5) ? engine_previous + 8'd1 : engine_previous;
+      && ((cycle == 3'd2) || (cycle == 3'd4 && engine_first_ok));
+  assign engine_word = (cycle == 3'd4) ? engine_previous + 8'd1 : engine_previous;
+
+  always_comb begin
+    engine_second_ok_next = engine_second_ok;
+    if (!rst_n || !run || eng_compute) begin
+      engine_second_ok_next = 1'b0;
+    end else if (engine_active) begin
+      if (cycle == 3'd4) begin
+        engine_second_ok_next = engine_grant;
+      end
+      if (cycle == 3'd7) begin
+        engine_second_ok_next = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
+    engine_second_ok <= engine_second_ok_next;
     if (!rst_n || !run) begin
       engine_active <= 1'b0;
       engine_path <= 3'd0;
       engine_sample <= 13'd0;
       engine_position <= 13'd0;
       engine_first_ok <= 1'b0;
-      engine_second_ok <= 1'b0;
     end else if (eng_compute) begin
       engine_active <= 1'b1;
       engine_path <= 3'd0;
       engine_sample <= eng_target;
       engine_first_ok <= 1'b0;
-      engine_second_ok <= 1'b0;
     end else if (engine_active) begin
       if (cycle == 3'd1) begin
         engine_position <= engine_sample - engine_delay;
       end
-      if (cycle == 3'd3) begin
+      if (cycle == 3'd2) begin
         engine_first_ok <= engine_grant;
-      end
-      if (cycle == 3'd5) begin
-        engine_second_ok <= engine_grant;
       end
       if (cycle == 3'd7) begin
         engine_first_ok <= 1'b0;
-        engine_second_ok <= 1'b0;
         if (engine_second_ok) begin
           engine_path <= engine_path + 3'd1;
           if (engine_path == 3'(P - 1)) begin
@@ -335,18 +373,30 @@ module ric_regressor_gen
     end
   end
 
-  // AHB transfer: one at a time, refused on a bank in use
+  // AHB transfer: one at a time, checked in the cycle after it is taken
   logic        ahb_busy;
+  logic        ahb_check;
   logic        ahb_waiting;
   logic        ahb_accept;
   logic        ahb_refuse;
-  logic        ahb_bank;
   logic        ahb_grant;
+  logic        ahb_write;
+  logic [12:0] ahb_addr;
+  logic [31:0] ahb_wdata;
+  logic        ahb_bank;
 
-  assign ahb_bank = wave_addr[11];
   assign ahb_accept = wave_req && !ahb_busy && !wave_ack;
-  assign ahb_refuse = wave_addr[12]
-      || (wave_write && (ahb_bank == bank_engine || ahb_bank == bank_broadcast || swap_busy));
+  assign ahb_bank = ahb_addr[11];
+  assign ahb_refuse = ahb_addr[12]
+      || (ahb_write && (ahb_bank == bank_engine || ahb_bank == bank_broadcast || swap_busy));
+
+  always_ff @(posedge clk) begin
+    if (ahb_accept) begin
+      ahb_write <= wave_write;
+      ahb_addr <= wave_addr;
+      ahb_wdata <= wave_wdata;
+    end
+  end
 
   // Grant the engine and the AHB transfer on a bank that is free
   typedef enum logic [2:0] {
@@ -362,13 +412,13 @@ module ric_regressor_gen
   logic       read_now   [2];
   dest_t      read_dest  [2];
   logic [7:0] read_word  [2];
-  logic [3:0] read_index [2];
+  logic [2:0] read_index [2];
 
   dest_t      data_dest  [2];
-  logic [3:0] data_index [2];
+  logic [2:0] data_index [2];
   logic [7:0] data_word  [2];
   dest_t      fetch_dest [2];
-  logic [3:0] fetch_index[2];
+  logic [2:0] fetch_index[2];
   logic [7:0] fetch_word [2];
 
   always_comb begin
@@ -376,7 +426,7 @@ module ric_regressor_gen
       read_now[b] = 1'b0;
       read_dest[b] = DEST_NONE;
       read_word[b] = 8'd0;
-      read_index[b] = 4'd0;
+      read_index[b] = 3'd0;
       // keep the cycle of an AHB write-back free of reads
       bank_taken[b] = fetch_dest[b] == DEST_WRITE;
     end
@@ -394,7 +444,7 @@ module ric_regressor_gen
     if (engine_request && !bank_taken[bank_engine]) begin
       engine_grant = 1'b1;
       read_now[bank_engine] = 1'b1;
-      read_dest[bank_engine] = (cycle == 3'd5) ? DEST_SECOND : DEST_FIRST;
+      read_dest[bank_engine] = (cycle == 3'd4) ? DEST_SECOND : DEST_FIRST;
       read_word[bank_engine] = engine_word;
       bank_taken[bank_engine] = 1'b1;
     end
@@ -402,8 +452,8 @@ module ric_regressor_gen
     if (ahb_waiting && !bank_taken[ahb_bank]) begin
       ahb_grant = 1'b1;
       read_now[ahb_bank] = 1'b1;
-      read_dest[ahb_bank] = wave_write ? DEST_WRITE : DEST_READ;
-      read_word[ahb_bank] = wave_addr[10:3];
+      read_dest[ahb_bank] = ahb_write ? DEST_WRITE : DEST_READ;
+      read_word[ahb_bank] = ahb_addr[10:3];
     end
   end
 
@@ -432,7 +482,7 @@ module ric_regressor_gen
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      part_mask[32*k +: 32] = (wave_addr[2:0] == 3'(k)) ? 32'hFFFF_FFFF : 32'd0;
+      part_mask[32*k +: 32] = (ahb_addr[2:0] == 3'(k)) ? 32'hFFFF_FFFF : 32'd0;
     end
   end
 
@@ -446,16 +496,16 @@ module ric_regressor_gen
 
   // only the bank of the AHB transfer is ever written
   assign ahb_rdata_word = ahb_bank ? sram_rdata[1] : sram_rdata[0];
-  assign merged_word = (ahb_rdata_word & ~part_mask) | ({8{wave_wdata}} & part_mask);
+  assign merged_word = (ahb_rdata_word & ~part_mask) | ({8{ahb_wdata}} & part_mask);
 
-  // Load path words from the bank just read
+  // Load a path's word, moving the last four samples of its old word into the tail
   logic         load_path;
-  logic [3:0]   load_index;
+  logic [2:0]   load_index;
   logic [191:0] load_data;
 
   always_comb begin
     load_path = 1'b0;
-    load_index = 4'd0;
+    load_index = 3'd0;
     load_data = sram_rdata[0][191:0];
     for (int b = 0; b < 2; b++) begin
       if (data_dest[b] == DEST_PATH) begin
@@ -466,80 +516,128 @@ module ric_regressor_gen
     end
   end
 
-  logic [191:0] word_data [REQUESTS];
+  sample_t held [P][HELD];
 
-  for (genvar r = 0; r < REQUESTS; r++) begin : g_word
-    logic word_clk;
+  for (genvar p = 0; p < P; p++) begin : g_held
+    logic    held_clk;
+    sample_t samples [HELD];
 
-    ric_clock_gate u_word_gate (
+    ric_clock_gate u_held_gate (
       .clk         (clk),
-      .enable      (load_path && load_index == 4'(r)),
+      .enable      (load_path && load_index == 3'(p)),
       .test_enable (scan_en),
-      .gated_clk   (word_clk)
+      .gated_clk   (held_clk)
     );
 
-    logic [191:0] held;
-
-    always_ff @(posedge word_clk) begin
-      held <= load_data;
+    always_ff @(posedge held_clk) begin
+      for (int s = 0; s < 4; s++) begin
+        samples[s] <= samples[s + 8];
+      end
+      for (int s = 0; s < 8; s++) begin
+        samples[s + 4] <= load_data[24*s +: 24];
+      end
     end
 
-    assign word_data[r] = held;
+    for (genvar s = 0; s < HELD; s++) begin : g_sample
+      assign held[p][s] = samples[s];
+    end
   end
 
-  // Mark a word as held when its read is granted; forget a bank that AHB writes
+  // Move the tags when a path read is granted; forget a bank that AHB writes
   assign path_granted = read_now[path_grant_bank] && read_dest[path_grant_bank] == DEST_PATH;
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < REQUESTS; r++) begin
+    for (int p = 0; p < P; p++) begin
       if (!rst_n) begin
-        tag[r] <= 10'd0;
-      end else if (path_granted && path_grant_index == 4'(r)) begin
-        tag[r] <= {1'b1, tag_want[r]};
-      end else if (write_back[0] && tag[r][8] == 1'b0) begin
-        tag[r][9] <= 1'b0;
-      end else if (write_back[1] && tag[r][8] == 1'b1) begin
-        tag[r][9] <= 1'b0;
+        word_tag[p] <= 10'd0;
+        tail_tag[p] <= 10'd0;
+      end else begin
+        if (write_back[word_tag[p][8]]) begin
+          word_tag[p][9] <= 1'b0;
+        end
+        if (write_back[tail_tag[p][8]]) begin
+          tail_tag[p][9] <= 1'b0;
+        end
+        if (path_granted && path_grant_index == 3'(p)) begin
+          word_tag[p] <= {1'b1, target[p]};
+          tail_tag[p] <= {word_tag[p][9] && !write_back[word_tag[p][8]], word_tag[p][8:0]};
+        end
       end
     end
   end
 
-  // Hold the engine's first word
-  logic [191:0] engine_word_data;
-  logic [191:0] engine_rdata;
-  logic         engine_word_clk;
-  logic         engine_first_data;
+  // Fill the engine's four samples a - 1 to a + 2 from its first and second
+  // word. Bank, sample and load enable are decided before the data arrive.
+  logic [2:0]  engine_base;
+  logic [15:0] engine_pick [4];
+  logic [3:0]  engine_second;
+  logic [3:0]  engine_load;
+  sample_t     engine_window [4];
 
-  assign engine_rdata = bank_engine ? sram_rdata[1][191:0] : sram_rdata[0][191:0];
-  assign engine_first_data = data_dest[bank_engine] == DEST_FIRST;
+  assign engine_base = engine_position[4:2] - 3'd1;
 
-  ric_clock_gate u_engine_word_gate (
-    .clk         (clk),
-    .enable      (engine_first_data),
-    .test_enable (scan_en),
-    .gated_clk   (engine_word_clk)
-  );
+  always_ff @(posedge clk) begin
+    if (cycle == 3'd2) begin
+      for (int i = 0; i < 4; i++) begin
+        engine_pick[i] <= 16'd1 << {bank_engine, 3'(engine_base + 3'(i))};
+        engine_second[i] <= 4'(engine_base) + 4'(i) >= 4'd8;
+      end
+    end
+  end
 
-  always_ff @(posedge engine_word_clk) begin
-    engine_word_data <= engine_rdata;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (!rst_n) begin
+        engine_load[i] <= 1'b0;
+      end else begin
+        engine_load[i] <= (fetch_dest[bank_engine] == DEST_FIRST && !engine_second[i])
+            || (fetch_dest[bank_engine] == DEST_SECOND && engine_second[i]);
+      end
+    end
+  end
+
+  sample_t engine_sample_in [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      engine_sample_in[i] = '0;
+      for (int b = 0; b < 2; b++) begin
+        for (int k = 0; k < 8; k++) begin
+          engine_sample_in[i] = engine_sample_in[i] | ({24{engine_pick[i][8*b + k]}} & sram_rdata[b][24*k +: 24]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (engine_load[i]) begin
+        engine_window[i] <= engine_sample_in[i];
+      end
+    end
   end
 
   // Answer the AHB transfer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahb_busy <= 1'b0;
+      ahb_check <= 1'b0;
       ahb_waiting <= 1'b0;
       wave_ack <= 1'b0;
       wave_err <= 1'b0;
     end else begin
       wave_ack <= 1'b0;
       wave_err <= 1'b0;
+      ahb_check <= ahb_accept;
       if (ahb_accept) begin
+        ahb_busy <= 1'b1;
+      end
+      if (ahb_check) begin
         if (ahb_refuse) begin
+          ahb_busy <= 1'b0;
           wave_ack <= 1'b1;
           wave_err <= 1'b1;
         end else begin
-          ahb_busy <= 1'b1;
           ahb_waiting <= 1'b1;
         end
       end
@@ -553,159 +651,252 @@ module ric_regressor_gen
     end
   end
 
+  // Pick the read part by a one-hot of bank and part, set well before the data
+  logic [15:0] ahb_pick;
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      if (wave_addr[2:0] == 3'(k)) begin
-        wave_rdata <= ahb_rdata_word[32*k +: 32];
+    ahb_pick <= 16'd1 << {ahb_bank, ahb_addr[2:0]};
+  end
+
+  logic [31:0] ahb_part_data;
+
+  always_comb begin
+    ahb_part_data = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        ahb_part_data = ahb_part_data | ({32{ahb_pick[8*b + k]}} & sram_rdata[b][32*k +: 32]);
       end
     end
   end
 
-  // Issue: pick the source words, the four samples and the coefficients
-  logic         issue_engine;
-  logic [383:0] layout;
-  logic [3:0]   layout_base;
-  logic [1:0]   fraction;
-  logic [5:0]   source_position;
+  always_ff @(posedge clk) begin
+    wave_rdata <= ahb_part_data;
+  end
 
-  assign issue_engine = running && cycle == 3'd7 && engine_second_ok;
+  // Select the source of the next issue a cycle ahead: the path's offset
+  // (a + 3) mod 8 into its twelve samples, or the engine's four, and the fraction
+  logic [2:0]  next_index;
+  logic [4:0]  next_position;
+  logic [2:0]  next_offset;
+  logic [P-1:0] select_path;
+  logic        select_engine;
+  logic [7:0]  select_offset;
+  logic [3:0]  select_fraction;
+  logic [1:0]  next_fraction;
 
+  assign next_index = cycle_next;
+
+  // A path's own issue never moves its position in the cycle before it, so
+  // only the start of the run and of counting are looked at here
   always_comb begin
-    layout = {engine_rdata, engine_word_data};
-    source_position = engine_position[5:0];
+    next_position = position[0][4:0];
     for (int p = 0; p < P; p++) begin
-      if (issue_index == 3'(p)) begin
-        layout = {word_data[2*p + 1], word_data[2*p]};
-        source_position = position[p][5:0];
-      end
-    end
-  end
-
-  logic [3:0] sample_a;
-
-  assign sample_a = source_position[5:2] - 4'd1;
-  assign layout_base = issue_path ? sample_a : {1'b0, sample_a[2:0]};
-  assign fraction = source_position[1:0];
-
-  logic signed [11:0] window_i [4];
-  logic signed [11:0] window_q [4];
-  logic signed [8:0]  coef     [4];
-  logic               stage1_valid;
-  logic               stage1_engine;
-  logic [2:0]         stage1_path;
-
-  // Take the four samples in two steps: the eight that start at the group of
-  // four holding sample a - 1, then four of those eight
-  logic [191:0] group_pair;
-
-  always_comb begin
-    group_pair = layout[191:0];
-    for (int g = 0; g < 4; g++) begin
-      if (layout_base[3:2] == 2'(g)) begin
-        group_pair = {layout[96*((g + 1) % 4) +: 96], layout[96*g +: 96]};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      for (int s = 0; s < 4; s++) begin
-        if (layout_base[1:0] == 2'(s)) begin
-          window_i[i] <= group_pair[24*(s + i) +: 12];
-          window_q[i] <= group_pair[24*(s + i) + 12 +: 12];
+      if (next_index == 3'(p)) begin
+        if (cycle == 3'd7 && run && !running) begin
+          next_position = 5'd1 - delay_engine[p][4:0];
+        end else if (count_start) begin
+          next_position = 5'd2 - delay_engine[p][4:0];
+        end else begin
+          next_position = position[p][4:0];
         end
       end
     end
-    case (fraction)
-      2'd0: begin
-        coef[0] <= 9'sd0;
-        coef[1] <= 9'sd128;
-        coef[2] <= 9'sd0;
-        coef[3] <= 9'sd0;
-      end
-      2'd1: begin
-        coef[0] <= -9'sd7;
-        coef[1] <= 9'sd105;
-        coef[2] <= 9'sd35;
-        coef[3] <= -9'sd5;
-      end
-      2'd2: begin
-        coef[0] <= -9'sd8;
-        coef[1] <= 9'sd72;
-        coef[2] <= 9'sd72;
-        coef[3] <= -9'sd8;
-      end
-      default: begin
-        coef[0] <= -9'sd5;
-        coef[1] <= 9'sd35;
-        coef[2] <= 9'sd105;
-        coef[3] <= -9'sd7;
-      end
-    endcase
   end
+
+  assign next_offset = next_position[4:2] + 3'd3;
+  assign next_fraction = (next_index == 3'd7) ? engine_position[1:0] : next_position[1:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage1_valid <= 1'b0;
-    end else begin
-      stage1_valid <= issue_engine;
+    for (int p = 0; p < P; p++) begin
+      select_path[p] <= running_next && next_index == 3'(p);
     end
-    stage1_engine <= issue_engine;
-    stage1_path <= engine_path;
+    select_engine <= running_next && next_index == 3'd7 && engine_second_ok_next;
+    select_offset <= 8'd1 << next_offset;
+    select_fraction <= 4'd1 << next_fraction;
   end
 
-  // Multiply (coefficients are the table's values divided by 8)
-  logic signed [20:0] product_i [4];
-  logic signed [20:0] product_q [4];
-  logic               stage2_valid;
-  logic [2:0]         stage2_path;
+  // Take the four samples: the selected path's twelve, then four of those
+  sample_t source [HELD];
+  sample_t window [4];
+
+  always_comb begin
+    for (int s = 0; s < HELD; s++) begin
+      source[s] = '0;
+      for (int p = 0; p < P; p++) begin
+        source[s] = source[s] | ({24{select_path[p]}} & held[p][s]);
+      end
+    end
+  end
+
+  sample_t offset_sample [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      offset_sample[i] = {24{select_engine}} & engine_window[i];
+      for (int j = 0; j < 8; j++) begin
+        offset_sample[i] = offset_sample[i] | ({24{select_offset[j]}} & source[j + i]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      product_i[i] <= window_i[i] * coef[i];
-      product_q[i] <= window_q[i] * coef[i];
+      window[i] <= offset_sample[i];
     end
   end
 
+  // Carry the fraction and the engine's path along
+  logic [3:0] fraction;
+  logic       stage1_valid;
+  logic [2:0] stage1_path;
+  logic       stage2_valid;
+  logic [2:0] stage2_path;
+  logic       stage3_valid;
+  logic [2:0] stage3_path;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage2_valid <= 1'b0;
-    end else begin
-      stage2_valid <= stage1_valid && stage1_engine;
-    end
+    fraction <= select_fraction;
+    stage1_path <= engine_path;
     stage2_path <= stage1_path;
-  end
-
-  // Sum the four taps
-  logic signed [22:0] sum_i;
-  logic signed [22:0] sum_q;
-  logic               stage3_valid;
-  logic [2:0]         stage3_path;
-
-  always_ff @(posedge clk) begin
-    sum_i <= 23'(product_i[0]) + 23'(product_i[1]) + 23'(product_i[2]) + 23'(product_i[3]);
-    sum_q <= 23'(product_q[0]) + 23'(product_q[1]) + 23'(product_q[2]) + 23'(product_q[3]);
-  end
-
-  always_ff @(posedge clk) begin
+    stage3_path <= stage2_path;
     if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
     end else begin
+      stage1_valid <= select_engine;
+      stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
     end
-    stage3_path <= stage2_path;
   end
 
-  // Round by 2^7 (2^10 of the full-scale table) and saturate to 12 bits
-  logic signed [15:0] shifted_i;
-  logic signed [15:0] shifted_q;
-  logic [11:0]        result_i;
-  logic [11:0]        result_q;
+  // Interpolate with the table's coefficients divided by 8 as sums of shifted
+  // samples: -7 = 1 - 8, 105 = 64 + 32 + 8 + 1, 35 = 32 + 2 + 1, -5 = -4 - 1,
+  // 72 = 64 + 8. A negative row is inverted, and its +1 goes into the last row
+  // with the rounding constant 64.
+  function automatic rows_t interpolation_rows(
+    input logic [11:0] w0,
+    input logic [11:0] w1,
+    input logic [11:0] w2,
+    input logic [11:0] w3,
+    input logic [3:0]  f
+  );
+    rows_t rows;
+    logic [ACC-1:0] x0;
+    logic [ACC-1:0] x1;
+    logic [ACC-1:0] x2;
+    logic [ACC-1:0] x3;
 
-  assign shifted_i = 16'((sum_i + 23'sd64) >>> 7);
-  assign shifted_q = 16'((sum_q + 23'sd64) >>> 7);
-  assign result_i = (shifted_i > 16'sd2047) ? 12'h7FF : (shifted_i < -16'sd2048) ? 12'h800 : shifted_i[11:0];
-  assign result_q = (shifted_q > 16'sd2047) ? 12'h7FF : (shifted_q < -16'sd2048) ? 12'h800 : shifted_q[11:0];
+    x0 = ACC'($signed(w0));
+    x1 = ACC'($signed(w1));
+    x2 = ACC'($signed(w2));
+    x3 = ACC'($signed(w3));
+    rows[0] = ({ACC{f[1]}} & x0) | ({ACC{f[3]}} & ~x0);
+    rows[1] = ({ACC{f[1] | f[2]}} & ~(x0 << 3)) | ({ACC{f[3]}} & ~(x0 << 2));
+    rows[2] = ({ACC{f[3]}} & x3) | ({ACC{f[1]}} & ~x3);
+    rows[3] = ({ACC{f[3] | f[2]}} & ~(x3 << 3)) | ({ACC{f[1]}} & ~(x3 << 2));
+    rows[4] = ({ACC{f[0]}} & (x1 << 7)) | ({ACC{f[1] | f[2]}} & (x1 << 6)) | ({ACC{f[3]}} & (x1 << 5));
+    rows[5] = ({ACC{f[1]}} & (x1 << 5)) | ({ACC{f[2]}} & (x1 << 3)) | ({ACC{f[3]}} & (x1 << 1));
+    rows[6] = ({ACC{f[1]}} & (x1 << 3)) | ({ACC{f[3]}} & x1);
+    rows[7] = {ACC{f[1]}} & x1;
+    rows[8] = ({ACC{f[3] | f[2]}} & (x2 << 6)) | ({ACC{f[1]}} & (x2 << 5));
+    rows[9] = ({ACC{f[3]}} & (x2 << 5)) | ({ACC{f[2]}} & (x2 << 3)) | ({ACC{f[1]}} & (x2 << 1));
+    rows[10] = ({ACC{f[3]}} & (x2 << 3)) | ({ACC{f[1]}} & x2);
+    rows[11] = {ACC{f[3]}} & x2;
+    rows[12] = ACC'(64) | ACC'({f[1] | f[2] | f[3], f[1] | f[3]});
+    return rows;
+  endfunction
+
+  function automatic logic [ACC-1:0] csa_sum(
+    input logic [ACC-1:0] x,
+    input logic [ACC-1:0] y,
+    input logic [ACC-1:0] z
+  );
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [ACC-1:0] csa_carry(
+    input logic [ACC-1:0] x,
+    input logic [ACC-1:0] y,
+    input logic [ACC-1:0] z
+  );
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // Reduce 13 rows to 4 with three carry-save levels
+  function automatic partial_t compress_rows(input rows_t rows);
+    logic [8:0][ACC-1:0] level1;
+    logic [5:0][ACC-1:0] level2;
+    partial_t level3;
+
+    for (int g = 0; g < 4; g++) begin
+      level1[2*g] = csa_sum(rows[3*g], rows[3*g+1], rows[3*g+2]);
+      level1[2*g+1] = csa_carry(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    end
+    level1[8] = rows[12];
+
+    for (int g = 0; g < 3; g++) begin
+      level2[2*g] = csa_sum(level1[3*g], level1[3*g+1], level1[3*g+2]);
+      level2[2*g+1] = csa_carry(level1[3*g], level1[3*g+1], level1[3*g+2]);
+    end
+
+    for (int g = 0; g < 2; g++) begin
+      level3[2*g] = csa_sum(level2[3*g], level2[3*g+1], level2[3*g+2]);
+      level3[2*g+1] = csa_carry(level2[3*g], level2[3*g+1], level2[3*g+2]);
+    end
+    return level3;
+  endfunction
+
+  // Reduce four rows to two and keep their upper 14 bits, with the carry out
+  // of the 7 bits that rounding drops
+  function automatic logic [28:0] split_rows(input partial_t rows);
+    logic [ACC-1:0] sum1;
+    logic [ACC-1:0] carry1;
+    logic [ACC-1:0] sum2;
+    logic [ACC-1:0] carry2;
+    logic           dropped_carry;
+
+    sum1 = csa_sum(rows[0], rows[1], rows[2]);
+    carry1 = csa_carry(rows[0], rows[1], rows[2]);
+    sum2 = csa_sum(sum1, carry1, rows[3]);
+    carry2 = csa_carry(sum1, carry1, rows[3]);
+    dropped_carry = 1'(({1'b0, sum2[6:0]} + {1'b0, carry2[6:0]}) >> 7);
+    return {dropped_carry, sum2[ACC-1:7], carry2[ACC-1:7]};
+  endfunction
+
+  // Form the rows and reduce them to four
+  partial_t partial_i;
+  partial_t partial_q;
+
+  always_ff @(posedge clk) begin
+    partial_i <= compress_rows(interpolation_rows(window[0][11:0], window[1][11:0], window[2][11:0],
+                                                  window[3][11:0], fraction));
+    partial_q <= compress_rows(interpolation_rows(window[0][23:12], window[1][23:12], window[2][23:12],
+                                                  window[3][23:12], fraction));
+  end
+
+  // Reduce to two rows, then add their upper bits with the carry from below.
+  // The 7 bits dropped are the rounding by 2^7 (2^10 of the full-scale table).
+  logic [28:0] split_i;
+  logic [28:0] split_q;
+  logic [13:0] shifted_i;
+  logic [13:0] shifted_q;
+  logic [11:0] result_i;
+  logic [11:0] result_q;
+
+  always_ff @(posedge clk) begin
+    split_i <= split_rows(partial_i);
+    split_q <= split_rows(partial_q);
+  end
+
+  assign shifted_i = split_i[27:14] + split_i[13:0] + 14'(split_i[28]);
+  assign shifted_q = split_q[27:14] + split_q[13:0] + 14'(split_q[28]);
+
+  // Saturate to 12 bits
+  assign result_i = ($signed(shifted_i) > 14'sd2047) ? 12'h7FF
+      : ($signed(shifted_i) < -14'sd2048) ? 12'h800 : shifted_i[11:0];
+  assign result_q = ($signed(shifted_q) > 14'sd2047) ? 12'h7FF
+      : ($signed(shifted_q) < -14'sd2048) ? 12'h800 : shifted_q[11:0];
 
   always_ff @(posedge clk) begin
     regressor <= {result_q, result_i};
@@ -724,13 +915,13 @@ module ric_regressor_gen
       .gated_clk   (staging_clk)
     );
 
-    logic [23:0] held;
+    logic [23:0] held_result;
 
     always_ff @(posedge staging_clk) begin
-      held <= {result_q, result_i};
+      held_result <= {result_q, result_i};
     end
 
-    assign staging[p] = held;
+    assign staging[p] = held_result;
   end
 
   logic eng_u_clk;

@@ -32,7 +32,6 @@ module ric_regs
   output logic [4:0]              arm_pending,
   output logic [3:0]              save_set,
   output logic [3:0]              restore_set,
-  output logic                    arm_write,
   input  logic                    change_taken,
 
   // status
@@ -329,17 +328,21 @@ module ric_regs
     end
   end
 
-  // Arm changes on top of those pending; a taken change clears them
+  // Arm changes on top of those pending. A change is reported taken in the
+  // cycle after the sequencer's decision, so the bits written in the decision
+  // cycle stay pending for the next frame.
+  logic [4:0] arm_recent;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arm_pending <= 5'd0;
+      arm_recent <= 5'd0;
       save_set <= 4'd0;
       restore_set <= 4'd0;
-      arm_write <= 1'b0;
     end else begin
-      arm_write <= csr_load[CSR_ARM];
+      arm_recent <= csr_load[CSR_ARM] ? core_wdata[4:0] : 5'd0;
       if (csr_load[CSR_ARM]) begin
-        arm_pending <= (change_taken ? 5'd0 : arm_pending) | core_wdata[4:0];
+        arm_pending <= (change_taken ? arm_recent : arm_pending) | core_wdata[4:0];
         if (core_wdata[2]) begin
           save_set <= core_wdata[11:8];
         end
@@ -347,7 +350,7 @@ module ric_regs
           restore_set <= core_wdata[15:12];
         end
       end else if (change_taken) begin
-        arm_pending <= 5'd0;
+        arm_pending <= arm_recent;
       end
     end
   end

@@ -16,6 +16,8 @@ module ric_sequencer
   input  logic        corr_enable,
   input  logic [2:0]  corr_antenna,
   input  logic [4:0]  arm_pending,
+  input  logic [3:0]  save_set,
+  input  logic [3:0]  restore_set,
 
   // status
   output logic        change_taken,
@@ -26,19 +28,19 @@ module ric_sequencer
   output logic        gain_update,
   output logic        swap_busy,
 
-  // slot phase of the value that the broadcast source register takes
-  output logic [2:0]  slot_phase,
+  // slot timing
+  output logic        slot_sync,
+  output logic        run,
   output logic        count_start,
 
   // broadcast of the current slot
   output logic        bc_words,
   output logic        bc_obs_slot,
   output logic        bc_gains,
-  output logic        frame_action_valid,
+  output logic        frame_action_slot,
   output logic [1:0]  frame_action,
 
   // regressor generator
-  output logic        gen_slot_start,
   output logic        gen_last_old,
   output logic        gen_last_old_next,
   output logic        take_delays,
@@ -58,6 +60,8 @@ module ric_sequencer
   output logic        take_save,
   output logic        take_restore,
   output logic        take_clear,
+  output logic [3:0]  take_save_set,
+  output logic [3:0]  take_restore_set,
   output logic        handover_start,
   output logic        frame_passed,
   input  logic        state_busy,
@@ -68,6 +72,11 @@ module ric_sequencer
   output logic [2:0]  feed_antenna,
   output logic        feed_zero
 );
+
+  // Every output to another unit comes from a register. The events are
+  // computed from the next state, so each register shows in its cycle what a
+  // decode of the present state would show. The reset acts on the registers
+  // alone: every event is low in reset.
 
   // Toggle on clk_rif0
   logic rif_toggle;
@@ -85,30 +94,29 @@ module ric_sequencer
   // clk_rif0 edge after power-up. Phase 2 is the cycle in which the second flop
   // still holds the old toggle value, two core edges before the lanes start
   // slot cycle 0 and three before they see what the source register takes now.
+  // The generator and the lane bus keep their own phase counters, locked by
+  // slot_sync in the same way.
   logic [1:0] rif_sampled;
+  logic [2:0] slot_phase;
+  logic [2:0] phase_next;
+
+  assign slot_sync = rif_sampled[1] ^ rif_sampled[0];
+  assign phase_next = slot_sync ? 3'd3 : slot_phase + 3'd1;
 
   always_ff @(posedge clk) begin
     rif_sampled <= {rif_sampled[0], rif_toggle};
-    if (rif_sampled[1] ^ rif_sampled[0]) begin
-      slot_phase <= 3'd3;
-    end else begin
-      slot_phase <= slot_phase + 3'd1;
-    end
+    slot_phase <= phase_next;
   end
 
-  logic phase_end;
-  logic phase_mark;
-
-  assign phase_end = slot_phase == 3'd7;
-  assign phase_mark = slot_phase <= 3'd1;
-
-  // Register the strobe port
+  // Take the run bit and the strobe port into registers
   logic strobe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      run <= 1'b0;
       strobe <= 1'b0;
     end else begin
+      run <= ctrl_run;
       strobe <= frame_strobe;
     end
   end
@@ -119,53 +127,75 @@ module ric_sequencer
   logic [7:0]  last_period_index;
   logic        start_pending;
   logic        first_period;
-  logic        start_now;
-  logic        start_at_end;
+  logic        phase_end;
+  logic        phase_mark;
+  logic        last_period;
+  logic        frame_first_slot;
+  logic        frame_last_slot;
+  logic        block_end;
+  logic        waiting;
+  logic        start;
+  logic [7:0]  period_limit;
 
-  logic last_period;
-  logic frame_first_slot;
-  logic frame_last_slot;
-  logic block_end;
-
+  assign phase_end = slot_phase == 3'd7;
+  assign phase_mark = slot_phase <= 3'd1;
   assign last_period = period == last_period_index;
   assign frame_first_slot = sample == 13'd0 && period == 8'd0;
   assign frame_last_slot = sample == 13'd8191 && last_period;
   assign block_end = sample[2:0] == 3'd7;
+  assign waiting = run && !counting;
+  assign period_limit = (frame_periods == 8'd0) ? 8'd0 : frame_periods - 8'd1;
 
-  assign start_now = strobe && ctrl_run && !counting && !start_pending && phase_mark;
-  assign start_at_end = ctrl_run && !counting && phase_end && (start_pending || strobe);
+  // a strobe while waiting starts the count at once in the first two cycles
+  // of a slot, else at the end of the slot
+  assign start = waiting && (phase_mark ? strobe && !start_pending : phase_end && (start_pending || strobe));
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !ctrl_run) begin
-      counting <= 1'b0;
-      start_pending <= 1'b0;
-      first_period <= 1'b0;
-      sample <= 13'd0;
-      period <= 8'd0;
-      frame_count <= 16'd0;
-      last_period_index <= 8'd0;
-    end else if (start_now || start_at_end) begin
-      counting <= 1'b1;
-      start_pending <= 1'b0;
-      first_period <= 1'b1;
-      sample <= 13'd0;
-      period <= 8'd0;
-      frame_count <= 16'd0;
-      last_period_index <= (frame_periods == 8'd0) ? 8'd0 : frame_periods - 8'd1;
+  logic        counting_next;
+  logic        start_pending_next;
+  logic        first_period_next;
+  logic [12:0] sample_next;
+  logic [7:0]  period_next;
+  logic [15:0] frame_count_next;
+  logic [7:0]  last_period_index_next;
+
+  always_comb begin
+    counting_next = counting;
+    start_pending_next = start_pending;
+    first_period_next = first_period;
+    sample_next = sample;
+    period_next = period;
+    frame_count_next = frame_count;
+    last_period_index_next = last_period_index;
+    if (!run) begin
+      counting_next = 1'b0;
+      start_pending_next = 1'b0;
+      first_period_next = 1'b0;
+      sample_next = 13'd0;
+      period_next = 8'd0;
+      frame_count_next = 16'd0;
+      last_period_index_next = 8'd0;
+    end else if (start) begin
+      counting_next = 1'b1;
+      start_pending_next = 1'b0;
+      first_period_next = 1'b1;
+      sample_next = 13'd0;
+      period_next = 8'd0;
+      frame_count_next = 16'd0;
+      last_period_index_next = period_limit;
     end else begin
       if (strobe && !counting) begin
-        start_pending <= 1'b1;
+        start_pending_next = 1'b1;
       end
       if (counting && phase_end) begin
-        sample <= sample + 13'd1;
+        sample_next = sample + 13'd1;
         if (sample == 13'd8191) begin
-          first_period <= 1'b0;
+          first_period_next = 1'b0;
           if (last_period) begin
-            period <= 8'd0;
-            frame_count <= frame_count + 16'd1;
-            last_period_index <= (frame_periods == 8'd0) ? 8'd0 : frame_periods - 8'd1;
+            period_next = 8'd0;
+            frame_count_next = frame_count + 16'd1;
+            last_period_index_next = period_limit;
           end else begin
-            period <= period + 8'd1;
+            period_next = period + 8'd1;
           end
         end
       end
@@ -174,75 +204,112 @@ module ric_sequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_start <= 1'b0;
+      counting <= 1'b0;
+      start_pending <= 1'b0;
+      first_period <= 1'b0;
+      sample <= 13'd0;
+      period <= 8'd0;
+      frame_count <= 16'd0;
+      last_period_index <= 8'd0;
     end else begin
-      count_start <= start_now || start_at_end;
+      counting <= counting_next;
+      start_pending <= start_pending_next;
+      first_period <= first_period_next;
+      sample <= sample_next;
+      period <= period_next;
+      frame_count <= frame_count_next;
+      last_period_index <= last_period_index_next;
     end
   end
 
   // Slots of the frame end, counted back from its first slot F
-  logic at_decision;
   logic at_handover;
-  logic at_action;
   logic at_uplink_wrap;
 
-  assign at_decision = last_period && sample == 13'd8128;
   assign at_handover = last_period && sample == 13'd8183;
-  assign at_action = last_period && sample == 13'd8190;
   assign at_uplink_wrap = last_period && sample == 13'd8175;
 
-  // Take armed changes eight blocks before the frame start
+  // Decide on armed changes eight blocks before the frame start
+  logic decision_slot;
+  logic decide;
+
+  assign decide = decision_slot && |arm_pending && !state_busy;
+
   logic change_delays;
   logic change_swap;
   logic change_save;
   logic change_restore;
   logic change_clear;
-  logic change_any;
-  logic change_handover;
-  logic change_generator;
-  logic decide;
+  logic change_delays_next;
+  logic change_swap_next;
+  logic change_save_next;
+  logic change_restore_next;
+  logic change_clear_next;
 
-  assign decide = counting && at_decision && slot_phase == 3'd0 && |arm_pending && !state_busy;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !counting) begin
-      change_delays <= 1'b0;
-      change_swap <= 1'b0;
-      change_save <= 1'b0;
-      change_restore <= 1'b0;
-      change_clear <= 1'b0;
-    end else if (decide) begin
-      change_delays <= arm_pending[0];
-      change_swap <= arm_pending[1];
-      change_save <= arm_pending[2];
-      change_restore <= arm_pending[3] && !arm_pending[4];
-      change_clear <= arm_pending[4];
-    end else if (frame_last_slot && phase_end) begin
-      change_delays <= 1'b0;
-      change_swap <= 1'b0;
-      change_save <= 1'b0;
-      change_restore <= 1'b0;
-      change_clear <= 1'b0;
+  always_comb begin
+    change_delays_next = change_delays;
+    change_swap_next = change_swap;
+    change_save_next = change_save;
+    change_restore_next = change_restore;
+    change_clear_next = change_clear;
+    if (!counting || (frame_last_slot && phase_end)) begin
+      change_delays_next = 1'b0;
+      change_swap_next = 1'b0;
+      change_save_next = 1'b0;
+      change_restore_next = 1'b0;
+      change_clear_next = 1'b0;
+    end
+    if (counting && decide) begin
+      change_delays_next = arm_pending[0];
+      change_swap_next = arm_pending[1];
+      change_save_next = arm_pending[2];
+      change_restore_next = arm_pending[3] && !arm_pending[4];
+      change_clear_next = arm_pending[4];
     end
   end
 
-  assign change_any = change_delays | change_swap | change_save | change_restore | change_clear;
-  assign change_handover = change_save | change_restore | change_clear;
-  assign change_generator = change_delays | change_swap;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      change_delays <= 1'b0;
+      change_swap <= 1'b0;
+      change_save <= 1'b0;
+      change_restore <= 1'b0;
+      change_clear <= 1'b0;
+    end else begin
+      change_delays <= change_delays_next;
+      change_swap <= change_swap_next;
+      change_save <= change_save_next;
+      change_restore <= change_restore_next;
+      change_clear <= change_clear_next;
+    end
+  end
 
-  assign change_taken = decide;
-  assign take = decide;
-  assign take_save = arm_pending[2];
-  assign take_restore = arm_pending[3] && !arm_pending[4];
-  assign take_clear = arm_pending[4];
-  assign take_delays = decide && arm_pending[0];
-  assign swap_busy = arm_pending[1] | change_swap;
+  // Pass the decision on with the bits and sets that it took
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take <= 1'b0;
+      take_save <= 1'b0;
+      take_restore <= 1'b0;
+      take_clear <= 1'b0;
+      take_delays <= 1'b0;
+      take_save_set <= 4'd0;
+      take_restore_set <= 4'd0;
+      swap_busy <= 1'b0;
+    end else begin
+      take <= decide;
+      take_save <= arm_pending[2];
+      take_restore <= arm_pending[3] && !arm_pending[4];
+      take_clear <= arm_pending[4];
+      take_delays <= decide && arm_pending[0];
+      take_save_set <= save_set;
+      take_restore_set <= restore_set;
+      swap_busy <= arm_pending[1] | change_swap;
+    end
+  end
 
-  // Hand over the covariance once the engine has finished the last block
-  assign handover_start = counting && change_handover && at_handover && slot_phase == 3'd0;
-  assign frame_passed = counting && change_save && frame_last_slot && slot_phase == 3'd0;
+  assign change_taken = take;
 
-  // Frame action in slot cycle 7 of the second-to-last sample
+  // Frame action of the changes taken
   always_comb begin
     if (change_clear) begin
       frame_action = FRAME_CLEAR;
@@ -253,34 +320,51 @@ module ric_sequencer
     end
   end
 
-  assign frame_action_valid = counting && change_handover && at_action && phase_end;
-
   // Compute block 1 of frame 0 while waiting for the strobe. Its inputs are
   // known then (delays and bank in force, sample 8), and it cannot wait for the
   // strobe, which may come as little as one cycle before sample 0's words.
-  logic       waiting;
+  logic       run_next;
+  logic       waiting_next;
   logic [6:0] wait_count;
+  logic [6:0] wait_count_next;
   logic       prerun_start;
   logic       prerun_started;
   logic       prerun_done;
   logic       block1_gains;
+  logic       block1_gains_next;
 
-  assign waiting = ctrl_run && !counting;
-  assign prerun_start = waiting && wait_count == 7'd101;
+  assign run_next = ctrl_run;
+  assign waiting_next = run_next && !counting_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !waiting) begin
-      wait_count <= 7'd0;
+  always_comb begin
+    wait_count_next = wait_count;
+    if (!waiting) begin
+      wait_count_next = 7'd0;
     end else if (wait_count != 7'd127) begin
-      wait_count <= wait_count + 7'd1;
+      wait_count_next = wait_count + 7'd1;
+    end
+  end
+
+  always_comb begin
+    block1_gains_next = block1_gains;
+    if (!run) begin
+      block1_gains_next = 1'b0;
+    end else if (start) begin
+      block1_gains_next = prerun_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !ctrl_run) begin
+    if (!rst_n) begin
+      wait_count <= 7'd0;
+      block1_gains <= 1'b0;
+    end else begin
+      wait_count <= wait_count_next;
+      block1_gains <= block1_gains_next;
+    end
+    if (!rst_n || !run) begin
       prerun_started <= 1'b0;
       prerun_done <= 1'b0;
-      block1_gains <= 1'b0;
     end else begin
       if (prerun_start) begin
         prerun_started <= 1'b1;
@@ -288,51 +372,124 @@ module ric_sequencer
       if (prerun_started && engine_done && !counting) begin
         prerun_done <= 1'b1;
       end
-      if (start_now || start_at_end) begin
-        block1_gains <= prerun_done;
-      end
     end
   end
 
-  // Broadcast the words of sample 1 in every slot while waiting, so that the
-  // slot that turns out to carry sample 0 has them
-  assign bc_words = counting || waiting;
-  assign bc_obs_slot = counting && block_end;
-  assign bc_gains = bc_obs_slot && !(first_period && sample == 13'd7 && !block1_gains)
-      && !(frame_last_slot && change_any);
+  // Next-state views for the events below
+  logic        count_start_next;
+  logic        last_period_next;
+  logic        block_end_next;
+  logic        frame_last_next;
+  logic        at_handover_next;
+  logic        engine_slot_next;
+  logic        change_delays_kept;
+  logic        change_swap_kept;
+  logic        change_save_kept;
+  logic        change_restore_kept;
+  logic        change_clear_kept;
+  logic        change_any_next;
+  logic        change_handover_next;
+  logic [12:0] generator_sample_next;
+  logic        generator_switch_next;
 
-  // Generator slot, four cycles ahead of the broadcast slot
-  logic [12:0] generator_sample;
+  assign count_start_next = start;
+  assign last_period_next = period_next == last_period_index_next;
+  assign block_end_next = sample_next[2:0] == 3'd7;
+  assign frame_last_next = sample_next == 13'd8191 && last_period_next;
+  assign at_handover_next = last_period_next && sample_next == 13'd8183;
+  assign engine_slot_next = counting_next && block_end_next;
+  // No event below falls in the cycle after a decision, so the events read
+  // the change flags as they are kept or cleared, without the decision
+  assign change_delays_kept = change_delays && counting && !(frame_last_slot && phase_end);
+  assign change_swap_kept = change_swap && counting && !(frame_last_slot && phase_end);
+  assign change_save_kept = change_save && counting && !(frame_last_slot && phase_end);
+  assign change_restore_kept = change_restore && counting && !(frame_last_slot && phase_end);
+  assign change_clear_kept = change_clear && counting && !(frame_last_slot && phase_end);
+  assign change_any_next = change_delays_kept | change_swap_kept | change_save_kept
+      | change_restore_kept | change_clear_kept;
+  assign change_handover_next = change_save_kept | change_restore_kept | change_clear_kept;
 
-  assign gen_slot_start = slot_phase == 3'd4;
-  assign generator_sample = slot_phase[2] ? sample + 13'd2 : sample + 13'd1;
-  assign gen_last_old = counting && change_generator && last_period && generator_sample == 13'd8191;
-  assign gen_last_old_next = counting && change_generator && last_period && generator_sample == 13'd8190;
+  // the generator slot runs four cycles ahead of the broadcast slot
+  assign generator_sample_next = phase_next[2] ? sample_next + 13'd2 : sample_next + 13'd1;
+  assign generator_switch_next = counting_next && (change_delays_kept | change_swap_kept) && last_period_next;
 
-  // Engine block b starts in the last slot of block b - 2
-  logic engine_slot;
-  logic engine_skip;
-  logic first_after_change;
+  // Broadcast, frame action and handover events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bc_words <= 1'b0;
+      bc_obs_slot <= 1'b0;
+      bc_gains <= 1'b0;
+      frame_action_slot <= 1'b0;
+      handover_start <= 1'b0;
+      frame_passed <= 1'b0;
+      decision_slot <= 1'b0;
+    end else begin
+      bc_words <= counting_next || waiting_next;
+      bc_obs_slot <= engine_slot_next;
+      bc_gains <= engine_slot_next
+          && !(first_period_next && sample_next == 13'd7 && !block1_gains_next)
+          && !(frame_last_next && change_any_next);
+      frame_action_slot <= counting_next && change_handover_next && last_period_next
+          && sample_next == 13'd8190;
+      handover_start <= counting_next && change_handover_next && at_handover_next && phase_next == 3'd0;
+      frame_passed <= counting_next && change_save_kept && frame_last_next && phase_next == 3'd0;
+      decision_slot <= counting_next && last_period_next && sample_next == 13'd8128 && phase_next == 3'd0;
+    end
+  end
 
-  assign engine_slot = counting && block_end;
-  assign engine_skip = at_handover && change_handover;
-  assign first_after_change = at_handover && change_any;
+  // Generator events: engine block b starts in the last slot of block b - 2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_start <= 1'b0;
+      gen_last_old <= 1'b0;
+      gen_last_old_next <= 1'b0;
+      eng_load <= 1'b0;
+      eng_compute <= 1'b0;
+      eng_switch_delays <= 1'b0;
+      eng_switch_bank <= 1'b0;
+    end else begin
+      count_start <= count_start_next;
+      gen_last_old <= generator_switch_next && generator_sample_next == 13'd8191;
+      gen_last_old_next <= generator_switch_next && generator_sample_next == 13'd8190;
+      eng_load <= (engine_slot_next && phase_next == 3'd3) || (waiting_next && wait_count_next == 7'd100);
+      eng_compute <= (engine_slot_next && phase_next == 3'd4) || count_start_next
+          || (waiting_next && wait_count_next == 7'd1);
+      eng_switch_delays <= engine_slot_next && at_handover_next && change_delays_next;
+      eng_switch_bank <= engine_slot_next && at_handover_next && change_swap_next;
+    end
+  end
 
-  assign eng_load = (engine_slot && slot_phase == 3'd3) || (waiting && wait_count == 7'd100);
-  assign eng_compute = (engine_slot && slot_phase == 3'd4) || count_start
-      || (waiting && wait_count == 7'd1);
-  assign eng_target = count_start ? 13'd16 : counting ? sample + 13'd17 : 13'd8;
-  assign eng_switch_delays = engine_slot && at_handover && change_delays;
-  assign eng_switch_bank = engine_slot && at_handover && change_swap;
+  // Target sample of the engine's regressors
+  always_ff @(posedge clk) begin
+    if (count_start_next) begin
+      eng_target <= 13'd16;
+    end else if (counting_next) begin
+      eng_target <= sample_next + 13'd17;
+    end else begin
+      eng_target <= 13'd8;
+    end
+  end
 
-  // Uplink pattern unit of the engine's block
+  // Uplink pattern unit of the engine's block, counted against a copy of
+  // UL_UNIT, so a new value acts one cycle after its write
   logic [15:0] unit_blocks;
+  logic [16:0] unit_count_plus;
+  logic        unit_single;
   logic [15:0] unit_count;
   logic [4:0]  unit_index;
+  logic        engine_slot;
   logic        engine_event;
 
-  assign unit_blocks = (ul_unit == 16'd0) ? 16'd1 : ul_unit;
+  assign engine_slot = counting && block_end;
   assign engine_event = engine_slot && slot_phase == 3'd4;
+
+  always_ff @(posedge clk) begin
+    unit_blocks <= ul_unit;
+  end
+
+  // zero acts as one
+  assign unit_single = unit_blocks <= 16'd1;
+  assign unit_count_plus = 17'(unit_count) + 17'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -340,7 +497,7 @@ module ric_sequencer
       unit_index <= 5'd0;
     end else if (count_start) begin
       // the first engine block is block 2
-      if (unit_blocks == 16'd1) begin
+      if (unit_single) begin
         unit_count <= 16'd0;
         unit_index <= 5'd2;
       end else if (unit_blocks == 16'd2) begin
@@ -354,18 +511,38 @@ module ric_sequencer
       if (at_uplink_wrap) begin
         unit_count <= 16'd0;
         unit_index <= 5'd0;
-      end else if (unit_count >= unit_blocks - 16'd1) begin
+      end else if (unit_count_plus >= 17'(unit_blocks)) begin
         unit_count <= 16'd0;
         unit_index <= unit_index + 5'd1;
       end else begin
-        unit_count <= unit_count + 16'd1;
+        unit_count <= unit_count_plus[15:0];
       end
     end
   end
 
-  assign engine_start = (engine_event && !engine_skip) || prerun_start;
-  assign engine_full = prerun_start ? ul_pattern[(unit_blocks == 16'd1) ? 1 : 0]
-      : ul_pattern[unit_index] && !first_after_change;
+  // Start the engine. unit_index and the change flags cannot move in the
+  // cycle before an engine start, so engine_full reads them as they stand.
+  logic prerun_next;
+  logic engine_event_next;
+
+  assign prerun_next = waiting_next && wait_count_next == 7'd101;
+  assign engine_event_next = engine_slot_next && phase_next == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prerun_start <= 1'b0;
+      engine_start <= 1'b0;
+    end else begin
+      prerun_start <= prerun_next;
+      engine_start <= (engine_event_next && !(at_handover_next && change_handover_next)) || prerun_next;
+    end
+    if (prerun_next) begin
+      engine_full <= ul_pattern[unit_single ? 1 : 0];
+    end else begin
+      engine_full <= ul_pattern[unit_index] && !(at_handover && (change_delays | change_swap
+          | change_save | change_restore | change_clear));
+    end
+  end
 
   // Count blocks that sent gains from a full update
   logic engine_full_run;
@@ -373,30 +550,48 @@ module ric_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_full_run <= 1'b0;
-    end else if (engine_start) begin
-      engine_full_run <= engine_full;
+      gain_update <= 1'b0;
+    end else begin
+      if (engine_start) begin
+        engine_full_run <= engine_full;
+      end
+      gain_update <= engine_done && engine_full_run;
     end
   end
 
-  assign gain_update = engine_done && engine_full_run;
-
   // Correlate whole periods that start with the correlator enabled
   logic correlate;
+  logic correlate_next;
+  logic [2:0] feed_antenna_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !ctrl_run) begin
-      correlate <= 1'b0;
-      feed_antenna <= 3'd0;
-    end else if (start_now || start_at_end || (counting && phase_end && sample == 13'd8191)) begin
-      correlate <= corr_enable;
-      feed_antenna <= corr_antenna;
+  always_comb begin
+    correlate_next = correlate;
+    feed_antenna_next = feed_antenna;
+    if (!run) begin
+      correlate_next = 1'b0;
+      feed_antenna_next = 3'd0;
+    end else if (start || (counting && phase_end && sample == 13'd8191)) begin
+      correlate_next = corr_enable;
+      feed_antenna_next = corr_antenna;
     end
   end
 
   // Block 0 of frame 0 has no observation sample and feeds zero
-  assign feed_valid = counting && correlate && sample[2:0] == 3'd3 && slot_phase == 3'd4;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      correlate <= 1'b0;
+      feed_antenna <= 3'd0;
+      feed_valid <= 1'b0;
+      feed_zero <= 1'b0;
+    end else begin
+      correlate <= correlate_next;
+      feed_antenna <= feed_antenna_next;
+      feed_valid <= counting_next && correlate_next && sample_next[2:0] == 3'd3 && phase_next == 3'd4;
+      feed_zero <= first_period_next && sample_next[12:3] == 10'd0;
+    end
+  end
+
   assign feed_index = sample[12:3];
-  assign feed_zero = first_period && sample[12:3] == 10'd0;
 
   // Compare later strobes with the count
   logic mark_current;
@@ -409,7 +604,7 @@ module ric_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_marked <= 1'b0;
-    end else if (start_now || start_at_end || (counting && mark_next && frame_last_slot)
+    end else if (start || (counting && mark_next && frame_last_slot)
                  || (counting && mark_current && frame_first_slot)) begin
       frame_marked <= 1'b1;
     end else if (slot_phase == 3'd1) begin
@@ -417,9 +612,16 @@ module ric_sequencer
     end
   end
 
-  assign early_strobe = counting
-      && ((mark_current && !frame_first_slot) || (mark_next && !frame_last_slot));
-  assign missing_strobe = counting && frame_first_slot && slot_phase == 3'd1
-      && !frame_marked && !mark_current;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_strobe <= 1'b0;
+      missing_strobe <= 1'b0;
+    end else begin
+      early_strobe <= counting
+          && ((mark_current && !frame_first_slot) || (mark_next && !frame_last_slot));
+      missing_strobe <= counting && frame_first_slot && slot_phase == 3'd1
+          && !frame_marked && !mark_current;
+    end
+  end
 
 endmodule

@@ -27,13 +27,13 @@ module ric_state_ctrl
   output logic [23:0] cov_wdata,
   input  logic [23:0] cov_rdata,
 
-  // lane bus
+  // lane bus: a registered request, taken in a cycle in which lb_ready is high
   output logic        lb_req,
   output logic [2:0]  lb_kind,
   output logic [2:0]  lb_lane,
   output logic [4:0]  lb_addr,
   output logic [35:0] lb_word,
-  input  logic        lb_grant,
+  input  logic        lb_ready,
   input  logic        lb_answer_valid,
   // shadow taps are read sign-extended; only their 18 bits are kept
   /* verilator lint_off UNUSEDSIGNAL */
@@ -69,12 +69,29 @@ module ric_state_ctrl
   } phase_t;
 
   phase_t phase;
+  phase_t phase_next;
 
-  // State SRAM pair: record word w of set r is in SRAM w mod 2 at 4r + w / 2
+  // Handover steps
+  typedef enum logic [2:0] {
+    STEP_READ,
+    STEP_SECOND,
+    STEP_ADD,
+    STEP_WRITE,
+    STEP_FLUSH,
+    STEP_DONE
+  } step_t;
+
+  step_t  step;
+
+  // State SRAM pair: record word w of set r is in SRAM w mod 2 at 4r + w / 2.
+  // Address and controls come from registers beside the macros: a stream read
+  // or an AHB access reaches the macro a cycle after its decision, and a word
+  // write is decided a cycle early from the next state, so that word_bits is
+  // still the word to write when the write happens.
   logic         sram_ce    [2];
   logic         sram_we    [2];
   logic [5:0]   sram_addr  [2];
-  logic [255:0] sram_wdata [2];
+  logic [255:0] sram_wdata;
   logic [255:0] sram_rdata [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_sram
@@ -83,7 +100,7 @@ module ric_state_ctrl
       .ce    (sram_ce[b]),
       .we    (sram_we[b]),
       .addr  (sram_addr[b]),
-      .wdata (sram_wdata[b]),
+      .wdata (sram_wdata),
       .rdata (sram_rdata[b])
     );
   end
@@ -111,7 +128,6 @@ module ric_state_ctrl
     end
   end
 
-  assign busy = phase != IDLE;
 
   // The frame action can pass before the handover has written its last word
   logic passed_seen;
@@ -124,70 +140,84 @@ module ric_state_ctrl
     end
   end
 
+  // Select the word just read, and one 32-bit part of it, for the record
+  // stream or AHB
+  logic         part_sram;
+  logic [2:0]   part_index;
+  logic [255:0] read_word;
+  logic [31:0]  part_data;
+
+  assign read_word = sram_rdata[part_sram];
+  assign part_data = read_word[32*part_index +: 32];
+
   // ---------------------------------------------------------------
-  // Record read stream: a window of three 32-bit parts
+  // Record read stream: a window of three 32-bit parts. Offsets and fills
+  // are counted in nibbles, because every field and part is a whole number
+  // of them (36 and 24 bits, 32 bits).
   // ---------------------------------------------------------------
   logic [31:0] read_slot [3];
   logic [1:0]  read_valid;
-  logic [4:0]  read_offset;
+  logic [2:0]  read_offset;
   logic [5:0]  read_part;
   logic        read_active;
   logic        read_start;
   logic [5:0]  read_start_part;
   logic        read_wide;
   logic        read_fetch;
-  logic        read_inflight;
-  logic        read_inflight_sram;
-  logic [2:0]  read_inflight_part;
+  logic        read_issued;
+  logic        read_arriving;
+  logic [3:0]  read_issued_part;
+  logic [3:0]  read_arriving_part;
   logic [95:0] read_window;
   logic [35:0] read_field;
-  logic [6:0]  read_end;
+  logic [4:0]  read_end;
   logic        read_ready;
   logic        read_take;
-  logic [6:0]  read_total;
+  logic [4:0]  read_total;
   logic [1:0]  read_drop;
   logic [1:0]  read_kept;
-  logic [31:0] read_arrival;
   logic        read_port_free;
 
   assign read_window = {read_slot[2], read_slot[1], read_slot[0]};
-  assign read_field = read_window[7'(read_offset) +: 36];
-  assign read_end = 7'(read_offset) + (read_wide ? 7'd36 : 7'd24);
-  assign read_ready = read_active && read_end <= {read_valid, 5'd0};
-  assign read_total = read_take ? read_end : 7'(read_offset);
-  assign read_drop = read_total[6:5];
+  assign read_field = read_window[4*read_offset +: 36];
+  assign read_end = 5'(read_offset) + (read_wide ? 5'd9 : 5'd6);
+  assign read_ready = read_active && read_end <= {read_valid, 3'd0};
+  assign read_total = read_take ? read_end : 5'(read_offset);
+  assign read_drop = read_total[4:3];
   assign read_kept = read_valid - read_drop;
   assign read_fetch = read_active && !read_start && read_port_free
-      && (3'(read_valid) + 3'(read_inflight) < 3'd3);
-  assign read_arrival = sram_rdata[read_inflight_sram][32*read_inflight_part +: 32];
+      && (3'(read_valid) + 3'(read_issued) + 3'(read_arriving) < 3'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 2'd0;
-      read_offset <= 5'd0;
+      read_offset <= 3'd0;
       read_part <= 6'd0;
-      read_inflight <= 1'b0;
+      read_issued <= 1'b0;
+      read_arriving <= 1'b0;
     end else if (read_start) begin
       read_valid <= 2'd0;
-      read_offset <= 5'd0;
+      read_offset <= 3'd0;
       read_part <= read_start_part;
-      read_inflight <= 1'b0;
+      read_issued <= 1'b0;
+      read_arriving <= 1'b0;
     end else begin
-      read_inflight <= read_fetch;
+      read_issued <= read_fetch;
+      read_arriving <= read_issued;
       if (read_fetch) begin
         read_part <= read_part + 6'd1;
       end
-      read_offset <= read_total[4:0];
-      read_valid <= read_kept + 2'(read_inflight);
+      read_offset <= read_total[2:0];
+      read_valid <= read_kept + 2'(read_arriving);
     end
   end
 
   always_ff @(posedge clk) begin
-    read_inflight_sram <= read_part[3];
-    read_inflight_part <= read_part[2:0];
+    read_issued_part <= read_part[3:0];
+    read_arriving_part <= read_issued_part;
     for (int k = 0; k < 3; k++) begin
-      if (read_inflight && 2'(k) == read_kept) begin
-        read_slot[k] <= read_arrival;
+      if (read_arriving && 2'(k) == read_kept) begin
+        read_slot[k] <= part_data;
       end else if (k + int'(read_drop) < 3) begin
         read_slot[k] <= read_slot[k + int'(read_drop)];
       end
@@ -198,7 +228,7 @@ module ric_state_ctrl
   // Record write stream: fields to parts, parts to 256-bit words
   // ---------------------------------------------------------------
   logic [67:0]  write_bits;
-  logic [6:0]   write_fill;
+  logic [4:0]   write_fill;
   logic         write_insert;
   logic [35:0]  write_field;
   logic         write_wide;
@@ -211,14 +241,17 @@ module ric_state_ctrl
   logic [255:0] word_bits;
   logic [3:0]   word_count;
   logic [3:0]   word_index;
+  logic [3:0]   word_count_next;
+  logic [3:0]   word_index_next;
   logic         word_full;
   logic         word_write;
+  logic         word_write_next;
   logic         word_merge;
   logic         word_clk;
 
   assign emit = !write_insert
-      && (write_fill >= 7'd32 || (write_flush && write_fill != 7'd0) || write_filler);
-  assign emit_part = (write_fill != 7'd0) ? write_bits[31:0] : 32'd0;
+      && (write_fill >= 5'd8 || (write_flush && write_fill != 5'd0) || write_filler);
+  assign emit_part = (write_fill != 5'd0) ? write_bits[31:0] : 32'd0;
   assign word_full = word_count == 4'd8;
   assign word_merge = word_index == MERGE_WORD;
   assign word_write = word_full && (phase == HANDOVER || (phase == READBACK && !word_merge));
@@ -226,13 +259,29 @@ module ric_state_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n || write_start) begin
       write_bits <= 68'd0;
-      write_fill <= 7'd0;
+      write_fill <= 5'd0;
     end else if (write_insert) begin
-      write_bits <= write_bits | (68'(write_field) << write_fill);
-      write_fill <= write_fill + (write_wide ? 7'd36 : 7'd24);
+      write_bits <= write_bits | (68'(write_field) << (4 * write_fill));
+      write_fill <= write_fill + (write_wide ? 5'd9 : 5'd6);
     end else if (emit) begin
       write_bits <= write_bits >> 32;
-      write_fill <= (write_fill >= 7'd32) ? write_fill - 7'd32 : 7'd0;
+      write_fill <= (write_fill >= 5'd8) ? write_fill - 5'd8 : 5'd0;
+    end
+  end
+
+  always_comb begin
+    word_count_next = word_count;
+    word_index_next = word_index;
+    if (write_start) begin
+      word_count_next = (write_start_word == 4'd0) ? 4'd0 : 4'(P);
+      word_index_next = write_start_word;
+    end else begin
+      if (word_write) begin
+        word_index_next = word_index + 4'd1;
+        word_count_next = emit ? 4'd1 : 4'd0;
+      end else if (emit) begin
+        word_count_next = word_count + 4'd1;
+      end
     end
   end
 
@@ -240,20 +289,17 @@ module ric_state_ctrl
     if (!rst_n) begin
       word_count <= 4'd0;
       word_index <= 4'd0;
-    end else if (write_start) begin
-      word_count <= (write_start_word == 4'd0) ? 4'd0 : 4'(P);
-      word_index <= write_start_word;
     end else begin
-      if (word_write) begin
-        word_index <= word_index + 4'd1;
-      end
-      if (word_write) begin
-        word_count <= emit ? 4'd1 : 4'd0;
-      end else if (emit) begin
-        word_count <= word_count + 4'd1;
-      end
+      word_count <= word_count_next;
+      word_index <= word_index_next;
     end
   end
+
+  // A word is never full on entering HANDOVER or READBACK, since both start
+  // the write stream, so only staying in them is looked at
+  assign word_write_next = word_count_next == 4'd8
+      && ((phase == HANDOVER && step != STEP_DONE)
+          || (phase == READBACK && !(word_full && word_merge) && word_index_next != MERGE_WORD));
 
   ric_clock_gate u_word_gate (
     .clk         (clk),
@@ -272,37 +318,44 @@ module ric_state_ctrl
   logic [2:0] tap_lane;
   logic [2:0] tap_path;
   logic       tap_last;
+  logic       tap_taken_all;
+  logic       load_tap;
 
+  // a request is loaded only into an empty register, so lb_ready acts on
+  // nothing but that register; two taps a slot still finish well before the
+  // handover
   assign tap_last = tap_lane == 3'(NUM_LANES - 1) && tap_path == 3'(P - 1);
+  assign load_tap = phase == LOAD_TAPS && read_ready && !tap_taken_all && !lb_req;
 
   // ---------------------------------------------------------------
-  // Save: read back the shadow taps after the frame action
+  // Save: read back the shadow taps after the frame action, one request
+  // every other cycle, and take their answers in order
   // ---------------------------------------------------------------
   logic [2:0]  back_lane;
   logic [4:0]  back_reg;
   logic        back_issued_all;
-  logic        back_cooldown;
   logic [7:0]  back_answers;
   logic        back_answered_all;
   logic [17:0] back_real;
-  logic        back_request;
+  logic        load_read;
+  logic        answer_valid;
+  logic [17:0] answer;
 
-  assign back_request = phase == READBACK && !back_issued_all && !back_cooldown;
+  assign load_read = phase == READBACK && !back_issued_all && !lb_req;
   assign back_answered_all = back_answers == 8'(2 * TAPS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= lb_answer_valid;
+    end
+    answer <= lb_answer[17:0];
+  end
 
   // ---------------------------------------------------------------
   // Handover: one covariance value at a time through the engine port
   // ---------------------------------------------------------------
-  typedef enum logic [2:0] {
-    STEP_READ,
-    STEP_SECOND,
-    STEP_ADD,
-    STEP_WRITE,
-    STEP_FLUSH,
-    STEP_DONE
-  } step_t;
-
-  step_t       step;
   logic [4:0]  value_index;
   logic [4:0]  base_index;
   logic        base_valid;
@@ -351,8 +404,14 @@ module ric_state_ctrl
     end
   end
 
-  // d + Q limited to 2^23 - 1
-  assign add_sum = add_input + {2'b00, q_noise};
+  // d + Q limited to 2^23 - 1, with a copy of Q taken beside the adder
+  logic [23:0] q_value;
+
+  always_ff @(posedge clk) begin
+    q_value <= q_noise;
+  end
+
+  assign add_sum = add_input + {2'b00, q_value};
   assign add_result = ($signed(add_sum) > 26'sd8388607) ? 24'h7F_FFFF : add_sum[23:0];
 
   always_ff @(posedge clk) begin
@@ -441,19 +500,13 @@ module ric_state_ctrl
     write_wide = 1'b1;
     write_flush = 1'b0;
     write_filler = 1'b0;
-    lb_req = 1'b0;
-    lb_kind = BC_TAP_WRITE;
-    lb_lane = tap_lane;
-    lb_addr = {2'b00, tap_path};
-    lb_word = read_field;
 
     case (phase)
       IDLE: begin
         read_start = take && take_restore;
       end
       LOAD_TAPS: begin
-        lb_req = read_ready;
-        read_take = read_ready && lb_grant;
+        read_take = load_tap;
       end
       WAIT_HANDOVER: begin
         read_start = handover_start;
@@ -467,20 +520,16 @@ module ric_state_ctrl
         write_wide = 1'b0;
         write_insert = save_pending;
         write_field = {12'd0, save_value};
-        write_flush = do_save && step == STEP_FLUSH && write_fill < 7'd32;
-        write_filler = write_flush && write_fill == 7'd0 && word_index != 4'd8;
+        write_flush = do_save && step == STEP_FLUSH && write_fill < 5'd8;
+        write_filler = write_flush && write_fill == 5'd0 && word_index != 4'd8;
       end
       WAIT_FRAME: begin
         write_start = frame_passed || passed_seen;
       end
       READBACK: begin
-        lb_req = back_request;
-        lb_kind = BC_REG_READ;
-        lb_lane = back_lane;
-        lb_addr = back_reg;
-        write_insert = lb_answer_valid && back_answers[0];
-        write_field = {lb_answer[17:0], back_real};
-        write_filler = back_answered_all && write_fill == 7'd0 && !word_full;
+        write_insert = answer_valid && back_answers[0];
+        write_field = {answer, back_real};
+        write_filler = back_answered_all && write_fill == 5'd0 && !word_full;
       end
       default: begin
       end
@@ -490,81 +539,92 @@ module ric_state_ctrl
   // ---------------------------------------------------------------
   // Phase sequence
   // ---------------------------------------------------------------
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      IDLE: begin
+        if (take && (take_save || take_restore || take_clear)) begin
+          phase_next = take_restore ? LOAD_TAPS : WAIT_HANDOVER;
+        end
+      end
+      LOAD_TAPS: begin
+        if (!counting) begin
+          phase_next = IDLE;
+        end else if (tap_taken_all && !lb_req) begin
+          phase_next = WAIT_HANDOVER;
+        end
+      end
+      WAIT_HANDOVER: begin
+        if (!counting) begin
+          phase_next = IDLE;
+        end else if (handover_start) begin
+          phase_next = HANDOVER;
+        end
+      end
+      HANDOVER: begin
+        if (step == STEP_DONE) begin
+          phase_next = do_save ? WAIT_FRAME : IDLE;
+        end
+      end
+      WAIT_FRAME: begin
+        if (!counting) begin
+          phase_next = IDLE;
+        end else if (frame_passed || passed_seen) begin
+          phase_next = READBACK;
+        end
+      end
+      READBACK: begin
+        if (word_full && word_merge) begin
+          phase_next = MERGE_READ;
+        end
+      end
+      MERGE_READ: begin
+        phase_next = MERGE_WRITE;
+      end
+      default: begin
+        phase_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
+      busy <= 1'b0;
+    end else begin
+      phase <= phase_next;
+      busy <= phase_next != IDLE;
+    end
+  end
+
+  // Step through the taps as they are taken into the request register
+  always_ff @(posedge clk) begin
+    if (!rst_n || phase != LOAD_TAPS) begin
       tap_lane <= 3'd0;
       tap_path <= 3'd0;
-    end else begin
-      case (phase)
-        IDLE: begin
-          tap_lane <= 3'd0;
-          tap_path <= 3'd0;
-          if (take && (take_save || take_restore || take_clear)) begin
-            phase <= take_restore ? LOAD_TAPS : WAIT_HANDOVER;
-          end
-        end
-        LOAD_TAPS: begin
-          if (!counting) begin
-            phase <= IDLE;
-          end else if (read_take) begin
-            if (tap_last) begin
-              phase <= WAIT_HANDOVER;
-            end else if (tap_path == 3'(P - 1)) begin
-              tap_path <= 3'd0;
-              tap_lane <= tap_lane + 3'd1;
-            end else begin
-              tap_path <= tap_path + 3'd1;
-            end
-          end
-        end
-        WAIT_HANDOVER: begin
-          if (!counting) begin
-            phase <= IDLE;
-          end else if (handover_start) begin
-            phase <= HANDOVER;
-          end
-        end
-        HANDOVER: begin
-          if (step == STEP_DONE) begin
-            phase <= do_save ? WAIT_FRAME : IDLE;
-          end
-        end
-        WAIT_FRAME: begin
-          if (!counting) begin
-            phase <= IDLE;
-          end else if (frame_passed || passed_seen) begin
-            phase <= READBACK;
-          end
-        end
-        READBACK: begin
-          if (word_full && word_merge) begin
-            phase <= MERGE_READ;
-          end
-        end
-        MERGE_READ: begin
-          phase <= MERGE_WRITE;
-        end
-        default: begin
-          phase <= IDLE;
-        end
-      endcase
+      tap_taken_all <= 1'b0;
+    end else if (load_tap) begin
+      tap_taken_all <= tap_last;
+      if (tap_path == 3'(P - 1)) begin
+        tap_path <= 3'd0;
+        tap_lane <= tap_lane + 3'd1;
+      end else begin
+        tap_path <= tap_path + 3'd1;
+      end
     end
   end
 
   assign read_active = phase == LOAD_TAPS || (phase == HANDOVER && do_restore);
 
-  // Read-back requests, one every other cycle, and their answers in order
+  // Read-back requests and their answers in order
   always_ff @(posedge clk) begin
     if (!rst_n || phase != READBACK) begin
       back_lane <= 3'd0;
       back_reg <= LANE_SHADOW_BASE;
       back_issued_all <= 1'b0;
-      back_cooldown <= 1'b0;
       back_answers <= 8'd0;
     end else begin
-      back_cooldown <= lb_grant;
-      if (lb_grant) begin
+      if (load_read) begin
         if (back_reg == SHADOW_LAST) begin
           back_reg <= LANE_SHADOW_BASE;
           back_lane <= back_lane + 3'd1;
@@ -575,52 +635,104 @@ module ric_state_ctrl
           back_reg <= back_reg + 5'd1;
         end
       end
-      if (lb_answer_valid) begin
+      if (answer_valid) begin
         back_answers <= back_answers + 8'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lb_answer_valid && !back_answers[0]) begin
-      back_real <= lb_answer[17:0];
+    if (answer_valid && !back_answers[0]) begin
+      back_real <= answer;
+    end
+  end
+
+  // Lane bus request register
+  always_ff @(posedge clk) begin
+    if (!rst_n || (phase != LOAD_TAPS && phase != READBACK)) begin
+      lb_req <= 1'b0;
+    end else if (load_tap || load_read) begin
+      lb_req <= 1'b1;
+    end else if (lb_ready) begin
+      lb_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_tap) begin
+      lb_kind <= BC_TAP_WRITE;
+      lb_lane <= tap_lane;
+      lb_addr <= {2'b00, tap_path};
+      lb_word <= read_field;
+    end else if (load_read) begin
+      lb_kind <= BC_REG_READ;
+      lb_lane <= back_lane;
+      lb_addr <= back_reg;
+      lb_word <= 36'd0;
     end
   end
 
   // ---------------------------------------------------------------
-  // AHB transfers, served while no change is in progress
+  // AHB transfers, served while no change is in progress: the SRAM read in
+  // the cycle after the transfer is taken, the data one cycle later, then
+  // the write-back of a write
   // ---------------------------------------------------------------
+  logic       ahb_accept;
+  logic       ahb_fetch;
   logic       ahb_read;
   logic       ahb_write_back;
-  logic       ahb_accept;
+  logic       ahb_write;
   logic       ahb_sram;
   logic [5:0] ahb_word_addr;
   logic [2:0] ahb_part;
+  logic [31:0] ahb_wdata;
 
-  assign ahb_sram = state_addr[3];
-  assign ahb_word_addr = {state_addr[9:6], state_addr[5:4]};
-  assign ahb_part = state_addr[2:0];
-  assign ahb_accept = state_req && phase == IDLE && !take && !ahb_read && !ahb_write_back && !state_ack;
+  assign ahb_accept = state_req && phase == IDLE && !take
+      && !ahb_fetch && !ahb_read && !ahb_write_back && !state_ack;
+
+  always_ff @(posedge clk) begin
+    if (ahb_accept) begin
+      ahb_write <= state_write;
+      ahb_sram <= state_addr[3];
+      ahb_word_addr <= {state_addr[9:6], state_addr[5:4]};
+      ahb_part <= state_addr[2:0];
+      ahb_wdata <= state_wdata;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ahb_fetch <= 1'b0;
       ahb_read <= 1'b0;
       ahb_write_back <= 1'b0;
       state_ack <= 1'b0;
     end else begin
-      ahb_read <= ahb_accept;
-      ahb_write_back <= ahb_read && state_write;
-      state_ack <= (ahb_read && !state_write) || ahb_write_back;
+      ahb_fetch <= ahb_accept;
+      ahb_read <= ahb_fetch;
+      ahb_write_back <= ahb_read && ahb_write;
+      state_ack <= (ahb_read && !ahb_write) || ahb_write_back;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ahb_read) begin
-      state_rdata <= sram_rdata[ahb_sram][32*ahb_part +: 32];
+      state_rdata <= part_data;
     end
   end
 
   assign state_err = 1'b0;
+
+  // the selector serves AHB and the merge, which never overlap a stream read
+  always_comb begin
+    if (ahb_read || ahb_write_back) begin
+      part_sram = ahb_sram;
+    end else if (phase == MERGE_WRITE) begin
+      part_sram = MERGE_WORD[0];
+    end else begin
+      part_sram = read_arriving_part[3];
+    end
+  end
+  assign part_index = ahb_read ? ahb_part : read_arriving_part[2:0];
 
   // ---------------------------------------------------------------
   // SRAM ports: word writes, then the merge, then stream reads, then AHB
@@ -635,59 +747,73 @@ module ric_state_ctrl
     end
   end
 
-  assign merge_word = {sram_rdata[MERGE_WORD[0]][255:32*P], word_bits[32*P-1:0]};
-  assign ahb_word = (sram_rdata[ahb_sram] & ~part_mask) | ({8{state_wdata}} & part_mask);
+  assign merge_word = {read_word[255:32*P], word_bits[32*P-1:0]};
+  assign ahb_word = (read_word & ~part_mask) | ({8{ahb_wdata}} & part_mask);
 
   // Only one SRAM of the pair is written in a cycle, so both take the same data
-  logic [255:0] write_data;
-
   always_comb begin
     if (ahb_write_back) begin
-      write_data = ahb_word;
+      sram_wdata = ahb_word;
     end else if (phase == MERGE_WRITE) begin
-      write_data = merge_word;
+      sram_wdata = merge_word;
     end else begin
-      write_data = word_bits;
+      sram_wdata = word_bits;
     end
   end
 
+  // Decide the next cycle's accesses
+  logic       ce_next   [2];
+  logic       we_next   [2];
+  logic [5:0] addr_next [2];
+  logic       ahb_busy_next;
+
+  assign ahb_busy_next = ahb_accept || (ahb_read && ahb_write);
+
   always_comb begin
-    read_port_free = 1'b1;
+    read_port_free = !ahb_busy_next;
     for (int b = 0; b < 2; b++) begin
-      sram_ce[b] = 1'b0;
-      sram_we[b] = 1'b0;
-      sram_addr[b] = {set_restore, read_part[5:4]};
-      sram_wdata[b] = write_data;
+      ce_next[b] = 1'b0;
+      we_next[b] = 1'b0;
+      addr_next[b] = {set_restore, read_part[5:4]};
     end
 
-    if (ahb_read || ahb_write_back) begin
-      read_port_free = 1'b0;
-    end
-
-    if (word_write) begin
-      sram_ce[word_index[0]] = 1'b1;
-      sram_we[word_index[0]] = 1'b1;
-      sram_addr[word_index[0]] = {set_save, word_index[2:1]};
-      if (word_index[0] == read_part[3]) begin
+    if (word_write_next) begin
+      ce_next[word_index_next[0]] = 1'b1;
+      we_next[word_index_next[0]] = 1'b1;
+      addr_next[word_index_next[0]] = {set_save, word_index_next[2:1]};
+      if (word_index_next[0] == read_part[3]) begin
         read_port_free = 1'b0;
       end
-    end else if (phase == MERGE_READ || phase == MERGE_WRITE) begin
-      sram_ce[MERGE_WORD[0]] = 1'b1;
-      sram_we[MERGE_WORD[0]] = phase == MERGE_WRITE;
-      sram_addr[MERGE_WORD[0]] = {set_save, MERGE_WORD[2:1]};
+    end else if (phase_next == MERGE_READ || phase_next == MERGE_WRITE) begin
+      ce_next[MERGE_WORD[0]] = 1'b1;
+      we_next[MERGE_WORD[0]] = phase_next == MERGE_WRITE;
+      addr_next[MERGE_WORD[0]] = {set_save, MERGE_WORD[2:1]};
     end
 
     if (read_fetch) begin
-      sram_ce[read_part[3]] = 1'b1;
+      ce_next[read_part[3]] = 1'b1;
     end
 
     if (ahb_accept) begin
-      sram_ce[ahb_sram] = 1'b1;
-      sram_addr[ahb_sram] = ahb_word_addr;
-    end else if (ahb_write_back) begin
-      sram_ce[ahb_sram] = 1'b1;
-      sram_we[ahb_sram] = 1'b1;
-      sram_addr[ahb_sram] = ahb_word_addr;
+      ce_next[state_addr[3]] = 1'b1;
+      addr_next[state_addr[3]] = {state_addr[9:6], state_addr[5:4]};
+    end else if (ahb_read && ahb_write) begin
+      ce_next[ahb_sram] = 1'b1;
+      we_next[ahb_sram] = 1'b1;
+      addr_next[ahb_sram] = ahb_word_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n) begin
+        sram_ce[b] <= 1'b0;
+        sram_we[b] <= 1'b0;
+      end else begin
+        sram_ce[b] <= ce_next[b];
+        sram_we[b] <= we_next[b];
+      end
+      sram_addr[b] <= addr_next[b];
     end
   end
 

@@ -201,8 +201,6 @@ module ric_top
   /* verilator lint_off UNUSEDSIGNAL */
   // the enables act inside the register block, which drives irq
   logic [3:0]              irq_en;
-  // the sequencer acts on the pending bits at its decision point
-  logic                    arm_write;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]              frame_periods;
   logic [31:0]             ul_pattern;
@@ -290,7 +288,6 @@ module ric_top
     .arm_pending    (arm_pending),
     .save_set       (save_set),
     .restore_set    (restore_set),
-    .arm_write      (arm_write),
     .change_taken   (change_taken),
     .detect_done    (detect_done),
     .early_strobe   (early_strobe),
@@ -342,14 +339,14 @@ module ric_top
   );
 
   // Sequencer
-  logic [2:0]  slot_phase;
+  logic        slot_sync;
+  logic        run;
   logic        swap_busy;
   logic        bc_words;
   logic        bc_obs_slot;
   logic        bc_gains;
-  logic        frame_action_valid;
+  logic        frame_action_slot;
   logic [1:0]  frame_action;
-  logic        gen_slot_start;
   logic        count_start;
   logic        feed_zero;
   logic        gen_last_old;
@@ -367,6 +364,8 @@ module ric_top
   logic        take_save;
   logic        take_restore;
   logic        take_clear;
+  logic [3:0]  take_save_set;
+  logic [3:0]  take_restore_set;
   logic        handover_start;
   logic        frame_passed;
   logic        state_busy;
@@ -387,6 +386,8 @@ module ric_top
     .corr_enable        (corr_enable),
     .corr_antenna       (corr_antenna),
     .arm_pending        (arm_pending),
+    .save_set           (save_set),
+    .restore_set        (restore_set),
     .change_taken       (change_taken),
     .early_strobe       (early_strobe),
     .missing_strobe     (missing_strobe),
@@ -394,14 +395,14 @@ module ric_top
     .frame_count        (frame_count),
     .gain_update        (gain_update),
     .swap_busy          (swap_busy),
-    .slot_phase         (slot_phase),
+    .slot_sync          (slot_sync),
+    .run                (run),
     .count_start        (count_start),
     .bc_words           (bc_words),
     .bc_obs_slot        (bc_obs_slot),
     .bc_gains           (bc_gains),
-    .frame_action_valid (frame_action_valid),
+    .frame_action_slot  (frame_action_slot),
     .frame_action       (frame_action),
-    .gen_slot_start     (gen_slot_start),
     .gen_last_old       (gen_last_old),
     .gen_last_old_next  (gen_last_old_next),
     .take_delays        (take_delays),
@@ -417,6 +418,8 @@ module ric_top
     .take_save          (take_save),
     .take_restore       (take_restore),
     .take_clear         (take_clear),
+    .take_save_set      (take_save_set),
+    .take_restore_set   (take_restore_set),
     .handover_start     (handover_start),
     .frame_passed       (frame_passed),
     .state_busy         (state_busy),
@@ -434,11 +437,10 @@ module ric_top
     .clk               (clk_core_int),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .run               (ctrl_run),
+    .slot_sync         (slot_sync),
+    .run               (run),
     .counting          (counting),
     .count_start       (count_start),
-    .slot_phase        (slot_phase),
-    .slot_start        (gen_slot_start),
     .last_old          (gen_last_old),
     .last_old_next     (gen_last_old_next),
     .take_delays       (take_delays),
@@ -481,8 +483,6 @@ module ric_top
     .done        (engine_done),
     .gain        (gain),
     .busy        (engine_busy),
-    .cov_clear   (1'b0),
-    .p_init      (p_init),
     .cov_we      (cov_we),
     .cov_index   (cov_index),
     .cov_wdata   (cov_wdata),
@@ -527,7 +527,7 @@ module ric_top
   logic [2:0]              sc_lane;
   logic [4:0]              sc_addr;
   logic [35:0]             sc_word;
-  logic                    sc_grant;
+  logic                    sc_ready;
   logic                    sc_answer_valid;
   logic [31:0]             sc_answer;
   logic                    bc_slot;
@@ -547,13 +547,13 @@ module ric_top
   ric_lane_bus u_lane_bus (
     .clk                (clk_core_int),
     .rst_n              (core_rst_n),
-    .slot_phase         (slot_phase),
+    .slot_sync          (slot_sync),
     .bc_words           (bc_words),
     .bc_obs_slot        (bc_obs_slot),
     .bc_gains           (bc_gains),
     .regressor          (regressor),
     .gain               (gain),
-    .frame_action_valid (frame_action_valid),
+    .frame_action_slot  (frame_action_slot),
     .frame_action       (frame_action),
     .feed_antenna       (feed_antenna),
     .feed_zero          (feed_zero),
@@ -563,7 +563,7 @@ module ric_top
     .sc_lane            (sc_lane),
     .sc_addr            (sc_addr),
     .sc_word            (sc_word),
-    .sc_grant           (sc_grant),
+    .sc_ready           (sc_ready),
     .sc_answer_valid    (sc_answer_valid),
     .sc_answer          (sc_answer),
     .lane_req           (lane_req),
@@ -593,8 +593,8 @@ module ric_top
     .take_save       (take_save),
     .take_restore    (take_restore),
     .take_clear      (take_clear),
-    .save_set        (save_set),
-    .restore_set     (restore_set),
+    .save_set        (take_save_set),
+    .restore_set     (take_restore_set),
     .handover_start  (handover_start),
     .frame_passed    (frame_passed),
     .busy            (state_busy),
@@ -610,7 +610,7 @@ module ric_top
     .lb_lane         (sc_lane),
     .lb_addr         (sc_addr),
     .lb_word         (sc_word),
-    .lb_grant        (sc_grant),
+    .lb_ready        (sc_ready),
     .lb_answer_valid (sc_answer_valid),
     .lb_answer       (sc_answer),
     .state_req       (state_req),
