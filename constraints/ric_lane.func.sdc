@@ -57,22 +57,25 @@ set_load 4 [all_outputs]
 #
 # Scan ports. They are static in this mode. They are timed on clk_core with the
 # lane bus budget so that every scan input endpoint stays constrained.
+#
+# The flow's own sessions (FLOW_SCAN_FREE) take every input with no minimum
+# delay, as mode shift does, so that hold repair covers that mode too.
+set pin_min 20
+set antenna_min 400
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set pin_min 0
+  set antenna_min 0
+}
 set core_outside [at_mean_arrival clk_core]
 set_input_delay {*}$core_outside -max 500 [get_ports {bc_* rst_core_n scan_in*}]
-set_input_delay {*}$core_outside -min 20 [get_ports {bc_* rst_core_n scan_in*}]
+set_input_delay {*}$core_outside -min $pin_min [get_ports {bc_* rst_core_n scan_in*}]
 set_output_delay {*}$core_outside -max 500 [get_ports {ret_* scan_out*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {ret_* scan_out*}]
 
 set rif_outside [at_mean_arrival clk_rif]
 set_input_delay {*}$rif_outside -max 3800 [get_ports ant_in_*]
-# The flow's own sessions (FLOW_SCAN_FREE) take the antenna inputs with no
-# minimum delay, as mode shift does, so that hold repair covers that mode too.
-set antenna_min 400
-if {[info exists ::env(FLOW_SCAN_FREE)]} {
-  set antenna_min 0
-}
 set_input_delay {*}$rif_outside -min $antenna_min [get_ports ant_in_*]
 set_input_delay {*}$rif_outside -max 1000 [get_ports rst_rif_n]
-set_input_delay {*}$rif_outside -min 20 [get_ports rst_rif_n]
+set_input_delay {*}$rif_outside -min $pin_min [get_ports rst_rif_n]
 set_output_delay {*}$rif_outside -max 3450 [get_ports ant_out_*]
 set_output_delay {*}$rif_outside -min 0 [get_ports ant_out_*]

@@ -75,13 +75,15 @@ set_false_path -hold -from [get_ports {rst_core_n rst_rif_n*}]
 #
 # irq is taken by an interrupt controller on clk_core, and gets half the period
 # outside. The scan ports are static in this mode. They are timed on clk_core
-# with the same budget so that every scan input endpoint stays constrained.
+# so that every scan endpoint stays constrained, the outputs with 200 ps
+# outside, since a chain can end anywhere on the die.
 set core_outside [at_mean_arrival clk_core]
 set_input_delay {*}$core_outside -max 460 [get_ports frame_strobe]
 set_input_delay {*}$core_outside -min 0 [get_ports frame_strobe]
 set_input_delay {*}$core_outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 500 [get_ports {irq scan_out*}]
+set_output_delay {*}$core_outside -max 500 [get_ports irq]
+set_output_delay {*}$core_outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports {irq scan_out*}]
 
 for {set k 0} {$k < 8} {incr k} {

@@ -75,28 +75,31 @@ First review
      - A late clock on the far lanes cost hold buffers on the broadcast and bought nothing.
      - serious
      - Lanes get no clock offset.
-     - the skew schedule report and the top's hold-buffer count (clock tree stage, not yet run)
+     - the top's schedule report (``clock_schedule_4_cts.tsv`` of the clock tree stage, with the lane
+       pins' arrivals) and ``make targets-top`` (hold-buffer share); not yet run on a top with a tree
    * - R10
      - A 50 ps SRAM offset at the slow corner is about 27 ps at the fast one.
      - minor
      - At least 30 ps early at the fast corner.
-     - the skew schedule report at both corners (not yet run)
+     - ``make targets-top``, which checks each scheduled SRAM pin's arrival at both corners; not yet
+       run on a top with a tree
    * - R11
      - The 1:8 crossing needs hold buffers, because OCV opens 30 to 50 ps between the two trees.
      - minor
      - The lane's ``clk_rif`` tree is built to the ``clk_core`` latency; the remaining buffers count
        in the hold budget.
-     - the lane's hold-buffer count (clock tree stage, not yet run)
+     - ``make targets-lane`` (hold-buffer share: 4.4% after the lane's tree in run 13)
    * - R12
      - The sign-off utilization of the top counts the lanes as macros.
      - minor
      - A project script measures the top without the lane footprints.
-     - the floorplan check
+     - the floorplan check and ``make targets-top`` (utilization without the lane footprints)
    * - R13
      - The correlator rows draw about 5 W/mm2, about 2.9% drop from the top mesh.
      - minor
      - A row of each rail's bumps over those macros.
-     - the top's IR run (not yet run)
+     - the top's ``ir`` check in ``signoff``, with the bumps as sources; not yet run, since the top
+       is not routed
    * - R14
      - The saved record was tight at P = 5.
      - minor

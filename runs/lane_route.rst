@@ -68,5 +68,55 @@ Twenty-one checks passed. Six failed, and each has a cause:
   the configuration now states (``related_clocks``).
 - ``record``: no ``runs/signoff.csv`` had been recorded yet.
 
-The hold margin of the repair also went from 10 to 20 ps, since the fast
-corner held only 2.2 ps in the lane alone.
+The hold margin of the repair also went from 10 to 15 ps, since the fast
+corner held only 2.2 ps in the lane alone. A margin of 20 ps stopped the
+repair at its buffer limit (``RSZ-0060``, 3,104 buffers) and was not kept.
+
+Run 13 and sign-off run lane-2
+------------------------------
+
+Run 13 rebuilt the lane from global placement with those fixes and routed with
+no violation. ``signoff run`` (lane-2, ``runs/ric_lane_signoff.txt``) passed 24
+checks, among them electrical, clocks, crossings, DRC, LVS, IR, power and the
+mutants, and recorded ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-1 (run 12)
+     - lane-2 (run 13)
+   * - setup slack, func, SS
+     - +54.9 ps
+     - +88.8 ps
+   * - hold slack, func, FF
+     - +2.2 ps
+     - +10.2 ps
+   * - hold slack, shift, FF
+     - -53.8 ps
+     - -20.0 ps
+   * - clock slew at the typical corner
+     - 83.4 ps
+     - 46.5 ps
+   * - pins over the slew limit
+     - 2,882
+     - 0
+   * - utilization
+     - 55.1%
+     - 57.9%
+   * - power, IR drop
+     - 6.83 mW, 0.28%
+     - 6.92 mW, 0.25%
+
+``make targets-lane`` on run 13 passed every line: insertion 368.1 / 213.6 ps
+and skew 81.1 / 42.7 ps (slow / fast), hold buffers 4.6% of the cell area
+(2,840 buffers), SLVT 0%, utilization 57.9%. ``make scan-shift-lane`` shifted
+through all four chains (1,047, 1,048, 1,048 and 100 flip-flops).
+
+Two checks still failed. ``structure`` found ``test_mode`` unread, which the
+lane never needs; it is now listed under ``[[allow]]``. ``slack`` found hold in
+mode ``shift`` 20.0 ps short at FF, from ``rst_rif_n`` into the input stage (14
+endpoints): the flow had repaired it with the functional 20 ps minimum input
+delay. The flow's sessions now take every input with no minimum delay. The
+lane has not been rebuilt with that change, so the miss stands in
+``signoff/pending``.

@@ -135,8 +135,61 @@ on the lane's views from its placed database and are estimates.
      - not routed
      - not routed
      - 95,044 (75%; own 48%)
+   * - 12
+     - lane, run 9
+     - clock tree, routing, final (extracted)
+     - 27,317
+     - +54.9
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 4,277 (55%)
+   * - 13
+     - lane, run 12 with tie cells per load, shift-mode hold and clock wire repair
+     - clock tree, routing, final (extracted)
+     - 27,317
+     - +88.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,498 (58%)
+   * - 14
+     - top, correlator magnitudes in the lanes, clock entry channel; lane views of run 12
+     - detailed placement
+     - 99,101 after placement
+     - -93.3
+     - -4,585
+     - -47.6
+     - not routed
+     - not routed
+     - 94,770 (75%)
+   * - 15
+     - top, run 14 with the registered inter-unit paths and carry-save cmacs
+     - detailed placement
+     - 95,674
+     - +3.4
+     - 0
+     - -47.6
+     - not routed
+     - not routed
+     - 94,634 (75%)
+   * - 16
+     - top, run 15 with the lane's views of run 13
+     - clock tree, stopped in the schedule step
+     - 95,674
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - not reached
 
 The records of these runs, with the causes and fixes, are in
-``flow_bringup.rst``. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are
+``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
+``top_timing.rst`` (runs 14 and 15). From run 12 on, lane figures are the
+final stage's, on extracted wires with the built tree; placement figures keep
+ideal clocks. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are
 excerpts of the placement reports of the last run of each level, and the
 pictures show the lane's placement density and the top's floorplan.

@@ -70,3 +70,8 @@ reason = "scan flip-flops replace the plain ones after synthesis and are stitche
 what = "unread_input"
 names = ["bc_word[56]", "bc_word[57]", "bc_word[58]", "bc_word[59]", "bc_word[60]", "bc_word[61]", "bc_word[62]", "bc_word[63]"]
 reason = "no kind of lane bus word uses bits 63 to 56 (interface, lane bus); the bus keeps its 64-bit words"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a port of the plan's lane interface; the lane's clocks arrive already multiplexed from the top and its clock gates take scan_en, so the lane needs no test mode"

@@ -1,6 +1,10 @@
 include = "signoff/ric_top.limits.toml"
 design = "designs/ric_top.json"
 
+# Each clk_rif is clk_core divided by eight outside the block, with coinciding
+# edges; they are timed as related clocks with no synchronizer
+related_clocks = [["clk_core", "clk_rif0", "clk_rif1", "clk_rif2", "clk_rif3", "clk_rif4", "clk_rif5", "clk_rif6", "clk_rif7"]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ric_top.func.sdc"]
@@ -22,9 +26,14 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 
 [[timing.port]]
-name = ["irq", "scan_out*"]
+name = "irq"
 modes = ["func"]
 output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = ["scan_in*", "frame_strobe", "ant_in*", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hwdata*", "hready"]

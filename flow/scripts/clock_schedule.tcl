@@ -85,23 +85,33 @@ proc delay_clock_net {block net_name clock target} {
 }
 
 # Insert buffers in front of each clock pin that a pattern matches until it
-# arrives with the pin of the same instance that it is matched to
+# arrives with the pin of the same instance that it is matched to. Buffers go
+# in batches sized from the delay that the last batch added, since every
+# estimate of a large block's wires takes seconds.
 proc match_pin_arrival {block pattern reference_pin} {
   set cell $::env(CLOCK_DELAY_BUFFER)
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
   foreach name [scheduled_pins $block $pattern] {
     set instance [file dirname $name]
     set reference $instance/$reference_pin
     set target [clock_arrival_ps $reference slow]
-    for {set count 0} {$count < 40} {incr count} {
-      if {[clock_arrival_ps $name slow] > $target - 8.0} break
-      set inst [$block findInst $instance]
-      set iterm [$inst findITerm [file tail $name]]
-      lassign [$iterm getAvgXY] found x y
-      set micron [expr {double([$block getDbUnitsPerMicron])}]
-      insert_buffer -buffer_cell $cell -load_pins [list $name] \
-        -location [list [expr {$x / $micron - 2.0}] [expr {$y / $micron}]] \
-        -buffer_name [string map {/ _} $instance]_[file tail $name]_match_$count
+    set iterm [[$block findInst $instance] findITerm [file tail $name]]
+    lassign [$iterm getAvgXY] found x y
+    set step 20.0
+    set count 0
+    while {$count < 40} {
+      set arrival [clock_arrival_ps $name slow]
+      set gap [expr {$target - 8.0 - $arrival}]
+      if {$gap <= 0} break
+      set batch [expr {max(1, int($gap / $step) - 1)}]
+      for {set i 0} {$i < $batch} {incr i} {
+        insert_buffer -buffer_cell $cell -load_pins [list $name] \
+          -location [list [expr {$x / $micron - 2.0}] [expr {$y / $micron}]] \
+          -buffer_name [string map {/ _} $instance]_[file tail $name]_match_$count
+        incr count
+      }
       estimate_parasitics -placement
+      set step [expr {max(5.0, ([clock_arrival_ps $name slow] - $arrival) / $batch)}]
     }
     puts [format "Matched %s to %s with %d buffers: %.1f against %.1f ps at the slow corner" \
       $name $reference $count [clock_arrival_ps $name slow] $target]
@@ -125,41 +135,57 @@ proc read_clock_schedule {file} {
   return $rows
 }
 
-# The clock nets of the tree that reach a clock's registers, each with its
-# driver's arrival at the slow corner
-proc clock_tree_nets {block clock} {
+# The nets of the buffer tree below a root net, each with its driver's
+# arrival at the slow corner. The walk passes buffers only, never a clock gate
+# or multiplexer, so a pin moved onto one of these nets keeps its clock.
+proc clock_tree_nets {block root} {
   set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [iterm_name $iterm]
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set arrival [clock_arrival_ps [iterm_name $driver] slow]
+      if {$arrival ne ""} {
+        lappend nets [list $net $arrival [$net getName]]
       }
     }
-    if {$driver eq ""} continue
-    set arrival [clock_arrival_ps $driver slow]
-    if {$arrival eq ""} continue
-    set clocks [get_property [get_pins $driver] clocks]
-    if {[lsearch -exact [get_full_name $clocks] $clock] < 0} continue
-    lappend nets [list $net $arrival [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]]} continue
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
   }
   return $nets
 }
 
-# Move each scheduled pin to the tree net whose driver arrives nearest its
-# target, counting about 2 ps a micron of distance as cost
+# Move each scheduled pin to the net of its own buffer tree whose driver
+# arrives nearest its target, counting half a picosecond a micron of distance
+# as cost
 proc apply_clock_schedule {block file} {
   set micron [expr {double([$block getDbUnitsPerMicron])}]
   foreach row [read_clock_schedule $file] {
     lassign $row pattern clock offset path
     set mean [mean_clock_arrival $clock slow]
     set target [expr {$mean + $offset}]
-    set nets [clock_tree_nets $block $clock]
+    set trees [dict create]
     foreach inst [$block getInsts] {
       foreach iterm [$inst getITerms] {
         set name [iterm_name $iterm]
         if {![string match $pattern $name]} continue
+        set root [$iterm getNet]
+        if {$root eq "NULL"} {
+          error "Scheduled pin $name is on no net"
+        }
+        if {![dict exists $trees [$root getName]]} {
+          dict set trees [$root getName] [clock_tree_nets $block $root]
+        }
+        set nets [dict get $trees [$root getName]]
         lassign [$iterm getAvgXY] found x y
         set best ""
         set best_cost 1e9
@@ -193,8 +219,9 @@ proc report_clock_schedule {file out} {
   foreach row [read_clock_schedule $file] {
     lassign $row pattern clock offset path
     set means [dict create]
-    foreach corner {slow fast} {
-      dict set means $corner [mean_clock_arrival $clock $corner]
+    lassign [::clock_arrival::measure $clock] clock_name clock_pins corner_means
+    dict for {corner seconds} $corner_means {
+      dict set means $corner [sta::time_sta_ui $seconds]
     }
     foreach name [scheduled_pins [ord::get_db_block] $pattern] {
       set fields [list $name $clock $offset $path]
