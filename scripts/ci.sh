@@ -6,6 +6,10 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 status=0
 
+# CI takes the lane's views for the top from its placement, since it does not
+# route the lane
+export LANE_ABSTRACT_SOURCE=3_2_place_dp.odb
+
 # Start the function checks of both levels beside the flow
 echo "starting sign-off function checks (lock, design, bench, coverage, mutants)"
 signoff run signoff/ric_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_function -j 3 \
