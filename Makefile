@@ -135,13 +135,13 @@ top-synth: $(TOP_DIR)/1_synth.v
 # timing views change, so the top follows the LEF's content
 $(TOP_DIR)/1_synth.v: $(call stamped,$(TOP_FLOW_SOURCES)) $(call stamped,constraints/ric_top.func.sdc) $(call stamped,flow/ric_top/config.mk) \
 		$(call stamped,$(LANE_DIR)/abstract/ric_lane.lef)
-
-# Build the LEF before its checksum is taken
-$(call stamped,$(LANE_DIR)/abstract/ric_lane.lef): $(LANE_DIR)/abstract/ric_lane.lef
 	mkdir -p $(TOP_DIR)
 	$(call orfs,ric_top) clean_synth
 	$(call orfs,ric_top) synth
 	cp $(TOP_DIR)/orfs/results/asap7/ric_top/base/1_2_yosys.v $@
+
+# Build the LEF before its checksum is taken
+$(call stamped,$(LANE_DIR)/abstract/ric_lane.lef): $(LANE_DIR)/abstract/ric_lane.lef
 
 # Top floorplan
 top-floorplan: $(TOP_DIR)/2_4_scan.odb
