@@ -12,7 +12,6 @@ module ric_lane_tb;
   localparam int OUT_NONE = 0;
   localparam int OUT_EXACT = 1;
   localparam int OUT_ZERO = 2;
-  localparam int OUT_ZERO_IF_INVALID = 3;
   localparam int FEED_ANY = 0;
   localparam int FEED_VALUE = 2;
   localparam int READ_NONE = 0;
@@ -136,6 +135,12 @@ module ric_lane_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("reports=%d", max_reports));
+
+    // The control run leaves rst_rif_n released from power-up, so that the core reset acts alone
+    // and the slot timing must come from clk_rif itself
+    if (test_name == "control") begin
+      rst_rif_n = 1'b1;
+    end
     $readmemh("tests/cases/vectors_info.hex", info);
     if (info[0] != 32'(P)) begin
       $display("BENCH FAIL vectors were generated for %0d paths, the design has %0d", info[0], P);
@@ -261,8 +266,6 @@ module ric_lane_tb;
       end else if (mode == OUT_ZERO && {ant_out_valid, ant_out_iq} != 33'h0) begin
         fail($sformatf("residual of sample %0d in rif reset: got valid %0b %08h, expected zero and invalid",
                        sample - FIRST_SLOT, ant_out_valid, ant_out_iq));
-      end else if (mode == OUT_ZERO_IF_INVALID && !ant_out_valid && ant_out_iq != 32'h0) begin
-        fail($sformatf("invalid residual of sample %0d is %08h, not zero", sample - FIRST_SLOT, ant_out_iq));
       end
     end else if (sample >= 12 && checking && {ant_out_valid, ant_out_iq} != 33'h0) begin
       fail($sformatf("residual of idle sample %0d: valid %0b %08h", sample, ant_out_valid, ant_out_iq));

@@ -51,6 +51,8 @@ module ric_top_tb;
   localparam int PLAN_RECORD_A = 256;
   localparam int PLAN_RECORD_W = 384;
   localparam int PLAN_DET_SECOND = 448;
+  localparam int PLAN_SILENT_LANES = 488;
+  localparam int PLAN_SILENT_FROM = 489;
   localparam int PLAN_WORDS = 512;
 
   // register map
@@ -431,7 +433,9 @@ module ric_top_tb;
     edge_next = rif_edge + 1;
     n = ((edge_next - origin) % PERIOD + PERIOD) % PERIOD;
     for (int k = 0; k < LANES; k++) begin
-      if (use_plan) begin
+      if (use_plan && plan[PLAN_SILENT_LANES][k] && edge_next - origin >= int'(plan[PLAN_SILENT_FROM])) begin
+        sample = {1'b1, 32'h0};
+      end else if (use_plan) begin
         sample = {valid_mem[k][n], y_mem[k][n]};
       end else begin
         sample = {edge_next % 23 != 7, hash32(32'(edge_next) ^ (32'(k) << 28))};
@@ -1274,7 +1278,8 @@ module ric_top_tb;
   endtask
 
   // Frame changes, strobe phases, an early and a missing strobe (R5, R14), memories in use (R7),
-  // an antenna with invalid samples and a downlink period on all (R6), monitor pairs (R15)
+  // an antenna with invalid samples and a downlink period on all (R6), monitor pairs (R15), and an
+  // integration whose sums are all zero
   task automatic run_frame();
     logic [31:0] data;
     load_vectors();
@@ -1354,6 +1359,9 @@ module ric_top_tb;
     wait_sample(frame_length + 6500);
     ahb_write(REG_ARM, 32'h0000_930F);
 
+    // correlate frame 2 on an antenna whose input is zero from shortly before it
+    ahb_write(REG_CORR_CTRL, 32'h1 | plan[PLAN_ANTENNA_SECOND] << 4);
+
     // frame 2: restore of set 9 with a save of set 3, new delays and the shifted bank; the strobe
     // one core cycle after the frame's capture edge marks the next sample
     wait_sample(2 * frame_length + 50);
@@ -1388,6 +1396,9 @@ module ric_top_tb;
       fail($sformatf("R5 frame: STATUS %08h at frame 3 without a strobe, expected missing and the change taken", data));
     end
     read_expect(REG_FRAME_COUNT, 32'h3, "R5 frame: FRAME_COUNT");
+
+    // expect candidate 0 with empty entries, because no lag of an all-zero integration is a local maximum
+    check_detection("frame: detection on the silent antenna", PLAN_DET_SECOND);
     wait_sample(3 * frame_length + 1024);
   endtask
 

@@ -50,7 +50,6 @@ TAP_BASE = LANE_REGISTERS.LANE_TAP_BASE
 OUT_NONE = 0
 OUT_EXACT = 1
 OUT_ZERO = 2
-OUT_ZERO_IF_INVALID = 3
 FEED_ANY = 0
 FEED_NONE = 1
 FEED_VALUE = 2
@@ -259,21 +258,18 @@ class LaneScript:
             j += 1
         return j
 
-    def no_gains(self, first, last):
-        for j in range(max(first, 0), min(last, len(self.slots))):
-            self.slots[j].gains = None
-
     def rif_reset(self, r):
-        """rst_rif_n low at the rif edges that capture samples r to r + 3."""
+        """rst_rif_n low at the rif edges that capture samples r to r + 3.
+
+        The lane takes no sample at those edges and takes the one at r + 4, the first edge that
+        sees the reset released. Samples r - 2 and r - 1 are already in the core and count there,
+        but the cleared output stage drops their residuals.
+        """
         self.slots[r].rst_rif = True
-        for j in range(r - 2, r + 2):
+        for j in range(r - 2, r):
             self.slots[j].out_mode = OUT_ZERO
-        for j in range(r + 2, r + 8):
-            self.slots[j].out_mode = OUT_ZERO_IF_INVALID
-        for j in range(r, r + 8):
+        for j in range(r, r + 4):
             self.slots[j].model_drop = True
-        self._uncertain(r, r + 8)
-        self.no_gains(r - 3, r + 9)
 
     def core_reset(self, r):
         """rst_core_n low for the 32 core cycles from slot cycle 0 of slot r."""
@@ -436,7 +432,6 @@ def lane_control(num_paths):
     script.rif_reset(600)
     script.read_taps(612)
     script.write_ctrl(626, 0x0402)
-    script.monitor_certain_from(660)
     for j in range(661, 700, 6):
         script.read(j, 0, MON_COUNT)
         script.read(j, 1, MON_INPUT)
@@ -529,6 +524,8 @@ PLAN_TAP_CHECK = 224
 PLAN_RECORD_A = 256
 PLAN_RECORD_W = 384
 PLAN_DET_SECOND = 448
+PLAN_SILENT_LANES = 488
+PLAN_SILENT_FROM = 489
 PLAN_WORDS = 512
 
 RUN_IDS = {"workload": 1, "frame": 3}
@@ -600,6 +597,7 @@ class TopRun:
         self.waves = [[(0, 0)] * 2048 for _ in range(WAVEFORMS)]
         self.paths = []
         self.gaps = []
+        self.silent = (0, 0)
         self.noise_amplitude = 0
         self.model = None
         self.next_n = -PRESTART
@@ -612,6 +610,12 @@ class TopRun:
 
     def add_gap(self, lanes, first, last):
         self.gaps.append((lanes, first, last))
+
+    def silence(self, lanes, first):
+        """Valid samples of value zero on the given antennas from sample first of the run on."""
+        self.silent = (lanes, first)
+        self.plan[PLAN_SILENT_LANES] = lanes
+        self.plan[PLAN_SILENT_FROM] = first
 
     def build_inputs(self):
         """Periodic antenna samples y[k][n] and valid flags over one period."""
@@ -682,7 +686,17 @@ class TopRun:
         if n_end <= self.next_n:
             return
         index = np.arange(self.next_n, n_end) % PERIOD
-        result = self.model.run(self.y_i[:, index], self.y_q[:, index], self.valid[:, index])
+        y_i = self.y_i[:, index]
+        y_q = self.y_q[:, index]
+        valid = self.valid[:, index]
+        lanes, first = self.silent
+        quiet = np.arange(self.next_n, n_end) >= first
+        for k in range(NUM_LANES):
+            if lanes >> k & 1:
+                y_i[k, quiet] = 0
+                y_q[k, quiet] = 0
+                valid[k, quiet] = True
+        result = self.model.run(y_i, y_q, valid)
         if self.next_n >= 0:
             first = 0
         else:
@@ -850,11 +864,13 @@ def top_workload(num_paths, candidates):
 def top_frame(num_paths, candidates):
     """Frame changes with gaps: clear, save with a restore of another set, delay change with a bank swap,
     restore of the saved set; an antenna with invalid samples and a downlink period on all, which is
-    also the correlated one."""
+    also the correlated one; then a period correlated on an antenna whose input is zero."""
     run = TopRun("frame", num_paths, 303, candidates)
     rng = run.rng
     antenna = 2
+    silent = 5
     run.plan[PLAN_ANTENNA] = antenna
+    run.plan[PLAN_ANTENNA_SECOND] = silent
     run.plan[PLAN_CAND_MASK] = 1 << 1
     run.waves[0] = waveform_from(candidates[1], rng)
     shift = 16
@@ -868,6 +884,9 @@ def top_frame(num_paths, candidates):
     run.add_gap(0x04, 1500, 2300)
     run.add_gap(0xFF, 320 * BLOCK, 384 * BLOCK)
     run.build_inputs()
+
+    # zero input on one antenna from shortly before frame 2, long enough to clear its feed filter
+    run.silence(1 << silent, 2 * PERIOD - 40)
     model = run.start_model()
     model.corr_ctrl = 1 | antenna << 4
     delays_a = tracked_delays(num_paths, [96, 240])
@@ -911,6 +930,9 @@ def top_frame(num_paths, candidates):
     run.run_to(PERIOD + 6500)
     model.arm(Change(save=True, save_set=3, restore=True, restore_set=9, delays=True, bank_swap=True))
 
+    # the period of frame 2 is correlated on the silent antenna, so every sum is zero
+    model.corr_ctrl = 1 | silent << 4
+
     # frame 2 arms the restore of the saved set for frame 3
     run.run_to(2 * PERIOD + 4000)
     put_record(run, PLAN_RECORD_A, model.records[3])
@@ -918,6 +940,12 @@ def top_frame(num_paths, candidates):
     run.run_to(3 * PERIOD + 1024)
     taken = [frame for frame, _ in model.changes_taken]
     assert taken == [1, 2, 3], taken
+    assert len(model.detections) == 3, model.detections
+    detection_silent = model.detections[2]
+    assert detection_silent.antenna == silent and not np.any(detection_silent.sums), detection_silent.antenna
+    assert detection_silent.candidate == 0 and detection_silent.paths == [(0, 0)] * num_paths, detection_silent
+    put_detection(run, detection_silent, PLAN_DET_SECOND)
+    print(f"  frame: period of frame 2 on silent antenna {silent}: candidate 0 with {num_paths} empty entries")
     for frame in range(1, 4):
         run.add_exact(frame * PERIOD - 8, frame * PERIOD + 24)
     run.add_exact(PERIOD + 1496, PERIOD + 1512)
