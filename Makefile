@@ -46,6 +46,7 @@ LANE_SETTINGS := $(call stamped,flow/ric_lane/stages.mk flow/ric_lane/pin_sides.
 LANE_ROUTE_SETTINGS := $(call stamped,flow/ric_lane/clock_route.mk)
 TOP_SETTINGS := $(call stamped,flow/ric_top/stages.mk flow/ric_top/pin_sides.tcl)
 CTS_SCRIPTS := $(call stamped,flow/scripts/clock_tree.tcl flow/scripts/clock_schedule.tcl)
+TOP_CTS_SCRIPTS := $(call stamped,flow/scripts/ric_top_clock_tree.tcl flow/scripts/clock_schedule.tcl flow/scripts/clock_balance.tcl)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-abstract
 .PHONY: top-synth top-floorplan top-place
@@ -174,9 +175,9 @@ $(TOP_DIR)/3_1_place_gp.odb: $(TOP_SETTINGS) $(TOP_DIR)/2_4_scan.odb $(call stam
 $(TOP_DIR)/3_2_place_dp.odb: $(TOP_SETTINGS) $(TOP_DIR)/3_1_place_gp.odb $(call stamped,flow/scripts/detail_place.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_top,detail_place,3_2_place_dp)
 
-$(TOP_DIR)/4_cts.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/3_2_place_dp.odb $(CTS_SCRIPTS) $(STAGE_SCRIPTS) \
+$(TOP_DIR)/4_cts.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/3_2_place_dp.odb $(TOP_CTS_SCRIPTS) $(STAGE_SCRIPTS) \
 		$(call stamped,flow/ric_top/clock_schedule.tsv)
-	$(call stage,ric_top,clock_tree,4_cts)
+	$(call stage,ric_top,ric_top_clock_tree,4_cts)
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/4_cts.odb $(call stamped,flow/scripts/global_route.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_top,global_route,5_1_grt)
@@ -190,6 +191,15 @@ $(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_2_rou
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 	$(call orfs,ric_top) do-gds
 	cp $(TOP_DIR)/orfs/results/asap7/ric_top/base/6_final.gds $@
+
+# Bump feed points for the top's IR run, from its power grid. The bumps of
+# each rail stand on a 50 um grid, VSS offset from VDD by half a pitch both
+# ways, with 16 um pads.
+.PHONY: bump-sources
+bump-sources: $(TOP_DIR)/2_3_pdn.odb
+	BUMP_ODB=$(TOP_DIR)/2_3_pdn.odb BUMP_PITCH=50 BUMP_PAD=16 BUMP_POINT_STEP=4 \
+	BUMP_GRIDS="VDD 33,21 VSS 58,46" BUMP_TOML=signoff/ric_top.sources.toml \
+	openroad -no_init -exit scripts/bump_sources.tcl
 
 # The project's own checks: scan shift, four-state simulation and the targets
 # that sign-off does not measure
@@ -282,7 +292,10 @@ signoff-lane: $(LANE_DIR)/6_final.gds $(LANE_DIR)/abstract/ric_lane.lef
 signoff-top: $(TOP_DIR)/6_final.gds signoff-lane
 	signoff run signoff/ric_top.toml
 
+# The project's own checks then run on the final databases, flat timing with
+# its tight case among them
 signoff: signoff-lane signoff-top
+	$(MAKE) --no-print-directory checks test-flat-timing CHECKS_STAGE=6_final
 
 # Hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF and the SDC of
 # both modes

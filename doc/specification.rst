@@ -410,6 +410,16 @@ corner), and from loop registers of the tap and covariance recursions where a st
 period. Lanes get no offset, because a late lane clock would only cost hold buffers on every ``bc_``
 bit at the top.
 
+At the top, the SRAMs' and the lanes' clock pins are held out while the tree builder balances the
+top's registers, with the clock gates as plain sinks. Each gate is then moved up the tree, within
+25 um, to the net whose arrival lets the registers behind it switch with the ungated ones. The lanes'
+``clk_core`` pins hang on a net of their own from a buffer at the multiplexer. The latest of them sets
+the level: the top's tree is delayed until its mean register arrival lies the lane's own mean latency
+behind that pin, and the other lane pins are padded to the same arrival. Each SRAM clock pin and each
+lane's ``clk_rif`` pin hangs behind a buffer of its own, because an SRAM clock pin loads a net as much
+as fifty flip-flops. The SRAMs' buffers sit on the tree where the schedule puts them, and each
+``clk_rif`` pin is padded until it arrives with its lane's ``clk_core`` pin.
+
 Power
 -----
 

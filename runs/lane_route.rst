@@ -120,3 +120,27 @@ endpoints): the flow had repaired it with the functional 20 ps minimum input
 delay. The flow's sessions now take every input with no minimum delay. The
 lane has not been rebuilt with that change, so the miss stands in
 ``signoff/pending``.
+
+Run 17 and a hold repair in mode shift (run 23)
+-----------------------------------------------
+
+Run 17 rebuilt the lane with every input taken without minimum delay in the
+flow's sessions. Sign-off lane-3 then failed only hold in mode shift, by
+10.9 ps at FF on 26 endpoints from ``rst_rif_n`` into
+``u_input/capture_valid`` (-20.0 ps in run 13). In mode shift the input
+budget counts from ``scan_clk``'s mean over every register, 56 ps ahead of
+``clk_rif``'s own mean at FF, which the flow's sessions use:
+
+.. code-block:: text
+
+   0.1726   clock arrival of the register at scan_clk's mean (reference)
+   0.2287   clk_rif arrival at u_input/capture_valid
+   -0.0109  slack (VIOLATED)
+
+Run 23 repaired hold in mode shift on the routed database (25 buffers) and
+rerouted every signal net on the updated guides, since the detailed router
+routes every guided net again and wires left in place shorted with the new
+ones (568,559 markers before that was found). The router ended with no marker
+and sign-off lane-4 passed hold (+5.0 ps), but its own router check found
+1,999 corner-spacing markers on M2 to M5 and its DRC and LVS failed, so the
+repair is not part of the flow. The lane's sign-off figures stay run 17's.

@@ -185,10 +185,60 @@ on the lane's views from its placed database and are estimates.
      - not routed
      - not routed
      - not reached
+   * - 17
+     - lane, run 13's RTL, every input without minimum delay in the flow's sessions
+     - final (sign-off lane-3)
+     - 27,317
+     - +84.3
+     - 0
+     - +10.2 (func), -10.9 (shift)
+     - 0
+     - 0 router violations
+     - 4,484 (58%)
+   * - 18 to 21
+     - top, run 15, own clock stage on the lane's views of run 17
+     - clock tree, stopped (see ``top_clock.rst``)
+     - 95,674
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - not reached
+   * - 22
+     - top, run 21 with each SRAM and clk_rif pin behind its own buffer
+     - clock tree and repair, estimated wires
+     - 95,674
+     - -215.8 (scan_in[35] to an hclk SI, timed only with scan_en free); -23.2 register to register
+     - -376.0
+     - -85.9
+     - not routed
+     - not routed
+     - not measured
+   * - 23
+     - top, run 22 on the lane's views after its shift hold repair
+     - global route, stopped at pin access (DRT-0073 on u_lane1/ant_in_iq[0])
+     - 95,674
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - 23 (lane)
+     - lane, run 17 with a hold repair in mode shift on the routed database and a full reroute
+     - final (sign-off lane-4, not kept in the flow)
+     - 27,317
+     - +86.0
+     - 0
+     - +5.0
+     - 0
+     - 1,999 router markers in sign-off (corner spacing on M2 to M5), DRC and LVS fail
+     - 4,504 (58%)
 
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
-``top_timing.rst`` (runs 14 and 15). From run 12 on, lane figures are the
+``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 22). From run 12 on, lane figures are the
 final stage's, on extracted wires with the built tree; placement figures keep
 ideal clocks. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are
 excerpts of the placement reports of the last run of each level, and the

@@ -5,6 +5,10 @@ CHECKS_STAGE ?= 3_2_place_dp
 CHECKS_THREADS ?= 4
 LANE_CHECK_ODB ?= $(LANE_DIR)/$(CHECKS_STAGE).odb
 TOP_CHECK_ODB ?= $(TOP_DIR)/$(CHECKS_STAGE).odb
+# The final stage's extracted wires serve both corners, since the kit has one
+# set of extraction rules
+LANE_CHECK_SPEF ?= $(if $(filter 6_final,$(CHECKS_STAGE)),$(LANE_DIR)/6_final.spef)
+TOP_CHECK_SPEF ?= $(if $(filter 6_final,$(CHECKS_STAGE)),$(TOP_DIR)/6_final.spef)
 LANE_SCHEDULE ?= $(CURDIR)/flow/ric_lane/clock_schedule.tsv
 TOP_SCHEDULE ?= $(CURDIR)/flow/ric_top/clock_schedule.tsv
 KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -113,11 +117,13 @@ test-four-state:
 targets-lane:
 	@$(call logged,$(TARGETS_DIR)/ric_lane.log,the lane targets, \
 		$(call check_script,ric_lane,scripts/targets.tcl,targets) CHECK_ODB=$(LANE_CHECK_ODB) \
+		TARGETS_SPEF_SLOW=$(LANE_CHECK_SPEF) TARGETS_SPEF_FAST=$(LANE_CHECK_SPEF) \
 		TARGETS_SCHEDULE=$(LANE_SCHEDULE) TARGETS_RESULTS=$(TARGETS_DIR)/ric_lane.tsv)
 
 targets-top:
 	@$(call logged,$(TARGETS_DIR)/ric_top.log,the top targets, \
 		$(call check_script,ric_top,scripts/targets.tcl,targets) CHECK_ODB=$(TOP_CHECK_ODB) \
+		TARGETS_SPEF_SLOW=$(TOP_CHECK_SPEF) TARGETS_SPEF_FAST=$(TOP_CHECK_SPEF) \
 		TARGETS_SCHEDULE=$(TOP_SCHEDULE) TARGETS_LANE_RESULTS=$(TARGETS_DIR)/ric_lane.tsv \
 		TARGETS_RESULTS=$(TARGETS_DIR)/ric_top.tsv)
 
@@ -133,3 +139,62 @@ test-targets:
 		CHECK_ODB=$(CURDIR)/tests/cases/bad_targets.def TARGETS_SDC=$(CURDIR)/tests/cases/bad_targets.sdc \
 		TARGETS_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 		TARGETS_SCHEDULE=$(CURDIR)/tests/cases/bad_schedule.tsv,$(TARGET_FAULTS))
+
+# Flat timing
+#
+# The top's netlist with every lane replaced by the lane's own netlist and
+# parasitics, one OpenSTA session a mode and corner. The kit's Liberty lists
+# and the SRAMs' views come from the top's flow settings, without the lane's
+# views. Each session takes about 4.5 GB.
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
+FLAT_LANE_NETLIST ?= $(LANE_DIR)/6_final.v
+FLAT_LANE_SPEF ?= $(LANE_DIR)/6_final.spef
+FLAT_SESSIONS ?= func_slow func_fast shift_slow shift_fast
+FLAT_JOBS ?= 4
+FLAT_THREADS ?= 1
+FLAT_TIMEOUT ?= 3600
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_LIBS_slow := WC_NLDM_LIB_FILES
+FLAT_LIBS_fast := BC_NLDM_LIB_FILES
+
+.PHONY: flat-timing test-flat-timing test-flat-timing-inputs $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+checks: flat-timing
+
+# The missing-input case runs anywhere, so CI takes it with the other checks'
+# bad inputs. The tight SDC needs the final databases of both levels.
+test-checks: test-flat-timing-inputs
+
+# A make variable of the top's flow settings
+flow_value = $$($(call orfs,ric_top) print-$(1) | sed -n 's/^$(1): //p')
+
+# One session: mode, corner, report stem, then any overrides
+flat_session = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(CURDIR)/constraints/ric_top.$(1).sdc \
+	FLAT_LIBS="$(call flow_value,$(FLAT_LIBS_$(2))) $(call flow_value,SRAM_LIBS)" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+	FLAT_REPORT=$(3).rpt $(4) \
+	timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(CURDIR)/scripts/flat_timing.tcl
+
+flat-timing:
+	@$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
+	@$(call logged,$(FLAT_DIR)/$*.log,flat timing $*, \
+		/usr/bin/time -f "flat timing $* took %e s with %M kB at most" \
+		$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_DIR)/$*))
+
+# A lane SPEF that is missing, and a functional SDC whose clk_core setup
+# uncertainty leaves too little of the period for any register path
+FLAT_TIGHT_SDC := tests/cases/flat_tight.func.sdc
+
+test-flat-timing-inputs:
+	@rm -f $(CASES_DIR)/flat/missing_lane.spef
+	@$(call expect_fail,flat timing,$(CASES_DIR)/flat/missing_spef.log, \
+		$(call flat_session,func,slow,$(CASES_DIR)/flat/missing_spef,FLAT_LANE_SPEF=$(CASES_DIR)/flat/missing_lane.spef), \
+		"flat_func_slow input $(CASES_DIR)/flat/missing_lane.spef is missing")
+
+test-flat-timing: test-flat-timing-inputs
+	@$(call expect_fail,flat timing,$(CASES_DIR)/flat/tight.log, \
+		$(call flat_session,func,slow,$(CASES_DIR)/flat/tight,FLAT_SDC=$(CURDIR)/$(FLAT_TIGHT_SDC)),"flat_func_setup_slow")

@@ -1,4 +1,4 @@
-include = "signoff/ric_top.limits.toml"
+include = ["signoff/ric_top.limits.toml", "signoff/ric_top.sources.toml"]
 design = "designs/ric_top.json"
 
 # Each clk_rif is clk_core divided by eight outside the block, with coinciding

@@ -2,26 +2,43 @@
 
 # Clock tree
 #
-# The SRAMs and the lanes are held out of the tree while it is built. Each
-# lane's registers sit LANE_CLOCK_LATENCY behind its clk_core pin (the lane's
-# mean register arrival at the slow corner, from its own tree), so the top's
-# register tree is delayed until its mean lies that far behind the root, and
-# the lanes' clock pins hang at the root: lane and top registers then switch
-# together. The SRAMs hang where the schedule puts them, and each lane's
-# clk_rif pin gets buffers until it arrives with its clk_core pin.
+# The SRAMs and the lanes are held out of the tree while it is built. The
+# builder treats the clock gates as plain sinks (-no_insertion_delay), since
+# its own balancing of gated branches delayed every register by about 170 ps,
+# and the gates are then moved up the tree. Buffers 100 um apart on the
+# tree's trunks leave out a level that shorter spacing added.
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 40
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+	-no_insertion_delay -distance_between_buffers 100
+export CLOCK_ROOT_NET = clk_core_int
+export GATE_REACH = 25
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export CLOCK_MATCH =
-export LANE_CLOCK_LATENCY = 345
-export CLOCK_ROOT_DELAY = clk_core:clk_core_int:$(LANE_CLOCK_LATENCY)
+
+# Lane clocks
+#
+# Each lane's registers sit LANE_CLOCK_LATENCY behind its clk_core pin on
+# average (the lane's mean register arrival at the slow corner, from its own
+# routed run).
+# The lanes' clk_core pins hang on a net of their own at the root, the top's
+# tree is delayed until its mean lies that far behind the latest lane pin,
+# and the other lane pins are padded to it. Each lane's clk_rif pin then gets
+# buffers until it arrives with its clk_core pin.
+export LANE_CLOCK_PINS = u_lane*/clk_core
+export LANE_CLOCK_LATENCY = 317
+export LANE_RIF_PINS = u_lane*/clk_rif
 export PIN_MATCH = u_lane*/clk_rif:clk_core
 export CLOCK_SCHEDULE = $(PROJECT_ROOT)/flow/ric_top/clock_schedule.tsv
+
+# SRAM clock pins and the lanes' clk_rif pins each hang behind a buffer of
+# their own. An SRAM's clock pin takes 25 fF, as much as fifty flip-flops.
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER_DELAY = 30
 export CTS_REPAIR_ARGS = -repair_tns 0 -max_passes 20
 export HOLD_MARGIN = 15
-export CLOCK_MAX_WIRE = 60
+# Long clock wires get buffers past CLOCK_MAX_WIRE, beyond the tree's own
+# 100 um buffer spacing, which a shorter limit would split into another level
+export CLOCK_MAX_WIRE = 120
 
 # Routing
 #

@@ -1,0 +1,156 @@
+Top clock tree (runs 16 to 21)
+==============================
+
+Run 16 built the top's ``clk_core`` tree with the lane's settings and was
+stopped: its mean register arrival was 726 ps at the slow corner, over the
+595 ps insertion limit. The tree builder hung the 127 clock gates on a tree
+of their own, clustered four to a buffer over up to 468 um (502 um of wire on
+average to each gate), and then balanced every other register against that
+slow tree with delay buffers, 67 of them and about 170 ps on each register's
+path. The clock entered at the east edge 190 um from the tree's root, which
+the builder put at the centre of the registers' bounding box, over the lane
+stack. Three wire buffers carried the clock there (140 ps).
+
+Trial trees
+-----------
+
+Each trial built the tree on run 15's placement and timed it on estimated
+wires, without repair. The arrivals are every register's, in ps, at the slow
+corner. "Gated" and "ungated" split the registers by whether a clock gate
+stands on their path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - settings beyond run 16's
+     - mean
+     - earliest
+     - latest
+     - mean, fast
+   * - D
+     - none (run 16)
+     - 726.3
+     - 666.5
+     - 881.3
+     - 436.2
+   * - A
+     - gates clustered 8 to a buffer within 40 um
+     - 623.7
+     - 527.6
+     - 771.9
+     - 372.4
+   * - B
+     - A, register clusters sized by the builder
+     - 639.4
+     - 548.5
+     - 842.2
+     - 381.6
+   * - E
+     - A, register clusters of 30 within 60 um
+     - 626.0
+     - 573.9
+     - 737.5
+     - 372.3
+   * - G
+     - gates clustered 16 to a buffer within 30 um
+     - 654.0
+     - 579.7
+     - 817.4
+     - 390.5
+   * - H
+     - A, buffers 100 um apart on the trunks
+     - 617.3
+     - 517.8
+     - 762.7
+     - 373.9
+   * - I
+     - A, buffers 150 um apart, branch buffers past 60 um
+     - 641.2
+     - 566.3
+     - 810.5
+     - 387.7
+   * - K
+     - A, north and east regions behind a buffer each at the entry
+     - 875.7
+     - 788.9
+     - 952.7
+     - 525.6
+   * - L
+     - gates as plain sinks (``-no_insertion_delay``)
+     - 604.8
+     - 493.7
+     - 753.8
+     - 359.3
+   * - M
+     - L, buffers 100 um apart on the trunks
+     - 543.1
+     - 424.1
+     - 692.7
+     - 332.8
+
+Setting ``-delay_buffer_derate 0`` on A changed nothing. Splitting the
+registers by region (K) made it worse: the builder padded both regions to the
+latency of a few far-flung gates. In M the ungated registers averaged 486.6 ps
+and the gated ones 596.4 ps, one gate and its subtree later.
+
+What the stage does now
+-----------------------
+
+The top has its own clock stage. It builds the tree as in M, then moves each
+clock gate up the tree to the net whose arrival lets the registers behind it
+switch with the ungated ones, within 25 um of the gate, so that no new long
+wire needs buffers. The lanes' ``clk_core`` pins hang on a net of their own
+from a buffer at the multiplexer. The latest lane pin sets the level: the
+top's tree is delayed until its mean lies the lane's mean latency (317 ps,
+from the lane's routed run) behind that pin, and the other lane pins are
+padded to it. The SRAMs then hang 75 ps ahead of the mean, and each lane's
+``clk_rif`` pin is padded until it arrives with its ``clk_core`` pin.
+
+Three intermediate runs were stopped. Run 18 moved gates without a distance
+limit and then buffered every clock wire over 60 um: the new wires to the
+moved gates and the tree's own 100 um trunks got 84 buffers, and the mean rose
+from 546 to 618 ps. Run 19 drove the lanes through a second buffer level
+beside the stack, which made the latest lane pin 318 ps against 235 ps with
+one net.
+Run 20 kept the 25 um limit but still buffered clock wires over 60 um, which
+split 48 trunks of the tree into another level: the mean rose from 533 to
+613 ps. The limit is now 120 um, above the tree's buffer spacing.
+
+Run 22
+------
+
+Run 22 gave each SRAM clock pin and each lane's ``clk_rif`` pin a buffer of
+its own, since an SRAM clock pin takes 25 fF. In run 21 two state SRAMs on
+one trunk net had pushed the latest register to 897 ps. Its figures, on
+estimated wires, at the stage's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - earliest register
+     - 446.3 ps
+     - 278.6 ps
+   * - mean register
+     - 556.9 ps
+     - 344.4 ps
+   * - latest register
+     - 730.4 ps
+     - 457.8 ps
+   * - lane clk_core pins
+     - 220.1 to 259.9 ps
+     - not printed
+
+The lane's Liberty gives 264 to 356 ps from its ``clk_core`` pin to its
+registers at the slow corner, so the lanes' registers reach about 484 to
+616 ps. Insertion (730 ps) and skew (about 284 ps) miss their limits. After
+repair, setup at the slow corner was -215.8 ps on ``scan_in[35]`` into a
+scan input of the AHB slave, a path that exists only while the flow leaves
+``scan_en`` free, and -23.2 ps register to register in correlator lane 5.
+Hold at the fast corner was -85.9 ps after 13,968 hold buffers.
+
+Not done: ``make targets-top`` has not run on this tree, and the top's global
+route (run 23) stopped at pin access on a lane's ``ant_in_iq[0]`` pin.
