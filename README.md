@@ -9,12 +9,13 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 
 ![Lane after routing and fill, placement density (run 13)](runs/ric_lane_final.png)
 
-**Status: not signed off.** The lane is routed to a GDS and `signoff` has judged it whole twice;
-its last run (`lane-2`) fails only hold in mode `shift` by 20 ps, whose fix is in the SDC but not
-yet rebuilt. The top is placed with timing met at the slow corner and is in its first clock tree
-stage, whose first run was stopped; it has no routing, GDS or sign-off run yet. The lane's figures come from commit 9c3ad09's
-flow on the lane RTL of commit a8e9442 (unchanged since), the top's from the RTL of commit
-ec2c959; each figure names its run in `runs/runs.rst`. The RTL is not frozen yet.
+**Status: not signed off.** The lane is routed to a GDS with no router violation and a clean DRC
+and LVS in `signoff`; its last whole run (`lane-3`, run 17) fails only hold in mode `shift`, by
+10.9 ps at FF. The top is placed with setup met at the slow corner and has its clock tree (run 22),
+whose insertion and skew miss their limits; its global route stops at pin access on a lane pin, so
+it has no routing, GDS or sign-off run yet. The lane's figures come from the flow of commit d165bf1
+on the lane RTL of commit a8e9442, the top's from the RTL of commit ec2c959; each figure names its
+run in `runs/runs.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -23,18 +24,34 @@ ec2c959; each figure names its run in `runs/runs.rst`. The RTL is not frozen yet
 | west-to-east port latency | at most 3 `clk_rif` cycles, equal on every antenna | 3, spread 0 | top bench `workload` |
 | tap recursion | within 16 core cycles | 16 by construction, checked by the benches' bit-exact residuals | lane bench `datapath` |
 | covariance recursion | within 64 core cycles | within the engine's 64-cycle block at three paths | engine schedule |
-| lane setup slack, SS, routed and extracted | at least 0 | +88.8 ps | sign-off `lane-2` (run 13) |
-| lane hold slack, FF | at least 0 | +10.2 ps (func), -20.0 ps (shift, `rst_rif_n`) | sign-off `lane-2` |
-| top setup slack, SS, placed | goal -51 ps before the tree | +3.4 ps (estimate on the lane's views of run 12) | run 15 |
+| lane setup slack, SS, routed and extracted | at least 0 | +84.3 ps | sign-off `lane-3` (run 17) |
+| lane hold slack, FF | at least 0 | +10.2 ps (func), -10.9 ps (shift, `rst_rif_n`) | sign-off `lane-3` |
+| top setup slack, SS | at least 0 | +3.4 ps placed (run 15); -23.2 ps register to register after the tree (run 22, estimated wires) | runs 15 and 22 |
 | lane clock insertion and skew | at most 595 ps, 100 ps | 368 / 214 ps, 81 / 43 ps (SS / FF) | `make targets-lane` on run 13 |
-| top clock insertion | at most 595 ps | mean register arrival 726 ps at SS before repair: over | run 16 (stopped) |
+| top clock insertion | at most 595 ps | latest register 730 ps, mean 557 ps at SS | run 22 (stage report) |
+| top clock skew | at most 100 ps | about 284 ps at SS | run 22 (stage report) |
 | hold buffers | under 8% (lane), 10% (top) | 4.6% (lane) | `make targets-lane` on run 13 |
 | SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | runs 13 and 15 |
-| lane utilization | 58% | 57.9% | sign-off `lane-2` |
-| static IR drop | 1% lane, 2% top | 0.25% (lane) | sign-off `lane-2` |
-| lane power | | 6.92 mW at the workload | sign-off `lane-2` |
+| lane utilization | 58% | 57.9% | sign-off `lane-2` (run 13) |
+| static IR drop | 1% lane, 2% top | 0.32% (lane) | sign-off `lane-3` |
+| lane power | | 6.97 mW at the workload | sign-off `lane-3` |
 | cells, one lane | about 22,000 | 27,317 at synthesis | run size-2 (`runs/size.rst`) |
 | cells, top without lanes | about 19,000 | 95,674 at synthesis | run 15 |
+
+## RTL freeze
+
+The RTL is frozen as it stands in commit ec2c959 (`rtl/` and `models/`; the lane's RTL is unchanged
+since commit a8e9442). Later RTL changes need a reason from a report, a review or a failing test. The
+outline follows from the measured areas:
+
+| level | cells at synthesis | cell area | macros | outline (width x height) | area |
+|---|---|---|---|---|---|
+| lane | 27,317 | 3,782 um2 at synthesis, 4,484 um2 routed (run 17) | none | 234.14 x 35.64 um (core 231.98 x 33.48 um) | 8,345 um2 |
+| top | 95,674 | 13,736 um2 of its own at synthesis | 21 SRAMs, 13,821 um2 | 301.97 x 422.82 um (1.40:1) | 127,677 um2 |
+
+The lane's core is its routed cell area at 58%. The top's die is the eight lane footprints plus the
+top's own cells (with 12% for scan, tree and repair) and SRAMs at 52%; at the floorplan the top's own
+utilization without the lanes was 46.4%.
 
 ## What is closed and what is open
 
@@ -44,35 +61,33 @@ in `signoff`'s own bench check), coverage (both levels pass `signoff`'s coverage
 constraints for modes `func` and `shift` at both levels, the lane from RTL to GDS with no router
 violation and a clean DRC and LVS in `signoff`, and the placed timing of both levels within the
 -51 ps goal. The project's own checks (`scripts/checks.mk`) simulate a scan shift through every
-chain, run a four-state simulation of both levels in Icarus, and hold a level to the targets that
-`signoff` does not measure; each is seen to fail on its bad input in `tests/cases/`.
+chain, run a four-state simulation of both levels in Icarus, hold a level to the targets that
+`signoff` does not measure, and time the whole design flat across the hierarchy in OpenSTA; each is
+seen to fail on its bad input in `tests/cases/`.
 
-Open, each listed in `signoff/pending` where `signoff` judges it:
-- The lane fails hold in mode `shift` by 20.0 ps at FF (`rst_rif_n` into the input stage, 14
-  endpoints, run `lane-2`). The flow had repaired hold with the functional 20 ps minimum input
-  delay. The flow's sessions now take every lane input with no minimum delay, as mode `shift`
-  does; the lane has not been rebuilt with it.
-- The top's clock tree: its mean register arrival is 726 ps at SS after the tree builder, over the
-  595 ps insertion limit. The builder balances the clock-gated branches by putting about eight
-  delay buffers (170 ps) ahead of the ungated tree, which has nine levels across the 302 x 423 um
-  die. Run 16 was stopped in the schedule step, which had moved SRAM clock pins onto clock-gated
-  nets and computed its targets from a mean register arrival of 3,426 ps that it could not have
-  measured correctly; the step now searches only the ungated buffer tree below each pin's own net,
-  which has not run yet, and the mean's cause is not found. The top is not routed, so it has no
-  GDS and no whole `signoff` run, and flat timing across the hierarchy has not been run.
+Open, each listed in `signoff/pending`:
+- The lane fails hold in mode `shift` by 10.9 ps at FF (`rst_rif_n` into the input stage, 26
+  endpoints, run `lane-3`). In mode `shift` the input budget counts from `scan_clk`'s mean over every
+  register, 56 ps ahead of `clk_rif`'s own mean at FF. A hold repair in mode `shift` on the routed
+  lane met it, but its full reroute broke the routing, DRC and LVS checks, so it is not in the flow
+  (`runs/lane_route.rst`).
+- The top's clock tree misses insertion (latest register 730 ps at SS) and skew (about 284 ps). Its
+  mean is 557 ps, from 726 ps in run 16 (`runs/top_clock.rst`). The latest registers sit behind clock
+  gates that the stage could not move within 25 um. `make targets-top` has not run on this tree.
+- The top's global route stops at pin access (DRT-0073, no access point for `u_lane1/ant_in_iq[0]`),
+  so the top has no routed database, GDS, whole `signoff` run, flat timing or IR figure. The bump
+  feed points for its IR run are generated (`make bump-sources`) but unused so far.
 - The top's own logic synthesizes to 95,674 cells against 38,000 planned, so `size` fails at 1.5
-  times, and eight lanes and the top come to about 314,000 cells against about 195,000. The
-  engine's two complex multiply-accumulate units (about 10,000 cells each), the correlator lanes
-  and the regressor generator are the largest parts.
+  times, and eight lanes and the top come to about 314,000 cells against about 195,000.
 - Global placement gives every tie cell load its own tie cell (3,148 in the lane), because the
-  hierarchical synthesis leaves constant inputs on submodules. Propagating those constants in
-  synthesis would remove the ties and the gates behind them.
-- Two mutants survive that change nothing defined at the ports: a correlator lane's register-file
-  row order and the lane's `clk_rif` toggle stuck after a rif reset (`ric_lane_input`). The mutant
-  bars pass. The top bench has no case of a candidate whose sums are all zero, which is where the
-  peak search read a stale list entry before run 14.
-- The top's IR run needs its bump array as `signoff` sources, which is not written yet.
-- The RTL freeze, `make signoff` on a clean checkout, and the hand-off views of the top.
+  hierarchical synthesis leaves constant inputs on submodules.
+- Mutants: the top's draw passes its bar with four survivors. The correlator lane's accumulator row
+  order (`ric_corr_lane.sv`, `product_lag[3]` inverted) changes nothing at any port, since the
+  accumulators are not mapped and every pass writes every row first. Three others
+  (`ric_regressor_gen.sv` engine sample selection, `ric_reciprocal.sv` refinement step,
+  `ric_sequencer.sv` decision slot) have no test that catches them yet. The lane's `rif_toggle`
+  mutant is caught only from an all-ones start state.
+- `make signoff` on a clean checkout, and the hand-off views of the top.
 
 ## Using the repository
 
@@ -87,7 +102,7 @@ and is needed for the checks below.
 - Flow: `make lane-gds`, `make lane-abstract`, `make top-place`, `make top-cts`, `make top-gds`;
   each stage saves a database under `build/<level>/` and reruns when the content of its sources
   or settings changes.
-- Project checks: `make checks` (scan shift, four-state simulation and targets of both levels on
+- Project checks: `make checks` (scan shift, four-state simulation, targets and flat timing on
   the stage that `CHECKS_STAGE` names) and `make test-checks` (each on its bad input).
 - Sign-off of both levels: `make signoff`; hand-off views: `make handoff`.
 
