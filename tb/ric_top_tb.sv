@@ -1165,11 +1165,20 @@ module ric_top_tb;
     check_monitor("R2 workload");
     wait_sample(2 * frame_length - 1024);
     power_enable = 1'b1;
+    arm_after_decision(2 * frame_length, 32'h1);
     wait_sample(2 * frame_length);
     power_enable = 1'b0;
     rate_enable = 1'b0;
     wait_sample(2 * frame_length + 64);
     check_detection("R1 workload: second antenna", PLAN_DET_SECOND);
+
+    // a change armed less than 8 blocks before frame 2 waits for frame 3
+    read_expect(REG_ARM, 32'h1, "R5 workload: ARM written just after the decision for frame 2");
+    ahb_read(REG_STATUS, data);
+    if (data[3] || !data[9]) begin
+      fail($sformatf("R5 workload: STATUS %08h in frame 2, expected the late change pending and not taken", data));
+    end
+
     // an antenna with a gap in its samples gives no rate
     gap_lanes = '0;
     for (int g = 0; g < int'(plan[PLAN_GAPS]); g++) begin
@@ -1189,6 +1198,16 @@ module ric_top_tb;
     if (power_out * 100.0 > power_in) begin
       fail("R2 workload: the residual is less than 20 dB below the input after a period of tracking");
     end
+  endtask
+
+  // Write ARM so that the write reaches the register 2 to 4 core cycles after the capture edge of
+  // the sample 8 blocks before frame sample n. The bridge takes 7 to 8 core cycles from the address
+  // phase to the register, so the address phase goes in an hclk edge 5.5 to 3 cycles before that
+  // capture edge. A slower bridge would still pass this case but no longer test the window's edge.
+  task automatic arm_after_decision(input int n, input logic [31:0] value);
+    wait (core_edge >= 8 * (origin + n - 64) - 8);
+    ahb_edge();
+    ahb_write(REG_ARM, value);
   endtask
 
   // Read MON_INPUT and MON_RESID of every lane, bracketed by MON_COUNT, and compare them with the sums

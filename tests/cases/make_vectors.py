@@ -748,7 +748,9 @@ def software_delay(lag):
 
 
 def tracked_delays(num_paths, base):
-    extra = [400, 1000, 1500]
+    # Keep the spare paths off the grid of 4 samples. The engine takes regressors only at
+    # observation samples, so with such delays it would never use its outer interpolator taps.
+    extra = [402, 1001, 1503]
     return (list(base) + extra)[:num_paths]
 
 
@@ -843,8 +845,14 @@ def top_workload(num_paths, candidates):
     others = peak_search(detection.sums, num_paths).per_candidate[4]
     put_detection(run, detection)
 
+    # a delay change that reaches ARM just after the decision for frame 2 waits for frame 3
+    run.run_to(2 * PERIOD - 63)
+    model.arm(Change(delays=True))
+
     # track frame 1, with a few blocks of frame 2
     run.run_to(2 * PERIOD + 200)
+    taken = [frame for frame, _ in model.changes_taken]
+    assert taken == [1], taken
     assert len(model.detections) == 2, model.detections
     detection_second = model.detections[1]
     assert detection_second.candidate == 4, detection_second

@@ -81,12 +81,12 @@ Open, each listed in `signoff/pending`:
   times, and eight lanes and the top come to about 314,000 cells against about 195,000.
 - Global placement gives every tie cell load its own tie cell (3,148 in the lane), because the
   hierarchical synthesis leaves constant inputs on submodules.
-- Mutants: the top's draw passes its bar with four survivors. The correlator lane's accumulator row
+- Mutants: the top's draw passes its bar with two survivors. The correlator lane's accumulator row
   order (`ric_corr_lane.sv`, `product_lag[3]` inverted) changes nothing at any port, since the
-  accumulators are not mapped and every pass writes every row first. Three others
-  (`ric_regressor_gen.sv` engine sample selection, `ric_reciprocal.sv` refinement step,
-  `ric_sequencer.sv` decision slot) have no test that catches them yet. The lane's `rif_toggle`
-  mutant is caught only from an all-ones start state.
+  accumulators are not mapped and every pass writes every row first. The reciprocal's stuck
+  `step == 1` condition (`ric_reciprocal.sv`) reloads `times3` with the value it already holds
+  whenever it is read; an induction proof in Yosys on a copy of the module showed that, and it is not
+  part of the repository. The lane's `rif_toggle` mutant is caught only from an all-ones start state.
 - `make signoff` on a clean checkout, and the hand-off views of the top.
 
 ## Using the repository
