@@ -179,8 +179,8 @@ $(TOP_DIR)/4_cts.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/3_2_place
 		$(call stamped,flow/ric_top/clock_schedule.tsv)
 	$(call stage,ric_top,ric_top_clock_tree,4_cts)
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/4_cts.odb $(call stamped,flow/scripts/global_route.tcl) $(STAGE_SCRIPTS)
-	$(call stage,ric_top,global_route,5_1_grt)
+$(TOP_DIR)/5_1_grt.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/4_cts.odb $(call stamped,flow/scripts/ric_top_global_route.tcl) $(STAGE_SCRIPTS)
+	$(call stage,ric_top,ric_top_global_route,5_1_grt)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_1_grt.odb $(call stamped,flow/scripts/detail_route.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_top,detail_route,5_2_route)

@@ -79,3 +79,12 @@ set_input_delay {*}$rif_outside -max 1000 [get_ports rst_rif_n]
 set_input_delay {*}$rif_outside -min $pin_min [get_ports rst_rif_n]
 set_output_delay {*}$rif_outside -max 3450 [get_ports ant_out_*]
 set_output_delay {*}$rif_outside -min 0 [get_ports ant_out_*]
+
+# Mode shift clocks both trees from scan_clk and counts every input from the
+# mean arrival of all its registers, nearly all of them on clk_core, while the
+# rif inputs' registers sit on clk_rif, which arrives later (56 ps at the fast
+# corner in lane run 17). So the flow's sessions also time the rif inputs'
+# minimum from clk_core's mean, and hold repair covers that mode's check.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set_input_delay {*}$core_outside -min 0 -add_delay [get_ports {ant_in_* rst_rif_n}]
+}

@@ -144,3 +144,48 @@ ones (568,559 markers before that was found). The router ended with no marker
 and sign-off lane-4 passed hold (+5.0 ps), but its own router check found
 1,999 corner-spacing markers on M2 to M5 and its DRC and LVS failed, so the
 repair is not part of the flow. The lane's sign-off figures stay run 17's.
+
+Run 24: the shift hold in the flow
+----------------------------------
+
+Mode shift counts the lane's inputs from the mean arrival of all of
+``scan_clk``'s registers, nearly all of them on ``clk_core``, while the rif
+inputs' registers sit on ``clk_rif``. The functional SDC now adds, in the
+flow's sessions only, a minimum input delay of 0 on ``ant_in_*`` and
+``rst_rif_n`` counted from ``clk_core``'s mean as well. On run 17's routed
+database at FF, the flow's own timing then showed the miss that sign-off had
+found (-16.7 ps on ``u_input/capture_valid``), and the tree stage's hold
+repair covered it. The netlist after synthesis was the same as run 17's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 24, final stage
+     - sign-off lane-6
+   * - setup, SS
+     - +91.4 ps
+     - +91.4 ps
+   * - hold, FF, worst of modes func and shift
+     - +10.7 ps (flow SDC)
+     - +10.9 ps
+   * - cell area
+     - 4,512 um2 with taps (58%)
+     - 4,488 um2
+   * - power
+     - not reported
+     - 6.97 mW
+
+Sign-off lane-6 passed every check (SIGNOFF PASS, ``ric_lane_signoff.txt``),
+and the pending row for hold in mode shift is removed. Lane-5, the same run
+before that, failed only because the row stood with nothing failing under it.
+``make targets-lane`` on the final database with its SPEF passed every line:
+insertion 371.5 / 213.5 ps (mean register 313.8 / 184.9 ps), skew 87.9 /
+45.6 ps (slow / fast), hold buffers 4.91% of the cell area (3,025 buffers),
+SLVT 0%, utilization 58.1%. ``make scan-shift-lane`` shifted through all four
+chains (1,047, 1,048, 1,048 and 100 flip-flops).
+
+The abstract written from this run differs from run 17's only in the lower
+edge of its obstructions (0.72 um against 0.337 um from the lane's south
+edge), since the lowest routed shape moved. Top run 24 was floorplanned
+with run 17's abstract.

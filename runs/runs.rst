@@ -235,6 +235,26 @@ on the lane's views from its placed database and are estimates.
      - 0
      - 1,999 router markers in sign-off (corner spacing on M2 to M5), DRC and LVS fail
      - 4,504 (58%)
+   * - 24 (lane)
+     - lane, run 17 with the rif inputs' minimum also counted from clk_core's mean in the flow's sessions
+     - final (sign-off lane-6, SIGNOFF PASS)
+     - 27,317
+     - +91.4
+     - 0
+     - +10.9 (worst of both modes)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 4,488 (58%)
+   * - 24
+     - top, run 23 with every macro on the row and M4 track grid, lanes 1.08 um apart
+     - clock tree and repair, estimated wires (global route stopped, see ``top_clock.rst``)
+     - 95,674
+     - -166.0 (scan_in[35] to an hclk SI, timed only with scan_en free); -72.0 register to register
+     - -1,492.0
+     - -46.2
+     - not reached
+     - not reached
+     - 96,010 (76%)
 
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and

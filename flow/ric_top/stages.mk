@@ -8,7 +8,9 @@
 export TOP_UTILIZATION = 0.52
 export TOP_GROWTH = 0.12
 export TOP_ASPECT = 1.4
-export LANE_GAP = 2.16
+# The least gap between lanes; the floorplan rounds the lane pitch up to its
+# macro grid.
+export LANE_GAP = 1.08
 export WEST_COLUMN = 10.8
 export MACRO_HALO = 4.32
 export EAST_LOGIC_WIDTH = 15

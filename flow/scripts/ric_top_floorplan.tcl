@@ -22,6 +22,13 @@ proc dbu {value} {
 proc by_name {insts} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
 }
+# An instance pin's layer and box in the die's coordinates. The macros' signal
+# pins are single shapes.
+proc iterm_boxes {iterm} {
+  set geometry [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set box [$iterm getBBox]
+  return [list [[$geometry getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+}
 proc bits {base count} {
   set names {}
   for {set i 0} {$i < $count} {incr i} {
@@ -83,7 +90,17 @@ set ram_wide [$db findMaster fakeram7_256x256]
 set regfile [$db findMaster fakeregfile_64x64]
 set east_width [expr {[um [$ram_wide getWidth]] + 2 * $halo + $::env(EAST_LOGIC_WIDTH)}]
 set north_height [expr {2 * [um [$regfile getHeight]] + 4 * $halo + $::env(CORRELATOR_BAND)}]
-set stack_height [expr {8 * $lane_height + 7 * $gap}]
+#
+# Every macro stands on a grid of the row height and the M4 track pitch
+# (2.16 um), so that its M4 edge pins, on tracks of its own with the same
+# origin, fall on the top's M4 tracks. Off them, the router found no access
+# point for a lane pin packed at two tracks' pitch (DRT-0073, top run 23).
+# The lane pitch is the lane height and the least gap, rounded up to that grid,
+# and the stack starts on the grid above the core's edge.
+set macro_grid 2.16
+set lane_pitch [expr {ceil(($lane_height + $gap) / $macro_grid - 1e-6) * $macro_grid}]
+set gap [expr {$lane_pitch - $lane_height}]
+set stack_height [expr {8 * $lane_height + 7 * $gap + $macro_grid}]
 set own_area [expr {($cell_area * (1.0 + $::env(TOP_GROWTH)) + $macro_area) / $::env(TOP_UTILIZATION)}]
 set area [expr {8 * $lane_width * $lane_height + $own_area}]
 set aspect $::env(TOP_ASPECT)
@@ -109,22 +126,31 @@ set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 
-# Place a macro on the placement grid and fix it
+# Place a macro on the site width and the macro grid, inside the core, and fix it
 proc place {inst x y orient} {
+  set grid $::macro_grid
+  set height [um [[$inst getMaster] getHeight]]
   set x [expr {round($x / 0.054) * 0.054}]
-  set y [expr {round($y / 0.27) * 0.27}]
+  set y [expr {round($y / $grid) * $grid}]
+  if {$y + $height > $::core_y1 + 1e-6} {
+    set y [expr {floor(($::core_y1 - $height) / $grid + 1e-6) * $grid}]
+  }
+  if {$y < $::core_y0 - 1e-6} {
+    set y [expr {ceil($::core_y0 / $grid - 1e-6) * $grid}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
 # Stack the lanes north to south beside the west column, u_lane0 under the north region
 set lane_x [expr {$core_x0 + $::env(WEST_COLUMN)}]
-set stack_top [expr {$core_y0 + $stack_height}]
+set stack_bottom [expr {ceil($core_y0 / $macro_grid - 1e-6) * $macro_grid}]
+set stack_top [expr {$stack_bottom + 7 * $lane_pitch + $lane_height}]
 for {set k 0} {$k < 8} {incr k} {
   set lane [$block findInst u_lane$k]
-  set y [expr {$stack_top - ($k + 1) * $lane_height - $k * $gap}]
+  set y [expr {$stack_bottom + (7 - $k) * $lane_pitch}]
   place $lane $lane_x $y R0
-  set lane_y($k) $y
+  set lane_y($k) [um [lindex [$lane getLocation] 1]]
 }
 set lane_east [expr {$lane_x + $lane_width}]
 
@@ -238,6 +264,43 @@ set north_start [expr {$history_x + [um [$ram_small getWidth]] + 2 * $halo}]
 set_io_pin_constraint -pin_names $north -region top:$north_start-[expr {$core_x1 - [um [$ram_wide getWidth]] - 2 * $halo}]
 puts "North pins [llength $north]"
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Stop on a macro signal pin off the top's tracks of its layer
+set tracks [dict create]
+foreach grid [$block getTrackGrids] {
+  set layer [$grid getTechLayer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    dict set tracks [$layer getName] [list y {*}[$grid getGridPatternY 0]]
+  } else {
+    dict set tracks [$layer getName] [list x {*}[$grid getGridPatternX 0]]
+  }
+}
+set off_track 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach {layer box} [iterm_boxes $iterm] {
+      if {![dict exists $tracks $layer]} continue
+      lassign [dict get $tracks $layer] axis origin count step
+      if {$axis eq "y"} {
+        set centre [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+      } else {
+        set centre [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+      }
+      if {($centre - $origin) % $step != 0} {
+        incr off_track
+        if {$off_track <= 10} {
+          puts "Off track: [$inst getName]/[[$iterm getMTerm] getName] on $layer at $axis [um $centre]"
+        }
+      }
+    }
+  }
+}
+if {$off_track > 0} {
+  utl::error FLW 911 "$off_track macro pins lie off the top's tracks"
+}
+puts "Macro pins on the top's tracks"
 
 report_design_area
 save_stage 2_1_floorplan.odb

@@ -1,0 +1,49 @@
+# Top global routing and repair on routed parasitics
+#
+# The lane's stage (global_route.tcl) with one step ahead of routing. Until the
+# tree is built the functional SDC holds scan_en at 0, so no repair before this
+# stage buffers its net, which reaches 13,944 scan inputs at the top. Buffered
+# on routed wires, every new buffer reroutes the design: top run 24 made no
+# progress on that net in 40 minutes. Here it is buffered on estimated wires
+# and legalized first.
+
+source $::env(PROJECT_SCRIPTS)/load.tcl
+source $::env(PROJECT_SCRIPTS)/report.tcl
+load_stage 4_cts.odb 1
+
+estimate_parasitics -placement
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
+check_placement -verbose
+
+# Set the routing layers and the share of each layer kept free for detailed
+# routing. M2 is crowded by cell pins, so it keeps more.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+pin_access
+global_route -congestion_iterations 100 \
+  -congestion_report_file $::env(STAGE_DIR)/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair slew and capacitance, then setup and hold, on the routed wires
+repair_design
+repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$::env(GRT_REPAIR_ARGS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+
+# Legalize the repaired cells and route their nets again
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/5_1_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+
+report_stage 5_1_grt
+save_stage 5_1_grt.odb

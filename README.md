@@ -9,9 +9,8 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 
 ![Lane after routing and fill, placement density (run 13)](runs/ric_lane_final.png)
 
-**Status: not signed off.** The lane is routed to a GDS with no router violation and a clean DRC
-and LVS in `signoff`; its last whole run (`lane-3`, run 17) fails only hold in mode `shift`, by
-10.9 ps at FF. The top is placed with setup met at the slow corner and has its clock tree (run 22),
+**Status: the lane is signed off, the top is not.** The lane is routed to a GDS and its whole
+`signoff` run passes (`SIGNOFF PASS`, sign-off `lane-6`, lane run 24). The top is placed with setup met at the slow corner and has its clock tree (run 22),
 whose insertion and skew miss their limits; its global route stops at pin access on a lane pin, so
 it has no routing, GDS or sign-off run yet. The lane's figures come from the flow of commit d165bf1
 on the lane RTL of commit a8e9442, the top's from the RTL of commit ec2c959; each figure names its
@@ -24,17 +23,17 @@ run in `runs/runs.rst`.
 | west-to-east port latency | at most 3 `clk_rif` cycles, equal on every antenna | 3, spread 0 | top bench `workload` |
 | tap recursion | within 16 core cycles | 16 by construction, checked by the benches' bit-exact residuals | lane bench `datapath` |
 | covariance recursion | within 64 core cycles | within the engine's 64-cycle block at three paths | engine schedule |
-| lane setup slack, SS, routed and extracted | at least 0 | +84.3 ps | sign-off `lane-3` (run 17) |
-| lane hold slack, FF | at least 0 | +10.2 ps (func), -10.9 ps (shift, `rst_rif_n`) | sign-off `lane-3` |
+| lane setup slack, SS, routed and extracted | at least 0 | +91.4 ps | sign-off `lane-6` (lane run 24) |
+| lane hold slack, FF | at least 0 | +10.9 ps (worst of modes `func` and `shift`) | sign-off `lane-6` |
 | top setup slack, SS | at least 0 | +3.4 ps placed (run 15); -23.2 ps register to register after the tree (run 22, estimated wires) | runs 15 and 22 |
-| lane clock insertion and skew | at most 595 ps, 100 ps | 368 / 214 ps, 81 / 43 ps (SS / FF) | `make targets-lane` on run 13 |
+| lane clock insertion and skew | at most 595 ps, 100 ps | 372 / 214 ps, 88 / 46 ps (SS / FF) | `make targets-lane` on lane run 24 |
 | top clock insertion | at most 595 ps | latest register 730 ps, mean 557 ps at SS | run 22 (stage report) |
 | top clock skew | at most 100 ps | about 284 ps at SS | run 22 (stage report) |
-| hold buffers | under 8% (lane), 10% (top) | 4.6% (lane) | `make targets-lane` on run 13 |
+| hold buffers | under 8% (lane), 10% (top) | 4.9% (lane) | `make targets-lane` on lane run 24 |
 | SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | runs 13 and 15 |
-| lane utilization | 58% | 57.9% | sign-off `lane-2` (run 13) |
-| static IR drop | 1% lane, 2% top | 0.32% (lane) | sign-off `lane-3` |
-| lane power | | 6.97 mW at the workload | sign-off `lane-3` |
+| lane utilization | 58% | 58.1% | `make targets-lane` on lane run 24 |
+| static IR drop | 1% lane, 2% top | 0.31% (lane) | sign-off `lane-6` |
+| lane power | | 6.97 mW at the workload | sign-off `lane-6` |
 | cells, one lane | about 22,000 | 27,317 at synthesis | run size-2 (`runs/size.rst`) |
 | cells, top without lanes | about 19,000 | 95,674 at synthesis | run 15 |
 
@@ -58,19 +57,14 @@ utilization without the lanes was 46.4%.
 Closed: the specification and interface (`doc/`), the bit-accurate reference model (`model/`), the
 whole RTL at full size with `NUM_PATHS` = 3, the top and lane benches (every run passes on the RTL
 in `signoff`'s own bench check), coverage (both levels pass `signoff`'s coverage check, run in CI),
-constraints for modes `func` and `shift` at both levels, the lane from RTL to GDS with no router
-violation and a clean DRC and LVS in `signoff`, and the placed timing of both levels within the
+constraints for modes `func` and `shift` at both levels, the lane from RTL to GDS with a whole
+`signoff` run that passes (sign-off `lane-6`, lane run 24, `runs/ric_lane_signoff.txt`), and the placed timing of both levels within the
 -51 ps goal. The project's own checks (`scripts/checks.mk`) simulate a scan shift through every
 chain, run a four-state simulation of both levels in Icarus, hold a level to the targets that
 `signoff` does not measure, and time the whole design flat across the hierarchy in OpenSTA; each is
 seen to fail on its bad input in `tests/cases/`.
 
 Open, each listed in `signoff/pending`:
-- The lane fails hold in mode `shift` by 10.9 ps at FF (`rst_rif_n` into the input stage, 26
-  endpoints, run `lane-3`). In mode `shift` the input budget counts from `scan_clk`'s mean over every
-  register, 56 ps ahead of `clk_rif`'s own mean at FF. A hold repair in mode `shift` on the routed
-  lane met it, but its full reroute broke the routing, DRC and LVS checks, so it is not in the flow
-  (`runs/lane_route.rst`).
 - The top's clock tree misses insertion (latest register 730 ps at SS) and skew (about 284 ps). Its
   mean is 557 ps, from 726 ps in run 16 (`runs/top_clock.rst`). The latest registers sit behind clock
   gates that the stage could not move within 25 um. `make targets-top` has not run on this tree.
