@@ -154,3 +154,34 @@ Hold at the fast corner was -85.9 ps after 13,968 hold buffers.
 
 Not done: ``make targets-top`` has not run on this tree, and the top's global
 route (run 23) stopped at pin access on a lane's ``ant_in_iq[0]`` pin.
+
+Run 24
+------
+
+Run 24 took the top again from the floorplan, with every macro on the grid of
+rows and M4 tracks (see ``runs.rst``), and ran the same clock stage. Its
+figures, on estimated wires, at the stage's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - earliest register
+     - 470.5 ps
+     - 284.4 ps
+   * - mean register
+     - 551.8 ps
+     - 338.9 ps
+   * - latest register
+     - 718.6 ps
+     - 445.6 ps
+   * - lane clk_core pins
+     - 219.5 to 244.5 ps
+     - not printed
+
+The stage added 14,433 hold buffers and left hold at -46.2 ps at FF; setup
+at SS was -72.0 ps register to register (``u_state_ctrl/write_fill[0]`` into
+the state SRAMs' address and enable registers), and -166.0 ps on the
+``scan_in[35]`` path that only the flow's free ``scan_en`` times.

@@ -22,13 +22,6 @@ proc dbu {value} {
 proc by_name {insts} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
 }
-# An instance pin's layer and box in the die's coordinates. The macros' signal
-# pins are single shapes.
-proc iterm_boxes {iterm} {
-  set geometry [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-  set box [$iterm getBBox]
-  return [list [[$geometry getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-}
 proc bits {base count} {
   set names {}
   for {set i 0} {$i < $count} {incr i} {
@@ -266,41 +259,8 @@ puts "North pins [llength $north]"
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Stop on a macro signal pin off the top's tracks of its layer
-set tracks [dict create]
-foreach grid [$block getTrackGrids] {
-  set layer [$grid getTechLayer]
-  if {[$layer getDirection] eq "HORIZONTAL"} {
-    dict set tracks [$layer getName] [list y {*}[$grid getGridPatternY 0]]
-  } else {
-    dict set tracks [$layer getName] [list x {*}[$grid getGridPatternX 0]]
-  }
-}
-set off_track 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-    foreach {layer box} [iterm_boxes $iterm] {
-      if {![dict exists $tracks $layer]} continue
-      lassign [dict get $tracks $layer] axis origin count step
-      if {$axis eq "y"} {
-        set centre [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
-      } else {
-        set centre [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
-      }
-      if {($centre - $origin) % $step != 0} {
-        incr off_track
-        if {$off_track <= 10} {
-          puts "Off track: [$inst getName]/[[$iterm getMTerm] getName] on $layer at $axis [um $centre]"
-        }
-      }
-    }
-  }
-}
-if {$off_track > 0} {
-  utl::error FLW 911 "$off_track macro pins lie off the top's tracks"
-}
-puts "Macro pins on the top's tracks"
+source $::env(PROJECT_SCRIPTS)/macro_tracks.tcl
+check_macro_tracks $block
 
 report_design_area
 save_stage 2_1_floorplan.odb

@@ -1,6 +1,7 @@
 # Top global routing and repair on routed parasitics
 #
-# The lane's stage (global_route.tcl) with one step ahead of routing. Until the
+# The lane's stage (global_route.tcl) with one step ahead of routing, and
+# hold repair on estimated wires. Until the
 # tree is built the functional SDC holds scan_en at 0, so no repair before this
 # stage buffers its net, which reaches 13,944 scan inputs at the top. Buffered
 # on routed wires, every new buffer reroutes the design: top run 24 made no
@@ -34,10 +35,19 @@ estimate_parasitics -global_routing
 # Repair slew and capacitance, then setup and hold, on the routed wires
 repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$::env(GRT_REPAIR_ARGS)
+# Hold repair inserts thousands of buffers at the top, and on routed wires each
+# one reroutes the design (run 24: 1,689 endpoints, no pass done in 7 minutes),
+# so it works on estimated wires, the margin covering the difference, while the
+# router records the changed nets. Clock wires are estimated on M5, as in the
+# tree stage: with the platform's clock wire resistance (51 ohm/um against M5's
+# 19), run 24 saw hold at -132.9 ps on 4,707 endpoints where routed wires gave
+# -63.1 ps on 1,689, and its 11,301 hold buffers took setup to -205.1 ps.
+global_route -start_incremental
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 
 # Legalize the repaired cells and route their nets again
-global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
 check_placement -verbose

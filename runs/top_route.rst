@@ -1,0 +1,94 @@
+Top routing (runs 23 to 25)
+===========================
+
+Run 23: pin access
+------------------
+
+Run 23's global route stopped in pin access with ``[ERROR DRT-0073] No
+access point for u_lane1/ant_in_iq[0] (ric_lane)``. The lane's edge pins sit
+on M4, two tracks apart, on its own M4 tracks (origin 0.012 um, pitch
+0.048 um). The floorplan placed the lanes on the row grid (0.27 um) with a
+pitch of 37.8 um, so every other lane stood 24 nm off the top's M4 tracks, and
+so did 20 of the 21 SRAMs. The router found off-track access for most pins but
+not for that one.
+
+The floorplan now puts every macro on a 2.16 um grid, the least common
+multiple of the row height and the M4 pitch. The lane pitch is the lane's
+height and the least gap (``LANE_GAP``, now 1.08 um) rounded up to that grid,
+36.72 um, and the stack starts on the grid above the core's edge. The die
+stays 301.968 x 422.820 um, since the width is set by the west column, a lane
+and the east region. The stage then stops on any macro signal pin whose
+centre lies off the top's tracks of its layer (``flow/scripts/macro_tracks.tcl``).
+On run 15's placed top, which had the old grid, the check failed as it should:
+
+.. code-block:: text
+
+   Off track: u_correlator/g_lane\[0\].u_lane/u_cand/u_macro/rd_out[0] on M4 at y 393.720 um
+   ...
+   [ERROR FLW-0911] 5841 of 6717 macro pins lie off the top's tracks
+
+On run 24's floorplan it passed ("All 6717 macro signal pins lie on the top's
+tracks"), and the router's pin access found an access point for every macro
+pin (``#macroNoAp = 0``).
+
+Run 24: scan enable and hold repair at global route
+----------------------------------------------------
+
+Run 24 took the top again from the floorplan on the lane's abstract of run 17
+(the tree stage's figures are in ``top_clock.rst``). Its global route stage
+was stopped twice:
+
+* ``scan_en`` (13,944 scan inputs) had no buffer, since the functional SDC
+  holds it at 0 until the tree is built and so no earlier repair touches it.
+  ``repair_design`` on routed wires reran the global router after every buffer
+  it added and made no visible progress in 40 minutes. The top's stage
+  (``flow/scripts/ric_top_global_route.tcl``) now buffers it on estimated wires
+  before routing: 1,266 buffers in 3 nets, within a minute.
+* Hold repair on routed wires had the same cost for each of its buffers
+  (1,689 endpoints, no pass finished in 7 minutes). The stage now repairs hold
+  on estimated wires while the router records the changed nets, and routes
+  them once afterwards.
+
+The run that went on estimated the clock wires with the platform's
+resistance, not on M5 as the tree stage does, and saw hold at -132.9 ps on
+4,707 endpoints, against -63.1 ps on 1,689 with routed wires. Its 11,301 hold
+buffers, many of them in chains of ten or more on setup paths, took setup to
+-205.1 ps (``u_correlator/g_lane[3].u_lane/old_sum[52]`` into ``sum[58]``, 14
+hold buffers on the path). At the end of the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 24 (routed on)
+     - run 25 (trial at global route)
+   * - clock wires in the hold repair
+     - platform estimate
+     - M5
+   * - hold endpoints found, worst
+     - 4,707, -132.9 ps
+     - 220, -51.2 ps
+   * - hold buffers added
+     - 11,301
+     - 498
+   * - setup, SS, worst register to register
+     - -205.1 ps
+     - -44.4 ps
+   * - setup, SS, TNS
+     - -6,655.6 ps
+     - -501.4 ps
+   * - hold, FF, on routed wires
+     - -6.4 ps
+     - -42.6 ps
+   * - cells
+     - 123,699
+     - 112,896
+
+Both TNS figures include -201.9 ps on ``scan_in[35]`` into an ``hclk`` scan
+input, which the flow times only because it leaves ``scan_en`` free. Run 25 is
+the committed stage: it ran on run 24's tree-stage database with 6 threads,
+where the Makefile runs 8, and was not routed further. Its hold on routed
+wires (-42.6 ps) shows that the tree stage's M5 estimate and the routed
+clock wires still differ by about 60 ps at FF. Run 24 went on to detailed
+routing, the final stage and sign-off, so its figures below rest on the
+earlier stage.
