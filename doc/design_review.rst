@@ -76,30 +76,33 @@ First review
      - serious
      - Lanes get no clock offset.
      - the top's schedule report (``clock_schedule_4_cts.tsv`` of the clock tree stage, with the lane
-       pins' arrivals) and ``make targets-top`` (hold-buffer share); not yet run on a top with a tree
+       pins' arrivals: 219.5 to 244.5 ps at SS in run 24) and ``make targets-top`` (hold-buffer share:
+       5.75% on run 25's global route, under the 10% limit)
    * - R10
      - A 50 ps SRAM offset at the slow corner is about 27 ps at the fast one.
      - minor
      - At least 30 ps early at the fast corner.
-     - ``make targets-top``, which checks each scheduled SRAM pin's arrival at both corners; not yet
-       run on a top with a tree
+     - ``make targets-top``, which checks each scheduled SRAM pin's arrival at both corners; on run
+       25's global route it fails: four SRAM and four register file clock pins arrive after the
+       registers' mean (``signoff/pending``, ``top_clock_offsets``)
    * - R11
      - The 1:8 crossing needs hold buffers, because OCV opens 30 to 50 ps between the two trees.
      - minor
      - The lane's ``clk_rif`` tree is built to the ``clk_core`` latency; the remaining buffers count
        in the hold budget.
-     - ``make targets-lane`` (hold-buffer share: 4.4% after the lane's tree in run 13)
+     - ``make targets-lane`` (hold-buffer share: 4.91% on the lane's final database, lane run 24)
    * - R12
      - The sign-off utilization of the top counts the lanes as macros.
      - minor
      - A project script measures the top without the lane footprints.
-     - the floorplan check and ``make targets-top`` (utilization without the lane footprints)
+     - the floorplan check and ``make targets-top`` (utilization without the lane footprints: 48.5%
+       on run 25's global route, against 52%)
    * - R13
      - The correlator rows draw about 5 W/mm2, about 2.9% drop from the top mesh.
      - minor
      - A row of each rail's bumps over those macros.
-     - the top's ``ir`` check in ``signoff``, with the bumps as sources; not yet run, since the top
-       is not routed
+     - the top's ``ir`` check in ``signoff``, with the bumps as sources; not yet run, since the top's
+       detailed route has not finished
    * - R14
      - The saved record was tight at P = 5.
      - minor

@@ -247,18 +247,39 @@ on the lane's views from its placed database and are estimates.
      - 4,488 (58%)
    * - 24
      - top, run 23 with every macro on the row and M4 track grid, lanes 1.08 um apart
-     - clock tree and repair, estimated wires (global route stopped, see ``top_clock.rst``)
+     - clock tree and repair, estimated wires
      - 95,674
      - -166.0 (scan_in[35] to an hclk SI, timed only with scan_en free); -72.0 register to register
      - -1,492.0
      - -46.2
-     - not reached
-     - not reached
+     - not routed
+     - not routed
      - 96,010 (76%)
+   * - 24
+     - top, global route with scan_en buffered first and hold repaired on estimated wires (platform clock wire resistance)
+     - global route; detailed route stopped after its first pass (28,788 violations)
+     - 95,674
+     - -201.9 (scan_in[35]); -205.1 register to register
+     - -6,655.6
+     - -6.4
+     - 0
+     - not finished
+     - 97,108 (77%)
+   * - 25
+     - top, run 24's tree, hold repaired with clock wires estimated on M5 (global route only, 6 threads)
+     - global route
+     - 95,674
+     - -201.9 (scan_in[35]); -44.4 register to register
+     - -501.4
+     - -42.6
+     - 0
+     - see ``top_route.rst``
+     - 96,320 (76%)
 
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
-``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 22). From run 12 on, lane figures are the
+``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 24), ``top_route.rst`` (runs 23 to 25). A
+top's overflow of 0 means that ``global_route``, which stops on overflow unless it is allowed, finished. From run 12 on, lane figures are the
 final stage's, on extracted wires with the built tree; placement figures keep
 ideal clocks. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are
 excerpts of the placement reports of the last run of each level, and the

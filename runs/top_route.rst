@@ -89,6 +89,9 @@ input, which the flow times only because it leaves ``scan_en`` free. Run 25 is
 the committed stage: it ran on run 24's tree-stage database with 6 threads,
 where the Makefile runs 8, and was not routed further. Its hold on routed
 wires (-42.6 ps) shows that the tree stage's M5 estimate and the routed
-clock wires still differ by about 60 ps at FF. Run 24 went on to detailed
-routing, the final stage and sign-off, so its figures below rest on the
-earlier stage.
+clock wires still differ by about 60 ps at FF. Run 24 went on to detailed routing
+with its own global route. Its first pass took 48.6 minutes on 8 threads
+(25.9 GB at most) and ended with 28,788 violations; the run was stopped 4
+minutes into the second pass, since it would not finish in the time left and
+its global route no longer matched the flow. Detailed routing then started
+from run 25's global route (run 25 below).

@@ -10,11 +10,12 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 ![Lane after routing and fill, placement density (run 13)](runs/ric_lane_final.png)
 
 **Status: the lane is signed off, the top is not.** The lane is routed to a GDS and its whole
-`signoff` run passes (`SIGNOFF PASS`, sign-off `lane-6`, lane run 24). The top is placed with setup met at the slow corner and has its clock tree (run 22),
-whose insertion and skew miss their limits; its global route stops at pin access on a lane pin, so
-it has no routing, GDS or sign-off run yet. The lane's figures come from the flow of commit d165bf1
-on the lane RTL of commit a8e9442, the top's from the RTL of commit ec2c959; each figure names its
-run in `runs/runs.rst`.
+`signoff` run passes (`SIGNOFF PASS`, sign-off `lane-6`, lane run 24). The top is globally routed
+(run 25, global route of the flow at commit 81c8d55): setup -44.4 ps register to register at SS and
+hold -42.6 ps at FF on routed wires, with its clock insertion and skew over their limits. Its
+detailed route has not finished, so it has no routed database, GDS or `signoff` run yet. The lane's
+figures come from the flow of commit bb6d3c9 on the lane RTL of commit a8e9442, the top's from the
+RTL of commit ec2c959; each figure names its run in `runs/runs.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -25,12 +26,15 @@ run in `runs/runs.rst`.
 | covariance recursion | within 64 core cycles | within the engine's 64-cycle block at three paths | engine schedule |
 | lane setup slack, SS, routed and extracted | at least 0 | +91.4 ps | sign-off `lane-6` (lane run 24) |
 | lane hold slack, FF | at least 0 | +10.9 ps (worst of modes `func` and `shift`) | sign-off `lane-6` |
-| top setup slack, SS | at least 0 | +3.4 ps placed (run 15); -23.2 ps register to register after the tree (run 22, estimated wires) | runs 15 and 22 |
+| top setup slack, SS | at least 0 | +22.2 ps placed (run 24); -44.4 ps register to register at global route (run 25) | runs 24 and 25 |
+| top hold slack, FF | at least 0 | -42.6 ps at global route, routed wires (run 25) | run 25 |
 | lane clock insertion and skew | at most 595 ps, 100 ps | 372 / 214 ps, 88 / 46 ps (SS / FF) | `make targets-lane` on lane run 24 |
-| top clock insertion | at most 595 ps | latest register 730 ps, mean 557 ps at SS | run 22 (stage report) |
-| top clock skew | at most 100 ps | about 284 ps at SS | run 22 (stage report) |
-| hold buffers | under 8% (lane), 10% (top) | 4.9% (lane) | `make targets-lane` on lane run 24 |
-| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | runs 13 and 15 |
+| top clock insertion | at most 595 ps | latest register 718.6 ps, mean 551.8 ps at SS, wires estimated on M5 | run 24 (stage report) |
+| top clock skew | at most 100 ps | 248 ps at SS, wires estimated on M5 | run 24 (stage report) |
+| hold buffers | under 8% (lane), 10% (top) | 4.9% (lane), 5.75% (top) | `make targets-lane` on lane run 24, `make targets-top` on run 25 |
+| top utilization without the lanes | 52% | 48.5% | `make targets-top` on run 25 |
+| channel width | at most 12 um | 21.6 um (top) | `make targets-top` on run 25 |
+| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 24, run 25 |
 | lane utilization | 58% | 58.1% | `make targets-lane` on lane run 24 |
 | static IR drop | 1% lane, 2% top | 0.31% (lane) | sign-off `lane-6` |
 | lane power | | 6.97 mW at the workload | sign-off `lane-6` |
@@ -65,12 +69,21 @@ chain, run a four-state simulation of both levels in Icarus, hold a level to the
 seen to fail on its bad input in `tests/cases/`.
 
 Open, each listed in `signoff/pending`:
-- The top's clock tree misses insertion (latest register 730 ps at SS) and skew (about 284 ps). Its
-  mean is 557 ps, from 726 ps in run 16 (`runs/top_clock.rst`). The latest registers sit behind clock
-  gates that the stage could not move within 25 um. `make targets-top` has not run on this tree.
-- The top's global route stops at pin access (DRT-0073, no access point for `u_lane1/ant_in_iq[0]`),
-  so the top has no routed database, GDS, whole `signoff` run, flat timing or IR figure. The bump
-  feed points for its IR run are generated (`make bump-sources`) but unused so far.
+- The top's clock tree misses insertion (latest register 718.6 ps at SS, run 24) and skew (248 ps);
+  the latest registers sit behind clock gates that the stage could not move within 25 um
+  (`runs/top_clock.rst`). `make targets-top` on run 25's global route, which estimates clock wires
+  with the platform's resistance, read 936.6 ps and 403.1 ps, and found SRAM and register file clock
+  pins on the wrong side of the registers' mean, where they are scheduled 75 ps early.
+- The top is globally routed (run 25, `runs/top_route.rst`): the lanes and SRAMs now stand on the
+  M4 track grid, which cleared the pin access error of run 23. Setup misses by 44.4 ps register to
+  register at SS (the state SRAMs' address registers) and hold by 42.6 ps at FF on routed wires. Its
+  detailed route has not finished, so the top has no routed database, GDS, whole `signoff` run, flat
+  timing or IR figure. The bump feed points for its IR run are generated (`make bump-sources`) but
+  unused so far. Runs 24 and 25 read the lane's abstract of run 17, whose obstructions start 0.337 um
+  from the lane's south edge against 0.72 um in lane run 24's, and run 25's global route ran on 6
+  threads where the Makefile runs 8; `make` therefore takes the top again from synthesis.
+- The top's utilization without the lane footprints is 48.5% against 52%, and a channel between the
+  lane stack and the state SRAMs is 21.6 um wide against 12 um (`make targets-top`, run 25).
 - The top's own logic synthesizes to 95,674 cells against 38,000 planned, so `size` fails at 1.5
   times, and eight lanes and the top come to about 314,000 cells against about 195,000.
 - Global placement gives every tie cell load its own tie cell (3,148 in the lane), because the
