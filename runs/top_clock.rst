@@ -185,3 +185,14 @@ The stage added 14,433 hold buffers and left hold at -46.2 ps at FF; setup
 at SS was -72.0 ps register to register (``u_state_ctrl/write_fill[0]`` into
 the state SRAMs' address and enable registers), and -166.0 ps on the
 ``scan_in[35]`` path that only the flow's free ``scan_en`` times.
+
+The schedule report of run 24 (``clock_schedule_4_cts.tsv``) shows the
+SRAM and register file offsets, planned at -75 ps, achieved only in part: at
+FF 3 of the 29 pins arrive at least 30 ps ahead of the registers' mean, and 8
+arrive after it (-56.2 to +34.9 ps). The pins in the north rows that lie far
+from the tree's root (correlator lanes 0 and 1) and the state SRAMs arrive
+late. Each pin hangs behind a buffer of its own on the tree net that
+minimises its miss against the target plus one picosecond for each micron of
+distance, and the arrival is not measured again before the choice stands, so
+the wire from that net to the buffer and the load that it adds are not
+counted. Which of these costs the most has not been measured.
