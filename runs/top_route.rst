@@ -95,3 +95,28 @@ with its own global route. Its first pass took 48.6 minutes on 8 threads
 minutes into the second pass, since it would not finish in the time left and
 its global route no longer matched the flow. Detailed routing then started
 from run 25's global route (run 25 below).
+
+Run 25: detailed route
+----------------------
+
+Detailed routing started from run 25's global route on 8 threads. Its first
+pass took 53.6 minutes (24.9 GB at most, with other jobs on the machine) and
+ended with 27,173 violations, against 28,788 in run 24 with 10,800 more hold
+buffers, so the hold buffers are not the main cause. By type and layer:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    213      0    443      0     26      0     69      0
+   EOL                  0   1267      0    217      0     93      0     28      0      2      0      0
+   Metal Spacing      120    548      0   1652      0    262      0    190      0     17      0      0
+   Recheck             14   5039      0   2836      0    636      0    193      0     67      0      9
+   Short                0   1520     44    463     27    230     34    385     11     56      3     65
+   eolKeepOut           0   9081      0    663      0    424      0    219      0      6      0      0
+
+Two thirds of them are on M2, most of them end-of-line keep-out. The lane's
+first pass ended with 6,018 and its route converged in four passes (39.7
+minutes). The top's second pass had not finished when this record was
+written, and the run ends with the session, so the top has no routed
+database yet. At the lane's pace the top's route needs about two and a half
+hours on 8 threads.
