@@ -120,3 +120,7 @@ minutes). The top's second pass had not finished when this record was
 written, and the run ends with the session, so the top has no routed
 database yet. At the lane's pace the top's route needs about two and a half
 hours on 8 threads.
+
+The bump feed points, generated again from run 24's power grid by the
+``bump-sources`` recipe into a scratch file, were the same as the committed
+``signoff/ric_top.sources.toml``.
