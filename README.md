@@ -7,7 +7,7 @@ a Kalman update. The top (`ric_top`) detects the aggressor's reference sequence 
 regenerates the aggressor waveform at each path's delay, and runs one covariance and gain engine for
 all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is ASAP7 at 983.04 MHz.
 
-![Lane after routing and fill, placement density (run 13)](runs/ric_lane_final.png)
+![Lane after routing and fill, placement density (lane run 24)](runs/ric_lane_final.png)
 
 **Status: the lane is signed off, the top is not.** The lane is routed to a GDS and its whole
 `signoff` run passes (`SIGNOFF PASS`, sign-off `lane-6`, lane run 24). The top is globally routed
