@@ -201,7 +201,7 @@ include flow/ric_top/eco.mk
 top-eco: $(TOP_DIR)/5_3_eco.odb
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_2_route.odb $(STAGE_SCRIPTS) \
-		$(call stamped,flow/scripts/eco.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/extract_spef.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
+		$(call stamped,flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/extract_spef.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
 	$(call stage,ric_top,eco,5_3_eco) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ECO_ARGS)
 
 $(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_3_eco.odb $(call stamped,flow/scripts/final.tcl) $(STAGE_SCRIPTS)
@@ -304,17 +304,34 @@ ci:
 
 # Sign-off of both levels from their final databases, the lane first, since
 # the top reads its views and its run's verdict
-.PHONY: signoff signoff-lane signoff-top handoff
+.PHONY: signoff signoff-lane signoff-top signoff-lane-kept handoff
 signoff-lane: $(LANE_DIR)/6_final.gds $(LANE_DIR)/abstract/ric_lane.lef
 	signoff run signoff/ric_lane.toml
 
 signoff-top: $(TOP_DIR)/6_final.gds signoff-lane
 	signoff run signoff/ric_top.toml
 
-# The project's own checks then run on the final databases, flat timing with
-# its tight case among them
-signoff: signoff-lane signoff-top
-	$(MAKE) --no-print-directory checks test-flat-timing CHECKS_STAGE=6_final
+# The whole sign-off: the lane's run, kept with its exit status so that a
+# failing lane does not stop the rest (with make -j2 it runs beside the top's
+# flow); the top's run; the project's own checks on the final databases, flat
+# timing with its tight case among them; and the hand-off from the sign-off
+# runs. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS adds to each run, for example --release or --record.
+SIGNOFF_STATUS := $(abspath $(BUILD))/signoff-status
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
+signoff-lane-kept: $(LANE_DIR)/6_final.gds $(LANE_DIR)/abstract/ric_lane.lef
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/ric_lane
+	signoff run signoff/ric_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/ric_lane
+
+signoff: signoff-lane-kept $(TOP_DIR)/6_final.gds
+	@failed=""; \
+	test "$$(cat $(SIGNOFF_STATUS)/ric_lane 2>/dev/null)" = 0 || failed="$$failed signoff-lane"; \
+	signoff run signoff/ric_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-top"; \
+	$(MAKE) --no-print-directory -k checks test-flat-timing CHECKS_STAGE=6_final || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # Hand-off views of both levels, their manifest and the integration takes
 include scripts/handoff.mk

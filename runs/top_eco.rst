@@ -139,3 +139,47 @@ Run 28's ``drc`` check, which had not finished when its whole sign-off run
 was recorded, was run alone afterwards on the same GDS
 (``signoff run signoff/ric_top.toml --only drc -j 4``): it passes, 3 of 3
 items, in 57 minutes (3,424 s in the check) at 5.2 GB.
+
+Third attempt: run 30
+---------------------
+
+Run 30 repeated run 29 on run 28's routed database with the retry's name
+lookup mended. The steps before routing gave run 29's figures exactly (same
+inputs, 12 threads): setup +4.0 ps, hold +5.1 ps at FF and +14.3 ps at SS, 1,093
+new or changed cells, 1,731 nets to route. ``repair_design`` found 80 slew
+violations and resized 28 cells and added 48 buffers on 59 nets. Its route
+stopped twice:
+
+- First, with the retry in the router's own session: the router stopped at
+  80% of its first pass on the same ``SE`` pin as before; the instance moved
+  one site and the router ran again in the same session, but began its first
+  pass with 23,593 violations at 100% and 32,272 after it (against 4,186 at
+  80% the first time), so it was stopped. A router that stops mid-run keeps
+  its partial state in its session. The ECO's detailed route now runs in a
+  session of its own (``eco_route.tcl``), which loads the globally routed
+  ECO database (``5_3_eco_grt.odb``), routes, saves and times it; after a
+  DRT-1231 stop, the ECO's session moves the instance, routes its nets
+  globally again, saves the database and starts a new route session.
+- Second, in that form: the new session's first pass ended with 5,367
+  violations and its second with 1,028 (26 and 13 minutes), and its third
+  stopped at once with DRT-1231 on two more ``SE`` pins of ``SDFHx1``
+  scan registers, ``g_lane[5].u_lane/feed_word[3]`` and
+  ``g_lane[3].u_lane/head_word[31]`` in ``u_correlator``, both on nets that
+  the ECO had not touched and that kept their wires.
+
+The three pins have one cause. The ``SE`` pin of ``SDFHx1`` is an M2 bar
+from x = 0.211 um of the cell to 1.229 um with a V1 at 0.216 to 0.234 um
+under its left end; the bar's first 23 nm hold no access point. In each of
+the three, a global-routing cell edge fell in that stretch (at 0.222, 0.216
+and 0.234 um of the cell), on edge classes 0 and 2 of seven, which the
+router's first and third passes use as worker edges. A worker whose edge
+cuts the stretch takes in a piece of the pin and none of its access points,
+and the router stops. Run 28's full route, with every worker edge the same,
+never stopped; what differs in the ECO's route is not established.
+
+Before its route, the ECO now moves each ``SDFHx1`` register whose ``SE``
+pin's bare end holds a cell edge by the fewest sites to a free place where
+none does (``eco_clear_bare_ends``, ``ECO_BARE_END_PINS``). On run 30's
+database that moves 579 registers, none without a place. The ``D`` and ``SI``
+pins of the same cell have bare ends by the same rule (130 and 86 nm) and
+stopped no route; they are not moved, and a stop on them would show here.

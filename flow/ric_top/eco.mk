@@ -29,4 +29,7 @@ TOP_ECO_ARGS = ECO_SHIFT_MARGIN=$(ECO_SHIFT_MARGIN) \
 	ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) ECO_SKEW_REACH=$(ECO_SKEW_REACH) ECO_SKEW_HOLD_FLOOR=$(ECO_SKEW_HOLD_FLOOR) \
 	'ECO_PORT_REGISTERS=$(ECO_PORT_REGISTERS)' ECO_PORT_CLOCK=$(ECO_PORT_CLOCK) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	SHIFT_SDC_FILE=$(CURDIR)/constraints/ric_top.shift.sdc
+	'ECO_BARE_END_PINS=$(ECO_BARE_END_PINS)' SHIFT_SDC_FILE=$(CURDIR)/constraints/ric_top.shift.sdc
+# Master pins whose bare M2 end must hold no global-routing cell edge before
+# the ECO's detailed route (eco_bare_ends in eco_common.tcl)
+ECO_BARE_END_PINS ?= SDFH*/SE

@@ -16,23 +16,21 @@
 #     nearest the mean register arrival, for the port skew bar;
 #  5. repair of slew and capacitance, setup and hold, with every placed cell
 #     held in place;
-#  6. the new and changed cells are legalized, their nets lose their wires,
-#     and the global and detailed routers route only those nets.
+#  6. the new and changed cells are legalized, scan registers with a cell
+#     edge on a bare pin end move clear of it, the nets of every changed cell
+#     lose their wires, and the global router routes only those nets;
+#  7. the detailed router routes them in a session of its own
+#     (eco_route.tcl), which saves and times the stage's database.
 
 source $::env(PROJECT_SCRIPTS)/load.tcl
 source $::env(PROJECT_SCRIPTS)/report.tcl
 source $::env(PROJECT_SCRIPTS)/clock_schedule.tcl
 source $::env(PROJECT_SCRIPTS)/clock_balance.tcl
+source $::env(PROJECT_SCRIPTS)/eco_common.tcl
 
 set input_odb 5_2_route.odb
 set micron 0
 
-# Extract a saved database in a session of its own
-proc eco_extract {odb spef} {
-  exec env EXTRACT_ODB=$::env(STAGE_DIR)/$odb EXTRACT_SPEF=$::env(STAGE_DIR)/$spef \
-    $::env(OPENROAD_EXE) -no_init -no_splash -exit \
-    $::env(PROJECT_SCRIPTS)/extract_spef.tcl >@ stdout 2>@ stderr
-}
 
 # 1. Mode shift, in its own session
 eco_extract $input_odb 5_3_eco_in.spef
@@ -58,13 +56,6 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-proc worst {corner side} {
-  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
-}
-proc report_worst {label} {
-  puts [format "ECO %s: setup %.1f ps (slow), hold %.1f ps (fast), %.1f ps (slow)" $label \
-    [worst slow max] [worst fast min] [worst slow min]]
-}
 report_worst "start"
 
 global_route -start_incremental
@@ -330,6 +321,14 @@ foreach inst $held {
   }
 }
 
+# Scan registers whose SE pin has a global-routing cell edge on its bare M2
+# end move along their row first (eco_bare_ends): the ECO routes of runs 29 and
+# 30 stopped on three such pins (DRT-1231), in the router's first and third
+# passes, on nets that the ECO had and had not touched. The D and SI pins of the same
+# cell have bare ends by the same rule and stopped no route; they stay.
+lassign [eco_clear_bare_ends $block $::env(ECO_BARE_END_PINS)] bare_moved bare_stuck
+puts "ECO bare ends: $bare_moved cells moved, $bare_stuck without a free place"
+
 # Nets of the new, resized and moved cells, and of the moved clock pins, lose
 # their wires
 set changed 0
@@ -374,43 +373,50 @@ puts "ECO: $touched nets without wires marked for routing"
 
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/5_3_eco_congestion.rpt
 global_connect
-# The router can stop (DRT-1231) on a pin without an access point on a net
-# that the ECO did not touch; that net loses its wire too, and the router
-# runs again
-set route_log $::env(STAGE_DIR)/reports/5_3_eco_route.log
+
+# The detailed route runs in a session of its own (eco_route.tcl), which
+# saves the stage's database and times it. A router that stops mid-run keeps
+# its partial routes in its own session: run 29's retry in the same session
+# began its first pass with 32,272 violations against 4,186 at 80% the first
+# time. After a DRT-1231 stop, this session moves the instance, routes its
+# nets again globally, saves the database, and a new session routes it.
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  set failed [catch {tee -file $route_log [list detailed_route \
-    -output_drc $::env(STAGE_DIR)/reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]} message]
+  save_stage 5_3_eco_grt.odb
+  set route_log $::env(STAGE_DIR)/reports/5_3_eco_route_$attempt.log
+  set failed [catch {exec env ECO_ROUTE_IN=5_3_eco_grt.odb \
+    $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::env(PROJECT_SCRIPTS)/eco_route.tcl |& tee $route_log >@ stdout} message]
   if {!$failed} break
   set file [open $route_log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
   close $file
   if {$attempt == 4 || ![llength $pins]} {
-    error "ECO: detailed route failed: $message"
+    error "ECO: detailed route failed, see $route_log: $message"
   }
+  global_route -start_incremental
   foreach {line pin} $pins {
-    # The router prints the name as the database holds it, escapes and all
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]]
-    }
+    set inst [eco_find_inst $block [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
       error "ECO: no instance for $pin"
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "ECO: $pin has no access point; [$net getName] loses its wire (attempt $attempt)"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set dx [eco_clear_worker_edge $block $inst]
+    if {$dx eq ""} {
+      error "ECO: no free place clear of the worker edges for [$inst getName]"
+    }
+    puts "ECO: $pin has no access point in its worker; [$inst getName] moves by\
+      [format %.3f [expr {$dx / $micron}]] um and its nets lose their wires (attempt $attempt)"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $iterm disconnect
+      $iterm connect $net
     }
   }
+  global_route -end_incremental -congestion_report_file \
+    $::env(STAGE_DIR)/reports/5_3_eco_congestion_$attempt.rpt
+  global_connect
 }
-save_stage 5_3_eco.odb
-
-# Time the result on its extracted wires
-eco_extract 5_3_eco.odb 5_3_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(STAGE_DIR)/5_3_eco.spef
-}
-report_worst "routed"
-report_stage 5_3_eco

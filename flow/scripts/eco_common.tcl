@@ -1,0 +1,283 @@
+# Procedures that the ECO stage's sessions share (eco.tcl, eco_route.tcl)
+
+# Extract a saved database in a session of its own
+proc eco_extract {odb spef} {
+  exec env EXTRACT_ODB=$::env(STAGE_DIR)/$odb EXTRACT_SPEF=$::env(STAGE_DIR)/$spef \
+    $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+    $::env(PROJECT_SCRIPTS)/extract_spef.tcl >@ stdout 2>@ stderr
+}
+
+proc worst {corner side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+proc report_worst {label} {
+  puts [format "ECO %s: setup %.1f ps (slow), hold %.1f ps (fast), %.1f ps (slow)" $label \
+    [worst slow max] [worst fast min] [worst slow min]]
+}
+
+# The instance of a pin named as the router prints it, escapes or not
+proc eco_find_inst {block name} {
+  foreach candidate [list $name [string map {\\ ""} $name] \
+                       [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  set bare [string map {\\ ""} $name]
+  foreach inst [$block getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq $bare} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+# The detailed router's first pass cuts the die into workers of seven
+# global-routing cells. A worker whose box takes in a sliver of a pin's shape
+# but none of its access points stops the router (DRT-1231; run 29: the SE
+# pin of u_correlator/g_lane[7].u_lane/even_word[10]$_DFF_P_, whose M2 bar
+# crossed the worker edge at x = 103.740 um by 11 nm, with both access
+# points beyond it). The instance moves along its row, by the fewest sites
+# to a free place where none of its pins crosses a worker edge, and its nets
+# are routed again.
+proc eco_worker_edges {values span} {
+  set edges {}
+  for {set i 0} {$i < [llength $values]} {incr i $span} {
+    lappend edges [lindex $values $i]
+  }
+  return $edges
+}
+proc eco_crosses {edges low high} {
+  foreach edge $edges {
+    if {$edge > $low && $edge < $high} {
+      return 1
+    }
+  }
+  return 0
+}
+proc eco_clear_worker_edge {block inst} {
+  set grid [$block getGCellGrid]
+  set xedges [eco_worker_edges [$grid getGridX] 7]
+  set yedges [eco_worker_edges [$grid getGridY] 7]
+  set site [[[$inst getMaster] getSite] getWidth]
+  lassign [$inst getLocation] x0 y0
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  # Neighbours in the same row, and the row's extent
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
+      lappend taken [list [$obox xMin] [$obox xMax]]
+    }
+  }
+  set row_low 0
+  set row_high 0
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] <= [$box yMin] && [$rbox yMax] >= [$box yMax] &&
+        [$rbox xMin] <= [$box xMin] && [$rbox xMax] >= [$box xMax]} {
+      set row_low [$rbox xMin]
+      set row_high [$rbox xMax]
+    }
+  }
+  for {set k 1} {$k <= 40} {incr k} {
+    foreach sign {1 -1} {
+      set dx [expr {$sign * $k * $site}]
+      set low [expr {[$box xMin] + $dx}]
+      set high [expr {$low + $width}]
+      if {$low < $row_low || $high > $row_high} continue
+      set free 1
+      foreach span $taken {
+        if {[lindex $span 0] < $high && [lindex $span 1] > $low} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      set clear 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set pbox [$iterm getBBox]
+        if {[eco_crosses $xedges [expr {[$pbox xMin] + $dx}] [expr {[$pbox xMax] + $dx}]] ||
+            [eco_crosses $yedges [$pbox yMin] [$pbox yMax]]} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} continue
+      $inst setLocation [expr {$x0 + $dx}] $y0
+      return $dx
+    }
+  }
+  return ""
+}
+
+# Pins whose shape ends, on one side, in an M2 bar that reaches past the
+# pin's first via (V1): the stretch from the bar's end to the via's far edge
+# holds no access point. Where a global-routing cell's edge, which can be a
+# routing worker's edge, falls in that stretch, a worker takes in a piece of
+# the pin without its access point and stops the router (DRT-1231). The
+# ECO routes of runs 29 and 30 stopped so on three SE pins of SDFHx1 scan
+# registers, each with a cell edge 5 to 23 nm from the bar's end. Returns, for
+# each master pin named in the list, its stretches as {xlow xhigh} in the
+# master's frame.
+proc eco_bare_ends {master term_name} {
+  set mterm [$master findMTerm $term_name]
+  if {$mterm eq "NULL"} {
+    return {}
+  }
+  set m2 {}
+  set vias {}
+  set low 1000000000
+  set high -1000000000
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      set low [expr {min($low, [$box xMin])}]
+      set high [expr {max($high, [$box xMax])}]
+      if {$layer eq "M2"} {
+        lappend m2 [list [$box xMin] [$box xMax]]
+      } elseif {$layer eq "V1"} {
+        lappend vias [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set ends {}
+  if {![llength $vias]} {
+    return {}
+  }
+  set via_lows [lsort -integer [lmap v $vias {lindex $v 0}]]
+  set via_highs [lsort -integer [lmap v $vias {lindex $v 1}]]
+  foreach bar $m2 {
+    lassign $bar bar_low bar_high
+    if {$bar_low == $low && $bar_low < [lindex $via_lows 0]} {
+      # the first via's far edge
+      set far [lindex [lsort -integer [lmap v $vias {expr {[lindex $v 0] == [lindex $via_lows 0] ? [lindex $v 1] : 1000000000}}]] 0]
+      lappend ends [list $bar_low $far]
+    }
+    if {$bar_high == $high && $bar_high > [lindex $via_highs end]} {
+      set far [lindex [lsort -integer -decreasing [lmap v $vias {expr {[lindex $v 1] == [lindex $via_highs end] ? [lindex $v 0] : -1000000000}}]] 0]
+      lappend ends [list $far $bar_high]
+    }
+  }
+  return $ends
+}
+
+# The stretches of an instance's pin in the die's frame, x only
+proc eco_inst_bare_ends {inst ends} {
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set orient [$inst getOrient]
+  set out {}
+  foreach end $ends {
+    lassign $end a b
+    if {$orient in {MY R180}} {
+      set out [linsert $out end [list [expr {[$box xMin] + $width - $b}] [expr {[$box xMin] + $width - $a}]]]
+    } else {
+      lappend out [list [expr {[$box xMin] + $a}] [expr {[$box xMin] + $b}]]
+    }
+  }
+  return $out
+}
+
+# Move every placed instance whose bare pin end holds a global-routing cell
+# edge by the fewest sites to a free place where none does
+proc eco_clear_bare_ends {block pins} {
+  set xs [[$block getGCellGrid] getGridX]
+  set rows {}
+  set ends_of [dict create]
+  set moved 0
+  set stuck 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set master [$inst getMaster]
+    set ends {}
+    foreach pin $pins {
+      lassign [split $pin /] mname tname
+      if {[string match $mname [$master getName]]} {
+        set key [$master getName]/$tname
+        if {![dict exists $ends_of $key]} {
+          dict set ends_of $key [eco_bare_ends $master $tname]
+        }
+        lappend ends {*}[dict get $ends_of $key]
+      }
+    }
+    if {![llength $ends]} continue
+    set hit 0
+    foreach span [eco_inst_bare_ends $inst $ends] {
+      if {[eco_crosses $xs [expr {[lindex $span 0] - 1}] [expr {[lindex $span 1] + 1}]]} {
+        set hit 1
+      }
+    }
+    if {!$hit} continue
+    lappend candidates [list $inst $ends]
+  }
+  if {![info exists candidates]} {
+    return [list 0 0]
+  }
+  # Occupied spans of each row, by the row's lower edge
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  foreach candidate $candidates {
+    lassign $candidate inst ends
+    set box [$inst getBBox]
+    set site [[[$inst getMaster] getSite] getWidth]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set row_box ""
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      if {[$rbox yMin] == [$box yMin] && [$rbox xMin] <= [$box xMin] && [$rbox xMax] >= [$box xMax]} {
+        set row_box $rbox
+      }
+    }
+    set done 0
+    for {set k 1} {$k <= 40 && !$done && $row_box ne ""} {incr k} {
+      foreach sign {1 -1} {
+        set dx [expr {$sign * $k * $site}]
+        set low [expr {[$box xMin] + $dx}]
+        set high [expr {$low + $width}]
+        if {$low < [$row_box xMin] || $high > [$row_box xMax]} continue
+        set free 1
+        foreach span [dict get $rows [$box yMin]] {
+          if {[lindex $span 2] ne $inst && [lindex $span 0] < $high && [lindex $span 1] > $low} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set clear 1
+        foreach span [eco_inst_bare_ends $inst $ends] {
+          if {[eco_crosses $xs [expr {[lindex $span 0] + $dx - 1}] [expr {[lindex $span 1] + $dx + 1}]]} {
+            set clear 0
+          }
+        }
+        if {!$clear} continue
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $dx}] $y
+        # the row's record follows the move
+        set spans {}
+        foreach span [dict get $rows [$box yMin]] {
+          if {[lindex $span 2] eq $inst} {
+            set span [list $low $high $inst]
+          }
+          lappend spans $span
+        }
+        dict set rows [$box yMin] $spans
+        incr moved
+        set done 1
+        break
+      }
+    }
+    if {!$done} {
+      puts "ECO bare ends: [$inst getName] finds no free place and stays"
+      incr stuck
+    }
+  }
+  return [list $moved $stuck]
+}
