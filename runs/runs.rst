@@ -399,11 +399,35 @@ on the lane's views from its placed database and are estimates.
      - not rerouted
      - not rerouted
      - not recorded
+   * - 30
+     - top, run 29's ECO again with the retry mended; stopped in its detailed route twice (a retry in
+       the router's session began at 32,272 violations; a new session stopped in its third pass on two
+       more ``SE`` pins, DRT-1231)
+     - ECO before routing, as run 29
+     - 95,551
+     - +4.0
+     - 0
+     - +5.1 (mode ``shift``: +10.0)
+     - not rerouted
+     - 1,028 after the second pass, not finished
+     - not recorded
+   * - 31
+     - top, run 30's ECO with 580 scan registers moved off bare ``SE`` pin ends before the route
+       (commit 178ab52); its route session stopped in its third pass on another ``SE`` pin (DRT-1231),
+       and the next one had not finished when recorded
+     - ECO before routing, as run 29
+     - 95,551
+     - +4.0
+     - 0
+     - +5.1 (mode ``shift``: +10.0)
+     - not rerouted
+     - 1,399 after the second pass, not finished
+     - not recorded
 
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
 ``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 28), ``top_route.rst`` (runs 23 to 28),
-``top_power.rst`` (runs 27 and 28) and ``top_eco.rst`` (run 29). A
+``top_power.rst`` (runs 27 and 28) and ``top_eco.rst`` (runs 29 to 31). A
 top's overflow of 0 means that ``global_route``, which stops on overflow unless it is allowed, finished. From run 12 on, lane figures are the
 final stage's, on extracted wires with the built tree; placement figures keep
 ideal clocks. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are

@@ -183,3 +183,36 @@ none does (``eco_clear_bare_ends``, ``ECO_BARE_END_PINS``). On run 30's
 database that moves 579 registers, none without a place. The ``D`` and ``SI``
 pins of the same cell have bare ends by the same rule (130 and 86 nm) and
 stopped no route; they are not moved, and a stop on them would show here.
+
+Fourth attempt: run 31
+----------------------
+
+Run 31 ran the ECO of commit 178ab52 on run 28's routed database, 12
+threads (the log is ``5_3_eco.log`` of the ORFS logs). The steps before
+routing gave run 29's figures again; the bare-end step then moved 580
+``SDFHx1`` registers by one or more sites, none without a place, so 1,673
+cells were new or changed and 4,273 nets went to the router (1,731 in run
+30). The route session's first pass ended with 10,954 violations and its
+second with 1,399, and its third stopped at once with DRT-1231 on the ``SE``
+pin of ``u_correlator/g_lane[7].u_lane/larger[9]``. That register had not
+moved: its cell edge lies at 1.218 um of the cell, on the right-hand V1
+(1.206 to 1.224 um), where the M2 bar ends at 1.229 um and an M1 shape runs
+on to 1.250 um. The rule took a bare end only where the M2 bar is the pin's
+outermost shape, so it did not see this end; with the left-hand cases
+(cell edges at 0.216, 0.222 and 0.234 um) the stops fall anywhere within a
+via's width of either V1, and the access points are not where the rule
+assumed. The ECO session moved the register and started a new route
+session, which was in its first pass when this record was written; its
+outcome is not recorded, and no routed ECO database exists.
+
+What the four attempts show: the ECO's edits are the same each time and
+take the top, on run 28's extracted wires, to +4.0 ps setup and +5.1 ps hold
+at FF in mode ``func`` and +10.0 ps in mode ``shift``; the incremental route
+of a fresh session on the routed database is what fails, always on an
+``SDFHx1`` ``SE`` pin, in its first or third pass. The route repair of the
+detailed route stage (``route_repair.tcl``), which re-routes in the session
+of the full route, did not stop so in run 28. The next attempt
+therefore runs the ECO's edits in the detailed route stage's own session,
+after its route repair, so that its route is the in-session kind; the
+shift session's buffers are then put in that session from the list that it
+writes.

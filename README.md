@@ -15,10 +15,11 @@ top from the synthesis of run 27 through a new power grid, placement, the tree s
 `shift` aligned, global and detailed routing with its hold repair, fill and GDS. Its whole `signoff`
 run, recorded in `runs/ric_top_signoff.txt` up to its still running `drc` check, fails: it passes `rtl`, `ir`, `routing` and `lvs`, which failed in run 26, and
 misses on timing, clocks, slew and one stale crossing entry, each listed in `signoff/pending` or
-below. Its `drc` check, run alone afterwards on the same GDS, passes. Run 29, an ECO stage on run
-28's routed database (`make top-eco`, `runs/top_eco.rst`), took setup from -60.1 to +4.0 ps and
-hold in both modes above +5 ps before routing, and stopped in its detailed route; no figure in the
-table comes from it. Both levels come from the flow of commit 0990acc on the RTL of commit ab25778
+below. Its `drc` check, run alone afterwards on the same GDS, passes. Runs 29 to 31, an ECO stage on
+run 28's routed database (`make top-eco`, `runs/top_eco.rst`), took setup from -60.1 to +4.0 ps and
+hold in both modes above +5 ps before routing, and each stopped in its detailed route on the `SE`
+pin of a scan register (DRT-1231), run 31 after moving 580 such registers and routing 4,273 nets to
+the third pass; no figure in the table comes from them. Both levels come from the flow of commit 0990acc on the RTL of commit ab25778
 (the lane's unchanged since commit a8e9442); each figure names its run, and `runs/runs.rst` lists
 them all.
 
@@ -105,7 +106,13 @@ Open, each listed in `signoff/pending` with its figure:
 - Synthesis with constants carried across the lane's kept modules gave 24,520 lane cells and 247
   constant pins against 27,317 and 3,138, but needs a smaller lane outline to keep 58%, and is not
   taken.
+- The top's ECO (runs 29 to 31): its incremental route in a session of its own stops on `SDFHx1`
+  `SE` pins whose access points a routing worker's edge cuts off; the next attempt moves the ECO's
+  edits into the detailed route stage's own session, whose re-route did not stop so in run 28.
 - `make signoff` has not run end to end from a clean checkout, and release 1.0 is not made.
+  `make signoff` now runs every step even when one fails (the lane's sign-off beside the top's flow
+  with `make -j2`), and builds the hand-off at its end; `SIGNOFF_FLAGS` adds `--release` or
+  `--record` to both sign-off runs.
 
 ## Using the repository
 
@@ -123,7 +130,8 @@ and is needed for the checks below.
 - Project checks: `make checks` (scan shift, four-state simulation, targets and flat timing on
   the stage that `CHECKS_STAGE` names) and `make test-checks` (each on its bad input).
 - Mutant proofs: `make proofs`, and `make test-proofs` for their failing mutants.
-- Sign-off of both levels: `make signoff`.
+- Sign-off of both levels: `make signoff` (both sign-off runs, the project checks on the final
+  databases and the hand-off; `SIGNOFF_JOBS`, default 12, and `SIGNOFF_FLAGS`).
 - Hand-off views: `make handoff RUN=N` into `build/handoff/`, then `make check-handoff` (the
   manifest against the files) and `make handoff-takes` (the views taken into OpenROAD, OpenSTA and
   KLayout as integration would).
