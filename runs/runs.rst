@@ -413,8 +413,8 @@ on the lane's views from its placed database and are estimates.
      - not recorded
    * - 31
      - top, run 30's ECO with 580 scan registers moved off bare ``SE`` pin ends before the route
-       (commit 178ab52); its route session stopped in its third pass on another ``SE`` pin (DRT-1231),
-       and the next one had not finished when recorded
+       (commit 178ab52); its route sessions stopped in their third pass on another ``SE`` pin and then
+       on an ``SI`` pin (DRT-1231), and the third was stopped in its first pass
      - ECO before routing, as run 29
      - 95,551
      - +4.0

@@ -202,14 +202,19 @@ outermost shape, so it did not see this end; with the left-hand cases
 (cell edges at 0.216, 0.222 and 0.234 um) the stops fall anywhere within a
 via's width of either V1, and the access points are not where the rule
 assumed. The ECO session moved the register and started a new route
-session, which was in its first pass when this record was written; its
-outcome is not recorded, and no routed ECO database exists.
+session, whose first two passes ended with 10,876 and 1,397 violations and
+whose third stopped at once with DRT-1231 on the ``SI`` pin of
+``u_correlator/u_peak_search/insert_mag[2][4]``, a pin with a bare end by
+the same rule (86 nm) that the step does not move. The ECO session moved
+that register too, and its third route session was stopped in its first
+pass, since a fourth stop in the third pass was likely and the session's
+time was short. No routed ECO database exists.
 
 What the four attempts show: the ECO's edits are the same each time and
 take the top, on run 28's extracted wires, to +4.0 ps setup and +5.1 ps hold
 at FF in mode ``func`` and +10.0 ps in mode ``shift``; the incremental route
 of a fresh session on the routed database is what fails, always on an
-``SDFHx1`` ``SE`` pin, in its first or third pass. The route repair of the
+``SDFHx1`` ``SE`` or ``SI`` pin, in its first or third pass. The route repair of the
 detailed route stage (``route_repair.tcl``), which re-routes in the session
 of the full route, did not stop so in run 28. The next attempt
 therefore runs the ECO's edits in the detailed route stage's own session,

@@ -18,8 +18,8 @@ misses on timing, clocks, slew and one stale crossing entry, each listed in `sig
 below. Its `drc` check, run alone afterwards on the same GDS, passes. Runs 29 to 31, an ECO stage on
 run 28's routed database (`make top-eco`, `runs/top_eco.rst`), took setup from -60.1 to +4.0 ps and
 hold in both modes above +5 ps before routing, and each stopped in its detailed route on the `SE`
-pin of a scan register (DRT-1231), run 31 after moving 580 such registers and routing 4,273 nets to
-the third pass; no figure in the table comes from them. Both levels come from the flow of commit 0990acc on the RTL of commit ab25778
+or `SI` pin of a scan register (DRT-1231), run 31 after moving 580 such registers and routing 4,273
+nets to the third pass twice; no figure in the table comes from them. Both levels come from the flow of commit 0990acc on the RTL of commit ab25778
 (the lane's unchanged since commit a8e9442); each figure names its run, and `runs/runs.rst` lists
 them all.
 
@@ -107,7 +107,7 @@ Open, each listed in `signoff/pending` with its figure:
   constant pins against 27,317 and 3,138, but needs a smaller lane outline to keep 58%, and is not
   taken.
 - The top's ECO (runs 29 to 31): its incremental route in a session of its own stops on `SDFHx1`
-  `SE` pins whose access points a routing worker's edge cuts off; the next attempt moves the ECO's
+  `SE` and `SI` pins whose access points a routing worker's edge cuts off; the next attempt moves the ECO's
   edits into the detailed route stage's own session, whose re-route did not stop so in run 28.
 - `make signoff` has not run end to end from a clean checkout, and release 1.0 is not made.
   `make signoff` now runs every step even when one fails (the lane's sign-off beside the top's flow
