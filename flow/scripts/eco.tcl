@@ -324,8 +324,10 @@ foreach inst $held {
 # Scan registers whose SE pin has a global-routing cell edge on its bare M2
 # end move along their row first (eco_bare_ends): the ECO routes of runs 29 and
 # 30 stopped on three such pins (DRT-1231), in the router's first and third
-# passes, on nets that the ECO had and had not touched. The D and SI pins of the same
-# cell have bare ends by the same rule and stopped no route; they stay.
+# passes, on nets that the ECO had and had not touched. The D and SI pins of
+# the same cell have bare ends by the same rule and are not moved; run 31
+# then stopped on an SI pin, and on an SE pin whose cell edge lay on the
+# right-hand via, which the rule does not take as bare.
 lassign [eco_clear_bare_ends $block $::env(ECO_BARE_END_PINS)] bare_moved bare_stuck
 puts "ECO bare ends: $bare_moved cells moved, $bare_stuck without a free place"
 
