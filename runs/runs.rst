@@ -423,11 +423,23 @@ on the lane's views from its placed database and are estimates.
      - not rerouted
      - 1,399 after the second pass, not finished
      - not recorded
+   * - 32
+     - top, run 31's ECO with every signal wire taken off after the incremental global route and
+       the whole top routed from its guides in the route session, no bare-end moves; hold repair
+       in the session (2 buffers)
+     - ECO routed and extracted (``5_3_eco.odb``), not filled
+     - 95,551
+     - -83.0 register to register (``u_state_ctrl/ahb_read`` into ``read_slot[1][28]``)
+     - -929.4
+     - +5.5 (mode ``shift`` not timed after the route)
+     - 0
+     - 0 at the router's last pass
+     - 96,474 (76%)
 
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
 ``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 28), ``top_route.rst`` (runs 23 to 28),
-``top_power.rst`` (runs 27 and 28) and ``top_eco.rst`` (runs 29 to 31). A
+``top_power.rst`` (runs 27 and 28) and ``top_eco.rst`` (runs 29 to 32). A
 top's overflow of 0 means that ``global_route``, which stops on overflow unless it is allowed, finished. From run 12 on, lane figures are the
 final stage's, on extracted wires with the built tree; placement figures keep
 ideal clocks. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are

@@ -221,3 +221,37 @@ therefore runs the ECO's edits in the detailed route stage's own session,
 after its route repair, so that its route is the in-session kind; the
 shift session's buffers are then put in that session from the list that it
 writes.
+
+Fifth attempt: run 32
+---------------------
+
+The four attempts routed the ECO over the old wires, and the sign-off tool's
+notes on closing (asap7, at 20,000 cells and more) say that a route from kept
+guides, with every wire destroyed, routed such an ECO clean and left slack
+within 7 ps. Run 32 (``5_3_eco.log`` of the ORFS logs, 12 threads) therefore
+took every signal net's wire off after the incremental global route,
+keeping its guides (116,014 nets besides the 137 that the ECO's cells
+changed and the 1,731 that the shift session added), left the bare-end step
+out (``ECO_BARE_END_PINS`` empty), and routed the whole top in the route
+session, as the detailed route stage does. The steps before routing gave
+run 29's figures again (1,093 cells new or changed).
+
+The route passed without a stop: 28,338, 4,082, 2,637, 86, 3, 3 and 0
+violations after its passes, in 71 minutes (peak 31.3 GB in the router's
+session). Timed on its extracted wires, it gave setup -83.0 ps at SS, hold
++2.3 ps at FF and +12.4 ps at SS in mode ``func``. The hold repair in the
+session added two buffers and routed them in 18 minutes with no violation
+(peak 33.6 GB), giving hold +5.5 ps at FF; setup stayed at -83.0 ps
+(total -929.4 ps).
+
+The setup misses all start at ``u_state_ctrl/ahb_read`` and end on
+``read_slot`` and ``state_rdata`` bits 17 and 25 to 30 (29 endpoints under
+0, the worst ``read_slot[1][28]``, 18 levels). Before routing the ECO had
+taken this group from -29.1 ps (run 28) to +4.0 ps with twelve resized cells
+and one buffer, and the setup repair reported that it could not buffer
+``ahb_read``'s own net (RSZ-0075). On the new wires the path carries about
+150 ps of wire delay on three nets: ``ahb_read`` to ``place13573`` and
+``place13572``, on to ``_05760_``, and ``place9631`` to ``_10683_``. A route
+from guides draws every wire anew, so the paths that the ECO closed on run
+28's wires come out differently; repair on the new wires must follow in the
+router's session, whose second route takes only the changed nets.

@@ -31,5 +31,7 @@ TOP_ECO_ARGS = ECO_SHIFT_MARGIN=$(ECO_SHIFT_MARGIN) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	'ECO_BARE_END_PINS=$(ECO_BARE_END_PINS)' SHIFT_SDC_FILE=$(CURDIR)/constraints/ric_top.shift.sdc
 # Master pins whose bare M2 end must hold no global-routing cell edge before
-# the ECO's detailed route (eco_bare_ends in eco_common.tcl)
-ECO_BARE_END_PINS ?= SDFH*/SE
+# the ECO's detailed route (eco_bare_ends in eco_common.tcl). Empty since the
+# route session routes every net from its guides (run 32): the moves served
+# routes over the old wires (run 31, SDFH*/SE: 580 registers moved).
+ECO_BARE_END_PINS ?=

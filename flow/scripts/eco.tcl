@@ -376,6 +376,23 @@ puts "ECO: $touched nets without wires marked for routing"
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/5_3_eco_congestion.rpt
 global_connect
 
+# Every signal net then loses its wires and keeps its global-routing guides,
+# so that the route session routes the whole top from its guides, as the
+# detailed route stage does. Routes over the old wires stopped on pins
+# without an access point (DRT-1231) in runs 29 to 31, on nets that the ECO
+# had and had not touched; the detailed route stage of run 28, from guides
+# alone, never did. The sign-off tool's notes on closing (asap7, at 20,000
+# cells and more) report slack within 7 ps after a route from kept guides.
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "ECO: $rewired more nets lose their wires and keep their guides"
+
 # The detailed route runs in a session of its own (eco_route.tcl), which
 # saves the stage's database and times it. A router that stops mid-run keeps
 # its partial routes in its own session: run 29's retry in the same session

@@ -1,23 +1,88 @@
 # The ECO stage's detailed route, in a session of its own (eco.tcl)
 #
-# Routes the nets without wires of the globally routed ECO database, saves
-# the stage's database, and times it on its extracted wires.
+# Routes the globally routed ECO database from its guides, saves it
+# (5_3_eco_drt.odb) and times it on its extracted wires. Where setup at SS
+# is negative or hold at FF misses ECO_HOLD_MARGIN (ps), it repairs slew,
+# setup and hold, legalizes the new and resized cells with every other cell
+# held in place, and routes again in this same session, which then routes
+# only the changed nets, as the detailed route stage's hold repair does
+# (route_repair.tcl). The stage's database is 5_3_eco.odb either way.
 
 source $::env(PROJECT_SCRIPTS)/load.tcl
 source $::env(PROJECT_SCRIPTS)/report.tcl
 source $::env(PROJECT_SCRIPTS)/eco_common.tcl
 
 load_stage $::env(ECO_ROUTE_IN) 1
+set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(STAGE_DIR)/reports/5_3_eco_drc.rpt \
-  -drc_report_iter_step 5 -verbose 1
-save_stage 5_3_eco.odb
+set route_args [list -output_drc $::env(STAGE_DIR)/reports/5_3_eco_drc.rpt \
+  -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
 
-# Time the result on its extracted wires
-eco_extract 5_3_eco.odb 5_3_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(STAGE_DIR)/5_3_eco.spef
+# Time a saved database on its extracted wires at every corner
+proc eco_route_timing {odb name label} {
+  eco_extract $odb $name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(STAGE_DIR)/$name.spef
+  }
+  report_worst $label
 }
-report_worst "routed"
+
+save_stage 5_3_eco_drt.odb
+eco_route_timing 5_3_eco_drt.odb 5_3_eco_drt "routed"
+
+# A route from guides draws every wire anew, so the slack of the paths that
+# the ECO closed on run 28's wires moves: run 32's route left setup at
+# -83.0 ps at SS (u_state_ctrl/ahb_read into read_slot, its long wires)
+# against +4.0 ps before routing. Slew, setup and hold are therefore
+# repaired on the extracted wires here, in the router's own session, whose
+# second route then takes only the changed nets.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {[worst slow max] >= 0 && [worst fast min] >= $hold_margin} {
+  puts "ECO route repair: setup and hold meet their margins, nothing to repair"
+  save_stage 5_3_eco.odb
+  file copy -force $::env(STAGE_DIR)/5_3_eco_drt.spef $::env(STAGE_DIR)/5_3_eco.spef
+} else {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set count [llength [$block getInsts]]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
+  report_worst "route repair, after slew and capacitance repair"
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -repair_tns 100 -max_passes 20
+  report_worst "route repair, after setup repair"
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffer_removal
+  report_worst "route repair, after hold repair"
+  # Only new and resized cells move in the legalization
+  set held {}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    } else {
+      incr resized
+    }
+  }
+  puts "ECO route repair: [expr {[llength [$block getInsts]] - $count}] cells added, $resized resized"
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
+  check_placement -verbose
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  detailed_route {*}$route_args
+  save_stage 5_3_eco.odb
+  eco_route_timing 5_3_eco.odb 5_3_eco "route repair"
+}
 report_stage 5_3_eco
