@@ -435,11 +435,23 @@ on the lane's views from its placed database and are estimates.
      - 0
      - 0 at the router's last pass
      - 96,474 (76%)
+   * - 33
+     - top, run 32 with slew, setup and hold repair in the route session before a second route
+       there; the second route reached 0 violations and crashed in its connectivity check on
+       eleven nets of moved cells (commit 08d0ff6)
+     - ECO route repair, estimated wires on changed nets; no database saved
+     - 95,551
+     - -28.2 (estimate before the second route)
+     - not recorded
+     - +5.5
+     - 0
+     - 0 at the router's last pass, 11 nets open
+     - not recorded
 
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
 ``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 28), ``top_route.rst`` (runs 23 to 28),
-``top_power.rst`` (runs 27 and 28) and ``top_eco.rst`` (runs 29 to 32). A
+``top_power.rst`` (runs 27 and 28) and ``top_eco.rst`` (runs 29 to 33). A
 top's overflow of 0 means that ``global_route``, which stops on overflow unless it is allowed, finished. From run 12 on, lane figures are the
 final stage's, on extracted wires with the built tree; placement figures keep
 ideal clocks. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are

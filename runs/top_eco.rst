@@ -255,3 +255,32 @@ and one buffer, and the setup repair reported that it could not buffer
 from guides draws every wire anew, so the paths that the ECO closed on run
 28's wires come out differently; repair on the new wires must follow in the
 router's session, whose second route takes only the changed nets.
+
+Sixth attempt: run 33
+---------------------
+
+Run 33 repeated run 32 with slew, setup and hold repair on the extracted
+wires in the route session, before its second route (commit 08d0ff6, 12
+threads; the log is ``5_3_eco.log`` of the ORFS logs). The route from guides
+gave run 32's figures again (-83.0 ps setup at SS, +2.3 ps hold at FF). The
+setup repair then took setup to -28.2 ps at SS on its estimates (3 buffers,
+40 cells resized, of which 11 by threshold voltage; it could not rebuffer
+the nets of ``ahb_read``, ``_05760_``, ``_06336_``, ``place11023``,
+``place13572`` and ``place9595``, RSZ-0075), hold repair added two buffers,
+and legalization placed the 8 new cells and the 23 whose master had changed,
+with every other cell locked. The second route went from 165 violations
+after its first pass to 0 in its fourth, and then its connectivity check
+found eleven nets with a pin that the route did not reach (``frame_strobe``,
+``u_state_ctrl/net9560`` and nine more, most in ``u_state_ctrl``) and the
+session crashed (segmentation violation); no database was saved. Whether
+each of these nets touches a changed cell was not checked; no global route
+had run after the repair, so any net whose cell changed kept the guides of
+its old pins, which is the likeliest cause.
+
+The route session now frames its setup repair with an incremental global
+route (``global_route -start_incremental`` before the repair,
+``-end_incremental`` after legalization), so that the nets of moved cells get
+new guides. That version has not run: the setup repair stays off
+(``ECO_ROUTE_SETUP_REPAIR = 0`` in ``flow/ric_top/eco.mk``), and the stage with
+it off gives run 32's database, which the final stage, the GDS and the
+sign-off run below take.

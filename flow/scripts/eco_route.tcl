@@ -1,12 +1,12 @@
 # The ECO stage's detailed route, in a session of its own (eco.tcl)
 #
 # Routes the globally routed ECO database from its guides, saves it
-# (5_3_eco_drt.odb) and times it on its extracted wires. Where setup at SS
-# is negative or hold at FF misses ECO_HOLD_MARGIN (ps), it repairs slew,
-# setup and hold, legalizes the new and resized cells with every other cell
-# held in place, and routes again in this same session, which then routes
-# only the changed nets, as the detailed route stage's hold repair does
-# (route_repair.tcl). The stage's database is 5_3_eco.odb either way.
+# (5_3_eco_drt.odb) and times it on its extracted wires. Where hold at FF
+# misses ECO_HOLD_MARGIN (ps), or, with ECO_ROUTE_SETUP_REPAIR=1, setup at SS
+# is negative, it repairs them, legalizes the new and resized cells with every
+# other cell held in place, and routes again in this same session, which then
+# routes only the changed nets, as the detailed route stage's hold repair
+# does (route_repair.tcl). The stage's database is 5_3_eco.odb either way.
 
 source $::env(PROJECT_SCRIPTS)/load.tcl
 source $::env(PROJECT_SCRIPTS)/report.tcl
@@ -35,13 +35,20 @@ eco_route_timing 5_3_eco_drt.odb 5_3_eco_drt "routed"
 # A route from guides draws every wire anew, so the slack of the paths that
 # the ECO closed on run 28's wires moves: run 32's route left setup at
 # -83.0 ps at SS (u_state_ctrl/ahb_read into read_slot, its long wires)
-# against +4.0 ps before routing. Slew, setup and hold are therefore
-# repaired on the extracted wires here, in the router's own session, whose
-# second route then takes only the changed nets.
+# against +4.0 ps before routing. Where the setup repair is on
+# (ECO_ROUTE_SETUP_REPAIR=1), slew, setup and hold are repaired on the
+# extracted wires in the router's own session, whose second route then takes
+# only the changed nets. Run 33 did so, without the incremental global route
+# that now frames the repair: the repair reached -28.2 ps before routing
+# (8 cells added, 23 resized), and the second route reached 0 violations and
+# then crashed in its connectivity check, on nets of cells that the
+# legalization had moved, whose guides were the old ones. Otherwise only
+# hold is repaired, as the detailed route stage does (run 32).
+set setup_repair [expr {[info exists ::env(ECO_ROUTE_SETUP_REPAIR)] && $::env(ECO_ROUTE_SETUP_REPAIR)}]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {[worst slow max] >= 0 && [worst fast min] >= $hold_margin} {
-  puts "ECO route repair: setup and hold meet their margins, nothing to repair"
+if {(!$setup_repair || [worst slow max] >= 0) && [worst fast min] >= $hold_margin} {
+  puts "ECO route repair: nothing to repair"
   save_stage 5_3_eco.odb
   file copy -force $::env(STAGE_DIR)/5_3_eco_drt.spef $::env(STAGE_DIR)/5_3_eco.spef
 } else {
@@ -52,13 +59,19 @@ if {[worst slow max] >= 0 && [worst fast min] >= $hold_margin} {
     }
   }
   set count [llength [$block getInsts]]
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
-  report_worst "route repair, after slew and capacitance repair"
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -repair_tns 100 -max_passes 20
-  report_worst "route repair, after setup repair"
-  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
-    -skip_size_down -skip_buffer_removal
+  if {$setup_repair} {
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
+    report_worst "route repair, after slew and capacitance repair"
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal -repair_tns 100 -max_passes 20
+    report_worst "route repair, after setup repair"
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_size_down -skip_buffer_removal
+  } else {
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_size_down -match_cell_footprint
+  }
   report_worst "route repair, after hold repair"
   # Only new and resized cells move in the legalization
   set held {}
@@ -79,6 +92,11 @@ if {[worst slow max] >= 0 && [worst fast min] >= $hold_margin} {
   check_placement -verbose
   foreach inst $held {
     $inst setPlacementStatus PLACED
+  }
+  if {$setup_repair} {
+    # New guides for the nets of new, resized and moved cells
+    global_route -end_incremental -congestion_report_file \
+      $::env(STAGE_DIR)/reports/5_3_eco_route_repair_congestion.rpt
   }
   global_connect
   detailed_route {*}$route_args
