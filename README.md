@@ -7,21 +7,23 @@ a Kalman update. The top (`ric_top`) detects the aggressor's reference sequence 
 regenerates the aggressor waveform at each path's delay, and runs one covariance and gain engine for
 all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is ASAP7 at 983.04 MHz.
 
-![Top after routing and fill, placement density (run 28)](runs/ric_top_final.png)
+![Top after the ECO, routing and fill, placement density (run 32)](runs/ric_top_final.png)
 
 **Status: the lane is signed off, the top is routed to a GDS and not signed off.** Lane run 26 gives
 `SIGNOFF PASS` in a whole `signoff` run (28 checks, `runs/ric_lane_signoff.txt`). Run 28 took the
 top from the synthesis of run 27 through a new power grid, placement, the tree stage with mode
-`shift` aligned, global and detailed routing with its hold repair, fill and GDS. Its whole `signoff`
-run, recorded in `runs/ric_top_signoff.txt` up to its still running `drc` check, fails: it passes `rtl`, `ir`, `routing` and `lvs`, which failed in run 26, and
-misses on timing, clocks, slew and one stale crossing entry, each listed in `signoff/pending` or
-below. Its `drc` check, run alone afterwards on the same GDS, passes. Runs 29 to 31, an ECO stage on
-run 28's routed database (`make top-eco`, `runs/top_eco.rst`), took setup from -60.1 to +4.0 ps and
-hold in both modes above +5 ps before routing, and each stopped in its detailed route on the `SE`
-or `SI` pin of a scan register (DRT-1231), run 31 after moving 580 such registers and routing 4,273
-nets to the third pass twice; no figure in the table comes from them. Both levels come from the flow of commit 0990acc on the RTL of commit ab25778
-(the lane's unchanged since commit a8e9442); each figure names its run, and `runs/runs.rst` lists
-them all.
+`shift` aligned, global and detailed routing with its hold repair, fill and GDS. Run 32, the ECO
+stage on run 28's routed database (`make top-eco`, `runs/top_eco.rst`), repaired hold in mode
+`shift`, moved three registers' clocks, repaired slew, setup and hold, and then routed the whole top
+again from its global-routing guides (runs 29 to 31 had routed only the changed nets and stopped on
+DRT-1231). Its whole `signoff` run (`runs/ric_top_signoff.txt`, commit 0cef293's flow with the
+stage's setup repair in the route session off) meets every item of the `clocks` and `crossings`
+checks that run 28 missed (both checks still fail in that run, only because their pending rows
+then stood with nothing under them; the rows are now removed), and fails on `slack` (setup -83.0 ps at SS from `u_state_ctrl/ahb_read`, which the new
+wires moved from +4.0 ps; hold in mode `shift` -15.0 ps at SS) and `electrical` (3 pins up to 0.341
+ns against 0.32 ns), each listed in `signoff/pending`. Its `drc` check had not finished when this was written. Both levels come from the flow
+of commit 0990acc on the RTL of commit ab25778 (the lane's unchanged since commit a8e9442), the top's
+last two stages from commit 0cef293; each figure names its run, and `runs/runs.rst` lists them all.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,19 +34,19 @@ them all.
 | covariance recursion | within 64 core cycles | within the engine's 64-cycle block at three paths | engine schedule |
 | lane setup slack, SS, routed and extracted | at least 0 | +52.3 ps | lane run 26, sign-off |
 | lane hold slack, FF | at least 0 | +5.9 ps (worst of modes `func` and `shift`) | lane run 26, sign-off |
-| top setup slack, SS, routed and extracted | at least 0 | -60.1 ps at SS, inside `u_state_ctrl` (run 26: -114.4 ps on `scan_in[35]`, -63.6 ps register to register) | run 28, sign-off |
-| top hold slack, FF | at least 0 | -4.3 ps (mode `func`, one SRAM address pin); -180 ps at SS in mode `shift` from `scan_in[3]` into `u_lane0` (run 26: -553 ps across the bridge) | run 28, sign-off |
+| top setup slack, SS, routed and extracted | at least 0 | -83.0 ps at SS, `u_state_ctrl/ahb_read` into `read_slot` (run 28: -60.1 ps from `write_empty`) | run 32, sign-off |
+| top hold slack, FF | at least 0 | mode `func` passes at every corner; mode `shift` -4.9 ps at FF and -15.0 ps at SS from the bridge's `response_rdata` into `u_ahb_slave`'s `hrdata` (run 28: -4.3 ps in `func`, -180 ps at SS in `shift`) | run 32, sign-off |
 | lane clock insertion and skew | at most 595 ps, 100 ps | 364.6 / 209.7 ps, 79.6 / 41.7 ps (SS / FF) | `make targets-lane`, lane run 26 |
-| top clock insertion | at most 595 ps | 814.5 / 535.4 ps (SS / FF), routed | `make targets-top`, run 28 |
-| top clock skew | at most 100 ps | 360.6 / 250.1 ps (SS / FF), routed, with the lanes' own 79.6 ps | `make targets-top`, run 28 |
-| lane `clk_rif` pin against its `clk_core` pin | within 40 ps | up to 62.5 ps at SS and 62.3 ps at FF (lanes 0 to 2 miss) | `make targets-top`, run 28 |
-| hold buffers | under 8% (lane), 10% (top) | 5.20% (lane), 6.04% (top) | `make targets-lane`, lane run 26; `make targets-top`, run 28 |
-| top utilization without the lanes | 52% | 48.6% | `make targets-top`, run 28 |
-| channel width | at most 12 um | 71.28 um between two correlator macros (45 gaps over 12 um) | `make targets-top`, run 28 |
-| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 26, run 28 |
+| top clock insertion | at most 595 ps | 797.5 / 520.1 ps (SS / FF), routed | `make targets-top`, run 32 |
+| top clock skew | at most 100 ps | 344.4 / 235.3 ps (SS / FF), routed, with the lanes' own 79.6 ps | `make targets-top`, run 32 |
+| lane `clk_rif` pin against its `clk_core` pin | within 40 ps | up to 65.9 ps at SS and 65.4 ps at FF (lanes 0 to 2 miss) | `make targets-top`, run 32 |
+| hold buffers | under 8% (lane), 10% (top) | 5.20% (lane), 6.28% (top) | `make targets-lane`, lane run 26; `make targets-top`, run 32 |
+| top utilization without the lanes | 52% | 48.8% | `make targets-top`, run 32 |
+| channel width | at most 12 um | 71.28 um between two correlator macros (45 gaps over 12 um) | `make targets-top`, run 32 |
+| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 26, run 32 |
 | lane utilization | 58% | 58.3% | `make targets-lane`, lane run 26 |
-| static IR drop | 1% lane, 2% top | 0.28% (lane); 1.43% VDD, 1.75% VSS (top) | lane run 26, sign-off; run 28, sign-off |
-| power | | 6.89 mW a lane; the top's `power` check passes in run 28, and its figure was not recorded before the run's `drc` check ended | lane run 26, sign-off; run 28, sign-off |
+| static IR drop | 1% lane, 2% top | 0.28% (lane); 1.43% VDD, 1.75% VSS (top) | lane run 26, sign-off; run 32, sign-off |
+| power | | 6.89 mW a lane; the top's `power` check passes in run 32 (its summary line gives no total) | lane run 26, sign-off; run 32, sign-off |
 | cells, one lane | about 22,000 | 27,317 at synthesis | lane run 26 |
 | cells, top without lanes | about 96,000 | 95,551 at synthesis | run 27 |
 
@@ -85,30 +87,28 @@ the register pairing of sign-off's `rtl` check (synthesis kept no partner for 79
 lane's tolerance between its `clk_rif` and `clk_core` pins.
 
 Open, each listed in `signoff/pending` with its figure:
-- The top's whole `signoff` run of run 28 passes `rtl`, `ir`, `routing`, `lvs` and 20 more checks,
-  and fails on:
-  - `slack`: setup -60.1 ps at SS inside `u_state_ctrl` (14 to 15 levels from `write_empty`), hold
-    -4.3 ps at FF on one SRAM address pin, and in mode `shift` hold -180 ps at SS from the scan ports
-    into the lanes' `clk_rif` chains;
-  - `electrical`: data slew up to 0.418 ns on 82 pins after the route;
-  - `clocks`: one port register 58.6 ps from the mean against 50.9 ps, and one clock pin
-    (`lane_rst_n[5]`) at 138.9 ps at TT;
-  - `crossings`: an entry for chain 35's old scan output that now matches nothing, removed from the
-    configuration after the run.
-- The top's clock tree: insertion 814.5 ps and skew 360.6 ps at SS. The late registers sit behind a
-  few large clock gates; three structures that kept the tree as built did not help
+- The top's whole `signoff` run of run 32 fails on two checks besides the stale pending rows of
+  `clocks` and `crossings`:
+  - `slack`: setup -83.0 ps at SS on 33 endpoints from `u_state_ctrl/ahb_read` into `read_slot`
+    and `state_rdata` (16 to 18 levels and about 150 ps of wire on three nets; the ECO had taken
+    them to +4.0 ps on run 28's wires, and the route from guides drew new ones), and in mode
+    `shift` hold -15.0 ps at SS, -11.9 ps at TT and -4.9 ps at FF from the bridge's
+    `response_rdata` into `u_ahb_slave`'s `hrdata`;
+  - `electrical`: data slew up to 0.341 ns on 3 pins (run 28: 82 pins up to 0.418 ns).
+- The top's clock tree: insertion 797.5 ps and skew 344.4 ps at SS (run 32). The late registers sit
+  behind a few large clock gates; three structures that kept the tree as built did not help
   (`runs/top_clock.rst`), and the specification now gives the budget and the trunk that it needs.
 - Each lane's `clk_rif` pin is held within 40 ps of its `clk_core` pin on estimated wires, but
-  lanes 0 to 2 miss by up to 22.5 ps on routed wires, and flat timing misses hold by 17.5 ps at FF
-  in mode `func` and 206.9 ps in mode `shift`.
-- The top's utilization without the lanes is 48.6% against 52%, and 45 gaps between macros are wider
+  lanes 0 to 2 miss by up to 25.9 ps on routed wires (run 32), and flat timing misses hold by
+  20.8 ps at FF in mode `func` and 157.6 ps at SS in mode `shift`.
+- The top's utilization without the lanes is 48.8% against 52%, and 45 gaps between macros are wider
   than 12 um without 40% of cells in them (the rule is now the specification's).
 - Synthesis with constants carried across the lane's kept modules gave 24,520 lane cells and 247
   constant pins against 27,317 and 3,138, but needs a smaller lane outline to keep 58%, and is not
   taken.
-- The top's ECO (runs 29 to 31): its incremental route in a session of its own stops on `SDFHx1`
-  `SE` and `SI` pins whose access points a routing worker's edge cuts off; the next attempt moves the ECO's
-  edits into the detailed route stage's own session, whose re-route did not stop so in run 28.
+- The top's ECO: its setup repair after the route from guides, in the route session (run 33),
+  reached -28.2 ps on estimates and crashed in its second route; it now has an incremental global
+  route around it, has not run so, and is off (`ECO_ROUTE_SETUP_REPAIR`).
 - `make signoff` has not run end to end from a clean checkout, and release 1.0 is not made.
   `make signoff` now runs every step even when one fails (the lane's sign-off beside the top's flow
   with `make -j2`), and builds the hand-off at its end; `SIGNOFF_FLAGS` adds `--release` or
