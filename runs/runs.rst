@@ -435,6 +435,17 @@ on the lane's views from its placed database and are estimates.
      - 0
      - 0 at the router's last pass
      - 96,474 (76%)
+   * - 32
+     - top, final stage (fill), GDS and whole sign-off run on run 32's ECO database, with
+       ``make targets-top``, flat timing and ``make handoff RUN=32``
+     - final (routed, filled, extracted), sign-off
+     - 95,551
+     - -83.0 (sign-off, SS); +271.3 at FF
+     - -929.4
+     - +5.5 at FF, +12.4 at SS (mode ``shift``: -4.9 at FF, -15.0 at SS)
+     - 0
+     - sign-off's ``drc`` passes
+     - 96,474 (76%)
    * - 33
      - top, run 32 with slew, setup and hold repair in the route session before a second route
        there; the second route reached 0 violations and crashed in its connectivity check on

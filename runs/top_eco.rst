@@ -284,3 +284,39 @@ new guides. That version has not run: the setup repair stays off
 (``ECO_ROUTE_SETUP_REPAIR = 0`` in ``flow/ric_top/eco.mk``), and the stage with
 it off gives run 32's database, which the final stage, the GDS and the
 sign-off run below take.
+
+Sign-off of run 32
+------------------
+
+The final stage (fill), the GDS and a whole ``signoff`` run took run 32's
+database (``runs/ric_top_signoff.txt``). Against run 28 the run shows:
+
+- ``slack``: setup -83.0 ps at SS (run 28 -60.1 ps), 33 endpoints from
+  ``ahb_read``; hold in mode ``func`` passes at every corner (+5.5 ps at FF,
+  +12.4 ps at SS; run 28 -4.3 ps); hold in mode ``shift`` -15.0 ps at SS,
+  -11.9 ps at TT and -4.9 ps at FF on 16, 18 and 12 endpoints from
+  ``u_ahb_bridge/response_rdata`` into ``u_ahb_slave/hrdata`` (run 28 -180 ps
+  from the scan ports). The shift session had closed these paths at +10 ps
+  on run 28's wires.
+- ``electrical``: 3 pins over the slew limit, up to 0.341 ns (run 28 82
+  pins, 0.418 ns).
+- ``clocks`` and ``crossings``: every item passes; each check failed only
+  because its pending row then stood with nothing under it (both rows are
+  removed). ``lane_rst_n[5]``'s clock slew and the strobe register's port
+  skew are mended.
+- ``drc`` (2,186 s), ``lvs``, ``routing``, ``rtl``, ``ir`` (1.43% / 1.75%)
+  and ``power`` (154.25 mW) pass.
+- ``levels`` fails: the lane's GDS had been written again by ``make
+  top-gds`` before the run, and no lane run had judged that file.
+
+``make targets-top`` on the final database: insertion 797.5 / 520.1 ps (SS /
+FF, the FF figure now within 595 ps), skew 344.4 / 235.3 ps, hold buffers
+6.28%, utilization 48.8%, the same channel and offset misses as run 28, and
+the ``clk_rif`` pins of lanes 0 to 2 up to 65.9 ps early. Flat timing: func
+setup -83.0 ps, func hold -20.8 ps at FF (65 endpoints), shift hold -157.6 ps
+at SS and -79.1 ps at FF.
+
+The lane's whole sign-off, run again on that GDS (lane run 26's database),
+gave ``SIGNOFF PASS`` with the same figures (``runs/ric_lane_signoff.txt``),
+and the top's ``levels`` check, run alone afterwards (``signoff run --only
+levels``), passed.

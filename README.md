@@ -21,7 +21,7 @@ stage's setup repair in the route session off) meets every item of the `clocks` 
 checks that run 28 missed (both checks still fail in that run, only because their pending rows
 then stood with nothing under them; the rows are now removed), and fails on `slack` (setup -83.0 ps at SS from `u_state_ctrl/ahb_read`, which the new
 wires moved from +4.0 ps; hold in mode `shift` -15.0 ps at SS) and `electrical` (3 pins up to 0.341
-ns against 0.32 ns), each listed in `signoff/pending`. Its `drc` check had not finished when this was written. Both levels come from the flow
+ns against 0.32 ns), each listed in `signoff/pending`. Its `drc`, `lvs`, `routing`, `rtl` and `ir` checks pass; its `levels` check fails, because `make top-gds` had written the lane's GDS again before it (the lane's database unchanged, a new file), so that no lane run had judged that file; the lane's sign-off was then run again on it (`SIGNOFF PASS` again with the same figures, `runs/ric_lane_signoff.txt`), and the top's `levels` check, run alone afterwards, passes. Both levels come from the flow
 of commit 0990acc on the RTL of commit ab25778 (the lane's unchanged since commit a8e9442), the top's
 last two stages from commit 0cef293; each figure names its run, and `runs/runs.rst` lists them all.
 
@@ -46,7 +46,7 @@ last two stages from commit 0cef293; each figure names its run, and `runs/runs.r
 | SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 26, run 32 |
 | lane utilization | 58% | 58.3% | `make targets-lane`, lane run 26 |
 | static IR drop | 1% lane, 2% top | 0.28% (lane); 1.43% VDD, 1.75% VSS (top) | lane run 26, sign-off; run 32, sign-off |
-| power | | 6.89 mW a lane; the top's `power` check passes in run 32 (its summary line gives no total) | lane run 26, sign-off; run 32, sign-off |
+| power | | 6.89 mW a lane; 154.25 mW the whole top with its lanes and SRAMs' stated powers (`power` passes) | lane run 26, sign-off; run 32, sign-off |
 | cells, one lane | about 22,000 | 27,317 at synthesis | lane run 26 |
 | cells, top without lanes | about 96,000 | 95,551 at synthesis | run 27 |
 
@@ -88,7 +88,7 @@ lane's tolerance between its `clk_rif` and `clk_core` pins.
 
 Open, each listed in `signoff/pending` with its figure:
 - The top's whole `signoff` run of run 32 fails on two checks besides the stale pending rows of
-  `clocks` and `crossings`:
+  `clocks` and `crossings` and the `levels` check (a lane GDS written again before the run):
   - `slack`: setup -83.0 ps at SS on 33 endpoints from `u_state_ctrl/ahb_read` into `read_slot`
     and `state_rdata` (16 to 18 levels and about 150 ps of wire on three nets; the ECO had taken
     them to +4.0 ps on run 28's wires, and the route from guides drew new ones), and in mode
