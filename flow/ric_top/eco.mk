@@ -6,13 +6,21 @@
 # Mode shift: hold repair margin (ps), at both corners
 ECO_SHIFT_MARGIN = 10
 # Clock pins (patterns) that get ECO_SHIFT_PIN_HOLD_UNCERTAINTY (ps) of hold
-# uncertainty in the shift session, in place of the SDC's 8 ps: run 32's
-# route from guides took the AHB bridge's response paths into these
-# registers from +10.1 to -15.0 ps at SS and from +10.0 to -4.9 ps at FF, so
-# they keep 20 ps more. A 30 ps margin on every register found 6,708
-# endpoints to repair against 242 (run 34, stopped).
-ECO_SHIFT_PINS = u_ahb_slave/hrdata*/CLK
-ECO_SHIFT_PIN_HOLD_UNCERTAINTY = 28
+# uncertainty in the shift session, in place of the SDC's 8 ps. Run 32's
+# route from guides took the AHB bridge's response paths into
+# u_ahb_slave/hrdata from +10.1 to -15.0 ps at SS and from +10.0 to -4.9 ps
+# at FF, so run 35 gave those 32 pins 28 ps. Run 35's sign-off still found
+# hold in mode shift at -32.4 ps at FF (235 endpoints) and -28.0 ps at SS
+# (37), all into the same two groups of pins: the lanes' clk_rif pins, from
+# the antenna input ports, and every u_ahb_slave register, from the bridge
+# and the AHB ports. The ports count from the register at the mean arrival,
+# which the sign-off picks on the final wires, and the lanes take scan_clk
+# through the clk_rif matching chains, so these paths move by up to 42 ps
+# between the shift session and the sign-off. A 30 ps margin on every
+# register instead found 6,708 endpoints to repair against 242 (run 34,
+# stopped).
+ECO_SHIFT_PINS = u_ahb_slave/*/CLK u_lane*/clk_rif
+ECO_SHIFT_PIN_HOLD_UNCERTAINTY = 50
 
 # Scheduled skew: a register on a failing setup path moves to a tree net
 # within this reach (um) whose arrival mends the path by this margin (ps)
@@ -39,16 +47,19 @@ ECO_HOLD_MARGIN = 5
 ECO_LATE_SETUP_MARGIN = 10
 
 # Setup repair in the route session after the route from guides
-# (eco_route.tcl): off, since run 33's second route crashed; run 32's
-# database comes from the stage with it off
-ECO_ROUTE_SETUP_REPAIR = 0
+# (eco_route.tcl). Run 33's second route crashed; run 36's, framed by the
+# incremental global route, finished clean, but its repair saw the changed
+# nets without wires. From run 37 they take the placement estimate, and the
+# repair keeps ECO_ROUTE_SETUP_MARGIN (ps) for the routes of those nets.
+ECO_ROUTE_SETUP_REPAIR = 1
+ECO_ROUTE_SETUP_MARGIN = 15
 
 # Share of nets (percent), those with the least slack, that the ECO's full
 # global route lays on the layers of least resistance; 0 keeps the
 # incremental route's guides (run 32)
 ECO_GRT_CRITICAL_NETS = 10
 
-TOP_ECO_ARGS = ECO_SHIFT_MARGIN=$(ECO_SHIFT_MARGIN) 'ECO_SHIFT_PINS=$(ECO_SHIFT_PINS)' ECO_SHIFT_PIN_HOLD_UNCERTAINTY=$(ECO_SHIFT_PIN_HOLD_UNCERTAINTY) ECO_GRT_CRITICAL_NETS=$(ECO_GRT_CRITICAL_NETS) ECO_ROUTE_SETUP_REPAIR=$(ECO_ROUTE_SETUP_REPAIR) \
+TOP_ECO_ARGS = ECO_SHIFT_MARGIN=$(ECO_SHIFT_MARGIN) 'ECO_SHIFT_PINS=$(ECO_SHIFT_PINS)' ECO_SHIFT_PIN_HOLD_UNCERTAINTY=$(ECO_SHIFT_PIN_HOLD_UNCERTAINTY) ECO_GRT_CRITICAL_NETS=$(ECO_GRT_CRITICAL_NETS) ECO_ROUTE_SETUP_REPAIR=$(ECO_ROUTE_SETUP_REPAIR) ECO_ROUTE_SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN) \
 	ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) ECO_SKEW_REACH=$(ECO_SKEW_REACH) ECO_SKEW_HOLD_FLOOR=$(ECO_SKEW_HOLD_FLOOR) \
 	'ECO_PORT_REGISTERS=$(ECO_PORT_REGISTERS)' ECO_PORT_CLOCK=$(ECO_PORT_CLOCK) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \

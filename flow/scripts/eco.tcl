@@ -48,9 +48,7 @@ exec env ECO_SHIFT_IN=$::env(STAGE_DIR)/$input_odb \
 
 # The functional mode on the extracted wires
 load_stage 5_3_eco_shift.odb 1
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(STAGE_DIR)/5_3_eco_in.spef
-}
+eco_read_spef $::env(STAGE_DIR)/5_3_eco_in.spef
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -292,7 +290,12 @@ if {[info exists ::env(ECO_PORT_REGISTERS)]} {
   }
 }
 
-# 5. Repairs, with every placed cell held
+# 5. Repairs, with every placed cell held. The moves above change nets
+# outside the resizer, which leaves its estimate with nets to update that it
+# refuses to repair on (EST-0104, run 37's first attempt), so the estimate
+# and the extracted wires are read again first.
+eco_read_spef $::env(STAGE_DIR)/5_3_eco_in.spef
+report_worst "before the repairs"
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -23,9 +23,7 @@ detailed_route {*}$route_args
 # Time a saved database on its extracted wires at every corner
 proc eco_route_timing {odb name label} {
   eco_extract $odb $name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(STAGE_DIR)/$name.spef
-  }
+  eco_read_spef $::env(STAGE_DIR)/$name.spef
   report_worst $label
 }
 
@@ -42,10 +40,16 @@ eco_route_timing 5_3_eco_drt.odb 5_3_eco_drt "routed"
 # that now frames the repair: the repair reached -28.2 ps before routing
 # (8 cells added, 23 resized), and the second route reached 0 violations and
 # then crashed in its connectivity check, on nets of cells that the
-# legalization had moved, whose guides were the old ones. Otherwise only
-# hold is repaired, as the detailed route stage does (run 32).
+# legalization had moved, whose guides were the old ones. Run 36 framed it
+# with the incremental global route: the second route finished with 0
+# violations, but setup stayed at -41.0 ps, since the repair had seen the
+# changed nets without wires (eco_read_spef) and reported +20.7 ps. The
+# changed nets now take the placement estimate, and the repair keeps
+# ECO_ROUTE_SETUP_MARGIN (ps) for the difference between that estimate and
+# their routes. Otherwise only hold is repaired, as the detailed route stage
+# does (run 32).
 set setup_repair [expr {[info exists ::env(ECO_ROUTE_SETUP_REPAIR)] && $::env(ECO_ROUTE_SETUP_REPAIR)}]
-set setup_margin $::env(ECO_SETUP_MARGIN)
+set setup_margin $::env(ECO_ROUTE_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 if {(!$setup_repair || [worst slow max] >= 0) && [worst fast min] >= $hold_margin} {
   puts "ECO route repair: nothing to repair"

@@ -10,9 +10,11 @@
 # (incremental) and in detail, and saves 5_4_eco.odb with its SPEF. The
 # other nets keep their routed wires.
 #
-# A resized cell keeps its nets' extracted wires in the timer, so sizing is
-# judged on real wires; a new buffer's nets have none until routed, hence
-# the setup margin (ECO_LATE_SETUP_MARGIN, ps). Settings: ECO_SLEW_MARGIN
+# The nets that the repair leaves alone keep their extracted wires in the
+# timer, and the changed ones take the placement estimate (eco_read_spef),
+# hence the setup margin (ECO_LATE_SETUP_MARGIN, ps). Before run 37 the
+# changed nets had no wires in the repair: the +20.7 ps that it reported on
+# run 35 was not real. Settings: ECO_SLEW_MARGIN
 # (percent), ECO_LATE_SETUP_MARGIN and ECO_HOLD_MARGIN (ps).
 
 source $::env(PROJECT_SCRIPTS)/load.tcl
@@ -20,9 +22,7 @@ source $::env(PROJECT_SCRIPTS)/report.tcl
 source $::env(PROJECT_SCRIPTS)/eco_common.tcl
 
 load_stage 5_3_eco.odb 1
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(STAGE_DIR)/5_3_eco.spef
-}
+eco_read_spef $::env(STAGE_DIR)/5_3_eco.spef
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -23,6 +23,7 @@
 # lose their wires, so that the ECO stage routes them again.
 
 source $::env(PROJECT_SCRIPTS)/load.tcl
+source $::env(PROJECT_SCRIPTS)/eco_common.tcl
 source $::env(PLATFORM_TCL)
 read_libraries
 read_db $::env(ECO_SHIFT_IN)
@@ -31,9 +32,7 @@ read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set_layers
 set_dont_use $::env(DONT_USE_CELLS)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SHIFT_SPEF)
-}
+eco_read_spef $::env(ECO_SHIFT_SPEF)
 
 set block [ord::get_db_block]
 set margin $::env(ECO_SHIFT_MARGIN)
