@@ -517,11 +517,38 @@ on the lane's views from its placed database and are estimates.
      - 0
      - 0 at the second route's last pass
      - not recorded
+   * - 37
+     - top, ECO of commit d148a61 on run 28's routed database: each repair judges its changed nets on
+       the placement estimate with the extracted wires read over it (no longer without wires), 50 ps
+       of shift hold uncertainty on the lanes' ``clk_rif`` and every ``u_ahb_slave`` clock pin, full
+       global route with critical nets, route from guides (eight passes), then slew, setup and hold
+       repair on its extracted wires (79 cells added, 11 resized) and a second route (four passes)
+       in the route session; 2 h 12 min, 35.6 GB at most
+     - ECO routed twice and extracted (``5_3_eco.odb``), not filled
+     - 95,551
+     - +14.5 (first route -12.0)
+     - 0
+     - +5.3 at FF, +6.3 at SS
+     - 0
+     - 0 at the second route's last pass
+     - 96,583 (77%)
+   * - 37
+     - top, final stage (fill), GDS and whole sign-off run on run 37's ECO database (flow of commit
+       d148a61, 42 minutes at 11 cores, 17.7 GB at most), with ``make targets-top``, flat timing and
+       ``make handoff RUN=37``
+     - final (routed, filled, extracted), sign-off: ``SIGNOFF PASS``
+     - 95,551
+     - +14.5 (sign-off, SS)
+     - 0
+     - +5.1 at FF (mode ``shift`` +5.9 at FF)
+     - 0
+     - sign-off's ``drc`` passes
+     - 96,583 (77%)
 
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
 ``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 28), ``top_route.rst`` (runs 23 to 28),
-``top_power.rst`` (runs 27 and 28) and ``top_eco.rst`` (runs 29 to 36). A
+``top_power.rst`` (runs 27 and 28) and ``top_eco.rst`` (runs 29 to 37). A
 top's overflow of 0 means that ``global_route``, which stops on overflow unless it is allowed, finished. From run 12 on, lane figures are the
 final stage's, on extracted wires with the built tree; placement figures keep
 ideal clocks. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are
@@ -533,7 +560,9 @@ Full runs
 
 A full run takes both levels from RTL or the frozen netlist to GDS and ends
 with a whole ``signoff`` run of each level. The requirements want the
-hand-off by the tenth.
+hand-off by the tenth. Runs 32, 35 and 37 redo the top's ECO and final stages on full
+run 2's routed database, each with a whole top sign-off run; they are not
+full runs. Run 37's is the first top ``SIGNOFF PASS``.
 
 .. list-table::
    :header-rows: 1

@@ -510,3 +510,99 @@ this session; the incremental global route that gives the changed nets
 their guides is the one that laid run 32's nets on M3, so the layers of the
 repaired nets are the first thing to read. The database is not in the
 chain to the final stage, and no sign-off ran on it.
+
+Repairs on estimates that see the changed nets: run 37
+-------------------------------------------------------
+
+Cause of run 36's result, read in its log: every repair in the logs of run
+35's ECO, of run 36 and of the late ECO printed ``EST-0027 no estimated
+parasitics. Using wire load models`` before it started. The resizer takes
+the parasitics of the nets that it changes from its own estimate, and
+``read_spef`` sets none, so those repairs judged their new and changed nets
+with no wire at all (the logs of earlier ECO runs were not kept, but no
+earlier version of ``eco.tcl`` set an estimate before its repairs; the
+detailed route stage's hold repair, ``route_repair.tcl``, reads its SPEF the
+same way and is unchanged): run 36's setup repair
+reported +20.7 ps with 75 cells added and 22 resized, and the route of those
+cells gave -41.0 ps. The late ECO's +20.7 ps on run 35 (``eco_setup.tcl``)
+was the same figure from the same cause. A check on lane run 26's final
+database (scratch session): setup +40.2 ps at SS on its extracted wires,
+-9.4 ps on the placement estimate, and +40.2 ps again with the estimate set
+first and the SPEF read after it, which replaces the estimate on every net
+that the file holds; a setup repair with an 80 ps margin then sized six
+cells and reached +91.3 ps on those wires. The first attempt of run 37
+stopped with ``EST-0104 inconsistent parasitics state`` at the ECO's first
+repair, since the scheduled-skew and clock moves edit nets outside the
+resizer after the estimate; the estimate and the SPEF are now read again
+after those moves.
+
+Changes of run 37 (flow of this commit; ``make top-eco`` on run 28's routed
+database, 12 threads):
+
+- ``eco_read_spef`` (``eco_common.tcl``): the placement estimate, then the
+  extracted wires, in the shift session, the ECO session (at its start and
+  again before the repairs), the route session and the late ECO;
+- the route session's setup repair is on (``ECO_ROUTE_SETUP_REPAIR = 1``)
+  with its own margin, ``ECO_ROUTE_SETUP_MARGIN`` = 15 ps, for the routes of
+  the changed nets against their placement estimate;
+- mode ``shift``: the hold uncertainty of 50 ps (in place of 8 ps) covers
+  every ``u_ahb_slave`` register's clock pin and every lane's ``clk_rif``
+  pin, 98 pins, the two groups of run 35's sign-off misses.
+
+Run 37, the stage (commit d148a61, 2 h 12 min, 35.6 GB at most):
+
+- shift session: hold before -247.4 ps at SS and -119.6 ps at FF with the
+  larger uncertainty (505 endpoints), after the repair +11.6 / +10.0 ps;
+  626 hold buffer insertions, 2,048 cells added (run 35: 260 and 964);
+- functional session on run 28's wires: setup -60.1 ps at start, -29.1 ps
+  after the scheduled skew (``write_empty`` moved earlier, as in run 35);
+  135 slew violations (103 buffers, 50 cells resized), setup +5.6 ps after
+  its repair (4 cells sized up), hold +5.1 ps with 8 hold buffers;
+- the full global route with 10% critical nets: +19.5 ps setup on its
+  estimates (run 35: +12.4 ps), hold +0.8 ps at FF;
+- route from guides in eight passes (26,489, 4,041, 2,724, 61, 9, 6, 6, 0
+  violations): setup -12.0 ps at SS on its extracted wires (run 35:
+  -40.7 ps), hold +0.3 ps at FF;
+- repair in the route session, now on the extracted wires with the
+  placement estimate for the changed nets: 81 slew violations (67 buffers,
+  7 cells resized), setup +19.2 ps after 4 cells moved to a faster
+  threshold voltage, hold +5.3 ps with 12 hold buffers; 79 cells added and
+  11 resized, legalized with every other cell held;
+- second route in the session in four passes (2,672, 82, 35, 0), 959,342 um
+  of wire: setup +14.5 ps at SS, hold +5.3 ps at FF and +6.3 ps at SS on
+  the stage's extracted wires. The repair's +19.2 ps came back to +14.5 ps,
+  inside the 15 ps that the route-session margin keeps.
+
+The final stage (fill, extraction) gives setup +14.5 ps at SS and a TNS of 0.
+
+Run 37's final stage, GDS and a whole top sign-off run
+(``signoff run signoff/ric_top.toml -j 11 --record``, 42 minutes at 11
+cores, 17.7 GB at most, ``runs/ric_top_signoff.txt``): ``SIGNOFF PASS``, 29
+checks passed. A first whole run, started with run 35's ``slack`` and
+``electrical`` rows still in ``signoff/pending``, failed those two checks
+only because nothing failed under the rows; it was stopped, the rows were
+removed, and the whole run was made again.
+
+- ``slack``: setup +14.5 ps at SS (``u_sequencer/feed_antenna[0]`` into
+  ``u_lane_bus/feed_iq[3]``), +200.1 ps at TT, +276.3 ps at FF in mode
+  ``func``; hold +6.3, +7.9 and +5.1 ps at SS, TT and FF in mode ``func``
+  and +6.3, +7.9 and +5.9 ps in mode ``shift`` (run 35: -28.0, -28.8 and
+  -32.4 ps in mode ``shift``); shift setup +631.5 ps at SS.
+- ``electrical``: no pin over a limit (run 35: 29 pins up to 0.378 ns).
+- ``drc`` passes (2,514 s), ``ir`` 1.43% on VDD and 1.75% on VSS,
+  ``power`` 209.29 mW. The power figure is the instance list (the top's and
+  the lanes' 325,168 cells, 20.69 mW, and the 21 SRAMs by their Liberty,
+  79.48 mW) plus each lane's own 6.892 mW plus the SRAMs' stated powers
+  from the limits (2 x 6 + 2 x 4 + 17 x 2 = 54.0 mW): run 35's 54.0 mW
+  that was not accounted for is the stated SRAM power, and the lanes and
+  SRAMs are each counted twice in the total.
+
+``make targets-top`` on the final database: insertion 736.3 / 455.1 ps (SS
+/ FF), skew 299.8 / 190.5 ps, SRAM offsets +75.5 ps at SS with 2 pins on
+the wrong side of the mean and register files -99.5 ps with 2, every lane's
+``clk_rif`` pin within 25.7 ps of its ``clk_core`` pin at SS and 31.4 ps at
+FF, hold buffers 6.75% (14,563 buffers), SLVT 0%, utilization 49.0%, the
+same 71.28 um channel. Flat timing: mode ``func`` passes at both corners
+(setup +14.5 ps, hold +6.3 ps at SS and +5.9 ps at FF), mode ``shift``
+misses hold by 216.2 ps at SS (264 endpoints) and 117.9 ps at FF (288)
+inside the lanes, as in run 35.

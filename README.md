@@ -7,26 +7,27 @@ a Kalman update. The top (`ric_top`) detects the aggressor's reference sequence 
 regenerates the aggressor waveform at each path's delay, and runs one covariance and gain engine for
 all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is ASAP7 at 983.04 MHz.
 
-![Top after the ECO, routing and fill, placement density (run 35)](runs/ric_top_final.png)
+![Top after the ECO, routing and fill, placement density (run 37)](runs/ric_top_final.png)
 
-**Status: the lane is signed off, the top is routed to a GDS and not signed off.** Lane run 26 gives
-`SIGNOFF PASS` in a whole `signoff` run (28 checks, `runs/ric_lane_signoff.txt`). Run 28 took the
-top from the synthesis of run 27 through a new power grid, placement, the tree stage with mode
-`shift` aligned, global and detailed routing with its hold repair, fill and GDS. Run 35, the ECO
-stage on run 28's routed database (`make top-eco`, `runs/top_eco.rst`), repaired hold in mode
-`shift`, moved three registers' clocks, repaired slew, setup and hold on run 28's wires, took every
-wire off, routed the whole top globally again with its 10% most critical nets on the layers of
-least resistance, and routed it from those guides. Its whole `signoff` run
-(`runs/ric_top_signoff.txt`, flow of commit 6bfa159) fails on `slack` (setup -40.7 ps at SS on 6
-endpoints from `u_state_ctrl/ahb_write_back`; hold in mode `shift` -28.0, -28.8 and -32.4 ps at
-SS, TT and FF) and `electrical` (29 pins up to 0.378 ns against 0.32 ns), each listed in
-`signoff/pending`; every other check passes, `drc` (2,078 s) and `clocks` and `crossings` included. Run 32, the same ECO with the
-incremental global route's guides, gave -83.0 ps setup (its `ahb_read` nets laid on M3), -15.0 ps
-shift hold and 3 slew pins: the new global route takes the critical nets off M3 and brings each
-lane's `clk_rif` pin within 25 ps of its `clk_core` pin, but it draws every wire anew, so the
-repairs made on run 28's wires drift further. Both levels come from the flow of commit 0990acc on
-the RTL of commit ab25778 (the lane's unchanged since commit a8e9442), the top's ECO stage
-from commit 194ccae and its final stage from commit 6bfa159; each figure names its run, and `runs/runs.rst` lists them all.
+**Status: both levels are signed off.** Lane run 26 gives `SIGNOFF PASS` in a whole `signoff`
+run (28 checks, `runs/ric_lane_signoff.txt`). Run 37 gives `SIGNOFF PASS` for the top in a whole
+`signoff` run (29 checks, `runs/ric_top_signoff.txt`, 42 minutes at 11 cores, flow of commit
+d148a61). Run 28 took the top from the synthesis of run 27 through a new power grid, placement, the
+tree stage with mode `shift` aligned, global and detailed routing with its hold repair, fill and
+GDS. Run 37, the ECO stage on run 28's routed database (`make top-eco`, `runs/top_eco.rst`),
+repaired hold in mode `shift` with 50 ps of hold uncertainty on the lanes' `clk_rif` pins and the
+AHB slave's registers, moved three registers' clocks, repaired slew, setup and hold on run 28's
+wires, took every wire off, routed the whole top globally again with its 10% most critical nets on
+the layers of least resistance, routed it from those guides (setup -12.0 ps at SS), repaired slew,
+setup and hold again on those extracted wires and routed the changed nets in the same session:
+setup +14.5 ps at SS, hold +5.1 ps at FF, no pin over the slew limit. Runs 32 to 36 had missed
+because every ECO repair judged the nets that it changed with no wire at all (the resizer takes no
+estimate from a SPEF), so its gains were not real; the repairs now read the placement estimate
+under the extracted wires. The targets that `signoff` does not judge still miss on the top's clock
+tree (insertion, skew, offsets), its utilization and channels, and flat hold in mode `shift`
+(`signoff/pending`). Both levels come from the flow of commit 0990acc on the RTL of commit ab25778
+(the lane's unchanged since commit a8e9442), the top's ECO and final stages from commit d148a61;
+each figure names its run, and `runs/runs.rst` lists them all.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,19 +38,19 @@ from commit 194ccae and its final stage from commit 6bfa159; each figure names i
 | covariance recursion | within 64 core cycles | within the engine's 64-cycle block at three paths | engine schedule |
 | lane setup slack, SS, routed and extracted | at least 0 | +52.3 ps | lane run 26, sign-off |
 | lane hold slack, FF | at least 0 | +5.9 ps (worst of modes `func` and `shift`) | lane run 26, sign-off |
-| top setup slack, SS, routed and extracted | at least 0 | -40.7 ps at SS, 6 endpoints from `u_state_ctrl/ahb_write_back` (run 32: -83.0 ps from `ahb_read`) | run 35, sign-off |
-| top hold slack, FF | at least 0 | mode `func` passes at every corner (+5.1 ps at FF); mode `shift` -32.4 ps at FF, -28.8 ps at TT and -28.0 ps at SS from the antenna input ports into the lanes and the bridge into `u_ahb_slave` (run 32: -4.9 ps at FF, -15.0 ps at SS) | run 35, sign-off |
+| top setup slack, SS, routed and extracted | at least 0 | +14.5 ps (run 35: -40.7 ps, run 32: -83.0 ps) | run 37, sign-off |
+| top hold slack, FF | at least 0 | +5.1 ps at FF in mode `func`, +5.9 ps in mode `shift`; at SS and TT +6.3 and +7.9 ps in both (run 35: mode `shift` -32.4 ps at FF) | run 37, sign-off |
 | lane clock insertion and skew | at most 595 ps, 100 ps | 364.6 / 209.7 ps, 79.6 / 41.7 ps (SS / FF) | `make targets-lane`, lane run 26 |
-| top clock insertion | at most 595 ps | 733.8 / 454.7 ps (SS / FF), routed (run 32: 797.5 / 520.1 ps) | `make targets-top`, run 35 |
-| top clock skew | at most 100 ps | 304.3 / 195.1 ps (SS / FF), routed, with the lanes' own 79.6 ps | `make targets-top`, run 35 |
-| lane `clk_rif` pin against its `clk_core` pin | within 40 ps | every lane within 19.5 ps at SS and 24.8 ps at FF (run 32: lanes 0 to 2 missed, up to 65.9 ps) | `make targets-top`, run 35 |
-| hold buffers | under 8% (lane), 10% (top) | 5.20% (lane), 6.31% (top) | `make targets-lane`, lane run 26; `make targets-top`, run 35 |
-| top utilization without the lanes | 52% | 48.8% | `make targets-top`, run 35 |
-| channel width | at most 12 um | 71.28 um between two correlator macros (45 gaps over 12 um) | `make targets-top`, run 35 |
-| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 26, run 35 |
+| top clock insertion | at most 595 ps | 736.3 / 455.1 ps (SS / FF), routed (run 35: 733.8 / 454.7 ps) | `make targets-top`, run 37 |
+| top clock skew | at most 100 ps | 299.8 / 190.5 ps (SS / FF), routed, with the lanes' own 79.6 ps | `make targets-top`, run 37 |
+| lane `clk_rif` pin against its `clk_core` pin | within 40 ps | every lane within 25.7 ps at SS and 31.4 ps at FF (run 35: 19.5 / 24.8 ps) | `make targets-top`, run 37 |
+| hold buffers | under 8% (lane), 10% (top) | 5.20% (lane), 6.75% (top) | `make targets-lane`, lane run 26; `make targets-top`, run 37 |
+| top utilization without the lanes | 52% | 49.0% | `make targets-top`, run 37 |
+| channel width | at most 12 um | 71.28 um between two correlator macros (45 gaps over 12 um) | `make targets-top`, run 37 |
+| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 26, run 37 |
 | lane utilization | 58% | 58.3% | `make targets-lane`, lane run 26 |
-| static IR drop | 1% lane, 2% top | 0.28% (lane); 1.43% VDD, 1.75% VSS (top) | lane run 26, sign-off; run 35, sign-off |
-| power | | 6.89 mW a lane; 209.26 mW the whole top with its lanes and SRAMs' stated powers (`power` passes; run 32 gave 154.25 mW with the lanes by their Liberty, run 35 counts each lane with its own run's 6.892 mW, and its total is 54.0 mW more than the top's own instances, 100.1 mW, and eight lanes; that difference is not explained) | lane run 26, sign-off; run 35, sign-off |
+| static IR drop | 1% lane, 2% top | 0.28% (lane); 1.43% VDD, 1.75% VSS (top) | lane run 26, sign-off; run 37, sign-off |
+| power | | 6.89 mW a lane; 209.29 mW the whole top as `signoff` counts it: its instance list (the top's and the lanes' cells, 20.69 mW, and the 21 SRAMs by their Liberty, 79.48 mW), plus each lane's own 6.892 mW, plus the SRAMs' stated 54.0 mW (2 x 6 + 2 x 4 + 17 x 2 mW); so the lanes and the SRAMs are each counted twice, and the IR check, taken at that power, is pessimistic by as much | lane run 26, sign-off; run 37, sign-off |
 | cells, one lane | about 22,000 | 27,317 at synthesis | lane run 26 |
 | cells, top without lanes | about 96,000 | 95,551 at synthesis | run 27 |
 
@@ -76,8 +77,9 @@ Closed: the specification and interface (`doc/`), the bit-accurate reference mod
 whole RTL at full size with `NUM_PATHS` = 3, the top and lane benches (every run passes on the RTL in
 `signoff`'s own bench check), coverage, mutants (the top's two survivors are proved equivalent by
 induction in `make proofs`, which CI runs, and the lane bench catches `rif_toggle` from its reset
-start), constraints for modes `func` and `shift` at both levels, and the lane from RTL to GDS with a
-whole `signoff` run that passes (lane run 26). The project's own checks simulate a scan shift through
+start), constraints for modes `func` and `shift` at both levels, and both levels from RTL to GDS
+with a whole `signoff` run that passes (lane run 26; the top's run 28 with its ECO and final
+stages of run 37). The project's own checks simulate a scan shift through
 every chain, run a four-state simulation of both levels in Icarus, hold a level to the targets that
 `signoff` does not measure, time the whole design flat across the hierarchy, prove the mutants, and
 check the hand-off manifest; each is seen to fail on its bad input in `tests/cases/`.
@@ -89,38 +91,35 @@ unbuffered `test_mode` net (2.72 ns of slew), mode `shift` (the trees were 580 p
 the register pairing of sign-off's `rtl` check (synthesis kept no partner for 798 registers), and the
 lane's tolerance between its `clk_rif` and `clk_core` pins.
 
+Closed in run 37 (`runs/top_eco.rst`): the top's `slack` and `electrical`, with a whole `signoff`
+run that passes. The cause of runs 32 to 36's misses was that each ECO repair saw the nets that it
+changed with no wire (`EST-0027`): the resizer takes their parasitics from its own estimate, and
+`read_spef` sets none. The repairs now read the placement estimate with the extracted wires over it,
+the route session repairs slew, setup and hold on its own extracted wires and routes the changed
+nets again, and mode `shift` keeps 50 ps of hold uncertainty on the lanes' `clk_rif` pins and the
+AHB slave's registers, whose paths run 32 to 35's routes moved by up to 42 ps.
+
 Open, each listed in `signoff/pending` with its figure:
-- The top's whole `signoff` run of run 35 fails on two checks:
-  - `slack`: setup -40.7 ps at SS on 6 endpoints from `u_state_ctrl/ahb_write_back` into
-    `sram_addr[0]` and `read_slot[*][29]` (the worst behind a `BUFx3` that drives 39.7 fF at 222.7 ps
-    of slew); in mode `shift` hold -28.0 ps at SS, -28.8 ps at TT and -32.4 ps at FF (37, 165 and
-    235 endpoints, from the antenna input ports into the lanes and from the bridge into
-    `u_ahb_slave`), which the ECO had repaired to +10 ps on run 28's wires before the new route;
-  - `electrical`: data slew up to 0.378 ns on 29 pins at SS (run 32: 3 pins up to 0.341 ns).
-- The ECO repairs on run 28's extracted wires and then routes the whole top again, so its repairs
-  drift; repairs after that route are the way on. A late ECO on run 35's routed database
-  (`make top-eco-late`) reached +20.7 ps setup on estimates and its detailed route, in a fresh
-  session over the old wires, stopped with DRT-1231, as runs 29 to 31 did; it is not in the chain
-  to the final stage. The setup repair in the ECO's own route session (`ECO_ROUTE_SETUP_REPAIR`,
-  framed by an incremental global route) ran once on run 35's guides (run 36): its second route
-  finished clean, but setup came back from +20.7 ps on estimates to -41.0 ps on extracted wires;
-  it stays off.
-- The top's clock tree: insertion 733.8 ps and skew 304.3 ps at SS (run 35), and the SRAM and
+- The top's clock tree: insertion 736.3 ps and skew 299.8 ps at SS (run 37), and the SRAM and
   register-file offsets have pins on the wrong side of the mean. The late registers sit behind a few
   large clock gates; three structures that kept the tree as built did not help
   (`runs/top_clock.rst`), and the specification now gives the budget and the trunk that it needs.
-- Flat timing (run 35): mode `func` hold passes (+4.1 ps at FF) now that every lane's `clk_rif` pin
-  is within 25 ps of its `clk_core` pin, but mode `shift` misses hold by 222.5 ps at SS and
-  124.5 ps at FF inside the lanes, between their `clk_core` and `clk_rif` registers, which take
-  `scan_clk` through different top trees.
-- The top's utilization without the lanes is 48.8% against 52%, and 45 gaps between macros are wider
+- Flat timing (run 37): mode `func` passes at both corners (setup +14.5 ps, hold +5.9 ps at FF),
+  but mode `shift` misses hold by 216.2 ps at SS and 117.9 ps at FF inside the lanes, between their
+  `clk_core` and `clk_rif` registers, which take `scan_clk` through different top trees; the top's
+  own sign-off times the lanes by their views and does not see these paths.
+- The top's utilization without the lanes is 49.0% against 52%, and 45 gaps between macros are wider
   than 12 um without 40% of cells in them (the rule is now the specification's).
+- The late ECO on the routed ECO database (`make top-eco-late`) is outside the chain: its detailed
+  route, in a fresh session over the old wires, stopped with DRT-1231 on run 35, as runs 29 to 31
+  did, and its +20.7 ps on run 35 was the same unreal figure.
+- The power figure counts the lanes and the SRAMs twice (see the table); no limit judges it.
 - Synthesis with constants carried across the lane's kept modules gave 24,520 lane cells and 247
   constant pins against 27,317 and 3,138, but needs a smaller lane outline to keep 58%, and is not
   taken.
 - `make signoff` has not run end to end from a clean checkout, and release 1.0 is not made. As the
   flow stands the top alone takes about five hours in series (tree stage 34 minutes, detailed route
-  and its repair 110, ECO 110), more than a session allows with the sign-off runs and the hand-off.
+  and its repair 110, ECO 132 in run 37), more than a session allows with the sign-off runs and the hand-off.
   `make signoff` runs every step even when one fails (the lane's sign-off beside the top's flow with
   `make -j2`), and builds the hand-off at its end; `SIGNOFF_FLAGS` adds `--release` or `--record`
   to both sign-off runs.
