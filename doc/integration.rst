@@ -14,7 +14,7 @@ from the mean arrival at the block's own registers behind that port. You must th
 clock port earlier than your own registers by the latency in the table, so that the block's registers
 switch with yours. ``make handoff`` writes the same figures as ``set_clock_latency`` for each mode
 (``ric_top.func.latency.sdc``, ``ric_top.shift.latency.sdc``), measured on the routed and extracted
-database. The table gives the figures of top run 26, which is not signed off, so they will move.
+database. The table gives the figures of top run 37, the signed-off database of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -26,27 +26,27 @@ database. The table gives the figures of top run 26, which is not signed off, so
      - registers it reaches
    * - ``clk_core``
      - 1.01725 ns
-     - 530.8
-     - 327.2
-     - 13,730 at the top (441.5 to 735.0 ps at SS); the lanes' registers have a mean of 580.5 ps
+     - 511.6
+     - 314.5
+     - 13,720 at the top (436.5 to 736.3 ps at SS); the lanes' registers have a mean of 522.9 ps
    * - ``clk_rif0`` to ``clk_rif7``
      - 8.138 ns
-     - 96.7 to 102.0
-     - 52.3 to 54.8
-     - four or five at the top; lane k's registers have a mean of 595.3 to 643.1 ps at SS
+     - 87.9 to 94.5
+     - 48.7 to 51.4
+     - four or five at the top; lane k's registers have a mean of 555.8 to 583.6 ps at SS
    * - ``hclk``
      - 2.5 ns
-     - 137.6
-     - 73.7
-     - 94 in the bridge's ``hclk`` half
+     - 134.3
+     - 73.0
+     - 90 in the bridge's ``hclk`` half
    * - ``scan_clk`` (mode ``shift``)
      - 10 ns
-     - 985.4
-     - 602.2
+     - 889.5
+     - 534.9
      - every register, through the clock multiplexers
 
 The latency of ``clk_rif``\ k is that of the top's own ``clk_rif`` registers, to which the antenna
-budgets refer. The lanes' ``clk_rif`` registers sit about 500 ps behind them at SS, inside the block's
+budgets refer. The lanes' ``clk_rif`` registers sit 466 to 491 ps behind them at SS (run 37), inside the block's
 own timing, so the antenna budgets below already include that difference.
 
 ``clk_rif``\ k must be aligned to ``clk_core`` by SYSREF so that every eighth ``clk_core`` rising edge
@@ -211,8 +211,11 @@ you.
 
 The static drop limit of 3% of a rail is shared as 1% inside each lane and 2% in the top, so your
 grid may drop at most the remainder up to the block's bumps. The drop is computed with 6 mW for each
-``fakeram7_256x256``, 4 mW for each ``fakeram7_64x256`` and 2 mW for each other macro, which is 32 mW
-for the 21 macros.
+``fakeram7_256x256``, 4 mW for each ``fakeram7_64x256`` and 2 mW for each other macro, which is 54 mW
+for the 21 macros (two of each of the first two, 17 others). The sign-off's power figure adds these,
+and each lane's own power, to the power of every instance, the lanes' cells and the macros by their
+Liberty included, so its 209.29 mW (run 37) counts the lanes and the macros twice, and the drop figures
+below, taken at that power, are pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -222,18 +225,19 @@ for the 21 macros.
      - ``VDD`` drop
      - ``VSS`` drop
      - worst location
-   * - lane (lane run 25)
+   * - lane (lane run 26)
      - 1%
+     - 0.25%
      - 0.28%
-     - 0.31%
-     - east edge of the lane, near (232.9, 10.5) um
-   * - top (run 26)
+     - east edge of the lane, near (232.2, 10.5) um
+   * - top (run 37)
      - 2%
-     - 9.77%
-     - 8.10%
-     - correlator lane 0's register file, (32.8, 407.0) um
+     - 1.43%
+     - 1.75%
+     - the correlator lanes' register files: lane 3's for ``VDD`` at (166.3, 407.0) um, lane 0's
+       for ``VSS`` at (32.8, 407.0) um
 
-The top's drop is far over its share, so the bump plan above is not yet enough.
+Both levels are within their shares with the bump plan above (each level's whole ``signoff`` run).
 
 Hand-off views
 --------------

@@ -606,3 +606,7 @@ same 71.28 um channel. Flat timing: mode ``func`` passes at both corners
 (setup +14.5 ps, hold +6.3 ps at SS and +5.9 ps at FF), mode ``shift``
 misses hold by 216.2 ps at SS (264 endpoints) and 117.9 ps at FF (288)
 inside the lanes, as in run 35.
+
+``make handoff RUN=37`` (13 minutes, 1.6 GB at most) built the hand-off
+from run 37's final database and lane run 26; ``make check-handoff`` passes
+on its 47 files, and ``runs/handoff/`` keeps its manifest and small views.

@@ -50,7 +50,7 @@ each figure names its run, and `runs/runs.rst` lists them all.
 | SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 26, run 37 |
 | lane utilization | 58% | 58.3% | `make targets-lane`, lane run 26 |
 | static IR drop | 1% lane, 2% top | 0.28% (lane); 1.43% VDD, 1.75% VSS (top) | lane run 26, sign-off; run 37, sign-off |
-| power | | 6.89 mW a lane; 209.29 mW the whole top as `signoff` counts it: its instance list (the top's and the lanes' cells, 20.69 mW, and the 21 SRAMs by their Liberty, 79.48 mW), plus each lane's own 6.892 mW, plus the SRAMs' stated 54.0 mW (2 x 6 + 2 x 4 + 17 x 2 mW); so the lanes and the SRAMs are each counted twice, and the IR check, taken at that power, is pessimistic by as much | lane run 26, sign-off; run 37, sign-off |
+| power | | 6.89 mW a lane; 209.29 mW the whole top as `signoff` counts it: its instance list (the top's and the lanes' cells, 20.69 mW, and the 21 SRAMs by their Liberty, 79.48 mW), plus each lane's own 6.892 mW, plus the SRAMs' stated 54.0 mW (2 x 6 + 2 x 4 + 17 x 2 mW); so the lanes and the SRAMs are each counted twice, and the IR check, taken at that power, is pessimistic | lane run 26, sign-off; run 37, sign-off |
 | cells, one lane | about 22,000 | 27,317 at synthesis | lane run 26 |
 | cells, top without lanes | about 96,000 | 95,551 at synthesis | run 27 |
 
