@@ -76,14 +76,14 @@ First review
      - serious
      - Lanes get no clock offset.
      - the top's tree stage report (the lanes' ``clk_core`` pins at 197 to 234 ps at SS in run 28) and
-       ``make targets-top`` (hold-buffer share: 6.04% on run 28's final database, under the 10% limit)
+       ``make targets-top`` (hold-buffer share: 6.75% on run 37's final database, under the 10% limit)
    * - R10
      - A 50 ps SRAM offset at the slow corner is about 27 ps at the fast one.
      - minor
      - At least 30 ps early at the fast corner.
      - ``make targets-top``, which checks each scheduled SRAM pin's arrival at both corners; on run
-       28's final database it fails: five SRAM and three register file clock pins arrive after the
-       registers' mean at FF (``signoff/pending``, ``top_clock_offsets``)
+       37's final database it fails: three SRAM and two register file clock pins arrive after the
+       registers' mean at FF (run 28: five and three; ``signoff/pending``, ``top_clock_offsets``)
    * - R11
      - The 1:8 crossing needs hold buffers, because OCV opens 30 to 50 ps between the two trees.
      - minor
@@ -95,15 +95,15 @@ First review
      - The sign-off utilization of the top counts the lanes as macros.
      - minor
      - A project script measures the top without the lane footprints.
-     - the floorplan check and ``make targets-top`` (utilization without the lane footprints: 48.6%
-       on run 28's final database, against 52%)
+     - the floorplan check and ``make targets-top`` (utilization without the lane footprints: 49.0%
+       on run 37's final database, against 52%)
    * - R13
      - The correlator rows draw about 5 W/mm2, about 2.9% drop from the top mesh.
      - minor
      - A row of each rail's bumps over those macros.
-     - the top's ``ir`` check in ``signoff``, with the bumps as sources: run 26 reads 9.77% on VDD and
-       8.10% on VSS at correlator lane 0's sum register file, against 2% (``signoff/pending``,
-       ``ric_top:ir``)
+     - the top's ``ir`` check in ``signoff``, with the bumps as sources: run 37 reads 1.43% on VDD and
+       1.75% on VSS, the worst at correlator lanes 3 and 0's sum register files, against 2%, and
+       passes (run 26 read 9.77% and 8.10% before the grid was mended in run 28)
    * - R14
      - The saved record was tight at P = 5.
      - minor
