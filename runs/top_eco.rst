@@ -610,3 +610,23 @@ inside the lanes, as in run 35.
 ``make handoff RUN=37`` (13 minutes, 1.6 GB at most) built the hand-off
 from run 37's final database and lane run 26; ``make check-handoff`` passes
 on its 47 files, and ``runs/handoff/`` keeps its manifest and small views.
+
+Cause of the flat hold miss in mode ``shift``, measured on run 37's final
+database with its SPEF, in a session of the flow's loader with each mode's
+SDC, by the clock arrival of each lane's two clock pins (the project's
+``clock_arrival_ps``). In mode ``func`` each lane's ``clk_rif`` pin arrives
+-25.7 to +13.1 ps from its ``clk_core`` pin at SS and -31.4 to +2.6 ps at
+FF, as ``make targets-top`` gives. In mode ``shift`` the ``clk_rif`` pins
+arrive 167.6 to 235.4 ps after the ``clk_core`` pins at SS (lane 0 the
+latest, lanes 6 and 7 the earliest) and 84.2 to 112.3 ps at FF, against the
+40 ps that the lane's constraints allow between its two pins. That is the
+size of the misses inside the lanes, 216.2 ps at SS and 117.9 ps at FF, but
+does not make them up: lane 0's offset less the 40 ps gives 195.4 and
+72.3 ps, and the rest was not traced in this session. The tree stage (``align_scan_clock``) pads ``scan_clk`` into each
+lane's ``clk_rif`` multiplexer until the two pins meet on placement
+estimates; lane 0's chain holds 23 ``BUFx4`` cells (about 15 ps each at FF
+on the routed wires), while the ``clk_core`` side, long wires from the
+``scan_clk`` port through the ``clk_core`` multiplexer, came out faster once
+routed. The next step is to align the pins again on the routed wires, at the
+start of the ECO's shift session, by taking buffers out of each chain
+before the shift hold repair; it was not run in this session.

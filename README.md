@@ -107,7 +107,11 @@ Open, each listed in `signoff/pending` with its figure:
 - Flat timing (run 37): mode `func` passes at both corners (setup +14.5 ps, hold +5.9 ps at FF),
   but mode `shift` misses hold by 216.2 ps at SS and 117.9 ps at FF inside the lanes, between their
   `clk_core` and `clk_rif` registers, which take `scan_clk` through different top trees; the top's
-  own sign-off times the lanes by their views and does not see these paths.
+  own sign-off times the lanes by their views and does not see these paths. In mode `shift` each
+  lane's `clk_rif` pin arrives 168 to 235 ps after its `clk_core` pin at SS (84 to 112 ps at FF),
+  against the 40 ps that the lane allows: the tree stage padded `scan_clk` into the `clk_rif`
+  multiplexers on placement estimates, and the routed `clk_core` side came out faster. Taking
+  buffers out of those chains on the routed wires, before the ECO's shift repair, is the next step.
 - The top's utilization without the lanes is 49.0% against 52%, and 45 gaps between macros are wider
   than 12 um without 40% of cells in them (the rule is now the specification's).
 - The late ECO on the routed ECO database (`make top-eco-late`) is outside the chain: its detailed
