@@ -43,7 +43,7 @@ each figure names its run, and `runs/runs.rst` lists them all.
 | lane clock insertion and skew | at most 595 ps, 100 ps | 364.6 / 209.7 ps, 79.6 / 41.7 ps (SS / FF) | `make targets-lane`, lane run 26 |
 | top clock insertion | at most 595 ps | 736.3 / 455.1 ps (SS / FF), routed (run 35: 733.8 / 454.7 ps) | `make targets-top`, run 37 |
 | top clock skew | at most 100 ps | 299.8 / 190.5 ps (SS / FF), routed, with the lanes' own 79.6 ps | `make targets-top`, run 37 |
-| lane `clk_rif` pin against its `clk_core` pin | within 40 ps | every lane within 25.7 ps at SS and 31.4 ps at FF (run 35: 19.5 / 24.8 ps) | `make targets-top`, run 37 |
+| lane `clk_rif` pin against its `clk_core` pin | within 40 ps | every lane within 25.7 ps at SS and 31.4 ps at FF in mode `func` (run 35: 19.5 / 24.8 ps); in mode `shift` 168 to 235 ps at SS and 84 to 112 ps at FF, which `make targets-top` does not judge (see the open items) | `make targets-top`, run 37; mode `shift` measured on run 37 |
 | hold buffers | under 8% (lane), 10% (top) | 5.20% (lane), 6.75% (top) | `make targets-lane`, lane run 26; `make targets-top`, run 37 |
 | top utilization without the lanes | 52% | 49.0% | `make targets-top`, run 37 |
 | channel width | at most 12 um | 71.28 um between two correlator macros (45 gaps over 12 um) | `make targets-top`, run 37 |
