@@ -21,7 +21,7 @@ wires, took every wire off, routed the whole top globally again with its 10% mos
 the layers of least resistance, routed it from those guides (setup -12.0 ps at SS), repaired slew,
 setup and hold again on those extracted wires and routed the changed nets in the same session:
 setup +14.5 ps at SS, hold +5.1 ps at FF, no pin over the slew limit. Runs 32 to 36 had missed
-because every ECO repair judged the nets that it changed with no wire at all (the resizer takes no
+in part because every ECO repair judged the nets that it changed with no wire at all (the resizer takes no
 estimate from a SPEF), so its gains were not real; the repairs now read the placement estimate
 under the extracted wires. The targets that `signoff` does not judge still miss on the top's clock
 tree (insertion, skew, offsets), its utilization and channels, and flat hold in mode `shift`
