@@ -229,8 +229,19 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_3_eco
 	$(call stage,ric_top,eco_setup,5_4_eco) NUM_CORES=$(TOP_ROUTE_CORES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 		ECO_LATE_SETUP_MARGIN=$(ECO_LATE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
-$(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_3_eco.odb $(call stamped,flow/scripts/final.tcl) $(STAGE_SCRIPTS)
-	$(call stage,ric_top,final,6_final) FINAL_SOURCE=5_3_eco.odb
+# The shift clock ECO on the ECO's routed database: the pads that delay
+# scan_clk into each lane's clk_rif multiplexer are judged on the ECO's own
+# extracted wires and come out where the lane's clk_rif pin arrives late,
+# hold in mode shift is repaired on the new arrivals, and only the changed
+# nets are routed again (eco_shift_clock.tcl).
+.PHONY: top-eco-shift
+top-eco-shift: $(TOP_DIR)/5_4_eco_shift.odb
+$(TOP_DIR)/5_4_eco_shift.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_3_eco.odb $(STAGE_SCRIPTS) \
+		$(call stamped,flow/scripts/eco_shift_clock.tcl flow/scripts/eco_shift_route.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl flow/scripts/clock_schedule.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
+	$(call stage,ric_top,eco_shift_clock,5_4_eco_shift) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ECO_ARGS)
+
+$(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_4_eco_shift.odb $(call stamped,flow/scripts/final.tcl) $(STAGE_SCRIPTS)
+	$(call stage,ric_top,final,6_final) FINAL_SOURCE=5_4_eco_shift.odb
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 	$(call orfs,ric_top) do-gds

@@ -461,6 +461,10 @@ functional clocks enter where their trees start. The clock stage therefore delay
 the ``hclk`` multiplexer until the ``hclk`` registers switch with the ``clk_core`` registers, and into
 each ``clk_rif`` multiplexer until the lane's ``clk_rif`` pin arrives with its ``clk_core`` pin, as in
 mode ``func``. Without this the ``hclk`` registers took ``scan_clk`` about 580 ps ahead of the others.
+The clock stage judges the ``clk_rif`` chains on placement estimates. The shift clock ECO, on the
+routed and extracted top after the ECO stage, judges them again: for each lane it takes out the pads
+nearest the multiplexer, as many as bring the lane's two pins closest together at the worse of SS and
+FF, and then repairs hold in mode ``shift`` on the new arrivals.
 
 Power
 -----

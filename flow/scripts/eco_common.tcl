@@ -298,3 +298,87 @@ proc eco_clear_bare_ends {block pins} {
   }
   return [list $moved $stuck]
 }
+
+# Mode shift: scan_clk reaches each lane's clk_rif multiplexer through a chain
+# of pads (CLOCK_DELAY_BUFFER) that the tree stage added on placement
+# estimates, until the lane's clk_rif pin arrived with its clk_core pin
+# (align_scan_clock in clock_balance.tcl). On the routed wires of top run 37
+# the clk_rif pins arrived 167.6 to 235.4 ps after the clk_core pins at SS
+# and 84.2 to 112.3 ps at FF, against the 40 ps that the lanes allow, and
+# flat timing missed hold in mode shift by 216.2 ps at SS inside the lanes
+# (clk_core registers into clk_rif registers). For each lane this takes out
+# the pads nearest the multiplexer, as many as bring the pins' arrivals
+# closest together at the worse of the two corners, judged on the session's
+# extracted wires: the arrival that k pads take off is the arrival at the
+# multiplexer's input less the arrival at the input of the k-th pad from it,
+# where the input is joined once they are gone. The input net loses its
+# wires, so that the ECO routes it again. Needs the shift SDC (scan_clk
+# through the multiplexers) and clock_schedule.tcl. Returns the number of
+# pads removed.
+proc eco_unpad_rif_scan_clock {block mux_pattern cell} {
+  set mux_pattern [string map {\\ ""} $mux_pattern]
+  set removed 0
+  for {set lane 0} {[$block findInst u_lane$lane] ne "NULL"} {incr lane} {
+    set mux_name [string map [list * $lane] $mux_pattern]
+    set mux [eco_find_inst $block $mux_name]
+    if {$mux eq "NULL"} {
+      error "ECO unpad: no multiplexer $mux_name for u_lane$lane"
+    }
+    set b1 [$mux findITerm B1]
+    # The chain, nearest the multiplexer first
+    set pads {}
+    set net [$b1 getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {![string match *_pad_* [$inst getName]] || [[$inst getMaster] getName] ne $cell} break
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+      lappend pads $inst
+      set net [[$inst findITerm A] getNet]
+    }
+    set offsets {}
+    foreach corner {slow fast} {
+      lappend offsets [expr {[clock_arrival_ps u_lane$lane/clk_rif $corner] \
+                             - [clock_arrival_ps u_lane$lane/clk_core $corner]}]
+    }
+    set b1_name "[$mux getName]/B1"
+    set best_k 0
+    set best_worst [expr {max(abs([lindex $offsets 0]), abs([lindex $offsets 1]))}]
+    set best_after $offsets
+    for {set k 1} {$k <= [llength $pads]} {incr k} {
+      set input "[[lindex $pads [expr {$k - 1}]] getName]/A"
+      set after {}
+      foreach corner {slow fast} offset $offsets {
+        lappend after [expr {$offset - ([clock_arrival_ps $b1_name $corner] - [clock_arrival_ps $input $corner])}]
+      }
+      set worst [expr {max(abs([lindex $after 0]), abs([lindex $after 1]))}]
+      if {$worst < $best_worst} {
+        set best_k $k
+        set best_worst $worst
+        set best_after $after
+      }
+    }
+    puts [format "ECO unpad: u_lane%d clk_rif - clk_core %.1f ps (slow), %.1f ps (fast); %d pads, %d removed, %.1f ps (slow), %.1f ps (fast) expected" \
+      $lane {*}$offsets [llength $pads] $best_k {*}$best_after]
+    if {!$best_k} continue
+    set keep [[[lindex $pads [expr {$best_k - 1}]] findITerm A] getNet]
+    set nets {}
+    foreach pad [lrange $pads 0 [expr {$best_k - 1}]] {
+      lappend nets [[$pad findITerm Y] getNet]
+    }
+    $b1 disconnect
+    foreach pad [lrange $pads 0 [expr {$best_k - 1}]] {
+      odb::dbInst_destroy $pad
+      incr removed
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    $b1 connect $keep
+    if {[$keep getWire] ne "NULL"} {
+      odb::dbWire_destroy [$keep getWire]
+    }
+  }
+  return $removed
+}

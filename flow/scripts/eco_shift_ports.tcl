@@ -19,8 +19,9 @@
 #
 # Inputs: ECO_SHIFT_IN (database), ECO_SHIFT_SPEF (its extracted wires),
 # ECO_SHIFT_SDC, ECO_SHIFT_OUT (database written), ECO_SHIFT_NEW (file: the
-# names of the cells added), ECO_SHIFT_MARGIN (ps). The nets of the new cells
-# lose their wires, so that the ECO stage routes them again.
+# names of the cells added), ECO_SHIFT_MARGIN (ps), ECO_SHIFT_UNPAD (0 or
+# 1). The nets of the new cells lose their wires, so that the ECO stage
+# routes them again.
 
 source $::env(PROJECT_SCRIPTS)/load.tcl
 source $::env(PROJECT_SCRIPTS)/eco_common.tcl
@@ -36,6 +37,27 @@ eco_read_spef $::env(ECO_SHIFT_SPEF)
 
 set block [ord::get_db_block]
 set margin $::env(ECO_SHIFT_MARGIN)
+
+# With ECO_SHIFT_UNPAD = 1 (the shift clock stage on the ECO's routed
+# database, eco_shift_clock.tcl), the pads that delay scan_clk into each
+# lane's clk_rif multiplexer come out first, as many as bring the lane's
+# clk_rif and clk_core pins together (eco_unpad_rif_scan_clock), and the
+# repair below then sees the new arrivals. Needs RIF_MUX and
+# CLOCK_DELAY_BUFFER from the tree's settings.
+if {[info exists ::env(ECO_SHIFT_UNPAD)] && $::env(ECO_SHIFT_UNPAD)} {
+  source $::env(PROJECT_SCRIPTS)/clock_schedule.tcl
+  set unpadded [eco_unpad_rif_scan_clock $block $::env(RIF_MUX) $::env(CLOCK_DELAY_BUFFER)]
+  puts "ECO shift: $unpadded pads removed from the scan_clk chains into the clk_rif multiplexers"
+  # The joined nets keep their old extracted wires in the file; read it again
+  # so that every other net keeps its own
+  eco_read_spef $::env(ECO_SHIFT_SPEF)
+  foreach corner {slow fast} {
+    for {set lane 0} {[$block findInst u_lane$lane] ne "NULL"} {incr lane} {
+      puts [format "ECO shift: %s u_lane%d clk_rif - clk_core %.1f ps" $corner $lane \
+        [expr {[clock_arrival_ps u_lane$lane/clk_rif $corner] - [clock_arrival_ps u_lane$lane/clk_core $corner]}]]
+    }
+  }
+}
 
 # Registers whose hold in mode shift moves most when the ECO routes the top
 # again: run 32's route took the bridge's response paths into

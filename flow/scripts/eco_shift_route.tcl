@@ -1,0 +1,19 @@
+# The shift clock ECO's detailed route, in a session of its own
+# (eco_shift_clock.tcl)
+#
+# Routes the nets without wires of the globally routed database
+# ECO_ROUTE_IN, saves 5_4_eco_shift.odb and times it on its extracted wires
+# at every corner.
+
+source $::env(PROJECT_SCRIPTS)/load.tcl
+source $::env(PROJECT_SCRIPTS)/report.tcl
+source $::env(PROJECT_SCRIPTS)/eco_common.tcl
+
+load_stage $::env(ECO_ROUTE_IN) 1
+detailed_route -output_drc $::env(STAGE_DIR)/reports/5_4_eco_shift_drc.rpt \
+  -drc_report_iter_step 5 -verbose 1
+save_stage 5_4_eco_shift.odb
+eco_extract 5_4_eco_shift.odb 5_4_eco_shift.spef
+eco_read_spef $::env(STAGE_DIR)/5_4_eco_shift.spef
+report_worst "shift clock, routed"
+report_stage 5_4_eco_shift
