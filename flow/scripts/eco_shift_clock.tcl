@@ -14,13 +14,13 @@
 #     ECO_SHIFT_UNPAD = 1), the pads nearest each multiplexer come out until
 #     the lane's pins arrive closest together at the worse corner, and hold
 #     in mode shift is repaired on the new arrivals, as in the ECO stage;
-#  2. the new cells are legalized with every other cell held, and only the
-#     nets without wires are routed again, globally (incremental) and then in
-#     detail in a session of their own (eco_shift_route.tcl). The router's
-#     first pass in a fresh session covers the whole die and can stop with
-#     DRT-1231 on a pin that the stage did not touch (run 35's late ECO); the
-#     instance of such a pin then moves clear of the worker edge and its nets
-#     lose their wires, as in the ECO stage, and a new session routes again.
+#  2. the new cells are legalized with every other cell held, the nets
+#     without wires are routed globally (incremental), every signal net then
+#     loses its wires and keeps its guides, and a session of its own routes
+#     the whole top from the guides (eco_shift_route.tcl). Should the router
+#     stop with DRT-1231, the instance of the pin moves clear of the worker
+#     edge and its nets lose their wires, as in the ECO stage, and a new
+#     session routes again.
 
 source $::env(PROJECT_SCRIPTS)/load.tcl
 source $::env(PROJECT_SCRIPTS)/report.tcl
@@ -93,6 +93,26 @@ foreach net [$block getNets] {
 puts "ECO shift clock: $touched nets without wires marked for routing"
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/5_4_eco_shift_congestion.rpt
 global_connect
+
+# Every signal net then loses its wires and keeps its guides, so that the
+# route session routes the whole top from its guides, as the ECO stage's
+# route session does. Run 38's first version routed only the changed nets
+# over the old wires: both of its routes stopped with DRT-1231 in the second
+# optimization pass, on pins of registers that the stage had not changed
+# (the SI pin of u_correlator/g_lane[2].u_lane/sum[31], then the SE pin of
+# u_correlator/g_lane[7].u_lane/larger[9]), as runs 29 to 31 and run 35's
+# late ECO did; no route from guides alone has stopped so. The guides of the
+# untouched nets are the ECO stage's, so the clock wires that the pads were
+# judged on are drawn again from the same guides.
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "ECO shift clock: $rewired more nets lose their wires and keep their guides"
 
 # 3. The detailed route, in a session of its own, again after a DRT-1231 stop
 for {set attempt 1} {$attempt <= 4} {incr attempt} {

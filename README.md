@@ -141,7 +141,9 @@ and is needed for the checks below.
 - Flow: `make lane-gds`, `make lane-abstract`, `make top-place`, `make top-cts`, `make top-gds`;
   each stage saves a database under `build/<level>/` and reruns when the content of its sources
   or settings changes.
-- Top ECO stages: `make top-eco` (the ECO on the routed top, in the chain to the final stage),
+- Top ECO stages: `make top-eco` (the ECO on the routed top), `make top-eco-shift` (the shift
+  clock ECO on the ECO's routed database: the lanes' `scan_clk` pads judged on its extracted wires,
+  hold repair in mode `shift`, and a route from guides; the final stage takes its database),
   `make top-eco-late` (a late repair on the ECO's routed database, outside the chain; it stopped
   with DRT-1231 on run 35) and `make top-grt-trial` (a global-route trial on a saved database
   that saves nothing, `runs/top_eco.rst`).
