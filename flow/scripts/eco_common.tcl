@@ -382,3 +382,65 @@ proc eco_unpad_rif_scan_clock {block mux_pattern cell} {
   }
   return $removed
 }
+
+# Guides for the signal nets that the incremental global route leaves
+# without any. In run 38 the shift clock ECO's incremental route gave none
+# to four of its 302 new nets, each from a hold buffer's output to a scan
+# register's SI pin about 3 um away ("rerouting 0 nets" when touched again),
+# and the route from guides left them open. Each such net of two pins gets
+# guides like those that the global router draws for its neighbours: M1 and
+# M2 over the driver's global-routing cell, M2 over the load's, and M2 and M3
+# over the box of both cells. Nets of more pins are an error. Returns the number of nets guided.
+proc eco_guide_bare_nets {block} {
+  set tech [[ord::get_db] getTech]
+  set m1 [$tech findLayer M1]
+  set m2 [$tech findLayer M2]
+  set m3 [$tech findLayer M3]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$block getDieArea]
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]]} continue
+    if {[llength $iterms] != 2 || [llength [$net getBTerms]]} {
+      error "ECO guides: [$net getName] has no guides and [llength $iterms] instance pins"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "ECO guides: [$net getName] has no driver"
+    }
+    set load [expr {[lindex $iterms 0] eq $driver ? [lindex $iterms 1] : [lindex $iterms 0]}]
+    set cells {}
+    foreach iterm [list $driver $load] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "ECO guides: no shape for a pin of [$net getName]"
+      }
+      set x0 [lindex $xs [expr {[lsearch -bisect -integer $xs $x] }]]
+      set y0 [lindex $ys [expr {[lsearch -bisect -integer $ys $y] }]]
+      set i [lsearch -exact -integer $xs $x0]
+      set j [lsearch -exact -integer $ys $y0]
+      set x1 [expr {$i + 1 < [llength $xs] ? [lindex $xs [expr {$i + 1}]] : [$die xMax]}]
+      set y1 [expr {$j + 1 < [llength $ys] ? [lindex $ys [expr {$j + 1}]] : [$die yMax]}]
+      lappend cells [list $x0 $y0 $x1 $y1]
+    }
+    lassign [lindex $cells 0] ax0 ay0 ax1 ay1
+    lassign [lindex $cells 1] bx0 by0 bx1 by1
+    set g [odb::dbGuide_create $net $m1 $m2 [odb::new_Rect $ax0 $ay0 $ax1 $ay1] 0]
+    $g setIsConnectedToTerm 1
+    odb::dbGuide_create $net $m2 $m3 [odb::new_Rect $ax0 $ay0 $ax1 $ay1] 0
+    set span [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] \
+      [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+    odb::dbGuide_create $net $m2 $m3 [odb::new_Rect {*}$span] 0
+    odb::dbGuide_create $net $m3 $m3 [odb::new_Rect {*}$span] 0
+    set g [odb::dbGuide_create $net $m2 $m3 [odb::new_Rect $bx0 $by0 $bx1 $by1] 0]
+    $g setIsConnectedToTerm 1
+    puts "ECO guides: [$net getName] from [[$driver getInst] getName] to [[$load getInst] getName]"
+    incr guided
+  }
+  return $guided
+}

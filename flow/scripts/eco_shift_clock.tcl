@@ -93,6 +93,10 @@ foreach net [$block getNets] {
 puts "ECO shift clock: $touched nets without wires marked for routing"
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/5_4_eco_shift_congestion.rpt
 global_connect
+# Run 38's incremental route gave no guides to four of the new nets, which
+# then stayed open (signoff's routing, lvs and parasitics checks): those get
+# guides of their own (eco_guide_bare_nets)
+puts "ECO shift clock: [eco_guide_bare_nets $block] nets without guides given guides"
 
 # Every signal net then loses its wires and keeps its guides, so that the
 # route session routes the whole top from its guides, as the ECO stage's
