@@ -544,11 +544,50 @@ on the lane's views from its placed database and are estimates.
      - 0
      - sign-off's ``drc`` passes
      - 96,583 (77%)
+   * - 38
+     - top, shift clock ECO (``make top-eco-shift``, commits be80b50 and 2d0f970) on run 37's
+       ``5_3_eco.odb``: 61 of the 145 ``scan_clk`` pads into the lanes' ``clk_rif`` multiplexers
+       taken out on the ECO's extracted wires, shift hold repair (147 buffers), new cells legalized,
+       incremental global route, route of the whole top from its guides (six passes); 1 h 9 min
+     - ECO routed and extracted (``5_4_eco_shift.odb``), not filled
+     - 95,551
+     - +10.4
+     - 0
+     - +4.9 at FF, +5.5 at SS
+     - 0
+     - 0 at the route's last pass
+     - 96,587 (77%)
+   * - 38
+     - top, final stage, GDS and whole sign-off run on run 38's database (34 min 32 s at 11 cores,
+       17.5 GB at most), with ``make targets-top`` and flat timing
+     - final, sign-off: ``SIGNOFF FAIL``, 26 checks passed; ``routing``, ``lvs`` and ``parasitics``
+       find four new nets open, which the incremental global route had left without guides
+     - 95,551
+     - +10.4 (sign-off, SS)
+     - 0
+     - +4.9 at FF
+     - 0
+     - sign-off's ``drc`` passes; 4 nets open
+     - 96,587 (77%)
+   * - 38b
+     - top, run 38's route session again (``flow/scripts/eco_shift_route.tcl``) from the stage's
+       saved global-route database, with the four nets given guides by the procedure of commit
+       cbc0ee0 that the stage now runs; final stage, GDS, whole sign-off run, ``make targets-top``,
+       flat timing and ``make handoff RUN=38``
+     - final (routed, filled, extracted), sign-off: ``SIGNOFF PASS``, 29 checks (31 min 45 s, 17.6 GB
+       at most)
+     - 95,551
+     - +15.8 (sign-off, SS)
+     - 0
+     - +4.8 at FF in both modes
+     - 0
+     - sign-off's ``drc`` passes
+     - 96,587 (77%)
 
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
 ``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 28), ``top_route.rst`` (runs 23 to 28),
-``top_power.rst`` (runs 27 and 28) and ``top_eco.rst`` (runs 29 to 37). A
+``top_power.rst`` (runs 27 and 28) and ``top_eco.rst`` (runs 29 to 38). A
 top's overflow of 0 means that ``global_route``, which stops on overflow unless it is allowed, finished. From run 12 on, lane figures are the
 final stage's, on extracted wires with the built tree; placement figures keep
 ideal clocks. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are
@@ -561,8 +600,9 @@ Full runs
 A full run takes both levels from RTL or the frozen netlist to GDS and ends
 with a whole ``signoff`` run of each level. The requirements want the
 hand-off by the tenth. Runs 32, 35 and 37 redo the top's ECO and final stages on full
-run 2's routed database, each with a whole top sign-off run; they are not
-full runs. Run 37's is the first top ``SIGNOFF PASS``.
+run 2's routed database, and run 38 adds the shift clock ECO on run 37's, each with a whole top
+sign-off run; they are not full runs. Run 37's is the first top ``SIGNOFF PASS``, run 38b's
+the latest.
 
 .. list-table::
    :header-rows: 1

@@ -629,4 +629,151 @@ on the routed wires), while the ``clk_core`` side, long wires from the
 ``scan_clk`` port through the ``clk_core`` multiplexer, came out faster once
 routed. The next step is to align the pins again on the routed wires, at the
 start of the ECO's shift session, by taking buffers out of each chain
-before the shift hold repair; it was not run in this session.
+before the shift hold repair. Run 38 below does it in a stage of its own
+after the ECO, since the ECO's route moves the offsets, and traces the rest
+of the miss to the derate on the unshared clock paths.
+
+Shift clock ECO (run 38)
+------------------------
+
+Run 37's flat timing missed hold in mode ``shift`` inside the lanes, 216.2 ps
+at SS and 117.9 ps at FF, between each lane's ``clk_core`` and ``clk_rif``
+registers (first ``u_lane0/u_subtract/residual[27]`` into
+``u_lane0/u_output/held_iq[27]``). In that path ``scan_clk`` reaches the
+capturing register through 23 ``BUFx4`` pads into ``g_rif[0].u_clk_rif_mux``
+(610 ps at SS), and the two pins' nominal offset, 235.4 ps, is not the
+whole miss: the launch takes the early derate (0.95) and the capture the late
+one (1.05) over about 0.75 and 1.2 ns of clock path that the two share only
+up to ``wire4877`` (10.4 ps of reconvergence credit), which adds some 60 ps
+at SS, and the lane's own margin takes the rest.
+
+Two measurements set the fix, in sessions of the flow's loader with the shift
+SDC (scratch scripts, not committed):
+
+- On the detailed route stage's wires (run 28's ``5_2_route.odb`` with the
+  ECO's ``5_3_eco_in.spef``), lane 0's ``clk_rif`` pin arrived 176.1 ps after
+  its ``clk_core`` pin at SS and 58.1 ps at FF; on the ECO's own wires
+  (``5_3_eco.spef``, equal to the final stage's), 235.4 and 112.3 ps. The
+  ECO's route from new guides made the long ``clk_core`` wires faster
+  (``wire16043`` 39.9 to 29.3 ps at FF, the lane pad 74.9 to 57.4 ps) and
+  left the stacked pads as they were; over the lanes the offset grew by 18 to
+  59 ps at SS. Pads judged at the start of the ECO would so be judged on the
+  wrong wires, and the new stage works on the ECO's routed database.
+- The same removal applied to run 37's final database in a scratch session, its netlist
+  written and timed flat with run 37's SPEF (the eight joined nets partly
+  annotated): hold in mode ``shift`` +6.3 ps at SS (from -216.2 ps) and
+  -5.6 ps at FF on 5 endpoints, each from a ``scan_in`` port into a lane
+  register (``scan_in[12]`` into ``u_lane3/u_feed/history[501]``), which the
+  new stage's shift repair covers.
+
+The new stage, ``make top-eco-shift`` (``flow/scripts/eco_shift_clock.tcl``,
+stage ``5_4_eco_shift``), takes the ECO's ``5_3_eco.odb`` and its SPEF:
+
+1. A session with the shift SDC (``eco_shift_ports.tcl`` with
+   ``ECO_SHIFT_UNPAD=1``) walks each lane's chain back from the
+   multiplexer's ``B1`` pin and, for each count k, takes the arrival at
+   ``B1`` less the arrival at the k-th pad's input as what k pads cost; it
+   removes the k that leaves the lane's two pins closest at the worse of SS
+   and FF, joins ``B1`` to that pad's input net and takes the net's wires
+   off. Then the shift hold repair of the ECO stage runs on the new
+   arrivals, with the same 10 ps margin and 50 ps on the 98 pins.
+2. The new cells are legalized with every other cell held, the nets without
+   wires are routed globally (incremental), every signal net loses its
+   wires and keeps its guides, and a session of its own routes the top from
+   the guides, as the ECO's route session does.
+
+Run 38 (commit be80b50 with the route from guides of commit 2d0f970, on
+run 37's ``5_3_eco.odb``; 1 h 9 min, the router at 31.0 GB at most with
+the stage's own session of about 4.5 GB beside it):
+
+- Pads removed: 9, 8, 8, 8, 7, 7, 7 and 7 from lanes 0 to 7 (61 of 145).
+  The lanes' ``clk_rif`` pin less ``clk_core`` pin in mode ``shift``,
+  before / expected / read again on the file with the joined nets
+  estimated: lane 0 235.4 / 13.3 / 12.4 ps at SS and 112.3 / -16.6 /
+  -17.0 ps at FF; over the eight lanes after, -4.6 to +14.3 ps at SS and
+  -17.0 to -2.6 ps at FF.
+- Shift hold, with 50 ps on the 98 pins: 14.9 ps at SS and -21.3 ps at FF
+  before the repair, 21.2 and 10.0 ps after one round; 147 buffers.
+- Mode ``func`` at the start of the stage's own session: setup +14.5 ps at
+  SS, hold +5.3 ps at FF; 302 nets without wires routed globally, 118,790
+  more nets took off their wires; the route from guides ran six passes
+  (26,798 violations after the first, 0 after the sixth) in 55 min 40 s;
+  on its extracted wires setup +10.4 ps at SS, hold +4.9 ps at FF and
+  +5.5 ps at SS.
+- The stage's first version routed only the changed nets over the old
+  wires, in a fresh session: both of its routes (attempt 1, and attempt 2
+  after the stage moved the first pin's register by 0.054 um) stopped with
+  DRT-1231 in the second optimization pass, about 28 minutes in, on the
+  ``SI`` pin of ``u_correlator/g_lane[2].u_lane/sum[31]`` and then the
+  ``SE`` pin of ``u_correlator/g_lane[7].u_lane/larger[9]``; the run was
+  stopped in its third attempt and the stage changed to route from guides.
+
+On run 38's final database (final stage 3 min 24 s), a whole top sign-off
+run (34 min 32 s, 17.5 GB at most) gave ``SIGNOFF FAIL``, 26 checks
+passed: ``routing``, ``lvs`` and ``parasitics`` found four nets open,
+``net35912``, ``net35915``, ``net35917`` and ``net35919``, each from a new
+hold buffer (``hold35917`` to ``hold35924``) to a scan register's ``SI``
+pin about 3 um away. The saved global-route database shows the cause: the
+four nets had no guides, and an incremental global route in a scratch
+session, with a pin of each touched again, printed "rerouting 0 nets" and
+left them without; the route from guides does not route a net without
+guides, and its count of violations does not show it. Why the incremental
+router passes over these four of the stage's 302 new nets was not
+established. Every other check passed, ``drc`` included (setup +10.4 ps at
+SS, hold +4.9 ps at FF in mode ``func``). The figures below are of that
+database, whose four open nets carry no extracted wire:
+
+- The lanes' ``clk_rif`` pin less ``clk_core`` pin in mode ``shift``
+  (scratch session as above): -4.5 to +16.5 ps at SS and -15.6 to -2.3 ps
+  at FF (run 37: 167.6 to 235.4 and 84.2 to 112.3 ps). In mode ``func``,
+  from ``make targets-top``: -24.6 to +12.9 ps at SS and -30.4 to +2.5 ps
+  at FF.
+- Flat timing: mode ``shift`` hold +5.5 ps at SS (run 37: -216.2 ps, 264
+  endpoints) and -2.7 ps at FF on 3 endpoints (run 37: -117.9 ps, 288),
+  each from a ``scan_in`` port through the top into a lane's first scan
+  register: ``scan_in[18]`` into ``u_lane4/u_replica/sum_i[10]``,
+  ``scan_in[21]`` into ``u_lane5/u_feed/history[366]`` (-2.3 ps) and
+  ``scan_in[8]`` into ``u_lane2/u_feed/history[501]`` (-1.2 ps). The
+  top's repair sees these paths end at the lane's ``scan_in`` pin, by the
+  lane's view, with the port's budget counted from the mean arrival of
+  the top's registers (534.8 ps at FF); flat timing counts it from the mean
+  over the top's and the lanes' registers together (the lanes' mean is
+  526.9 ps), about 5 ps earlier, and the top's repair kept only its 10 ps
+  margin on these paths. A larger shift hold margin on the paths into the
+  lanes' ``scan_in`` pins is the next step; it was not run. Mode ``shift`` setup +633.3 ps at SS and
+  +830.3 ps at FF. Mode ``func``: setup +10.4 ps at SS, hold +5.5 ps at SS
+  and +4.9 ps at FF.
+
+Run 38b: the stage now gives guides of its own to any net that the
+incremental global route leaves without (``eco_guide_bare_nets``, commit
+cbc0ee0: M1 and M2 over the driver's global-routing cell, M2 over the
+load's, M2 and M3 over the box of both, as the router draws them for the
+neighbouring nets). It was applied to run 38's saved global-route database
+(``5_4_eco_shift_grt.odb``, four nets guided), and the stage's route session
+(``eco_shift_route.tcl``) ran again from it, so that the pads, the shift
+repair and the other guides are run 38's: eight passes (27,167 violations
+after the first, 0 after the eighth), 53 min 55 s, 30.5 GB at most; on its
+extracted wires setup +15.8 ps at SS, hold +4.8 ps at FF and +6.1 ps at SS.
+A rebuild runs the stage whole, with the guides given in the same place.
+
+On run 38b's final database (``make targets-top`` and flat timing):
+
+- Flat timing, mode ``shift``: hold +6.1 ps at SS and -2.1 ps at FF on 3
+  endpoints, the same three ``scan_in`` paths as on run 38 (-2.1, -1.6 and
+  -1.1 ps); setup +630.9 ps at SS and +829.7 ps at FF. Mode ``func``:
+  setup +15.8 ps at SS, hold +6.1 ps at SS and +4.8 ps at FF.
+- ``make targets-top``: insertion 740.4 / 458.7 ps (SS / FF), skew 302.4 /
+  193.1 ps, SRAM clock pins +78.3 ps at SS with 2 on the wrong side of the
+  mean (3 at FF), register files -99.4 ps with 2 (2 at FF), every lane's
+  ``clk_rif`` pin within 24.9 ps of its ``clk_core`` pin at SS and 30.7 ps
+  at FF in mode ``func``, hold buffers 6.77% (14,616), SLVT 0%,
+  utilization 49.0%, widest channel 71.28 um.
+
+Run 38b's whole top sign-off (``signoff run -j 11 --record``, 31 min 45 s,
+17.6 GB at most): ``SIGNOFF PASS``, 29 checks. Mode ``func``: setup +15.8 ps
+at SS, +201.1 ps at TT, +276.0 ps at FF; hold +6.1, +7.4 and +4.8 ps. Mode
+``shift``: setup +630.9 ps at SS, +829.7 ps at FF; hold +6.1, +7.4 and
++4.8 ps. ``routing``, ``lvs`` and ``parasitics`` pass (no open net),
+``drc`` passes; IR 1.43% on VDD and 1.75% on VSS; power 209.30 mW.
+``make handoff RUN=38`` (about 11 minutes) built the hand-off from it and
+lane run 26; ``runs/handoff/`` keeps its manifest and small views.
