@@ -754,7 +754,8 @@ neighbouring nets). It was applied to run 38's saved global-route database
 repair and the other guides are run 38's: eight passes (27,167 violations
 after the first, 0 after the eighth), 53 min 55 s, 30.5 GB at most; on its
 extracted wires setup +15.8 ps at SS, hold +4.8 ps at FF and +6.1 ps at SS.
-A rebuild runs the stage whole, with the guides given in the same place.
+A rebuild runs the stage whole, with the guides given in the same place;
+the stage as committed has not yet run whole.
 
 On run 38b's final database (``make targets-top`` and flat timing):
 

@@ -25,7 +25,7 @@ arrivals (147 buffers) and routed the top from its guides; the incremental globa
 four new nets without guides, which stayed open (`SIGNOFF FAIL` on `routing`, `lvs` and
 `parasitics`), so run 38b gave them guides and ran the route session again from the saved global
 route: setup +15.8 ps at SS, hold +4.8 ps at FF. In mode `shift` each lane's `clk_rif` pin now
-arrives within 16.5 ps of its `clk_core` pin (run 37: 168 to 235 ps late), and flat hold in mode
+arrives within 16.5 ps (run 38) of its `clk_core` pin (run 37: 168 to 235 ps late), and flat hold in mode
 `shift` went from -216.2 ps at SS and -117.9 ps at FF (run 37) to +6.1 ps at SS and -2.1 ps at FF on
 three `scan_in` paths into the lanes. The targets that `signoff` does not judge still miss on the
 top's clock tree (insertion, skew, offsets), its utilization and channels, and those three flat
@@ -117,6 +117,9 @@ Open, each listed in `signoff/pending` with its figure:
   shift hold margin on those pins is the next step. The shift clock ECO of run 38 closed the rest
   (run 37: -216.2 ps at SS and -117.9 ps at FF on 264 and 288 endpoints, with the lanes' `clk_rif`
   pins 168 to 235 ps late in mode `shift`).
+- The shift clock ECO stage as committed (commit cbc0ee0, with the step that guides nets left
+  without guides) has not run whole: run 38b ran its route session again from run 38's saved global
+  route, with that step applied to it in a scratch session.
 - The top's utilization without the lanes is 49.0% against 52%, and 45 gaps between macros are wider
   than 12 um without 40% of cells in them (the rule is now the specification's).
 - The late ECO on the routed ECO database (`make top-eco-late`) is outside the chain: its detailed
