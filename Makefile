@@ -22,7 +22,11 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	PROJECT_SCRIPTS=$(CURDIR)/flow/scripts \
 	FLOW_LEVEL_DIR=$(CURDIR)/flow/$(1)
 
-stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(3)
+# Each stage appends its wall time and the peak memory of its largest process
+# to STAGE_TIMES, for the run records
+STAGE_TIMES := $(abspath $(BUILD))/stage-times.txt
+stage = mkdir -p $(abspath $(BUILD)) && /usr/bin/time -a -o $(STAGE_TIMES) -f "$(1) $(3) %e s %M kB $$(date -u +%FT%TZ)" \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(3)
 
 # Content stamps
 #
@@ -238,7 +242,7 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_3_eco
 top-eco-shift: $(TOP_DIR)/5_4_eco_shift.odb
 $(TOP_DIR)/5_4_eco_shift.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_3_eco.odb $(STAGE_SCRIPTS) \
 		$(call stamped,flow/scripts/eco_shift_clock.tcl flow/scripts/eco_shift_route.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl flow/scripts/clock_schedule.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
-	$(call stage,ric_top,eco_shift_clock,5_4_eco_shift) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ECO_ARGS)
+	$(call stage,ric_top,eco_shift_clock,5_4_eco_shift) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ECO_SHIFT_ARGS)
 
 $(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_4_eco_shift.odb $(call stamped,flow/scripts/final.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_top,final,6_final) FINAL_SOURCE=5_4_eco_shift.odb

@@ -22,6 +22,16 @@ ECO_SHIFT_MARGIN = 10
 ECO_SHIFT_PINS = u_ahb_slave/*/CLK u_lane*/clk_rif
 ECO_SHIFT_PIN_HOLD_UNCERTAINTY = 50
 
+# Input ports (patterns) whose paths the shift clock ECO's hold repair
+# (stage 5_4_eco_shift only) leaves ECO_SHIFT_PORT_HOLD_MARGIN (ps) more
+# slack than the others. Run 38b's flat timing missed hold by 2.1 ps at FF
+# on scan_in[18], [21] and [8] into the lanes' first scan registers, which
+# the top's sign-off passed: the port budget counts from the register at the
+# mean arrival, about 5 ps earlier at FF among the top's and the lanes'
+# registers than among the top's alone.
+ECO_SHIFT_PORTS = scan_in*
+ECO_SHIFT_PORT_HOLD_MARGIN = 15
+
 # Scheduled skew: a register on a failing setup path moves to a tree net
 # within this reach (um) whose arrival mends the path by this margin (ps)
 ECO_SKEW_MARGIN = 10
@@ -64,6 +74,8 @@ TOP_ECO_ARGS = ECO_SHIFT_MARGIN=$(ECO_SHIFT_MARGIN) 'ECO_SHIFT_PINS=$(ECO_SHIFT_
 	'ECO_PORT_REGISTERS=$(ECO_PORT_REGISTERS)' ECO_PORT_CLOCK=$(ECO_PORT_CLOCK) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	'ECO_BARE_END_PINS=$(ECO_BARE_END_PINS)' SHIFT_SDC_FILE=$(CURDIR)/constraints/ric_top.shift.sdc
+# The shift clock ECO's settings on top of TOP_ECO_ARGS
+TOP_ECO_SHIFT_ARGS = $(TOP_ECO_ARGS) 'ECO_SHIFT_PORTS=$(ECO_SHIFT_PORTS)' ECO_SHIFT_PORT_HOLD_MARGIN=$(ECO_SHIFT_PORT_HOLD_MARGIN)
 # Master pins whose bare M2 end must hold no global-routing cell edge before
 # the ECO's detailed route (eco_bare_ends in eco_common.tcl). Empty since the
 # route session routes every net from its guides (run 32): the moves served

@@ -20,7 +20,9 @@
 # Inputs: ECO_SHIFT_IN (database), ECO_SHIFT_SPEF (its extracted wires),
 # ECO_SHIFT_SDC, ECO_SHIFT_OUT (database written), ECO_SHIFT_NEW (file: the
 # names of the cells added), ECO_SHIFT_MARGIN (ps), ECO_SHIFT_UNPAD (0 or
-# 1). The nets of the new cells lose their wires, so that the ECO stage
+# 1); optional ECO_SHIFT_PINS with ECO_SHIFT_PIN_HOLD_UNCERTAINTY and
+# ECO_SHIFT_PORTS with ECO_SHIFT_PORT_HOLD_MARGIN (below). The nets of the
+# new cells lose their wires, so that the ECO stage
 # routes them again.
 
 source $::env(PROJECT_SCRIPTS)/load.tcl
@@ -90,6 +92,24 @@ if {[info exists ::env(ECO_SHIFT_PINS)] && $::env(ECO_SHIFT_PINS) ne ""} {
   }
   puts [format "ECO shift: hold uncertainty %s ps on %d clock pins (%s)" \
     $::env(ECO_SHIFT_PIN_HOLD_UNCERTAINTY) [dict size $pin_hold] $::env(ECO_SHIFT_PINS)]
+}
+# Input ports whose paths keep ECO_SHIFT_PORT_HOLD_MARGIN (ps) more hold
+# slack than the other paths: in this session only, their minimum input
+# delay goes from 0 to minus that margin against the same reference
+# register, so the repair leaves them that much more. Run 38b's flat timing
+# missed hold by 2.1 ps at FF from scan_in[18], [21] and [8] into the first
+# scan registers of lanes 4, 5 and 2 while the top's sign-off passed: the
+# SDC counts the port budget from the register at the mean arrival, which the
+# top's session picks among the top's registers and flat timing among the
+# top's and the lanes', about 5 ps earlier at FF. The SDC is unchanged.
+if {[info exists ::env(ECO_SHIFT_PORTS)] && $::env(ECO_SHIFT_PORTS) ne ""} {
+  set margin_ports [get_ports $::env(ECO_SHIFT_PORTS)]
+  if {![llength $margin_ports]} {
+    error "ECO shift: no port matches ECO_SHIFT_PORTS ($::env(ECO_SHIFT_PORTS))"
+  }
+  set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$::env(ECO_SHIFT_PORT_HOLD_MARGIN)}] $margin_ports
+  puts [format "ECO shift: minimum input delay -%s ps on %d ports (%s)" \
+    $::env(ECO_SHIFT_PORT_HOLD_MARGIN) [llength $margin_ports] $::env(ECO_SHIFT_PORTS)]
 }
 proc worst {corner side} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
