@@ -11,7 +11,9 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 LANE_DIR := $(abspath $(BUILD))/ric_lane
 TOP_DIR := $(abspath $(BUILD))/ric_top
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile runs one job at a time: under make -j its synthesis
+# steps write the same files at once
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
 	DONT_USE_CELLS='$(DONT_USE)' \
