@@ -358,7 +358,8 @@ signoff-top: $(TOP_DIR)/6_final.gds signoff-lane
 # flow); the top's run; the project's own checks on the final databases, flat
 # timing with its tight case among them; and the hand-off from the sign-off
 # runs. Every step runs, and the target fails if any of them failed.
-# SIGNOFF_FLAGS adds to each run, for example --release or --record.
+# SIGNOFF_FLAGS adds to each run, for example --release, or --record in a run
+# of its own, since signoff refuses the two together.
 SIGNOFF_STATUS := $(abspath $(BUILD))/signoff-status
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=

@@ -91,17 +91,18 @@ First review
        in the hold budget.
      - ``make targets-lane`` (hold-buffer share: 5.20% on the lane's final database, lane run 26, with
        the 40 ps tolerance between the two pins in the lane's constraints); flat timing of the top,
-       where the two trees meet inside the lanes: mode ``func`` passes on run 38b (hold +4.8 ps at
+       where the two trees meet inside the lanes: mode ``func`` passes on run 39 (hold +4.9 ps at
        FF); mode ``shift`` missed by 216.2 ps at SS on run 37, whose ``clk_rif`` pins took
-       ``scan_clk`` 168 to 235 ps late, and on run 38b, after the shift clock ECO took those pins to
-       within 16.5 ps, passes at SS (+6.1 ps) and misses by 2.1 ps at FF on three ``scan_in`` paths
-       into the lanes (``runs/top_eco.rst``)
+       ``scan_clk`` 168 to 235 ps late, by 2.1 ps at FF on run 38b after the shift clock ECO took
+       those pins to within 16.5 ps, and passes on run 39 (hold +6.2 ps at SS, +4.9 ps at FF), whose
+       repair left the ``scan_in`` ports' paths 15 ps more slack (``runs/top_eco.rst``)
    * - R12
      - The sign-off utilization of the top counts the lanes as macros.
      - minor
      - A project script measures the top without the lane footprints.
      - the floorplan check and ``make targets-top`` (utilization without the lane footprints: 49.0%
-       on run 38b's final database, against 52%)
+       on run 39's final database, against 52%; floorplan trials P to R in
+       ``runs/top_floorplan.rst``)
    * - R13
      - The correlator rows draw about 5 W/mm2, about 2.9% drop from the top mesh.
      - minor

@@ -583,11 +583,68 @@ on the lane's views from its placed database and are estimates.
      - 0
      - sign-off's ``drc`` passes
      - 96,587 (77%)
+   * - 39
+     - top, shift clock ECO as committed (``make top-eco-shift``, commit f9f2f19), run whole on run
+       37's ``5_3_eco.odb``: the same 61 pads out, shift hold repair with 15 ps more margin on the
+       ``scan_in`` ports' paths (187 buffers), 14 nets guided by the stage, route of the whole top
+       from its guides in one attempt (eight passes); 58 min 50 s, 31.3 GB at most
+     - ECO routed and extracted (``5_4_eco_shift.odb``), not filled
+     - 95,551
+     - +17.2
+     - 0
+     - +4.9 at FF, +6.2 at SS
+     - 0
+     - 0 at the route's last pass
+     - 96,590 (77%)
+   * - 39
+     - top, final stage, GDS, whole sign-off run (31 min 7 s at 11 cores, 17.7 GB at most),
+       ``make targets-top``, flat timing and ``make handoff RUN=39``
+     - final (routed, filled, extracted), sign-off: ``SIGNOFF PASS``, 29 checks; flat timing passes
+       in both modes at both corners
+     - 95,551
+     - +17.2 (sign-off, SS)
+     - 0
+     - +4.9 at FF in both modes
+     - 0
+     - sign-off's ``drc`` passes
+     - 96,590 (77%)
+   * - P
+     - top, floorplan trial on run 28's synthesis: die 297.86 x 417.42 um for the measured growth,
+       east region narrowed to a channel (``top_floorplan.rst``)
+     - detailed placement
+     - 95,551
+     - -306.9
+     - -94,244
+     - -47.5
+     - not routed
+     - not routed
+     - 95,249 (78%)
+   * - Q
+     - top, floorplan trial: trial P's die, SRAM column facing an east logic strip at the die edge
+     - detailed placement; tree stage
+     - 95,551
+     - -86.7; -196.6 after the tree stage
+     - -9,282; -17,125
+     - -39.0; -69.7
+     - not routed
+     - not routed
+     - 94,750 (77%)
+   * - R
+     - top, floorplan trial: trial Q with the state SRAMs at the top of the column
+     - detailed placement; tree stage
+     - 95,551
+     - -22.3; -441.7 after the tree stage
+     - -62.7; -9,478
+     - -39.2; -188.3
+     - not routed
+     - not routed
+     - 94,761 (77%)
 
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
 ``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 28), ``top_route.rst`` (runs 23 to 28),
-``top_power.rst`` (runs 27 and 28) and ``top_eco.rst`` (runs 29 to 38). A
+``top_power.rst`` (runs 27 and 28), ``top_eco.rst`` (runs 29 to 39) and
+``top_floorplan.rst`` (trials P to R). A
 top's overflow of 0 means that ``global_route``, which stops on overflow unless it is allowed, finished. From run 12 on, lane figures are the
 final stage's, on extracted wires with the built tree; placement figures keep
 ideal clocks. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are
@@ -601,8 +658,8 @@ A full run takes both levels from RTL or the frozen netlist to GDS and ends
 with a whole ``signoff`` run of each level. The requirements want the
 hand-off by the tenth. Runs 32, 35 and 37 redo the top's ECO and final stages on full
 run 2's routed database, and run 38 adds the shift clock ECO on run 37's, each with a whole top
-sign-off run; they are not full runs. Run 37's is the first top ``SIGNOFF PASS``, run 38b's
-the latest.
+sign-off run; they are not full runs, nor is run 39, which runs the committed shift clock ECO
+whole on run 37's database. Run 37's is the first top ``SIGNOFF PASS``, run 39's the latest.
 
 .. list-table::
    :header-rows: 1
@@ -622,3 +679,12 @@ the latest.
      - run 28 (synthesis of run 27, flow of commit 0990acc), routed with the route's own hold repair
      - lane ``SIGNOFF PASS``, 28 checks; top fails ``slack``, ``clocks``, ``electrical`` and ``crossings``, with ``drc`` not finished when recorded (``runs/ric_top_signoff.txt``); ``drc`` run alone afterwards passes (``top_eco.rst``)
      - ``make handoff RUN=28`` at commit 374f1a0, 47 files, manifest in ``runs/handoff/``
+   * - 3
+     - lane run 27, rebuilt by ``make -j2 signoff SIGNOFF_FLAGS='--release --record' RUN=40``
+       from a clean checkout of commit 18bdeb2 (the release run, in ``/var/cache/release``)
+     - run 40, same command, to be resumed from its saved stages with ``SIGNOFF_FLAGS=--release``
+     - lane: ``SIGNOFF ERROR`` in the run (``signoff`` refuses ``--release`` with ``--record``);
+       ``signoff run --release -j 6`` on the rebuilt lane, run alone in that checkout: ``SIGNOFF PASS``,
+       27 checks, every figure equal to lane run 26's (``lock`` not applicable, with no lock folder
+       beside that checkout); top not reached
+     - not reached

@@ -16,16 +16,16 @@ ric_top,bench_core_cycles_per_gain_update,64
 ric_top,bench_core_cycles_per_sample,8
 ric_top,bench_port_latency_rif_cycles,3
 ric_top,bench_port_latency_spread_rif_cycles,0
-ric_top,cell_area_um2,15738.4
+ric_top,cell_area_um2,15741.3
 ric_top,core_area_um2,126117
 ric_top,die_area_um2,127678
 ric_top,excepted_endpoints,274
 ric_top,exceptions,13
-ric_top,hold_slack_ns,0.004764
+ric_top,hold_slack_ns,0.004907
 ric_top,max_delays_ns,3.2845
 ric_top,period_ns,1.01725
-ric_top,power_mw,209.299
-ric_top,setup_slack_ns,0.015789
+ric_top,power_mw,209.3
+ric_top,setup_slack_ns,0.017212
 ric_top,synth_cells,95522
 ric_top,timed_endpoints,62594
-ric_top,wire_length_um,959913
+ric_top,wire_length_um,959941

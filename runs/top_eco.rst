@@ -778,3 +778,73 @@ at SS, +201.1 ps at TT, +276.0 ps at FF; hold +6.1, +7.4 and +4.8 ps. Mode
 ``drc`` passes; IR 1.43% on VDD and 1.75% on VSS; power 209.30 mW.
 ``make handoff RUN=38`` (about 11 minutes) built the hand-off from it and
 lane run 26; ``runs/handoff/`` keeps its manifest and small views.
+
+Scan input hold margin (run 39)
+-------------------------------
+
+Run 38b's flat timing missed hold in mode ``shift`` by 2.1 ps at FF on three
+paths from ``scan_in`` ports into the lanes' first scan registers, while the
+top's own sign-off passed them. The SDC counts the port budget from the
+register at the mean arrival of ``scan_clk``. The top's session picks it
+among the top's registers, and flat timing among the top's and the lanes'
+registers, about 5 ps earlier at FF, so flat timing sees these paths 5 ps
+tighter than the repair did.
+
+The shift clock ECO's hold repair now leaves the paths from the ports that
+match ``ECO_SHIFT_PORTS`` (``scan_in*``, 36 ports) 15 ps more slack than
+the others: in its session only, their minimum input delay goes from 0 to
+-15 ps against the same reference register (``eco_shift_ports.tcl``,
+``ECO_SHIFT_PORT_HOLD_MARGIN`` in ``flow/ric_top/eco.mk``). The SDC is
+unchanged, and the ECO stage before it (``5_3_eco``) does not take the
+setting.
+
+Run 39 ran the committed stage whole on run 37's ``5_3_eco.odb`` (commit
+f9f2f19, 58 min 50 s, 31.3 GB at most). The pads came out as on run 38 (61
+of 145). The shift session began at -5.1 ps at SS and -35.7 ps at FF under
+the tighter port budgets and added 187 cells (run 38: 147), with hold at
++30.0 ps at SS and +10.0 ps at FF after one round. The incremental global
+route left 14 nets without guides, which ``eco_guide_bare_nets`` guided, and
+the route session routed the whole top from its guides in one attempt: eight
+passes (27,108 violations after the first, 0 after the eighth), 48 min 52 s.
+On its extracted wires: setup +17.2 ps at SS, hold +4.9 ps at FF and +6.2 ps
+at SS in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing, final database
+     - run 38b
+     - run 39
+   * - mode ``shift``, hold at SS
+     - +6.1 ps
+     - +6.2 ps
+   * - mode ``shift``, hold at FF
+     - -2.1 ps (3 endpoints)
+     - +4.9 ps
+   * - mode ``shift``, setup at SS / FF
+     - +630.9 / +829.7 ps
+     - +621.8 / +826.5 ps
+   * - mode ``func``, setup at SS
+     - +15.8 ps
+     - +17.2 ps
+   * - mode ``func``, hold at SS / FF
+     - +6.1 / +4.8 ps
+     - +6.2 / +4.9 ps
+
+Every flat timing check passes on run 39's final database.
+
+On run 39's final database, ``make targets-top`` gives insertion 736.5 /
+455.4 ps (SS / FF), skew 298.6 / 189.8 ps, SRAM clock pins +74.9 ps at SS
+with 2 on the wrong side of the mean (4 at FF), register files -99.4 ps
+with 2 (2 at FF), every lane's ``clk_rif`` pin within 25.3 ps of its
+``clk_core`` pin at SS and 31.0 ps at FF in mode ``func``, hold buffers
+6.79% (14,656), SLVT 0%, utilization 49.0% and widest channel 71.28 um.
+
+Run 39's whole top sign-off (``signoff run -j 11 --record``, 31 min 7 s,
+17.7 GB at most): ``SIGNOFF PASS``, 29 checks. Mode ``func``: setup +17.2 ps
+at SS, +202.7 ps at TT, +277.0 ps at FF; hold +6.2, +7.5 and +4.9 ps. Mode
+``shift``: setup +621.8 ps at SS, +826.5 ps at FF; hold +6.2, +7.5 and
++4.9 ps. ``drc``, ``routing``, ``lvs`` and ``parasitics`` pass; IR 1.43% on
+VDD and 1.75% on VSS; power 209.30 mW. ``make handoff RUN=39`` built the
+hand-off from it and lane run 26; ``runs/handoff/`` keeps its manifest and
+small views.

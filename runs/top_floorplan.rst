@@ -1,0 +1,151 @@
+Top floorplan trials (P, Q and R)
+=================================
+
+Run 39's final database misses two floorplan targets. Utilization without the
+lane footprints is 49.0% against 52% (``make targets-top``), and twelve gaps
+between facing blocks are wider than 12 um with cells over less than 40% of
+them, the widest 71.28 um:
+
+- the correlator band between the candidate SRAMs of correlator lanes 0 and
+  4, at the die's west edge (31% at placement, 32% on the final database;
+  the other seven columns of the band hold 49 to 55%);
+- the ten gaps between the lanes and the east SRAM column, 21.60 um wide
+  (11 to 29% at placement, 12 to 36% final);
+- the clock entry between the two halves of the column, 20.16 um (8% at
+  placement, 11% final).
+
+The die was sized at the floorplan from the synthesized cell area with 12%
+for the tree and the repairs, but the top grew 16.8% up to run 39. Its width
+is not set by that area, though: the west column, a lane and the east region
+side by side need 301.8 um, and the 1.4:1 ratio then fixes the height. The
+utilization therefore moves only with the width of the east region, which is
+also where the channels fail.
+
+Each trial ran the floorplan, power grid, scan and placement stages of the
+committed flow on run 28's synthesis, with 4 threads in a build folder of its
+own, and was judged at placement against run 28's placement. The channel
+figures come from the gap rule of ``make targets-top``, applied to every pair
+of facing blocks. Timing is the placement report's, on ideal clocks with the
+functional SDC. The trials took the current SDC, which differs from run 28's only
+in the clock and budgets of the eight ``scan_in`` and ``scan_out`` ports of
+the lanes' ``clk_rif`` chains.
+
+Trial P
+-------
+
+The die takes the measured growth (``TOP_GROWTH`` 0.168), and the area sets
+its width: 297.86 x 417.42 um, 124,335 um2 against the 127,700 um2 goal. The
+east region shrinks to a channel (``EAST_LOGIC_WIDTH`` 3.24 um, 11.03 um
+between a lane and the column), the lanes move against it, and the west
+column takes what is left (17.3 um). The clock entry between the column's
+halves narrows to 2.16 um between the halos, and the correlator rows start
+at the lanes' west edge, so that logic lies west of the first column of the
+band too.
+
+It took four attempts to place. The first two stopped in the power grid
+stage (``PSM-0069``), with the clock multiplexer on a row between two lanes,
+which tapcell then left whole, so that the row's taps between the lanes
+found no rail. The third stopped in detailed placement with the multiplexer
+moved into an SRAM halo, where no row is left, and the fourth in the power
+grid with it on an odd row, whose rails do not match R0. The floorplan now
+puts the multiplexer on an even row inside a lane's height.
+
+Every gap is then at most 11.52 um wide or at least 40% covered (the band's
+columns 40 to 48%), and utilization is 49.5% at placement (28,490 of
+57,575 um2), about 53% once the 2,058 um2 that run 28's design grew from
+placement to run 39's final database are added. Setup, though, fell to
+-306.9 ps (TNS -94,244 ps) against run 28's -35.6 ps. Every one of the
+worst paths runs from a state SRAM's read data back to its write data
+through ``u_state_ctrl``, whose logic had stood in the east region beside
+the SRAMs and now lies up to 300 um away.
+
+Trial Q
+-------
+
+Trial P's die, with the SRAM column turned to face its pins east (MY) into a
+logic strip at the die edge, 13.2 um wide, which no block faces. The column
+stands 4.32 um from the lanes, and the west column is back at 10.8 um.
+
+Every gap is again at most 11.52 um or at least 43% covered, and
+utilization is 48.6% at placement (27,990 of 57,575 um2, about 52% with run
+28's growth). Setup at placement is -86.7 ps (TNS -9,282 ps), every one of
+the worst paths inside ``u_state_ctrl`` from ``ahb_write_back`` (at the
+north edge) into the SRAM side's read and write registers. The tree stage
+(``make top-cts`` on the trial) ended at -196.6 ps (TNS -17,125 ps) against
+run 28's -1.0 ps, on correlator lane 5's sum registers and on
+``u_state_ctrl/write_empty``, and its latest register arrived at 846.0 ps at
+SS against run 28's 771.6 ps.
+
+Trial R
+-------
+
+Trial Q with the column's order turned over: the two waveform SRAMs of the
+regressor generator at the bottom and the two state SRAMs at the top, beside
+the north region where the AHB side of ``u_state_ctrl`` sits. Its first
+attempt lost the clock entry to the column's rounding (8.88 um between the
+halves, no row free of the halos) and stopped in detailed placement on two
+taps; each SRAM of the column now stands on the grid step after the one
+below it as placed, and the multiplexer on an even row, as the cells' rails
+need with R0.
+
+Every gap is at most 11.04 um or at least 41% covered (the clock entry
+between the halves is the widest), and utilization is 48.6% at placement
+(28,002 of 57,575 um2, about 52% with run 28's growth). Setup at placement
+is -22.3 ps (TNS -62.7 ps), better than run 28's -35.6 ps, and the worst
+paths are no longer in ``u_state_ctrl``: ``u_sequencer/feed_antenna`` into
+``u_lane_bus/feed_iq`` (-22.3 ps) and correlator lane 5's sums (-14.1 ps).
+
+The tree stage (``make top-cts`` on the trial) then ended at -441.7 ps
+(TNS -9,478 ps) and hold at -188.3 ps. The worst paths run inside
+correlator lane 3, from its sums into its absolute values, 26 levels with
+1.46 ns of data path, while the clock helps them by 37 ps. The tree's mean
+register arrival rose to 628.2 ps at SS (latest 817.4 ps), against 541.0 ps
+(771.6 ps) on run 28, with one delay buffer at the root and the lanes'
+``clk_core`` pins at 287.7 to 342.5 ps. What the stage's repairs did to
+those paths was not established.
+
+Outcome
+-------
+
+The channel target can be met inside the outline, and with it utilization.
+Trials P and Q take the state controller's logic away from its SRAMs and
+lose 51 to 271 ps of setup at placement. Trial R keeps that logic beside the
+state SRAMs and places better than run 28, but the committed tree stage,
+drawn for run 28's floorplan, fails on it by 441.7 ps. None was carried into
+a full run, and both targets stay open in ``signoff/pending``. Trial R's
+floorplan, with a tree built for it, is the candidate for the next full
+run. The change that it ran against commit 6fb4687 is kept in
+``top_floorplan_R.patch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - widest failing gap
+     - utilization at placement
+     - setup at placement
+     - setup after the tree stage
+   * - run 28
+     - 71.28 um (12 gaps)
+     - 45.6%
+     - -35.6 ps
+     - -1.0 ps
+   * - P
+     - none
+     - 49.5%
+     - -306.9 ps
+     - not run
+   * - Q
+     - none
+     - 48.6%
+     - -86.7 ps
+     - -196.6 ps
+   * - R
+     - none
+     - 48.6%
+     - -22.3 ps
+     - -441.7 ps
+
+Run 28 placed with the SDC of its time, and the release run's placement of
+the current flow on its own synthesis gave +7.0 ps on the same floorplan, so
+the trials' placement figures compare with run 28's only roughly.

@@ -7,32 +7,24 @@ a Kalman update. The top (`ric_top`) detects the aggressor's reference sequence 
 regenerates the aggressor waveform at each path's delay, and runs one covariance and gain engine for
 all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is ASAP7 at 983.04 MHz.
 
-![Top after the ECOs, routing and fill, placement density (run 38b)](runs/ric_top_final.png)
+![Top after the ECOs, routing and fill, placement density (run 39)](runs/ric_top_final.png)
 
 **Status: both levels are signed off.** Lane run 26 gives `SIGNOFF PASS` in a whole `signoff`
-run (28 checks, `runs/ric_lane_signoff.txt`). Run 38b gives `SIGNOFF PASS` for the top in a whole
-`signoff` run (29 checks, `runs/ric_top_signoff.txt`, 32 minutes at 11 cores, flow of commit
-cbc0ee0). Run 28 took the top from the synthesis of run 27 through a new power grid, placement, the
-tree stage with mode `shift` aligned, global and detailed routing with its hold repair, fill and
-GDS. Run 37, the ECO stage on run 28's routed database (`make top-eco`, `runs/top_eco.rst`),
-repaired hold in mode `shift`, moved three registers' clocks, repaired slew, setup and hold on run
-28's wires, routed the whole top globally again with its 10% most critical nets on the layers of
-least resistance, routed it from those guides, and repaired and routed again in the same session
-(setup +14.5 ps at SS). Run 38, the shift clock ECO on run 37's routed database (`make
-top-eco-shift`), took 61 of the 145 pads out of the `scan_clk` chains into the lanes' `clk_rif`
-multiplexers, judged on the ECO's own extracted wires, repaired hold in mode `shift` on the new
-arrivals (147 buffers) and routed the top from its guides; the incremental global route had left
-four new nets without guides, which stayed open (`SIGNOFF FAIL` on `routing`, `lvs` and
-`parasitics`), so run 38b gave them guides and ran the route session again from the saved global
-route: setup +15.8 ps at SS, hold +4.8 ps at FF. In mode `shift` each lane's `clk_rif` pin now
-arrives within 16.5 ps (run 38) of its `clk_core` pin (run 37: 168 to 235 ps late), and flat hold in mode
-`shift` went from -216.2 ps at SS and -117.9 ps at FF (run 37) to +6.1 ps at SS and -2.1 ps at FF on
-three `scan_in` paths into the lanes. The targets that `signoff` does not judge still miss on the
-top's clock tree (insertion, skew, offsets), its utilization and channels, and those three flat
-paths (`signoff/pending`). Both levels come from the flow of commit 0990acc on the RTL of commit
-ab25778 (the lane's unchanged since commit a8e9442), the top's ECO stage from commit d148a61 and its
-shift clock ECO and final stages from commit cbc0ee0; each figure names its run, and `runs/runs.rst`
-lists them all.
+run (28 checks, `runs/ric_lane_signoff.txt`). Run 39 gives `SIGNOFF PASS` for the top in a whole
+`signoff` run (29 checks, `runs/ric_top_signoff.txt`, 31 minutes at 11 cores), and every flat
+timing check across the hierarchy passes on its final database. The top's database comes from run
+28 (synthesis of run 27, flow of commit 0990acc: power grid, placement, tree stage, global and
+detailed routing with its hold repair), the ECO stage of run 37 on its routed database (`make
+top-eco`, commit d148a61), and the shift clock ECO of run 39 on the ECO's database (`make
+top-eco-shift`, run whole at commit f9f2f19), with the final stage, GDS and sign-off at commit
+f9f2f19. The shift clock ECO takes 61 of the 145 pads out of the `scan_clk` chains into the lanes'
+`clk_rif` multiplexers, judged on the ECO's extracted wires, repairs hold in mode `shift` with 15 ps
+more margin on the `scan_in` ports' paths, and routes the top from its guides. The targets that
+`signoff` does not judge still miss on the top's clock tree (insertion, skew, offsets), its
+utilization and its channels (`signoff/pending`). The release run of `make signoff` from a clean
+checkout (full run 3) started at commit 18bdeb2 and has not finished. Both levels use the RTL of
+commit ab25778 (the lane's unchanged since commit a8e9442); each figure names its run, and
+`runs/runs.rst` lists them all.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,19 +35,20 @@ lists them all.
 | covariance recursion | within 64 core cycles | within the engine's 64-cycle block at three paths | engine schedule |
 | lane setup slack, SS, routed and extracted | at least 0 | +52.3 ps | lane run 26, sign-off |
 | lane hold slack, FF | at least 0 | +5.9 ps (worst of modes `func` and `shift`) | lane run 26, sign-off |
-| top setup slack, SS, routed and extracted | at least 0 | +15.8 ps (run 37: +14.5 ps, run 35: -40.7 ps) | run 38b, sign-off |
-| top hold slack, FF | at least 0 | +4.8 ps at FF in modes `func` and `shift`; at SS and TT +6.1 and +7.4 ps in both (run 37: +5.1 ps at FF) | run 38b, sign-off |
+| top setup slack, SS, routed and extracted | at least 0 | +17.2 ps in mode `func`, +621.8 ps in mode `shift` (run 38b: +15.8 ps, run 37: +14.5 ps) | run 39, sign-off |
+| top hold slack, FF | at least 0 | +4.9 ps at FF in modes `func` and `shift`; at SS and TT +6.2 and +7.5 ps in both (run 38b: +4.8 ps at FF) | run 39, sign-off |
+| flat timing across the hierarchy | at least 0 | setup +17.2 ps at SS, hold +6.2 ps at SS and +4.9 ps at FF in both modes (run 38b: hold -2.1 ps at FF in mode `shift`) | run 39, `make flat-timing` |
 | lane clock insertion and skew | at most 595 ps, 100 ps | 364.6 / 209.7 ps, 79.6 / 41.7 ps (SS / FF) | `make targets-lane`, lane run 26 |
-| top clock insertion | at most 595 ps | 740.4 / 458.7 ps (SS / FF), routed (run 37: 736.3 / 455.1 ps) | `make targets-top`, run 38b |
-| top clock skew | at most 100 ps | 302.4 / 193.1 ps (SS / FF), routed, with the lanes' own 79.6 ps | `make targets-top`, run 38b |
-| lane `clk_rif` pin against its `clk_core` pin | within 40 ps | mode `func`: every lane within 24.9 ps at SS and 30.7 ps at FF; mode `shift`: -4.5 to +16.5 ps at SS and -15.6 to -2.3 ps at FF (run 37: 168 to 235 ps and 84 to 112 ps late), which `make targets-top` does not judge | `make targets-top`, run 38b; mode `shift` measured on run 38's final database |
-| hold buffers | under 8% (lane), 10% (top) | 5.20% (lane), 6.77% (top) | `make targets-lane`, lane run 26; `make targets-top`, run 38b |
-| top utilization without the lanes | 52% | 49.0% | `make targets-top`, run 38b |
-| channel width | at most 12 um | 71.28 um between two correlator macros (45 gaps over 12 um) | `make targets-top`, run 38b |
-| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 26, run 38b |
+| top clock insertion | at most 595 ps | 736.5 / 455.4 ps (SS / FF), routed (run 38b: 740.4 / 458.7 ps) | `make targets-top`, run 39 |
+| top clock skew | at most 100 ps | 298.6 / 189.8 ps (SS / FF), routed, with the lanes' own 79.6 ps | `make targets-top`, run 39 |
+| lane `clk_rif` pin against its `clk_core` pin | within 40 ps | mode `func`: every lane within 25.3 ps at SS and 31.0 ps at FF; mode `shift`: -4.5 to +16.5 ps at SS and -15.6 to -2.3 ps at FF (run 37: 168 to 235 ps and 84 to 112 ps late), which `make targets-top` does not judge | `make targets-top`, run 39; mode `shift` measured on run 38's final database, whose pads run 39 keeps |
+| hold buffers | under 8% (lane), 10% (top) | 5.20% (lane), 6.79% (top) | `make targets-lane`, lane run 26; `make targets-top`, run 39 |
+| top utilization without the lanes | 52% | 49.0% | `make targets-top`, run 39 |
+| channel width | at most 12 um | 71.28 um between two correlator macros (12 gaps over 12 um with under 40% of cells) | `make targets-top`, run 39 |
+| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 26, run 39 |
 | lane utilization | 58% | 58.3% | `make targets-lane`, lane run 26 |
-| static IR drop | 1% lane, 2% top | 0.28% (lane); 1.43% VDD, 1.75% VSS (top) | lane run 26, sign-off; run 38b, sign-off |
-| power | | 6.89 mW a lane; 209.30 mW the whole top as `signoff` counts it: its instance list (the top's and the lanes' cells, 20.69 mW, and the 21 SRAMs by their Liberty, 79.48 mW), plus each lane's own 6.892 mW, plus the SRAMs' stated 54.0 mW (2 x 6 + 2 x 4 + 17 x 2 mW); so the lanes and the SRAMs are each counted twice, and the IR check, taken at that power, is pessimistic | lane run 26, sign-off; run 38b, sign-off |
+| static IR drop | 1% lane, 2% top | 0.28% (lane); 1.43% VDD, 1.75% VSS (top) | lane run 26, sign-off; run 39, sign-off |
+| power | | 6.89 mW a lane; 209.30 mW the whole top as `signoff` counts it: its instance list (the top's and the lanes' cells, 20.69 mW, and the 21 SRAMs by their Liberty, 79.48 mW), plus each lane's own 6.892 mW, plus the SRAMs' stated 54.0 mW (2 x 6 + 2 x 4 + 17 x 2 mW); so the lanes and the SRAMs are each counted twice, and the IR check, taken at that power, is pessimistic | lane run 26, sign-off; run 39, sign-off |
 | cells, one lane | about 22,000 | 27,317 at synthesis | lane run 26 |
 | cells, top without lanes | about 96,000 | 95,551 at synthesis | run 27 |
 
@@ -84,7 +77,7 @@ whole RTL at full size with `NUM_PATHS` = 3, the top and lane benches (every run
 induction in `make proofs`, which CI runs, and the lane bench catches `rif_toggle` from its reset
 start), constraints for modes `func` and `shift` at both levels, and both levels from RTL to GDS
 with a whole `signoff` run that passes (lane run 26; the top's run 28 with its ECO stage of run
-37 and its shift clock ECO and final stages of run 38b). The project's own checks simulate a scan shift through
+37 and its shift clock ECO and final stages of run 39), and flat timing across the hierarchy (run 39). The project's own checks simulate a scan shift through
 every chain, run a four-state simulation of both levels in Icarus, hold a level to the targets that
 `signoff` does not measure, time the whole design flat across the hierarchy, prove the mutants, and
 check the hand-off manifest; each is seen to fail on its bad input in `tests/cases/`.
@@ -104,24 +97,23 @@ the route session repairs slew, setup and hold on its own extracted wires and ro
 nets again, and mode `shift` keeps 50 ps of hold uncertainty on the lanes' `clk_rif` pins and the
 AHB slave's registers, whose paths run 32 to 35's routes moved by up to 42 ps.
 
+Closed in run 39 (`runs/top_eco.rst`): flat hold in mode `shift`, which missed by 2.1 ps at FF on
+three paths from `scan_in` ports into the lanes' first scan registers on run 38b. The top's session
+counts the port budget from the mean arrival of the top's registers, flat timing from the mean of the
+top's and the lanes' registers, about 5 ps earlier; the shift clock ECO's hold repair now leaves the
+`scan_in` ports' paths 15 ps more slack. Run 39 also ran the committed shift clock ECO stage whole.
+
 Open, each listed in `signoff/pending` with its figure:
-- The top's clock tree: insertion 740.4 ps and skew 302.4 ps at SS (run 38b), and the SRAM and
+- The top's clock tree: insertion 736.5 ps and skew 298.6 ps at SS (run 39), and the SRAM and
   register-file offsets have pins on the wrong side of the mean. The late registers sit behind a few
   large clock gates; three structures that kept the tree as built did not help
   (`runs/top_clock.rst`), and the specification now gives the budget and the trunk that it needs.
-- Flat timing (run 38b): mode `func` passes at both corners (setup +15.8 ps, hold +4.8 ps at FF),
-  and mode `shift` passes at SS (hold +6.1 ps) and misses hold by 2.1 ps at FF on three paths from
-  `scan_in` ports into the lanes' first scan registers. The top's repair sees them end at the lane's
-  `scan_in` pin, with the port budget counted from the mean arrival of the top's registers; flat
-  timing counts it from the mean of the top's and the lanes' registers, about 5 ps earlier. A larger
-  shift hold margin on those pins is the next step. The shift clock ECO of run 38 closed the rest
-  (run 37: -216.2 ps at SS and -117.9 ps at FF on 264 and 288 endpoints, with the lanes' `clk_rif`
-  pins 168 to 235 ps late in mode `shift`).
-- The shift clock ECO stage as committed (commit cbc0ee0, with the step that guides nets left
-  without guides) has not run whole: run 38b ran its route session again from run 38's saved global
-  route, with that step applied to it in a scratch session.
-- The top's utilization without the lanes is 49.0% against 52%, and 45 gaps between macros are wider
-  than 12 um without 40% of cells in them (the rule is now the specification's).
+  The offsets have had one attempt only.
+- The top's utilization without the lanes is 49.0% against 52%, and 12 gaps between blocks are wider
+  than 12 um without 40% of cells in them (the rule is the specification's). Three floorplans tried
+  (`runs/top_floorplan.rst`) meet both targets at placement. Two take the state controller's logic
+  away from its SRAMs and lose 51 to 271 ps of setup there; the third (trial R) places better than
+  run 28 but fails the committed tree stage by 441.7 ps. None was carried into a full run.
 - The late ECO on the routed ECO database (`make top-eco-late`) is outside the chain: its detailed
   route, in a fresh session over the old wires, stopped with DRT-1231 on run 35, as runs 29 to 31
   did, and its +20.7 ps on run 35 was the same unreal figure.
@@ -129,12 +121,18 @@ Open, each listed in `signoff/pending` with its figure:
 - Synthesis with constants carried across the lane's kept modules gave 24,520 lane cells and 247
   constant pins against 27,317 and 3,138, but needs a smaller lane outline to keep 58%, and is not
   taken.
-- `make signoff` has not run end to end from a clean checkout, and release 1.0 is not made. As the
-  flow stands the top alone takes about five hours in series (tree stage 34 minutes, detailed route
-  and its repair 110, ECO 132 in run 37, shift clock ECO 69 in run 38), more than a session allows with the sign-off runs and the hand-off.
+- Release 1.0 is not made. The release run of `make -j2 signoff RUN=40` from a clean checkout of
+  commit 18bdeb2 (full run 3) started in `/var/cache/release`, with `SIGNOFF_FLAGS='--release
+  --record'`, which `signoff` refuses together, so its resumption takes `--release` alone. It had
+  rebuilt the lane (about 26 minutes) when this commit was written, and the top takes about seven
+  hours more in series (tree stage 34 minutes, detailed route and its repair 110, ECO 132, shift
+  clock ECO 59), more than one session, so it is resumed from its saved stages. Its first start
+  found two faults, both fixed: under `make -j2` the flow's own makefile ran two synthesis steps
+  on the same files (it now runs one job at a time), and `signoff` refuses `--release` and
+  `--record` in one run (a release compares with the committed record).
   `make signoff` runs every step even when one fails (the lane's sign-off beside the top's flow with
-  `make -j2`), and builds the hand-off at its end; `SIGNOFF_FLAGS` adds `--release` or `--record`
-  to both sign-off runs.
+  `make -j2`), and builds the hand-off at its end; `SIGNOFF_FLAGS` adds `--release`, or `--record`
+  in a run of its own, to both sign-off runs.
 
 ## Using the repository
 
