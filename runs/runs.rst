@@ -608,6 +608,30 @@ on the lane's views from its placed database and are estimates.
      - 0
      - sign-off's ``drc`` passes
      - 96,590 (77%)
+   * - 27 (lane)
+     - lane, rebuilt from a clean checkout of commit 18bdeb2 by the release run (full run 3);
+       26 min
+     - final, abstract; ``signoff run --release``: ``SIGNOFF PASS``, 27 checks
+     - 27,317
+     - +52.3 (sign-off, SS)
+     - 0
+     - +5.9 at FF
+     - 0
+     - sign-off's ``drc`` passes
+     - 4,528 (58%)
+   * - 40
+     - top, release run (full run 3) from a clean checkout of commit 18bdeb2: synthesis (the same
+       netlist as run 27's), floorplan, placement, tree stage, global route, detailed route with
+       its repair (89 min, 34.5 GB at most); stopped at the start of the ECO stage at the
+       session's end
+     - detailed route, repaired and extracted (``5_2_route.odb``)
+     - 95,551
+     - -82.8 (+7.0 at placement, +10.9 after the tree stage, +20.7 after global route)
+     - not recorded
+     - -25.2 at FF
+     - 0
+     - 0 at the route's last pass
+     - 96,261 (76%) after global route
    * - P
      - top, floorplan trial on run 28's synthesis: die 297.86 x 417.42 um for the measured growth,
        east region narrowed to a channel (``top_floorplan.rst``)
@@ -682,7 +706,8 @@ whole on run 37's database. Run 37's is the first top ``SIGNOFF PASS``, run 39's
    * - 3
      - lane run 27, rebuilt by ``make -j2 signoff SIGNOFF_FLAGS='--release --record' RUN=40``
        from a clean checkout of commit 18bdeb2 (the release run, in ``/var/cache/release``)
-     - run 40, same command, to be resumed from its saved stages with ``SIGNOFF_FLAGS=--release``
+     - run 40, same command, through the detailed route (stopped at the ECO stage's start); to be
+       resumed from its saved stages with ``SIGNOFF_FLAGS=--release``
      - lane: ``SIGNOFF ERROR`` in the run (``signoff`` refuses ``--release`` with ``--record``);
        ``signoff run --release -j 6`` on the rebuilt lane, run alone in that checkout: ``SIGNOFF PASS``,
        27 checks, every figure equal to lane run 26's (``lock`` not applicable, with no lock folder

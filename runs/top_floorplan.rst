@@ -23,12 +23,13 @@ also where the channels fail.
 
 Each trial ran the floorplan, power grid, scan and placement stages of the
 committed flow on run 28's synthesis, with 4 threads in a build folder of its
-own, and was judged at placement against run 28's placement. The channel
-figures come from the gap rule of ``make targets-top``, applied to every pair
-of facing blocks. Timing is the placement report's, on ideal clocks with the
-functional SDC. The trials took the current SDC, which differs from run 28's only
-in the clock and budgets of the eight ``scan_in`` and ``scan_out`` ports of
-the lanes' ``clk_rif`` chains.
+own. The channel figures come from the gap rule of ``make targets-top``,
+applied to every pair of facing blocks. Timing is the placement report's, on
+ideal clocks with the functional SDC. The reference is run 40, the release
+run, whose synthesis from a clean checkout gave the same netlist as run 28's
+and which placed it with the same flow and SDC on run 28's floorplan, with 8
+threads: setup +7.0 ps at placement and +10.9 ps after the tree stage (run 28
+itself, with the SDC of its time, gave -35.6 and -1.0 ps).
 
 Trial P
 -------
@@ -54,7 +55,7 @@ Every gap is then at most 11.52 um wide or at least 40% covered (the band's
 columns 40 to 48%), and utilization is 49.5% at placement (28,490 of
 57,575 um2), about 53% once the 2,058 um2 that run 28's design grew from
 placement to run 39's final database are added. Setup, though, fell to
--306.9 ps (TNS -94,244 ps) against run 28's -35.6 ps. Every one of the
+-306.9 ps (TNS -94,244 ps) against run 40's +7.0 ps. Every one of the
 worst paths runs from a state SRAM's read data back to its write data
 through ``u_state_ctrl``, whose logic had stood in the east region beside
 the SRAMs and now lies up to 300 um away.
@@ -72,9 +73,9 @@ utilization is 48.6% at placement (27,990 of 57,575 um2, about 52% with run
 the worst paths inside ``u_state_ctrl`` from ``ahb_write_back`` (at the
 north edge) into the SRAM side's read and write registers. The tree stage
 (``make top-cts`` on the trial) ended at -196.6 ps (TNS -17,125 ps) against
-run 28's -1.0 ps, on correlator lane 5's sum registers and on
+run 40's +10.9 ps, on correlator lane 5's sum registers and on
 ``u_state_ctrl/write_empty``, and its latest register arrived at 846.0 ps at
-SS against run 28's 771.6 ps.
+SS against run 40's 724.2 ps.
 
 Trial R
 -------
@@ -91,7 +92,7 @@ need with R0.
 Every gap is at most 11.04 um or at least 41% covered (the clock entry
 between the halves is the widest), and utilization is 48.6% at placement
 (28,002 of 57,575 um2, about 52% with run 28's growth). Setup at placement
-is -22.3 ps (TNS -62.7 ps), better than run 28's -35.6 ps, and the worst
+is -22.3 ps (TNS -62.7 ps), 29.3 ps short of run 40's, and the worst
 paths are no longer in ``u_state_ctrl``: ``u_sequencer/feed_antenna`` into
 ``u_lane_bus/feed_iq`` (-22.3 ps) and correlator lane 5's sums (-14.1 ps).
 
@@ -99,37 +100,46 @@ The tree stage (``make top-cts`` on the trial) then ended at -441.7 ps
 (TNS -9,478 ps) and hold at -188.3 ps. The worst paths run inside
 correlator lane 3, from its sums into its absolute values, 26 levels with
 1.46 ns of data path, while the clock helps them by 37 ps. The tree's mean
-register arrival rose to 628.2 ps at SS (latest 817.4 ps), against 541.0 ps
-(771.6 ps) on run 28, with one delay buffer at the root and the lanes'
-``clk_core`` pins at 287.7 to 342.5 ps. What the stage's repairs did to
-those paths was not established.
+register arrival rose to 628.2 ps at SS (latest 817.4 ps), against 537.8 ps
+(724.2 ps) on run 40, with one delay buffer at the root and the lanes'
+``clk_core`` pins at 287.7 to 342.5 ps. The stage's hold repair left
+-188.3 ps with 15,305 buffers (run 40's tree stage: 13,999 buffers
+and -27.2 ps after the stage).
+
+A session of its own on the trial's tree-stage database, on placement
+estimates for the wires, shows where the skew comes from: on one half of the tree the second-level buffer
+(``clkbuf_1_1_0_clk_core_int``) and the wire buffer after it take 220 and
+204 ps at FF, so that, for one, the peak search's ``hist_sram_wdata``
+registers take the clock 395 ps after its ``hist_sram_addr`` registers
+(hold -323.7 ps). That the hold buffers on such paths cost the sum paths
+their setup was not checked.
 
 Outcome
 -------
 
 The channel target can be met inside the outline, and with it utilization.
 Trials P and Q take the state controller's logic away from its SRAMs and
-lose 51 to 271 ps of setup at placement. Trial R keeps that logic beside the
-state SRAMs and places better than run 28, but the committed tree stage,
-drawn for run 28's floorplan, fails on it by 441.7 ps. None was carried into
-a full run, and both targets stay open in ``signoff/pending``. Trial R's
-floorplan, with a tree built for it, is the candidate for the next full
-run. The change that it ran against commit 6fb4687 is kept in
-``top_floorplan_R.patch``.
+lose 94 to 314 ps of setup at placement against run 40. Trial R keeps that
+logic beside the state SRAMs and loses 29 ps at placement, but the committed
+tree stage, drawn for run 28's floorplan, splits its tree unevenly and ends
+at -441.7 ps. None was carried into a full run, and both targets stay open
+in ``signoff/pending``. Trial R's floorplan, with a tree built for it, is the
+candidate for the next full run. The change that it ran against commit
+6fb4687 is kept in ``top_floorplan_R.patch``.
 
 .. list-table::
    :header-rows: 1
 
-   * - trial
+   * - floorplan
      - widest failing gap
      - utilization at placement
      - setup at placement
      - setup after the tree stage
-   * - run 28
+   * - run 28's (run 40)
      - 71.28 um (12 gaps)
      - 45.6%
-     - -35.6 ps
-     - -1.0 ps
+     - +7.0 ps
+     - +10.9 ps
    * - P
      - none
      - 49.5%
@@ -146,6 +156,5 @@ run. The change that it ran against commit 6fb4687 is kept in
      - -22.3 ps
      - -441.7 ps
 
-Run 28 placed with the SDC of its time, and the release run's placement of
-the current flow on its own synthesis gave +7.0 ps on the same floorplan, so
-the trials' placement figures compare with run 28's only roughly.
+The utilization and gaps of run 28's floorplan are run 28's own at
+placement.

@@ -112,8 +112,9 @@ Open, each listed in `signoff/pending` with its figure:
 - The top's utilization without the lanes is 49.0% against 52%, and 12 gaps between blocks are wider
   than 12 um without 40% of cells in them (the rule is the specification's). Three floorplans tried
   (`runs/top_floorplan.rst`) meet both targets at placement. Two take the state controller's logic
-  away from its SRAMs and lose 51 to 271 ps of setup there; the third (trial R) places better than
-  run 28 but fails the committed tree stage by 441.7 ps. None was carried into a full run.
+  away from its SRAMs and lose 94 to 314 ps of setup there against run 28's floorplan on the same
+  netlist; the third (trial R) loses 29 ps at placement but ends the committed tree stage at
+  -441.7 ps, with its tree split unevenly. None was carried into a full run.
 - The late ECO on the routed ECO database (`make top-eco-late`) is outside the chain: its detailed
   route, in a fresh session over the old wires, stopped with DRT-1231 on run 35, as runs 29 to 31
   did, and its +20.7 ps on run 35 was the same unreal figure.
@@ -123,10 +124,13 @@ Open, each listed in `signoff/pending` with its figure:
   taken.
 - Release 1.0 is not made. The release run of `make -j2 signoff RUN=40` from a clean checkout of
   commit 18bdeb2 (full run 3) started in `/var/cache/release`, with `SIGNOFF_FLAGS='--release
-  --record'`, which `signoff` refuses together, so its resumption takes `--release` alone. It had
-  rebuilt the lane (about 26 minutes) when this commit was written, and the top takes about seven
-  hours more in series (tree stage 34 minutes, detailed route and its repair 110, ECO 132, shift
-  clock ECO 59), more than one session, so it is resumed from its saved stages. Its first start
+  --record'`, which `signoff` refuses together, so its resumption takes `--release` alone. It rebuilt the
+  lane in 26 minutes (lane run 27; `signoff run --release` on it passes with lane run 26's
+  figures) and took the top (run 40) through the detailed route and its repair in 2 h 15 min
+  (setup -82.8 ps at SS on the routed wires, as run 28's -60.1 ps before its ECO). It was stopped
+  at the start of the ECO stage, which with the shift clock ECO, the final stage, both sign-off
+  runs, the checks and the hand-off takes about 4.5 hours more, and is resumed from its saved
+  stages. Its two starts
   found two faults, both fixed: under `make -j2` the flow's own makefile ran two synthesis steps
   on the same files (it now runs one job at a time), and `signoff` refuses `--release` and
   `--record` in one run (a release compares with the committed record).
