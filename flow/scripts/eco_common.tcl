@@ -387,10 +387,10 @@ proc eco_unpad_rif_scan_clock {block mux_pattern cell} {
 # without any. In run 38 the shift clock ECO's incremental route gave none
 # to four of its 302 new nets, each from a hold buffer's output to a scan
 # register's SI pin about 3 um away ("rerouting 0 nets" when touched again),
-# and the route from guides left them open. Each such net of two pins gets
-# guides like those that the global router draws for its neighbours: M1 and
-# M2 over the driver's global-routing cell, M2 over the load's, and M2 and M3
-# over the box of both cells. Nets of more pins are an error. Returns the number of nets guided.
+# and the route from guides left them open. Each such net gets guides like
+# those that the global router draws for its neighbours: M1 to M3 over each
+# pin's global-routing cell, and M2 and M3 over the box of all of them. A net
+# with a port is an error. Returns the number of nets guided.
 proc eco_guide_bare_nets {block} {
   set tech [[ord::get_db] getTech]
   set m1 [$tech findLayer M1]
@@ -406,16 +406,18 @@ proc eco_guide_bare_nets {block} {
     set iterms [$net getITerms]
     if {[llength $iterms] + [llength [$net getBTerms]] < 2} continue
     if {[llength [$net getGuides]]} continue
-    if {[llength $iterms] != 2 || [llength [$net getBTerms]]} {
-      error "ECO guides: [$net getName] has no guides and [llength $iterms] instance pins"
+    if {[llength [$net getBTerms]]} {
+      error "ECO guides: [$net getName] has no guides and a port"
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       error "ECO guides: [$net getName] has no driver"
     }
-    set load [expr {[lindex $iterms 0] eq $driver ? [lindex $iterms 1] : [lindex $iterms 0]}]
-    set cells {}
-    foreach iterm [list $driver $load] {
+    # Each pin's gcell gets guides from M1 to M3, and the box over all of them
+    # guides on M2 and M3. Run 40's shift clock ECO met a net of a driver and
+    # two loads without guides, which the two-pin form stopped on.
+    set span {}
+    foreach iterm $iterms {
       lassign [$iterm getAvgXY] found x y
       if {!$found} {
         error "ECO guides: no shape for a pin of [$net getName]"
@@ -426,20 +428,21 @@ proc eco_guide_bare_nets {block} {
       set j [lsearch -exact -integer $ys $y0]
       set x1 [expr {$i + 1 < [llength $xs] ? [lindex $xs [expr {$i + 1}]] : [$die xMax]}]
       set y1 [expr {$j + 1 < [llength $ys] ? [lindex $ys [expr {$j + 1}]] : [$die yMax]}]
-      lappend cells [list $x0 $y0 $x1 $y1]
+      set g [odb::dbGuide_create $net $m1 $m2 [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      $g setIsConnectedToTerm 1
+      set g [odb::dbGuide_create $net $m2 $m3 [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      $g setIsConnectedToTerm 1
+      if {![llength $span]} {
+        set span [list $x0 $y0 $x1 $y1]
+      } else {
+        lassign $span sx0 sy0 sx1 sy1
+        set span [list [expr {min($sx0, $x0)}] [expr {min($sy0, $y0)}] [expr {max($sx1, $x1)}] [expr {max($sy1, $y1)}]]
+      }
     }
-    lassign [lindex $cells 0] ax0 ay0 ax1 ay1
-    lassign [lindex $cells 1] bx0 by0 bx1 by1
-    set g [odb::dbGuide_create $net $m1 $m2 [odb::new_Rect $ax0 $ay0 $ax1 $ay1] 0]
-    $g setIsConnectedToTerm 1
-    odb::dbGuide_create $net $m2 $m3 [odb::new_Rect $ax0 $ay0 $ax1 $ay1] 0
-    set span [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] \
-      [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
     odb::dbGuide_create $net $m2 $m3 [odb::new_Rect {*}$span] 0
     odb::dbGuide_create $net $m3 $m3 [odb::new_Rect {*}$span] 0
-    set g [odb::dbGuide_create $net $m2 $m3 [odb::new_Rect $bx0 $by0 $bx1 $by1] 0]
-    $g setIsConnectedToTerm 1
-    puts "ECO guides: [$net getName] from [[$driver getInst] getName] to [[$load getInst] getName]"
+    set loads [lmap iterm $iterms {expr {$iterm eq $driver ? [continue] : [[$iterm getInst] getName]}}]
+    puts "ECO guides: [$net getName] from [[$driver getInst] getName] to [join $loads {, }]"
     incr guided
   }
   return $guided
