@@ -663,10 +663,32 @@ on the lane's views from its placed database and are estimates.
      - not routed
      - not routed
      - 94,761 (77%)
+   * - S
+     - top, clock trial on run 40's placement: each SRAM and register file clock pin measured
+       again on the finished tree and moved up the tree while late at SS (``top_clock.rst``)
+     - tree stage
+     - 95,551
+     - -29.2
+     - -178.6
+     - -29.5
+     - not routed
+     - not routed
+     - 95,985 (76%)
+   * - S3
+     - top, clock trial on run 40's placement: trial S judged at both corners, every pin measured
+       before any moves in a pass, own repeaters to the pins; committed in the tree stage
+     - tree stage
+     - 95,551
+     - +0.9
+     - 0
+     - -28.5
+     - not routed
+     - not routed
+     - 95,931 (76%)
 
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
-``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 28), ``top_route.rst`` (runs 23 to 28),
+``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 28, trials S and S3), ``top_route.rst`` (runs 23 to 28),
 ``top_power.rst`` (runs 27 and 28), ``top_eco.rst`` (runs 29 to 39) and
 ``top_floorplan.rst`` (trials P to R). A
 top's overflow of 0 means that ``global_route``, which stops on overflow unless it is allowed, finished. From run 12 on, lane figures are the

@@ -1,5 +1,5 @@
-Top clock tree (runs 16 to 21)
-==============================
+Top clock tree (runs 16 to 28, trials S to S3)
+==============================================
 
 Run 16 built the top's ``clk_core`` tree with the lane's settings and was
 stopped: its mean register arrival was 726 ps at the slow corner, over the
@@ -363,3 +363,90 @@ The lanes' ``clk_core`` pins came at 197 to 234 ps, earlier than run 26's
 final database reads 814.5 ps insertion and 360.6 ps skew at SS, and the
 ``clk_rif`` pins of lanes 0 and 1 up to 62.5 ps before their ``clk_core``
 pins, which the tree stage had matched within 12 ps on estimated wires.
+
+Offsets: measuring the hung pins again (trials S and S2)
+--------------------------------------------------------
+
+Runs 24 to 39 hung each SRAM and register file clock pin behind a buffer of
+its own on the tree net that minimised its miss against the target (the
+registers' mean at SS less 75 ps) plus one picosecond for each micron, and
+never measured the pin again. On run 40's tree stage (the release run, same
+placement as both trials) the pins came out at 477.4 to 578.8 ps at SS against
+a target of 460.2 ps and a mean of 537.8 ps: the nets chosen were leaf nets
+(``clknet_5_*__leaf``), and the buffer, its wire and the load that it adds cost
+more than the 30 ps that the choice counts. Two pins at SS and four at FF
+ended on the wrong side of the mean at the final database (run 39).
+
+Both trials keep the hanging and then measure each scheduled pin on the
+finished tree, after the clock net repair, and move the input of each late
+pin's buffer to the net above its own (the input net of that net's driver),
+one net a pass, with the buffer placed beside that driver so that the net's
+other sinks keep their wire.
+
+Trial S (4 threads, 33 min, on the flow of commit 51bebf4 with the change): a pin moves while it is more than 35 ps
+later than its target at SS; four passes, the stage's clock net repair run on
+every clock net after each pass. All 29 pins ended ahead of the mean at SS
+(460.8 to 534.0 ps against a mean of 540.3 ps, offsets -79.6 to -6.4 ps), but
+at FF three stayed behind it (``u_state_ctrl`` SRAM 1 +18.2 ps, lane 0's
+register file read clock +14.1 ps, lane 3's +2.0 ps): the slow corner alone
+does not decide the fast one. Setup after the stage's repair was -29.2 ps
+(run 40: +10.9 ps), on ``u_state_ctrl/write_empty`` into the state SRAMs'
+address registers: its leaf branch had four more ``BUFx16f`` repeaters
+stacked within 1 um of each other (about 80 ps), which the clock net repair added after the
+state SRAMs' buffers left the repeater net that it had built along that
+branch.
+
+Trial S2 judged the fast corner too (a pin also moves while it is less than
+25 ps ahead of the registers' mean at FF), allowed 20 ps at SS and six passes,
+and drew each moved buffer's wire to its pin with repeaters of its own, at
+most 120 um apart on the straight line, in place of the clock net repair. It
+stopped at the stage's report for a missing report folder in the trial's
+build. Its pass log showed a flaw of the first form: each pass measured a pin
+after the earlier pins of the same pass had moved, when the moved nets had no
+estimated wire yet, so pins read early and stayed (lane 5's register file
+write clock read under its limit in the first pass and came out at 510.6 ps
+at the end).
+
+Trial S3 (4 threads, 34 min) measures every pin before any move in
+a pass. After six passes, all 29 pins arrive ahead of the registers' mean at
+both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - pins at SS (offset from the mean)
+     - pins at FF (offset from the mean)
+     - wrong side SS / FF
+     - mean / latest register SS
+     - setup SS / hold FF after the stage's repair
+   * - run 40 (committed stage)
+     - 477.4 to 578.8 ps (-60.5 to +40.9)
+     - 290.4 to 368.7 ps (-44.9 to +33.4)
+     - 5 / 8
+     - 537.8 / 724.2 ps
+     - +10.9 / -27.2 ps
+   * - trial S
+     - 460.8 to 534.0 ps (-79.6 to -6.4)
+     - 289.8 to 355.6 ps (-47.6 to +18.2)
+     - 0 / 3
+     - 540.3 / 718.2 ps
+     - -29.2 / -29.5 ps
+   * - trial S3
+     - 427.6 to 493.3 ps (-122.3 to -56.7)
+     - 291.3 to 323.5 ps (-55.1 to -22.9)
+     - 0 / 0
+     - 550.0 / 724.6 ps
+     - +0.9 / -28.5 ps
+
+The cost is 12 ps on the registers' mean at SS (11 ps at FF): the buffers
+that moved to the upper nets, up to the root's wire repeaters for the state
+controller's SRAMs and lane 0's candidate SRAM, load those nets. The latest
+register moved by 0.4 ps, so skew does not grow. Hold after the stage's
+repair is as before (the stage's misses are the scan input ports that only
+the flow's free ``scan_en`` times); setup is the state controller's
+``write_empty`` paths again. The correction is in the committed tree stage
+(``correct_scheduled_pins``, ``SCHEDULE_TOLERANCE``, ``SCHEDULE_FAST_MARGIN``
+and ``SCHEDULE_PASSES`` in ``flow/ric_top/clock_route.mk``); run 40 (the
+release run) was built before it, so no routed database has it yet, and how
+much of the margin the route and the ECO stages keep is not measured.

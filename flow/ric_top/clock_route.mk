@@ -38,6 +38,16 @@ export RIF_MUX = g_rif\[*\].u_clk_rif_mux/u_mux
 # their own. An SRAM's clock pin takes 25 fF, as much as fifty flip-flops.
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_DELAY = 30
+# A scheduled pin later than its target by more than SCHEDULE_TOLERANCE ps
+# at the slow corner, or less than SCHEDULE_FAST_MARGIN ps ahead of the
+# registers' mean at the fast one, moves up the tree, one net a pass, for at
+# most SCHEDULE_PASSES passes. The route moved the registers' mean 25 ps
+# earlier against the pins from the tree stage to the final database (run 40's
+# tree stage against run 39's final database), so each pin keeps that much
+# room on its planned side of the mean at both corners.
+export SCHEDULE_TOLERANCE = 20
+export SCHEDULE_FAST_MARGIN = 25
+export SCHEDULE_PASSES = 6
 export CTS_REPAIR_ARGS = -repair_tns 0 -max_passes 20
 export HOLD_MARGIN = 15
 # Clock pins keep 65 ps of slew at SS, below sign-off's 60 ps at TT

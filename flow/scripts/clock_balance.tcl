@@ -234,6 +234,140 @@ proc hang_scheduled_pins {block held file nets mean} {
   return $hung
 }
 
+# Drive a pin from its buffer through repeaters spaced at most max_wire um
+# apart on the straight line between them, in place of any that an earlier
+# move left. The stage's clock net repair is not run again for this: run on
+# every clock net after each move, it stacked four more repeaters on one leaf
+# branch of the state controller, 80 ps later (trial S, runs/top_clock.rst).
+proc chain_to_pin {block buffer pin_name max_wire pass_tag} {
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+  set iterm [[$block findInst [file dirname $pin_name]] findITerm [file tail $pin_name]]
+  set out_net [[$buffer findITerm Y] getNet]
+  # Take out the repeaters between the buffer and the pin, the clock net
+  # repair's or an earlier move's
+  set net [$iterm getNet]
+  if {$net ne $out_net} {
+    $iterm disconnect
+    $iterm connect $out_net
+    while {$net ne "NULL" && $net ne $out_net} {
+      set loads 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads} break
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set above [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $above
+    }
+  }
+  lassign [[$buffer findITerm Y] getAvgXY] found x0 y0
+  lassign [$iterm getAvgXY] found x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $micron}]
+  set count [expr {int($distance / $max_wire)}]
+  set net $out_net
+  for {set k 1} {$k <= $count} {incr k} {
+    set f [expr {double($k) / ($count + 1)}]
+    set rep [odb::dbInst_create $block $master [$buffer getName]_rep_${pass_tag}$k]
+    $rep setLocation [expr {int($x0 + $f * ($x1 - $x0))}] [expr {int($y0 + $f * ($y1 - $y0))}]
+    $rep setPlacementStatus PLACED
+    set rep_net [odb::dbNet_create $block [$buffer getName]_rep_${pass_tag}${k}_net]
+    $rep_net setSigType CLOCK
+    [$rep findITerm A] connect $net
+    [$rep findITerm Y] connect $rep_net
+    set net $rep_net
+  }
+  if {$count} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Measure each scheduled pin again on the finished tree and move the input of
+# its buffer up the tree, one net a pass, while the pin arrives later than its
+# target plus a tolerance at the slow corner, or less than a margin ahead of
+# the registers' mean at the fast one. The first choice counts neither the
+# wire from the tree net to the buffer nor the load that it adds, and the
+# pins came out 35 to 100 ps later than their targets (run 40's tree stage).
+# A moved buffer goes beside the driver of its new net, so that the net's
+# other sinks keep their wire, and the long wire is on its own output, which
+# the clock net repair then buffers.
+proc correct_scheduled_pins {block file tolerance fast_margin passes} {
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set pins {}
+  foreach row [read_clock_schedule $file] {
+    lassign $row pattern clock offset path
+    foreach name [scheduled_pins $block $pattern] {
+      lappend pins [list $name $offset]
+    }
+  }
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set moved 0
+    set mean [mean_clock_arrival clk_core slow]
+    set fast_mean [mean_clock_arrival clk_core fast]
+    # Measure every pin before any moves, since a moved net has no wire
+    # until the parasitics are estimated again
+    set late {}
+    foreach entry $pins {
+      lassign $entry name offset
+      set target [expr {$mean + $offset}]
+      set arrival [clock_arrival_ps $name slow]
+      set fast_arrival [clock_arrival_ps $name fast]
+      if {$arrival eq "" || $fast_arrival eq ""} {
+        error "Scheduled pin $name has no clock arrival"
+      }
+      if {$arrival > $target + $tolerance || $fast_arrival > $fast_mean - $fast_margin} {
+        lappend late [list $name $target $arrival]
+      }
+    }
+    foreach entry $late {
+      lassign $entry name target arrival
+      set buffer_name [string map {/ _ [ _ ] _ \\ {}} $name]_clock
+      set buffer [$block findInst $buffer_name]
+      if {$buffer eq "NULL"} {
+        error "Scheduled pin $name has no buffer $buffer_name"
+      }
+      set input [$buffer findITerm A]
+      set net [$input getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set driver_inst [$driver getInst]
+      if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+        puts [format "Pass %d: %s at %.1f ps (target %.1f) has no buffer above %s" $pass $name $arrival $target \
+          [$net getName]]
+        continue
+      }
+      set parent [[$driver_inst findITerm A] getNet]
+      if {$parent eq "NULL"} continue
+      lassign [$driver getAvgXY] found x y
+      $input disconnect
+      $input connect $parent
+      $buffer setLocation [expr {int($x + 2 * $micron)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      chain_to_pin $block $buffer $name $::env(CLOCK_MAX_WIRE) ${pass}_
+      incr moved
+      puts [format "Pass %d: %s at %.1f ps (target %.1f): %s moved from %s to %s" $pass $name $arrival $target \
+        $buffer_name [$net getName] [$parent getName]]
+    }
+    if {!$moved} break
+    global_connect
+    estimate_parasitics -placement
+  }
+  set mean [mean_clock_arrival clk_core slow]
+  set fast_mean [mean_clock_arrival clk_core fast]
+  foreach entry $pins {
+    lassign $entry name offset
+    puts [format "Scheduled pin %s: %.1f ps at the slow corner (target %.1f), %.1f ps at the fast (mean %.1f)" \
+      $name [clock_arrival_ps $name slow] [expr {$mean + $offset}] [clock_arrival_ps $name fast] $fast_mean]
+  }
+}
+
 # Give each held pin that a pattern matches a buffer of its own at the driver
 # of its former net, so that the net's other loads and wire stay off it
 proc hang_behind_buffer {block held pattern} {

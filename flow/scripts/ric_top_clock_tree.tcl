@@ -109,6 +109,10 @@ foreach entry $::env(PIN_MATCH) {
 # Buffer long clock wires
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
 estimate_parasitics -placement
+
+# Measure the scheduled pins on the finished tree and move the late ones up
+correct_scheduled_pins $block $::env(CLOCK_SCHEDULE) $::env(SCHEDULE_TOLERANCE) \
+  $::env(SCHEDULE_FAST_MARGIN) $::env(SCHEDULE_PASSES)
 report_clock_schedule $::env(CLOCK_SCHEDULE) $::env(STAGE_DIR)/reports/clock_schedule_4_cts.tsv
 report_clock_spread clk_core "Tree done"
 foreach name $lane_pins {
