@@ -114,6 +114,21 @@ registers take the clock 395 ps after its ``hist_sram_addr`` registers
 (hold -323.7 ps). That the hold buffers on such paths cost the sum paths
 their setup was not checked.
 
+The trial's tree-stage database, read for the drivers and net boxes from one
+of those registers (correlator lane 3's ``absolute_q[28]``) back to the
+clock multiplexer, shows why. The builder's root buffer
+(``clkbuf_0_clk_core_int``) stands at x = 250 um, near the east edge and
+the multiplexer, and its net runs 245 um west, without a repeater, to the
+level-1 buffer of the west half at x = 7 um, the die's west edge; a wire
+buffer there drives a net of 101 x 141 um back into the west column. The
+stage's ``repair_clock_nets`` buffers only the wire from the clock pin to
+the root buffer, and ``-distance_between_buffers`` put no buffer on that
+net, so the builder's own long nets stay as drawn. On run 40 (run 28's
+floorplan) the root buffer stands at (156, 300) um, near the middle of the
+die. A tree for trial R needs the root, or a
+repeated trunk, in the middle of the two register groups, which no trial
+has built yet.
+
 Outcome
 -------
 
