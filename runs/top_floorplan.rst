@@ -121,9 +121,9 @@ clock multiplexer, shows why. The builder's root buffer
 the multiplexer, and its net runs 245 um west, without a repeater, to the
 level-1 buffer of the west half at x = 7 um, the die's west edge; a wire
 buffer there drives a net of 101 x 141 um back into the west column. The
-stage's ``repair_clock_nets`` buffers only the wire from the clock pin to
-the root buffer, and ``-distance_between_buffers`` put no buffer on that
-net, so the builder's own long nets stay as drawn. On run 40 (run 28's
+stage's ``repair_clock_nets``, by the resizer's documentation, buffers the
+wire from the clock pin to the root buffer, and it added none to that net;
+nor did the builder's ``-distance_between_buffers``. On run 40 (run 28's
 floorplan) the root buffer stands at (156, 300) um, near the middle of the
 die. A tree for trial R needs the root, or a
 repeated trunk, in the middle of the two register groups, which no trial
