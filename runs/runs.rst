@@ -663,6 +663,17 @@ on the lane's views from its placed database and are estimates.
      - not routed
      - not routed
      - 94,761 (77%)
+   * - R2
+     - top, clock trial on trial R's placement: trial S3's tree stage with every tree buffer moved
+       to the middle of its loads (``top_floorplan.rst``); stopped after the clock gate moves
+     - tree stage, stopped
+     - 95,551
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - not reached
    * - S
      - top, clock trial on run 40's placement: each SRAM and register file clock pin measured
        again on the finished tree and moved up the tree while late at SS (``top_clock.rst``)
@@ -690,7 +701,7 @@ The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
 ``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 28, trials S and S3), ``top_route.rst`` (runs 23 to 28),
 ``top_power.rst`` (runs 27 and 28), ``top_eco.rst`` (runs 29 to 39) and
-``top_floorplan.rst`` (trials P to R). A
+``top_floorplan.rst`` (trials P to R2). A
 top's overflow of 0 means that ``global_route``, which stops on overflow unless it is allowed, finished. From run 12 on, lane figures are the
 final stage's, on extracted wires with the built tree; placement figures keep
 ideal clocks. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are

@@ -126,8 +126,20 @@ wire from the clock pin to the root buffer, and it added none to that net;
 nor did the builder's ``-distance_between_buffers``. On run 40 (run 28's
 floorplan) the root buffer stands at (156, 300) um, near the middle of the
 die. A tree for trial R needs the root, or a
-repeated trunk, in the middle of the two register groups, which no trial
-has built yet.
+repeated trunk, in the middle of the two register groups.
+
+Trial R2 tried the smallest form of that on trial R's placement, with trial
+S3's tree stage: after the builder, each of the tree's 400 buffers moved to
+the middle of its loads' box, the deepest level first, so that each long
+wire would run into a buffer rather than out of it. It was stopped after the
+clock gate moves. The registers' spread at SS went from 454.5 to 794.3 ps as
+built to 600.5 to 950.5 ps once recentred (340 and 350 ps), and 587.0 to
+867.9 ps after the gate moves (281 ps, against 263.5 ps for run 40's tree at
+the same point): moving the root's wire repeaters to the root left the
+multiplexer's wire to the root unrepeated until the stage's later
+clock net repair, and the spread, which is what trial R lost, did not
+narrow. A trunk for this floorplan has to be drawn, with its taps, rather
+than recovered from the builder's tree.
 
 Outcome
 -------
