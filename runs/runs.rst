@@ -610,8 +610,8 @@ on the lane's views from its placed database and are estimates.
      - 96,590 (77%)
    * - 27 (lane)
      - lane, rebuilt from a clean checkout of commit 18bdeb2 by the release run (full run 3);
-       26 min
-     - final, abstract; ``signoff run --release``: ``SIGNOFF PASS``, 27 checks
+       26 min (``release-1.0.rst``)
+     - final, abstract; ``signoff run --release``: ``SIGNOFF PASS``, 28 checks
      - 27,317
      - +52.3 (sign-off, SS)
      - 0
@@ -620,18 +620,22 @@ on the lane's views from its placed database and are estimates.
      - sign-off's ``drc`` passes
      - 4,528 (58%)
    * - 40
-     - top, release run (full run 3) from a clean checkout of commit 18bdeb2: synthesis (the same
-       netlist as run 27's), floorplan, placement, tree stage, global route, detailed route with
-       its repair (89 min, 34.5 GB at most); stopped at the start of the ECO stage at the
-       session's end
-     - detailed route, repaired and extracted (``5_2_route.odb``)
+     - top, release run (full run 3) from a clean checkout of commit 18bdeb2, resumed at commit
+       dfe42f9 after the shift clock ECO stage stopped on a net of three pins without guides:
+       synthesis (the same netlist as run 27's), floorplan, placement, tree stage, global route,
+       detailed route with its repair, ECO stage (107 min, 35.1 GB), shift clock ECO (60 min,
+       31.6 GB), final stage, GDS, ``signoff run --release`` (27 min 39 s), the project's checks
+       and ``make handoff`` (``release-1.0.rst``)
+     - final (routed, filled, extracted), sign-off: ``SIGNOFF FAIL``, 28 checks pass, ``slack``
+       and ``record`` fail
      - 95,551
-     - -82.8 (+7.0 at placement, +10.9 after the tree stage, +20.7 after global route)
-     - not recorded
-     - -25.2 at FF
+     - -7.4 (sign-off, SS, one ``scan_in`` path in mode ``func``; +7.0 at placement, +10.9 after
+       the tree stage, +20.7 after global route, -82.8 after the detailed route)
+     - -7.4
+     - +3.7 at FF in both modes
      - 0
-     - 0 at the route's last pass
-     - 96,261 (76%) after global route
+     - sign-off's ``drc`` passes
+     - 96,261 (76%) after global route; 116,342 cells, 76.6% at sign-off
    * - P
      - top, floorplan trial on run 28's synthesis: die 297.86 x 417.42 um for the measured growth,
        east region narrowed to a channel (``top_floorplan.rst``)
@@ -701,7 +705,7 @@ The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
 ``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 28, trials S and S3), ``top_route.rst`` (runs 23 to 28),
 ``top_power.rst`` (runs 27 and 28), ``top_eco.rst`` (runs 29 to 39) and
-``top_floorplan.rst`` (trials P to R2). A
+``top_floorplan.rst`` (trials P to R2) and ``release-1.0.rst`` (lane run 27 and run 40). A
 top's overflow of 0 means that ``global_route``, which stops on overflow unless it is allowed, finished. From run 12 on, lane figures are the
 final stage's, on extracted wires with the built tree; placement figures keep
 ideal clocks. ``ric_lane_place.rpt`` and ``ric_top_place.rpt`` are
@@ -737,12 +741,12 @@ whole on run 37's database. Run 37's is the first top ``SIGNOFF PASS``, run 39's
      - lane ``SIGNOFF PASS``, 28 checks; top fails ``slack``, ``clocks``, ``electrical`` and ``crossings``, with ``drc`` not finished when recorded (``runs/ric_top_signoff.txt``); ``drc`` run alone afterwards passes (``top_eco.rst``)
      - ``make handoff RUN=28`` at commit 374f1a0, 47 files, manifest in ``runs/handoff/``
    * - 3
-     - lane run 27, rebuilt by ``make -j2 signoff SIGNOFF_FLAGS='--release --record' RUN=40``
-       from a clean checkout of commit 18bdeb2 (the release run, in ``/var/cache/release``)
-     - run 40, same command, through the detailed route (stopped at the ECO stage's start); to be
-       resumed from its saved stages with ``SIGNOFF_FLAGS=--release``
-     - lane: ``SIGNOFF ERROR`` in the run (``signoff`` refuses ``--release`` with ``--record``);
-       ``signoff run --release -j 6`` on the rebuilt lane, run alone in that checkout: ``SIGNOFF PASS``,
-       27 checks, every figure equal to lane run 26's (``lock`` not applicable, with no lock folder
-       beside that checkout); top not reached
-     - not reached
+     - lane run 27, rebuilt from a clean checkout of commit 18bdeb2 by the release run's ``make
+       -j2 signoff RUN=40`` (``release-1.0.rst``)
+     - run 40, the same run: three starts, the last at commit dfe42f9 with ``-o`` on the ECO
+       stage's database
+     - lane ``SIGNOFF PASS`` with ``--release``, 28 checks; top ``SIGNOFF FAIL``, 28 checks
+       passed, ``slack`` (-7.4 ps, one ``scan_in`` path at SS in mode ``func``) and ``record``
+       failed; ``make targets-top`` and flat timing fail
+     - ``make handoff`` in the run, commit dfe42f9, 47 files, manifest in
+       ``release-1.0.manifest.txt``

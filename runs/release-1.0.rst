@@ -1,0 +1,313 @@
+Release 1.0
+===========
+
+Release 1.0 is the design as the release run of ``make signoff`` built it
+from a clean checkout: both levels from RTL to GDS, ``signoff run --release``
+at both levels, the project's checks on the final databases, flat timing and
+the hand-off. It is full run 3 of ``runs.rst`` (lane run 27, top run 40).
+
+Commit and commands
+-------------------
+
+The run started from a clean clone of commit 18bdeb2 in a folder of its own,
+with ``build/`` empty and the locked limits beside the checkout, and ran over
+three sessions. Each later start resumed from the stages already saved; a
+stage counts as done only once its line is in ``build/stage-times.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - commit
+     - command
+     - what it did
+   * - 1
+     - 18bdeb2
+     - ``make -j2 signoff SIGNOFF_FLAGS='--release --record' RUN=40``
+     - rebuilt the lane (synthesis to GDS and its three timing views) and the top through
+       detailed routing with its repair; the lane's ``signoff`` run stopped with
+       ``SIGNOFF ERROR``, since ``signoff`` refuses ``--release`` with ``--record``; stopped by
+       hand at the start of the top's ECO stage, its partial files removed
+   * - 2
+     - 18bdeb2
+     - ``make -j2 signoff SIGNOFF_FLAGS=--release RUN=40``
+     - the lane's ``signoff --release`` run (``SIGNOFF PASS``) and the top's ECO stage; the
+       shift clock ECO stage then stopped with ``ECO guides: u_cov_engine/net35733 has no
+       guides and 3 instance pins``: the incremental global route had left a net of a hold
+       buffer and two loads without guides, and the procedure that guides such nets took
+       only nets of two pins
+   * - 3
+     - dfe42f9
+     - ``make -j2 -o build/ric_top/5_3_eco.odb signoff SIGNOFF_FLAGS=--release RUN=40``
+     - the same checkout moved to commit dfe42f9, which guides such nets over all their pins
+       (dfe42f9 differs from 18bdeb2 in that procedure, a comment of the Makefile and documents); ``-o`` keeps
+       the ECO stage's database, whose stamp the changed file would otherwise have made
+       stale, since the ECO stage does not call that procedure; the lane's ``signoff
+       --release`` run again, the shift clock ECO, final stage, GDS, the top's ``signoff
+       --release`` run, the project's checks, flat timing and the hand-off
+
+An earlier start, from a clean clone of the commit before 18bdeb2, stopped
+in the lane's synthesis: under ``make -j2`` the flow's own makefile ran two
+synthesis steps on the same files. Commit 18bdeb2 runs the flow's makefile
+one job at a time, and the release started again from an empty checkout of
+it.
+
+Two things in the run were not as planned. During start 3, while the top's
+``signoff`` run went on, a ``make runs/ric_top_final.png`` in the release
+checkout, without ``-o``, began the ECO stage again (the changed file's
+stamp made its database stale) and was stopped within seconds. The ECO
+stage's database and reports were untouched, but the flow's own log of that
+stage was overwritten, so its output stands only in the make log of start 2.
+Since ``-o`` does not pass to the sub-makes of ``make signoff`` (the checks
+and the hand-off), the changed file's stamp was then given a time before the
+ECO stage's database, with the same effect as ``-o``, and a second ``make``
+of the picture ran from the final database alone.
+
+Machine and settings
+--------------------
+
+15 cores, 47 GB of memory, no swap. The flow's stages run with
+``NUM_CORES`` = 8, the top's detailed route and its two ECO stages with 12
+(``TOP_ROUTE_CORES``), each ``signoff`` run with ``-j 12``
+(``SIGNOFF_JOBS``), the project's checks with 4 threads, and ``make -j2``
+runs the lane's ``signoff`` run beside the top's stages.
+
+Wall time and peak memory
+-------------------------
+
+Each stage appends its wall time and peak resident memory to
+``build/stage-times.txt`` (``/usr/bin/time``); synthesis and the GDS steps
+give theirs in the flow's logs, and the sign-off runs' times come from their
+reports' times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - step
+     - wall time
+     - peak memory
+   * - lane
+     - synthesis (two steps)
+     - 49 s
+     - 0.33 GB
+   * - lane
+     - floorplan, taps, grid, scan
+     - 44 s
+     - 0.76 GB
+   * - lane
+     - global and detailed placement
+     - 2 min 29 s
+     - 0.91 GB
+   * - lane
+     - tree stage
+     - 2 min 32 s
+     - 0.97 GB
+   * - lane
+     - global route
+     - 3 min 43 s
+     - 1.37 GB
+   * - lane
+     - detailed route with its repair
+     - 14 min 7 s
+     - 11.5 GB
+   * - lane
+     - final stage, GDS
+     - 41 s
+     - 1.25 GB
+   * - lane
+     - timing views at SS, FF and TT, one session each
+     - 43 s
+     - 0.76 GB
+   * - top
+     - synthesis (two steps)
+     - 2 min 51 s
+     - 0.47 GB
+   * - top
+     - floorplan, taps, grid, scan
+     - 2 min 7 s
+     - 2.15 GB
+   * - top
+     - global and detailed placement
+     - 7 min 35 s
+     - 2.22 GB
+   * - top
+     - tree stage
+     - 26 min 23 s
+     - 2.93 GB
+   * - top
+     - global route
+     - 6 min 52 s
+     - 4.37 GB
+   * - top
+     - detailed route with its repair
+     - 89 min 24 s
+     - 34.5 GB
+   * - top
+     - ECO stage
+     - 106 min 44 s
+     - 35.1 GB
+   * - top
+     - shift clock ECO (start 3; start 2's stopped after 6 min 47 s)
+     - 59 min 43 s
+     - 31.6 GB
+   * - top
+     - final stage
+     - 2 min 48 s
+     - 3.76 GB
+   * - top
+     - GDS with the lanes merged
+     - 18 s
+     - not recorded
+   * - lane
+     - ``signoff run --release -j 12`` (start 3; start 2's ran beside the ECO stage)
+     - 3 min 13 s
+     - not recorded
+   * - top
+     - ``signoff run --release -j 12``
+     - 27 min 39 s
+     - not recorded
+
+Verdicts
+--------
+
+``signoff run --release`` on the lane (lane run 27): ``SIGNOFF PASS``, 28
+checks passed (lock, design, bench, coverage, mutants, gatesim, size, equiv,
+rtl, structure, crossings, placement, grid, routing, power, ir, drc, lvs,
+corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, goals, record); not applicable: frozen, macros, antenna,
+rebuilt, levels, faults. Every figure equals lane run 26's.
+
+``signoff run --release`` on the top (run 40): ``SIGNOFF FAIL``, 28 checks
+passed (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+corners, parasitics, clocks, electrical, sdc, constrained, exceptions,
+levels, goals); failed: ``slack`` and ``record``; not applicable: frozen,
+antenna, rebuilt, faults.
+
+- ``slack``: setup in mode ``func`` at SS misses by 7.4 ps on one endpoint
+  of 30,936, from the port ``scan_in[34]`` to the scan input of
+  ``u_cov_engine/g_unit[1].u_cmac/carry_im[25]``. The SDC gives the port
+  500 ps of input delay in mode ``func``, and the path runs through 15
+  ``BUFx2`` hold buffers, 4 of them added by the shift clock ECO stage's hold
+  repair, which leaves the ``scan_in`` ports' paths 15 ps more hold slack in
+  mode ``shift`` (run 39's fix for flat hold). That repair runs in a session
+  with the shift SDC only, where the same path has the shift clock's period,
+  so nothing in it stops the buffers at the functional budget. On run 39 the
+  same stage left this port's path inside its budget. Every other slack
+  passes: setup at TT +167.8 ps and FF +261.9 ps, mode ``shift`` +507.5 /
+  +681.6 / +777.1 ps; hold +5.8 / +8.2 / +3.7 ps (SS / TT / FF) in both
+  modes.
+- ``record``: the committed record (run 39) has +17.2 ps of setup slack,
+  and a release run must come within 20.3 ps of it; every other recorded
+  figure is within its bar.
+
+Project checks on the final databases (``make -k checks test-flat-timing
+CHECKS_STAGE=6_final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+   * - scan shift through every chain, lane and top
+     - pass: 4 lane chains (3,243 scan flip-flops) and 36 top chains (13,794), each shifted
+       through on the final netlist
+   * - four-state reset simulation, lane and top
+     - pass: no control output (3 of the lane, 11 of the top) is X or Z in the 512 core cycles
+       after the resets are released
+   * - ``make targets-lane``
+     - pass: insertion 364.6 / 209.7 ps, skew 79.6 / 41.7 ps (SS / FF), hold buffers 5.20%,
+       SLVT 0%, utilization 58.3%
+   * - ``make targets-top``
+     - fail: insertion 713.0 ps at SS (439.9 ps at FF passes), skew 319.9 / 204.7 ps, SRAM
+       offsets -63.9 ps with 3 pins on the wrong side of the mean at SS (3 at FF), register file
+       offsets -62.8 ps with 2 (2), utilization 48.9%, widest channel 71.28 um; pass: every lane's
+       ``clk_rif`` pin within -16.9 to +11.2 ps of its ``clk_core`` pin at SS and -24.0 to +1.1 ps
+       at FF, hold buffers 6.70%, SLVT 0%
+   * - flat timing across the hierarchy
+     - fail: setup in mode ``func`` at SS -6.2 ps on the same ``scan_in[34]`` path; pass: setup
+       at FF +270.9 ps, hold +5.8 ps at SS and +3.7 ps at FF in mode ``func``; mode ``shift``
+       setup +507.5 / +777.1 ps, hold +4.4 / +3.2 ps
+   * - flat timing on its bad inputs (a missing lane SPEF, a tight SDC)
+     - pass: both fail as they must
+
+Hand-off (``make handoff``, run 40, commit dfe42f9): ``PASS manifest``, 47
+files, each view taken from the final databases and the sign-off runs' SPEF
+and IR results; ``release-1.0.manifest.txt`` is that manifest, as
+``scripts/handoff/manifest.py`` wrote it. It notes uncommitted changes in the
+checkout: the layout picture of the top (``release-1.0_top.png``), which a
+separate ``make`` wrote there from the final database while the top's
+``signoff`` run went on. The hand-off that ``runs/handoff/`` and the
+integration notes keep is still run 39's, the signed-off top; the release's
+hand-off differs from it by run 40's database.
+
+``make signoff`` ended with ``make signoff: failed: signoff-top checks``,
+in 1 h 55 min 37 s for start 3 (at most 31.6 GB, the shift clock ECO). The
+checks took about 5 minutes (03:21 to 03:26 UTC), and the tight flat timing
+case and the hand-off about 20 more. The three starts took 2 h 49 min,
+1 h 53 min and 1 h 56 min of wall time, 6 h 38 min in all.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane (lane run 27)
+     - top (run 40)
+   * - cells at synthesis (``signoff``'s count)
+     - 27,317
+     - 95,522
+   * - placed cells, cell area, utilization of the core
+     - 33,787, 4,504.2 um2, 58.3%
+     - 116,342, 15,716.1 um2, 76.6% (48.9% without the lanes)
+   * - setup, mode ``func``, SS / TT / FF
+     - +52.3 / +111.3 / +145.6 ps
+     - -7.4 / +167.8 / +261.9 ps
+   * - hold, mode ``func``, SS / TT / FF
+     - +32.6 / +19.1 / +5.9 ps
+     - +5.8 / +8.2 / +3.7 ps
+   * - setup, mode ``shift``, SS / TT / FF
+     - +6,245.9 / +6,451.4 / +6,558.3 ps
+     - +507.5 / +681.6 / +777.1 ps
+   * - hold, mode ``shift``, SS / TT / FF
+     - +32.6 / +19.1 / +11.5 ps
+     - +5.8 / +8.2 / +3.7 ps
+   * - drc, router violations, global route overflow
+     - pass, 0, 0
+     - pass, 0, 0
+   * - static IR drop
+     - 0.28%
+     - 1.43% VDD, 1.74% VSS
+   * - power (``signoff``'s count)
+     - 6.89 mW
+     - 209.27 mW
+   * - clock insertion, SS / FF
+     - 364.6 / 209.7 ps
+     - 713.0 / 439.9 ps
+   * - clock skew, SS / FF
+     - 79.6 / 41.7 ps
+     - 319.9 / 204.7 ps
+   * - hold buffers, SLVT
+     - 5.20%, 0%
+     - 6.70%, 0%
+   * - widest channel under 40% of cells
+     - not judged at the lane
+     - 71.28 um
+
+Open after the release
+----------------------
+
+- The top's ``slack`` (and with it ``record``): one path of 30,936, the
+  ``scan_in[34]`` port into a scan input at SS in mode ``func``, -7.4 ps
+  (-6.2 ps in flat timing), from the shift clock ECO's hold repair on the
+  ``scan_in`` ports, which sees only mode ``shift``. The signed-off top
+  stays run 39's (``SIGNOFF PASS``, +17.2 ps), built with the same stage. A
+  repair has to hold the ports' functional budget while it adds the shift
+  margin; none has been run.
+- The targets that ``signoff`` does not judge and that ``make targets-top``
+  fails (insertion, skew, offsets, utilization, channels), as in
+  ``signoff/pending``. The tree stage of commit f3d6d1b, which measures the
+  offsets' pins again, came after this run.

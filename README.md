@@ -7,67 +7,50 @@ a Kalman update. The top (`ric_top`) detects the aggressor's reference sequence 
 regenerates the aggressor waveform at each path's delay, and runs one covariance and gain engine for
 all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is ASAP7 at 983.04 MHz.
 
-![Top after the ECOs, routing and fill, placement density (run 39)](runs/ric_top_final.png)
+![Top of the release run (run 40) after the ECOs, routing and fill, placement density](runs/release-1.0_top.png)
 
-**Status: both levels are signed off.** Lane run 26 gives `SIGNOFF PASS` in a whole `signoff`
-run (28 checks, `runs/ric_lane_signoff.txt`). Run 39 gives `SIGNOFF PASS` for the top in a whole
-`signoff` run (29 checks, `runs/ric_top_signoff.txt`, 31 minutes at 11 cores), and every flat
-timing check across the hierarchy passes on its final database. The top's database comes from run
-28 (synthesis of run 27, flow of commit 0990acc: power grid, placement, tree stage, global and
-detailed routing with its hold repair), the ECO stage of run 37 on its routed database (`make
-top-eco`, commit d148a61), and the shift clock ECO of run 39 on the ECO's database (`make
-top-eco-shift`, run whole at commit f9f2f19), with the final stage, GDS and sign-off at commit
-f9f2f19. The shift clock ECO takes 61 of the 145 pads out of the `scan_clk` chains into the lanes'
-`clk_rif` multiplexers, judged on the ECO's extracted wires, repairs hold in mode `shift` with 15 ps
-more margin on the `scan_in` ports' paths, and routes the top from its guides. The targets that
+**Status.** The release run of `make signoff` (full run 3, `runs/release-1.0.rst`) rebuilt both
+levels from a clean checkout of commit 18bdeb2, resumed at commit dfe42f9 after a fix to the shift
+clock ECO stage, and ran `signoff run --release` at both levels, the project's checks and the
+hand-off. The lane (lane run 27) gives `SIGNOFF PASS` with `--release` (28 checks). The top (run
+40) gives `SIGNOFF FAIL`: 28 checks pass, and `slack` fails by 7.4 ps on one path, from the port
+`scan_in[34]` into a scan input at SS in mode `func`, that the shift clock ECO's hold margin on the
+`scan_in` ports lengthened (with it `record`, against run 39's +17.2 ps). **Release 1.0 is
+therefore not signed off.** The signed-off top remains run 39 (`SIGNOFF PASS`, 29 checks,
+`runs/ric_top_signoff.txt`; flow of commit f9f2f19, with the ECO stage of run 37 at commit d148a61
+on run 28's routed database), and its hand-off is the one in `runs/handoff/`. The targets that
 `signoff` does not judge still miss on the top's clock tree (insertion, skew, offsets), its
-utilization and its channels (`signoff/pending`). The release run of `make signoff` from a clean
-checkout (full run 3) started at commit 18bdeb2 and has not finished. Both levels use the RTL of
-commit ab25778 (the lane's unchanged since commit a8e9442); each figure names its run, and
-`runs/runs.rst` lists them all.
+utilization and its channels (`signoff/pending`). Both levels use the RTL of commit ab25778 (the
+lane's unchanged since commit a8e9442). The table gives the release run's figures (commit dfe42f9;
+run 39's where they differ); each figure names its run, and `runs/runs.rst` lists them all.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core cycles per sample | 8 | 8.000 | top bench `workload` |
+| core cycles per sample | 8 | 8.000 | top bench `workload` (`signoff` bench check) |
 | core cycles per gain update | 64 | 64.000 | top bench `workload` |
 | west-to-east port latency | at most 3 `clk_rif` cycles, equal on every antenna | 3, spread 0 | top bench `workload` |
 | tap recursion | within 16 core cycles | 16 by construction, checked by the benches' bit-exact residuals | lane bench `datapath` |
 | covariance recursion | within 64 core cycles | within the engine's 64-cycle block at three paths | engine schedule |
-| lane setup slack, SS, routed and extracted | at least 0 | +52.3 ps | lane run 26, sign-off |
-| lane hold slack, FF | at least 0 | +5.9 ps (worst of modes `func` and `shift`) | lane run 26, sign-off |
-| top setup slack, SS, routed and extracted | at least 0 | +17.2 ps in mode `func`, +621.8 ps in mode `shift` (run 38b: +15.8 ps, run 37: +14.5 ps) | run 39, sign-off |
-| top hold slack, FF | at least 0 | +4.9 ps at FF in modes `func` and `shift`; at SS and TT +6.2 and +7.5 ps in both (run 38b: +4.8 ps at FF) | run 39, sign-off |
-| flat timing across the hierarchy | at least 0 | setup +17.2 ps at SS, hold +6.2 ps at SS and +4.9 ps at FF in both modes (run 38b: hold -2.1 ps at FF in mode `shift`) | run 39, `make flat-timing` |
-| lane clock insertion and skew | at most 595 ps, 100 ps | 364.6 / 209.7 ps, 79.6 / 41.7 ps (SS / FF) | `make targets-lane`, lane run 26 |
-| top clock insertion | at most 595 ps | 736.5 / 455.4 ps (SS / FF), routed (run 38b: 740.4 / 458.7 ps) | `make targets-top`, run 39 |
-| top clock skew | at most 100 ps | 298.6 / 189.8 ps (SS / FF), routed, with the lanes' own 79.6 ps | `make targets-top`, run 39 |
-| lane `clk_rif` pin against its `clk_core` pin | within 40 ps | mode `func`: every lane within 25.3 ps at SS and 31.0 ps at FF; mode `shift`: -4.5 to +16.5 ps at SS and -15.6 to -2.3 ps at FF (run 37: 168 to 235 ps and 84 to 112 ps late), which `make targets-top` does not judge | `make targets-top`, run 39; mode `shift` measured on run 38's final database, whose pads run 39 keeps |
-| hold buffers | under 8% (lane), 10% (top) | 5.20% (lane), 6.79% (top) | `make targets-lane`, lane run 26; `make targets-top`, run 39 |
-| top utilization without the lanes | 52% | 49.0% | `make targets-top`, run 39 |
-| channel width | at most 12 um | 71.28 um between two correlator macros (12 gaps over 12 um with under 40% of cells) | `make targets-top`, run 39 |
-| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 26, run 39 |
-| lane utilization | 58% | 58.3% | `make targets-lane`, lane run 26 |
-| static IR drop | 1% lane, 2% top | 0.28% (lane); 1.43% VDD, 1.75% VSS (top) | lane run 26, sign-off; run 39, sign-off |
-| power | | 6.89 mW a lane; 209.30 mW the whole top as `signoff` counts it: its instance list (the top's and the lanes' cells, 20.69 mW, and the 21 SRAMs by their Liberty, 79.48 mW), plus each lane's own 6.892 mW, plus the SRAMs' stated 54.0 mW (2 x 6 + 2 x 4 + 17 x 2 mW); so the lanes and the SRAMs are each counted twice, and the IR check, taken at that power, is pessimistic | lane run 26, sign-off; run 39, sign-off |
-| cells, one lane | about 22,000 | 27,317 at synthesis | lane run 26 |
-| cells, top without lanes | about 96,000 | 95,551 at synthesis | run 27 |
-
-## RTL freeze
-
-The RTL was frozen in commit ec2c959 (`rtl/` and `models/`; the lane's RTL is unchanged since commit
-a8e9442). Later RTL changes need a reason from a report, a review or a failing test. One has been
-made: commit ab25778 takes the fill level off the state controller's SRAM decision, because run 26's
-worst register paths ran 16 to 18 logic levels from `write_fill` (-51.9 ps); its ports behave as
-before. The outline follows from the measured areas:
-
-| level | cells at synthesis | cell area | macros | outline (width x height) | area |
-|---|---|---|---|---|---|
-| lane | 27,317 | 3,782 um2 at synthesis, 4,484 um2 routed (run 17) | none | 234.14 x 35.64 um (core 231.98 x 33.48 um) | 8,345 um2 |
-| top | 95,551 (run 27) | 13,736 um2 of its own at synthesis (run 15) | 21 SRAMs, 13,821 um2 | 301.97 x 422.82 um (1.40:1) | 127,677 um2 |
-
-The lane's core is its routed cell area at 58%. The top's die is the eight lane footprints plus the
-top's own cells (with 12% for scan, tree and repair) and SRAMs at 52%; at the floorplan the top's own
-utilization without the lanes was 46.4%.
+| lane setup slack, SS, routed and extracted | at least 0 | +52.3 ps | lane run 27 (release), sign-off |
+| lane hold slack, FF | at least 0 | +5.9 ps in mode `func`, +11.5 ps in mode `shift` | lane run 27 (release), sign-off |
+| top setup slack, SS, routed and extracted | at least 0 | **-7.4 ps** in mode `func` (one endpoint: `scan_in[34]` into a scan input), +507.5 ps in mode `shift`; run 39: +17.2 ps and +621.8 ps | run 40 (release), sign-off; run 39 |
+| top hold slack, FF | at least 0 | +3.7 ps in both modes, +5.8 ps at SS; run 39: +4.9 ps | run 40 (release), sign-off; run 39 |
+| flat timing across the hierarchy | at least 0 | setup **-6.2 ps** at SS in mode `func` (the same path), +270.9 ps at FF; hold +5.8 / +3.7 ps (SS / FF) in mode `func`, +4.4 / +3.2 ps in mode `shift`; run 39: every check passes | run 40 (release), `make flat-timing`; run 39 |
+| lane clock insertion and skew | at most 595 ps, 100 ps | 364.6 / 209.7 ps, 79.6 / 41.7 ps (SS / FF) | `make targets-lane`, lane run 27 |
+| top clock insertion | at most 595 ps | **713.0** / 439.9 ps (SS / FF), routed (run 39: 736.5 / 455.4 ps) | `make targets-top`, run 40 |
+| top clock skew | at most 100 ps | **319.9 / 204.7** ps (SS / FF), with the lanes' own 79.6 ps (run 39: 298.6 / 189.8 ps) | `make targets-top`, run 40 |
+| SRAM and register file clock offsets | -75 ps planned, at most 150 ps, each pin on the planned side of the mean | SRAMs -63.9 ps with **3 pins** on the wrong side at SS (3 at FF), register files -62.8 ps with **2** (2); the tree stage of commit f3d6d1b puts all 29 pins on the planned side at both corners on run 40's placement (trial S3), not yet routed | `make targets-top`, run 40; trial S3 |
+| lane `clk_rif` pin against its `clk_core` pin | within 40 ps | mode `func`: every lane within -16.9 to +11.2 ps at SS and -24.0 to +1.1 ps at FF | `make targets-top`, run 40 |
+| hold buffers | under 8% (lane), 10% (top) | 5.20% (lane), 6.70% (top) | `make targets-lane`, lane run 27; `make targets-top`, run 40 |
+| top utilization without the lanes | 52% | **48.9%** | `make targets-top`, run 40 |
+| channel width | at most 12 um | **71.28 um** between two correlator macros | `make targets-top`, run 40 |
+| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 27, run 40 |
+| lane utilization | 58% | 58.3% | `make targets-lane`, lane run 27 |
+| static IR drop | 1% lane, 2% top | 0.28% (lane); 1.43% VDD, 1.74% VSS (top) | lane run 27, run 40, sign-off |
+| DRC, router violations, global route overflow | 0 | drc passes, 0, 0 at both levels | lane run 27, run 40, sign-off |
+| power | | 6.89 mW a lane; 209.27 mW the whole top as `signoff` counts it: its instance list (the top's and the lanes' cells, and the 21 SRAMs by their Liberty), plus each lane's own 6.892 mW, plus the SRAMs' stated 54.0 mW, so the lanes and the SRAMs are each counted twice, and the IR check, taken at that power, is pessimistic | lane run 27, run 40, sign-off |
+| cells, one lane | about 22,000 | 27,317 at synthesis | lane run 27 |
+| cells, top without lanes | about 96,000 | 95,551 at synthesis (95,522 as `signoff` counts) | run 40 |
 
 ## What is closed and what is open
 
@@ -76,8 +59,9 @@ whole RTL at full size with `NUM_PATHS` = 3, the top and lane benches (every run
 `signoff`'s own bench check), coverage, mutants (the top's two survivors are proved equivalent by
 induction in `make proofs`, which CI runs, and the lane bench catches `rif_toggle` from its reset
 start), constraints for modes `func` and `shift` at both levels, and both levels from RTL to GDS
-with a whole `signoff` run that passes (lane run 26; the top's run 28 with its ECO stage of run
-37 and its shift clock ECO and final stages of run 39), and flat timing across the hierarchy (run 39). The project's own checks simulate a scan shift through
+with a whole `signoff` run that passes (lane run 26, and lane run 27 of the release run with
+`--release`; the top's run 28 with its ECO stage of run 37 and its shift clock ECO and final stages
+of run 39), and flat timing across the hierarchy (run 39). The project's own checks simulate a scan shift through
 every chain, run a four-state simulation of both levels in Icarus, hold a level to the targets that
 `signoff` does not measure, time the whole design flat across the hierarchy, prove the mutants, and
 check the hand-off manifest; each is seen to fail on its bad input in `tests/cases/`.
@@ -104,17 +88,32 @@ top's and the lanes' registers, about 5 ps earlier; the shift clock ECO's hold r
 `scan_in` ports' paths 15 ps more slack. Run 39 also ran the committed shift clock ECO stage whole.
 
 Open, each listed in `signoff/pending` with its figure:
-- The top's clock tree: insertion 736.5 ps and skew 298.6 ps at SS (run 39), and the SRAM and
-  register-file offsets have pins on the wrong side of the mean. The late registers sit behind a few
-  large clock gates; three structures that kept the tree as built did not help
-  (`runs/top_clock.rst`), and the specification now gives the budget and the trunk that it needs.
-  The offsets have had one attempt only.
-- The top's utilization without the lanes is 49.0% against 52%, and 12 gaps between blocks are wider
-  than 12 um without 40% of cells in them (the rule is the specification's). Three floorplans tried
-  (`runs/top_floorplan.rst`) meet both targets at placement. Two take the state controller's logic
-  away from its SRAMs and lose 94 to 314 ps of setup there against run 28's floorplan on the same
-  netlist; the third (trial R) loses 29 ps at placement but ends the committed tree stage at
-  -441.7 ps, with its tree split unevenly. None was carried into a full run.
+- Release 1.0: the top of the release run (run 40) misses `slack` by 7.4 ps at SS in mode `func`
+  on the `scan_in[34]` port's path into a scan input (`record` fails with it). The shift clock
+  ECO's hold repair, which leaves the `scan_in` ports' paths 15 ps more hold slack in mode `shift`
+  (run 39's fix for flat hold), runs with the shift SDC alone and so does not see the ports'
+  functional budget; on run 39 the same stage stayed inside it. A repair that holds that budget
+  has not been run, and no release run has passed. The release run itself found and fixed one
+  fault (commit dfe42f9: the shift clock ECO stopped on a net of three pins without guides), and
+  two in its earlier starts (`make -j2` ran two of the flow's synthesis steps at once; `signoff`
+  refuses `--release` with `--record`). `runs/release-1.0.rst` gives its commands, times, memory
+  and every verdict.
+- The top's clock tree: insertion 713.0 ps and skew 319.9 ps at SS (run 40; run 39: 736.5 and
+  298.6 ps), and the SRAM and register-file offsets have 3 and 2 pins on the wrong side of the
+  mean. The late registers sit behind a few large clock gates; three structures that kept the tree
+  as built did not help (`runs/top_clock.rst`), and the specification gives the budget and the
+  trunk that it needs. For the offsets, the tree stage now measures each scheduled pin on the
+  finished tree and moves the late ones up the tree (commit f3d6d1b): on run 40's placement all 29
+  pins then come ahead of the mean at both corners (trial S3), for 12 ps on the mean; no routed
+  database has it yet.
+- The top's utilization without the lanes is 48.9% against 52% (run 40), and 12 gaps between
+  blocks are wider than 12 um without 40% of cells in them (the rule is the specification's).
+  Three floorplans tried (`runs/top_floorplan.rst`) meet both targets at placement. Two take the
+  state controller's logic away from its SRAMs and lose 94 to 314 ps of setup there against run
+  28's floorplan on the same netlist; the third (trial R) loses 29 ps at placement but ends the
+  committed tree stage at -441.7 ps: the tree builder's root buffer stands by the east edge with a
+  245 um net, unrepeated, to a level-1 buffer at the west edge. Recentring the builder's buffers
+  (trial R2) did not narrow the spread; R needs a drawn trunk. None was carried into a full run.
 - The late ECO on the routed ECO database (`make top-eco-late`) is outside the chain: its detailed
   route, in a fresh session over the old wires, stopped with DRT-1231 on run 35, as runs 29 to 31
   did, and its +20.7 ps on run 35 was the same unreal figure.
@@ -122,21 +121,27 @@ Open, each listed in `signoff/pending` with its figure:
 - Synthesis with constants carried across the lane's kept modules gave 24,520 lane cells and 247
   constant pins against 27,317 and 3,138, but needs a smaller lane outline to keep 58%, and is not
   taken.
-- Release 1.0 is not made. The release run of `make -j2 signoff RUN=40` from a clean checkout of
-  commit 18bdeb2 (full run 3) started in `/var/cache/release`, with `SIGNOFF_FLAGS='--release
-  --record'`, which `signoff` refuses together, so its resumption takes `--release` alone. It rebuilt the
-  lane in 26 minutes (lane run 27; `signoff run --release` on it passes with lane run 26's
-  figures) and took the top (run 40) through the detailed route and its repair in 2 h 15 min
-  (setup -82.8 ps at SS on the routed wires, as run 28's -60.1 ps before its ECO). It was stopped
-  at the start of the ECO stage, which with the shift clock ECO, the final stage, both sign-off
-  runs, the checks and the hand-off takes about 4.5 hours more, and is resumed from its saved
-  stages. Its two starts
-  found two faults, both fixed: under `make -j2` the flow's own makefile ran two synthesis steps
-  on the same files (it now runs one job at a time), and `signoff` refuses `--release` and
-  `--record` in one run (a release compares with the committed record).
-  `make signoff` runs every step even when one fails (the lane's sign-off beside the top's flow with
-  `make -j2`), and builds the hand-off at its end; `SIGNOFF_FLAGS` adds `--release`, or `--record`
-  in a run of its own, to both sign-off runs.
+
+`make signoff` runs every step even when one fails (the lane's sign-off beside the top's flow with
+`make -j2`), and builds the hand-off at its end; `SIGNOFF_FLAGS` adds `--release`, or `--record` in
+a run of its own, to both sign-off runs.
+
+## RTL freeze
+
+The RTL was frozen in commit ec2c959 (`rtl/` and `models/`; the lane's RTL is unchanged since commit
+a8e9442). Later RTL changes need a reason from a report, a review or a failing test. One has been
+made: commit ab25778 takes the fill level off the state controller's SRAM decision, because run 26's
+worst register paths ran 16 to 18 logic levels from `write_fill` (-51.9 ps); its ports behave as
+before. The outline follows from the measured areas:
+
+| level | cells at synthesis | cell area | macros | outline (width x height) | area |
+|---|---|---|---|---|---|
+| lane | 27,317 | 3,782 um2 at synthesis, 4,484 um2 routed (run 17) | none | 234.14 x 35.64 um (core 231.98 x 33.48 um) | 8,345 um2 |
+| top | 95,551 (run 27) | 13,736 um2 of its own at synthesis (run 15) | 21 SRAMs, 13,821 um2 | 301.97 x 422.82 um (1.40:1) | 127,677 um2 |
+
+The lane's core is its routed cell area at 58%. The top's die is the eight lane footprints plus the
+top's own cells (with 12% for scan, tree and repair) and SRAMs at 52%; at the floorplan the top's own
+utilization without the lanes was 46.4%.
 
 ## Using the repository
 
@@ -175,7 +180,8 @@ TT and FF, and the same for the top as a whole block, each corner written in a s
 SPEF of each level; the skew schedule with its achieved arrivals; the worst timing paths of each mode
 and corner at each level and flat; and the IR reports with their maps. `manifest.txt` lists each file
 with its size, checksum, run and commit, and `runs/handoff/` keeps the manifest and the small text
-views of the last hand-off. `doc/integration.rst` says how to drop the block into the SoC.
+views of the signed-off top's hand-off (run 39); the release run's manifest (run 40) is
+`runs/release-1.0.manifest.txt`. `doc/integration.rst` says how to drop the block into the SoC.
 
 `build/` holds every generated result and is not committed.
 
