@@ -189,15 +189,17 @@ antenna, rebuilt, faults.
   of 30,936, from the port ``scan_in[34]`` to the scan input of
   ``u_cov_engine/g_unit[1].u_cmac/carry_im[25]``. The SDC gives the port
   500 ps of input delay in mode ``func``, and the path runs through 15
-  ``BUFx2`` hold buffers, 4 of them added by the shift clock ECO stage's hold
-  repair, which leaves the ``scan_in`` ports' paths 15 ps more hold slack in
-  mode ``shift`` (run 39's fix for flat hold). That repair runs in a session
-  with the shift SDC only, where the same path has the shift clock's period,
-  so nothing in it stops the buffers at the functional budget. On run 39 the
-  same stage left this port's path inside its budget. Every other slack
-  passes: setup at TT +167.8 ps and FF +261.9 ps, mode ``shift`` +507.5 /
-  +681.6 / +777.1 ps; hold +5.8 / +8.2 / +3.7 ps (SS / TT / FF) in both
-  modes.
+  ``BUFx2`` hold buffers, 4 of them (``hold35662`` to ``hold35665``) added
+  by the shift clock ECO stage's hold repair, which runs in a session with
+  the shift SDC only, so that nothing in it holds the path's functional
+  budget. The stage's extra 15 ps of hold margin on the ``scan_in`` ports is
+  not what adds them: trial F ran the stage again on the same ECO database
+  with that margin on the 32 ports whose paths end in a lane only, and the
+  repair added the same 131 cells, these 4 among them (``top_eco.rst``).
+  On run 39 the same stage left this path inside its budget. Every other
+  slack passes: setup at TT +167.8 ps and FF +261.9 ps, mode ``shift``
+  +507.5 / +681.6 / +777.1 ps; hold +5.8 / +8.2 / +3.7 ps (SS / TT / FF) in
+  both modes.
 - ``record``: the committed record (run 39) has +17.2 ps of setup slack,
   and a release run must come within 20.3 ps of it; every other recorded
   figure is within its bar.
@@ -302,11 +304,11 @@ Open after the release
 
 - The top's ``slack`` (and with it ``record``): one path of 30,936, the
   ``scan_in[34]`` port into a scan input at SS in mode ``func``, -7.4 ps
-  (-6.2 ps in flat timing), from the shift clock ECO's hold repair on the
-  ``scan_in`` ports, which sees only mode ``shift``. The signed-off top
+  (-6.2 ps in flat timing), after the shift clock ECO's hold repair, which
+  sees only mode ``shift``, added 4 hold buffers on it. The signed-off top
   stays run 39's (``SIGNOFF PASS``, +17.2 ps), built with the same stage. A
-  repair has to hold the ports' functional budget while it adds the shift
-  margin; none has been run.
+  repair that holds the path's functional budget while it mends its hold in
+  mode ``shift`` has not been run.
 - The targets that ``signoff`` does not judge and that ``make targets-top``
   fails (insertion, skew, offsets, utilization, channels), as in
   ``signoff/pending``. The tree stage of commit f3d6d1b, which measures the

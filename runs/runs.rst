@@ -678,6 +678,17 @@ on the lane's views from its placed database and are estimates.
      - not routed
      - not routed
      - not reached
+   * - F
+     - top, the shift clock ECO stage again on run 40's ECO database with the ``scan_in`` hold
+       margin on the 32 ports that end in a lane only (``top_eco.rst``); stopped at the route
+     - shift clock ECO, before its route
+     - 95,551
+     - not reached
+     - not reached
+     - +10.0 at FF in mode ``shift`` after the repair, as run 40
+     - not reached
+     - not reached
+     - not reached
    * - S
      - top, clock trial on run 40's placement: each SRAM and register file clock pin measured
        again on the finished tree and moved up the tree while late at SS (``top_clock.rst``)
@@ -704,7 +715,7 @@ on the lane's views from its placed database and are estimates.
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
 ``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 28, trials S and S3), ``top_route.rst`` (runs 23 to 28),
-``top_power.rst`` (runs 27 and 28), ``top_eco.rst`` (runs 29 to 39) and
+``top_power.rst`` (runs 27 and 28), ``top_eco.rst`` (runs 29 to 39, trial F) and
 ``top_floorplan.rst`` (trials P to R2) and ``release-1.0.rst`` (lane run 27 and run 40). A
 top's overflow of 0 means that ``global_route``, which stops on overflow unless it is allowed, finished. From run 12 on, lane figures are the
 final stage's, on extracted wires with the built tree; placement figures keep

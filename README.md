@@ -14,8 +14,8 @@ levels from a clean checkout of commit 18bdeb2, resumed at commit dfe42f9 after 
 clock ECO stage, and ran `signoff run --release` at both levels, the project's checks and the
 hand-off. The lane (lane run 27) gives `SIGNOFF PASS` with `--release` (28 checks). The top (run
 40) gives `SIGNOFF FAIL`: 28 checks pass, and `slack` fails by 7.4 ps on one path, from the port
-`scan_in[34]` into a scan input at SS in mode `func`, that the shift clock ECO's hold margin on the
-`scan_in` ports lengthened (with it `record`, against run 39's +17.2 ps). **Release 1.0 is
+`scan_in[34]` into a scan input at SS in mode `func`, on which the shift clock ECO's hold repair,
+which times only mode `shift`, added 4 hold buffers (with it `record`, against run 39's +17.2 ps). **Release 1.0 is
 therefore not signed off.** The signed-off top remains run 39 (`SIGNOFF PASS`, 29 checks,
 `runs/ric_top_signoff.txt`; flow of commit f9f2f19, with the ECO stage of run 37 at commit d148a61
 on run 28's routed database), and its hand-off is the one in `runs/handoff/`. The targets that
@@ -90,9 +90,10 @@ top's and the lanes' registers, about 5 ps earlier; the shift clock ECO's hold r
 Open, each listed in `signoff/pending` with its figure:
 - Release 1.0: the top of the release run (run 40) misses `slack` by 7.4 ps at SS in mode `func`
   on the `scan_in[34]` port's path into a scan input (`record` fails with it). The shift clock
-  ECO's hold repair, which leaves the `scan_in` ports' paths 15 ps more hold slack in mode `shift`
-  (run 39's fix for flat hold), runs with the shift SDC alone and so does not see the ports'
-  functional budget; on run 39 the same stage stayed inside it. A repair that holds that budget
+  ECO's hold repair runs with the shift SDC alone, so it does not see the port's functional budget,
+  and it added 4 hold buffers on that path; on run 39 the same stage stayed inside the budget. Its
+  extra 15 ps on the `scan_in` ports is not the cause: limited to the ports that end in a lane
+  (trial F, `runs/top_eco.rst`), the stage added the same cells. A repair that holds that budget
   has not been run, and no release run has passed. The release run itself found and fixed one
   fault (commit dfe42f9: the shift clock ECO stopped on a net of three pins without guides), and
   two in its earlier starts (`make -j2` ran two of the flow's synthesis steps at once; `signoff`
