@@ -203,6 +203,7 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_1_g
 # skew, and slew, setup and hold repair; only the changed nets are routed
 # again. It routes like the detailed route stage, on the same cores.
 include flow/ric_top/eco.mk
+include flow/ric_top/balance.mk
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/5_3_eco.odb
 
@@ -246,8 +247,18 @@ $(TOP_DIR)/5_4_eco_shift.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5
 		$(call stamped,flow/scripts/eco_shift_clock.tcl flow/scripts/eco_shift_route.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl flow/scripts/clock_schedule.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
 	$(call stage,ric_top,eco_shift_clock,5_4_eco_shift) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ECO_SHIFT_ARGS)
 
-$(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_4_eco_shift.odb $(call stamped,flow/scripts/final.tcl) $(STAGE_SCRIPTS)
-	$(call stage,ric_top,final,6_final) FINAL_SOURCE=5_4_eco_shift.odb
+# Mode balance on the shift clock ECO's routed database: hold buffers on
+# functional setup paths short of their margin come out where hold in both
+# modes at both corners, each timed in a session of its own as sign-off
+# times it, leaves room; their nets are routed again (eco_balance.tcl).
+.PHONY: top-balance
+top-balance: $(TOP_DIR)/5_5_balance.odb
+$(TOP_DIR)/5_5_balance.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_4_eco_shift.odb $(STAGE_SCRIPTS) \
+		$(call stamped,flow/scripts/eco_balance.tcl flow/scripts/eco_balance_time.tcl flow/scripts/eco_balance_route.tcl flow/scripts/extract_spef.tcl flow/ric_top/balance.mk constraints/ric_top.shift.sdc constraints/ric_top.func.sdc)
+	$(call stage,ric_top,eco_balance,5_5_balance) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_BALANCE_ARGS)
+
+$(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_5_balance.odb $(call stamped,flow/scripts/final.tcl) $(STAGE_SCRIPTS)
+	$(call stage,ric_top,final,6_final) FINAL_SOURCE=5_5_balance.odb
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 	$(call orfs,ric_top) do-gds

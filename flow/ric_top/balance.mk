@@ -1,0 +1,17 @@
+# Top mode balance settings, for the stage after the shift clock ECO
+# (eco_balance.tcl)
+#
+# Read by the project's Makefile and passed to the stage, so that these
+# settings rerun that stage alone.
+
+# Functional setup endpoints at SS with less slack than this (ps) are
+# weighed
+ECO_BALANCE_SETUP_MARGIN = 10
+# Hold slack (ps) that every path through a buffer taken out keeps, in both
+# modes at both corners, in the stage's own sessions. Sign-off reads its own
+# extraction of the final database, after fill; the stage's sessions read the
+# stage's extraction.
+ECO_BALANCE_HOLD_FLOOR = 10
+
+TOP_BALANCE_ARGS = ECO_BALANCE_SETUP_MARGIN=$(ECO_BALANCE_SETUP_MARGIN) ECO_BALANCE_HOLD_FLOOR=$(ECO_BALANCE_HOLD_FLOOR) \
+	SHIFT_SDC_FILE=$(CURDIR)/constraints/ric_top.shift.sdc
