@@ -47,8 +47,7 @@ exec env ECO_SHIFT_IN=$::env(STAGE_DIR)/$input_odb \
   $::env(PROJECT_SCRIPTS)/eco_shift_ports.tcl >@ stdout 2>@ stderr
 
 # The functional mode on the extracted wires
-load_stage 5_3_eco_shift.odb 1
-eco_read_spef $::env(STAGE_DIR)/5_3_eco_in.spef
+load_stage 5_3_eco_shift.odb 1 $::env(STAGE_DIR)/5_3_eco_in.spef
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

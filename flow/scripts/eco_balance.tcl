@@ -193,15 +193,13 @@ if {![llength $removed]} {
   file copy -force $::env(STAGE_DIR)/$input_odb $::env(STAGE_DIR)/5_5_balance.odb
   file copy -force $::env(STAGE_DIR)/$input_spef $::env(STAGE_DIR)/5_5_balance.spef
   puts "Mode balance: no hold buffer comes out; the shift clock ECO's database is kept"
-  load_stage 5_5_balance.odb 1
-  eco_read_spef $::env(STAGE_DIR)/5_5_balance.spef
+  load_stage 5_5_balance.odb 1 $::env(STAGE_DIR)/5_5_balance.spef
   report_worst "mode balance"
   report_stage 5_5_balance
 } else {
 
 # 4. The buffers come out; their nets are routed again
-load_stage $input_odb 1
-eco_read_spef $::env(STAGE_DIR)/$input_spef
+load_stage $input_odb 1 $::env(STAGE_DIR)/$input_spef
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

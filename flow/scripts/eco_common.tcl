@@ -7,21 +7,10 @@ proc eco_extract {odb spef} {
     $::env(PROJECT_SCRIPTS)/extract_spef.tcl >@ stdout 2>@ stderr
 }
 
-# Read a database's extracted wires for the resizer's repairs. The resizer
-# takes the parasitics of the nets that it changes from its own estimate,
-# and read_spef sets none: every repair of the ECO stage up to run 36 saw
-# the new and changed nets without wires (EST-0027, "Using wire load
-# models"), so that run 36's repair in the route session reported +20.7 ps
-# at SS and its route gave -41.0 ps. With the placement estimate set first,
-# read_spef replaces it on every net that the file holds, and the changed
-# nets alone take the placement estimate (checked on lane run 26's final
-# database: setup +40.2 ps on its extracted wires, -9.4 ps on the estimate,
-# +40.2 ps with the estimate set and the file read after it).
+# Read a database's extracted wires again (read_wires in load.tcl). A
+# session that times with them reads them at load_stage, before the SDC.
 proc eco_read_spef {spef} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_wires $spef
 }
 
 proc worst {corner side} {

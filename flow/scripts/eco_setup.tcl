@@ -21,8 +21,7 @@ source $::env(PROJECT_SCRIPTS)/load.tcl
 source $::env(PROJECT_SCRIPTS)/report.tcl
 source $::env(PROJECT_SCRIPTS)/eco_common.tcl
 
-load_stage 5_3_eco.odb 1
-eco_read_spef $::env(STAGE_DIR)/5_3_eco.spef
+load_stage 5_3_eco.odb 1 $::env(STAGE_DIR)/5_3_eco.spef
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -42,8 +42,7 @@ exec env ECO_SHIFT_IN=$::env(STAGE_DIR)/$input_odb \
 
 # 2. The functional mode on the extracted wires; the changed nets take the
 # placement estimate
-load_stage 5_4_eco_shift_in.odb 1
-eco_read_spef $spef
+load_stage 5_4_eco_shift_in.odb 1 $spef
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -30,12 +30,14 @@ source $::env(PROJECT_SCRIPTS)/eco_common.tcl
 source $::env(PLATFORM_TCL)
 read_libraries
 read_db $::env(ECO_SHIFT_IN)
+# The wires before the SDC, which picks its port budgets' reference register
+# when it is read (load_stage in load.tcl)
+set_layers
+read_wires $::env(ECO_SHIFT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
-set_layers
 set_dont_use $::env(DONT_USE_CELLS)
-eco_read_spef $::env(ECO_SHIFT_SPEF)
 
 set block [ord::get_db_block]
 set margin $::env(ECO_SHIFT_MARGIN)

@@ -32,10 +32,25 @@ proc set_layers {} {
 # budgets count from the tree's mean arrival, and clocks are propagated. From
 # then on scan_en is left free (FLOW_SCAN_FREE, see the functional SDC), so
 # that hold repair covers the shift paths too.
-proc load_stage {odb {tree_built 0}} {
+#
+# With spef, the database's extracted wires are read before the SDC, as
+# sign-off reads them. The SDC's port budgets count from the register
+# nearest the mean clock arrival, which at_mean_arrival picks when the SDC is
+# read, and which stays: OpenSTA can't replace an input delay with a
+# reference pin. Read before the wires, the SDC picked it on timing without
+# wires; on top run 40's shift clock ECO database that was
+# u_cov_engine/g_unit[0].entry0_re[12], 39.5 ps from the mean at SS once the
+# wires were read, and the flow's sessions read the path from scan_in[34]
+# into u_cov_engine/g_unit[1].u_cmac/carry_im[25] at -44.0 ps at SS where
+# sign-off read -7.4 ps (runs/top_eco.rst).
+proc load_stage {odb {tree_built 0} {spef ""}} {
   source $::env(PLATFORM_TCL)
   read_libraries
   read_db $::env(STAGE_DIR)/$odb
+  set_layers
+  if {$spef ne ""} {
+    read_wires $spef
+  }
   set ::clock_tree_built $tree_built
   if {$tree_built} {
     set ::env(FLOW_SCAN_FREE) 1
@@ -44,8 +59,24 @@ proc load_stage {odb {tree_built 0}} {
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
-  set_layers
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Read a database's extracted wires for the resizer's repairs. The resizer
+# takes the parasitics of the nets that it changes from its own estimate,
+# and read_spef sets none: every repair of the ECO stage up to run 36 saw
+# the new and changed nets without wires (EST-0027, "Using wire load
+# models"), so that run 36's repair in the route session reported +20.7 ps
+# at SS and its route gave -41.0 ps. With the placement estimate set first,
+# read_spef replaces it on every net that the file holds, and the changed
+# nets alone take the placement estimate (checked on lane run 26's final
+# database: setup +40.2 ps on its extracted wires, -9.4 ps on the estimate,
+# +40.2 ps with the estimate set and the file read after it).
+proc read_wires {spef} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc save_stage {odb} {
