@@ -25,10 +25,11 @@
 #     stays, since its net has a port that the guide procedure does not draw.
 #     Counting the least slack of the buffers taken against the sum of their
 #     delays is safe for every path through any of them;
-#  4. the loads of each buffer taken out join its input net, the nets with
-#     changed pins lose their wires and are routed again, incrementally, over
-#     the other nets' wires, in a session of its own (eco_balance_route.tcl),
-#     with the DRT-1231 recovery of the other ECO stages;
+#  4. the loads of each buffer taken out join its input net, which the
+#     incremental global route guides again; every signal net then loses its
+#     wires and keeps its guides, and a session of its own routes the whole
+#     top from them (eco_balance_route.tcl), with the DRT-1231 recovery of
+#     the other ECO stages;
 #  5. the four sessions time the result again on its extracted wires and
 #     report each balanced endpoint (task report).
 # With no endpoint short of the margin, the stage keeps the shift clock
@@ -261,6 +262,22 @@ foreach name $changed {
   }
 }
 report_worst "mode balance, buffers out"
+
+# Every signal net then loses its wires and keeps its guides, and the route
+# session routes the whole top from them, as the shift clock ECO's does.
+# Routed over the other nets' wires, release run 40's first start of this
+# stage (one buffer out) found 888 spacing violations on M1 and M2 in the
+# router's first pass, and the second pass left them all, with the wire
+# length unchanged (958,841 um), 15 minutes a pass; it was stopped.
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "Mode balance: $rewired more nets lose their wires and keep their guides"
 
 # The route, in a session of its own, again after a DRT-1231 stop
 set micron [expr {double([$block getDbUnitsPerMicron])}]

@@ -1,9 +1,8 @@
 # The mode balance stage's detailed route, in a session of its own
 # (eco_balance.tcl)
 #
-# Routes the nets without wires of the globally routed database ECO_ROUTE_IN
-# over the other nets' wires, saves 5_5_balance.odb and times it on its
-# extracted wires at every corner.
+# Routes the globally routed database ECO_ROUTE_IN from its guides, saves
+# 5_5_balance.odb and times it on its extracted wires at every corner.
 
 source $::env(PROJECT_SCRIPTS)/load.tcl
 source $::env(PROJECT_SCRIPTS)/report.tcl
