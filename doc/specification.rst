@@ -464,7 +464,11 @@ mode ``func``. Without this the ``hclk`` registers took ``scan_clk`` about 580 p
 The clock stage judges the ``clk_rif`` chains on placement estimates. The shift clock ECO, on the
 routed and extracted top after the ECO stage, judges them again: for each lane it takes out the pads
 nearest the multiplexer, as many as bring the lane's two pins closest together at the worse of SS and
-FF, and then repairs hold in mode ``shift`` on the new arrivals.
+FF, and then repairs hold in mode ``shift`` on the new arrivals. That repair sees mode ``shift`` only,
+so a mode balance stage follows it: on each functional setup path with less than 10 ps of slack at SS,
+hold buffers come out while every path through them keeps 10 ps of hold in both modes at SS and FF,
+each mode and corner timed in a session of its own with the wires read before the SDC, as sign-off
+times them.
 
 Power
 -----

@@ -11,7 +11,7 @@ Commit and commands
 
 The run started from a clean clone of commit 18bdeb2 in a folder of its own,
 with ``build/`` empty and the locked limits beside the checkout, and ran over
-three sessions. Each later start resumed from the stages already saved; a
+four sessions and six starts. Each later start resumed from the stages already saved; a
 stage counts as done only once its line is in ``build/stage-times.txt``.
 
 .. list-table::
@@ -40,11 +40,34 @@ stage counts as done only once its line is in ``build/stage-times.txt``.
      - dfe42f9
      - ``make -j2 -o build/ric_top/5_3_eco.odb signoff SIGNOFF_FLAGS=--release RUN=40``
      - the same checkout moved to commit dfe42f9, which guides such nets over all their pins
-       (dfe42f9 differs from 18bdeb2 in that procedure, a comment of the Makefile and documents); ``-o`` keeps
-       the ECO stage's database, whose stamp the changed file would otherwise have made
-       stale, since the ECO stage does not call that procedure; the lane's ``signoff
+       (dfe42f9 differs from 18bdeb2 in that procedure, a comment of the Makefile and documents); ``-o`` was
+       meant to keep the ECO stage's database, whose stamp the changed file would otherwise have made
+       stale, since the ECO stage does not call that procedure (see below); the lane's ``signoff
        --release`` run again, the shift clock ECO, final stage, GDS, the top's ``signoff
-       --release`` run, the project's checks, flat timing and the hand-off
+       --release`` run (``SIGNOFF FAIL``, ``slack`` -7.4 ps), the project's checks, flat timing and
+       the hand-off
+   * - 4
+     - 9571d22
+     - ``make -j2 -o build/ric_top/5_3_eco.odb signoff SIGNOFF_FLAGS=--release RUN=40``
+     - the checkout moved to commit 9571d22, which adds the mode balance stage after the shift
+       clock ECO, but also holds the tree stage of commit f3d6d1b: the top's tree stage began
+       again beside the lane's ``signoff`` run and both were stopped within a minute; the tree
+       stage's database was untouched, its flow log (``4_cts.log``) overwritten
+   * - 5
+     - b456850
+     - ``make -j2 -o $PWD/build/ric_top/5_3_eco.odb -o $PWD/build/ric_top/5_4_eco_shift.odb
+       signoff SIGNOFF_FLAGS=--release RUN=40``
+     - the checkout on branch ``release-1.0``: commit dfe42f9 with the mode balance stage
+       (b456850, the same change as 9571d22, merged into the main line); the lane's ``signoff
+       --release`` run (``SIGNOFF PASS``) and the mode balance stage, whose route over the other
+       nets' wires kept 888 spacing violations on M1 and M2 through the router's second pass, 15
+       minutes a pass, and was stopped
+   * - 6
+     - df5b7c2
+     - the same as start 5
+     - commit df5b7c2 routes the stage from guides, as the shift clock ECO does: the lane's
+       ``signoff --release`` run again, the mode balance stage, final stage, GDS, the top's
+       ``signoff --release`` run, the project's checks, flat timing and the hand-off
 
 An earlier start, from a clean clone of the commit before 18bdeb2, stopped
 in the lane's synthesis: under ``make -j2`` the flow's own makefile ran two
@@ -52,7 +75,7 @@ synthesis steps on the same files. Commit 18bdeb2 runs the flow's makefile
 one job at a time, and the release started again from an empty checkout of
 it.
 
-Two things in the run were not as planned. During start 3, while the top's
+Several things in the run were not as planned. During start 3, while the top's
 ``signoff`` run went on, a ``make runs/ric_top_final.png`` in the release
 checkout, without ``-o``, began the ECO stage again (the changed file's
 stamp made its database stale) and was stopped within seconds. The ECO
@@ -62,6 +85,26 @@ Since ``-o`` does not pass to the sub-makes of ``make signoff`` (the checks
 and the hand-off), the changed file's stamp was then given a time before the
 ECO stage's database, with the same effect as ``-o``, and a second ``make``
 of the picture ran from the final database alone.
+
+A later test of GNU make showed that ``-o`` with a relative name does not
+match the Makefile's targets, whose names are absolute (``$(abspath
+$(BUILD))``): start 3's ``-o build/ric_top/5_3_eco.odb`` named no target, and
+what kept the ECO stage's database at start 3's beginning is not
+established. Starts 5 and 6 name the databases absolute.
+
+Before start 4, a ``make -n`` of ``make signoff``'s command in the release
+checkout, meant to list the stages that it would run, ran the top's
+``signoff`` run for real, since ``make -n`` runs a recipe that calls
+``$(MAKE)``, and the top's sign-off recipe does; it ran on start 3's final
+database for 30 minutes and was stopped in its ``drc`` check. It emptied
+start 3's sign-off folder of the top; start 3's verdicts stand in
+``release-1.0.signoff.txt`` and below. Start 4 then began the top's tree
+stage, as its row says. Before start 5, the content stamps of the three
+files that commit f3d6d1b changed (``clock_route.mk``, ``clock_balance.tcl``,
+``ric_top_clock_tree.tcl``), which start 4 had rewritten with their new
+content, were written again from the content of commit b456850, which is
+that of the run's tree stage, and given a time before the tree stage's
+database.
 
 Machine and settings
 --------------------

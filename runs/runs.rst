@@ -689,6 +689,18 @@ on the lane's views from its placed database and are estimates.
      - not reached
      - not reached
      - not reached
+   * - B
+     - top, the mode balance stage's first version on a copy of run 40's shift clock ECO
+       database: its timing sessions read the SDC before the wires; three hold buffers out
+       (``top_eco.rst``); killed in its route when memory ran out
+     - mode balance, in its route
+     - 95,551
+     - -44.0 before, +12.1 after the buffers came out (the flow's timing)
+     - not reached
+     - +3.7 at FF (the flow's timing)
+     - not reached
+     - not reached
+     - not reached
    * - S
      - top, clock trial on run 40's placement: each SRAM and register file clock pin measured
        again on the finished tree and moved up the tree while late at SS (``top_clock.rst``)
@@ -715,7 +727,7 @@ on the lane's views from its placed database and are estimates.
 The records of these runs, with the causes and fixes, are in
 ``flow_bringup.rst`` (runs 1 to 11), ``lane_route.rst`` (runs 12 and 13) and
 ``top_timing.rst`` (runs 14 and 15), ``top_clock.rst`` (runs 16 to 28, trials S and S3), ``top_route.rst`` (runs 23 to 28),
-``top_power.rst`` (runs 27 and 28), ``top_eco.rst`` (runs 29 to 39, trial F) and
+``top_power.rst`` (runs 27 and 28), ``top_eco.rst`` (runs 29 to 39, trials F and B) and
 ``top_floorplan.rst`` (trials P to R2) and ``release-1.0.rst`` (lane run 27 and run 40). A
 top's overflow of 0 means that ``global_route``, which stops on overflow unless it is allowed, finished. From run 12 on, lane figures are the
 final stage's, on extracted wires with the built tree; placement figures keep

@@ -142,12 +142,24 @@ proc read_names {file} {
   return $names
 }
 
+# The path end of least slack: find_timing_paths gives the worst path of
+# each path group, in the order of the groups
+proc least_slack_end {ends} {
+  set least [lindex $ends 0]
+  foreach path_end $ends {
+    if {[get_property $path_end slack] < [get_property $least slack]} {
+      set least $path_end
+    }
+  }
+  return $least
+}
+
 proc worst_slack {side args} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
   if {![llength $ends]} {
     return none
   }
-  return [format %.1f [get_property [lindex $ends 0] slack]]
+  return [format %.1f [get_property [least_slack_end $ends] slack]]
 }
 
 set out [open $::env(BALANCE_OUT).part w]
@@ -174,7 +186,7 @@ switch $::env(BALANCE_TASK) {
         puts $out "buffer $name none none"
         continue
       }
-      set path_end [lindex $ends 0]
+      set path_end [least_slack_end $ends]
       set delay ""
       foreach {buffer value} [path_buffers $path_end] {
         if {$buffer eq $name} {
