@@ -14,7 +14,8 @@ from the mean arrival at the block's own registers behind that port. You must th
 clock port earlier than your own registers by the latency in the table, so that the block's registers
 switch with yours. ``make handoff`` writes the same figures as ``set_clock_latency`` for each mode
 (``ric_top.func.latency.sdc``, ``ric_top.shift.latency.sdc``), measured on the routed and extracted
-database. The table gives the figures of top run 39, the signed-off database of the hand-off.
+database. The table gives the figures of top run 40 (release 1.0), the signed-off database of the
+hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -26,27 +27,27 @@ database. The table gives the figures of top run 39, the signed-off database of 
      - registers it reaches
    * - ``clk_core``
      - 1.01725 ns
-     - 512.4
-     - 315.1
-     - 13,720 at the top (437.9 to 736.5 ps at SS); the lanes' registers have a mean of 522.8 ps
+     - 504.9
+     - 310.7
+     - 13,720 at the top (392.5 to 713.5 ps at SS); the lanes' registers have a mean of 518.8 ps
    * - ``clk_rif0`` to ``clk_rif7``
      - 8.138 ns
-     - 87.9 to 94.8
-     - 48.7 to 51.5
-     - four or five at the top; lane k's registers have a mean of 555.8 to 583.6 ps at SS
+     - 90.7 to 95.5
+     - 49.8 to 52.4
+     - four or five at the top; lane k's registers have a mean of 556.7 to 583.7 ps at SS
    * - ``hclk``
      - 2.5 ns
-     - 134.3
-     - 73.0
+     - 137.4
+     - 73.9
      - 90 in the bridge's ``hclk`` half
    * - ``scan_clk`` (mode ``shift``)
      - 10 ns
-     - 889.8
-     - 535.5
+     - 895.1
+     - 550.8
      - every register, through the clock multiplexers
 
 The latency of ``clk_rif``\ k is that of the top's own ``clk_rif`` registers, to which the antenna
-budgets refer. The lanes' ``clk_rif`` registers sit 466 to 491 ps behind them at SS (run 37; run 39's hand-off differs by under 1 ps), inside the block's
+budgets refer. The lanes' ``clk_rif`` registers sit 465 to 491 ps behind them at SS (run 40), inside the block's
 own timing, so the antenna budgets below already include that difference.
 
 ``clk_rif``\ k must be aligned to ``clk_core`` by SYSREF so that every eighth ``clk_core`` rising edge
@@ -214,7 +215,7 @@ grid may drop at most the remainder up to the block's bumps. The drop is compute
 ``fakeram7_256x256``, 4 mW for each ``fakeram7_64x256`` and 2 mW for each other macro, which is 54 mW
 for the 21 macros (two of each of the first two, 17 others). The sign-off's power figure adds these,
 and each lane's own power, to the power of every instance, the lanes' cells and the macros by their
-Liberty included, so its 209.30 mW (run 39) counts the lanes and the macros twice, and the drop figures
+Liberty included, so its 209.27 mW (run 40) counts the lanes and the macros twice, and the drop figures
 below, taken at that power, are pessimistic.
 
 .. list-table::
@@ -225,15 +226,15 @@ below, taken at that power, are pessimistic.
      - ``VDD`` drop
      - ``VSS`` drop
      - worst location
-   * - lane (lane run 26)
+   * - lane (lane run 27)
      - 1%
      - 0.25%
      - 0.28%
      - east edge of the lane, near (232.2, 10.5) um
-   * - top (run 39)
+   * - top (run 40)
      - 2%
      - 1.43%
-     - 1.75%
+     - 1.74%
      - the correlator lanes' register files: lane 3's for ``VDD`` at (166.3, 407.0) um, lane 0's
        for ``VSS`` at (32.8, 407.0) um
 

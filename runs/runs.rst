@@ -620,22 +620,23 @@ on the lane's views from its placed database and are estimates.
      - sign-off's ``drc`` passes
      - 4,528 (58%)
    * - 40
-     - top, release run (full run 3) from a clean checkout of commit 18bdeb2, resumed at commit
-       dfe42f9 after the shift clock ECO stage stopped on a net of three pins without guides:
-       synthesis (the same netlist as run 27's), floorplan, placement, tree stage, global route,
-       detailed route with its repair, ECO stage (107 min, 35.1 GB), shift clock ECO (60 min,
-       31.6 GB), final stage, GDS, ``signoff run --release`` (27 min 39 s), the project's checks
-       and ``make handoff`` (``release-1.0.rst``)
-     - final (routed, filled, extracted), sign-off: ``SIGNOFF FAIL``, 28 checks pass, ``slack``
-       and ``record`` fail
+     - top, release run (full run 3) from a clean checkout of commit 18bdeb2, resumed at commits
+       dfe42f9 (after the shift clock ECO stage stopped on a net of three pins without guides)
+       and df5b7c2 (the mode balance stage): synthesis (the same netlist as run 27's), floorplan,
+       placement, tree stage, global route, detailed route with its repair, ECO stage (107 min,
+       35.1 GB), shift clock ECO (60 min, 31.6 GB), mode balance stage (63 min, 31.5 GB; one hold
+       buffer out), final stage, GDS, ``signoff run --release`` (about 32 min), the project's
+       checks and ``make handoff`` (``release-1.0.rst``)
+     - final (routed, filled, extracted), sign-off: ``SIGNOFF PASS``, 30 checks; before the mode
+       balance stage (start 3) ``SIGNOFF FAIL``, ``slack`` -7.4 ps and ``record``; flat timing passes
      - 95,551
-     - -7.4 (sign-off, SS, one ``scan_in`` path in mode ``func``; +7.0 at placement, +10.9 after
+     - +10.5 (sign-off, SS; -7.4 before the mode balance stage; +7.0 at placement, +10.9 after
        the tree stage, +20.7 after global route, -82.8 after the detailed route)
-     - -7.4
-     - +3.7 at FF in both modes
+     - 0
+     - +3.8 at FF in both modes
      - 0
      - sign-off's ``drc`` passes
-     - 96,261 (76%) after global route; 116,342 cells, 76.6% at sign-off
+     - 96,261 (76%) after global route; 116,341 cells, 76.6% at sign-off
    * - P
      - top, floorplan trial on run 28's synthesis: die 297.86 x 417.42 um for the measured growth,
        east region narrowed to a channel (``top_floorplan.rst``)
@@ -743,7 +744,8 @@ with a whole ``signoff`` run of each level. The requirements want the
 hand-off by the tenth. Runs 32, 35 and 37 redo the top's ECO and final stages on full
 run 2's routed database, and run 38 adds the shift clock ECO on run 37's, each with a whole top
 sign-off run; they are not full runs, nor is run 39, which runs the committed shift clock ECO
-whole on run 37's database. Run 37's is the first top ``SIGNOFF PASS``, run 39's the latest.
+whole on run 37's database. Run 37's is the first top ``SIGNOFF PASS``, run 40's (full run 3, the
+release run, with its mode balance stage) the latest and the first with ``--release``.
 
 .. list-table::
    :header-rows: 1
@@ -766,10 +768,11 @@ whole on run 37's database. Run 37's is the first top ``SIGNOFF PASS``, run 39's
    * - 3
      - lane run 27, rebuilt from a clean checkout of commit 18bdeb2 by the release run's ``make
        -j2 signoff RUN=40`` (``release-1.0.rst``)
-     - run 40, the same run: three starts, the last at commit dfe42f9 with ``-o`` on the ECO
-       stage's database
-     - lane ``SIGNOFF PASS`` with ``--release``, 28 checks; top ``SIGNOFF FAIL``, 28 checks
-       passed, ``slack`` (-7.4 ps, one ``scan_in`` path at SS in mode ``func``) and ``record``
-       failed; ``make targets-top`` and flat timing fail
-     - ``make handoff`` in the run, commit dfe42f9, 47 files, manifest in
-       ``release-1.0.manifest.txt``
+     - run 40, the same run: six starts, the last at commit df5b7c2 (the mode balance stage) with
+       ``-o`` on the two ECO stages' databases
+     - lane ``SIGNOFF PASS`` with ``--release``, 28 checks; top ``SIGNOFF PASS`` with
+       ``--release``, 30 checks (start 3, before the mode balance stage: ``SIGNOFF FAIL``,
+       ``slack`` -7.4 ps on one ``scan_in`` path at SS in mode ``func``, and ``record``); flat
+       timing passes; ``make targets-top`` fails (``signoff/pending``)
+     - ``make handoff`` in the run, commit df5b7c2, manifest in ``release-1.0.manifest.txt`` and
+       ``handoff/``

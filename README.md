@@ -9,20 +9,20 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 
 ![Top of the release run (run 40) after the ECOs, routing and fill, placement density](runs/release-1.0_top.png)
 
-**Status.** The release run of `make signoff` (full run 3, `runs/release-1.0.rst`) rebuilt both
-levels from a clean checkout of commit 18bdeb2, resumed at commit dfe42f9 after a fix to the shift
-clock ECO stage, and ran `signoff run --release` at both levels, the project's checks and the
-hand-off. The lane (lane run 27) gives `SIGNOFF PASS` with `--release` (28 checks). The top (run
-40) gives `SIGNOFF FAIL`: 28 checks pass, and `slack` fails by 7.4 ps on one path, from the port
-`scan_in[34]` into a scan input at SS in mode `func`, on which the shift clock ECO's hold repair,
-which times only mode `shift`, added 4 hold buffers (with it `record`, against run 39's +17.2 ps). **Release 1.0 is
-therefore not signed off.** The signed-off top remains run 39 (`SIGNOFF PASS`, 29 checks,
-`runs/ric_top_signoff.txt`; flow of commit f9f2f19, with the ECO stage of run 37 at commit d148a61
-on run 28's routed database), and its hand-off is the one in `runs/handoff/`. The targets that
-`signoff` does not judge still miss on the top's clock tree (insertion, skew, offsets), its
-utilization and its channels (`signoff/pending`). Both levels use the RTL of commit ab25778 (the
-lane's unchanged since commit a8e9442). The table gives the release run's figures (commit dfe42f9;
-run 39's where they differ); each figure names its run, and `runs/runs.rst` lists them all.
+**Status.** Release 1.0 is signed off. The release run of `make signoff` (full run 3,
+`runs/release-1.0.rst`) rebuilt both levels from a clean checkout of commit 18bdeb2 and, over six
+starts, finished at commit df5b7c2 (branch `release-1.0`, merged into the main line): commit dfe42f9
+with the top's mode balance stage after its shift clock ECO. `signoff run --release` gives
+`SIGNOFF PASS` at both levels: the lane (lane run 27, 28 checks) and the top (run 40, 30 checks,
+setup +10.5 ps at SS, hold +3.8 ps at FF). The release run's first top sign-off, before the mode
+balance stage, missed `slack` by 7.4 ps on the port `scan_in[34]`'s path into a scan input at SS in
+mode `func`, where the shift clock ECO's hold repair, which times mode `shift` alone, had added 4
+hold buffers; the mode balance stage took one of them out, weighing hold in both modes at both
+corners. Flat timing, the scan shift, the four-state simulation and the hand-off pass on the
+release's databases. The targets that `signoff` does not judge still miss on the top's clock tree
+(insertion, skew, offsets), its utilization and its channels (`signoff/pending`). Both levels use
+the RTL of commit ab25778 (the lane's unchanged since commit a8e9442). The table gives the release
+run's figures (commit df5b7c2); each figure names its run, and `runs/runs.rst` lists them all.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,14 +33,14 @@ run 39's where they differ); each figure names its run, and `runs/runs.rst` list
 | covariance recursion | within 64 core cycles | within the engine's 64-cycle block at three paths | engine schedule |
 | lane setup slack, SS, routed and extracted | at least 0 | +52.3 ps | lane run 27 (release), sign-off |
 | lane hold slack, FF | at least 0 | +5.9 ps in mode `func`, +11.5 ps in mode `shift` | lane run 27 (release), sign-off |
-| top setup slack, SS, routed and extracted | at least 0 | **-7.4 ps** in mode `func` (one endpoint: `scan_in[34]` into a scan input), +507.5 ps in mode `shift`; run 39: +17.2 ps and +621.8 ps | run 40 (release), sign-off; run 39 |
-| top hold slack, FF | at least 0 | +3.7 ps in both modes, +5.8 ps at SS; run 39: +4.9 ps | run 40 (release), sign-off; run 39 |
-| flat timing across the hierarchy | at least 0 | setup **-6.2 ps** at SS in mode `func` (the same path), +270.9 ps at FF; hold +5.8 / +3.7 ps (SS / FF) in mode `func`, +4.4 / +3.2 ps in mode `shift`; run 39: every check passes | run 40 (release), `make flat-timing`; run 39 |
+| top setup slack, SS, routed and extracted | at least 0 | +10.5 ps in mode `func` (+181.0 / +268.6 ps at TT / FF), +508.7 ps in mode `shift` | run 40 (release, after the mode balance stage), sign-off |
+| top hold slack, FF | at least 0 | +3.8 ps in both modes, +4.6 ps at SS | run 40 (release), sign-off |
+| flat timing across the hierarchy | at least 0 | setup +10.5 / +276.1 ps (SS / FF) in mode `func`, +508.7 / +777.4 ps in mode `shift`; hold +4.6 / +3.8 ps in mode `func`, +4.6 / +3.1 ps in mode `shift` | run 40 (release), `make flat-timing` |
 | lane clock insertion and skew | at most 595 ps, 100 ps | 364.6 / 209.7 ps, 79.6 / 41.7 ps (SS / FF) | `make targets-lane`, lane run 27 |
-| top clock insertion | at most 595 ps | **713.0** / 439.9 ps (SS / FF), routed (run 39: 736.5 / 455.4 ps) | `make targets-top`, run 40 |
-| top clock skew | at most 100 ps | **319.9 / 204.7** ps (SS / FF), with the lanes' own 79.6 ps (run 39: 298.6 / 189.8 ps) | `make targets-top`, run 40 |
-| SRAM and register file clock offsets | -75 ps planned, at most 150 ps, each pin on the planned side of the mean | SRAMs -63.9 ps with **3 pins** on the wrong side at SS (3 at FF), register files -62.8 ps with **2** (2); the tree stage of commit f3d6d1b puts all 29 pins on the planned side at both corners on run 40's placement (trial S3), not yet routed | `make targets-top`, run 40; trial S3 |
-| lane `clk_rif` pin against its `clk_core` pin | within 40 ps | mode `func`: every lane within -16.9 to +11.2 ps at SS and -24.0 to +1.1 ps at FF | `make targets-top`, run 40 |
+| top clock insertion | at most 595 ps | **713.5** / 440.4 ps (SS / FF), routed (run 39: 736.5 / 455.4 ps) | `make targets-top`, run 40 |
+| top clock skew | at most 100 ps | **320.9 / 205.6** ps (SS / FF), with the lanes' own 79.6 ps (run 39: 298.6 / 189.8 ps) | `make targets-top`, run 40 |
+| SRAM and register file clock offsets | -75 ps planned, at most 150 ps, each pin on the planned side of the mean | SRAMs -63.5 ps with **3 pins** on the wrong side at SS (3 at FF), register files -62.5 ps with **2** (2); the tree stage of commit f3d6d1b puts all 29 pins on the planned side at both corners on run 40's placement (trial S3), not yet routed | `make targets-top`, run 40; trial S3 |
+| lane `clk_rif` pin against its `clk_core` pin | within 40 ps | mode `func`: every lane within -16.9 to +11.1 ps at SS and -24.0 to +1.0 ps at FF | `make targets-top`, run 40 |
 | hold buffers | under 8% (lane), 10% (top) | 5.20% (lane), 6.70% (top) | `make targets-lane`, lane run 27; `make targets-top`, run 40 |
 | top utilization without the lanes | 52% | **48.9%** | `make targets-top`, run 40 |
 | channel width | at most 12 um | **71.28 um** between two correlator macros | `make targets-top`, run 40 |
@@ -59,9 +59,9 @@ whole RTL at full size with `NUM_PATHS` = 3, the top and lane benches (every run
 `signoff`'s own bench check), coverage, mutants (the top's two survivors are proved equivalent by
 induction in `make proofs`, which CI runs, and the lane bench catches `rif_toggle` from its reset
 start), constraints for modes `func` and `shift` at both levels, and both levels from RTL to GDS
-with a whole `signoff` run that passes (lane run 26, and lane run 27 of the release run with
-`--release`; the top's run 28 with its ECO stage of run 37 and its shift clock ECO and final stages
-of run 39), and flat timing across the hierarchy (run 39). The project's own checks simulate a scan shift through
+with a whole `signoff` run that passes (lane run 26; the top's run 28 with its ECO stage of run 37
+and its shift clock ECO and final stages of run 39; and the release run's lane run 27 and top run
+40 with `--release`), and flat timing across the hierarchy (runs 39 and 40). The project's own checks simulate a scan shift through
 every chain, run a four-state simulation of both levels in Icarus, hold a level to the targets that
 `signoff` does not measure, time the whole design flat across the hierarchy, prove the mutants, and
 check the hand-off manifest; each is seen to fail on its bad input in `tests/cases/`.
@@ -87,19 +87,20 @@ counts the port budget from the mean arrival of the top's registers, flat timing
 top's and the lanes' registers, about 5 ps earlier; the shift clock ECO's hold repair now leaves the
 `scan_in` ports' paths 15 ps more slack. Run 39 also ran the committed shift clock ECO stage whole.
 
+Closed in the release run (run 40, `runs/top_eco.rst`, `runs/release-1.0.rst`): the top's `slack`
+with `--release`. The shift clock ECO's hold repair runs with the shift SDC alone and added 4 hold
+buffers on the `scan_in[34]` port's path, which then missed its functional budget by 7.4 ps. The
+mode balance stage after it lists the functional setup paths under 10 ps at SS and takes hold
+buffers off them while every path through them keeps 10 ps of hold in both modes at SS and FF, each
+mode and corner timed in a session of its own as sign-off times them; it took one buffer out, and
+sign-off then read +10.5 ps. Those sessions also showed why the flow's own sessions had read that
+path at -44.0 ps: they read the SDC before the extracted wires, and the SDC picks the register from
+which the port budgets count when it is read, so the flow picked it on timing without wires, 39.5
+ps from the mean at SS. Since commit 5152a98 the ECO stages read the wires first (-1.6 ps on that
+path against sign-off's -7.4 ps); no run has used that yet.
+
 Open, each listed in `signoff/pending` with its figure:
-- Release 1.0: the top of the release run (run 40) misses `slack` by 7.4 ps at SS in mode `func`
-  on the `scan_in[34]` port's path into a scan input (`record` fails with it). The shift clock
-  ECO's hold repair runs with the shift SDC alone, so it does not see the port's functional budget,
-  and it added 4 hold buffers on that path; on run 39 the same stage stayed inside the budget. Its
-  extra 15 ps on the `scan_in` ports is not the cause: limited to the ports that end in a lane
-  (trial F, `runs/top_eco.rst`), the stage added the same cells. A repair that holds that budget
-  has not been run, and no release run has passed. The release run itself found and fixed one
-  fault (commit dfe42f9: the shift clock ECO stopped on a net of three pins without guides), and
-  two in its earlier starts (`make -j2` ran two of the flow's synthesis steps at once; `signoff`
-  refuses `--release` with `--record`). `runs/release-1.0.rst` gives its commands, times, memory
-  and every verdict.
-- The top's clock tree: insertion 713.0 ps and skew 319.9 ps at SS (run 40; run 39: 736.5 and
+- The top's clock tree: insertion 713.5 ps and skew 320.9 ps at SS (run 40; run 39: 736.5 and
   298.6 ps), and the SRAM and register-file offsets have 3 and 2 pins on the wrong side of the
   mean. The late registers sit behind a few large clock gates; three structures that kept the tree
   as built did not help (`runs/top_clock.rst`), and the specification gives the budget and the
@@ -119,6 +120,13 @@ Open, each listed in `signoff/pending` with its figure:
   route, in a fresh session over the old wires, stopped with DRT-1231 on run 35, as runs 29 to 31
   did, and its +20.7 ps on run 35 was the same unreal figure.
 - The power figure counts the lanes and the SRAMs twice (see the table); no limit judges it.
+- The flow's route sessions and final stage still read the SDC before the wires, and the margins
+  that the shift sessions keep on port paths (50 ps of hold uncertainty on the lanes' `clk_rif`
+  pins and the AHB slave's registers, 15 ps on the `scan_in` ports) were set while the ECO stages
+  read it so too; a full run with commit 5152a98 has to measure them again.
+- The release run's stages ran at different commits, each recorded with its command in
+  `runs/release-1.0.rst`: through the shift clock ECO at 18bdeb2 and dfe42f9, the mode balance
+  stage on at df5b7c2. Its tree stage is the one before commit f3d6d1b.
 - Synthesis with constants carried across the lane's kept modules gave 24,520 lane cells and 247
   constant pins against 27,317 and 3,138, but needs a smaller lane outline to keep 58%, and is not
   taken.
@@ -159,7 +167,10 @@ and is needed for the checks below.
   or settings changes.
 - Top ECO stages: `make top-eco` (the ECO on the routed top), `make top-eco-shift` (the shift
   clock ECO on the ECO's routed database: the lanes' `scan_clk` pads judged on its extracted wires,
-  hold repair in mode `shift`, and a route from guides; the final stage takes its database),
+  hold repair in mode `shift`, and a route from guides), `make top-balance` (the mode balance
+  stage on the shift clock ECO's database: hold buffers off functional setup paths short of their
+  margin where both modes keep their hold, and a route from guides; the final stage takes its
+  database),
   `make top-eco-late` (a late repair on the ECO's routed database, outside the chain; it stopped
   with DRT-1231 on run 35) and `make top-grt-trial` (a global-route trial on a saved database
   that saves nothing, `runs/top_eco.rst`).
@@ -181,8 +192,8 @@ TT and FF, and the same for the top as a whole block, each corner written in a s
 SPEF of each level; the skew schedule with its achieved arrivals; the worst timing paths of each mode
 and corner at each level and flat; and the IR reports with their maps. `manifest.txt` lists each file
 with its size, checksum, run and commit, and `runs/handoff/` keeps the manifest and the small text
-views of the signed-off top's hand-off (run 39); the release run's manifest (run 40) is
-`runs/release-1.0.manifest.txt`. `doc/integration.rst` says how to drop the block into the SoC.
+views of the release's hand-off (run 40, commit df5b7c2, built by the release run's `make
+signoff`); `runs/release-1.0.manifest.txt` is the same manifest. `doc/integration.rst` says how to drop the block into the SoC.
 
 `build/` holds every generated result and is not committed.
 
