@@ -637,6 +637,29 @@ on the lane's views from its placed database and are estimates.
      - 0
      - sign-off's ``drc`` passes
      - 96,261 (76%) after global route; 116,341 cells, 76.6% at sign-off
+   * - 28 (lane)
+     - lane, full run 4 from a clean checkout of commit f405f14 (``make -j2 signoff RUN=41``); no
+       lane stage loads a SPEF, so the new loading order leaves it as lane run 27
+     - final, abstract; ``signoff run``: ``SIGNOFF PASS``, 28 checks, every figure lane run 27's
+     - 27,317
+     - +52.3 (sign-off, SS)
+     - 0
+     - +5.9 at FF
+     - 0
+     - sign-off's ``drc`` passes
+     - 4,528 (58%)
+   * - 41
+     - top, full run 4, the same checkout: synthesis, floorplan, placement, then the tree stage
+       of commit f3d6d1b (its offsets measured on the finished tree), which was running when this
+       record was written; the run goes on in a later session
+     - detailed placement
+     - 95,551
+     - +7.0 (as run 40's placement)
+     - 0
+     - -42.9
+     - not routed
+     - not routed
+     - 94,529 (75%)
    * - P
      - top, floorplan trial on run 28's synthesis: die 297.86 x 417.42 um for the measured growth,
        east region narrowed to a channel (``top_floorplan.rst``)
@@ -776,3 +799,8 @@ release run, with its mode balance stage) the latest and the first with ``--rele
        timing passes; ``make targets-top`` fails (``signoff/pending``)
      - ``make handoff`` in the run, commit df5b7c2, manifest in ``release-1.0.manifest.txt`` and
        ``handoff/``
+   * - 4
+     - lane run 28 (commit f405f14), ``SIGNOFF PASS``
+     - run 41 (commit f405f14): running at the time of this record
+     - lane ``SIGNOFF PASS``, 28 checks; top not yet reached
+     - not yet reached

@@ -124,6 +124,9 @@ Open, each listed in `signoff/pending` with its figure:
   that the shift sessions keep on port paths (50 ps of hold uncertainty on the lanes' `clk_rif`
   pins and the AHB slave's registers, 15 ps on the `scan_in` ports) were set while the ECO stages
   read it so too; a full run with commit 5152a98 has to measure them again.
+- Full run 4 (lane run 28, top run 41, `runs/runs.rst`) started from a clean checkout of commit
+  f405f14 with the S3 tree stage and the wires read first; lane run 28 gives `SIGNOFF PASS` (28
+  checks, lane run 27's figures) and the top was in its tree stage when this record was written.
 - The release run's stages ran at different commits, each recorded with its command in
   `runs/release-1.0.rst`: through the shift clock ECO at 18bdeb2 and dfe42f9, the mode balance
   stage on at df5b7c2. Its tree stage is the one before commit f3d6d1b.
