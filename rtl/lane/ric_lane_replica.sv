@@ -119,10 +119,14 @@ module ric_lane_replica
   logic [ACC_W-1:0] sum_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Reset keeps the sum loading the rounding constant, so the first replica
+  // after the release is zero. The products added to it are zero well within
+  // the minimum reset, because the taps clear at once and the held words and
+  // taps reload in every slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accumulate <= 1'b0;
-      first <= 1'b0;
+      accumulate <= 1'b1;
+      first <= 1'b1;
     end else begin
       accumulate <= slot >= 3'd2 && slot < 3'(NUM_PATHS + 2);
       first <= slot == 3'd2;
