@@ -35,7 +35,7 @@ module ric_lane
 
   assign scan_out = '0;
 
-  logic [2:0]                        slot;
+  logic [3:0]                        slot;
   logic [31:0]                       sample;
   logic                              sample_valid;
   logic [31:0]                       residual;

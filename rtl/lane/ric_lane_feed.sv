@@ -5,7 +5,7 @@ module ric_lane_feed
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [2:0]  slot,
+  input  logic [3:0]  slot,
   input  logic        observation,
   input  logic [31:0] sample,
   input  logic [31:0] residual,
@@ -55,7 +55,7 @@ module ric_lane_feed
   logic [TAPS-1:0]       filled;
   logic                  history_clk;
 
-  assign push = slot == 3'd1;
+  assign push = slot == 4'd1;
 
   ric_clock_gate u_history_gate (
     .clk         (clk),
@@ -89,7 +89,7 @@ module ric_lane_feed
     if (!rst_n) begin
       observed_now <= 1'b0;
       observed <= '0;
-    end else if (slot == 3'd0) begin
+    end else if (slot == 4'd0) begin
       observed_now <= observation;
       observed <= {observed[1:0], observation};
     end
@@ -99,7 +99,7 @@ module ric_lane_feed
     if (!rst_n) begin
       issuing <= 1'b0;
       pair <= '0;
-    end else if (slot == 3'd1 && observed_now && !issuing) begin
+    end else if (slot == 4'd1 && observed_now && !issuing) begin
       issuing <= 1'b1;
       pair <= '0;
     end else if (issuing) begin
@@ -285,7 +285,7 @@ module ric_lane_feed
     if (!rst_n) begin
       ret_feed_valid <= 1'b0;
     end else begin
-      ret_feed_valid <= observed[2] && slot == 3'd7;
+      ret_feed_valid <= observed[2] && slot == 4'd7;
     end
   end
 

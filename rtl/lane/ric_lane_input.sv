@@ -9,7 +9,7 @@ module ric_lane_input
   input  logic        scan_en,
   input  logic [31:0] ant_in_iq,
   input  logic        ant_in_valid,
-  output logic [2:0]  slot,
+  output logic [3:0]  slot,
   output logic [31:0] sample,
   output logic        sample_valid
 );
@@ -18,6 +18,7 @@ module ric_lane_input
   logic [31:0] capture_iq;
   logic        capture_valid;
   logic        rif_toggle;
+  logic        rif_running;
 
   always_ff @(posedge clk_rif) begin
     capture_iq <= ant_in_iq;
@@ -27,33 +28,44 @@ module ric_lane_input
     if (!rst_rif_n) begin
       capture_valid <= 1'b0;
       rif_toggle <= 1'b0;
+      rif_running <= 1'b0;
     end else begin
       capture_valid <= ant_in_valid;
       rif_toggle <= ~rif_toggle;
+      rif_running <= 1'b1;
     end
   end
 
   // find the last cycle of each slot from the toggle
   logic toggle_sampled;
   logic toggle_last;
+  logic running_sampled;
   logic slot_end;
 
   always_ff @(posedge clk) begin
     toggle_sampled <= rif_toggle;
     toggle_last <= toggle_sampled;
+    running_sampled <= rif_running;
   end
 
   assign slot_end = toggle_sampled ^ toggle_last;
 
   // The slot counter has no reset and stays locked to the toggle through a
   // core reset, so that the first slot after the release is already aligned.
-  logic [2:0] slot_q;
+  // The counter waits at 8, which carries no event, until the toggle ends the
+  // slot, so a clk_rif edge that moves by whole core cycles (a new SYSREF
+  // alignment) repeats no slot cycle in the longer slot, and a shorter slot
+  // leaves out its last cycles once. While the rif side is in reset there is
+  // no toggle, and the counter runs freely through cycles 0 to 7.
+  logic [3:0] slot_q;
 
   always_ff @(posedge clk) begin
     if (slot_end) begin
-      slot_q <= 3'd0;
-    end else begin
-      slot_q <= slot_q + 3'd1;
+      slot_q <= 4'd0;
+    end else if (!running_sampled) begin
+      slot_q <= {1'b0, slot_q[2:0] + 3'd1};
+    end else if (!slot_q[3]) begin
+      slot_q <= slot_q + 4'd1;
     end
   end
 
@@ -65,7 +77,7 @@ module ric_lane_input
   logic load;
   logic sample_clk;
 
-  assign load = slot_end || slot_q == 3'd7;
+  assign load = slot_end || slot_q == 4'd7;
 
   ric_clock_gate u_sample_gate (
     .clk         (clk),

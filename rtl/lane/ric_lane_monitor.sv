@@ -5,7 +5,7 @@ module ric_lane_monitor
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [2:0]  slot,
+  input  logic [3:0]  slot,
   input  logic [31:0] sample,
   input  logic [31:0] residual,
   input  logic [3:0]  window,
@@ -28,9 +28,9 @@ module ric_lane_monitor
 
   always_comb begin
     case (slot)
-      3'd1: operand = sample[15:0];
-      3'd2: operand = sample[31:16];
-      3'd3: operand = residual[15:0];
+      4'd1: operand = sample[15:0];
+      4'd2: operand = sample[31:16];
+      4'd3: operand = residual[15:0];
       default: operand = residual[31:16];
     endcase
   end
@@ -44,7 +44,7 @@ module ric_lane_monitor
 
   ric_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (slot >= 3'd1 && slot <= 3'd4),
+    .enable      (slot >= 4'd1 && slot <= 4'd4),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
@@ -92,17 +92,17 @@ module ric_lane_monitor
       armed <= 1'b0;
       fresh <= 1'b1;
       slot_count <= '0;
-      if (slot == 3'd1) begin
+      if (slot == 4'd1) begin
         window_end <= 1'b0;
       end
     end else begin
-      if (slot == 3'd0) begin
+      if (slot == 4'd0) begin
         armed <= 1'b1;
       end
-      if (slot == 3'd1) begin
+      if (slot == 4'd1) begin
         window_end <= 1'b0;
       end
-      if (armed && slot == 3'd7) begin
+      if (armed && slot == 4'd7) begin
         if (slot_count == last_slot) begin
           slot_count <= '0;
           window_end <= 1'b1;
@@ -133,7 +133,7 @@ module ric_lane_monitor
   logic              input_low_clk;
   logic              resid_low_clk;
 
-  assign low_valid = armed && slot[2];
+  assign low_valid = armed && slot[3:2] == 2'b01;
   assign low_clear = fresh && !slot[0];
   assign low_base = low_clear ? '0 : (slot[1] ? resid_low : input_low);
   assign low_total = {1'b0, low_base} + {1'b0, square[LOW_W-1:0]};
@@ -224,7 +224,7 @@ module ric_lane_monitor
   assign resid_sum = {resid_high, resid_low};
   assign input_mean = 32'(input_sum >> end_shift);
   assign resid_mean = 32'(resid_sum >> end_shift);
-  assign latch = window_end && slot == 3'd1;
+  assign latch = window_end && slot == 4'd1;
 
   ric_clock_gate u_result_gate (
     .clk         (clk),

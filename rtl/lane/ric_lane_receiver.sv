@@ -5,7 +5,7 @@ module ric_lane_receiver
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
-  input  logic [2:0]                    slot,
+  input  logic [3:0]                    slot,
 
   input  logic                          bc_slot,
   input  logic                          bc_obs,
@@ -114,7 +114,7 @@ module ric_lane_receiver
     logic        gain_clk;
     logic [31:0] gain_q;
 
-    assign gain_load = words_observation && slot == 3'(p);
+    assign gain_load = words_observation && slot == 4'(p);
 
     ric_clock_gate u_gain_gate (
       .clk         (clk),

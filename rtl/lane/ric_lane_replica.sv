@@ -5,7 +5,7 @@ module ric_lane_replica
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
-  input  logic [2:0]                        slot,
+  input  logic [3:0]                        slot,
   input  logic                              regressor_valid,
   input  logic [4:0]                        regressor_path,
   input  logic [2*REGRESSOR_W-1:0]          regressor,
@@ -46,13 +46,13 @@ module ric_lane_replica
   logic [2*TAP_W-1:0]     held_tap;
   logic [DIGITS-1:0][2:0] minus_q;
 
-  assign take = slot < 3'(NUM_PATHS);
+  assign take = slot < 4'(NUM_PATHS);
   assign word_present = regressor_valid && regressor_path == 5'(slot);
 
   always_comb begin
     tap = taps[0];
     for (int p = 1; p < NUM_PATHS; p++) begin
-      if (slot == 3'(p)) begin
+      if (slot == 4'(p)) begin
         tap = taps[p];
       end
     end
@@ -128,8 +128,8 @@ module ric_lane_replica
       accumulate <= 1'b1;
       first <= 1'b1;
     end else begin
-      accumulate <= slot >= 3'd2 && slot < 3'(NUM_PATHS + 2);
-      first <= slot == 3'd2;
+      accumulate <= slot >= 4'd2 && slot < 4'(NUM_PATHS + 2);
+      first <= slot == 4'd2;
     end
   end
 

@@ -5,7 +5,7 @@ module ric_lane_subtract
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [2:0]  slot,
+  input  logic [3:0]  slot,
   input  logic [31:0] sample,
   input  logic        sample_valid,
   input  logic [20:0] replica_i,
@@ -34,7 +34,7 @@ module ric_lane_subtract
   logic load;
   logic residual_clk;
 
-  assign load = slot == 3'd0 || !rst_n;
+  assign load = slot == 4'd0 || !rst_n;
 
   ric_clock_gate u_residual_gate (
     .clk         (clk),
@@ -50,7 +50,7 @@ module ric_lane_subtract
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       residual_valid <= 1'b0;
-    end else if (slot == 3'd0) begin
+    end else if (slot == 4'd0) begin
       residual_valid <= sample_valid;
     end
   end

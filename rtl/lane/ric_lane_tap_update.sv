@@ -5,7 +5,7 @@ module ric_lane_tap_update
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
-  input  logic [2:0]                        slot,
+  input  logic [3:0]                        slot,
   input  logic                              observation,
   input  logic                              sample_valid,
   input  logic                              cancel,
@@ -32,7 +32,7 @@ module ric_lane_tap_update
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_pending <= 1'b0;
-    end else if (slot == 3'd0) begin
+    end else if (slot == 4'd0) begin
       update_pending <= observation && sample_valid && cancel;
     end
   end
@@ -61,7 +61,7 @@ module ric_lane_tap_update
 
   ric_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (slot == 3'd1),
+    .enable      (slot == 4'd1),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -81,12 +81,12 @@ module ric_lane_tap_update
   logic [31:0] chosen_gain;
   logic [31:0] held_gain;
 
-  assign gain_take = slot >= 3'd1 && slot <= 3'(NUM_PATHS);
+  assign gain_take = slot >= 4'd1 && slot <= 4'(NUM_PATHS);
 
   always_comb begin
     chosen_gain = gain[0];
     for (int p = 1; p < NUM_PATHS; p++) begin
-      if (slot == 3'(p + 1)) begin
+      if (slot == 4'(p + 1)) begin
         chosen_gain = gain[p];
       end
     end
@@ -145,7 +145,7 @@ module ric_lane_tap_update
       path <= '0;
     end else begin
       for (int p = 0; p < NUM_PATHS; p++) begin
-        path[p] <= slot == 3'(p + 3);
+        path[p] <= slot == 4'(p + 3);
       end
     end
   end
