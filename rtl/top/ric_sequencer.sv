@@ -99,9 +99,16 @@ module ric_sequencer
   logic [1:0] rif_sampled;
   logic [2:0] slot_phase;
   logic [2:0] phase_next;
+  logic       slot_end;
 
   assign slot_sync = rif_sampled[1] ^ rif_sampled[0];
-  assign phase_next = slot_sync ? 3'd3 : slot_phase + 3'd1;
+
+  // A clk_rif0 edge that moves by whole core cycles lengthens or shortens one
+  // slot. Phase 2 is held until the sync, and a sync that comes before phase 7
+  // ends the slot at once, so phase 3 and the slot end come exactly once per
+  // sync and no sample is counted twice or lost.
+  assign phase_next = slot_sync ? 3'd3 : (slot_phase == 3'd2) ? 3'd2 : slot_phase + 3'd1;
+  assign slot_end = slot_phase == 3'd7 || (slot_sync && slot_phase >= 3'd3);
 
   always_ff @(posedge clk) begin
     rif_sampled <= {rif_sampled[0], rif_toggle};
@@ -109,14 +116,15 @@ module ric_sequencer
   end
 
   // Take the run bit and the strobe port into registers
+  logic run_request;
   logic strobe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run <= 1'b0;
+      run_request <= 1'b0;
       strobe <= 1'b0;
     end else begin
-      run <= ctrl_run;
+      run_request <= ctrl_run;
       strobe <= frame_strobe;
     end
   end
@@ -127,30 +135,38 @@ module ric_sequencer
   logic [7:0]  last_period_index;
   logic        start_pending;
   logic        first_period;
-  logic        phase_end;
-  logic        phase_mark;
+  logic        mark_current;
   logic        last_period;
-  logic        frame_first_slot;
   logic        frame_last_slot;
   logic        block_end;
+  logic        engine_slot;
   logic        waiting;
   logic        start;
+  logic        stop_request;
+  logic        change_any;
+  logic        stop;
   logic [7:0]  period_limit;
 
-  assign phase_end = slot_phase == 3'd7;
-  assign phase_mark = slot_phase <= 3'd1;
   assign last_period = period == last_period_index;
-  assign frame_first_slot = sample == 13'd0 && period == 8'd0;
   assign frame_last_slot = sample == 13'd8191 && last_period;
   assign block_end = sample[2:0] == 3'd7;
+  assign engine_slot = counting && block_end;
   assign waiting = run && !counting;
   assign period_limit = (frame_periods == 8'd0) ? 8'd0 : frame_periods - 8'd1;
 
-  // a strobe while waiting starts the count at once in the first two cycles
-  // of a slot, else at the end of the slot
-  assign start = waiting && (phase_mark ? strobe && !start_pending : phase_end && (start_pending || strobe));
+  // A strobe after the slot end and before the sync marks the sample of this
+  // slot and starts the count at once. One from the sync on marks the next
+  // sample and starts the count at the end of the slot.
+  assign mark_current = strobe && !slot_sync && slot_phase <= 3'd2;
+  assign start = waiting
+      && ((mark_current && !start_pending) || (slot_end && (start_pending || (strobe && !slot_sync))));
+
+  // Stop at a slot end, so that every sample has all of its regressor words or
+  // none
+  assign stop = counting && slot_end && (stop_request || !run_request);
 
   logic        counting_next;
+  logic        stop_request_next;
   logic        start_pending_next;
   logic        first_period_next;
   logic [12:0] sample_next;
@@ -166,7 +182,7 @@ module ric_sequencer
     period_next = period;
     frame_count_next = frame_count;
     last_period_index_next = last_period_index;
-    if (!run) begin
+    if (stop || (!run && !counting)) begin
       counting_next = 1'b0;
       start_pending_next = 1'b0;
       first_period_next = 1'b0;
@@ -183,10 +199,10 @@ module ric_sequencer
       frame_count_next = 16'd0;
       last_period_index_next = period_limit;
     end else begin
-      if (strobe && !counting) begin
+      if (strobe && waiting) begin
         start_pending_next = 1'b1;
       end
-      if (counting && phase_end) begin
+      if (counting && slot_end) begin
         sample_next = sample + 13'd1;
         if (sample == 13'd8191) begin
           first_period_next = 1'b0;
@@ -202,9 +218,13 @@ module ric_sequencer
     end
   end
 
+  // keep a stop that software asks for until the slot end takes it
+  assign stop_request_next = counting_next && (stop_request || !run_request);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counting <= 1'b0;
+      stop_request <= 1'b0;
       start_pending <= 1'b0;
       first_period <= 1'b0;
       sample <= 13'd0;
@@ -213,6 +233,7 @@ module ric_sequencer
       last_period_index <= 8'd0;
     end else begin
       counting <= counting_next;
+      stop_request <= stop_request_next;
       start_pending <= start_pending_next;
       first_period <= first_period_next;
       sample <= sample_next;
@@ -252,7 +273,7 @@ module ric_sequencer
     change_save_next = change_save;
     change_restore_next = change_restore;
     change_clear_next = change_clear;
-    if (!counting || (frame_last_slot && phase_end)) begin
+    if (!counting || (frame_last_slot && slot_end)) begin
       change_delays_next = 1'b0;
       change_swap_next = 1'b0;
       change_save_next = 1'b0;
@@ -283,6 +304,8 @@ module ric_sequencer
       change_clear <= change_clear_next;
     end
   end
+
+  assign change_any = change_delays | change_swap | change_save | change_restore | change_clear;
 
   // Pass the decision on with the bits and sets that it took
   always_ff @(posedge clk) begin
@@ -333,8 +356,18 @@ module ric_sequencer
   logic       block1_gains;
   logic       block1_gains_next;
 
-  assign run_next = ctrl_run;
+  // The run output stays high while counting and falls for at least a cycle
+  // at every stop, so that the generator starts its waiting slots afresh
+  assign run_next = counting_next || (ctrl_run && !stop);
   assign waiting_next = run_next && !counting_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+    end else begin
+      run <= run_next;
+    end
+  end
 
   always_comb begin
     wait_count_next = wait_count;
@@ -400,11 +433,11 @@ module ric_sequencer
   assign engine_slot_next = counting_next && block_end_next;
   // No event below falls in the cycle after a decision, so the events read
   // the change flags as they are kept or cleared, without the decision
-  assign change_delays_kept = change_delays && counting && !(frame_last_slot && phase_end);
-  assign change_swap_kept = change_swap && counting && !(frame_last_slot && phase_end);
-  assign change_save_kept = change_save && counting && !(frame_last_slot && phase_end);
-  assign change_restore_kept = change_restore && counting && !(frame_last_slot && phase_end);
-  assign change_clear_kept = change_clear && counting && !(frame_last_slot && phase_end);
+  assign change_delays_kept = change_delays && counting && !(frame_last_slot && slot_end);
+  assign change_swap_kept = change_swap && counting && !(frame_last_slot && slot_end);
+  assign change_save_kept = change_save && counting && !(frame_last_slot && slot_end);
+  assign change_restore_kept = change_restore && counting && !(frame_last_slot && slot_end);
+  assign change_clear_kept = change_clear && counting && !(frame_last_slot && slot_end);
   assign change_any_next = change_delays_kept | change_swap_kept | change_save_kept
       | change_restore_kept | change_clear_kept;
   assign change_handover_next = change_save_kept | change_restore_kept | change_clear_kept;
@@ -413,7 +446,10 @@ module ric_sequencer
   assign generator_sample_next = phase_next[2] ? sample_next + 13'd2 : sample_next + 13'd1;
   assign generator_switch_next = counting_next && (change_delays_kept | change_swap_kept) && last_period_next;
 
-  // Broadcast, frame action and handover events
+  // Broadcast, frame action and handover events. Regressor words start and
+  // stop only at a slot end. A count that starts at once therefore sends no
+  // words in its first slot, because the words of the first paths have gone
+  // by then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bc_words <= 1'b0;
@@ -424,20 +460,24 @@ module ric_sequencer
       frame_passed <= 1'b0;
       decision_slot <= 1'b0;
     end else begin
-      bc_words <= counting_next || waiting_next;
+      if (slot_end) begin
+        bc_words <= counting_next;
+      end
       bc_obs_slot <= engine_slot_next;
       bc_gains <= engine_slot_next
           && !(first_period_next && sample_next == 13'd7 && !block1_gains_next)
           && !(frame_last_next && change_any_next);
       frame_action_slot <= counting_next && change_handover_next && last_period_next
           && sample_next == 13'd8190;
-      handover_start <= counting_next && change_handover_next && at_handover_next && phase_next == 3'd0;
-      frame_passed <= counting_next && change_save_kept && frame_last_next && phase_next == 3'd0;
-      decision_slot <= counting_next && last_period_next && sample_next == 13'd8128 && phase_next == 3'd0;
+      handover_start <= slot_end && counting_next && change_handover_next && at_handover_next;
+      frame_passed <= slot_end && counting_next && change_save_kept && frame_last_next;
+      decision_slot <= slot_end && counting_next && last_period_next && sample_next == 13'd8128;
     end
   end
 
-  // Generator events: engine block b starts in the last slot of block b - 2
+  // Generator events: engine block b starts in the last slot of block b - 2.
+  // The engine events of a slot follow its phase 3 and read the count as it
+  // stood then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_start <= 1'b0;
@@ -452,21 +492,22 @@ module ric_sequencer
       gen_last_old <= generator_switch_next && generator_sample_next == 13'd8191;
       gen_last_old_next <= generator_switch_next && generator_sample_next == 13'd8190;
       eng_load <= (engine_slot_next && phase_next == 3'd3) || (waiting_next && wait_count_next == 7'd100);
-      eng_compute <= (engine_slot_next && phase_next == 3'd4) || count_start_next
+      eng_compute <= (engine_slot && slot_phase == 3'd3) || count_start_next
           || (waiting_next && wait_count_next == 7'd1);
-      eng_switch_delays <= engine_slot_next && at_handover_next && change_delays_next;
-      eng_switch_bank <= engine_slot_next && at_handover_next && change_swap_next;
+      eng_switch_delays <= engine_slot && at_handover && change_delays;
+      eng_switch_bank <= engine_slot && at_handover && change_swap;
     end
   end
 
-  // Target sample of the engine's regressors
+  // Target sample of the engine's regressors, set in phase 3 for the engine
+  // events that follow it
   always_ff @(posedge clk) begin
     if (count_start_next) begin
       eng_target <= 13'd16;
-    end else if (counting_next) begin
-      eng_target <= sample_next + 13'd17;
-    end else begin
+    end else if (!counting_next) begin
       eng_target <= 13'd8;
+    end else if (slot_phase == 3'd3) begin
+      eng_target <= sample + 13'd17;
     end
   end
 
@@ -477,11 +518,17 @@ module ric_sequencer
   logic        unit_single;
   logic [15:0] unit_count;
   logic [4:0]  unit_index;
-  logic        engine_slot;
   logic        engine_event;
+  logic        engine_wrap;
 
-  assign engine_slot = counting && block_end;
-  assign engine_event = engine_slot && slot_phase == 3'd4;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_event <= 1'b0;
+    end else begin
+      engine_event <= engine_slot && slot_phase == 3'd3;
+    end
+    engine_wrap <= at_uplink_wrap;
+  end
 
   always_ff @(posedge clk) begin
     unit_blocks <= ul_unit;
@@ -508,7 +555,7 @@ module ric_sequencer
         unit_index <= 5'd0;
       end
     end else if (engine_event) begin
-      if (at_uplink_wrap) begin
+      if (engine_wrap) begin
         unit_count <= 16'd0;
         unit_index <= 5'd0;
       end else if (unit_count_plus >= 17'(unit_blocks)) begin
@@ -523,10 +570,10 @@ module ric_sequencer
   // Start the engine. unit_index and the change flags cannot move in the
   // cycle before an engine start, so engine_full reads them as they stand.
   logic prerun_next;
-  logic engine_event_next;
+  logic change_handover;
 
   assign prerun_next = waiting_next && wait_count_next == 7'd101;
-  assign engine_event_next = engine_slot_next && phase_next == 3'd4;
+  assign change_handover = change_save | change_restore | change_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -534,13 +581,12 @@ module ric_sequencer
       engine_start <= 1'b0;
     end else begin
       prerun_start <= prerun_next;
-      engine_start <= (engine_event_next && !(at_handover_next && change_handover_next)) || prerun_next;
+      engine_start <= (engine_slot && slot_phase == 3'd3 && !(at_handover && change_handover)) || prerun_next;
     end
     if (prerun_next) begin
       engine_full <= ul_pattern[unit_single ? 1 : 0];
     end else begin
-      engine_full <= ul_pattern[unit_index] && !(at_handover && (change_delays | change_swap
-          | change_save | change_restore | change_clear));
+      engine_full <= ul_pattern[unit_index] && !(at_handover && change_any);
     end
   end
 
@@ -567,10 +613,10 @@ module ric_sequencer
   always_comb begin
     correlate_next = correlate;
     feed_antenna_next = feed_antenna;
-    if (!run) begin
+    if (stop || (!run && !counting)) begin
       correlate_next = 1'b0;
       feed_antenna_next = 3'd0;
-    end else if (start || (counting && phase_end && sample == 13'd8191)) begin
+    end else if (start || (counting && slot_end && sample == 13'd8191)) begin
       correlate_next = corr_enable;
       feed_antenna_next = corr_antenna;
     end
@@ -586,41 +632,29 @@ module ric_sequencer
     end else begin
       correlate <= correlate_next;
       feed_antenna <= feed_antenna_next;
-      feed_valid <= counting_next && correlate_next && sample_next[2:0] == 3'd3 && phase_next == 3'd4;
+      feed_valid <= counting && correlate && sample[2:0] == 3'd3 && slot_phase == 3'd3;
       feed_zero <= first_period_next && sample_next[12:3] == 10'd0;
     end
   end
 
   assign feed_index = sample[12:3];
 
-  // Compare later strobes with the count
-  logic mark_current;
-  logic mark_next;
-  logic frame_marked;
+  // Compare later strobes with the count. The strobes from one sync up to the
+  // cycle before the next mark the sample of that next sync.
+  logic strobe_seen;
+  logic sync_first;
 
-  assign mark_current = strobe && phase_mark;
-  assign mark_next = strobe && !phase_mark;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_marked <= 1'b0;
-    end else if (start || (counting && mark_next && frame_last_slot)
-                 || (counting && mark_current && frame_first_slot)) begin
-      frame_marked <= 1'b1;
-    end else if (slot_phase == 3'd1) begin
-      frame_marked <= 1'b0;
-    end
-  end
+  assign sync_first = sample_next == 13'd0 && period_next == 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      strobe_seen <= 1'b0;
       early_strobe <= 1'b0;
       missing_strobe <= 1'b0;
     end else begin
-      early_strobe <= counting
-          && ((mark_current && !frame_first_slot) || (mark_next && !frame_last_slot));
-      missing_strobe <= counting && frame_first_slot && slot_phase == 3'd1
-          && !frame_marked && !mark_current;
+      strobe_seen <= strobe || (strobe_seen && !slot_sync);
+      early_strobe <= slot_sync && counting_next && strobe_seen && !sync_first;
+      missing_strobe <= slot_sync && counting_next && !strobe_seen && sync_first;
     end
   end
 
