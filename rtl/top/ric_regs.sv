@@ -32,6 +32,8 @@ module ric_regs
   output logic [4:0]              arm_pending,
   output logic [3:0]              save_set,
   output logic [3:0]              restore_set,
+  input  logic                    change_decided,
+  input  logic                    change_held,
   input  logic                    change_taken,
 
   // status
@@ -328,29 +330,44 @@ module ric_regs
     end
   end
 
-  // Arm changes on top of those pending. A change is reported taken in the
-  // cycle after the sequencer's decision, so the bits written in the decision
-  // cycle stay pending for the next frame.
+  // Arm changes on top of those pending. They stay pending until the frame
+  // start that takes them, and a stop before it leaves them armed. Bits
+  // written from the sequencer's decision on, 8 blocks before that frame
+  // start, are not part of the change and stay pending for the next frame.
+  // The decision is signalled a cycle after it is made, so the bits written
+  // in that cycle count as written after it.
+  logic [4:0] arm_write;
   logic [4:0] arm_recent;
+  logic [4:0] arm_again;
+
+  assign arm_write = csr_load[CSR_ARM] ? core_wdata[4:0] : 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arm_pending <= 5'd0;
       arm_recent <= 5'd0;
+      arm_again <= 5'd0;
       save_set <= 4'd0;
       restore_set <= 4'd0;
     end else begin
-      arm_recent <= csr_load[CSR_ARM] ? core_wdata[4:0] : 5'd0;
-      if (csr_load[CSR_ARM]) begin
-        arm_pending <= (change_taken ? arm_recent : arm_pending) | core_wdata[4:0];
-        if (core_wdata[2]) begin
-          save_set <= core_wdata[11:8];
-        end
-        if (core_wdata[3]) begin
-          restore_set <= core_wdata[15:12];
-        end
-      end else if (change_taken) begin
-        arm_pending <= arm_recent;
+      arm_recent <= arm_write;
+      if (change_decided) begin
+        arm_again <= arm_recent | arm_write;
+      end else if (change_held) begin
+        arm_again <= arm_again | arm_write;
+      end else begin
+        arm_again <= 5'd0;
+      end
+      if (change_taken) begin
+        arm_pending <= arm_again | arm_write;
+      end else begin
+        arm_pending <= arm_pending | arm_write;
+      end
+      if (csr_load[CSR_ARM] && core_wdata[2]) begin
+        save_set <= core_wdata[11:8];
+      end
+      if (csr_load[CSR_ARM] && core_wdata[3]) begin
+        restore_set <= core_wdata[15:12];
       end
     end
   end

@@ -21,6 +21,7 @@ module ric_sequencer
 
   // status
   output logic        change_taken,
+  output logic        change_held,
   output logic        early_strobe,
   output logic        missing_strobe,
   output logic        counting,
@@ -144,6 +145,7 @@ module ric_sequencer
   logic        start;
   logic        stop_request;
   logic        change_any;
+  logic        in_handover;
   logic        stop;
   logic [7:0]  period_limit;
 
@@ -162,8 +164,10 @@ module ric_sequencer
       && ((mark_current && !start_pending) || (slot_end && (start_pending || (strobe && !slot_sync))));
 
   // Stop at a slot end, so that every sample has all of its regressor words or
-  // none
-  assign stop = counting && slot_end && (stop_request || !run_request);
+  // none. From the handover slot of a decided change on, the stop waits for
+  // the frame start, because the generator, the engine and the covariance
+  // already carry the change by then and none of them can go back.
+  assign stop = counting && slot_end && (stop_request || !run_request) && !in_handover;
 
   logic        counting_next;
   logic        stop_request_next;
@@ -296,12 +300,15 @@ module ric_sequencer
       change_save <= 1'b0;
       change_restore <= 1'b0;
       change_clear <= 1'b0;
+      change_held <= 1'b0;
     end else begin
       change_delays <= change_delays_next;
       change_swap <= change_swap_next;
       change_save <= change_save_next;
       change_restore <= change_restore_next;
       change_clear <= change_clear_next;
+      change_held <= change_delays_next | change_swap_next | change_save_next | change_restore_next
+          | change_clear_next;
     end
   end
 
@@ -330,7 +337,16 @@ module ric_sequencer
     end
   end
 
-  assign change_taken = take;
+  // Report the change taken at the frame start, which a stop after the
+  // handover slot still reaches. A stop before it drops the decision, so the
+  // change stays armed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      change_taken <= 1'b0;
+    end else begin
+      change_taken <= counting && slot_end && frame_last_slot && change_any;
+    end
+  end
 
   // Frame action of the changes taken
   always_comb begin
@@ -441,6 +457,16 @@ module ric_sequencer
   assign change_any_next = change_delays_kept | change_swap_kept | change_save_kept
       | change_restore_kept | change_clear_kept;
   assign change_handover_next = change_save_kept | change_restore_kept | change_clear_kept;
+
+  // slots 8183 to 8190 of the last period with a change decided
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_handover <= 1'b0;
+    end else begin
+      in_handover <= counting_next && change_any_next && last_period_next && sample_next >= 13'd8183
+          && sample_next != 13'd8191;
+    end
+  end
 
   // the generator slot runs four cycles ahead of the broadcast slot
   assign generator_sample_next = phase_next[2] ? sample_next + 13'd2 : sample_next + 13'd1;

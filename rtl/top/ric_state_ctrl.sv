@@ -589,11 +589,13 @@ module ric_state_ctrl
           phase_next = do_save ? WAIT_FRAME : IDLE;
         end
       end
+      // A stop can come once the frame action has passed, and the readback of
+      // the save then still runs
       WAIT_FRAME: begin
-        if (!counting) begin
-          phase_next = IDLE;
-        end else if (frame_passed || passed_seen) begin
+        if (frame_passed || passed_seen) begin
           phase_next = READBACK;
+        end else if (!counting) begin
+          phase_next = IDLE;
         end
       end
       READBACK: begin

@@ -214,6 +214,8 @@ module ric_top
   logic [4:0]              arm_pending;
   logic [3:0]              save_set;
   logic [3:0]              restore_set;
+  logic                    take;
+  logic                    change_held;
   logic                    change_taken;
   logic                    detect_done;
   logic                    early_strobe;
@@ -288,6 +290,8 @@ module ric_top
     .arm_pending    (arm_pending),
     .save_set       (save_set),
     .restore_set    (restore_set),
+    .change_decided (take),
+    .change_held    (change_held),
     .change_taken   (change_taken),
     .detect_done    (detect_done),
     .early_strobe   (early_strobe),
@@ -360,7 +364,6 @@ module ric_top
   logic        engine_start;
   logic        engine_full;
   logic        engine_done;
-  logic        take;
   logic        take_save;
   logic        take_restore;
   logic        take_clear;
@@ -389,6 +392,7 @@ module ric_top
     .save_set           (save_set),
     .restore_set        (restore_set),
     .change_taken       (change_taken),
+    .change_held        (change_held),
     .early_strobe       (early_strobe),
     .missing_strobe     (missing_strobe),
     .counting           (counting),
