@@ -250,22 +250,37 @@ module ric_regressor_gen
     assign request[p] = running && !complete;
   end
 
-  // Pick at most one path read a cycle, lowest path first, from requests
-  // registered a cycle earlier. Path p may be granted from cycle p - 1 to
-  // p + 5 for its issue in p + 8; after a jump every path needs two reads,
-  // two cycles apart, and five paths then fit that span.
+  // Pick at most one path read a cycle from requests registered a cycle
+  // earlier, the path whose window closes first. Path p may be granted from
+  // cycle p - 1 to p + 5 for its issue in p + 8, so the order starts at path
+  // (cycle + 3) mod 8 and wraps. After a jump every path needs two reads, two
+  // cycles apart, and at P = 5 a fixed order leaves the last path too late.
   logic       path_grant;
   logic [2:0] path_grant_index;
   logic       path_grant_bank;
   logic [7:0] path_grant_word;
   logic       path_granted;
+  logic [2:0] order_start;
+  logic       leading [P];
 
+  assign order_start = cycle + 3'd3;
+
+  for (genvar p = 0; p < P; p++) begin : g_order
+    assign leading[p] = 3'(p) >= order_start;
+  end
+
+  // take the lowest pending path, then the lowest from the start of the order
   always_comb begin
     path_grant = 1'b0;
     path_grant_index = 3'd0;
     for (int p = P - 1; p >= 0; p--) begin
       if (pending[p]) begin
         path_grant = 1'b1;
+        path_grant_index = 3'(p);
+      end
+    end
+    for (int p = P - 1; p >= 0; p--) begin
+      if (pending[p] && leading[p]) begin
         path_grant_index = 3'(p);
       end
     end
