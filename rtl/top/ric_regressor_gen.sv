@@ -48,11 +48,23 @@ module ric_regressor_gen
 
   // Generator cycle: path p issues in cycle p, the engine in cycle 7. The
   // counter is locked to the radio-interface toggle as the sequencer's slot
-  // phase is, four cycles ahead of it.
-  logic [2:0] cycle;
-  logic [2:0] cycle_next;
+  // phase is, four cycles ahead of it. A slot that a SYSREF move stretches
+  // past eight cycles waits in cycle 8, which decodes to nothing, so that no
+  // event of the slot comes twice.
+  logic [3:0] cycle;
+  logic [3:0] cycle_next;
 
-  assign cycle_next = slot_sync ? 3'd7 : cycle + 3'd1;
+  always_comb begin
+    if (slot_sync) begin
+      cycle_next = 4'd7;
+    end else if (cycle == 4'd7) begin
+      cycle_next = 4'd0;
+    end else if (cycle == 4'd6 || cycle[3]) begin
+      cycle_next = 4'd8;
+    end else begin
+      cycle_next = cycle + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     cycle <= cycle_next;
@@ -132,7 +144,7 @@ module ric_regressor_gen
     running_next = running;
     if (!rst_n || !run) begin
       running_next = 1'b0;
-    end else if (cycle == 3'd7) begin
+    end else if (cycle == 4'd7) begin
       running_next = 1'b1;
     end
   end
@@ -141,15 +153,18 @@ module ric_regressor_gen
     running <= running_next;
   end
 
+  // Keep the switch until a cycle 0 takes it, which a shortened slot can leave out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       switch_seen <= 1'b0;
       bank_broadcast <= 1'b0;
     end else begin
-      if (cycle == 3'd7) begin
-        switch_seen <= last_old;
+      if (cycle == 4'd7 && last_old) begin
+        switch_seen <= 1'b1;
+      end else if (cycle == 4'd0) begin
+        switch_seen <= 1'b0;
       end
-      if (cycle == 3'd0 && switch_seen) begin
+      if (cycle == 4'd0 && switch_seen) begin
         bank_broadcast <= bank_engine;
       end
     end
@@ -162,9 +177,21 @@ module ric_regressor_gen
   logic [12:0] position_next [P];
   logic        path_bank     [P];
   logic        path_bank_next[P];
-  logic        issue_path;
+  logic        advance       [P];
+  logic        issue_missed  [P];
 
-  assign issue_path = running && cycle < 3'(P);
+  // Move each path on at its issue. A slot that a SYSREF move shortens can end
+  // before a path's issue cycle, and that path then moves on at the sync, so
+  // that every position keeps in step with the sample count. A slot starts in
+  // cycle 7, so elapsed counts the cycles of the slot before its sync.
+  logic [2:0] elapsed;
+
+  assign elapsed = cycle[2:0] + 3'd1;
+
+  for (genvar p = 0; p < P; p++) begin : g_advance
+    assign issue_missed[p] = slot_sync && !cycle[3] && elapsed <= 3'(p);
+    assign advance[p] = running && counting && (cycle == 4'(p) || issue_missed[p]);
+  end
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
@@ -173,7 +200,7 @@ module ric_regressor_gen
       if (!rst_n) begin
         position_next[p] = 13'd0;
         path_bank_next[p] = 1'b0;
-      end else if (cycle == 3'd7 && run && !running) begin
+      end else if (cycle == 4'd7 && run && !running) begin
         // repeat the words of sample 1 until counting starts
         position_next[p] = 13'd1 - delay_engine[p];
         path_bank_next[p] = bank_engine;
@@ -181,7 +208,7 @@ module ric_regressor_gen
         // the next generator slot serves sample 2
         position_next[p] = 13'd2 - delay_engine[p];
         path_bank_next[p] = bank_engine;
-      end else if (issue_path && cycle == 3'(p) && counting) begin
+      end else if (advance[p]) begin
         if (last_old) begin
           position_next[p] = 13'd0 - delay_engine[p];
           path_bank_next[p] = bank_engine;
@@ -204,12 +231,30 @@ module ric_regressor_gen
   // with W the word of sample a + 3. They cover a - 1 to a + 2 of this sample
   // and of the next one, which the start of counting may bring in early.
   logic [2:0]  plan_index;
-  logic        plan_switch;
-  logic [8:0]  want     [P];
-  logic [8:0]  previous [P];
+  logic        plan_now    [P];
+  logic        plan_switch [P];
+  logic        plan_ahead  [P];
+  logic [8:0]  want        [P];
+  logic [8:0]  previous    [P];
 
-  assign plan_index = cycle + 3'd3;
-  assign plan_switch = (plan_index >= 3'd3) ? last_old : last_old_next;
+  assign plan_index = cycle[2:0] + 3'd3;
+
+  // Plan at the sync instead when a shortened slot ends before the planning
+  // cycle. Paths 0 to 2 plan after their issue, so when their position moves
+  // on in the cycle of the plan, the plan looks one sample further.
+  for (genvar p = 0; p < P; p++) begin : g_plan
+    logic plan_missed;
+
+    if (p == 2) begin : g_every_slot
+      assign plan_missed = 1'b0;
+    end else begin : g_sync
+      assign plan_missed = slot_sync && !cycle[3] && elapsed < 3'(p + 6);
+    end
+
+    assign plan_now[p] = (!cycle[3] && plan_index == 3'(p)) || plan_missed;
+    assign plan_ahead[p] = p < 3 && advance[p];
+    assign plan_switch[p] = (p >= 3) ? last_old : (last_old_next || (plan_ahead[p] && last_old));
+  end
 
   // The words for a counting and a waiting slot are formed apart, so that
   // counting only selects between them. Word W - 1 is planned with W.
@@ -218,13 +263,13 @@ module ric_regressor_gen
       if (!rst_n) begin
         want[p] <= 9'd0;
         previous[p] <= 9'd0;
-      end else if (plan_index == 3'(p)) begin
-        if (plan_switch) begin
-          want[p] <= {bank_engine, 8'((13'd12 - delay_engine[p]) >> 5)};
-          previous[p] <= {bank_engine, 8'((13'd0 - 13'd20 - delay_engine[p]) >> 5)};
+      end else if (plan_now[p]) begin
+        if (plan_switch[p]) begin
+          want[p] <= {bank_engine, 8'((13'd12 + 13'(last_old && plan_ahead[p]) - delay_engine[p]) >> 5)};
+          previous[p] <= {bank_engine, 8'((13'd0 - 13'd20 + 13'(last_old && plan_ahead[p]) - delay_engine[p]) >> 5)};
         end else if (counting) begin
-          want[p] <= {path_bank[p], 8'((position[p] + 13'd13) >> 5)};
-          previous[p] <= {path_bank[p], 8'((position[p] - 13'd19) >> 5)};
+          want[p] <= {path_bank[p], 8'((position[p] + 13'd13 + 13'(plan_ahead[p])) >> 5)};
+          previous[p] <= {path_bank[p], 8'((position[p] - 13'd19 + 13'(plan_ahead[p])) >> 5)};
         end else begin
           want[p] <= {path_bank[p], 8'((position[p] + 13'd12) >> 5)};
           previous[p] <= {path_bank[p], 8'((position[p] - 13'd20) >> 5)};
@@ -263,18 +308,20 @@ module ric_regressor_gen
   logic [2:0] order_start;
   logic       leading [P];
 
-  assign order_start = cycle + 3'd3;
+  assign order_start = cycle[2:0] + 3'd3;
 
   for (genvar p = 0; p < P; p++) begin : g_order
     assign leading[p] = 3'(p) >= order_start;
   end
 
-  // take the lowest pending path, then the lowest from the start of the order
+  // Take the lowest pending path, then the lowest from the start of the order.
+  // Grant nothing in cycle 8 of a stretched slot: the word would land before
+  // the path's next issue, which still needs the words held now.
   always_comb begin
     path_grant = 1'b0;
     path_grant_index = 3'd0;
     for (int p = P - 1; p >= 0; p--) begin
-      if (pending[p]) begin
+      if (pending[p] && !cycle[3]) begin
         path_grant = 1'b1;
         path_grant_index = 3'(p);
       end
@@ -321,13 +368,14 @@ module ric_regressor_gen
   logic [7:0]  engine_word;
   logic        engine_grant;
   logic [12:0] engine_delay;
+  logic        select_engine;
 
   // Register the delay of the path that the next cycle serves: a start
   // switches to path 0 and possibly to the new delays at the same edge
   always_ff @(posedge clk) begin
     if (!rst_n || !run || eng_compute) begin
       engine_delay <= (eng_compute && eng_switch_delays) ? delays_next[12:0] : delay_engine[0];
-    end else if (engine_active && cycle == 3'd7 && engine_second_ok) begin
+    end else if (engine_active && cycle == 4'd7 && select_engine) begin
       engine_delay <= delay_engine[0];
       for (int p = 1; p < P; p++) begin
         if (engine_path + 3'd1 == 3'(p)) begin
@@ -339,18 +387,18 @@ module ric_regressor_gen
 
   assign engine_previous = 8'((engine_position - 13'd4) >> 5);
   assign engine_request = engine_active
-      && ((cycle == 3'd2) || (cycle == 3'd4 && engine_first_ok));
-  assign engine_word = (cycle == 3'd4) ? engine_previous + 8'd1 : engine_previous;
+      && ((cycle == 4'd2) || (cycle == 4'd4 && engine_first_ok));
+  assign engine_word = (cycle == 4'd4) ? engine_previous + 8'd1 : engine_previous;
 
   always_comb begin
     engine_second_ok_next = engine_second_ok;
     if (!rst_n || !run || eng_compute) begin
       engine_second_ok_next = 1'b0;
     end else if (engine_active) begin
-      if (cycle == 3'd4) begin
+      if (cycle == 4'd4) begin
         engine_second_ok_next = engine_grant;
       end
-      if (cycle == 3'd7) begin
+      if (cycle == 4'd7) begin
         engine_second_ok_next = 1'b0;
       end
     end
@@ -370,15 +418,15 @@ module ric_regressor_gen
       engine_sample <= eng_target;
       engine_first_ok <= 1'b0;
     end else if (engine_active) begin
-      if (cycle == 3'd1) begin
+      if (cycle == 4'd1) begin
         engine_position <= engine_sample - engine_delay;
       end
-      if (cycle == 3'd2) begin
+      if (cycle == 4'd2) begin
         engine_first_ok <= engine_grant;
       end
-      if (cycle == 3'd7) begin
+      if (cycle == 4'd7) begin
         engine_first_ok <= 1'b0;
-        if (engine_second_ok) begin
+        if (select_engine) begin
           engine_path <= engine_path + 3'd1;
           if (engine_path == 3'(P - 1)) begin
             engine_active <= 1'b0;
@@ -459,7 +507,7 @@ module ric_regressor_gen
     if (engine_request && !bank_taken[bank_engine]) begin
       engine_grant = 1'b1;
       read_now[bank_engine] = 1'b1;
-      read_dest[bank_engine] = (cycle == 3'd4) ? DEST_SECOND : DEST_FIRST;
+      read_dest[bank_engine] = (cycle == 4'd4) ? DEST_SECOND : DEST_FIRST;
       read_word[bank_engine] = engine_word;
       bank_taken[bank_engine] = 1'b1;
     end
@@ -592,7 +640,7 @@ module ric_regressor_gen
   assign engine_base = engine_position[4:2] - 3'd1;
 
   always_ff @(posedge clk) begin
-    if (cycle == 3'd2) begin
+    if (cycle == 4'd2) begin
       for (int i = 0; i < 4; i++) begin
         engine_pick[i] <= 16'd1 << {bank_engine, 3'(engine_base + 3'(i))};
         engine_second[i] <= 4'(engine_base) + 4'(i) >= 4'd8;
@@ -690,24 +738,25 @@ module ric_regressor_gen
 
   // Select the source of the next issue a cycle ahead: the path's offset
   // (a + 3) mod 8 into its twelve samples, or the engine's four, and the fraction
-  logic [2:0]  next_index;
+  logic [3:0]  next_index;
   logic [4:0]  next_position;
   logic [2:0]  next_offset;
   logic [P-1:0] select_path;
-  logic        select_engine;
+  logic        engine_landed;
   logic [7:0]  select_offset;
   logic [3:0]  select_fraction;
   logic [1:0]  next_fraction;
 
   assign next_index = cycle_next;
 
-  // A path's own issue never moves its position in the cycle before it, so
-  // only the start of the run and of counting are looked at here
+  // A position moves only at its own issue or at the sync, never in the cycle
+  // before its issue, so only the start of the run and of counting are looked
+  // at here
   always_comb begin
     next_position = position[0][4:0];
     for (int p = 0; p < P; p++) begin
-      if (next_index == 3'(p)) begin
-        if (cycle == 3'd7 && run && !running) begin
+      if (next_index == 4'(p)) begin
+        if (cycle == 4'd7 && run && !running) begin
           next_position = 5'd1 - delay_engine[p][4:0];
         end else if (count_start) begin
           next_position = 5'd2 - delay_engine[p][4:0];
@@ -719,13 +768,18 @@ module ric_regressor_gen
   end
 
   assign next_offset = next_position[4:2] + 3'd3;
-  assign next_fraction = (next_index == 3'd7) ? engine_position[1:0] : next_position[1:0];
+  assign next_fraction = (next_index == 4'd7) ? engine_position[1:0] : next_position[1:0];
+
+  // The engine's second word lands at the end of cycle 6. Skip the engine's
+  // issue when a shortened slot ends before that; it reads the path again in
+  // the next slot.
+  assign engine_landed = cycle == 4'd6 || cycle == 4'd8;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < P; p++) begin
-      select_path[p] <= running_next && next_index == 3'(p);
+      select_path[p] <= running_next && next_index == 4'(p);
     end
-    select_engine <= running_next && next_index == 3'd7 && engine_second_ok_next;
+    select_engine <= running_next && next_index == 4'd7 && engine_second_ok_next && engine_landed;
     select_offset <= 8'd1 << next_offset;
     select_fraction <= 4'd1 << next_fraction;
   end
