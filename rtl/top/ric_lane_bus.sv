@@ -50,31 +50,64 @@ module ric_lane_bus
   input  logic [NUM_LANES*32-1:0] ret_word
 );
 
-  localparam logic [2:0] FIRST_TRAFFIC = 3'(NUM_PATHS);
+  localparam logic [3:0] FIRST_TRAFFIC = 4'(NUM_PATHS);
 
-  // Slot phase, locked to the radio-interface toggle as in the sequencer
-  logic [2:0] phase;
-  logic [2:0] phase_next;
+  // Slot phase, locked to the radio-interface toggle as in the sequencer. A
+  // slot that a SYSREF move stretches past eight cycles waits in phase 8,
+  // which carries no regressor word, slot strobe or frame action, so that none
+  // of them comes twice.
+  logic [3:0] phase;
+  logic [3:0] phase_next;
 
-  assign phase_next = slot_sync ? 3'd3 : phase + 3'd1;
+  always_comb begin
+    if (slot_sync) begin
+      phase_next = 4'd3;
+    end else if (phase == 4'd7) begin
+      phase_next = 4'd0;
+    end else if (phase == 4'd2 || phase[3]) begin
+      phase_next = 4'd8;
+    end else begin
+      phase_next = phase + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     phase <= phase_next;
   end
 
-  // Give slot cycles P to 7 to the frame action, then the state controller, then
-  // AHB. The state controller learns a cycle ahead whether its request is taken.
+  // Give slot cycles P to 7 and phase 8 to the frame action, then the state
+  // controller, then AHB. The state controller learns a cycle ahead whether its
+  // request is taken.
   // Without regressor words every cycle is free for AHB, which matters in test
   // mode: clk_rif then runs at the core rate and holds the phase at 3.
   logic        traffic_cycle;
   logic        action_now;
+  logic        action_late;
+  logic        action_late_next;
+  logic        action_sent;
   logic        sc_grant;
   logic        ahb_pending;
   logic        ahb_grant;
   logic [31:0] path_gain;
 
-  assign traffic_cycle = phase >= FIRST_TRAFFIC || !bc_words;
-  assign action_now = frame_action_slot && phase == 3'd7;
+  // A slot that a SYSREF move ends before phase 7 would lose its frame action,
+  // so the action then goes out in the cycle after the sync, ahead of any
+  // regressor word. It goes out once while the sequencer holds the slot flag.
+  assign action_late_next = slot_sync && frame_action_slot && !action_sent
+      && phase >= 4'd3 && phase <= 4'd6;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      action_late <= 1'b0;
+      action_sent <= 1'b0;
+    end else begin
+      action_late <= action_late_next;
+      action_sent <= frame_action_slot && (action_sent || action_now);
+    end
+  end
+
+  assign traffic_cycle = phase >= FIRST_TRAFFIC || !bc_words || action_late;
+  assign action_now = (frame_action_slot && !action_sent && phase == 4'd7) || action_late;
   assign sc_grant = sc_ready && sc_req;
   assign ahb_grant = traffic_cycle && !action_now && !sc_req && lane_req && !ahb_pending && !lane_ack;
 
@@ -82,14 +115,14 @@ module ric_lane_bus
     if (!rst_n) begin
       sc_ready <= 1'b0;
     end else begin
-      sc_ready <= phase_next >= FIRST_TRAFFIC && !(phase_next == 3'd7 && frame_action_slot);
+      sc_ready <= phase_next >= FIRST_TRAFFIC && !(phase_next == 4'd7 && frame_action_slot) && !action_late_next;
     end
   end
 
   always_comb begin
     path_gain = 32'd0;
     for (int p = 0; p < NUM_PATHS; p++) begin
-      if (phase == 3'(p)) begin
+      if (phase == 4'(p)) begin
         path_gain = gain[32*p +: 32];
       end
     end
@@ -110,8 +143,8 @@ module ric_lane_bus
       source_kind <= BC_IDLE;
       source_sel <= '0;
     end else begin
-      source_slot <= phase == 3'd0;
-      source_obs <= phase == 3'd0 && bc_obs_slot;
+      source_slot <= phase == 4'd0;
+      source_obs <= phase == 4'd0 && bc_obs_slot;
       source_sel <= '0;
       if (!traffic_cycle) begin
         source_kind <= bc_words ? BC_REGRESSOR : BC_IDLE;
@@ -131,7 +164,7 @@ module ric_lane_bus
 
   always_ff @(posedge clk) begin
     if (!traffic_cycle) begin
-      source_addr <= {2'b00, phase};
+      source_addr <= {2'b00, phase[2:0]};
       source_word <= {8'd0, bc_gains ? path_gain : 32'd0, regressor};
     end else if (action_now) begin
       source_addr <= {3'b000, frame_action};
