@@ -88,6 +88,15 @@ module ric_lane_tb;
   logic [32:0] driven [MAX_SLOTS + 64];
   logic [32:0] captured [MAX_SLOTS + 64];
 
+  // core reset release, and the stimulus of the power-up run
+  int core_release = 40;
+  bit own_samples = 1'b0;
+  bit own_regressors = 1'b0;
+  bit own_command_valid = 1'b0;
+  logic [2:0] own_command_kind;
+  logic [4:0] own_command_addr;
+  logic [63:0] own_command_word;
+
   // Report a mismatch, the first few in full
   task automatic fail(input string what);
     errors++;
@@ -143,6 +152,19 @@ module ric_lane_tb;
     if (test_name == "control") begin
       rst_rif_n = 1'b1;
     end
+
+    // The power-up run releases rst_core_n 400 core cycles after rst_rif_n and needs no vectors
+    if (test_name == "powerup") begin
+      core_release = 440;
+      own_samples = 1'b1;
+      $display("lane run powerup: %0d paths, clk_core period %0.5f ns", P, period_ns);
+    end else begin
+      load_vectors();
+    end
+  end
+
+  // Load the vectors of the run
+  task automatic load_vectors();
     $readmemh("tests/cases/vectors_info.hex", info);
     if (info[0] != 32'(P)) begin
       $display("BENCH FAIL vectors were generated for %0d paths, the design has %0d", info[0], P);
@@ -164,7 +186,7 @@ module ric_lane_tb;
     end
     $display("lane run %s: %0d slots, %0d paths, clk_core period %0.5f ns", test_name, slot_count, P,
              period_ns);
-  end
+  endtask
 
   // Stop a hung run
   initial begin
@@ -174,7 +196,6 @@ module ric_lane_tb;
   end
 
   // Drive the core reset and the lane bus one cycle ahead of the lane's pin registers
-  int core_release = 40;
   always @(posedge clk_core) begin
     int slot;
     int cycle;
@@ -222,6 +243,20 @@ module ric_lane_tb;
         end
       end
     end
+
+    // regressor words and one command a slot from the power-up run
+    if (own_regressors && cycle < P) begin
+      bc_kind <= BC_REGRESSOR;
+      bc_addr <= 5'(cycle);
+      bc_word <= {40'h0, 12'($urandom_range(0, 3000) - 1500), 12'($urandom_range(0, 3000) - 1500)};
+    end
+    if (own_command_valid && cycle == 7) begin
+      bc_kind <= own_command_kind;
+      bc_sel <= 1'b1;
+      bc_addr <= own_command_addr;
+      bc_word <= own_command_word;
+      own_command_valid = 1'b0;
+    end
   end
 
   // Drive samples and the rif reset for the next rif edge
@@ -232,7 +267,7 @@ module ric_lane_tb;
     int slot;
     slot = rif_edge + 1;
     vector = stim_of(slot);
-    if (step_first > 0) begin
+    if (step_first > 0 || own_samples) begin
       vector[32:0] = {1'b1, $urandom};
     end
     ant_in_iq <= vector[31:0];
@@ -399,8 +434,81 @@ module ric_lane_tb;
     end
   endtask
 
+  // Check that every residual from sample first to last - 1 is its input, or an invalid zero where
+  // idle is set
+  task automatic expect_inputs(input int first, input int last, input bit idle, input string what);
+    for (int sample = first; sample < last; sample++) begin
+      powerup_checks++;
+      if (captured[sample] != driven[sample] && !(idle && captured[sample] == 33'h0)) begin
+        fail($sformatf("%s: residual of sample %0d is valid %0b I %0d Q %0d, expected its input I %0d Q %0d%s", what,
+                       sample, captured[sample][32], $signed(captured[sample][15:0]), $signed(captured[sample][31:16]),
+                       $signed(driven[sample][15:0]), $signed(driven[sample][31:16]), idle ? " or an invalid zero" : ""));
+      end
+    end
+  endtask
+
+  // Send one command in slot cycle 7 of the next slot
+  task automatic send_command(input logic [2:0] kind, input logic [4:0] addr, input logic [63:0] word);
+    own_command_kind = kind;
+    own_command_addr = addr;
+    own_command_word = word;
+    own_command_valid = 1'b1;
+    wait (!own_command_valid);
+  endtask
+
+  // Power-up from the simulator's start state, rst_rif_n released first and rst_core_n 400 core
+  // cycles later with the bus idle, then a core reset alone while the replica is not zero
+  int powerup_checks = 0;
+
+  task automatic run_powerup();
+    int release_slot;
+    int reset_slot;
+    wait (core_edge >= core_release + 8);
+    release_slot = (core_release - rif_shift) / 8;
+    $display("rst_rif_n released at rif edge 4, rst_core_n at core edge %0d (slot %0d)", core_release, release_slot);
+    wait (rif_edge >= release_slot + 48);
+    expect_inputs(8, release_slot + 4, 1'b1, "power-up core reset");
+    expect_inputs(release_slot + 4, release_slot + 44, 1'b0, "after the power-up core reset");
+
+    // Active taps loaded through the shadow copy and random regressor words each slot, then a core
+    // reset alone, asserted in each cycle of the slot. The words go on until the reset ends, as the
+    // lane must ignore them, and the bus is idle after it.
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      for (int p = 0; p < P; p++) begin
+        send_command(BC_TAP_WRITE, 5'(p), {28'h0, 18'($urandom_range(0, 120000) - 60000),
+                                           18'($urandom_range(0, 120000) - 60000)});
+      end
+      send_command(BC_FRAME, 5'(FRAME_LOAD), 64'h0);
+      own_regressors = 1'b1;
+      wait (rif_edge >= release_slot + 60);
+      wait (((core_edge - 1 - rif_shift) & 7) == cycle);
+      reset_slot = rif_edge;
+      rst_core_n <= 1'b0;
+      core_release = core_edge + 32;
+      wait (core_edge >= core_release);
+      own_regressors = 1'b0;
+      wait (core_edge >= core_release + 8);
+      release_slot = (core_release - rif_shift) / 8;
+      wait (rif_edge >= release_slot + 48);
+      expect_inputs(reset_slot + 2, release_slot + 4, 1'b1,
+                    $sformatf("core reset in mid-traffic in slot cycle %0d", cycle));
+      expect_inputs(release_slot + 4, release_slot + 44, 1'b0, "after the core reset in mid-traffic");
+    end
+    $display("checked %0d residuals around the power-up core reset and eight in mid-traffic", powerup_checks);
+  endtask
+
   // Run the vectors, then drain
   initial begin
+    #1;
+    if (test_name == "powerup") begin
+      run_powerup();
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d mismatches", errors);
+      end
+      $finish;
+    end
     wait (slot_count > 0);
     wait (rif_edge == 12);
     checking = 1'b1;

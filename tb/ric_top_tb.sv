@@ -100,6 +100,11 @@ module ric_top_tb;
   int hclk_edge = -1;
   real period_ns = 1.01725;
 
+  // core edges of the next clk_rif rise and fall, and the sum of all moves of clk_rif
+  int rif_rise = 0;
+  int rif_fall = 4;
+  int rif_offset = 0;
+
   // Generate clk_core and the eight clk_rif at 1:8 from one process, so their edges coincide
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -107,10 +112,12 @@ module ric_top_tb;
     while (!scan_mode) begin
       #(period_ns / 2.0);
       core_edge = core_edge + 1;
-      if (core_edge % 8 == 0) begin
+      if (core_edge == rif_rise) begin
         rif_edge = rif_edge + 1;
+        rif_rise = core_edge + 8;
+        rif_fall = core_edge + 4;
         {clk_rif, clk_core} = {{LANES{1'b1}}, 1'b1};
-      end else if (core_edge % 8 == 4) begin
+      end else if (core_edge == rif_fall) begin
         {clk_rif, clk_core} = {{LANES{1'b0}}, 1'b1};
       end else begin
         clk_core = 1'b1;
@@ -270,7 +277,14 @@ module ric_top_tb;
     real limit_us;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("reports=%d", max_reports));
-    limit_us = test_name == "frame" ? 300.0 : (test_name == "resets" || test_name == "scan" ? 60.0 : 220.0);
+    case (test_name)
+      "frame": limit_us = 300.0;
+      "resets", "scan", "powerup": limit_us = 60.0;
+      "restart": limit_us = 100.0;
+      "change": limit_us = 260.0;
+      "converge": limit_us = 460.0;
+      default: limit_us = 220.0;
+    endcase
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog expired after %0.1f us in run %s", limit_us, test_name);
     $finish;
@@ -424,6 +438,17 @@ module ric_top_tb;
   // Antenna drivers
 
   logic [32:0] driven [LANES][RING];
+  bit own_samples = 1'b0;
+
+  // Valid sample of I and Q within -8192 .. 8192, from the sample's index in the run (the same
+  // steps as bench_sample in tests/cases/make_defect_cases.py)
+  function automatic logic [31:0] own_sample(input int lane, input int sample);
+    int part_i;
+    int part_q;
+    part_i = int'(hash32(32'(sample * 16 + lane * 2) ^ 32'h9E37_79B9) % 32'd16385) - 8192;
+    part_q = int'(hash32(32'(sample * 16 + lane * 2 + 1) ^ 32'h9E37_79B9) % 32'd16385) - 8192;
+    return {16'(part_q), 16'(part_i)};
+  endfunction
 
   // Drive the sample that the next clk_rif edge captures, like an upstream register
   always @(posedge clk_rif[0]) begin
@@ -433,7 +458,9 @@ module ric_top_tb;
     edge_next = rif_edge + 1;
     n = ((edge_next - origin) % PERIOD + PERIOD) % PERIOD;
     for (int k = 0; k < LANES; k++) begin
-      if (use_plan && plan[PLAN_SILENT_LANES][k] && edge_next - origin >= int'(plan[PLAN_SILENT_FROM])) begin
+      if (own_samples) begin
+        sample = {1'b1, own_sample(k, edge_next - origin)};
+      end else if (use_plan && plan[PLAN_SILENT_LANES][k] && edge_next - origin >= int'(plan[PLAN_SILENT_FROM])) begin
         sample = {1'b1, 32'h0};
       end else if (use_plan) begin
         sample = {valid_mem[k][n], y_mem[k][n]};
@@ -598,9 +625,9 @@ module ric_top_tb;
     frame_strobe <= pulse;
   end
 
-  // Sample frame_strobe high at core edge 8 * (origin + n) - phase, which marks sample n
+  // Sample frame_strobe high at core edge 8 * (origin + n) + rif_offset - phase, which marks sample n
   function automatic void strobe_at(input int n, input int phase);
-    strobe_edges[strobe_next % 16] = 8 * (origin + n) - phase;
+    strobe_edges[strobe_next % 16] = 8 * (origin + n) + rif_offset - phase;
     strobe_next++;
   endfunction
 
@@ -1791,6 +1818,665 @@ module ric_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Residual expectations by sample range, for the restart, jump and power-up runs
+
+  localparam int EXPECT_SKIP = 0;
+  localparam int EXPECT_INPUT = 1;
+  localparam int EXPECT_REPLICA = 2;
+  localparam int EXPECT_EITHER = 3;
+  localparam int EXPECT_INPUT_OR_IDLE = 4;
+  localparam int SEGMENTS = 256;
+  localparam int OPEN_END = 1 << 30;
+
+  int segment_count = 0;
+  int segment_from [SEGMENTS];
+  int segment_to [SEGMENTS];
+  int segment_mode [SEGMENTS];
+  int segment_base [SEGMENTS];
+  string segment_tag [SEGMENTS];
+  int segment_first_input [SEGMENTS];
+  int expect_checks = 0;
+  int model_checks = 0;
+
+  // replica model of each frame of a count: bank, delays and every lane's taps
+  int count_frame = PERIOD;
+  int config_source [4];
+  int config_delay [4][5];
+  longint config_tap_i [4][LANES][5];
+  longint config_tap_q [4][LANES][5];
+  logic [31:0] model_expect [int];
+
+  // Expect mode for samples from .. to - 1; a later range takes precedence over an earlier one
+  function automatic void expect_range(input int from, input int to, input int mode, input int base,
+                                       input string tag);
+    if (segment_count == SEGMENTS) begin
+      $display("BENCH FAIL more than %0d expectation ranges", SEGMENTS);
+      $finish;
+    end
+    segment_from[segment_count] = from;
+    segment_to[segment_count] = to;
+    segment_mode[segment_count] = mode;
+    segment_base[segment_count] = base;
+    segment_tag[segment_count] = tag;
+    segment_first_input[segment_count] = -1;
+    segment_count++;
+  endfunction
+
+  function automatic void clear_config();
+    for (int f = 0; f < 4; f++) begin
+      config_source[f] = 0;
+      for (int p = 0; p < 5; p++) begin
+        config_delay[f][p] = 0;
+        for (int k = 0; k < LANES; k++) begin
+          config_tap_i[f][k][p] = 0;
+          config_tap_q[f][k][p] = 0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic string iq_text(input logic [32:0] value);
+    return $sformatf("valid %0b I %0d Q %0d", value[32], $signed(value[15:0]), $signed(value[31:16]));
+  endfunction
+
+  // Check every residual against the range that holds its sample
+  always @(posedge clk_rif[0]) begin
+    int sample;
+    int index;
+    int mode;
+    int run;
+    int frame;
+    int n;
+    longint u_i [5];
+    longint u_q [5];
+    longint acc_i;
+    longint acc_q;
+    logic [32:0] got;
+    logic [32:0] input_value;
+    logic [32:0] model_value;
+    logic [31:0] y;
+    bit ok;
+    int key;
+    sample = rif_edge - 3;
+    index = -1;
+    for (int i = segment_count - 1; i >= 0 && index < 0; i--) begin
+      if (sample >= segment_from[i] && sample < segment_to[i]) begin
+        index = i;
+      end
+    end
+    mode = index < 0 ? EXPECT_SKIP : segment_mode[index];
+    if (mode != EXPECT_SKIP) begin
+      run = sample - segment_base[index];
+      frame = run / count_frame;
+      frame = frame > 3 ? 3 : frame;
+      n = (run % count_frame) % PERIOD;
+      for (int p = 0; p < P; p++) begin
+        regressor(config_source[frame], config_delay[frame][p], n, u_i[p], u_q[p]);
+      end
+      for (int k = 0; k < LANES; k++) begin
+        got = {ant_out_valid[k], ant_out_iq[k]};
+        input_value = driven[k][sample % RING];
+        y = input_value[31:0];
+
+        // the first sample of a count has no regressor words
+        acc_i = 0;
+        acc_q = 0;
+        if (run > 0) begin
+          for (int p = 0; p < P; p++) begin
+            acc_i += config_tap_i[frame][k][p] * u_i[p] - config_tap_q[frame][k][p] * u_q[p];
+            acc_q += config_tap_i[frame][k][p] * u_q[p] + config_tap_q[frame][k][p] * u_i[p];
+          end
+        end
+        model_value = {1'b1, 16'(sat(longint'($signed(y[31:16])) - rnd(acc_q, 12), 16)),
+                       16'(sat(longint'($signed(y[15:0])) - rnd(acc_i, 12), 16))};
+        if (!input_value[32]) begin
+          model_value = 33'h0;
+        end
+
+        // residuals that the reference model gives for the same case
+        key = k << 24 | (run / count_frame) << 16 | n;
+        if ((mode == EXPECT_REPLICA || mode == EXPECT_EITHER) && run % count_frame == n && model_expect.exists(key)) begin
+          model_checks++;
+          if (model_value[31:0] != model_expect[key]) begin
+            fail($sformatf("%s: the bench's replica for antenna %0d sample %0d of frame %0d differs from the model's",
+                           segment_tag[index], k, n, run / count_frame));
+          end
+        end
+
+        expect_checks++;
+        case (mode)
+          EXPECT_INPUT: ok = got == input_value;
+          EXPECT_REPLICA: ok = got == model_value;
+          EXPECT_INPUT_OR_IDLE: ok = got == input_value || got == 33'h0;
+          default: begin
+            if (segment_first_input[index] < 0 && got == model_value) begin
+              ok = 1'b1;
+            end else if (got == input_value) begin
+              ok = 1'b1;
+              if (segment_first_input[index] < 0) begin
+                segment_first_input[index] = sample;
+              end
+            end else begin
+              ok = 1'b0;
+            end
+          end
+        endcase
+        if (!ok) begin
+          case (mode)
+            EXPECT_INPUT: begin
+              fail($sformatf("%s: antenna %0d sample %0d gives %s, expected its input %s", segment_tag[index], k,
+                             sample, iq_text(got), iq_text(input_value)));
+            end
+            EXPECT_REPLICA: begin
+              fail($sformatf("%s: antenna %0d sample %0d (%0d of frame %0d) gives %s, expected %s with the whole replica",
+                             segment_tag[index], k, sample, n, run / count_frame, iq_text(got), iq_text(model_value)));
+            end
+            EXPECT_INPUT_OR_IDLE: begin
+              fail($sformatf("%s: antenna %0d sample %0d gives %s, expected its input %s or an invalid zero",
+                             segment_tag[index], k, sample, iq_text(got), iq_text(input_value)));
+            end
+            default: begin
+              fail($sformatf("%s: antenna %0d sample %0d (%0d of the count) gives %s, neither its input %s nor the input less the whole replica %s",
+                             segment_tag[index], k, sample, run, iq_text(got), iq_text(input_value),
+                             iq_text(model_value)));
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Steps of the restart, change, jump, converge and power-up runs
+
+  // Write CTRL and return the samples captured at the start and at the end of the transfer
+  task automatic write_ctrl(input logic [31:0] value, output int first, output int last);
+    first = rif_edge;
+    ahb_write(REG_CTRL, value);
+    last = rif_edge;
+  endtask
+
+  // Set run and mark sample 0 of a new count lead samples later; before it every residual is its
+  // input, and after it the whole replica of the configured frame is subtracted when model is set
+  task automatic count_from_strobe(input int lead, input bit model, input string tag);
+    int first;
+    int last;
+    write_ctrl(32'h1, first, last);
+    origin = rif_edge + lead;
+    strobe_at(0, 0);
+    expect_range(first, origin + 1, EXPECT_INPUT, 0, {tag, ", run set and no strobe yet"});
+    expect_range(origin + 1, OPEN_END, model ? EXPECT_REPLICA : EXPECT_SKIP, origin, tag);
+  endtask
+
+  // Clear run; from the end of the transfer every residual is its input, and in between each sample
+  // has either the whole replica or none when checked is set
+  task automatic stop_counting(input bit checked, input string tag, output int first, output int last);
+    write_ctrl(32'h0, first, last);
+    expect_range(first, OPEN_END, EXPECT_INPUT, 0, {tag, ", run cleared"});
+    expect_range(first, last + 4, checked ? EXPECT_EITHER : EXPECT_SKIP, origin, {tag, ", run cleared in this span"});
+  endtask
+
+  // Read every lane's active taps into the replica model of every frame
+  task automatic read_taps();
+    logic [31:0] data;
+    for (int k = 0; k < LANES; k++) begin
+      for (int p = 0; p < P; p++) begin
+        ahb_read(lane_reg(k, int'(LANE_TAP_BASE) + 2 * p), data);
+        for (int f = 0; f < 4; f++) begin
+          config_tap_i[f][k][p] = longint'($signed(data));
+        end
+        ahb_read(lane_reg(k, int'(LANE_TAP_BASE) + 2 * p + 1), data);
+        for (int f = 0; f < 4; f++) begin
+          config_tap_q[f][k][p] = longint'($signed(data));
+        end
+      end
+    end
+  endtask
+
+  // Read one word of bank 0 into the waveform of source 0
+  task automatic read_bank_word(input int w);
+    logic [31:0] data;
+    logic [191:0] word;
+    for (int part = 0; part < 6; part++) begin
+      ahb_read(BANK_BASE + 16'(32 * w + 4 * part), data);
+      word[32 * part +: 32] = data;
+    end
+    for (int j = 0; j < 8; j++) begin
+      wave[8 * w + j] = word[24 * j +: 24];
+    end
+  endtask
+
+  // Move every clk_rif by cycles core cycles at its next rising edge, and return that edge
+  task automatic move_clocks(input int cycles, output int moved);
+    @(posedge clk_rif[0]);
+    rif_rise = rif_rise + cycles;
+    rif_offset = rif_offset + cycles;
+    moved = rif_edge + 1;
+  endtask
+
+  // Wait for an hclk edge in the given cycle of the slot, so that the next transfer's address phase
+  // follows it
+  task automatic wait_slot_cycle(input int cycle);
+    int guard;
+    guard = 0;
+    do begin
+      ahb_edge();
+      guard++;
+    end while ((((core_edge - rif_offset) % 8) + 8) % 8 != cycle && guard < 64);
+  endtask
+
+  // Read a case file of make_defect_cases.py for this P
+  logic [31:0] case_mem [8192];
+
+  task automatic load_case(input string name);
+    for (int i = 0; i < 8192; i++) begin
+      case_mem[i] = '0;
+    end
+    $readmemh($sformatf("tests/cases/defect_%s_p%0d.hex", name, P), case_mem);
+    if (case_mem[0] != 32'(P)) begin
+      $display("BENCH FAIL tests/cases/defect_%s_p%0d.hex is missing or was made for other paths", name, P);
+      $finish;
+    end
+    for (int j = 0; j < 2048; j++) begin
+      wave[2048 + j] = case_mem[256 + j][23:0];
+    end
+    for (int i = 0; i < int'(case_mem[4]); i++) begin
+      model_expect[int'(case_mem[4096 + 2 * i])] = case_mem[4097 + 2 * i];
+    end
+    note($sformatf("case %s: %0d paths, %0d residuals from the model", name, P, case_mem[4]));
+  endtask
+
+  // Residuals after a stop and a restart. The taps are left from a first count, then held still
+  // with UL_PATTERN at zero, so that every residual of a later count is known exactly.
+  task automatic run_restart();
+    logic [31:0] data;
+    int first;
+    int last;
+    int stop_first [16];
+    int stop_segment [16];
+    int stop_base [16];
+    int stop_cycle [16];
+    clear_config();
+    count_frame = 150 * PERIOD;
+    for (int i = 0; i < 2048; i++) begin
+      wave[i] = '0;
+    end
+    bring_up();
+    own_samples = 1'b1;
+    ahb_write(REG_R_NOISE, 32'h40);
+    ahb_write(REG_Q_NOISE, 32'h4_0000);
+
+    // count for 400 samples, so that the taps move away from zero
+    count_from_strobe(20, 1'b0, "restart: first count");
+    wait_sample(400);
+    stop_counting(1'b0, "restart: first stop", first, last);
+    note($sformatf("restart: counted 400 samples, run cleared between samples %0d and %0d", first, last));
+
+    // the taps and the words of bank 0 that the next counts read
+    read_taps();
+    for (int w = 0; w < 8; w++) begin
+      read_bank_word(w);
+    end
+    read_bank_word(255);
+    ahb_write(REG_UL_PATTERN, 32'h0);
+    note($sformatf("restart: lane 0 path 0 tap I %0d Q %0d, path 1 tap I %0d Q %0d, read while stopped",
+                   config_tap_i[0][0][0], config_tap_q[0][0][0], config_tap_i[0][0][1], config_tap_q[0][0][1]));
+    wait (rif_edge >= last + 40);
+
+    // set run without a strobe: nothing is counted and nothing subtracted
+    write_ctrl(32'h1, first, last);
+    expect_range(first, OPEN_END, EXPECT_INPUT, 0, "restart: run set again, no strobe yet");
+    wait (rif_edge >= last + 200);
+    read_expect(REG_STATUS, 32'h0, "restart: STATUS while waiting for the strobe");
+    origin = rif_edge + 16;
+    strobe_at(0, 0);
+    expect_range(origin + 1, OPEN_END, EXPECT_REPLICA, origin, "restart: count after the restart");
+    note($sformatf("restart: run set again, 200 samples without a strobe, then frame 0 at sample %0d", origin));
+    wait_sample(100);
+    read_expect(REG_STATUS, 32'h0000_0100, "restart: STATUS while counting");
+
+    // stops with their address phase in every cycle of the slot, each followed by a new count
+    for (int i = 0; i < 16; i++) begin
+      wait_sample(24 + i % 5);
+      wait_slot_cycle(i % 8);
+      stop_cycle[i] = i % 8;
+      stop_base[i] = origin;
+      stop_segment[i] = segment_count + 1;
+      stop_counting(1'b1, $sformatf("restart: stop %0d", i), first, last);
+      stop_first[i] = first;
+      wait (rif_edge >= last + 12);
+      count_from_strobe(16, 1'b1, $sformatf("restart: count after stop %0d", i));
+    end
+    wait_sample(40);
+    for (int i = 0; i < 16; i++) begin
+      note($sformatf("restart: stop %0d, address phase after slot cycle %0d at sample %0d of its count, first sample without a replica %0d",
+                     i, stop_cycle[i], stop_first[i] - stop_base[i],
+                     segment_first_input[stop_segment[i]] < 0 ? -1 : segment_first_input[stop_segment[i]] - stop_base[i]));
+    end
+  endtask
+
+  // Read ARM and STATUS around frame start at sample frame of the count: the change is pending
+  // until two samples before it and taken from two samples after it
+  task automatic watch_change(input int frame, input logic [4:0] armed, input string tag);
+    logic [31:0] arm;
+    logic [31:0] status;
+    int first;
+    int last;
+    int reads_before;
+    int reads_after;
+    reads_before = 0;
+    reads_after = 0;
+    wait_sample(frame - 96);
+    while (rif_edge - origin < frame + 24) begin
+      first = rif_edge - origin;
+      ahb_read(REG_ARM, arm);
+      ahb_read(REG_STATUS, status);
+      last = rif_edge - origin;
+      if (last < frame - 2) begin
+        reads_before++;
+        if (arm[4:0] != armed || status[3] || !status[9]) begin
+          fail($sformatf("%s: ARM %08h and STATUS %08h read %0d to %0d samples before the frame start, expected ARM %02h pending and no change taken",
+                         tag, arm, status, frame - last, frame - first, armed));
+        end
+      end else if (first > frame + 2) begin
+        reads_after++;
+        if (arm[4:0] != 5'h0 || !status[3] || status[9]) begin
+          fail($sformatf("%s: ARM %08h and STATUS %08h read %0d samples after the frame start, expected the change taken",
+                         tag, arm, status, first - frame));
+        end
+      end
+    end
+    note($sformatf("%s: ARM and STATUS read %0d times in the 12 blocks before the frame start and %0d times after it",
+                   tag, reads_before, reads_after));
+    if (reads_before < 10 || reads_after < 3) begin
+      fail($sformatf("%s: too few reads around the frame start", tag));
+    end
+  endtask
+
+  // A change is taken at its frame start and not before; a change whose frame start counting never
+  // reaches is taken at a later one
+  task automatic run_change();
+    logic [31:0] status;
+    int first;
+    int last;
+    bring_up();
+    ahb_write(REG_FRAME_PERIODS, 32'h1);
+    for (int p = 0; p < P; p++) begin
+      ahb_write(REG_DELAY + 16'(4 * p), 32'(300 * (p + 1)));
+    end
+    count_from_strobe(20, 1'b0, "change: count");
+    strobe_at(PERIOD, 0);
+
+    // new delays armed in frame 0, taken at frame 1
+    wait_sample(1000);
+    ahb_write(REG_ARM, 32'h1);
+    read_expect(REG_STATUS, 32'h0000_0300, "change: STATUS with the delays armed");
+    watch_change(PERIOD, 5'h01, "change: delays at frame 1");
+    ahb_write(REG_STATUS, 32'h8);
+
+    // a bank swap armed in frame 1, with run cleared 36 samples before frame 2
+    wait_sample(PERIOD + 1000);
+    ahb_write(REG_ARM, 32'h2);
+    wait_sample(2 * PERIOD - 96);
+    while (rif_edge - origin < 2 * PERIOD - 40) begin
+      read_expect(REG_ARM, 32'h2, "change: ARM in the blocks before the stop");
+    end
+    wait_sample(2 * PERIOD - 36);
+    stop_counting(1'b0, "change: stop", first, last);
+    note($sformatf("change: run cleared %0d to %0d samples before frame 2", 2 * PERIOD - (first - origin),
+                   2 * PERIOD - (last - origin)));
+    read_expect(REG_ARM, 32'h2, "change: ARM after the stop");
+    read_expect(REG_STATUS, 32'h0000_0200, "change: STATUS after the stop (pending, not counting, bank 0)");
+
+    // a new count 24 samples later; its frame 0 takes nothing and its frame 1 takes the swap
+    wait (rif_edge >= last + 8);
+    count_from_strobe(24, 1'b0, "change: second count");
+    strobe_at(PERIOD, 0);
+    wait_sample(200);
+    read_expect(REG_ARM, 32'h2, "change: ARM in frame 0 of the second count");
+    read_expect(REG_STATUS, 32'h0000_0300, "change: STATUS in frame 0 of the second count");
+    watch_change(PERIOD, 5'h02, "change: swap at frame 1 of the second count");
+    read_expect(REG_STATUS, 32'h0000_0508, "change: STATUS in frame 1 of the second count (bank 1 active)");
+    read_expect(REG_ARM, 32'h0, "change: ARM in frame 1 of the second count");
+    ahb_write(BANK_BASE + 16'd32 * 16'd3, 32'h0012_3456);
+    expect_error(1'b1, BANK_BASE + 16'h2000 + 16'd32 * 16'd3, 3'd2, "change: write to bank 1, active after the swap");
+    note("change: bank 0 written and bank 1 refused after the swap");
+  endtask
+
+  // Restored taps with new delays and the other bank at frame 1, new delays alone at frame 2, and
+  // every clk_rif moved together in frame 1. The gains stay zero (UL_PATTERN and the restored
+  // covariance are zero), so every residual is known exactly.
+  task automatic run_jump();
+    int moved;
+    int moves [5] = '{3, -3, 5, 6, 7};
+    load_case("jump");
+    clear_config();
+    count_frame = PERIOD;
+    for (int f = 1; f < 4; f++) begin
+      config_source[f] = 1;
+      for (int p = 0; p < P; p++) begin
+        config_delay[f][p] = int'(f == 1 ? case_mem[8 + p] : case_mem[16 + p]);
+        for (int k = 0; k < LANES; k++) begin
+          config_tap_i[f][k][p] = longint'($signed(case_mem[128 + 10 * k + 2 * p]));
+          config_tap_q[f][k][p] = longint'($signed(case_mem[129 + 10 * k + 2 * p]));
+        end
+      end
+    end
+    bring_up();
+    own_samples = 1'b1;
+    ahb_write(REG_FRAME_PERIODS, 32'h1);
+    ahb_write(REG_UL_PATTERN, 32'h0);
+    ahb_write(REG_Q_NOISE, 32'h0);
+    count_from_strobe(20, 1'b1, "jump");
+    strobe_at(PERIOD, 0);
+
+    // bank 1, the record of set 5 and the delays, armed for frame 1
+    write_bank(1, 1);
+    for (int i = 0; i < 64; i++) begin
+      ahb_write(STATE_BASE + 16'(5 * 'h100 + 4 * i), case_mem[32 + i]);
+    end
+    for (int p = 0; p < P; p++) begin
+      ahb_write(REG_DELAY + 16'(4 * p), case_mem[8 + p]);
+    end
+    ahb_write(REG_ARM, 32'h0000_500B);
+    if (rif_edge - origin > PERIOD - 128) begin
+      fail("jump: the bench armed the change for frame 1 too late");
+    end
+    note($sformatf("jump: restore of set 5, bank swap and delays %0d %0d %0d armed at sample %0d", case_mem[8],
+                   case_mem[9], case_mem[10], rif_edge - origin));
+
+    // moves of clk_rif in frame 1; only the samples at each move go unchecked
+    for (int i = 0; i < 5; i++) begin
+      wait_sample(PERIOD + 1000 + 1500 * i);
+      move_clocks(moves[i], moved);
+      expect_range(moved - 1, moved + 2, EXPECT_SKIP, 0, "jump: clk_rif move");
+      note($sformatf("jump: every clk_rif moved by %0d core cycles at sample %0d of frame 1", moves[i],
+                     moved - origin - PERIOD));
+    end
+
+    // new delays alone for frame 2, whose strobe follows the moved edges
+    for (int p = 0; p < P; p++) begin
+      ahb_write(REG_DELAY + 16'(4 * p), case_mem[16 + p]);
+    end
+    ahb_write(REG_ARM, 32'h1);
+    strobe_at(2 * PERIOD, 0);
+    wait_sample(2 * PERIOD + 40);
+    read_expect(REG_STATUS, 32'h0000_0508, "jump: STATUS at frame 2 (no early or missing strobe after the moves)");
+    read_expect(REG_FRAME_COUNT, 32'h2, "jump: FRAME_COUNT at frame 2");
+    wait_sample(2 * PERIOD + 600);
+    note($sformatf("jump: %0d residuals checked, %0d of them also against the model", expect_checks, model_checks));
+  endtask
+
+  // Tracking of the interference of the case at the reset values of R_NOISE, Q_NOISE and P_INIT, and
+  // at extreme settings, one setting a frame from a clear at its start
+  task automatic run_converge();
+    localparam int SETTINGS = 5;
+    localparam int W = 10;
+    logic [23:0] r_noise [SETTINGS] = '{24'h10, 24'h10, 24'h0, 24'hFF_FFFF, 24'h1};
+    logic [23:0] q_noise [SETTINGS] = '{24'h1, 24'h1, 24'h0, 24'hFF_FFFF, 24'hFF_FFFF};
+    logic [22:0] p_init [SETTINGS] = '{23'h4_0000, 23'h40_0000, 23'h7F_FFFF, 23'h0, 23'h1};
+    int last_count [LANES];
+    int last_read [LANES];
+    int lane;
+    int setting;
+    int first;
+    int last;
+    int frame;
+    int windows;
+    real worst [SETTINGS];
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] input_mean;
+    logic [31:0] resid_mean;
+    real ratio;
+    load_case("converge");
+    for (int i = 0; i < PLAN_WORDS; i++) begin
+      plan[i] = '0;
+    end
+    plan[PLAN_PATHS] = 32'(P);
+    plan[PLAN_NOISE] = case_mem[2];
+    plan[PLAN_SEED] = case_mem[3];
+    for (int q = 0; q < P; q++) begin
+      plan[PLAN_SOURCE + q] = 32'h1;
+      plan[PLAN_DELAY + q] = case_mem[8 + q];
+      for (int k = 0; k < LANES; k++) begin
+        plan[PLAN_TAPS + 16 * k + 2 * q] = case_mem[128 + 10 * k + 2 * q];
+        plan[PLAN_TAPS + 16 * k + 2 * q + 1] = case_mem[129 + 10 * k + 2 * q];
+      end
+    end
+    build_stimulus();
+    bring_up();
+    ahb_write(REG_FRAME_PERIODS, 32'h1);
+    for (int p = 0; p < P; p++) begin
+      ahb_write(REG_DELAY + 16'(4 * p), case_mem[8 + p]);
+    end
+    use_plan = 1'b1;
+    count_from_strobe(20, 1'b0, "converge");
+    for (int f = 1; f <= SETTINGS; f++) begin
+      strobe_at(f * PERIOD, 0);
+    end
+    write_bank(1, 1);
+    ahb_write(REG_ARM, 32'h13);
+    note($sformatf("converge: delays, swap and clear armed for frame 1 at sample %0d", rif_edge - origin));
+    for (int s = 0; s < SETTINGS; s++) begin
+      worst[s] = 1000.0;
+    end
+
+    // read every lane's monitor in turn; frame f runs setting f - 1
+    for (int k = 0; k < LANES; k++) begin
+      last_count[k] = -1;
+      last_read[k] = 0;
+    end
+    lane = 0;
+    setting = 0;
+    windows = 0;
+    while (rif_edge - origin < (SETTINGS + 1) * PERIOD - 16) begin
+      frame = (rif_edge - origin) / PERIOD;
+      if (frame >= 1 && setting == frame - 1 && rif_edge - origin >= frame * PERIOD + 8) begin
+        ahb_write(REG_R_NOISE, 32'(r_noise[setting]));
+        ahb_write(REG_Q_NOISE, 32'(q_noise[setting]));
+        if (setting + 1 < SETTINGS) begin
+          ahb_write(REG_P_INIT, 32'(p_init[setting + 1]));
+          ahb_write(REG_ARM, 32'h10);
+        end
+        note($sformatf("converge: frame %0d runs R_NOISE %06h Q_NOISE %06h from a clear with P_INIT %06h", frame,
+                       r_noise[setting], q_noise[setting], p_init[setting]));
+        setting++;
+      end
+      first = rif_edge - origin;
+      ahb_read(lane_reg(lane, 1), count_before);
+      ahb_read(lane_reg(lane, 2), input_mean);
+      ahb_read(lane_reg(lane, 3), resid_mean);
+      ahb_read(lane_reg(lane, 1), count_after);
+      last = rif_edge - origin;
+      if (count_before == count_after && int'(count_before) != last_count[lane]) begin
+
+        // the window ended after the last read that saw the previous count
+        frame = (last_read[lane] - (1 << W)) / PERIOD;
+        if (int'(count_before) == last_count[lane] + 1 && frame >= 1 && frame <= SETTINGS &&
+            last_read[lane] - (1 << W) - 8 >= frame * PERIOD + (1 << W) && last + 8 <= (frame + 1) * PERIOD) begin
+          windows++;
+          ratio = 10.0 * $log10((real'(input_mean) + 1.0) / (real'(resid_mean) + 1.0));
+          if (ratio < worst[frame - 1]) begin
+            worst[frame - 1] = ratio;
+          end
+          if (resid_mean > input_mean) begin
+            fail($sformatf("converge: lane %0d in frame %0d (R_NOISE %06h Q_NOISE %06h P_INIT %06h): MON_RESID %0d above MON_INPUT %0d",
+                           lane, frame, r_noise[frame - 1], q_noise[frame - 1], p_init[frame - 1], resid_mean,
+                           input_mean));
+          end
+          if (frame == 1 && real'(resid_mean) * 1000.0 > real'(input_mean)) begin
+            fail($sformatf("converge: lane %0d at the reset values cancels %0.1f dB (MON_INPUT %0d, MON_RESID %0d), less than 30 dB",
+                           lane, ratio, input_mean, resid_mean));
+          end
+        end
+        last_count[lane] = int'(count_before);
+      end
+      if (count_before == count_after) begin
+        last_read[lane] = first;
+      end
+      lane = (lane + 1) % LANES;
+    end
+    for (int s = 0; s < SETTINGS; s++) begin
+      note($sformatf("converge: frame %0d (R_NOISE %06h Q_NOISE %06h P_INIT %06h): least cancellation %0.1f dB",
+                     s + 1, r_noise[s], q_noise[s], p_init[s], worst[s]));
+    end
+    if (windows < 4 * SETTINGS * LANES) begin
+      fail($sformatf("converge: only %0d monitor windows judged", windows));
+    end
+    note($sformatf("converge: %0d monitor windows judged", windows));
+  endtask
+
+  // Power-up from the simulator's start state with the resets released in turn, then a core reset
+  // alone while the taps are not zero. Every valid residual after a core reset is its input.
+  task automatic run_powerup();
+    int attempts;
+    int released;
+    int first;
+    int last;
+    own_samples = 1'b1;
+    wait (core_edge >= 48);
+    #(0.37);
+    rst_rif_n = '1;
+    expect_range(rif_edge + 1, OPEN_END, EXPECT_INPUT_OR_IDLE, 0, "powerup: core reset");
+    repeat (32) begin
+      @(posedge hclk);
+    end
+    #(DRIVE_NS);
+    hresetn = 1'b1;
+    wait (core_edge >= 480);
+    #(0.37);
+    rst_core_n = 1'b1;
+    released = rif_edge;
+    expect_range(released + 24, OPEN_END, EXPECT_INPUT, 0, "powerup: after the power-up core reset");
+    note($sformatf("powerup: rst_rif_n released at core edge 48, hresetn after 32 hclk cycles, rst_core_n at core edge 480 (sample %0d)",
+                   released));
+    wait_ahb_ready(attempts);
+    wait (rif_edge >= released + 120);
+
+    // count with moving taps, then a core reset alone, asserted in each core cycle of the slot
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      ahb_write(REG_R_NOISE, 32'h40);
+      ahb_write(REG_Q_NOISE, 32'h4_0000);
+      count_from_strobe(20, 1'b0, "powerup: count");
+      wait_sample(120);
+      @(posedge clk_rif[0]);
+      #(period_ns * (cycle + 0.3));
+      first = rif_edge;
+      rst_core_n = 1'b0;
+      #(period_ns * 32.0);
+      rst_core_n = 1'b1;
+      last = rif_edge;
+      expect_range(first + 2, OPEN_END, EXPECT_INPUT_OR_IDLE, 0,
+                   $sformatf("powerup: core reset in mid-traffic, %0d core cycles after a clk_rif edge", cycle));
+      expect_range(last + 24, OPEN_END, EXPECT_INPUT, 0, "powerup: after the core reset in mid-traffic");
+      wait_ahb_ready(attempts);
+      wait (rif_edge >= last + 40);
+    end
+    note("powerup: rst_core_n alone in each core cycle of the slot while counting");
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   initial begin
     #1;
@@ -1802,11 +2488,24 @@ module ric_top_tb;
       run_resets();
     end else if (test_name == "scan") begin
       run_scan();
+    end else if (test_name == "restart") begin
+      run_restart();
+    end else if (test_name == "change") begin
+      run_change();
+    end else if (test_name == "jump") begin
+      run_jump();
+    end else if (test_name == "converge") begin
+      run_converge();
+    end else if (test_name == "powerup") begin
+      run_powerup();
     end else begin
       fail({"unknown run ", test_name});
     end
     note($sformatf("run %s: %0d residuals in %0d model blocks and %0d register values checked", test_name,
                    checked_samples, checked_blocks, checked_reads));
+    if (segment_count > 0) begin
+      note($sformatf("run %s: %0d residuals checked by sample range", test_name, expect_checks));
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -21,21 +21,33 @@ LANE_SOURCES := rtl/ric_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*
 TOP_SOURCES := $(LANE_SOURCES) $(wildcard rtl/top/*.sv)
 
 LANE_RUNS := datapath control
-TOP_RUNS := workload frame resets scan
+TOP_RUNS := workload frame resets scan restart change jump converge
+FIVE_RUNS := restart jump converge
+POWERUP_SEEDS := 21 22 23
 
-# The resets run starts from random register and memory contents, and so do the lane's random runs
+# The resets run starts from random register and memory contents, and so do the lane's random runs.
+# The restart and jump runs need bank 0 at random contents, and the power-up runs a random start.
 TOP_ARGS_resets := +verilator+rand+reset+2 +verilator+seed+5
+TOP_ARGS_restart := +verilator+rand+reset+2 +verilator+seed+11
+TOP_ARGS_jump := +verilator+rand+reset+2 +verilator+seed+12
 LANE_RANDOM_ARGS_datapath := +verilator+rand+reset+2 +verilator+seed+7
 LANE_RANDOM_ARGS_control := +verilator+rand+reset+2 +verilator+seed+8
+POWERUP_ARGS = +verilator+rand+reset+2 +verilator+seed+$(1)
 
-.PHONY: bench bench-lane bench-top bench-vectors
+.PHONY: bench bench-lane bench-top bench-five bench-vectors bench-cases
 .PHONY: $(addprefix bench-lane-,$(LANE_RUNS)) $(addprefix bench-lane-random-,$(LANE_RUNS)) $(addprefix bench-top-,$(TOP_RUNS))
+.PHONY: $(addprefix bench-lane-powerup-,$(POWERUP_SEEDS)) $(addprefix bench-top-powerup-,$(POWERUP_SEEDS))
+.PHONY: $(addprefix bench-five-,$(FIVE_RUNS))
 
-bench: bench-lane bench-top
+bench: bench-lane bench-top bench-five
 
 # Regenerate the vector files from the reference model
 bench-vectors:
 	$(PYTHON) tests/cases/make_vectors.py
+
+# Regenerate the restore, realignment and tracking cases from the reference model
+bench-cases:
+	$(PYTHON) tests/cases/make_defect_cases.py
 
 $(BENCH_DIR)/lane/Vric_lane_tb: $(LANE_SOURCES) tb/ric_lane_tb.sv
 	@echo "building the lane bench"
@@ -48,6 +60,18 @@ $(BENCH_DIR)/top/Vric_top_tb: $(TOP_SOURCES) tb/ric_top_tb.sv
 	@mkdir -p $(BENCH_DIR)/top
 	$(VERILATOR_BENCH) --top-module ric_top_tb -Mdir $(BENCH_DIR)/top $^ $(KIT_LIBRARIES) > $(BENCH_DIR)/top/build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/top/build.log; exit 1)
+
+# NUM_PATHS is a constant of the package, so the five-path build compiles a copy of the package with
+# the constant changed and the RTL as it stands
+$(BENCH_DIR)/five/ric_pkg.sv: rtl/ric_pkg.sv
+	@mkdir -p $(BENCH_DIR)/five
+	sed -E 's/(localparam int NUM_PATHS = )[0-9]+;/\15;/' $< > $@
+	grep -q 'localparam int NUM_PATHS = 5;' $@
+
+$(BENCH_DIR)/five/Vric_top_tb: $(BENCH_DIR)/five/ric_pkg.sv $(filter-out rtl/ric_pkg.sv,$(TOP_SOURCES)) tb/ric_top_tb.sv
+	@echo "building the top bench at five paths"
+	$(VERILATOR_BENCH) --top-module ric_top_tb -Mdir $(BENCH_DIR)/five $^ $(KIT_LIBRARIES) > $(BENCH_DIR)/five/build.log 2>&1 \
+		|| (tail -40 $(BENCH_DIR)/five/build.log; exit 1)
 
 # Run one bench run and keep its log (named with the optional suffix); the run passes when its last
 # line is BENCH PASS
@@ -64,9 +88,12 @@ define bench_run
 	test $$status -eq 0 && test "$$last" = "BENCH PASS"
 endef
 
-bench-lane: $(addprefix bench-lane-,$(LANE_RUNS)) $(addprefix bench-lane-random-,$(LANE_RUNS))
+bench-lane: $(addprefix bench-lane-,$(LANE_RUNS)) $(addprefix bench-lane-random-,$(LANE_RUNS)) \
+	$(addprefix bench-lane-powerup-,$(POWERUP_SEEDS))
 
-bench-top: $(addprefix bench-top-,$(TOP_RUNS))
+bench-top: $(addprefix bench-top-,$(TOP_RUNS)) $(addprefix bench-top-powerup-,$(POWERUP_SEEDS))
+
+bench-five: $(addprefix bench-five-,$(FIVE_RUNS))
 
 $(addprefix bench-lane-,$(LANE_RUNS)): bench-lane-%: $(BENCH_DIR)/lane/Vric_lane_tb
 	$(call bench_run,lane,$*,ric_lane_tb,)
@@ -76,3 +103,12 @@ $(addprefix bench-lane-random-,$(LANE_RUNS)): bench-lane-random-%: $(BENCH_DIR)/
 
 $(addprefix bench-top-,$(TOP_RUNS)): bench-top-%: $(BENCH_DIR)/top/Vric_top_tb
 	$(call bench_run,top,$*,ric_top_tb,$(TOP_ARGS_$*))
+
+$(addprefix bench-lane-powerup-,$(POWERUP_SEEDS)): bench-lane-powerup-%: $(BENCH_DIR)/lane/Vric_lane_tb
+	$(call bench_run,lane,powerup,ric_lane_tb,$(call POWERUP_ARGS,$*),_$*)
+
+$(addprefix bench-top-powerup-,$(POWERUP_SEEDS)): bench-top-powerup-%: $(BENCH_DIR)/top/Vric_top_tb
+	$(call bench_run,top,powerup,ric_top_tb,$(call POWERUP_ARGS,$*),_$*)
+
+$(addprefix bench-five-,$(FIVE_RUNS)): bench-five-%: $(BENCH_DIR)/five/Vric_top_tb
+	$(call bench_run,five,$*,ric_top_tb,$(TOP_ARGS_$*))
