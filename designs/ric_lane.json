@@ -56,7 +56,10 @@
       "+test=datapath",
       "+test=control",
       "+test=datapath +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=control +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=control +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+22",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+23"
     ]
   },
   "spec": "doc/specification.rst",

@@ -127,7 +127,14 @@
       "+test=workload",
       "+test=frame",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=scan"
+      "+test=scan",
+      "+test=restart +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=change",
+      "+test=jump +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=converge",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+22",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+23"
     ]
   },
   "spec": "doc/specification.rst",

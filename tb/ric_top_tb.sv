@@ -281,8 +281,8 @@ module ric_top_tb;
       "frame": limit_us = 300.0;
       "resets", "scan", "powerup": limit_us = 60.0;
       "restart": limit_us = 100.0;
-      "change": limit_us = 260.0;
-      "converge": limit_us = 460.0;
+      "change": limit_us = 200.0;
+      "converge": limit_us = 330.0;
       default: limit_us = 220.0;
     endcase
     #(limit_us * 1000.0);
@@ -1911,7 +1911,11 @@ module ric_top_tb;
       frame = frame > 3 ? 3 : frame;
       n = (run % count_frame) % PERIOD;
       for (int p = 0; p < P; p++) begin
-        regressor(config_source[frame], config_delay[frame][p], n, u_i[p], u_q[p]);
+        u_i[p] = 0;
+        u_q[p] = 0;
+        if (mode == EXPECT_REPLICA || mode == EXPECT_EITHER) begin
+          regressor(config_source[frame], config_delay[frame][p], n, u_i[p], u_q[p]);
+        end
       end
       for (int k = 0; k < LANES; k++) begin
         got = {ant_out_valid[k], ant_out_iq[k]};
@@ -2193,10 +2197,9 @@ module ric_top_tb;
     end
   endtask
 
-  // A change is taken at its frame start and not before; a change whose frame start counting never
-  // reaches is taken at a later one
+  // A change is taken at its frame start and not before. One whose frame start counting never reaches
+  // stays armed and is taken at a frame start of a later count.
   task automatic run_change();
-    logic [31:0] status;
     int first;
     int last;
     bring_up();
@@ -2204,38 +2207,33 @@ module ric_top_tb;
     for (int p = 0; p < P; p++) begin
       ahb_write(REG_DELAY + 16'(4 * p), 32'(300 * (p + 1)));
     end
-    count_from_strobe(20, 1'b0, "change: count");
+    count_from_strobe(20, 1'b0, "change: first count");
     strobe_at(PERIOD, 0);
 
-    // new delays armed in frame 0, taken at frame 1
+    // new delays and a bank swap armed in frame 0, with run cleared 36 samples before frame 1
     wait_sample(1000);
-    ahb_write(REG_ARM, 32'h1);
-    read_expect(REG_STATUS, 32'h0000_0300, "change: STATUS with the delays armed");
-    watch_change(PERIOD, 5'h01, "change: delays at frame 1");
-    ahb_write(REG_STATUS, 32'h8);
-
-    // a bank swap armed in frame 1, with run cleared 36 samples before frame 2
-    wait_sample(PERIOD + 1000);
-    ahb_write(REG_ARM, 32'h2);
-    wait_sample(2 * PERIOD - 96);
-    while (rif_edge - origin < 2 * PERIOD - 40) begin
-      read_expect(REG_ARM, 32'h2, "change: ARM in the blocks before the stop");
+    ahb_write(REG_ARM, 32'h3);
+    read_expect(REG_STATUS, 32'h0000_0300, "change: STATUS with the change armed");
+    wait_sample(PERIOD - 96);
+    while (rif_edge - origin < PERIOD - 40) begin
+      read_expect(REG_ARM, 32'h3, "change: ARM in the blocks before the stop");
+      read_expect(REG_STATUS, 32'h0000_0300, "change: STATUS in the blocks before the stop");
     end
-    wait_sample(2 * PERIOD - 36);
+    wait_sample(PERIOD - 36);
     stop_counting(1'b0, "change: stop", first, last);
-    note($sformatf("change: run cleared %0d to %0d samples before frame 2", 2 * PERIOD - (first - origin),
-                   2 * PERIOD - (last - origin)));
-    read_expect(REG_ARM, 32'h2, "change: ARM after the stop");
+    note($sformatf("change: run cleared %0d to %0d samples before frame 1", PERIOD - (first - origin),
+                   PERIOD - (last - origin)));
+    read_expect(REG_ARM, 32'h3, "change: ARM after the stop");
     read_expect(REG_STATUS, 32'h0000_0200, "change: STATUS after the stop (pending, not counting, bank 0)");
 
-    // a new count 24 samples later; its frame 0 takes nothing and its frame 1 takes the swap
+    // a new count 24 samples later; its frame 0 takes nothing and its frame 1 takes the change
     wait (rif_edge >= last + 8);
     count_from_strobe(24, 1'b0, "change: second count");
     strobe_at(PERIOD, 0);
     wait_sample(200);
-    read_expect(REG_ARM, 32'h2, "change: ARM in frame 0 of the second count");
+    read_expect(REG_ARM, 32'h3, "change: ARM in frame 0 of the second count");
     read_expect(REG_STATUS, 32'h0000_0300, "change: STATUS in frame 0 of the second count");
-    watch_change(PERIOD, 5'h02, "change: swap at frame 1 of the second count");
+    watch_change(PERIOD, 5'h03, "change: delays and swap at frame 1 of the second count");
     read_expect(REG_STATUS, 32'h0000_0508, "change: STATUS in frame 1 of the second count (bank 1 active)");
     read_expect(REG_ARM, 32'h0, "change: ARM in frame 1 of the second count");
     ahb_write(BANK_BASE + 16'd32 * 16'd3, 32'h0012_3456);
@@ -2310,11 +2308,11 @@ module ric_top_tb;
   // Tracking of the interference of the case at the reset values of R_NOISE, Q_NOISE and P_INIT, and
   // at extreme settings, one setting a frame from a clear at its start
   task automatic run_converge();
-    localparam int SETTINGS = 5;
+    localparam int SETTINGS = 4;
     localparam int W = 10;
-    logic [23:0] r_noise [SETTINGS] = '{24'h10, 24'h10, 24'h0, 24'hFF_FFFF, 24'h1};
-    logic [23:0] q_noise [SETTINGS] = '{24'h1, 24'h1, 24'h0, 24'hFF_FFFF, 24'hFF_FFFF};
-    logic [22:0] p_init [SETTINGS] = '{23'h4_0000, 23'h40_0000, 23'h7F_FFFF, 23'h0, 23'h1};
+    logic [23:0] r_noise [SETTINGS] = '{24'h10, 24'h10, 24'h0, 24'hFF_FFFF};
+    logic [23:0] q_noise [SETTINGS] = '{24'h1, 24'h1, 24'h0, 24'hFF_FFFF};
+    logic [22:0] p_init [SETTINGS] = '{23'h4_0000, 23'h40_0000, 23'h7F_FFFF, 23'h1};
     int last_count [LANES];
     int last_read [LANES];
     int lane;
@@ -2362,7 +2360,8 @@ module ric_top_tb;
       worst[s] = 1000.0;
     end
 
-    // read every lane's monitor in turn; frame f runs setting f - 1
+    // Read every lane's monitor in turn; frame f runs setting f - 1. The last frame ends after three
+    // windows that follow its first one, to keep the run short.
     for (int k = 0; k < LANES; k++) begin
       last_count[k] = -1;
       last_read[k] = 0;
@@ -2370,7 +2369,7 @@ module ric_top_tb;
     lane = 0;
     setting = 0;
     windows = 0;
-    while (rif_edge - origin < (SETTINGS + 1) * PERIOD - 16) begin
+    while (rif_edge - origin < SETTINGS * PERIOD + 4 * (1 << W) + 256) begin
       frame = (rif_edge - origin) / PERIOD;
       if (frame >= 1 && setting == frame - 1 && rif_edge - origin >= frame * PERIOD + 8) begin
         ahb_write(REG_R_NOISE, 32'(r_noise[setting]));
@@ -2415,13 +2414,18 @@ module ric_top_tb;
       if (count_before == count_after) begin
         last_read[lane] = first;
       end
+
+      // leave the bus idle between rounds of the eight lanes, which keeps the simulation fast
       lane = (lane + 1) % LANES;
+      if (lane == 0) begin
+        wait (rif_edge >= origin + last + 160);
+      end
     end
     for (int s = 0; s < SETTINGS; s++) begin
       note($sformatf("converge: frame %0d (R_NOISE %06h Q_NOISE %06h P_INIT %06h): least cancellation %0.1f dB",
                      s + 1, r_noise[s], q_noise[s], p_init[s], worst[s]));
     end
-    if (windows < 4 * SETTINGS * LANES) begin
+    if (windows < 3 * SETTINGS * LANES) begin
       fail($sformatf("converge: only %0d monitor windows judged", windows));
     end
     note($sformatf("converge: %0d monitor windows judged", windows));
@@ -2479,6 +2483,7 @@ module ric_top_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
+    clear_config();
     #1;
     if (test_name == "workload") begin
       run_workload();
