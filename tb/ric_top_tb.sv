@@ -2208,7 +2208,6 @@ module ric_top_tb;
       ahb_write(REG_DELAY + 16'(4 * p), 32'(300 * (p + 1)));
     end
     count_from_strobe(20, 1'b0, "change: first count");
-    strobe_at(PERIOD, 0);
 
     // new delays and a bank swap armed in frame 0, with run cleared 36 samples before frame 1
     wait_sample(1000);
@@ -2238,7 +2237,7 @@ module ric_top_tb;
     read_expect(REG_ARM, 32'h0, "change: ARM in frame 1 of the second count");
     ahb_write(BANK_BASE + 16'd32 * 16'd3, 32'h0012_3456);
     expect_error(1'b1, BANK_BASE + 16'h2000 + 16'd32 * 16'd3, 3'd2, "change: write to bank 1, active after the swap");
-    note("change: bank 0 written and bank 1 refused after the swap");
+    note("change: one word of each bank written after the swap");
   endtask
 
   // Restored taps with new delays and the other bank at frame 1, new delays alone at frame 2, and
