@@ -2093,7 +2093,6 @@ module ric_top_tb;
   // Residuals after a stop and a restart. The taps are left from a first count, then held still
   // with UL_PATTERN at zero, so that every residual of a later count is known exactly.
   task automatic run_restart();
-    logic [31:0] data;
     int first;
     int last;
     int stop_first [16];
