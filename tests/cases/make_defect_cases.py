@@ -57,7 +57,7 @@ def hash32(value):
 
 
 def bench_sample(lane, sample):
-    """Antenna sample of the restore run: I and Q in -8192 .. 8192, from the run's sample index."""
+    """Antenna sample of the jump run: I and Q in -8192 .. 8192, from the run's sample index."""
     parts = []
     for part in range(2):
         value = hash32(((sample * 16 + lane * 2 + part) & MASK) ^ 0x9E37_79B9)
