@@ -83,7 +83,7 @@ are synchronized inside the block. ``hresetn`` is synchronous to ``hclk``, as AH
      - minimum length
      - after release
    * - ``rst_core_n``
-     - 32 ``clk_core`` cycles
+     - 32 ``clk_core`` cycles and at least 4 ``hclk`` cycles, with both clocks running
      - ``frame_strobe`` is ignored before the fifth ``clk_core`` edge, and AHB transfers get ERROR
        until four to five ``hclk`` edges have passed
    * - ``rst_rif_n[k]``

@@ -258,8 +258,8 @@ the same word in the same cycle.
 Regressor words for sample n+1 arrive in slot cycles 0 to P-1 of the slot in which sample n enters
 the core (``bc_slot`` marks slot cycle 0), with the word of path p in slot cycle p. A slot without
 regressor words gives a zero replica. The other kinds use slot cycles P to 7, and any slot cycle
-while no regressor words are sent (``CTRL.run`` is 0). A frame action is sent
-in slot cycle 7 of the slot in which the second-to-last sample before the frame enters the core, the
+while no regressor words are sent (``CTRL.run`` is 0, or the sequencer waits for a strobe). A frame
+action is sent in slot cycle 7 of the slot in which the second-to-last sample before the frame enters the core, the
 last cycle before the regressors of the frame's first sample arrive, and acts at the end of that
 cycle:
 
@@ -322,12 +322,14 @@ retries when it changed.
 AHB-Lite slave
 --------------
 
-The slave answers 32-bit transfers (``hsize`` = 2) at word-aligned addresses. While ``hresetn`` is
-low, ``hreadyout`` is high and ``hresp`` is OKAY, as AHB-Lite requires. A transfer of another
-size, at an unaligned or unmapped address, a write to a read-only region, and any transfer while
-either half of the bridge is in reset, gets a two-cycle ERROR response. IDLE and BUSY transfers get
-a zero-wait OKAY. Every other transfer waits (``hreadyout`` low) while the bridge passes it to
-``clk_core`` and back, which takes about 6 ``hclk`` cycles when the resource is free.
+The slave answers 32-bit transfers (``hsize`` = 2) at word-aligned addresses. From the first ``hclk``
+edge at which ``hresetn`` is low, and as long as it stays low, ``hreadyout`` is high and ``hresp`` is
+OKAY, as AHB-Lite requires. IDLE and BUSY transfers get a zero-wait OKAY. A transfer of another
+size or at an unaligned address, and any transfer while ``rst_core_n`` holds the ``clk_core`` half
+in reset, gets a two-cycle ERROR response at once. Every other transfer waits (``hreadyout`` low)
+while the bridge passes it to ``clk_core`` and back, which takes about 6 ``hclk`` cycles when the
+resource is free. A transfer at an unmapped address and a write to a read-only region wait like a
+served transfer and then get the two-cycle ERROR response.
 
 Memory map (``haddr``, byte addresses):
 
@@ -383,7 +385,7 @@ Control and status registers (offset from 0x0000):
      - ``CTRL``
      - RW
      - 0
-     - [0] run: the sequencer waits for a frame strobe and then counts; clearing it stops the counters and the broadcast
+     - [0] run: the sequencer waits for a frame strobe and then counts. While it waits, the lanes get no regressor words. Clearing it stops the counters and the broadcast at the next slot boundary. A stop keeps the engine's update of the block after the last one whose gains were sent, and ``GAIN_UPDATES`` counts that update, though its gains are not sent
    * - 0x08
      - ``STATUS``
      - R, W1C
@@ -398,7 +400,7 @@ Control and status registers (offset from 0x0000):
      - ``ARM``
      - RW
      - 0
-     - [0] delays, [1] bank swap, [2] save, [3] restore, [4] clear; [11:8] save set; [15:12] restore set. Bits 4 to 0 read as pending until the change is taken
+     - [0] delays, [1] bank swap, [2] save, [3] restore, [4] clear; [11:8] save set; [15:12] restore set. Bits 4 to 0 read as pending until the change is taken at its frame start. A write adds the bits that it sets to those pending, and a set field changes only when its save or restore bit is written 1. Only ``rst_core_n`` withdraws a pending change
    * - 0x14
      - ``FRAME_PERIODS``
      - RW
@@ -413,7 +415,7 @@ Control and status registers (offset from 0x0000):
      - ``UL_UNIT``
      - RW
      - 1
-     - [15:0] blocks per pattern unit (0 acts as 1)
+     - [15:0] blocks per pattern unit (0 acts as 1). Write it only while ``CTRL.run`` is 0
    * - 0x20
      - ``R_NOISE``
      - RW
@@ -423,12 +425,12 @@ Control and status registers (offset from 0x0000):
      - ``Q_NOISE``
      - RW
      - 0x1
-     - [23:0] process noise Q, unsigned
+     - [23:0] process noise Q, unsigned. A write acts from the next diagonal entry that the engine updates, so one block may add the old value to its first entries and the new value to the rest
    * - 0x28
      - ``P_INIT``
      - RW
      - 0x4_0000
-     - [22:0] covariance diagonal loaded by a clear
+     - [23:0] covariance diagonal loaded by a clear, read when the clear is applied in the last 10 slots before the frame start
    * - 0x2C
      - ``CORR_CTRL``
      - RW
@@ -438,7 +440,7 @@ Control and status registers (offset from 0x0000):
      - ``DELAY``\ p
      - RW
      - 0
-     - [12:0] delay of path p in samples at 122.88 Msps, taken at an armed frame
+     - [12:0] delay of path p in samples at 122.88 Msps, taken at an armed frame. It is read when the change is decided, 8 blocks before the frame start at which the change is taken
    * - 0x50
      - ``DET_CAND``
      - R
@@ -463,7 +465,7 @@ Control and status registers (offset from 0x0000):
      - ``GAIN_UPDATES``
      - R
      - 0
-     - blocks in which the engine sent gains from a full update
+     - blocks for which the engine made a full update
    * - 0x74
      - ``CORE_CYCLES``
      - R
@@ -471,7 +473,7 @@ Control and status registers (offset from 0x0000):
      - free-running ``clk_core`` counter
 
 Writes to read-only registers and to undefined offsets are ignored and answered OKAY. Undefined offsets
-read zero.
+read zero. Bits outside a register's fields read zero, and writes to them are ignored.
 
 Where requests meet
 -------------------
@@ -525,14 +527,14 @@ its release.
      - around release
    * - ``rst_core_n``
      - every ``clk_core`` register at the top and in the lanes: counters stop and wait for a strobe, taps and covariance are zero, registers take their reset values; the ``hclk`` half of the bridge is held in reset through a synchronizer and answers ERROR
-     - 32 ``clk_core`` cycles, which covers the four-stage synchronizer into ``hclk`` (10 ns) and the three-stage pipeline to the lanes
-     - a ``frame_strobe`` before the fifth ``clk_core`` edge after release is ignored; AHB transfers get ERROR until the release has passed the synchronizer into ``hclk`` (four to five ``hclk`` edges)
+     - 32 ``clk_core`` cycles and at least 4 ``hclk`` cycles, with both clocks running
+     - a ``frame_strobe`` before the fifth ``clk_core`` edge after release is ignored; AHB transfers get ERROR until the release has passed the synchronizer into ``hclk`` (four to five ``hclk`` edges). Every ``ant_out`` is zero and invalid from the second ``clk_rif`` edge after the assertion, or the third where the assertion falls more than two ``clk_core`` cycles after a ``clk_rif`` edge, until the sample captured at the first ``clk_rif`` edge after the release, or the second where the release falls more than three ``clk_core`` cycles after a ``clk_rif`` edge. Close to either boundary both outcomes can occur
    * - ``rst_rif_n[k]``
-     - lane k's ``clk_rif`` registers: ``ant_out``\ k is zero and invalid, samples are not taken
+     - lane k's ``clk_rif`` registers: ``ant_out``\ k is zero and invalid, samples are not taken, and the core side of lane k goes on with an invalid sample in every slot
      - 4 ``clk_rif`` cycles
      - the first sample taken is the one at the fifth ``clk_rif``\ k edge after release (the sixth where the release falls close to an edge); samples that were in the lane when the reset started are lost
    * - ``hresetn``
-     - the ``hclk`` half of the bridge at once, and through a synchronizer the ``clk_core`` half; registers are not cleared
+     - the ``hclk`` half of the bridge from the first ``hclk`` edge at which ``hresetn`` is low, and through a synchronizer the ``clk_core`` half; registers are not cleared
      - 8 ``hclk`` cycles, which covers the four-stage synchronizer into ``clk_core``
      - a transfer may start on the first ``hclk`` edge after release; it waits until the ``clk_core`` half is out of reset and is then served
 
