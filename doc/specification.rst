@@ -75,9 +75,12 @@ The top's slot, block, period and frame counters start at the first ``frame_stro
 while ``CTRL.run`` is 1. A ``frame_strobe`` sampled high at core edge S marks the sample captured at
 the first ``clk_rif`` edge at or after S as the first sample of a frame. The counters then run
 freely. The frame that the first strobe marks is frame 0. Its first sample gets no regressor words,
-so it has a zero replica, updates no tap and feeds zero to the correlator. Until a change is taken
-the active delays are zero and bank 0 is active, and no change is taken at the start of frame 0.
-Each sample's regressors use the delays and bank in force for the frame that the sample belongs to.
+so it has a zero replica, updates no tap and feeds zero to the correlator. The engine makes no
+update for block 0 of frame 0, so that block sends no gains, adds no Q and is not counted in
+``GAIN_UPDATES``. Until a change is taken the active delays are zero and bank 0 is active, and no
+change is taken at the start of frame 0. Bank 0 cannot be written before a swap makes it inactive,
+so until the first swap is taken the regressors come from whatever bank 0 holds. Keep
+``LANE_CTRL.cancel`` at 0 in every lane until then. Each sample's regressors use the delays and bank in force for the frame that the sample belongs to.
 A later strobe is only compared with the count: one that marks any other sample sets
 ``STATUS.early``, and a frame start that no strobe marks sets ``STATUS.missing``. Neither moves the
 count.
@@ -173,8 +176,10 @@ to set s, a restore from set r, and a clear. Armed changes are taken together at
 the regressor generator and the engine they take effect one block before it, because these work one
 block ahead, and in the lanes at the frame's first sample. A change armed at least 8 blocks before a
 frame start is taken there, provided that the tap loading of a restore and the readback of an
-earlier save have ended; otherwise it waits for the next frame start. When a change is taken, its
-``ARM`` bits clear and ``STATUS.change`` is set.
+earlier save have ended; otherwise it waits for the next frame start. When a change is taken, at its
+frame start, its ``ARM`` bits clear and ``STATUS.change`` is set. A change whose frame start is not
+reached because counting stopped stays armed and is taken at a later frame start, which after a
+restart is the start of frame 1 of the new count.
 
 The lanes' frame action is clear when a clear is taken, load when a restore is taken, snapshot when
 only a save is taken, and none otherwise. A clear takes precedence over a restore armed with it, for
@@ -285,8 +290,8 @@ keeps the P largest local maxima, a lower lag first among equal magnitudes. A ca
 than P local maxima fills its list with entries of lag 0 and magnitude 0. The candidate whose
 largest is greatest, the lower index among equals, is reported in ``DET_CAND`` and ``DET_PATH``, and
 its P entries, strongest first, are written to the path history with the frame count of the frame
-in which the integrated period lies. Then
-``STATUS.detect`` is set.
+in which the integrated period lies. Then ``STATUS.detect`` is set. ``DET_CAND``, ``DET_PATH``, the
+history and ``STATUS.detect`` are written within 10 slots after the last sample of the period.
 
 History entry: bits 5 to 0 lag, 8 to 6 candidate, 11 to 9 rank, 15 to 12 zero, 47 to 16 magnitude,
 63 to 48 frame count. Entries are written at ``HIST_PTR``, which then advances modulo 128.
@@ -298,7 +303,8 @@ A record holds 8 x P taps of 36 bits and the P^2 covariance values at 24 bits, 2
 The tap of lane k and path p lies at bit 36(Pk + p) (I in the low 18 bits). Covariance value v lies at
 bit 288P + 24v: first d_0 to d_(P-1), then Re and Im of each c_ij in row order (i < j). Bits above are
 written as zero. Bit b of record r is bit b mod 256 of record word w = b >> 8, which is stored in
-state SRAM w mod 2 at address 4r + (w >> 1).
+state SRAM w mod 2 at address 4r + (w >> 1). A save's record is complete 8 blocks after its frame
+start.
 
 Memories
 --------
