@@ -241,20 +241,29 @@ broadcast with the regressors u of the block's observation sample.
 A full update is made in a block that is uplink, while counting, and is not the first after a change::
 
     v_i  = sat24(rnd(sum over j of P_ij * conj(u_j), 11))                 (I and Q)
-    s    = rnd(sum over i of Re(u_i * v_i), 11) + R_NOISE, limited to 1 .. 2^31 - 1
-    z    = bit length of s (1 to 31)
+    s    = rnd(sum over i of Re(u_i * v_i), 11) + R_NOISE, limited to 16 .. 2^31 - 1
+    z    = bit length of s (5 to 31)
     m    = (s * 2^16) >> z                       (2^15 <= m < 2^16)
     q    = floor(2^31 / m)                       (2^15 < q <= 2^16)
     k_i  = sat16(rnd(v_i * q, z + 3))                                     (I and Q)
     d_i  = clamp(d_i - rnd(Re(k_i * conj(v_i)), 12) + Q_NOISE, 0, 2^23 - 1)
-    c_ij = sat24(c_ij - rnd(k_i * conj(v_j), 12))                         (I and Q, i < j)
+    b_ij = min(d_i, d_j) >> G                    (with the new d_i and d_j)
+    c_ij = clamp(c_ij - rnd(k_i * conj(v_j), 12), -b_ij, b_ij)            (I and Q, i < j)
 
-``GAIN_UPDATES`` counts these blocks. In every other block the gains are zero and only
-``d_i = min(d_i + Q_NOISE, 2^23 - 1)`` is done. Both rounding steps of the covariance use the values
-of v and k of the same block. The engine uses two complex multiply-accumulate units with three-stage
-pipelines and an exact reciprocal, and closes the recursion within its 64 cycles. The covariance
-registers are written only in idle cycles at the end of a block, where save and restore also reach
-them. The covariance is zero after ``rst_core_n``.
+G is 2 at P = 3 and 3 at P = 4 and 5, the least value with 2(P - 1) <= 2^G. The limit b_ij holds
+the off-diagonal magnitudes of each row to at most 0.71 d_i, so the covariance is diagonally dominant
+and stays positive semidefinite under any rounding. This matters because the rounding of k leaves
+errors of up to 2^-13 of v in every entry, more than the small eigenvalues that an update leaves when
+the covariance is large against R_NOISE. The lower limit of s keeps the rounding of v, at most one
+LSB per path in the sum, small against s.
+
+``GAIN_UPDATES`` counts these blocks. In every other block the gains are zero and d and c follow the
+same formulas with k = 0. This adds Q_NOISE to the diagonal and brings a restored record within the
+limits before its first full update. Both rounding steps of the covariance use the values of v and k
+of the same block. The engine uses two complex multiply-accumulate units with three-stage pipelines
+and an exact reciprocal, and closes the recursion within its 64 cycles. The covariance registers are
+written only in idle cycles at the end of a block, where save and restore also reach them. The
+covariance is zero after ``rst_core_n``.
 
 Correlator
 ~~~~~~~~~~

@@ -3,7 +3,16 @@
 from .arithmetic import clamp, rnd, sat
 
 DIAGONAL_MAX = (1 << 23) - 1
+SUM_MIN = 16
 SUM_MAX = (1 << 31) - 1
+
+
+def bound_shift(num_paths):
+    """G with 2 (P - 1) <= 2^G: 2 at P = 3, 3 at P = 4 and 5."""
+    shift = 0
+    while (1 << shift) < 2 * (num_paths - 1):
+        shift += 1
+    return shift
 
 
 class Engine:
@@ -12,10 +21,14 @@ class Engine:
     The covariance is kept as the real diagonal ``d`` (P ints) and the complex entries
     above it, ``c[(i, j)]`` = (re, im) for i < j, all Q2.22. Regressors and gains are
     (I, Q) pairs, Q1.11 and Q4.12.
+
+    Every update leaves each part of c_ij within min(d_i, d_j) >> G, so the covariance is
+    diagonally dominant and positive semidefinite whatever the rounding.
     """
 
     def __init__(self, num_paths):
         self.num_paths = num_paths
+        self.shift = bound_shift(num_paths)
         self.d = [0] * num_paths
         self.c = {pair: (0, 0) for pair in self.pairs()}
         self.last = {}
@@ -51,6 +64,11 @@ class Engine:
         rest = values[self.num_paths:]
         self.c = {pair: (rest[2 * index], rest[2 * index + 1]) for index, pair in enumerate(self.pairs())}
 
+    def bound(self, i, j, value):
+        """Limit one part of c_ij to +-(min(d_i, d_j) >> G)."""
+        limit = min(self.d[i], self.d[j]) >> self.shift
+        return clamp(value, -limit, limit)
+
     def full_update(self, regressors, r_noise, q_noise):
         """Full update for one block; returns the P gains (I, Q).
 
@@ -75,7 +93,7 @@ class Engine:
         acc = 0
         for (u_i, u_q), (v_i, v_q) in zip(u, v):
             acc += u_i * v_i - u_q * v_q
-        s = clamp(rnd(acc, 11) + r_noise, 1, SUM_MAX)
+        s = clamp(rnd(acc, 11) + r_noise, SUM_MIN, SUM_MAX)
 
         # reciprocal and gains
         z = s.bit_length()
@@ -83,27 +101,31 @@ class Engine:
         q = (1 << 31) // m
         k = [(sat(rnd(v_i * q, z + 3), 16), sat(rnd(v_q * q, z + 3), 16)) for v_i, v_q in v]
 
-        # covariance update with the v and k of this block
+        # covariance update with the v and k of this block, diagonal first
         d = []
         for i in range(size):
             k_i, k_q = k[i]
             v_i, v_q = v[i]
             step = rnd(k_i * v_i + k_q * v_q, 12)
             d.append(clamp(self.d[i] - step + q_noise, 0, DIAGONAL_MAX))
-        c = {}
+        self.d = d
         for i, j in self.pairs():
             k_i, k_q = k[i]
             v_i, v_q = v[j]
             re, im = self.c[(i, j)]
-            c[(i, j)] = (sat(re - rnd(k_i * v_i + k_q * v_q, 12), 24),
-                         sat(im - rnd(k_q * v_i - k_i * v_q, 12), 24))
-        self.d = d
-        self.c = c
+            self.c[(i, j)] = (self.bound(i, j, re - rnd(k_i * v_i + k_q * v_q, 12)),
+                              self.bound(i, j, im - rnd(k_q * v_i - k_i * v_q, 12)))
         self.last = {"v": v, "s": s, "z": z, "m": m, "q": q, "k": k}
         return k
 
     def q_update(self, q_noise):
-        """Block without a full update: zero gains, d_i = min(d_i + Q, 2^23 - 1)."""
-        self.d = [min(d + q_noise, DIAGONAL_MAX) for d in self.d]
+        """Block without a full update: zero gains, and the update with k = 0.
+
+        Only a restored record can be moved by this beyond adding Q, because every
+        other covariance already lies within the limits.
+        """
+        self.d = [clamp(d + q_noise, 0, DIAGONAL_MAX) for d in self.d]
+        for pair, (re, im) in self.c.items():
+            self.c[pair] = (self.bound(*pair, re), self.bound(*pair, im))
         self.last = {}
         return [(0, 0)] * self.num_paths

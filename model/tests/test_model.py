@@ -253,15 +253,18 @@ def engine_full_update():
     # k0 Q: -58244 / 64 = -910.06, k1: 58244 * (3 - 13j) / 256 = 682.55 - 2957.70j
     expect(gains, [(4550, -910), (683, -2958), (910, -455)], "k")
     expect(engine.d, [4194304 - 3028480 + 1, 2097152 - 1296096 + 1, 1048576 - 145600 + 1], "d")
-    expect(engine.c, {(0, 1): (233216, -756864), (0, 2): (-640640, -174720), (1, 2): (-276736, -189376)}, "c")
+
+    # c before its limits: (233216, -756864), (-640640, -174720), (-276736, -189376); the new
+    # diagonal 1165825, 801057, 902977 limits each part to 200264, 225744 and 200264
+    expect(engine.c, {(0, 1): (200264, -200264), (0, 2): (-225744, -174720), (1, 2): (-200264, -189376)}, "c")
 
 
 @case
 def engine_limits():
-    # u = 0, R = 0: s is limited to 1, z = 1, m = 32768, q = 65536
+    # u = 0, R = 0: s is limited to 16, z = 5, m = 32768, q = 65536
     engine = engine_case()
     gains = engine.full_update([(0, 0)] * 3, 0, 7)
-    expect((engine.last["s"], engine.last["z"], engine.last["m"], engine.last["q"]), (1, 1, 32768, 65536), "s limit")
+    expect((engine.last["s"], engine.last["z"], engine.last["m"], engine.last["q"]), (16, 5, 32768, 65536), "s limit")
     expect(gains, [(0, 0)] * 3, "zero gains")
     expect(engine.d, [(1 << 22) + 7, (1 << 21) + 7, (1 << 20) + 7], "only Q added")
 
@@ -273,19 +276,47 @@ def engine_limits():
     expect(gains[0], (32767, 0), "sat16 gain")
     expect(engine.d[0], 4194304 - 1048544 + 3, "d after a saturated gain")
 
-    # a covariance that is not positive drives d below zero, which is clamped
+    # a covariance that is not positive drives d below zero, which is clamped, and c01 follows
     engine = rm.Engine(3)
     engine.c[(0, 1)] = (1 << 22, 0)
     gains = engine.full_update([(1024, 0), (1024, 0), (0, 0)], 0, 5)
     expect(gains[:2], [(4096, 0), (4096, 0)], "k = 1")
     expect(engine.d, [0, 0, 5], "d clamped at 0")
-    expect(engine.c[(0, 1)], (2097152, 0), "c01")
+    expect(engine.c[(0, 1)], (0, 0), "c01 limited by the zero diagonal")
 
     # Q-only block clamps at 2^23 - 1
     engine = rm.Engine(3)
     engine.d = [8388600, 5, 0]
     expect(engine.q_update(100), [(0, 0)] * 3, "Q-only gains")
     expect(engine.d, [8388607, 105, 100], "Q-only clamp")
+
+    # a restored record beyond the limits is brought within them by the Q-only block
+    engine = rm.Engine(3)
+    engine.load_values([-5, 1000, 2000, 500, -500, -3000, 10, 100, 600])
+    engine.q_update(4)
+    expect(engine.values(), [0, 1004, 2004, 0, 0, 0, 0, 100, 251], "restored record limited")
+
+
+@case
+def engine_stays_positive():
+    # random regressors at the reset values of R, Q and P_INIT, and at R = Q = 0
+    rng = np.random.default_rng(3)
+    for size in (3, 4, 5):
+        shift = 2 if size == 3 else 3
+        for r_noise, q_noise in ((0x10, 1), (0, 0)):
+            engine = rm.Engine(size)
+            engine.clear(0x4_0000)
+            for block in range(600):
+                u = [(int(rng.integers(-1500, 1501)), int(rng.integers(-1500, 1501))) for _ in range(size)]
+                engine.full_update(u, r_noise, q_noise)
+                for i, j in engine.pairs():
+                    limit = min(engine.d[i], engine.d[j]) >> shift
+                    if max(abs(part) for part in engine.c[(i, j)]) > limit:
+                        raise AssertionError(f"P = {size}, block {block}: c{i}{j} {engine.c[(i, j)]} beyond {limit}")
+                matrix = np.array([[complex(*engine.entry(i, j)) for j in range(size)] for i in range(size)])
+                lowest = np.linalg.eigvalsh(matrix)[0]
+                if lowest < 0:
+                    raise AssertionError(f"P = {size}, block {block}: eigenvalue {lowest:.2f}")
 
 
 # correlator and peak search
@@ -534,6 +565,46 @@ def canceller_cancels_two_paths():
     expect(abs(lags[0] - 14) <= 1 and abs(lags[1] - 27) <= 1, True, f"lags {lags}")
     expect(model.history[4:8], detection.history_entries, "history entries of the second integration")
     expect(model.hist_ptr, 12, "HIST_PTR after three integrations")
+
+
+@case
+def canceller_reset_values_cancel():
+    # paths of up to 0.18 on a random bank within +-1500, noise of +-8 LSB, at the reset values
+    for size in (3, 4, 5):
+        rng = np.random.default_rng(60 + size)
+        model = rm.Canceller(num_paths=size)
+        model.frame_periods = 1
+        bank = [tuple(pair) for pair in rng.integers(-1500, 1501, (2048, 2)).tolist()]
+        model.write_bank(1, bank)
+        delays = [int(delay) for delay in rng.integers(0, 8192, size)]
+        model.delay_registers = delays
+        values_i, values_q = model.generator.period(bank, delays)
+        y_i = np.zeros((8, 8192), dtype=np.int64)
+        y_q = np.zeros((8, 8192), dtype=np.int64)
+        for k in range(8):
+            taps = rng.uniform(0, 0.18 * 65536, size) * np.exp(2j * np.pi * rng.random(size))
+            tap_i = np.round(taps.real).astype(np.int64)
+            tap_q = np.round(taps.imag).astype(np.int64)
+            y_i[k] = (tap_i @ values_i - tap_q @ values_q + 2048) >> 12
+            y_q[k] = (tap_i @ values_q + tap_q @ values_i + 2048) >> 12
+        y_i += rng.integers(-8, 9, y_i.shape)
+        y_q += rng.integers(-8, 9, y_q.shape)
+        valid = np.ones((8, 8192), bool)
+
+        # change at frame 1, then three periods of monitor windows after the first, which converges
+        model.start()
+        model.arm(rm.Change(delays=True, bank_swap=True, clear=True))
+        model.run(y_i, y_q, valid)
+        levels = []
+        for window in range(24):
+            part = slice(1024 * (window % 8), 1024 * (window % 8 + 1))
+            model.run(y_i[:, part], y_q[:, part], valid[:, part])
+            levels.append(max(10 * math.log10(max(lane.mon_resid, 1) / lane.mon_input) for lane in model.lanes))
+        worst = max(levels[1:])
+        print(f"    P = {size}: MON_RESID {levels[0]:.1f} dB from MON_INPUT in the first window, "
+              f"at most {worst:.1f} dB in the 23 after it")
+        if worst > -30:
+            raise AssertionError(f"P = {size}: residual {worst:.1f} dB from the input")
 
 
 def main():
