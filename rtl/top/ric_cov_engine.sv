@@ -24,6 +24,7 @@ module ric_cov_engine
   localparam int VALUES = NUM_PATHS * NUM_PATHS;
   localparam int PROGRAM_DEPTH = 32;
   localparam int ACC_W = 42;
+  localparam int BOUND_SHIFT = $clog2(2 * (NUM_PATHS - 1));
 
   localparam logic [1:0] OP_VECTOR = 2'd0;
   localparam logic [1:0] OP_SUM = 2'd1;
@@ -88,6 +89,42 @@ module ric_cov_engine
     return result;
   endfunction
 
+  // Place of P_row,col in the update list, which holds the diagonal first
+  function automatic int update_place(input int row, input int col);
+    int place;
+    place = row;
+    if (row != col) begin
+      place = NUM_PATHS + (cross_value(row, col) - NUM_PATHS) / 2;
+    end
+    return place;
+  endfunction
+
+  function automatic int update_row(input int place);
+    int result;
+    result = 0;
+    for (int r = 0; r < NUM_PATHS; r++) begin
+      for (int c = r; c < NUM_PATHS; c++) begin
+        if (update_place(r, c) == place) begin
+          result = r;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic int update_col(input int place);
+    int result;
+    result = 0;
+    for (int r = 0; r < NUM_PATHS; r++) begin
+      for (int c = r; c < NUM_PATHS; c++) begin
+        if (update_place(r, c) == place) begin
+          result = c;
+        end
+      end
+    end
+    return result;
+  endfunction
+
   function automatic int value_pair(input int value);
     int result;
     result = 0;
@@ -105,7 +142,8 @@ module ric_cov_engine
   endfunction
 
   // Operation lists of the two units: unit 0 takes the even rows of v, unit 1
-  // the odd rows and s, both their own k_i, and the P update alternates
+  // the odd rows and s, both their own k_i, and the P update alternates over
+  // the update list
   function automatic program_t build_program(input int unit);
     program_t ops;
     int n;
@@ -127,13 +165,9 @@ module ric_cov_engine
       ops[n*OP_W +: OP_W] = {OP_GAIN, 3'(i), 3'(i), 1'b1, 1'b1};
       n++;
     end
-    for (int i = 0; i < NUM_PATHS; i++) begin
-      for (int j = i; j < NUM_PATHS; j++) begin
-        if (pair_index(i, j) % 2 == unit) begin
-          ops[n*OP_W +: OP_W] = {OP_UPDATE, 3'(i), 3'(j), 1'b1, 1'b1};
-          n++;
-        end
-      end
+    for (int place = unit; place < PAIRS; place += 2) begin
+      ops[n*OP_W +: OP_W] = {OP_UPDATE, 3'(update_row(place)), 3'(update_col(place)), 1'b1, 1'b1};
+      n++;
     end
     return ops;
   endfunction
@@ -158,6 +192,45 @@ module ric_cov_engine
       result = 24'h7F_FFFF;
     end
     return result;
+  endfunction
+
+  // Limit a diagonal entry to 0 .. 2^23 - 1
+  function automatic logic [23:0] limit_diagonal(input logic [29:0] value);
+    logic [23:0] result;
+    if (value[29]) begin
+      result = 24'd0;
+    end else if (|value[28:23]) begin
+      result = 24'h7F_FFFF;
+    end else begin
+      result = value[23:0];
+    end
+    return result;
+  endfunction
+
+  // Limit one part of an off-diagonal entry to -limit .. limit
+  function automatic logic [23:0] limit_cross(
+    input logic [29:0] value,
+    input logic [22:0] limit
+  );
+    logic [23:0] result;
+    if ($signed(value) > $signed({7'd0, limit})) begin
+      result = {1'b0, limit};
+    end else if ($signed(value) < -$signed({7'd0, limit})) begin
+      result = -{1'b0, limit};
+    end else begin
+      result = value[23:0];
+    end
+    return result;
+  endfunction
+
+  // Smaller of two diagonal entries, shifted down by BOUND_SHIFT
+  function automatic logic [22:0] cross_bound(
+    input logic [22:0] first,
+    input logic [22:0] second
+  );
+    logic [22:0] smaller;
+    smaller = (first < second) ? first : second;
+    return smaller >> BOUND_SHIFT;
   endfunction
 
   // Round at gain_shift and saturate to 16 bits
@@ -214,6 +287,9 @@ module ric_cov_engine
   logic [NUM_PATHS-1:0] gain_write;
   logic [NUM_PATHS-1:0] vector_ready;
   logic [NUM_PATHS-1:0] gain_ready;
+  logic [NUM_PATHS-1:0] diagonal_issue [2];
+  logic [NUM_PATHS-1:0] diagonal_issued;
+  logic [NUM_PATHS-1:0] diagonal_settled;
 
   // s, its normalization and the reciprocal
   logic sum_write;
@@ -229,6 +305,9 @@ module ric_cov_engine
   logic quotient_available;
 
   // Unit outputs seen by the shared logic
+  logic [23:0] diagonal_result [2];
+  logic [23:0] cross_re [2];
+  logic [23:0] cross_im [2];
   logic [1:0] post_kind [2];
   logic [2:0] post_row [2];
   logic [2:0] post_col [2];
@@ -276,10 +355,14 @@ module ric_cov_engine
     if (!rst_n || (start & ~running)) begin
       vector_ready <= '0;
       gain_ready <= '0;
+      diagonal_issued <= '0;
+      diagonal_settled <= '0;
       quotient_ready <= 1'b0;
     end else begin
       vector_ready <= vector_ready | vector_write;
       gain_ready <= gain_ready | gain_write;
+      diagonal_issued <= diagonal_issued | diagonal_issue[0] | diagonal_issue[1];
+      diagonal_settled <= diagonal_issued;
       quotient_ready <= quotient_ready | reciprocal_done;
     end
   end
@@ -298,8 +381,7 @@ module ric_cov_engine
     logic diagonal;
     logic lower;
     logic ready;
-    logic skip;
-    logic advance;
+    logic partial_end;
     logic issue;
     logic [PAIRS-1:0] pair_select;
 
@@ -322,10 +404,13 @@ module ric_cov_engine
     logic [ACC_W-1:0] addend_re;
     logic [ACC_W-1:0] addend_im;
 
-    // Pick the next operation when its operands exist
+    // Pick the next operation when its operands exist. An off-diagonal update
+    // issues at least two cycles after both its diagonal entries, because its
+    // limit is taken from their new values a cycle before its result. A block
+    // without a full update ends at the first one.
     assign diagonal = op.row == op.col;
     assign lower = op.row > op.col;
-    assign skip = (op.kind == OP_UPDATE) & ~full_mode & ~diagonal;
+    assign partial_end = (op.kind == OP_UPDATE) & ~full_mode & ~diagonal;
 
     always_comb begin
       ready = 1'b1;
@@ -337,14 +422,24 @@ module ric_cov_engine
           ready = gain_ready[p] | ~full_mode;
         end
       end
+      for (int p = 0; p < NUM_PATHS; p++) begin
+        if (op.kind == OP_UPDATE && !diagonal && (op.row == 3'(p) || op.col == 3'(p))) begin
+          ready = ready & diagonal_settled[p];
+        end
+      end
       if (op.kind == OP_GAIN) begin
         ready = quotient_available;
       end
     end
 
-    assign op_pending[unit] = pending;
-    assign advance = pending & (running | start_full) & (ready | skip);
-    assign issue = advance & ~skip;
+    assign op_pending[unit] = pending & ~partial_end;
+    assign issue = op_pending[unit] & (running | start_full) & ready;
+
+    always_comb begin
+      for (int p = 0; p < NUM_PATHS; p++) begin
+        diagonal_issue[unit][p] = issue && op.kind == OP_UPDATE && diagonal && op.row == 3'(p);
+      end
+    end
 
     always_comb begin
       if (finish) begin
@@ -372,7 +467,7 @@ module ric_cov_engine
         pending <= 1'b1;
         following <= PROGRAM[OP_W +: OP_W];
         following_pending <= LENGTH > 1;
-      end else if (finish | start_partial | advance) begin
+      end else if (finish | start_partial | issue) begin
         op_index <= next_index;
         if (finish) begin
           op <= PROGRAM[OP_W-1:0];
@@ -508,6 +603,33 @@ module ric_cov_engine
     assign post_row[unit] = tag3.row;
     assign post_col[unit] = tag3.col;
     assign post_last[unit] = tag3.last;
+
+    // Limit the updated entry, an off-diagonal one by the new diagonal, whose
+    // limit is registered from the entry's tag a cycle ahead
+    logic [22:0] row_diagonal;
+    logic [22:0] col_diagonal;
+    logic [22:0] bound;
+
+    always_comb begin
+      row_diagonal = '0;
+      col_diagonal = '0;
+      for (int p = 0; p < NUM_PATHS; p++) begin
+        if (tag2.row == 3'(p)) begin
+          row_diagonal = value[p][22:0];
+        end
+        if (tag2.col == 3'(p)) begin
+          col_diagonal = value[p][22:0];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bound <= cross_bound(row_diagonal, col_diagonal);
+    end
+
+    assign diagonal_result[unit] = limit_diagonal(acc_re[unit][ACC_W-1:12]);
+    assign cross_re[unit] = limit_cross(acc_re[unit][ACC_W-1:12], bound);
+    assign cross_im[unit] = limit_cross(acc_im[unit][ACC_W-1:12], bound);
   end
 
   // Write v and k as their sums complete
@@ -557,7 +679,7 @@ module ric_cov_engine
     assign gain_im[path] = gain_im_q;
   end
 
-  // Limit s to at least 1; it stays below 2^28, so the upper limit never acts
+  // Limit s to at least 16; it stays below 2^28, so the upper limit never acts
   assign sum_write = acc_valid[1] && post_kind[1] == OP_SUM && post_last[1];
 
   always_ff @(posedge clk) begin
@@ -570,12 +692,12 @@ module ric_cov_engine
 
   always_ff @(posedge clk) begin
     if (sum_write) begin
-      if (!acc_re[1][ACC_W-1] && |acc_re[1][ACC_W-2:11]) begin
+      if (!acc_re[1][ACC_W-1] && |acc_re[1][ACC_W-2:15]) begin
         sum_value <= acc_re[1][38:11];
         sum_length <= bit_length(acc_re[1][38:11]);
       end else begin
-        sum_value <= 28'd1;
-        sum_length <= 5'd1;
+        sum_value <= 28'd16;
+        sum_length <= 5'd5;
       end
     end
   end
@@ -619,12 +741,38 @@ module ric_cov_engine
     write_data <= cov_wdata;
   end
 
+  // Limit a written value as an update would. The controller writes the
+  // diagonal first, so an off-diagonal value meets the new diagonal.
+  logic [22:0] write_row_diagonal;
+  logic [22:0] write_col_diagonal;
+  logic [23:0] write_limited;
+
+  always_comb begin
+    write_row_diagonal = '0;
+    write_col_diagonal = '0;
+    for (int v = NUM_PATHS; v < VALUES; v++) begin
+      if (write_index == 5'(v)) begin
+        write_row_diagonal = value[pair_row(value_pair(v))][22:0];
+        write_col_diagonal = value[pair_col(value_pair(v))][22:0];
+      end
+    end
+  end
+
+  always_comb begin
+    if (write_index < 5'(NUM_PATHS)) begin
+      write_limited = limit_diagonal({{6{write_data[23]}}, write_data});
+    end else begin
+      write_limited = limit_cross({{6{write_data[23]}}, write_data},
+                                  cross_bound(write_row_diagonal, write_col_diagonal));
+    end
+  end
+
   // Hold the covariance, one gated register per record value
   for (genvar index = 0; index < VALUES; index++) begin : g_value
     localparam int PAIR = value_pair(index);
     localparam int ROW = pair_row(PAIR);
     localparam int COL = pair_col(PAIR);
-    localparam int UNIT = PAIR % 2;
+    localparam int UNIT = update_place(ROW, COL) % 2;
 
     logic update;
     logic software;
@@ -637,13 +785,11 @@ module ric_cov_engine
     assign software = software_access & write_valid & (write_index == 5'(index));
 
     if (ROW == COL) begin : g_diagonal
-      logic [23:0] updated;
-      assign updated = saturate24({acc_re[UNIT][ACC_W-1], acc_re[UNIT][ACC_W-1:12]});
-      assign update_data = (full_mode && acc_re[UNIT][ACC_W-1]) ? 24'd0 : updated;
+      assign update_data = diagonal_result[UNIT];
     end else if (index == cross_value(ROW, COL)) begin : g_real
-      assign update_data = saturate24({acc_re[UNIT][ACC_W-1], acc_re[UNIT][ACC_W-1:12]});
+      assign update_data = cross_re[UNIT];
     end else begin : g_imag
-      assign update_data = saturate24({acc_im[UNIT][ACC_W-1], acc_im[UNIT][ACC_W-1:12]});
+      assign update_data = cross_im[UNIT];
     end
 
     ric_clock_gate u_value_gate (
@@ -657,7 +803,7 @@ module ric_cov_engine
       if (!rst_n) begin
         stored <= 24'd0;
       end else if (software) begin
-        stored <= write_data;
+        stored <= write_limited;
       end else begin
         stored <= update_data;
       end
