@@ -55,8 +55,10 @@
     "plusargs": [
       "+test=datapath",
       "+test=control",
+      "+test=move",
       "+test=datapath +verilator+rand+reset+2 +verilator+seed+7",
       "+test=control +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=move +verilator+rand+reset+2 +verilator+seed+9",
       "+test=powerup +verilator+rand+reset+2 +verilator+seed+21",
       "+test=powerup +verilator+rand+reset+2 +verilator+seed+22",
       "+test=powerup +verilator+rand+reset+2 +verilator+seed+23"

@@ -25,6 +25,15 @@ module ric_lane_tb;
   int rif_shift = 0;
   real period_ns = 1.01725;
 
+  // clk_rif moves and the core edge of every clk_rif edge
+  int rif_move = 0;
+  int rif_shift_next = 0;
+  int rif_shift_edge = -1;
+  int rif_fall_edge = -1;
+  int move_sample = -1;
+  int move_length = 8;
+  int rif_core [MAX_SLOTS + 64];
+
   // lane ports
   logic rst_core_n = 1'b0;
   logic rst_rif_n = 1'b0;
@@ -97,6 +106,48 @@ module ric_lane_tb;
   logic [4:0] own_command_addr;
   logic [63:0] own_command_word;
 
+  // stimulus of the move run, indexed by the sample that it serves
+  localparam int MOVE_SETUP_SLOT = 10;
+  localparam int MOVE_WORDS_FIRST = 24;
+  localparam int MOVE_FIRST_OBS = 32;
+  localparam int MOVE_FIRST = 64;
+  localparam int MOVE_SPACING = 64;
+  localparam int MOVE_COUNT = 28;
+  localparam logic [31:0] MOVE_LANE_CTRL = 32'h0000_0402;
+
+  typedef struct {
+    logic [2:0]  kind;
+    logic [4:0]  addr;
+    logic [63:0] word;
+  } bus_command;
+
+  typedef struct {
+    int          answer_edge;
+    int          slot;
+    logic [4:0]  addr;
+    logic [31:0] value;
+  } lane_read;
+
+  typedef struct {
+    int          edge_number;
+    logic [31:0] value;
+    bit          used;
+  } feed_sample;
+
+  bit move_bus = 1'b0;
+  bit move_samples = 1'b0;
+  bit move_words [MAX_SLOTS + 64];
+  bit move_observed [MAX_SLOTS + 64];
+  logic [NUM_PATHS-1:0][23:0] move_regressor [MAX_SLOTS + 64];
+  logic [NUM_PATHS-1:0][31:0] move_gain [MAX_SLOTS + 64];
+  logic [NUM_PATHS-1:0][35:0] setup_taps;
+  bus_command move_commands [$];
+  lane_read reads_pending [$];
+  lane_read reads_answered [$];
+  feed_sample feed_samples [$];
+  int move_at [MOVE_COUNT];
+  int move_by [MOVE_COUNT];
+
   // Report a mismatch, the first few in full
   task automatic fail(input string what);
     errors++;
@@ -123,22 +174,52 @@ module ric_lane_tb;
   endfunction
 
   // Generate clk_core and clk_rif at 1:8 from one process, clk_rif rising
-  // rif_shift core edges after every eighth core edge
+  // rif_shift core edges after every eighth core edge. A pending move makes
+  // the slot that starts at the next clk_rif edge 8 + rif_move core cycles
+  // long. An earlier edge shifts the count at once and a later one after the
+  // slot's fall. A slot of four core cycles or fewer falls in its first half,
+  // so that the next edge still rises from low.
   initial begin
+    int rif_phase;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
       core_edge = core_edge + 1;
-      if ((core_edge - rif_shift) % 8 == 0) begin
+      rif_phase = (core_edge - rif_shift) % 8;
+      if (rif_phase == 0) begin
         rif_edge = rif_edge + 1;
+        if (rif_edge < MAX_SLOTS + 64) begin
+          rif_core[rif_edge] = core_edge;
+        end
+
+        // take a pending move, which sets the length of the slot that starts here
+        if (rif_move != 0) begin
+          move_sample = rif_edge;
+          move_length = 8 + rif_move;
+          rif_shift_next = rif_shift + rif_move;
+          rif_shift_edge = rif_move > 0 ? core_edge + 7 : core_edge;
+          if (move_length <= 4) begin
+            rif_fall_edge = core_edge + (move_length - 1) / 2;
+          end
+          rif_move = 0;
+        end
+      end
+      if (core_edge == rif_shift_edge) begin
+        rif_shift = rif_shift_next;
+      end
+
+      if (rif_phase == 0) begin
         {clk_rif, clk_core} = 2'b11;
-      end else if ((core_edge - rif_shift) % 8 == 4) begin
+      end else if (rif_phase == 4) begin
         {clk_rif, clk_core} = 2'b01;
       end else begin
         clk_core = 1'b1;
       end
       #(period_ns / 2.0);
       clk_core = 1'b0;
+      if (core_edge == rif_fall_edge) begin
+        clk_rif = 1'b0;
+      end
     end
   end
 
@@ -158,6 +239,9 @@ module ric_lane_tb;
       core_release = 440;
       own_samples = 1'b1;
       $display("lane run powerup: %0d paths, clk_core period %0.5f ns", P, period_ns);
+    end else if (test_name == "move") begin
+      move_samples = 1'b1;
+      $display("lane run move: %0d paths, clk_core period %0.5f ns", P, period_ns);
     end else begin
       load_vectors();
     end
@@ -201,6 +285,10 @@ module ric_lane_tb;
     int cycle;
     logic [479:0] vector;
     logic [47:0] command;
+    int edge_slot;
+    int edge_cycle;
+    bit shortened;
+    bus_command next_command;
     slot = (core_edge - 1 - rif_shift) >>> 3;
     cycle = (core_edge - 1 - rif_shift) & 7;
     vector = stim_of(slot);
@@ -257,6 +345,41 @@ module ric_lane_tb;
       bc_word <= own_command_word;
       own_command_valid = 1'b0;
     end
+
+    // The move run's bus restarts its slot at every clk_rif edge, moved or
+    // not, as the top's does. A shortened slot carries no regressor words or
+    // commands, so the next sample gets a zero replica rather than part of one.
+    if (move_bus) begin
+      edge_slot = rif_core[rif_edge] == core_edge ? rif_edge - 1 : rif_edge;
+      edge_cycle = core_edge - 1 - rif_core[edge_slot];
+      shortened = edge_slot == move_sample && move_length < 8;
+      if (edge_cycle == 0) begin
+        plan_slot(edge_slot, shortened);
+      end
+      bc_slot <= edge_cycle == 0;
+      bc_obs <= edge_cycle == 0 ? move_observed[edge_slot + 1] : 1'($urandom);
+
+      // regressor words for the next sample, with gains in an observation slot
+      if (!shortened && edge_cycle < P && move_words[edge_slot + 1]) begin
+        bc_kind <= BC_REGRESSOR;
+        bc_addr <= 5'(edge_cycle);
+        bc_word <= {8'h00, move_gain[edge_slot + 1][edge_cycle], move_regressor[edge_slot + 1][edge_cycle]};
+      end
+
+      // one command a cycle after the words, a frame action only in slot cycle 7
+      if (!shortened && edge_cycle >= P && edge_cycle < 8 && move_commands.size() > 0) begin
+        if (move_commands[0].kind != BC_FRAME || edge_cycle == 7) begin
+          next_command = move_commands.pop_front();
+          bc_kind <= next_command.kind;
+          bc_sel <= 1'b1;
+          bc_addr <= next_command.addr;
+          bc_word <= next_command.word;
+          if (next_command.kind == BC_REG_READ) begin
+            reads_pending.push_back('{core_edge + 4, edge_slot, next_command.addr, 32'h0});
+          end
+        end
+      end
+    end
   end
 
   // Drive samples and the rif reset for the next rif edge
@@ -269,6 +392,9 @@ module ric_lane_tb;
     vector = stim_of(slot);
     if (step_first > 0 || own_samples) begin
       vector[32:0] = {1'b1, $urandom};
+    end
+    if (move_samples) begin
+      vector[32:0] = {1'b1, 16'($urandom_range(0, 24000) - 12000), 16'($urandom_range(0, 24000) - 12000)};
     end
     ant_in_iq <= vector[31:0];
     ant_in_valid <= vector[32];
@@ -497,11 +623,523 @@ module ric_lane_tb;
     $display("checked %0d residuals around the power-up core reset and eight in mid-traffic", powerup_checks);
   endtask
 
+  // Plan the words that a slot carries for the next sample, and queue the
+  // commands of the move run
+  function automatic void plan_slot(input int slot, input bit shortened);
+    int served;
+    served = slot + 1;
+    move_observed[served] = served >= MOVE_FIRST_OBS && (served - MOVE_FIRST_OBS) % 8 == 0;
+    move_words[served] = served >= MOVE_WORDS_FIRST && !shortened;
+    for (int p = 0; p < P; p++) begin
+      move_regressor[served][p] = {12'($urandom_range(0, 2000) - 1000), 12'($urandom_range(0, 2000) - 1000)};
+      move_gain[served][p] = '0;
+      if (move_observed[served] && move_words[served]) begin
+        move_gain[served][p] = {16'($urandom_range(0, 300) - 150), 16'($urandom_range(0, 300) - 150)};
+      end
+    end
+
+    // load non-zero taps through the shadow copy
+    if (slot == MOVE_SETUP_SLOT) begin
+      for (int p = 0; p < P; p++) begin
+        setup_taps[p] = {18'($urandom_range(0, 60000) - 30000), 18'($urandom_range(0, 60000) - 30000)};
+        move_commands.push_back('{BC_TAP_WRITE, 5'(p), {28'h0, setup_taps[p]}});
+      end
+      move_commands.push_back('{BC_FRAME, 5'(FRAME_LOAD), 64'h0});
+    end
+
+    // start the monitor windows of 16 slots with the first observation sample
+    if (slot == MOVE_FIRST_OBS - 1) begin
+      move_commands.push_back('{BC_REG_WRITE, LANE_CTRL, {32'h0, MOVE_LANE_CTRL}});
+    end
+
+    // read the monitor and every tap two slots after each observation sample
+    if (slot >= MOVE_FIRST_OBS + 2 && (slot - MOVE_FIRST_OBS) % 8 == 2) begin
+      move_commands.push_back('{BC_REG_READ, LANE_MON_COUNT, 64'h0});
+      move_commands.push_back('{BC_REG_READ, LANE_MON_INPUT, 64'h0});
+      move_commands.push_back('{BC_REG_READ, LANE_MON_RESID, 64'h0});
+      for (int p = 0; p < P; p++) begin
+        move_commands.push_back('{BC_REG_READ, LANE_TAP_BASE + 5'(2 * p), 64'h0});
+        move_commands.push_back('{BC_REG_READ, LANE_TAP_BASE + 5'(2 * p + 1), 64'h0});
+      end
+    end
+  endfunction
+
+  // Collect the move run's register answers and decimated samples
+  always @(posedge clk_core) begin
+    lane_read answer;
+    if (move_bus) begin
+      if (reads_pending.size() > 0 && reads_pending[0].answer_edge == core_edge) begin
+        answer = reads_pending.pop_front();
+        if (ret_valid) begin
+          answer.value = ret_word;
+          reads_answered.push_back(answer);
+        end else begin
+          fail($sformatf("no answer to the read of lane register %0d in slot %0d", answer.addr, answer.slot));
+        end
+      end else if (ret_valid) begin
+        fail("ret_valid without a register read");
+      end
+      if (ret_feed_valid) begin
+        feed_samples.push_back('{core_edge, ret_feed_iq, 1'b0});
+      end
+    end
+  end
+
+  // Reference arithmetic of the specification
+  function automatic longint rounded(input longint value, input int bits);
+    return (value + (longint'(1) <<< (bits - 1))) >>> bits;
+  endfunction
+
+  function automatic longint saturated(input longint value, input int bits);
+    longint limit;
+    limit = (longint'(1) <<< (bits - 1)) - 1;
+    if (value > limit) begin
+      return limit;
+    end
+    if (value < -limit - 1) begin
+      return -limit - 1;
+    end
+    return value;
+  endfunction
+
+  function automatic longint real_part(input logic [31:0] value);
+    return longint'($signed(value[15:0]));
+  endfunction
+
+  function automatic longint imaginary_part(input logic [31:0] value);
+    return longint'($signed(value[31:16]));
+  endfunction
+
+  function automatic logic [31:0] residual_of(input int sample, input int served,
+                                              input logic [NUM_PATHS-1:0][35:0] taps);
+    longint sum_i;
+    longint sum_q;
+    longint tap_i;
+    longint tap_q;
+    longint word_i;
+    longint word_q;
+    logic [31:0] y;
+    y = driven[sample][31:0];
+    sum_i = 0;
+    sum_q = 0;
+    if (move_words[served]) begin
+      for (int p = 0; p < P; p++) begin
+        tap_i = longint'($signed(taps[p][17:0]));
+        tap_q = longint'($signed(taps[p][35:18]));
+        word_i = longint'($signed(move_regressor[served][p][11:0]));
+        word_q = longint'($signed(move_regressor[served][p][23:12]));
+        sum_i += tap_i * word_i - tap_q * word_q;
+        sum_q += tap_i * word_q + tap_q * word_i;
+      end
+    end
+    return {16'(saturated(imaginary_part(y) - rounded(sum_q, 12), 16)),
+            16'(saturated(real_part(y) - rounded(sum_i, 12), 16))};
+  endfunction
+
+  function automatic logic [35:0] updated_tap(input logic [35:0] tap, input logic [31:0] gain,
+                                              input logic [31:0] residual);
+    longint step_i;
+    longint step_q;
+    step_i = real_part(gain) * real_part(residual) - imaginary_part(gain) * imaginary_part(residual);
+    step_q = real_part(gain) * imaginary_part(residual) + imaginary_part(gain) * real_part(residual);
+    return {18'(saturated(longint'($signed(tap[35:18])) + rounded(step_q, 11), 18)),
+            18'(saturated(longint'($signed(tap[17:0])) + rounded(step_i, 11), 18))};
+  endfunction
+
+  function automatic longint power_of(input logic [31:0] value);
+    return real_part(value) * real_part(value) + imaginary_part(value) * imaginary_part(value);
+  endfunction
+
+  localparam int FEED_TAPS [32] = '{-39, -59, -91, -130, -162, -159, -90, 79, 370, 787, 1313, 1906, 2506, 3042,
+                                    3446, 3665, 3665, 3446, 3042, 2506, 1906, 1313, 787, 370, 79, -90, -159, -162,
+                                    -130, -91, -59, -39};
+
+  function automatic logic [31:0] feed_of(input int sample, input int replaced, input logic [31:0] replacement);
+    longint sum_i;
+    longint sum_q;
+    logic [31:0] s;
+    sum_i = 0;
+    sum_q = 0;
+    for (int t = 0; t < 32; t++) begin
+      s = sample - t == replaced ? replacement : driven[sample - t][31:0];
+      sum_i += longint'(FEED_TAPS[t]) * real_part(s);
+      sum_q += longint'(FEED_TAPS[t]) * imaginary_part(s);
+    end
+    return {16'(saturated(rounded(sum_q, 15), 16)), 16'(saturated(rounded(sum_i, 15), 16))};
+  endfunction
+
+  // Name a move with its sign
+  function automatic string move_name(input int move);
+    return move_by[move] > 0 ? $sformatf("+%0d", move_by[move]) : $sformatf("%0d", move_by[move]);
+  endfunction
+
+  // Return the move whose slot starts with this sample, or -1
+  function automatic int move_index(input int sample);
+    for (int i = 0; i < MOVE_COUNT; i++) begin
+      if (move_at[i] == sample) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Model of the move run, advanced sample by sample after the lane has
+  // answered. An observation sample at a move, or right after one, may keep
+  // each tap or update it once with a residual that the sample may leave
+  // with. The first tap reads after it tell which, and the model goes on
+  // from them.
+  logic [NUM_PATHS-1:0][35:0] model_taps;
+  logic [NUM_PATHS-1:0][35:0] taps_before_move;
+  logic [NUM_PATHS-1:0][35:0] mixed_taps;
+  logic [NUM_PATHS-1:0][35:0] update_choices [$];
+  logic [31:0] model_residual [MAX_SLOTS + 64];
+  bit update_pending = 1'b0;
+  int update_sample = -1;
+  int mixed_sample = -1;
+  int model_next = MOVE_WORDS_FIRST;
+  int feed_reported = 0;
+  int move_out_checks = 0;
+  int move_tap_checks = 0;
+  int move_monitor_checks = 0;
+  int move_feed_checks = 0;
+
+  // Take each tap after an update near a move from its first read, which
+  // must show the tap kept or updated once
+  task automatic resolve_taps(input int sample, input int move);
+    logic [35:0] read_tap;
+    bit seen_i;
+    bit seen_q;
+    bit matched;
+    string place;
+    place = sample == move_at[move] ? "at" : "after";
+    for (int p = 0; p < P; p++) begin
+      seen_i = 1'b0;
+      seen_q = 1'b0;
+      read_tap = '0;
+      foreach (reads_answered[r]) begin
+        if (reads_answered[r].slot <= sample + 1) begin
+          continue;
+        end
+        if (!seen_i && reads_answered[r].addr == LANE_TAP_BASE + 5'(2 * p)) begin
+          read_tap[17:0] = reads_answered[r].value[17:0];
+          seen_i = 1'b1;
+        end
+        if (!seen_q && reads_answered[r].addr == LANE_TAP_BASE + 5'(2 * p + 1)) begin
+          read_tap[35:18] = reads_answered[r].value[17:0];
+          seen_q = 1'b1;
+        end
+      end
+      move_tap_checks++;
+      matched = 1'b0;
+      foreach (update_choices[c]) begin
+        matched = matched || read_tap == update_choices[c][p];
+      end
+      if (!seen_i || !seen_q) begin
+        fail($sformatf("no tap read of path %0d after the move at sample %0d", p, move_at[move]));
+      end else if (matched && read_tap != model_taps[p]) begin
+        $display("- move %s: tap %0d updated once by the sample %s the move", move_name(move), p, place);
+      end else if (read_tap == model_taps[p]) begin
+        $display("- move %s: tap %0d kept by the sample %s the move", move_name(move), p, place);
+      end else begin
+        fail($sformatf({"tap %0d after the move by %s, updated by sample %0d: I %0d Q %0d, expected kept ",
+                        "(I %0d Q %0d) or updated once (I %0d Q %0d)"}, p, move_name(move), sample,
+                       $signed(read_tap[17:0]), $signed(read_tap[35:18]),
+                       $signed(model_taps[p][17:0]), $signed(model_taps[p][35:18]),
+                       $signed(update_choices[0][p][17:0]), $signed(update_choices[0][p][35:18])));
+      end
+      update_choices[0][p] = read_tap;
+    end
+  endtask
+
+  // Check the monitor, tap and feed results that belong to this sample
+  task automatic check_results(input int sample);
+    int windows;
+    int last_window;
+    int move;
+    longint input_sum;
+    longint resid_sum;
+    bit resid_known;
+    logic [31:0] expected;
+    logic [35:0] tap;
+    bit accepted;
+    int low;
+    int high;
+    int found;
+    logic [31:0] candidates [4];
+    string note;
+
+    // Monitor windows have 16 slots from the first observation sample. The
+    // residual sum is not known where a sample near a move had a choice.
+    windows = sample - MOVE_FIRST_OBS >= 17 ? (sample - MOVE_FIRST_OBS - 17) / 16 + 1 : 0;
+    last_window = MOVE_FIRST_OBS + 16 * (windows - 1);
+    input_sum = 0;
+    resid_sum = 0;
+    resid_known = 1'b1;
+    move = -1;
+    for (int n = last_window; windows > 0 && n < last_window + 16; n++) begin
+      input_sum += power_of(driven[n][31:0]);
+      resid_sum += power_of(model_residual[n]);
+      if (move_index(n) >= 0) begin
+        move = n;
+        input_sum -= power_of(driven[n][31:0]);
+      end
+      if (move_index(n) >= 0 || move_index(n - 1) >= 0 || move_index(n - 2) >= 0) begin
+        resid_known = 1'b0;
+      end
+    end
+
+    foreach (reads_answered[r]) begin
+      if (reads_answered[r].slot != sample) begin
+        continue;
+      end
+      case (reads_answered[r].addr)
+        LANE_MON_COUNT: begin
+          move_monitor_checks++;
+          if (reads_answered[r].value != 32'(windows)) begin
+            fail($sformatf("MON_COUNT read in slot %0d is %0d, expected %0d windows", sample,
+                           reads_answered[r].value, windows));
+          end
+        end
+        LANE_MON_INPUT: begin
+          move_monitor_checks++;
+          accepted = reads_answered[r].value == 32'(input_sum >> 4);
+          if (move >= 0) begin
+            accepted = accepted
+                    || reads_answered[r].value == 32'((input_sum + power_of(driven[move][31:0])) >> 4)
+                    || reads_answered[r].value == 32'((input_sum + power_of(driven[move - 1][31:0])) >> 4)
+                    || reads_answered[r].value == 32'((input_sum + power_of(driven[move + 1][31:0])) >> 4);
+          end
+          if (!accepted) begin
+            note = move < 0 ? "" : " with the sample at the move counted at most once";
+            fail($sformatf("MON_INPUT read in slot %0d is %0d, expected %0d%s", sample, reads_answered[r].value,
+                           32'((input_sum + (move < 0 ? 0 : power_of(driven[move][31:0]))) >> 4), note));
+          end
+        end
+        LANE_MON_RESID: begin
+          if (resid_known) begin
+            move_monitor_checks++;
+            if (reads_answered[r].value != 32'(windows > 0 ? resid_sum >> 4 : 0)) begin
+              fail($sformatf("MON_RESID read in slot %0d is %0d, expected %0d", sample, reads_answered[r].value,
+                             32'(windows > 0 ? resid_sum >> 4 : 0)));
+            end
+          end
+        end
+        default: begin
+          move_tap_checks++;
+          tap = model_taps[(reads_answered[r].addr - LANE_TAP_BASE) / 2];
+          expected = reads_answered[r].addr[0] ? 32'($signed(tap[35:18])) : 32'($signed(tap[17:0]));
+          if (reads_answered[r].value != expected) begin
+            fail($sformatf("lane register %0d read in slot %0d is %0d, expected %0d", reads_answered[r].addr,
+                           sample, $signed(reads_answered[r].value), $signed(expected)));
+          end
+        end
+      endcase
+    end
+
+    // One decimated sample leaves 24 core cycles after each observation
+    // sample entered. At a move it may instead keep its place in the slot,
+    // and its value is free, but the next ones may differ only in the sample
+    // at the move.
+    if (move_observed[sample]) begin
+      move = move_index(sample);
+      low = rif_core[sample] + 27;
+      high = low;
+      if (move >= 0) begin
+        low = move_by[move] < 0 ? low + move_by[move] : low;
+        high = move_by[move] > 0 ? high + move_by[move] : high;
+      end
+      found = 0;
+      foreach (feed_samples[f]) begin
+        if (feed_samples[f].edge_number >= low && feed_samples[f].edge_number <= high) begin
+          found++;
+          feed_samples[f].used = 1'b1;
+          expected = feed_samples[f].value;
+        end
+      end
+      move_feed_checks++;
+      if (found != 1) begin
+        fail($sformatf("%0d decimated samples for the observation sample %0d, expected one at core edge %0d%s",
+                       found, sample, low, high > low ? $sformatf(" to %0d", high) : ""));
+      end else if (sample >= MOVE_FIRST_OBS + 8 && move < 0) begin
+        move = -1;
+        for (int n = sample - 31; n <= sample; n++) begin
+          if (move_index(n) >= 0) begin
+            move = n;
+          end
+        end
+        accepted = expected == feed_of(sample, -1, 32'h0);
+        if (move >= 0) begin
+          candidates = '{32'h0, driven[move - 1][31:0], driven[move + 1][31:0], driven[move][31:0]};
+          foreach (candidates[c]) begin
+            accepted = accepted || expected == feed_of(sample, move, candidates[c]);
+          end
+        end
+        if (!accepted) begin
+          candidates[0] = feed_of(sample, -1, 32'h0);
+          fail($sformatf("decimated sample of observation sample %0d: I %0d Q %0d, expected I %0d Q %0d", sample,
+                         $signed(expected[15:0]), $signed(expected[31:16]), $signed(candidates[0][15:0]),
+                         $signed(candidates[0][31:16])));
+        end
+      end
+    end
+  endtask
+
+  // Check every sample before `last` against the reference arithmetic
+  task automatic check_move_samples(input int last);
+    int move;
+    int previous;
+    int update_move;
+    logic [31:0] expected;
+    logic [31:0] residuals [$];
+    logic [NUM_PATHS-1:0][35:0] choice;
+    logic [32:0] output_sample;
+    bit accepted;
+    string note;
+    for (int sample = model_next; sample < last; sample++) begin
+      move = move_index(sample);
+      previous = move_index(sample - 1);
+      expected = residual_of(sample, sample, model_taps);
+      model_residual[sample] = expected;
+      output_sample = captured[sample];
+      residuals = '{expected};
+
+      // commit the update of the sample before, which this replica must not see
+      if (update_pending) begin
+        update_move = move_index(update_sample) >= 0 ? move_index(update_sample) : move_index(update_sample - 1);
+        if (update_move >= 0) begin
+          resolve_taps(update_sample, update_move);
+          if (update_sample == move_at[update_move] && move_by[update_move] <= -3) begin
+            taps_before_move = model_taps;
+            mixed_sample = update_sample + 2;
+          end
+        end
+        model_taps = update_choices[0];
+        update_pending = 1'b0;
+        if (previous >= 0) begin
+          residuals.push_back(residual_of(sample, sample, model_taps));
+        end
+      end
+
+      // A sample at a move, or right after one, may leave as its input, and
+      // the one after may also take its replica from the taps after the
+      // update. A one-cycle slot holds the next input instead of its own.
+      if (move >= 0 || previous >= 0) begin
+        residuals.push_back(driven[sample][31:0]);
+      end
+      if (move >= 0 && move_by[move] == -7) begin
+        residuals.push_back(residual_of(sample + 1, sample, model_taps));
+      end
+
+      // A slot of five cycles or fewer can end before the update at the move
+      // is written, so the sample after next may take each tap from before it.
+      if (sample == mixed_sample) begin
+        for (int mask = 1; mask < 2 ** P; mask++) begin
+          for (int p = 0; p < P; p++) begin
+            mixed_taps[p] = mask[p] ? taps_before_move[p] : model_taps[p];
+          end
+          residuals.push_back(residual_of(sample, sample, mixed_taps));
+        end
+      end
+
+      // The residual register takes a sample in its slot cycle 0, so a
+      // clk_rif edge three core cycles or less after the sample's own edge
+      // takes the sample before it again.
+      move_out_checks++;
+      accepted = 1'b0;
+      foreach (residuals[r]) begin
+        accepted = accepted || output_sample == {1'b1, residuals[r]};
+      end
+      if (move >= 0 && move_by[move] <= -5) begin
+        accepted = accepted || output_sample == captured[sample - 1] || output_sample == 33'h0;
+      end
+      if (!accepted) begin
+        note = move >= 0 ? " at a move" : previous >= 0 ? " after a move" : "";
+        fail($sformatf("residual of sample %0d%s: got valid %0b I %0d Q %0d, expected I %0d Q %0d", sample,
+                       note, output_sample[32], $signed(output_sample[15:0]), $signed(output_sample[31:16]),
+                       $signed(expected[15:0]), $signed(expected[31:16])));
+      end
+
+      // update the taps of an observation sample with each residual it may have
+      if (move_observed[sample]) begin
+        update_choices.delete();
+        foreach (residuals[r]) begin
+          for (int p = 0; p < P; p++) begin
+            choice[p] = updated_tap(model_taps[p], move_gain[sample][p], residuals[r]);
+          end
+          update_choices.push_back(choice);
+        end
+        update_pending = 1'b1;
+        update_sample = sample;
+      end
+
+      check_results(sample);
+    end
+    model_next = last;
+
+    // every decimated sample belongs to an observation sample
+    foreach (feed_samples[f]) begin
+      if (!feed_samples[f].used && f >= feed_reported && feed_samples[f].edge_number < rif_core[last - 1] + 20) begin
+        fail($sformatf("decimated sample at core edge %0d without an observation sample",
+                       feed_samples[f].edge_number));
+        feed_reported = f + 1;
+      end
+    end
+  endtask
+
+  // Move clk_rif by +1 to +7 and -1 to -7 core cycles, one move every 64
+  // samples, first with the observation sample at the move and then with
+  // it right after, and check each stretch once the lane has answered for it
+  task automatic run_move();
+    string place;
+    for (int i = 0; i < MOVE_COUNT; i++) begin
+      move_at[i] = MOVE_FIRST + MOVE_SPACING * i - (i < MOVE_COUNT / 2 ? 0 : 1);
+      move_by[i] = i % 2 == 0 ? i % (MOVE_COUNT / 2) / 2 + 1 : -(i % (MOVE_COUNT / 2) / 2 + 1);
+    end
+    wait (rif_edge == 8);
+    move_bus = 1'b1;
+
+    // check the settled lane before the first move
+    wait (rif_edge == MOVE_FIRST - 4);
+    model_taps = setup_taps;
+    check_move_samples(MOVE_FIRST - 8);
+    $display("before the moves: %0d residuals, %0d tap reads, %0d monitor reads, %0d decimated samples, %0d %s",
+             move_out_checks, move_tap_checks, move_monitor_checks, move_feed_checks, errors, "mismatches");
+
+    for (int i = 0; i < MOVE_COUNT; i++) begin
+      wait (rif_edge == move_at[i] - 1);
+      rif_move = move_by[i];
+      wait (rif_edge == move_at[i] + 1);
+      if (move_sample != move_at[i] || move_length != 8 + move_by[i]) begin
+        $display("BENCH FAIL the move by %0d made a slot of %0d core cycles at sample %0d, not at sample %0d",
+                 move_by[i], move_length, move_sample, move_at[i]);
+        $finish;
+      end
+      place = move_observed[move_at[i]] ? "an observation sample" : "one before an observation sample";
+      $display("moved clk_rif by %s core cycles at sample %0d, %s", move_name(i), move_at[i], place);
+      wait (rif_edge == move_at[i] + 60);
+      check_move_samples(move_at[i] + 48);
+      $display("after move %0d of %0d: %0d residuals, %0d tap reads, %0d monitor reads, %0d decimated samples, %0d %s",
+               i + 1, MOVE_COUNT, move_out_checks, move_tap_checks, move_monitor_checks, move_feed_checks, errors,
+               "mismatches");
+    end
+  endtask
+
   // Run the vectors, then drain
   initial begin
     #1;
     if (test_name == "powerup") begin
       run_powerup();
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d mismatches", errors);
+      end
+      $finish;
+    end
+    if (test_name == "move") begin
+      run_move();
+      $display("checked %0d residuals, %0d tap reads, %0d monitor reads and %0d decimated samples around %0d %s",
+               move_out_checks, move_tap_checks, move_monitor_checks, move_feed_checks, MOVE_COUNT, "moves");
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin

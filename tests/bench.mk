@@ -20,7 +20,7 @@ KIT_LIBRARIES = $(addprefix -v $(KIT_VERILOG)/,asap7sc7p5t_SEQ_RVT_TT_220101.v a
 LANE_SOURCES := rtl/ric_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) $(wildcard models/*.v)
 TOP_SOURCES := $(LANE_SOURCES) $(wildcard rtl/top/*.sv)
 
-LANE_RUNS := datapath control
+LANE_RUNS := datapath control move
 TOP_RUNS := workload frame resets scan restart change jump converge
 FIVE_RUNS := restart jump converge
 POWERUP_SEEDS := 21 22 23
@@ -32,6 +32,7 @@ TOP_ARGS_restart := +verilator+rand+reset+2 +verilator+seed+11
 TOP_ARGS_jump := +verilator+rand+reset+2 +verilator+seed+12
 LANE_RANDOM_ARGS_datapath := +verilator+rand+reset+2 +verilator+seed+7
 LANE_RANDOM_ARGS_control := +verilator+rand+reset+2 +verilator+seed+8
+LANE_RANDOM_ARGS_move := +verilator+rand+reset+2 +verilator+seed+9
 POWERUP_ARGS = +verilator+rand+reset+2 +verilator+seed+$(1)
 
 .PHONY: bench bench-lane bench-top bench-five bench-vectors bench-cases
