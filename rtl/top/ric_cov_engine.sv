@@ -743,17 +743,24 @@ module ric_cov_engine
 
   // Limit a written value as an update would. The controller writes the
   // diagonal first, so an off-diagonal value meets the new diagonal.
+  logic [22:0] row_choice [VALUES];
+  logic [22:0] col_choice [VALUES];
   logic [22:0] write_row_diagonal;
   logic [22:0] write_col_diagonal;
   logic [23:0] write_limited;
+
+  for (genvar index = 0; index < VALUES; index++) begin : g_write_limit
+    assign row_choice[index] = value[pair_row(value_pair(index))][22:0];
+    assign col_choice[index] = value[pair_col(value_pair(index))][22:0];
+  end
 
   always_comb begin
     write_row_diagonal = '0;
     write_col_diagonal = '0;
     for (int v = NUM_PATHS; v < VALUES; v++) begin
       if (write_index == 5'(v)) begin
-        write_row_diagonal = value[pair_row(value_pair(v))][22:0];
-        write_col_diagonal = value[pair_col(value_pair(v))][22:0];
+        write_row_diagonal = row_choice[v];
+        write_col_diagonal = col_choice[v];
       end
     end
   end
