@@ -36,6 +36,8 @@ module ric_lane
   assign scan_out = '0;
 
   logic [3:0]                        slot;
+  logic                              slot_last;
+  logic                              slot_short;
   logic [31:0]                       sample;
   logic                              sample_valid;
   logic [31:0]                       residual;
@@ -82,6 +84,8 @@ module ric_lane
     .ant_in_iq    (ant_in_iq),
     .ant_in_valid (ant_in_valid),
     .slot         (slot),
+    .slot_last    (slot_last),
+    .slot_short   (slot_short),
     .sample       (sample),
     .sample_valid (sample_valid)
   );
@@ -132,6 +136,12 @@ module ric_lane
     .replica_q       (replica_q)
   );
 
+  // The sample after a slot that a clk_rif move shortened keeps its input
+  // and updates no tap, since its replica may be incomplete
+  logic sample_cancel;
+
+  assign sample_cancel = ctrl_cancel && !slot_short;
+
   ric_lane_subtract u_subtract (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
@@ -141,7 +151,7 @@ module ric_lane
     .sample_valid   (sample_valid),
     .replica_i      (replica_i),
     .replica_q      (replica_q),
-    .cancel         (ctrl_cancel),
+    .cancel         (sample_cancel),
     .residual       (residual),
     .residual_valid (residual_valid)
   );
@@ -153,7 +163,7 @@ module ric_lane
     .slot         (slot),
     .observation  (sample_observation),
     .sample_valid (sample_valid),
-    .cancel       (ctrl_cancel),
+    .cancel       (sample_cancel),
     .residual     (residual),
     .gain         (gain),
     .taps         (taps),
@@ -180,6 +190,7 @@ module ric_lane
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .slot      (slot),
+    .slot_last (slot_last),
     .sample    (sample),
     .residual  (residual),
     .window    (ctrl_window),
@@ -194,6 +205,7 @@ module ric_lane
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .slot           (slot),
+    .slot_last      (slot_last),
     .observation    (sample_observation),
     .sample         (sample),
     .residual       (residual),

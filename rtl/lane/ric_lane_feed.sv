@@ -6,6 +6,7 @@ module ric_lane_feed
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [3:0]  slot,
+  input  logic        slot_last,
   input  logic        observation,
   input  logic [31:0] sample,
   input  logic [31:0] residual,
@@ -49,13 +50,14 @@ module ric_lane_feed
     return value[16] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  // shift s (y or e, zero when invalid) into the history in slot cycle 1
+  // shift s (y or e, zero when invalid) into the history in slot cycle 1, or
+  // in the one cycle of a slot that a clk_rif move shortened to one
   logic                  push;
   logic [TAPS-1:0][31:0] history;
   logic [TAPS-1:0]       filled;
   logic                  history_clk;
 
-  assign push = slot == 4'd1;
+  assign push = slot == 4'd1 || (slot == 4'd0 && slot_last);
 
   ric_clock_gate u_history_gate (
     .clk         (clk),
@@ -285,7 +287,7 @@ module ric_lane_feed
     if (!rst_n) begin
       ret_feed_valid <= 1'b0;
     end else begin
-      ret_feed_valid <= observed[2] && slot == 4'd7;
+      ret_feed_valid <= observed[2] && slot_last;
     end
   end
 

@@ -10,6 +10,8 @@ module ric_lane_input
   input  logic [31:0] ant_in_iq,
   input  logic        ant_in_valid,
   output logic [3:0]  slot,
+  output logic        slot_last,
+  output logic        slot_short,
   output logic [31:0] sample,
   output logic        sample_valid
 );
@@ -70,6 +72,29 @@ module ric_lane_input
   end
 
   assign slot = slot_q;
+
+  // Mark the last cycle of each slot once: slot cycle 7, or the cycle of the
+  // edge that ends a shorter slot early. An edge in the first slot after the
+  // rif reset, or the toggle's own reset, marks nothing extra.
+  logic locked;
+
+  always_ff @(posedge clk) begin
+    if (!running_sampled) begin
+      locked <= 1'b0;
+    end else if (slot_end) begin
+      locked <= 1'b1;
+    end
+  end
+
+  assign slot_last = slot_q == 4'd7 || (slot_end && running_sampled && locked && !slot_q[3]);
+
+  // Flag the slot after one that an edge ended before slot cycle 7, whose
+  // replica may be incomplete
+  always_ff @(posedge clk) begin
+    if (slot_end) begin
+      slot_short <= running_sampled && locked && slot_q < 4'd7;
+    end
+  end
 
   // Move the sample to the core at the start of slot cycle 0, zero when
   // invalid and while in reset. The toggle also triggers the load, so that the

@@ -6,6 +6,7 @@ module ric_lane_monitor
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [3:0]  slot,
+  input  logic        slot_last,
   input  logic [31:0] sample,
   input  logic [31:0] residual,
   input  logic [3:0]  window,
@@ -80,7 +81,9 @@ module ric_lane_monitor
   assign last_slot = 15'((32'd1 << shift) - 32'd1);
 
   // A write restarts the window but keeps a latch that is still pending for
-  // a window that ended with the previous slot.
+  // a window that ended with the previous slot. A window's sums are cleared
+  // by its first additions in slot cycles 4 and 6, so a first slot that a
+  // clk_rif move shortens leaves the clear to the next slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
@@ -102,7 +105,7 @@ module ric_lane_monitor
       if (slot == 4'd1) begin
         window_end <= 1'b0;
       end
-      if (armed && slot == 4'd7) begin
+      if (armed && slot_last) begin
         if (slot_count == last_slot) begin
           slot_count <= '0;
           window_end <= 1'b1;
@@ -110,33 +113,45 @@ module ric_lane_monitor
           fresh <= 1'b1;
         end else begin
           slot_count <= slot_count + 15'd1;
-          fresh <= 1'b0;
+          if (slot == 4'd7) begin
+            fresh <= 1'b0;
+          end
         end
       end
     end
   end
 
-  // Accumulate |y|^2 in slot cycles 4 and 5 and |e|^2 in cycles 6 and 7. Each
-  // sum adds its low 24 bits in the cycle of the square and its high bits,
-  // with the carry, in the next cycle.
+  // Accumulate |y|^2 in slot cycle 5 and |e|^2 in cycle 7, each as the square
+  // of that cycle plus the one held from the cycle before, so that a slot
+  // that a clk_rif move shortens adds each power whole or not at all. Each sum
+  // adds its low 24 bits in that cycle and its high bits, with the carries, in
+  // the next cycle.
   localparam int LOW_W = 24;
   localparam int HIGH_W = SUM_W - LOW_W;
+
+  logic [SQUARE_W-1:0] held_square;
+
+  always_ff @(posedge clk) begin
+    if (slot[3:2] == 2'b01 && !slot[0]) begin
+      held_square <= square;
+    end
+  end
 
   logic [LOW_W-1:0]  input_low;
   logic [LOW_W-1:0]  resid_low;
   logic [HIGH_W-1:0] input_high;
   logic [HIGH_W-1:0] resid_high;
   logic [LOW_W-1:0]  low_base;
-  logic [LOW_W:0]    low_total;
+  logic [LOW_W+1:0]  low_total;
   logic              low_valid;
   logic              low_clear;
   logic              input_low_clk;
   logic              resid_low_clk;
 
-  assign low_valid = armed && slot[3:2] == 2'b01;
-  assign low_clear = fresh && !slot[0];
+  assign low_valid = armed && slot[3:2] == 2'b01 && slot[0];
+  assign low_clear = fresh;
   assign low_base = low_clear ? '0 : (slot[1] ? resid_low : input_low);
-  assign low_total = {1'b0, low_base} + {1'b0, square[LOW_W-1:0]};
+  assign low_total = (LOW_W+2)'(low_base) + (LOW_W+2)'(square[LOW_W-1:0]) + (LOW_W+2)'(held_square[LOW_W-1:0]);
 
   ric_clock_gate u_input_low_gate (
     .clk         (clk),
@@ -164,8 +179,8 @@ module ric_lane_monitor
   logic                      high_valid;
   logic                      high_resid;
   logic                      high_clear;
-  logic [SQUARE_W-LOW_W-1:0] high_addend;
-  logic                      high_carry;
+  logic [SQUARE_W-LOW_W:0]   high_addend;
+  logic [1:0]                high_carry;
   logic [HIGH_W-1:0]         high_base;
   logic [HIGH_W-1:0]         high_total;
   logic                      input_high_clk;
@@ -182,8 +197,8 @@ module ric_lane_monitor
   always_ff @(posedge clk) begin
     high_resid <= slot[1];
     high_clear <= low_clear;
-    high_addend <= square[SQUARE_W-1:LOW_W];
-    high_carry <= low_total[LOW_W];
+    high_addend <= (SQUARE_W-LOW_W+1)'(square[SQUARE_W-1:LOW_W]) + (SQUARE_W-LOW_W+1)'(held_square[SQUARE_W-1:LOW_W]);
+    high_carry <= low_total[LOW_W+1:LOW_W];
   end
 
   assign high_base = high_clear ? '0 : (high_resid ? resid_high : input_high);
