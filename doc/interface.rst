@@ -253,15 +253,17 @@ the same word in the same cycle.
      - frame action
      - ignored
      - [1:0] action
-     - ignored; only in slot cycle 7
+     - ignored; sent in slot cycle 7 (see below)
 
 Regressor words for sample n+1 arrive in slot cycles 0 to P-1 of the slot in which sample n enters
 the core (``bc_slot`` marks slot cycle 0), with the word of path p in slot cycle p. A slot without
-regressor words gives a zero replica. The other kinds use slot cycles P to 7, and any slot cycle
-while no regressor words are sent (``CTRL.run`` is 0, or the sequencer waits for a strobe). A frame
-action is sent in slot cycle 7 of the slot in which the second-to-last sample before the frame enters the core, the
-last cycle before the regressors of the frame's first sample arrive, and acts at the end of that
-cycle:
+regressor words gives a zero replica. The other kinds use slot cycles P to 7, the cycles that a
+``clk_rif`` move adds after slot cycle 7, and any slot cycle while no regressor words are sent
+(``CTRL.run`` is 0, or the sequencer waits for a strobe). A frame action is sent in slot cycle 7 of
+the slot in which the second-to-last sample before the frame enters the core, the last cycle before
+the regressors of the frame's first sample arrive, and acts at the end of that cycle. Where a
+``clk_rif`` move shortens that slot, the action is sent once, in the first cycle of the next slot.
+The actions are:
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +387,7 @@ Control and status registers (offset from 0x0000):
      - ``CTRL``
      - RW
      - 0
-     - [0] run: the sequencer waits for a frame strobe and then counts. While it waits, the lanes get no regressor words. Clearing it stops the counters and the broadcast at the next slot boundary. A stop keeps the engine's update of the block after the last one whose gains were sent, and ``GAIN_UPDATES`` counts that update, though its gains are not sent
+     - [0] run: the sequencer waits for a frame strobe and then counts. While it waits, the lanes get no regressor words. Clearing it stops the counters and the broadcast at the next slot boundary, or, from the last block before a frame start at which a change is taken, at that frame start. A stop keeps the engine's update of the block after the last one whose gains were sent, and ``GAIN_UPDATES`` counts that update, though its gains are not sent
    * - 0x08
      - ``STATUS``
      - R, W1C

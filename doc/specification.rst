@@ -70,12 +70,20 @@ because the eight radio-interface clocks are aligned. Paths between ``clk_rif``\
 are ordinary single-cycle paths between related clocks. Each lane finds the edges E of its own
 ``clk_rif`` from a toggle register of its own, so a lane whose ``clk_rif`` phase moves by whole core
 cycles, as after a new SYSREF alignment, takes its slot timing from the new edges without a reset.
+When every ``clk_rif`` moves together, the slot at the move is 1 to 15 core cycles long. A longer
+slot waits after slot cycle 7 for the new edge, and a shorter one leaves out its last slot cycles, so
+each slot event comes at most once. Only the sample at the move can lose regressor words or its tap
+update, and every later sample is exact.
 
 The top's slot, block, period and frame counters start at the first ``frame_strobe`` after reset
 while ``CTRL.run`` is 1. A ``frame_strobe`` sampled high at core edge S marks the sample captured at
 the first ``clk_rif`` edge at or after S as the first sample of a frame. The counters then run
 freely. The frame that the first strobe marks is frame 0. Its first sample gets no regressor words,
-so it has a zero replica, updates no tap and feeds zero to the correlator. The engine makes no
+so it has a zero replica, updates no tap and feeds zero to the correlator. The words of the second
+sample leave the top before that sample's first ``clk_rif`` edge, so a strobe sampled at that edge or
+one core cycle before it comes too late for them, and the second sample also has a zero replica.
+Sample the strobe at least two core cycles before the edge to avoid this. While the sequencer waits
+for the strobe, no regressor words are sent. The engine makes no
 update for block 0 of frame 0, so that block sends no gains, adds no Q and is not counted in
 ``GAIN_UPDATES``. Until a change is taken the active delays are zero and bank 0 is active, and no
 change is taken at the start of frame 0. Bank 0 cannot be written before a swap makes it inactive,
