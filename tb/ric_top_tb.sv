@@ -2000,16 +2000,26 @@ module ric_top_tb;
     last = rif_edge;
   endtask
 
-  // Set run and mark sample 0 of a new count lead samples later; before it every residual is its
-  // input, and after it the whole replica of the configured frame is subtracted when model is set
-  task automatic count_from_strobe(input int lead, input bit model, input string tag);
+  // Strobe sample 0 of a new count at origin, phase core cycles before its clk_rif edge. Sample 0
+  // has a zero replica, and so has sample 1 when the strobe comes at phase 0 or 1, too late for its
+  // regressor words. Every later sample has the whole replica of the configured frame when model is set.
+  task automatic mark_count(input int phase, input bit model, input string tag);
+    int replica_from;
+    strobe_at(0, phase);
+    replica_from = phase < 2 ? 2 : 1;
+    expect_range(origin, origin + replica_from, EXPECT_INPUT, 0,
+                 $sformatf("%s, sample without regressor words after a strobe at phase %0d", tag, phase));
+    expect_range(origin + replica_from, OPEN_END, model ? EXPECT_REPLICA : EXPECT_SKIP, origin, tag);
+  endtask
+
+  // Set run and mark sample 0 of a new count lead samples later; until then every residual is its input
+  task automatic count_from_strobe(input int lead, input int phase, input bit model, input string tag);
     int first;
     int last;
     write_ctrl(32'h1, first, last);
     origin = rif_edge + lead;
-    strobe_at(0, 0);
-    expect_range(first, origin + 1, EXPECT_INPUT, 0, {tag, ", run set and no strobe yet"});
-    expect_range(origin + 1, OPEN_END, model ? EXPECT_REPLICA : EXPECT_SKIP, origin, tag);
+    expect_range(first, origin, EXPECT_INPUT, 0, {tag, ", run set and no strobe yet"});
+    mark_count(phase, model, tag);
   endtask
 
   // Clear run; from the end of the transfer every residual is its input, and in between each sample
@@ -2099,6 +2109,7 @@ module ric_top_tb;
     int stop_segment [16];
     int stop_base [16];
     int stop_cycle [16];
+    int strobe_phase [16];
     clear_config();
     count_frame = 150 * PERIOD;
     for (int i = 0; i < 2048; i++) begin
@@ -2110,7 +2121,7 @@ module ric_top_tb;
     ahb_write(REG_Q_NOISE, 32'h4_0000);
 
     // count for 400 samples, so that the taps move away from zero
-    count_from_strobe(20, 1'b0, "restart: first count");
+    count_from_strobe(20, 0, 1'b0, "restart: first count");
     wait_sample(400);
     stop_counting(1'b0, "restart: first stop", first, last);
     note($sformatf("restart: counted 400 samples, run cleared between samples %0d and %0d", first, last));
@@ -2132,13 +2143,14 @@ module ric_top_tb;
     wait (rif_edge >= last + 200);
     read_expect(REG_STATUS, 32'h0, "restart: STATUS while waiting for the strobe");
     origin = rif_edge + 16;
-    strobe_at(0, 0);
-    expect_range(origin + 1, OPEN_END, EXPECT_REPLICA, origin, "restart: count after the restart");
-    note($sformatf("restart: run set again, 200 samples without a strobe, then frame 0 at sample %0d", origin));
+    mark_count(1, 1'b1, "restart: count after the restart");
+    note($sformatf("restart: run set again, 200 samples without a strobe, then frame 0 at sample %0d, strobe at phase 1",
+                   origin));
     wait_sample(100);
     read_expect(REG_STATUS, 32'h0000_0100, "restart: STATUS while counting");
 
-    // stops with their address phase in every cycle of the slot, each followed by a new count
+    // stops with their address phase in every cycle of the slot, each followed by a new count with
+    // its strobe in every phase, paired with other stop cycles in the second round
     for (int i = 0; i < 16; i++) begin
       wait_sample(24 + i % 5);
       wait_slot_cycle(i % 8);
@@ -2148,13 +2160,15 @@ module ric_top_tb;
       stop_counting(1'b1, $sformatf("restart: stop %0d", i), first, last);
       stop_first[i] = first;
       wait (rif_edge >= last + 12);
-      count_from_strobe(16, 1'b1, $sformatf("restart: count after stop %0d", i));
+      strobe_phase[i] = (i + i / 8) % 8;
+      count_from_strobe(16, strobe_phase[i], 1'b1, $sformatf("restart: count after stop %0d", i));
     end
     wait_sample(40);
     for (int i = 0; i < 16; i++) begin
-      note($sformatf("restart: stop %0d, address phase after slot cycle %0d at sample %0d of its count, first sample without a replica %0d",
+      note($sformatf("restart: stop %0d, address phase after slot cycle %0d at sample %0d of its count, first sample without a replica %0d, next strobe at phase %0d",
                      i, stop_cycle[i], stop_first[i] - stop_base[i],
-                     segment_first_input[stop_segment[i]] < 0 ? -1 : segment_first_input[stop_segment[i]] - stop_base[i]));
+                     segment_first_input[stop_segment[i]] < 0 ? -1 : segment_first_input[stop_segment[i]] - stop_base[i],
+                     strobe_phase[i]));
     end
   endtask
 
@@ -2206,7 +2220,7 @@ module ric_top_tb;
     for (int p = 0; p < P; p++) begin
       ahb_write(REG_DELAY + 16'(4 * p), 32'(300 * (p + 1)));
     end
-    count_from_strobe(20, 1'b0, "change: first count");
+    count_from_strobe(20, 0, 1'b0, "change: first count");
 
     // new delays and a bank swap armed in frame 0, with run cleared 36 samples before frame 1
     wait_sample(1000);
@@ -2221,12 +2235,15 @@ module ric_top_tb;
     stop_counting(1'b0, "change: stop", first, last);
     note($sformatf("change: run cleared %0d to %0d samples before frame 1", PERIOD - (first - origin),
                    PERIOD - (last - origin)));
+    if (last - origin >= PERIOD - 8) begin
+      fail("change: the bench cleared run in the last block before frame 1, where the stop waits for the frame start");
+    end
     read_expect(REG_ARM, 32'h3, "change: ARM after the stop");
     read_expect(REG_STATUS, 32'h0000_0200, "change: STATUS after the stop (pending, not counting, bank 0)");
 
     // a new count 24 samples later; its frame 0 takes nothing and its frame 1 takes the change
     wait (rif_edge >= last + 8);
-    count_from_strobe(24, 1'b0, "change: second count");
+    count_from_strobe(24, 0, 1'b0, "change: second count");
     strobe_at(PERIOD, 0);
     wait_sample(200);
     read_expect(REG_ARM, 32'h3, "change: ARM in frame 0 of the second count");
@@ -2263,7 +2280,7 @@ module ric_top_tb;
     ahb_write(REG_FRAME_PERIODS, 32'h1);
     ahb_write(REG_UL_PATTERN, 32'h0);
     ahb_write(REG_Q_NOISE, 32'h0);
-    count_from_strobe(20, 1'b1, "jump");
+    count_from_strobe(20, 0, 1'b1, "jump");
     strobe_at(PERIOD, 0);
 
     // bank 1, the record of set 5 and the delays, armed for frame 1
@@ -2347,7 +2364,7 @@ module ric_top_tb;
       ahb_write(REG_DELAY + 16'(4 * p), case_mem[8 + p]);
     end
     use_plan = 1'b1;
-    count_from_strobe(20, 1'b0, "converge");
+    count_from_strobe(20, 0, 1'b0, "converge");
     for (int f = 1; f <= SETTINGS; f++) begin
       strobe_at(f * PERIOD, 0);
     end
@@ -2460,7 +2477,7 @@ module ric_top_tb;
     for (int cycle = 0; cycle < 8; cycle++) begin
       ahb_write(REG_R_NOISE, 32'h40);
       ahb_write(REG_Q_NOISE, 32'h4_0000);
-      count_from_strobe(20, 1'b0, "powerup: count");
+      count_from_strobe(20, 0, 1'b0, "powerup: count");
       wait_sample(120);
       @(posedge clk_rif[0]);
       #(period_ns * (cycle + 0.3));
