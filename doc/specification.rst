@@ -72,8 +72,11 @@ are ordinary single-cycle paths between related clocks. Each lane finds the edge
 cycles, as after a new SYSREF alignment, takes its slot timing from the new edges without a reset.
 When every ``clk_rif`` moves together, the slot at the move is 1 to 15 core cycles long. A longer
 slot waits after slot cycle 7 for the new edge, and a shorter one leaves out its last slot cycles, so
-each slot event comes at most once. Only the sample at the move can lose regressor words or its tap
-update, and every later sample is exact.
+each slot event comes at most once and the counts of samples, monitor windows and decimated samples
+keep step. Only the two samples next to the move are affected. Each leaves as its input or with its
+whole replica, updates its taps once or not at all, and is counted whole or not at all by the
+monitor, and the feed can take one in place of the other. The sample after a shortened slot leaves as
+its input and updates no tap, because its replica may be incomplete. Every later sample is exact.
 
 The top's slot, block, period and frame counters start at the first ``frame_strobe`` after reset
 while ``CTRL.run`` is 1. A ``frame_strobe`` sampled high at core edge S marks the sample captured at
