@@ -24,6 +24,16 @@ echo "running the reference model's tests"
 python3 model/tests/test_model.py > build/ci/model.log 2>&1 || { echo "FAIL model tests"; status=1; }
 tail -n 1 build/ci/model.log
 
+# Run the top bench's five-path runs, which sign-off's bench, built at three paths, does not hold
+echo "running the top bench at five paths"
+if make --no-print-directory -f tests/bench.mk bench-five BENCH_DIR=build/bench BENCH_JOBS=2 > build/ci/bench-five.log 2>&1; then
+  grep -E "^five " build/ci/bench-five.log
+else
+  echo "FAIL top bench at five paths"
+  grep -E "^five |MISMATCH" build/ci/bench-five.log | head -n 20
+  status=1
+fi
+
 # Take the lane through placement and hold it to the flow and floorplan checks
 for target in check-lane-flow test-check-flow check-lane-floorplan test-check-floorplan early-lane top-synth early-top \
     four-state-lane four-state-top scan-shift-lane test-checks proofs test-proofs; do
