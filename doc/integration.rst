@@ -15,6 +15,8 @@ clock port earlier than your own registers by the latency in the table, so that 
 switch with yours. ``make handoff`` writes the same figures as ``set_clock_latency`` for each mode
 (``ric_top.func.latency.sdc``, ``ric_top.shift.latency.sdc``), measured on the routed and extracted
 database. The table gives the figures of top run 40 (release 1.0), the signed-off database of the
+hand-off, whose RTL predates the function mends of the interface chapter and the specification. The
+mended design's own figures come with its routed database, and you should take them from its
 hand-off.
 
 .. list-table::

@@ -9,28 +9,24 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 
 ![Top of the release run (run 40) after the ECOs, routing and fill, placement density](runs/release-1.0_top.png)
 
-**Status.** Release 1.0 is signed off. The release run of `make signoff` (full run 3,
-`runs/release-1.0.rst`) rebuilt both levels from a clean checkout of commit 18bdeb2 and, over six
-starts, finished at commit df5b7c2 (branch `release-1.0`, merged into the main line): commit dfe42f9
-with the top's mode balance stage after its shift clock ECO. `signoff run --release` gives
-`SIGNOFF PASS` at both levels: the lane (lane run 27, 28 checks) and the top (run 40, 30 checks,
-setup +10.5 ps at SS, hold +3.8 ps at FF). The release run's first top sign-off, before the mode
-balance stage, missed `slack` by 7.4 ps on the port `scan_in[34]`'s path into a scan input at SS in
-mode `func`, where the shift clock ECO's hold repair, which times mode `shift` alone, had added 4
-hold buffers; the mode balance stage took one of them out, weighing hold in both modes at both
-corners. Flat timing, the scan shift, the four-state simulation and the hand-off pass on the
-release's databases. The targets that `signoff` does not judge still miss on the top's clock tree
-(insertion, skew, offsets), its utilization and its channels (`signoff/pending`). Both levels use
-the RTL of commit ab25778 (the lane's unchanged since commit a8e9442). The table gives the release
-run's figures (commit df5b7c2); each figure names its run, and `runs/runs.rst` lists them all.
+**Status.** The design is not signed off. Seven function defects found against the requirements and
+the specification are mended in the RTL of both levels (commits 59540e2 to db4530f, listed under
+RTL freeze), and the mended design has not yet been laid out to a sign-off run: full run 5 (lane
+run 30, top run 42, `runs/runs.rst`) started from a clean checkout of commit 66b0b49 and was in the
+lane's stages when this record was written. The last layout that `signoff run --release` passed
+is release 1.0 (full run 3, `runs/release-1.0.rst`, branch `release-1.0`, commit df5b7c2), which
+carries the RTL before the mends and so no longer matches the design. Even there the top missed
+the targets that `signoff` does not judge: its clock insertion, skew and offsets, its utilization
+and its channels (`signoff/pending`). The table gives release 1.0's figures (lane run 27, top run
+40, commit df5b7c2) except where a row names the mended RTL; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core cycles per sample | 8 | 8.000 | top bench `workload` (`signoff` bench check) |
+| core cycles per sample | 8 | 8.000 | top bench `workload` on the mended RTL (`signoff` bench check) |
 | core cycles per gain update | 64 | 64.000 | top bench `workload` |
 | west-to-east port latency | at most 3 `clk_rif` cycles, equal on every antenna | 3, spread 0 | top bench `workload` |
 | tap recursion | within 16 core cycles | 16 by construction, checked by the benches' bit-exact residuals | lane bench `datapath` |
-| covariance recursion | within 64 core cycles | within the engine's 64-cycle block at three paths | engine schedule |
+| covariance recursion | within 64 core cycles | within the engine's 64-cycle block, one full update a block | top bench `workload` and `frame` on the mended RTL, bit-exact at three paths |
 | lane setup slack, SS, routed and extracted | at least 0 | +52.3 ps | lane run 27 (release), sign-off |
 | lane hold slack, FF | at least 0 | +5.9 ps in mode `func`, +11.5 ps in mode `shift` | lane run 27 (release), sign-off |
 | top setup slack, SS, routed and extracted | at least 0 | +10.5 ps in mode `func` (+181.0 / +268.6 ps at TT / FF), +508.7 ps in mode `shift` | run 40 (release, after the mode balance stage), sign-off |
@@ -59,12 +55,27 @@ whole RTL at full size with `NUM_PATHS` = 3, the top and lane benches (every run
 `signoff`'s own bench check), coverage, mutants (the top's two survivors are proved equivalent by
 induction in `make proofs`, which CI runs, and the lane bench catches `rif_toggle` from its reset
 start), constraints for modes `func` and `shift` at both levels, and both levels from RTL to GDS
-with a whole `signoff` run that passes (lane run 26; the top's run 28 with its ECO stage of run 37
-and its shift clock ECO and final stages of run 39; and the release run's lane run 27 and top run
-40 with `--release`), and flat timing across the hierarchy (runs 39 and 40). The project's own checks simulate a scan shift through
+with a whole `signoff` run that passes on the RTL before the function mends below (lane run 26;
+the top's run 28 with its ECO stage of run 37 and its shift clock ECO and final stages of run 39;
+and the release run's lane run 27 and top run 40 with `--release`), and flat timing across the
+hierarchy (runs 39 and 40). The project's own checks simulate a scan shift through
 every chain, run a four-state simulation of both levels in Icarus, hold a level to the targets that
 `signoff` does not measure, time the whole design flat across the hierarchy, prove the mutants, and
 check the hand-off manifest; each is seen to fail on its bad input in `tests/cases/`.
+
+Mended in the RTL after release 1.0, each with bench runs that fail before the mend and pass after
+it (`make -f tests/bench.mk bench`; the five-path runs in CI, since sign-off's bench is built at
+three paths):
+
+| defect | mend | bench runs |
+|---|---|---|
+| a restart after a stop subtracted the taps kept since the stop times sample 1's regressors until the strobe | no regressor words while the sequencer waits for a strobe | top `restart` (three and five paths) |
+| a stop inside a slot's regressor words gave one sample a partial replica and partial tap updates | a stop takes effect at a slot end | top `restart` |
+| `ARM` cleared and `STATUS.change` set at the decision, 8 blocks early, and a stop in those blocks lost the change | both at the frame start; a change whose frame start is not reached stays armed | top `change` |
+| with five paths, the first regressor of a frame that moves every path read path 4 from the old word | path reads granted by deadline | top `jump` (five paths) |
+| a SYSREF move of every `clk_rif` left the regressors out of step, and miscounted samples | every slot event of the sequencer, generator, lane bus and lanes at most once a slot, whatever its length | top `jump`, lane `move` |
+| the covariance lost positive semidefiniteness at the reset values of `R_NOISE`, `Q_NOISE` and `P_INIT`, and the taps diverged | off-diagonal entries limited by the diagonal, `s` at least 16 (specification, Covariance and gain engine) | top `converge` (three and five paths), model tests |
+| the first sample after the power-up core reset could leave valid with an undefined value | the replica sums load the rounding constant in reset | top and lane `powerup` |
 
 Fixed in run 28, each from its cause (`runs/`): the `scan_in[35]` budget (timed on `hclk`, its chain's
 clock), the scan ports (each chain runs down and back up a strip, its ports above its ends), the
@@ -124,9 +135,25 @@ Open, each listed in `signoff/pending` with its figure:
   that the shift sessions keep on port paths (50 ps of hold uncertainty on the lanes' `clk_rif`
   pins and the AHB slave's registers, 15 ps on the `scan_in` ports) were set while the ECO stages
   read it so too; a full run with commit 5152a98 has to measure them again.
-- Full run 4 (lane run 28, top run 41, `runs/runs.rst`) started from a clean checkout of commit
-  f405f14 with the S3 tree stage and the wires read first; lane run 28 gives `SIGNOFF PASS` (28
-  checks, lane run 27's figures) and the top was in its tree stage when this record was written.
+- The mended RTL has no routed layout yet. Full run 5 (`make -j2 signoff RUN=42` in a clean checkout
+  of commit 66b0b49) rebuilds both levels with the S3 tree stage and the wires read first; its
+  state is in `runs/runs.rst`. Full run 4 (lane run 28, top run 41, commit f405f14) was stopped
+  in its top route by the end of its session and is superseded by the mends.
+- On input that holds nothing the taps can model (noise alone, or a path that is not tracked),
+  the mended covariance update can leave the residual above the input, by up to 4.7 dB over a run
+  and 6.4 dB in the worst 64-block window in the reference model (1.8 dB at the reset values),
+  because the taps then track noise with an `R_NOISE` far below it. On the interference that the
+  taps model no setting of `R_NOISE`, `Q_NOISE` and `P_INIT` put the residual above the input in
+  1,440 model runs over the settings' extremes, 240 long runs at five paths and 300 runs with
+  random settings.
+- The limit on the off-diagonal entries slows convergence from a clear: about 40 blocks to -45 dB
+  at five paths, against about 8 before the mend (reference model).
+- Found by reading or by the mends' own probes and not covered by a bench run: with a slot of one
+  or two core cycles at a frame change, paths 0 to 2 may plan from the old position; two full
+  jumps in consecutive slots do not fit at five paths, which needs a SYSREF move on a frame
+  change; after a restart with non-zero delays and a strobe late in a slot, path 0 may aim at the
+  wrong word for sample 3; while the sequencer waits, the engine computes block 1 ahead about 100
+  core cycles after `CTRL.run` is set, which `GAIN_UPDATES` counts even if no strobe comes.
 - The release run's stages ran at different commits, each recorded with its command in
   `runs/release-1.0.rst`: through the shift clock ECO at 18bdeb2 and dfe42f9, the mode balance
   stage on at df5b7c2. Its tree stage is the one before commit f3d6d1b.
@@ -140,11 +167,14 @@ a run of its own, to both sign-off runs.
 
 ## RTL freeze
 
-The RTL was frozen in commit ec2c959 (`rtl/` and `models/`; the lane's RTL is unchanged since commit
-a8e9442). Later RTL changes need a reason from a report, a review or a failing test. One has been
-made: commit ab25778 takes the fill level off the state controller's SRAM decision, because run 26's
-worst register paths ran 16 to 18 logic levels from `write_fill` (-51.9 ps); its ports behave as
-before. The outline follows from the measured areas:
+The RTL was frozen in commit ec2c959 (`rtl/` and `models/`). Later RTL changes need a reason from a
+report, a review or a failing test. In the first, commit ab25778 takes the fill level off the state
+controller's SRAM decision, because run 26's worst register paths ran 16 to 18 logic levels from
+`write_fill` (-51.9 ps); its ports behave as before. The function mends after release 1.0 (table above) are the second set, each with bench runs
+that fail before it as its reason: the lane in commits 59540e2, ef27e23 and 3c810d3; the sequencer,
+registers and state controller in 80d700f and 4fe37bf; the regressor generator and lane bus in
+e909935, 593b021 and 82a9ddf; and the covariance engine, with the specification and the reference
+model, in 42c83c9, 64c1088 and 731e0e0. The outline follows from the measured areas:
 
 | level | cells at synthesis | cell area | macros | outline (width x height) | area |
 |---|---|---|---|---|---|
