@@ -30,7 +30,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cell area %.1f um2, scan adds %.1f um2 over %d flip-flops" $cell_area $scan_area $flops]
 
-# Size the core from the utilization target, at the lane width of the top's plan
+# Keep the frozen core of the lane width and its row count, and report the
+# utilization that the area with scan and growth gives in it
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
@@ -39,9 +40,12 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area [expr {($cell_area + $scan_area) * (1.0 + $::env(LANE_GROWTH)) / $::env(LANE_UTILIZATION)}]
 set core_width [expr {round($::env(LANE_WIDTH) / $site_width) * $site_width}]
-set rows [expr {2 * int(ceil($core_area / $core_width / $row_height / 2.0))}]
+set rows $::env(LANE_CORE_ROWS)
 set core_height [expr {$rows * $row_height}]
-puts [format "Core %.3f x %.3f um (%d rows), %.1f um2" $core_width $core_height $rows [expr {$core_width * $core_height}]]
+puts [format "Core %.3f x %.3f um (%d rows), %.1f um2, %.1f%% with scan and growth (%d rows at %.0f%%)" \
+  $core_width $core_height $rows [expr {$core_width * $core_height}] \
+  [expr {100.0 * $core_area * $::env(LANE_UTILIZATION) / ($core_width * $core_height)}] \
+  [expr {2 * int(ceil($core_area / $core_width / $row_height / 2.0))}] [expr {100.0 * $::env(LANE_UTILIZATION)}]]
 
 # Leave a margin of four rows around the core for the grid's edge and the pins
 set margin [expr {4 * $row_height}]
