@@ -649,17 +649,46 @@ on the lane's views from its placed database and are estimates.
      - sign-off's ``drc`` passes
      - 4,528 (58%)
    * - 41
-     - top, full run 4, the same checkout: synthesis, floorplan, placement, then the tree stage
-       of commit f3d6d1b (its offsets measured on the finished tree), which was running when this
-       record was written; the run goes on in a later session
-     - detailed placement
+     - top, full run 4, the same checkout: synthesis, floorplan, placement, the tree stage of
+       commit f3d6d1b (30 min 8 s, 3.1 GB; setup +0.9 ps, hold -28.5 ps), global route (7 min;
+       setup +12.4 ps, hold -79.0 ps); stopped at the start of its detailed route by the end of
+       its session, and its build was lost with the machine; superseded by the function mends
+     - global route
      - 95,551
-     - +7.0 (as run 40's placement)
+     - +12.4 (+7.0 at placement, +0.9 after the tree stage)
      - 0
-     - -42.9
+     - -79.0
+     - not recorded
      - not routed
-     - not routed
-     - 94,529 (75%)
+     - 94,529 (75%) at placement
+   * - 30 (lane)
+     - lane, full run 5's first start from a clean checkout of commit 66b0b49 (every function
+       mend), 30 minutes to GDS and views; ``signoff run``: ``SIGNOFF FAIL``, 25 checks passed,
+       ``goals`` (die 8,471.3 um2 against 8,350 um2: the floorplan sized the core from the
+       grown cell area, two rows taller), ``electrical`` (3 pins over 0.32 ns of slew at SS,
+       worst the feed's sum gate enable at 0.339 ns) and ``record`` (setup +24.9 ps against the
+       recorded +52.3 ps); the top's power grid then failed PSM-0069 beside the taller lanes.
+       Fixed in commit 1bfd354 (frozen core rows, lane slew repair 10% inside the limit)
+     - final, abstract
+     - 27,731
+     - +24.9 (sign-off, SS; worst ``scan_in[3]`` into a scan input)
+     - 0
+     - +9.7 at FF
+     - 0
+     - sign-off's ``drc`` passes
+     - 4,546 of cells in a core of 7,892 (57.6%)
+   * - 29 (lane)
+     - lane, the replica reset mend (commit 59540e2) alone, from synthesis to GDS and views in 41
+       minutes; ``signoff run --only timing`` passes; superseded by the lane's slot mends before
+       any top used it
+     - final, abstract
+     - not recorded
+     - +80.1 (sign-off, SS; the flow's final report +52.0)
+     - 0
+     - +1.4 at FF in mode ``func`` (the flow's final report -7.0)
+     - 0
+     - not run
+     - not recorded
    * - P
      - top, floorplan trial on run 28's synthesis: die 297.86 x 417.42 um for the measured growth,
        east region narrowed to a channel (``top_floorplan.rst``)
@@ -801,6 +830,6 @@ release run, with its mode balance stage) the latest and the first with ``--rele
        ``handoff/``
    * - 4
      - lane run 28 (commit f405f14), ``SIGNOFF PASS``
-     - run 41 (commit f405f14): running at the time of this record
-     - lane ``SIGNOFF PASS``, 28 checks; top not yet reached
+     - run 41 (commit f405f14): stopped at the start of its detailed route
+     - lane ``SIGNOFF PASS``, 28 checks; top not reached; superseded by the function mends
      - not yet reached
