@@ -156,7 +156,9 @@ synchronizers within one ``clk_core`` period and have no hold check.
 ``frame_strobe`` is a one-cycle ``clk_core`` pulse at the start of each TDD frame. It marks the sample
 captured at the first ``clk_rif`` edge at or after the ``clk_core`` edge that samples it. The block
 starts counting at the first strobe after ``CTRL.run`` is set, and later strobes are checked against
-the count and never move it.
+the count and never move it. Drive the strobe so that it is sampled at least two ``clk_core`` edges
+before the ``clk_rif`` edge of the frame's first sample. A strobe sampled later still marks that
+sample, but the second sample of the first frame then has no regressor words either.
 
 AHB-Lite
 --------
