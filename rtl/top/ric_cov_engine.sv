@@ -741,12 +741,18 @@ module ric_cov_engine
     write_data <= cov_wdata;
   end
 
-  // Limit a written value as an update would. The controller writes the
-  // diagonal first, so an off-diagonal value meets the new diagonal.
+  // Limit a written value as an update would, its bound taken in the cycle
+  // after the write and the value limited and stored in the next. The
+  // controller writes the diagonal first and writes at most every other
+  // cycle, so an off-diagonal value meets the new diagonal.
   logic [22:0] row_choice [VALUES];
   logic [22:0] col_choice [VALUES];
   logic [22:0] write_row_diagonal;
   logic [22:0] write_col_diagonal;
+  logic        limit_valid;
+  logic [4:0]  limit_index;
+  logic [23:0] limit_data;
+  logic [22:0] limit_bound;
   logic [23:0] write_limited;
 
   for (genvar index = 0; index < VALUES; index++) begin : g_write_limit
@@ -765,12 +771,22 @@ module ric_cov_engine
     end
   end
 
-  always_comb begin
-    if (write_index < 5'(NUM_PATHS)) begin
-      write_limited = limit_diagonal({{6{write_data[23]}}, write_data});
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_valid <= 1'b0;
     end else begin
-      write_limited = limit_cross({{6{write_data[23]}}, write_data},
-                                  cross_bound(write_row_diagonal, write_col_diagonal));
+      limit_valid <= write_valid;
+    end
+    limit_index <= write_index;
+    limit_data <= write_data;
+    limit_bound <= cross_bound(write_row_diagonal, write_col_diagonal);
+  end
+
+  always_comb begin
+    if (limit_index < 5'(NUM_PATHS)) begin
+      write_limited = limit_diagonal({{6{limit_data[23]}}, limit_data});
+    end else begin
+      write_limited = limit_cross({{6{limit_data[23]}}, limit_data}, limit_bound);
     end
   end
 
@@ -789,7 +805,7 @@ module ric_cov_engine
 
     assign update = acc_valid[UNIT] && post_kind[UNIT] == OP_UPDATE
                   && post_row[UNIT] == 3'(ROW) && post_col[UNIT] == 3'(COL);
-    assign software = software_access & write_valid & (write_index == 5'(index));
+    assign software = software_access & limit_valid & (limit_index == 5'(index));
 
     if (ROW == COL) begin : g_diagonal
       assign update_data = diagonal_result[UNIT];
