@@ -2060,10 +2060,18 @@ module ric_top_tb;
     end
   endtask
 
-  // Move every clk_rif by cycles core cycles at its next rising edge, and return that edge
+  // Move every clk_rif by cycles core cycles at its next rising edge, and return that edge. A slot
+  // of four core cycles or fewer falls half way, so that the moved edge still rises from low.
   task automatic move_clocks(input int cycles, output int moved);
     @(posedge clk_rif[0]);
+    if (8 + cycles < 2) begin
+      $display("BENCH FAIL a move of %0d core cycles leaves no clk_rif cycle", cycles);
+      $finish;
+    end
     rif_rise = rif_rise + cycles;
+    if (8 + cycles <= 4) begin
+      rif_fall = core_edge + (8 + cycles) / 2;
+    end
     rif_offset = rif_offset + cycles;
     moved = rif_edge + 1;
   endtask
@@ -2257,8 +2265,9 @@ module ric_top_tb;
   endtask
 
   // Restored taps with new delays and the other bank at frame 1, new delays alone at frame 2, and
-  // every clk_rif moved together in frame 1. The gains stay zero (UL_PATTERN and the restored
-  // covariance are zero), so every residual is known exactly.
+  // every clk_rif moved together in the slot of frame 1's frame action and five times in frame 1. The
+  // gains stay zero (UL_PATTERN and the restored covariance are zero), so every residual is known
+  // exactly.
   task automatic run_jump();
     int moved;
     int moves [5] = '{3, -3, 5, 6, 7};
@@ -2281,7 +2290,6 @@ module ric_top_tb;
     ahb_write(REG_UL_PATTERN, 32'h0);
     ahb_write(REG_Q_NOISE, 32'h0);
     count_from_strobe(20, 0, 1'b1, "jump");
-    strobe_at(PERIOD, 0);
 
     // bank 1, the record of set 5 and the delays, armed for frame 1
     write_bank(1, 1);
@@ -2297,6 +2305,21 @@ module ric_top_tb;
     end
     note($sformatf("jump: restore of set 5, bank swap and delays %0d %0d %0d armed at sample %0d", case_mem[8],
                    case_mem[9], case_mem[10], rif_edge - origin));
+
+    // Shorten the slot that carries the frame action of frame 1 to four core cycles, so that the action
+    // goes out late, in the first cycle of the next slot. The frame's strobe follows the moved edges.
+    wait_sample(PERIOD - 3);
+    move_clocks(-4, moved);
+    if (moved != origin + PERIOD - 1) begin
+      fail($sformatf("jump: the bench moved the edge of sample %0d instead of the last sample of frame 0",
+                     moved - origin));
+    end
+    strobe_at(PERIOD, 0);
+    for (int n = moved - 1; n <= moved + 1; n++) begin
+      expect_range(n, n + 1, EXPECT_EITHER, origin, "jump: clk_rif move at the frame action");
+    end
+    note($sformatf("jump: every clk_rif moved by -4 core cycles at sample %0d of frame 0, in the frame action's slot",
+                   moved - origin));
 
     // moves of clk_rif in frame 1; only the samples at each move go unchecked
     for (int i = 0; i < 5; i++) begin
