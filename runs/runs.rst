@@ -661,6 +661,22 @@ on the lane's views from its placed database and are estimates.
      - not recorded
      - not routed
      - 94,529 (75%) at placement
+   * - 31 (lane)
+     - lane, full run 5's second start (commit 1bfd354: the frozen core of 124 rows, lane slew
+       repaired 10% inside the limit); ``signoff run``: ``SIGNOFF FAIL``, 26 checks passed,
+       ``clocks`` (14 of 3,282 clock pins over 60 ps of slew at TT, worst 68.2 ps on
+       ``u_output/ant_out_iq[6]``, whose ``clk_rif`` leaf net runs 49 um behind a BUFx12) and
+       ``record`` (setup, power and wire length outside their bars of lane run 27's record);
+       ``goals`` and ``electrical`` pass. Fixed in commit 52c77b0 (clock wires buffered beyond
+       40 um)
+     - final, abstract
+     - 27,731
+     - +24.5 (sign-off, SS; worst ``scan_in[3]`` into a scan input)
+     - 0
+     - +7.7 at FF
+     - 0
+     - sign-off's ``drc`` passes
+     - 4,561 of cells in the frozen core of 7,767 (58.7%)
    * - 30 (lane)
      - lane, full run 5's first start from a clean checkout of commit 66b0b49 (every function
        mend), 30 minutes to GDS and views; ``signoff run``: ``SIGNOFF FAIL``, 25 checks passed,
