@@ -107,7 +107,7 @@ $(LANE_DIR)/4_cts.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/3_2_p
 		$(call stamped,flow/ric_lane/clock_schedule.tsv)
 	$(call stage,ric_lane,clock_tree,4_cts)
 
-$(LANE_DIR)/5_1_grt.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/4_cts.odb $(call stamped,flow/scripts/global_route.tcl) $(STAGE_SCRIPTS)
+$(LANE_DIR)/5_1_grt.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/4_cts.odb $(call stamped,flow/scripts/global_route.tcl flow/scripts/clock_balance.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_lane,global_route,5_1_grt)
 
 $(LANE_DIR)/5_2_route.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/5_1_grt.odb $(call stamped,flow/scripts/detail_route.tcl flow/scripts/route_repair.tcl flow/scripts/extract_spef.tcl) $(STAGE_SCRIPTS)

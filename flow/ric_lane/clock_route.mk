@@ -15,10 +15,14 @@ export CLOCK_MATCH = clk_rif:clk_core
 export CLOCK_SCHEDULE = $(PROJECT_ROOT)/flow/ric_lane/clock_schedule.tsv
 export CTS_REPAIR_ARGS =
 export HOLD_MARGIN = 15
+export CLOCK_MAX_WIRE = 60
+
 # Lane run 31 left a 19-sink clk_rif leaf 49 um long behind a BUFx12, whose far
-# output registers saw 68.2 ps of clock slew at TT against 60 ps, so clock
-# wires are buffered beyond 40 um
-export CLOCK_MAX_WIRE = 40
+# output registers saw 68.2 ps of clock slew at TT against sign-off's 60 ps. Its
+# global route upsizes the driver of each clock net over 65 ps at SS, as the
+# top's does. Buffering clock wires beyond 40 um instead (lane run 32) put 32
+# port registers 80.7 ps behind the mean, over the port skew limit.
+export CLOCK_SLEW_LIMIT = 65
 
 # Routing
 #

@@ -12,6 +12,10 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Upsize the drivers of clock nets over the slew limit on estimated wires
+source $::env(PROJECT_SCRIPTS)/clock_balance.tcl
+repair_clock_slew $::env(CLOCK_SLEW_LIMIT)
+
 # Route
 pin_access
 global_route -congestion_iterations 100 \
