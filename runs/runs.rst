@@ -661,6 +661,21 @@ on the lane's views from its placed database and are estimates.
      - not recorded
      - not routed
      - 94,529 (75%) at placement
+   * - 32 (lane)
+     - lane, commit 52c77b0 (clock wires buffered beyond 40 um); ``signoff run``: ``SIGNOFF
+       FAIL``, 25 checks passed, ``clocks`` (port skew: 32 of 140 port registers, worst
+       ``u_feed/ret_feed_iq[30]`` 80.7 ps behind the mean at SS against 50.9 ps), ``slack``
+       (hold -8.7 ps at FF from ``scan_in[3]`` into ``u_input/rif_toggle``) and ``record``; clock
+       slew passes. Replaced in commit 90bd070 by run 31's tree with clock drivers upsized at
+       global route
+     - final, abstract
+     - 27,731
+     - +37.9 (sign-off, SS)
+     - 0
+     - -8.7 at FF
+     - 0
+     - sign-off's ``drc`` passes
+     - 4,579 of cells in the frozen core of 7,767 (58.9%)
    * - 31 (lane)
      - lane, full run 5's second start (commit 1bfd354: the frozen core of 124 rows, lane slew
        repaired 10% inside the limit); ``signoff run``: ``SIGNOFF FAIL``, 26 checks passed,
