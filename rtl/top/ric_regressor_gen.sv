@@ -228,8 +228,7 @@ module ric_regressor_gen
 
   // Plan the word of each path's following sample three cycles before its
   // issue. A path holds twelve samples: the last four of word W - 1 and word W,
-  // with W the word of sample a + 3. They cover a - 1 to a + 2 of this sample
-  // and of the next one, which the start of counting may bring in early.
+  // with W the word of sample a + 3.
   logic [2:0]  plan_index;
   logic        plan_now    [P];
   logic        plan_switch [P];
@@ -739,11 +738,13 @@ module ric_regressor_gen
   // Select the source of the next issue a cycle ahead: the path's offset
   // (a + 3) mod 8 into its twelve samples, or the engine's four, and the fraction
   logic [3:0]  next_index;
-  logic [4:0]  next_position;
+  logic [5:0]  next_position;
+  logic        next_word_bit;
+  logic        next_behind;
   logic [2:0]  next_offset;
   logic [P-1:0] select_path;
   logic        engine_landed;
-  logic [7:0]  select_offset;
+  logic [8:0]  select_offset;
   logic [3:0]  select_fraction;
   logic [1:0]  next_fraction;
 
@@ -753,20 +754,28 @@ module ric_regressor_gen
   // before its issue, so only the start of the run and of counting are looked
   // at here
   always_comb begin
-    next_position = position[0][4:0];
+    next_position = position[0][5:0];
+    next_word_bit = word_tag[0][0];
     for (int p = 0; p < P; p++) begin
       if (next_index == 4'(p)) begin
+        next_word_bit = word_tag[p][0];
         if (cycle == 4'd7 && run && !running) begin
-          next_position = 5'd1 - delay_engine[p][4:0];
+          next_position = 6'd1 - delay_engine[p][5:0];
         end else if (count_start) begin
-          next_position = 5'd2 - delay_engine[p][4:0];
+          next_position = 6'd2 - delay_engine[p][5:0];
         end else begin
-          next_position = position[p][4:0];
+          next_position = position[p][5:0];
         end
       end
     end
   end
 
+  // The first issues of a count use the words planned for sample 1 while
+  // waiting, and serve samples up to two later. When a + 3 of such a sample
+  // has moved into the next word (a mod 8 = 5), the held word is still W - 1,
+  // and the four samples are its last four, at offset 8. Word W - 1 differs
+  // from W in its lowest bit, which is bit 5 of the position there.
+  assign next_behind = next_position[4:2] == 3'd5 && next_word_bit == next_position[5];
   assign next_offset = next_position[4:2] + 3'd3;
   assign next_fraction = (next_index == 4'd7) ? engine_position[1:0] : next_position[1:0];
 
@@ -780,7 +789,7 @@ module ric_regressor_gen
       select_path[p] <= running_next && next_index == 4'(p);
     end
     select_engine <= running_next && next_index == 4'd7 && engine_second_ok_next && engine_landed;
-    select_offset <= 8'd1 << next_offset;
+    select_offset <= next_behind ? 9'h100 : 9'(8'd1 << next_offset);
     select_fraction <= 4'd1 << next_fraction;
   end
 
@@ -802,7 +811,7 @@ module ric_regressor_gen
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       offset_sample[i] = {24{select_engine}} & engine_window[i];
-      for (int j = 0; j < 8; j++) begin
+      for (int j = 0; j < 9; j++) begin
         offset_sample[i] = offset_sample[i] | ({24{select_offset[j]}} & source[j + i]);
       end
     end
