@@ -73,10 +73,13 @@ cycles, as after a new SYSREF alignment, takes its slot timing from the new edge
 When every ``clk_rif`` moves together, the slot at the move is 1 to 15 core cycles long. A longer
 slot waits after slot cycle 7 for the new edge, and a shorter one leaves out its last slot cycles, so
 each slot event comes at most once and the counts of samples, monitor windows and decimated samples
-keep step. Only the two samples next to the move are affected. Each leaves as its input or with its
+keep step. Only the samples next to the move are affected. Each leaves as its input or with its
 whole replica, updates its taps once or not at all, and is counted whole or not at all by the
-monitor, and the feed can take one in place of the other. The sample after a shortened slot leaves as
-its input and updates no tap, because its replica may be incomplete. Every later sample is exact.
+monitor, and the feed can take one in place of the other. Where the move makes the slot five core
+cycles or shorter, the sample at the move can also leave as the residual before it, or as zero and
+invalid. The two samples after a shortened slot leave as their input and update no tap, because the
+first one's replica may be incomplete and the second one's first regressor words leave the top
+against the old edges. Every later sample is exact.
 
 The top's slot, block, period and frame counters start at the first ``frame_strobe`` after reset
 while ``CTRL.run`` is 1. A ``frame_strobe`` sampled high at core edge S marks the sample captured at

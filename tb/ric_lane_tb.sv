@@ -1030,6 +1030,12 @@ module ric_lane_tb;
         residuals.push_back(residual_of(sample + 1, sample, model_taps));
       end
 
+      // The second sample after a shortened slot may also leave as its input,
+      // since the top sends its first regressor words against the old edges
+      if (move_index(sample - 2) >= 0 && move_by[move_index(sample - 2)] < 0) begin
+        residuals.push_back(driven[sample][31:0]);
+      end
+
       // A slot of five cycles or fewer can end before the update at the move
       // is written, so the sample after next may take each tap from before it.
       if (sample == mixed_sample) begin

@@ -2270,6 +2270,8 @@ module ric_top_tb;
   // exactly.
   task automatic run_jump();
     int moved;
+    int first;
+    int last;
     int moves [5] = '{3, -3, 5, 6, 7};
     load_case("jump");
     clear_config();
@@ -2340,6 +2342,27 @@ module ric_top_tb;
     read_expect(REG_STATUS, 32'h0000_0508, "jump: STATUS at frame 2 (no early or missing strobe after the moves)");
     read_expect(REG_FRAME_COUNT, 32'h2, "jump: FRAME_COUNT at frame 2");
     wait_sample(2 * PERIOD + 600);
+
+    // Stop and count again with the strobe in every phase, on the bank, delays and taps of frame 2.
+    // Path 1's delay is 14 modulo 32, so the first counted sample takes its words across a word
+    // boundary of the bank, which the words held while waiting for the strobe do not cover.
+    config_source[0] = config_source[2];
+    for (int p = 0; p < P; p++) begin
+      config_delay[0][p] = config_delay[2][p];
+      for (int k = 0; k < LANES; k++) begin
+        config_tap_i[0][k][p] = config_tap_i[2][k][p];
+        config_tap_q[0][k][p] = config_tap_q[2][k][p];
+      end
+    end
+    if (config_delay[0][1] % 32 != 14) begin
+      fail($sformatf("jump: path 1's delay of frame 2 is %0d, not 14 modulo 32", config_delay[0][1]));
+    end
+    for (int phase = 0; phase < 8; phase++) begin
+      stop_counting(1'b1, $sformatf("jump: stop before the count with its strobe at phase %0d", phase), first, last);
+      wait (rif_edge >= last + 12);
+      count_from_strobe(16, phase, 1'b1, $sformatf("jump: count with its strobe at phase %0d", phase));
+      wait_sample(40);
+    end
     note($sformatf("jump: %0d residuals checked, %0d of them also against the model", expect_checks, model_checks));
   endtask
 

@@ -136,8 +136,8 @@ module ric_lane
     .replica_q       (replica_q)
   );
 
-  // The sample after a slot that a clk_rif move shortened keeps its input
-  // and updates no tap, since its replica may be incomplete
+  // The two samples after a slot that a clk_rif move shortened keep their
+  // input and update no tap, since their replicas may be incomplete
   logic sample_cancel;
 
   assign sample_cancel = ctrl_cancel && !slot_short;

@@ -88,13 +88,22 @@ module ric_lane_input
 
   assign slot_last = slot_q == 4'd7 || (slot_end && running_sampled && locked && !slot_q[3]);
 
-  // Flag the slot after one that an edge ended before slot cycle 7, whose
-  // replica may be incomplete
+  // Flag the two slots after one that an edge ended before slot cycle 7. The
+  // replica of the first may be incomplete, and the second's regressor words
+  // left the top against the old edges, so its first words miss their cycles.
+  logic [1:0] short_left;
+
   always_ff @(posedge clk) begin
     if (slot_end) begin
-      slot_short <= running_sampled && locked && slot_q < 4'd7;
+      if (running_sampled && locked && slot_q < 4'd7) begin
+        short_left <= 2'd2;
+      end else if (short_left != 2'd0) begin
+        short_left <= short_left - 2'd1;
+      end
     end
   end
+
+  assign slot_short = short_left != 2'd0;
 
   // Move the sample to the core at the start of slot cycle 0, zero when
   // invalid and while in reset. The toggle also triggers the load, so that the

@@ -41,7 +41,7 @@ WORD_EXPECT = 4096
 # jump case: the delays that put path 4 across the bank's wrap, then a second set that moves every
 # path to other words
 JUMP_DELAYS_A = (2669, 8191, 7018, 2994, 5)
-JUMP_DELAYS_B = (5000, 100, 3100, 7777, 6100)
+JUMP_DELAYS_B = (5000, 110, 3100, 7777, 6100)
 JUMP_CHECKED = 64
 
 
