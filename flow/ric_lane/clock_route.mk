@@ -14,7 +14,9 @@ export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_MATCH = clk_rif:clk_core
 export CLOCK_SCHEDULE = $(PROJECT_ROOT)/flow/ric_lane/clock_schedule.tsv
 export CTS_REPAIR_ARGS =
-export HOLD_MARGIN = 15
+# Lane run 34 missed sign-off's hold by 1.0 ps at FF on one crossing from the
+# residual into the output register, with 15 ps kept in the flow
+export HOLD_MARGIN = 20
 export CLOCK_MAX_WIRE = 60
 
 # Lane run 31 left a 19-sink clk_rif leaf 49 um long behind a BUFx12, whose far

@@ -73,7 +73,8 @@ three paths):
 | a stop inside a slot's regressor words gave one sample a partial replica and partial tap updates | a stop takes effect at a slot end | top `restart` |
 | `ARM` cleared and `STATUS.change` set at the decision, 8 blocks early, and a stop in those blocks lost the change | both at the frame start; a change whose frame start is not reached stays armed | top `change` |
 | with five paths, the first regressor of a frame that moves every path read path 4 from the old word | path reads granted by deadline | top `jump` (five paths) |
-| a SYSREF move of every `clk_rif` left the regressors out of step, and miscounted samples | every slot event of the sequencer, generator, lane bus and lanes at most once a slot, whatever its length | top `jump`, lane `move` |
+| a SYSREF move of every `clk_rif` left the regressors out of step, and miscounted samples | every slot event of the sequencer, generator, lane bus and lanes at most once a slot, whatever its length; the two samples after a shortened slot keep their input | top `jump` (three and five paths, with a move in a frame-action slot), lane `move` |
+| after a restart, the first counted samples of a path whose position sits at a word boundary of the bank took the wrong word | the window select takes those samples from the held word | top `jump` (a count in every strobe phase with a delay of 14 modulo 32) |
 | the covariance lost positive semidefiniteness at the reset values of `R_NOISE`, `Q_NOISE` and `P_INIT`, and the taps diverged | off-diagonal entries limited by the diagonal, `s` at least 16 (specification, Covariance and gain engine) | top `converge` (three and five paths), model tests |
 | the first sample after the power-up core reset could leave valid with an undefined value | the replica sums load the rounding constant in reset | top and lane `powerup` |
 
@@ -148,12 +149,17 @@ Open, each listed in `signoff/pending` with its figure:
   random settings.
 - The limit on the off-diagonal entries slows convergence from a clear: about 40 blocks to -45 dB
   at five paths, against about 8 before the mend (reference model).
-- Found by reading or by the mends' own probes and not covered by a bench run: with a slot of one
-  or two core cycles at a frame change, paths 0 to 2 may plan from the old position; two full
-  jumps in consecutive slots do not fit at five paths, which needs a SYSREF move on a frame
-  change; after a restart with non-zero delays and a strobe late in a slot, path 0 may aim at the
-  wrong word for sample 3; while the sequencer waits, the engine computes block 1 ahead about 100
-  core cycles after `CTRL.run` is set, which `GAIN_UPDATES` counts even if no strobe comes.
+- Found by reading or by directed runs outside the benches, and not covered by a bench run: with a
+  slot of one or two core cycles at a frame change, paths 0 to 2 may plan from the old position;
+  two full jumps in consecutive slots do not fit at five paths, which needs a SYSREF move on a
+  frame change; a directed run with moves of -1 to -6 and +1 to +7 also saw a third sample after
+  a lengthening move lose its first regressor words, which the bench runs' moves do not show; while
+  the sequencer waits, the engine computes block 1 ahead about 100 core cycles after `CTRL.run` is
+  set, which `GAIN_UPDATES` counts even if no strobe comes.
+- A mutant that holds the lane's sample load on (`ric_lane_input.sv`, `slot_q == 4'd7` stuck at 1)
+  survives the benches: it changes the sample register only in the cycle before each slot end,
+  where nothing reads it, except after a move of -5 or more, where it changes only which of two
+  samples the feed takes, which the specification leaves open.
 - The release run's stages ran at different commits, each recorded with its command in
   `runs/release-1.0.rst`: through the shift clock ECO at 18bdeb2 and dfe42f9, the mode balance
   stage on at df5b7c2. Its tree stage is the one before commit f3d6d1b.
@@ -171,10 +177,11 @@ The RTL was frozen in commit ec2c959 (`rtl/` and `models/`). Later RTL changes n
 report, a review or a failing test. In the first, commit ab25778 takes the fill level off the state
 controller's SRAM decision, because run 26's worst register paths ran 16 to 18 logic levels from
 `write_fill` (-51.9 ps); its ports behave as before. The function mends after release 1.0 (table above) are the second set, each with bench runs
-that fail before it as its reason: the lane in commits 59540e2, ef27e23 and 3c810d3; the sequencer,
+that fail before it as its reason: the lane in commits 59540e2, ef27e23, 3c810d3 and 75a5a91; the sequencer,
 registers and state controller in 80d700f and 4fe37bf; the regressor generator and lane bus in
-e909935, 593b021 and 82a9ddf; and the covariance engine, with the specification and the reference
-model, in 42c83c9, 64c1088 and 731e0e0. The outline follows from the measured areas:
+e909935, 593b021, 82a9ddf and 1cc054b; and the covariance
+engine, with the specification and the reference model, in 42c83c9, 64c1088, 731e0e0 and f72161a
+(its write path pipelined after a trial placement read -269.8 ps on it). The outline follows from the measured areas:
 
 | level | cells at synthesis | cell area | macros | outline (width x height) | area |
 |---|---|---|---|---|---|
