@@ -661,6 +661,22 @@ on the lane's views from its placed database and are estimates.
      - not recorded
      - not routed
      - 94,529 (75%) at placement
+   * - 34 (lane)
+     - lane, commit 75a5a91 (run 31's tree, clock drivers over 65 ps at SS upsized at global route,
+       which found none; the two samples after a shortened slot keep their input); ``signoff
+       run``: ``SIGNOFF FAIL``, 26 checks passed, ``slack`` (hold -1.0 ps at FF on one crossing,
+       ``u_subtract/residual[16]`` into ``u_output/held_iq[16]``) and ``record`` (setup, power and
+       wire length outside the bars of lane run 27's record); ``clocks`` passes. Hold repair keeps
+       20 ps from commit 85ea7e0. Lane run 33 (commit 90bd070) was stopped in its route for the
+       RTL of this run
+     - final, abstract
+     - 27,449
+     - +28.0 (sign-off, SS)
+     - 0
+     - -1.0 at FF
+     - 0
+     - sign-off's ``drc`` passes
+     - 4,531 of cells in the frozen core of 7,767 (58.3%)
    * - 32 (lane)
      - lane, commit 52c77b0 (clock wires buffered beyond 40 um); ``signoff run``: ``SIGNOFF
        FAIL``, 25 checks passed, ``clocks`` (port skew: 32 of 140 port registers, worst
