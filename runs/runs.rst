@@ -736,6 +736,21 @@ on the lane's views from its placed database and are estimates.
      - 0
      - not run
      - not recorded
+   * - T
+     - top, placement trials of the mended RTL with the lane's views from its own placement, so
+       estimates: at commit a090531 the engine's write path into every covariance register read
+       -269.8 ps on 27 levels (pipelined in commit f72161a); at commit 52c77b0 the worst paths
+       are the state controller's, from ``phase[0]`` through long wires into ``state_rdata`` and
+       ``read_slot`` (-22.9 ps, 15 levels); its tree stage was stopped, since views from a placed
+       lane time the ports against ideal clocks
+     - detailed placement
+     - 98,889 (with the macros and lanes)
+     - -269.8; -22.9
+     - -57,809; -112.8
+     - -9.3
+     - not routed
+     - not routed
+     - 94,946 (75%)
    * - P
      - top, floorplan trial on run 28's synthesis: die 297.86 x 417.42 um for the measured growth,
        east region narrowed to a channel (``top_floorplan.rst``)
