@@ -661,6 +661,20 @@ on the lane's views from its placed database and are estimates.
      - not recorded
      - not routed
      - 94,529 (75%) at placement
+   * - 35 (lane)
+     - lane, commit 85ea7e0 (hold repair keeping 20 ps); ``signoff run``: ``SIGNOFF FAIL``, 25
+       checks passed, ``slack`` (hold -0.7 ps at FF from ``scan_in[3]`` into
+       ``u_input/capture_iq[28]``), ``clocks`` (port skew 57.2 ps against 50.9 ps, 32 of 140 port
+       registers, worst ``u_feed/ret_feed_iq[7]``) and ``record``; the last lane run of this
+       record, its misses in ``signoff/pending``
+     - final, abstract
+     - 27,449
+     - +32.5 (sign-off, SS)
+     - 0
+     - -0.7 at FF
+     - 0
+     - sign-off's ``drc`` passes
+     - 4,652 of cells in the frozen core of 7,767 (59.9%)
    * - 34 (lane)
      - lane, commit 75a5a91 (run 31's tree, clock drivers over 65 ps at SS upsized at global route,
        which found none; the two samples after a shortened slot keep their input); ``signoff
@@ -895,3 +909,9 @@ release run, with its mode balance stage) the latest and the first with ``--rele
      - run 41 (commit f405f14): stopped at the start of its detailed route
      - lane ``SIGNOFF PASS``, 28 checks; top not reached; superseded by the function mends
      - not yet reached
+   * - 5
+     - lane runs 30 to 35 in one checkout, cloned clean at commit 66b0b49 and moved to each later
+       commit up to 85ea7e0 after the last run's sign-off; none passes every check
+     - run 42 not started; trial T places the mended top RTL with estimated lane views
+     - lane ``SIGNOFF FAIL`` (run 35: ``slack``, ``clocks``, ``record``); top not reached
+     - not built

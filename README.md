@@ -9,16 +9,23 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 
 ![Top of the release run (run 40) after the ECOs, routing and fill, placement density](runs/release-1.0_top.png)
 
-**Status.** The design is not signed off. Seven function defects found against the requirements and
-the specification are mended in the RTL of both levels (commits 59540e2 to db4530f, listed under
-RTL freeze), and the mended design has not yet been laid out to a sign-off run: full run 5 (lane
-run 30, top run 42, `runs/runs.rst`) started from a clean checkout of commit 66b0b49 and was in the
-lane's stages when this record was written. The last layout that `signoff run --release` passed
-is release 1.0 (full run 3, `runs/release-1.0.rst`, branch `release-1.0`, commit df5b7c2), which
-carries the RTL before the mends and so no longer matches the design. Even there the top missed
-the targets that `signoff` does not judge: its clock insertion, skew and offsets, its utilization
-and its channels (`signoff/pending`). The table gives release 1.0's figures (lane run 27, top run
-40, commit df5b7c2) except where a row names the mended RTL; `runs/runs.rst` lists every run.
+**Status.** The design is not signed off. Eight function defects found against the requirements
+and the specification are mended in the RTL of both levels (listed under RTL freeze), and no run
+of the mended design has passed sign-off yet. Full run 5 (`runs/runs.rst`) built the lane six
+times in one checkout, cloned clean at commit 66b0b49 and moved to each later commit (lane runs 30
+to 35, up to commit 85ea7e0): the frozen outline,
+the lane's slew repair, its clock tree and its hold margin were reworked from each run's
+sign-off, and lane run 35 fails only `slack` (hold -0.7 ps at FF on one port path), `clocks` (port
+skew 57.2 ps against 50.9 ps on the feed's return registers) and `record` (the mended RTL's
+figures against the release's record), each listed in `signoff/pending`. The top of the mended
+RTL has been placed only in trials with estimated lane views (trial T: -22.9 ps at placement);
+its run 42 has not started. The last layout that `signoff run --release` passed is release 1.0
+(full run 3, `runs/release-1.0.rst`, branch `release-1.0`, commit df5b7c2), which carries the RTL
+before the mends and so no longer matches the design; even there the top missed the targets that
+`signoff` does not judge: its clock insertion, skew and offsets, its utilization and its channels
+(`signoff/pending`). The table gives release 1.0's figures (lane run 27, top run 40, commit
+df5b7c2) except where a row names the mended RTL; `runs/runs.rst` lists every run, and the README
+describes commit 85ea7e0 and the records after it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -136,10 +143,10 @@ Open, each listed in `signoff/pending` with its figure:
   that the shift sessions keep on port paths (50 ps of hold uncertainty on the lanes' `clk_rif`
   pins and the AHB slave's registers, 15 ps on the `scan_in` ports) were set while the ECO stages
   read it so too; a full run with commit 5152a98 has to measure them again.
-- The mended RTL has no routed layout yet. Full run 5 (`make -j2 signoff RUN=42` in a clean checkout
-  of commit 66b0b49) rebuilds both levels with the S3 tree stage and the wires read first; its
-  state is in `runs/runs.rst`. Full run 4 (lane run 28, top run 41, commit f405f14) was stopped
-  in its top route by the end of its session and is superseded by the mends.
+- The mended RTL has no signed-off layout. The lane's last run (lane run 35) misses hold by 0.7 ps
+  and port skew by 6.3 ps, and each rebuild has moved those figures by a few ps either way; the
+  top of the mended RTL has not been routed. Full run 4 (lane run 28, top run 41, commit f405f14)
+  was stopped at its top route and is superseded by the mends.
 - On input that holds nothing the taps can model (noise alone, or a path that is not tracked),
   the mended covariance update can leave the residual above the input, by up to 4.7 dB over a run
   and 6.4 dB in the worst 64-block window in the reference model (1.8 dB at the reset values),
