@@ -110,10 +110,10 @@ $(LANE_DIR)/4_cts.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/3_2_p
 $(LANE_DIR)/5_1_grt.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/4_cts.odb $(call stamped,flow/scripts/global_route.tcl flow/scripts/clock_balance.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_lane,global_route,5_1_grt)
 
-$(LANE_DIR)/5_2_route.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/5_1_grt.odb $(call stamped,flow/scripts/detail_route.tcl flow/scripts/route_repair.tcl flow/scripts/extract_spef.tcl) $(STAGE_SCRIPTS)
+$(LANE_DIR)/5_2_route.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/5_1_grt.odb $(call stamped,flow/scripts/detail_route.tcl flow/scripts/route_repair.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_lane,detail_route,5_2_route)
 
-$(LANE_DIR)/6_final.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/5_2_route.odb $(call stamped,flow/scripts/final.tcl) $(STAGE_SCRIPTS)
+$(LANE_DIR)/6_final.odb: $(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_DIR)/5_2_route.odb $(call stamped,flow/scripts/final.tcl flow/scripts/via_resistance.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_lane,final,6_final)
 
 $(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.odb
@@ -195,7 +195,7 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/4_cts.o
 # on it.
 TOP_ROUTE_CORES := 12
 
-$(TOP_DIR)/5_2_route.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_1_grt.odb $(call stamped,flow/scripts/detail_route.tcl flow/scripts/route_repair.tcl flow/scripts/extract_spef.tcl) $(STAGE_SCRIPTS)
+$(TOP_DIR)/5_2_route.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_1_grt.odb $(call stamped,flow/scripts/detail_route.tcl flow/scripts/route_repair.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_top,detail_route,5_2_route) NUM_CORES=$(TOP_ROUTE_CORES)
 
 # ECO on the routed top: hold at the ports in mode shift, scheduled skew for
@@ -208,7 +208,7 @@ include flow/ric_top/balance.mk
 top-eco: $(TOP_DIR)/5_3_eco.odb
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_2_route.odb $(STAGE_SCRIPTS) \
-		$(call stamped,flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/extract_spef.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
+		$(call stamped,flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
 	$(call stage,ric_top,eco,5_3_eco) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ECO_ARGS)
 
 # Global-route trial on a saved top database (global_route_trial.tcl); it
@@ -232,7 +232,7 @@ top-grt-trial:
 .PHONY: top-eco-late
 top-eco-late: $(TOP_DIR)/5_4_eco.odb
 $(TOP_DIR)/5_4_eco.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_3_eco.odb $(STAGE_SCRIPTS) \
-		$(call stamped,flow/scripts/eco_setup.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl flow/ric_top/eco.mk)
+		$(call stamped,flow/scripts/eco_setup.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl flow/ric_top/eco.mk)
 	$(call stage,ric_top,eco_setup,5_4_eco) NUM_CORES=$(TOP_ROUTE_CORES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 		ECO_LATE_SETUP_MARGIN=$(ECO_LATE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
@@ -244,7 +244,7 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_3_eco
 .PHONY: top-eco-shift
 top-eco-shift: $(TOP_DIR)/5_4_eco_shift.odb
 $(TOP_DIR)/5_4_eco_shift.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_3_eco.odb $(STAGE_SCRIPTS) \
-		$(call stamped,flow/scripts/eco_shift_clock.tcl flow/scripts/eco_shift_route.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl flow/scripts/clock_schedule.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
+		$(call stamped,flow/scripts/eco_shift_clock.tcl flow/scripts/eco_shift_route.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl flow/scripts/clock_schedule.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
 	$(call stage,ric_top,eco_shift_clock,5_4_eco_shift) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ECO_SHIFT_ARGS)
 
 # Mode balance on the shift clock ECO's routed database: hold buffers on
@@ -254,10 +254,10 @@ $(TOP_DIR)/5_4_eco_shift.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5
 .PHONY: top-balance
 top-balance: $(TOP_DIR)/5_5_balance.odb
 $(TOP_DIR)/5_5_balance.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_4_eco_shift.odb $(STAGE_SCRIPTS) \
-		$(call stamped,flow/scripts/eco_balance.tcl flow/scripts/eco_balance_time.tcl flow/scripts/eco_balance_route.tcl flow/scripts/extract_spef.tcl flow/ric_top/balance.mk constraints/ric_top.shift.sdc constraints/ric_top.func.sdc)
+		$(call stamped,flow/scripts/eco_balance.tcl flow/scripts/eco_balance_time.tcl flow/scripts/eco_balance_route.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl flow/ric_top/balance.mk constraints/ric_top.shift.sdc constraints/ric_top.func.sdc)
 	$(call stage,ric_top,eco_balance,5_5_balance) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_BALANCE_ARGS)
 
-$(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_5_balance.odb $(call stamped,flow/scripts/final.tcl) $(STAGE_SCRIPTS)
+$(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_5_balance.odb $(call stamped,flow/scripts/final.tcl flow/scripts/via_resistance.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_top,final,6_final) FINAL_SOURCE=5_5_balance.odb
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.gds

@@ -5,7 +5,8 @@
 # Buffers are LVT, the first threshold voltage of synthesis. clk_rif's tree has
 # about a hundred sinks against three thousand on clk_core, so its root gets
 # buffers until its mean arrival matches clk_core's, and the crossing between
-# them starts balanced. The lane has no macro and no scheduled offset.
+# them starts balanced. The lane has no macro. Its schedule moves the feed's
+# output gate up the tree, so that its port registers arrive near the mean.
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
@@ -17,6 +18,10 @@ export CTS_REPAIR_ARGS =
 # Lane run 34 missed sign-off's hold by 1.0 ps at FF on one crossing from the
 # residual into the output register, with 15 ps kept in the flow
 export HOLD_MARGIN = 20
+# Lane run 35 then missed it by 0.7 ps on a scan input port path, so the
+# detailed route stage repairs hold again on its extracted wires, down to this
+# margin (ps)
+export ROUTE_HOLD_MARGIN = 5
 export CLOCK_MAX_WIRE = 60
 
 # Lane run 31 left a 19-sink clk_rif leaf 49 um long behind a BUFx12, whose far

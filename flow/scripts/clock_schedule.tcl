@@ -164,22 +164,27 @@ proc clock_tree_nets {block root} {
   return $nets
 }
 
-# Move each scheduled pin to the net of its own buffer tree whose driver
-# arrives nearest its target, counting half a picosecond a micron of distance
-# as cost
+# Move each scheduled pin to the net of its clock's buffer tree, from the
+# clock port down, whose driver arrives nearest its target, counting half a
+# picosecond a micron of distance as cost. A pin inside the tree, such as a
+# clock gate's, can so move up as well as down.
 proc apply_clock_schedule {block file} {
   set micron [expr {double([$block getDbUnitsPerMicron])}]
   foreach row [read_clock_schedule $file] {
     lassign $row pattern clock offset path
     set mean [mean_clock_arrival $clock slow]
     set target [expr {$mean + $offset}]
+    set port [$block findBTerm [get_full_name [get_property [get_clocks $clock] sources]]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      error "Clock $clock of the schedule has no port net"
+    }
+    set root [$port getNet]
     set trees [dict create]
     foreach inst [$block getInsts] {
       foreach iterm [$inst getITerms] {
         set name [iterm_name $iterm]
         if {![string match $pattern $name]} continue
-        set root [$iterm getNet]
-        if {$root eq "NULL"} {
+        if {[$iterm getNet] eq "NULL"} {
           error "Scheduled pin $name is on no net"
         }
         if {![dict exists $trees [$root getName]]} {

@@ -5,7 +5,9 @@
 # 49,894 to 226. A stage that goes on to save its database therefore extracts
 # a saved copy here.
 
+source $::env(PROJECT_SCRIPTS)/via_resistance.tcl
 read_db $::env(EXTRACT_ODB)
+set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(EXTRACT_SPEF)

@@ -29,6 +29,8 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(STAGE_DIR)/6_final.v
 
 # Time on extracted wires; the kit has one set of extraction rules
+source $::env(PROJECT_SCRIPTS)/via_resistance.tcl
+set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/6_final.spef
