@@ -167,7 +167,6 @@ module ric_state_ctrl
   logic        read_issued;
   logic        read_arriving;
   logic [3:0]  read_issued_part;
-  logic [3:0]  read_arriving_part;
   logic [95:0] read_window;
   logic [35:0] read_field;
   logic [4:0]  read_end;
@@ -211,7 +210,6 @@ module ric_state_ctrl
 
   always_ff @(posedge clk) begin
     read_issued_part <= read_part[3:0];
-    read_arriving_part <= read_issued_part;
     for (int k = 0; k < 3; k++) begin
       if (read_arriving && 2'(k) == read_kept) begin
         read_slot[k] <= part_data;
@@ -747,18 +745,6 @@ module ric_state_ctrl
 
   assign state_err = 1'b0;
 
-  // the selector serves AHB and the merge, which never overlap a stream read
-  always_comb begin
-    if (ahb_read || ahb_write_back) begin
-      part_sram = ahb_sram;
-    end else if (phase == MERGE_WRITE) begin
-      part_sram = MERGE_WORD[0];
-    end else begin
-      part_sram = read_arriving_part[3];
-    end
-  end
-  assign part_index = ahb_read ? ahb_part : read_arriving_part[2:0];
-
   // ---------------------------------------------------------------
   // SRAM ports: word writes, then the merge, then stream reads, then AHB
   // ---------------------------------------------------------------
@@ -807,6 +793,21 @@ module ric_state_ctrl
   assign merge_read_next = phase == READBACK && word_full && word_merge;
   assign merge_write_next = phase == MERGE_READ;
   assign ahb_write_next = ahb_read && ahb_write;
+
+  // The selector serves AHB and the merge, which never overlap a stream read.
+  // Set it a cycle ahead from the next values of the AHB, phase and stream
+  // registers, since the select reaches the SRAM outputs across the die and
+  // decoding the phase in front of it missed setup at placement.
+  always_ff @(posedge clk) begin
+    if (rst_n && (ahb_fetch || ahb_write_next)) begin
+      part_sram <= ahb_sram;
+    end else if (rst_n && merge_write_next) begin
+      part_sram <= MERGE_WORD[0];
+    end else begin
+      part_sram <= read_issued_part[3];
+    end
+    part_index <= (rst_n && ahb_fetch) ? ahb_part : read_issued_part[2:0];
+  end
 
   // AHB transfers are accepted only in IDLE, where no stream read runs, so
   // only a write-back can keep a stream read from the port
