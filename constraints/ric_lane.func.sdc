@@ -63,8 +63,12 @@ set_load 4 [all_outputs]
 # rif reset (clk_rif). Launched by the top's rif reset synchronizer in the west
 # column, beside the lane's west edge: 1000 ps of the 8138 ps period.
 #
-# Scan ports. They are static in this mode. They are timed on clk_core with the
-# lane bus budget so that every scan input endpoint stays constrained.
+# Scan ports. They are static in this mode. They are timed on the clock of
+# their chain with the lane bus budget, so that every scan endpoint stays
+# constrained: chains 0 to 2 on clk_core, chain 3 on clk_rif, as the top times
+# them. Timed on clk_core, chain 3's input crossed into clk_rif with the
+# crossing's 240 ps of setup and 48 ps of hold uncertainty on top of the port
+# budget, and lane runs 35 and 36 found no delay that met both.
 #
 # The flow's own sessions (FLOW_SCAN_FREE) take every input with no minimum
 # delay, as mode shift does, so that hold repair covers that mode too.
@@ -75,10 +79,12 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
   set antenna_min 0
 }
 set core_outside [at_mean_arrival clk_core]
-set_input_delay {*}$core_outside -max 500 [get_ports {bc_* rst_core_n scan_in*}]
-set_input_delay {*}$core_outside -min $pin_min [get_ports {bc_* rst_core_n scan_in*}]
-set_output_delay {*}$core_outside -max 500 [get_ports {ret_* scan_out*}]
-set_output_delay {*}$core_outside -min 0 [get_ports {ret_* scan_out*}]
+set core_inputs [get_ports {bc_* rst_core_n scan_in[0] scan_in[1] scan_in[2]}]
+set core_outputs [get_ports {ret_* scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$core_outside -max 500 $core_inputs
+set_input_delay {*}$core_outside -min $pin_min $core_inputs
+set_output_delay {*}$core_outside -max 500 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
 
 set rif_outside [at_mean_arrival clk_rif]
 set_input_delay {*}$rif_outside -max 3800 [get_ports ant_in_*]
@@ -87,6 +93,10 @@ set_input_delay {*}$rif_outside -max 1000 [get_ports rst_rif_n]
 set_input_delay {*}$rif_outside -min $pin_min [get_ports rst_rif_n]
 set_output_delay {*}$rif_outside -max 3450 [get_ports ant_out_*]
 set_output_delay {*}$rif_outside -min 0 [get_ports ant_out_*]
+set_input_delay {*}$rif_outside -max 500 [get_ports {scan_in[3]}]
+set_input_delay {*}$rif_outside -min $pin_min [get_ports {scan_in[3]}]
+set_output_delay {*}$rif_outside -max 500 [get_ports {scan_out[3]}]
+set_output_delay {*}$rif_outside -min 0 [get_ports {scan_out[3]}]
 
 # Mode shift clocks both trees from scan_clk and counts every input from the
 # mean arrival of all its registers, nearly all of them on clk_core, while the
@@ -94,5 +104,5 @@ set_output_delay {*}$rif_outside -min 0 [get_ports ant_out_*]
 # corner in lane run 17). So the flow's sessions also time the rif inputs'
 # minimum from clk_core's mean, and hold repair covers that mode's check.
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
-  set_input_delay {*}$core_outside -min 0 -add_delay [get_ports {ant_in_* rst_rif_n}]
+  set_input_delay {*}$core_outside -min 0 -add_delay [get_ports {ant_in_* rst_rif_n scan_in[3]}]
 }
