@@ -79,14 +79,17 @@ module ric_sequencer
   // decode of the present state would show. The reset acts on the registers
   // alone: every event is low in reset.
 
-  // Toggle on clk_rif0
+  // Toggle on clk_rif0, and a flag that it runs
   logic rif_toggle;
+  logic rif_toggle_running;
 
   always_ff @(posedge clk_rif0) begin
     if (!rst_rif0_n) begin
       rif_toggle <= 1'b0;
+      rif_toggle_running <= 1'b0;
     end else begin
       rif_toggle <= ~rif_toggle;
+      rif_toggle_running <= 1'b1;
     end
   end
 
@@ -98,11 +101,16 @@ module ric_sequencer
   // The generator and the lane bus keep their own phase counters, locked by
   // slot_sync in the same way.
   logic [1:0] rif_sampled;
+  logic       running_sampled;
   logic [2:0] slot_phase;
   logic [2:0] phase_next;
   logic       slot_end;
 
-  assign slot_sync = rif_sampled[1] ^ rif_sampled[0];
+  // While rst_rif_n[0] holds the toggle, phase 2 makes its own sync, so the
+  // slots of the top and of every lane go on. The flag is sampled with the
+  // first toggle flop, so the sync of the edge that takes the reset comes in
+  // its usual cycle whether or not the toggle moves at that edge.
+  assign slot_sync = (rif_sampled[1] ^ rif_sampled[0]) || (!running_sampled && slot_phase == 3'd2);
 
   // A clk_rif0 edge that moves by whole core cycles lengthens or shortens one
   // slot. Phase 2 is held until the sync, and a sync that comes before phase 7
@@ -113,6 +121,7 @@ module ric_sequencer
 
   always_ff @(posedge clk) begin
     rif_sampled <= {rif_sampled[0], rif_toggle};
+    running_sampled <= rif_toggle_running;
     slot_phase <= phase_next;
   end
 
