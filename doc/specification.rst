@@ -91,7 +91,12 @@ one core cycle before it comes too late for them, and the second sample also has
 Sample the strobe at least two core cycles before the edge to avoid this. While the sequencer waits
 for the strobe, no regressor words are sent. The engine makes no
 update for block 0 of frame 0, so that block sends no gains, adds no Q and is not counted in
-``GAIN_UPDATES``. Until a change is taken the active delays are zero and bank 0 is active, and no
+``GAIN_UPDATES``. While it waits, the top loads the regressors of sample 8 into the engine, and the
+engine makes block 1's update from the count start, so a start that ends before a strobe leaves the
+covariance and ``GAIN_UPDATES`` as they were. The regressors take 101 core cycles from the write that
+sets ``CTRL.run``. A count whose strobe comes earlier makes no update for block 1 either, so sample
+the strobe at least 104 core cycles (13 slots) after that write to give block 1 its update.
+Until a change is taken the active delays are zero and bank 0 is active, and no
 change is taken at the start of frame 0. Bank 0 cannot be written before a swap makes it inactive,
 so until the first swap is taken the regressors come from whatever bank 0 holds. Keep
 ``LANE_CTRL.cancel`` at 0 in every lane until then. Each sample's regressors use the delays and bank in force for the frame that the sample belongs to.

@@ -368,16 +368,17 @@ module ric_sequencer
     end
   end
 
-  // Compute block 1 of frame 0 while waiting for the strobe. Its inputs are
-  // known then (delays and bank in force, sample 8), and it cannot wait for the
-  // strobe, which may come as little as one cycle before sample 0's words.
+  // Load the regressors of sample 8 while waiting for the strobe, and run the
+  // engine on block 1 of frame 0 from the count start. The regressors take P
+  // generator slots, which the seven slots up to block 1's gains cannot also
+  // hold, so a count that starts before they are loaded makes no update for
+  // block 1.
   logic       run_next;
   logic       waiting_next;
   logic [6:0] wait_count;
   logic [6:0] wait_count_next;
-  logic       prerun_start;
-  logic       prerun_started;
-  logic       prerun_done;
+  logic       block1_ready;
+  logic       block1_start;
   logic       block1_gains;
   logic       block1_gains_next;
 
@@ -403,12 +404,15 @@ module ric_sequencer
     end
   end
 
+  assign block1_ready = wait_count > 7'd100;
+  assign block1_start = start && block1_ready;
+
   always_comb begin
     block1_gains_next = block1_gains;
     if (!run) begin
       block1_gains_next = 1'b0;
     end else if (start) begin
-      block1_gains_next = prerun_done;
+      block1_gains_next = block1_ready;
     end
   end
 
@@ -419,17 +423,6 @@ module ric_sequencer
     end else begin
       wait_count <= wait_count_next;
       block1_gains <= block1_gains_next;
-    end
-    if (!rst_n || !run) begin
-      prerun_started <= 1'b0;
-      prerun_done <= 1'b0;
-    end else begin
-      if (prerun_start) begin
-        prerun_started <= 1'b1;
-      end
-      if (prerun_started && engine_done && !counting) begin
-        prerun_done <= 1'b1;
-      end
     end
   end
 
@@ -604,21 +597,17 @@ module ric_sequencer
 
   // Start the engine. unit_index and the change flags cannot move in the
   // cycle before an engine start, so engine_full reads them as they stand.
-  logic prerun_next;
   logic change_handover;
 
-  assign prerun_next = waiting_next && wait_count_next == 7'd101;
   assign change_handover = change_save | change_restore | change_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prerun_start <= 1'b0;
       engine_start <= 1'b0;
     end else begin
-      prerun_start <= prerun_next;
-      engine_start <= (engine_slot && slot_phase == 3'd3 && !(at_handover && change_handover)) || prerun_next;
+      engine_start <= (engine_slot && slot_phase == 3'd3 && !(at_handover && change_handover)) || block1_start;
     end
-    if (prerun_next) begin
+    if (waiting) begin
       engine_full <= ul_pattern[unit_single ? 1 : 0];
     end else begin
       engine_full <= ul_pattern[unit_index] && !(at_handover && change_any);
