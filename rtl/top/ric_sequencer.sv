@@ -79,14 +79,17 @@ module ric_sequencer
   // decode of the present state would show. The reset acts on the registers
   // alone: every event is low in reset.
 
-  // Toggle on clk_rif0
+  // Toggle on clk_rif0, and a flag that it runs
   logic rif_toggle;
+  logic rif_toggle_running;
 
   always_ff @(posedge clk_rif0) begin
     if (!rst_rif0_n) begin
       rif_toggle <= 1'b0;
+      rif_toggle_running <= 1'b0;
     end else begin
       rif_toggle <= ~rif_toggle;
+      rif_toggle_running <= 1'b1;
     end
   end
 
@@ -98,11 +101,16 @@ module ric_sequencer
   // The generator and the lane bus keep their own phase counters, locked by
   // slot_sync in the same way.
   logic [1:0] rif_sampled;
+  logic       running_sampled;
   logic [2:0] slot_phase;
   logic [2:0] phase_next;
   logic       slot_end;
 
-  assign slot_sync = rif_sampled[1] ^ rif_sampled[0];
+  // While rst_rif_n[0] holds the toggle, phase 2 makes its own sync, so the
+  // slots of the top and of every lane go on. The flag is sampled with the
+  // first toggle flop, so the sync of the edge that takes the reset comes in
+  // its usual cycle whether or not the toggle moves at that edge.
+  assign slot_sync = (rif_sampled[1] ^ rif_sampled[0]) || (!running_sampled && slot_phase == 3'd2);
 
   // A clk_rif0 edge that moves by whole core cycles lengthens or shortens one
   // slot. Phase 2 is held until the sync, and a sync that comes before phase 7
@@ -113,6 +121,7 @@ module ric_sequencer
 
   always_ff @(posedge clk) begin
     rif_sampled <= {rif_sampled[0], rif_toggle};
+    running_sampled <= rif_toggle_running;
     slot_phase <= phase_next;
   end
 
@@ -359,16 +368,17 @@ module ric_sequencer
     end
   end
 
-  // Compute block 1 of frame 0 while waiting for the strobe. Its inputs are
-  // known then (delays and bank in force, sample 8), and it cannot wait for the
-  // strobe, which may come as little as one cycle before sample 0's words.
+  // Load the regressors of sample 8 while waiting for the strobe, and run the
+  // engine on block 1 of frame 0 from the count start. The regressors take P
+  // generator slots, which the seven slots up to block 1's gains cannot also
+  // hold, so a count that starts before they are loaded makes no update for
+  // block 1.
   logic       run_next;
   logic       waiting_next;
   logic [6:0] wait_count;
   logic [6:0] wait_count_next;
-  logic       prerun_start;
-  logic       prerun_started;
-  logic       prerun_done;
+  logic       block1_ready;
+  logic       block1_start;
   logic       block1_gains;
   logic       block1_gains_next;
 
@@ -394,12 +404,15 @@ module ric_sequencer
     end
   end
 
+  assign block1_ready = wait_count > 7'd100;
+  assign block1_start = start && block1_ready;
+
   always_comb begin
     block1_gains_next = block1_gains;
     if (!run) begin
       block1_gains_next = 1'b0;
     end else if (start) begin
-      block1_gains_next = prerun_done;
+      block1_gains_next = block1_ready;
     end
   end
 
@@ -410,17 +423,6 @@ module ric_sequencer
     end else begin
       wait_count <= wait_count_next;
       block1_gains <= block1_gains_next;
-    end
-    if (!rst_n || !run) begin
-      prerun_started <= 1'b0;
-      prerun_done <= 1'b0;
-    end else begin
-      if (prerun_start) begin
-        prerun_started <= 1'b1;
-      end
-      if (prerun_started && engine_done && !counting) begin
-        prerun_done <= 1'b1;
-      end
     end
   end
 
@@ -595,21 +597,17 @@ module ric_sequencer
 
   // Start the engine. unit_index and the change flags cannot move in the
   // cycle before an engine start, so engine_full reads them as they stand.
-  logic prerun_next;
   logic change_handover;
 
-  assign prerun_next = waiting_next && wait_count_next == 7'd101;
   assign change_handover = change_save | change_restore | change_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prerun_start <= 1'b0;
       engine_start <= 1'b0;
     end else begin
-      prerun_start <= prerun_next;
-      engine_start <= (engine_slot && slot_phase == 3'd3 && !(at_handover && change_handover)) || prerun_next;
+      engine_start <= (engine_slot && slot_phase == 3'd3 && !(at_handover && change_handover)) || block1_start;
     end
-    if (prerun_next) begin
+    if (waiting) begin
       engine_full <= ul_pattern[unit_single ? 1 : 0];
     end else begin
       engine_full <= ul_pattern[unit_index] && !(at_handover && change_any);
