@@ -45,6 +45,6 @@ export SCAN_ORDER = strips
 export HELD_PORTS = test_mode
 
 # Flip-flops that stay out of the chains: the synchronizers, and the sequencer's
-# clk_rif0 toggle register, the top's only register on a rif clock, for which
-# the top has no chain
+# clk_rif0 toggle and its running flag, the top's only registers on a rif
+# clock, for which the top has no chain
 export SCAN_EXCLUDE = *_sync/* u_sequencer/rif_toggle*
