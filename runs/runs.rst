@@ -661,6 +661,22 @@ on the lane's views from its placed database and are estimates.
      - not recorded
      - not routed
      - 94,529 (75%) at placement
+   * - 36 (lane)
+     - lane, commit a4b148b on lane run 35's placement: extraction with the platform's via
+       resistance, the feed's output gate moved up the tree by the clock schedule (-91.2 ps from
+       the mean at SS), hold repaired again on the routed, extracted wires to 5 ps (it found
+       -22.8 ps on ``scan_in[3]`` into ``u_input/capture_iq[28]`` and added nothing, since the
+       path's setup had no room); ``signoff run``: hold +1.6 ps and port skew within the limit,
+       so ``slack`` and ``clocks`` fail only on their pending rows; ``lvs`` and ``drc`` read
+       lane run 35's GDS, which ``make lane-abstract`` does not rebuild; ``record`` open
+     - final, abstract
+     - 27,449
+     - +31.0 (sign-off, SS)
+     - 0
+     - +1.6 at FF
+     - 0
+     - not judged (stale GDS)
+     - 4,650 of cells in the frozen core of 7,767 (59.9%)
    * - 35 (lane)
      - lane, commit 85ea7e0 (hold repair keeping 20 ps); ``signoff run``: ``SIGNOFF FAIL``, 25
        checks passed, ``slack`` (hold -0.7 ps at FF from ``scan_in[3]`` into
@@ -750,6 +766,19 @@ on the lane's views from its placed database and are estimates.
      - 0
      - not run
      - not recorded
+   * - U
+     - top, placement trial at commit bf7faed (the state SRAM read select registered a cycle
+       ahead) with lane run 35's final views: the worst paths are the sequencer's
+       ``feed_antenna`` into the lane bus (+2.5 ps) and the state controller's ``phase[2]`` into
+       ``sram_addr`` (+6.6 ps); the read select's paths no longer show among them
+     - detailed placement
+     - 98,028 (with the macros and lanes)
+     - +2.5
+     - 0
+     - -33.8
+     - not routed
+     - not routed
+     - 94,943 (75%)
    * - T
      - top, placement trials of the mended RTL with the lane's views from its own placement, so
        estimates: at commit a090531 the engine's write path into every covariance register read
