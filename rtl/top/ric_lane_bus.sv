@@ -75,6 +75,22 @@ module ric_lane_bus
     phase <= phase_next;
   end
 
+  // Drop the words of phases 3 to 7 after a slot that a SYSREF move stretched.
+  // They belong to a sample whose words 0 to 2 reached the lanes while these
+  // waited in slot cycle 8, and the generator's words 3 and up are out of step
+  // with the late sync, so that sample leaves as its input.
+  logic words_dropped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      words_dropped <= 1'b0;
+    end else if (slot_sync) begin
+      words_dropped <= phase[3];
+    end else if (phase == 4'd7) begin
+      words_dropped <= 1'b0;
+    end
+  end
+
   // Give slot cycles P to 7 and phase 8 to the frame action, then the state
   // controller, then AHB. The state controller learns a cycle ahead whether its
   // request is taken.
@@ -147,7 +163,7 @@ module ric_lane_bus
       source_obs <= phase == 4'd0 && bc_obs_slot;
       source_sel <= '0;
       if (!traffic_cycle) begin
-        source_kind <= bc_words ? BC_REGRESSOR : BC_IDLE;
+        source_kind <= (bc_words && !words_dropped) ? BC_REGRESSOR : BC_IDLE;
       end else if (action_now) begin
         source_kind <= BC_FRAME;
       end else if (sc_grant) begin
