@@ -180,6 +180,15 @@ module ric_regressor_gen
   logic        advance       [P];
   logic        issue_missed  [P];
 
+  // The sync of a slot of one core cycle falls in cycle 7 of the slot before,
+  // whose frame flags still show. The moved slot's own last old sample is then
+  // flagged by last_old_next, and whether its next one is cannot be known yet.
+  logic slot_last_old;
+  logic slot_last_old_next;
+
+  assign slot_last_old = (slot_sync && cycle == 4'd7) ? last_old_next : last_old;
+  assign slot_last_old_next = !(slot_sync && cycle == 4'd7) && last_old_next;
+
   // Move each path on at its issue. A slot that a SYSREF move shortens can end
   // before a path's issue cycle, and that path then moves on at the sync, so
   // that every position keeps in step with the sample count. A slot starts in
@@ -209,7 +218,7 @@ module ric_regressor_gen
         position_next[p] = 13'd2 - delay_engine[p];
         path_bank_next[p] = bank_engine;
       end else if (advance[p]) begin
-        if (last_old) begin
+        if (slot_last_old) begin
           position_next[p] = 13'd0 - delay_engine[p];
           path_bank_next[p] = bank_engine;
         end else begin
@@ -240,7 +249,9 @@ module ric_regressor_gen
 
   // Plan at the sync instead when a shortened slot ends before the planning
   // cycle. Paths 0 to 2 plan after their issue, so when their position moves
-  // on in the cycle of the plan, the plan looks one sample further.
+  // on in the cycle of the plan, the plan looks one sample further. Paths 0 to
+  // 2 plan again in cycle 7, as path 2 does in every slot, which mends a plan
+  // at the sync of a one-cycle slot made before its frame flags were known.
   for (genvar p = 0; p < P; p++) begin : g_plan
     logic plan_missed;
 
@@ -250,9 +261,9 @@ module ric_regressor_gen
       assign plan_missed = slot_sync && !cycle[3] && elapsed < 3'(p + 6);
     end
 
-    assign plan_now[p] = (!cycle[3] && plan_index == 3'(p)) || plan_missed;
+    assign plan_now[p] = (!cycle[3] && plan_index == 3'(p)) || plan_missed || (p < 3 && cycle == 4'd7);
     assign plan_ahead[p] = p < 3 && advance[p];
-    assign plan_switch[p] = (p >= 3) ? last_old : (last_old_next || (plan_ahead[p] && last_old));
+    assign plan_switch[p] = (p >= 3) ? slot_last_old : (slot_last_old_next || (plan_ahead[p] && slot_last_old));
   end
 
   // The words for a counting and a waiting slot are formed apart, so that
@@ -264,8 +275,8 @@ module ric_regressor_gen
         previous[p] <= 9'd0;
       end else if (plan_now[p]) begin
         if (plan_switch[p]) begin
-          want[p] <= {bank_engine, 8'((13'd12 + 13'(last_old && plan_ahead[p]) - delay_engine[p]) >> 5)};
-          previous[p] <= {bank_engine, 8'((13'd0 - 13'd20 + 13'(last_old && plan_ahead[p]) - delay_engine[p]) >> 5)};
+          want[p] <= {bank_engine, 8'((13'd12 + 13'(slot_last_old && plan_ahead[p]) - delay_engine[p]) >> 5)};
+          previous[p] <= {bank_engine, 8'((13'd0 - 13'd20 + 13'(slot_last_old && plan_ahead[p]) - delay_engine[p]) >> 5)};
         end else if (counting) begin
           want[p] <= {path_bank[p], 8'((position[p] + 13'd13 + 13'(plan_ahead[p])) >> 5)};
           previous[p] <= {path_bank[p], 8'((position[p] - 13'd19 + 13'(plan_ahead[p])) >> 5)};
