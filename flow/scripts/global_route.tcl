@@ -24,9 +24,10 @@ estimate_parasitics -global_routing
 
 # Repair slew and capacitance, then setup and hold, on the routed wires. The
 # extracted wires of lane run 30 gave 6% more slew than this estimate on the
-# feed's sum gate enable (0.339 ns against the 0.32 ns limit), so slew is
-# repaired to 10% inside the limit.
-repair_design -slew_margin 10
+# feed's sum gate enable (0.339 ns against the 0.32 ns limit), and with the via
+# resistance counted lane run 37 read 0.3201 ns on a placement buffer repaired
+# to 10% inside it, so slew is repaired to 15% inside the limit.
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$::env(GRT_REPAIR_ARGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 
