@@ -661,6 +661,21 @@ on the lane's views from its placed database and are estimates.
      - not recorded
      - not routed
      - 94,529 (75%) at placement
+   * - 37 (lane)
+     - lane, commit 2cca3b7 from synthesis (chain 3's scan ports timed on ``clk_rif``); the route
+       stage's hold repair found +9.4 ps on the extracted wires and added nothing; ``signoff
+       run`` (in run 42's checkout, ``make -j2 signoff``): ``SIGNOFF FAIL``, 23 checks passed,
+       ``electrical`` (slew 0.3201 ns against 0.32 ns at ``place1079/A``, a buffer repaired to
+       10% inside the limit on estimated wires), and ``slack`` and ``clocks`` only on their
+       pending rows, since hold and port skew pass; ``record`` open
+     - final, abstract
+     - 27,449
+     - +79.7 (sign-off, SS)
+     - 0
+     - +9.4 at FF
+     - 0
+     - sign-off's ``drc`` passes
+     - 4,651 of cells in the frozen core of 7,767 (59.9%)
    * - 36 (lane)
      - lane, commit a4b148b on lane run 35's placement: extraction with the platform's via
        resistance, the feed's output gate moved up the tree by the clock schedule (-91.2 ps from
