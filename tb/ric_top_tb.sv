@@ -283,6 +283,7 @@ module ric_top_tb;
       "restart": limit_us = 100.0;
       "change": limit_us = 200.0;
       "converge": limit_us = 330.0;
+      "rifreset": limit_us = 300.0;
       default: limit_us = 220.0;
     endcase
     #(limit_us * 1000.0);
@@ -1825,14 +1826,23 @@ module ric_top_tb;
   localparam int EXPECT_REPLICA = 2;
   localparam int EXPECT_EITHER = 3;
   localparam int EXPECT_INPUT_OR_IDLE = 4;
-  localparam int SEGMENTS = 256;
+  localparam int EXPECT_IDLE = 5;
+  localparam int EXPECT_REPLICA_OR_IDLE = 6;
+  localparam int EXPECT_SHORT_MOVE = 7;
+  localparam int EXPECT_MODEL = 8;
+  localparam int EXPECT_MODEL_OR_INPUT = 9;
+  localparam int SEGMENTS = 512;
   localparam int OPEN_END = 1 << 30;
+  localparam int CONFIG_FRAMES = 32;
+  localparam logic [LANES-1:0] ALL_LANES = '1;
 
   int segment_count = 0;
   int segment_from [SEGMENTS];
   int segment_to [SEGMENTS];
   int segment_mode [SEGMENTS];
   int segment_base [SEGMENTS];
+  int segment_case [SEGMENTS];
+  logic [LANES-1:0] segment_lanes [SEGMENTS];
   string segment_tag [SEGMENTS];
   int segment_first_input [SEGMENTS];
   int expect_checks = 0;
@@ -1840,15 +1850,17 @@ module ric_top_tb;
 
   // replica model of each frame of a count: bank, delays and every lane's taps
   int count_frame = PERIOD;
-  int config_source [4];
-  int config_delay [4][5];
-  longint config_tap_i [4][LANES][5];
-  longint config_tap_q [4][LANES][5];
+  int config_source [CONFIG_FRAMES];
+  int config_delay [CONFIG_FRAMES][5];
+  longint config_tap_i [CONFIG_FRAMES][LANES][5];
+  longint config_tap_q [CONFIG_FRAMES][LANES][5];
   logic [31:0] model_expect [int];
 
-  // Expect mode for samples from .. to - 1; a later range takes precedence over an earlier one
+  // Expect mode for samples from .. to - 1 of the given lanes; a later range takes precedence over an
+  // earlier one. The model modes take their residuals from the case file's count number case_index.
   function automatic void expect_range(input int from, input int to, input int mode, input int base,
-                                       input string tag);
+                                       input string tag, input logic [LANES-1:0] lanes = ALL_LANES,
+                                       input int case_index = 0);
     if (segment_count == SEGMENTS) begin
       $display("BENCH FAIL more than %0d expectation ranges", SEGMENTS);
       $finish;
@@ -1857,13 +1869,15 @@ module ric_top_tb;
     segment_to[segment_count] = to;
     segment_mode[segment_count] = mode;
     segment_base[segment_count] = base;
+    segment_case[segment_count] = case_index;
+    segment_lanes[segment_count] = lanes;
     segment_tag[segment_count] = tag;
     segment_first_input[segment_count] = -1;
     segment_count++;
   endfunction
 
   function automatic void clear_config();
-    for (int f = 0; f < 4; f++) begin
+    for (int f = 0; f < CONFIG_FRAMES; f++) begin
       config_source[f] = 0;
       for (int p = 0; p < 5; p++) begin
         config_delay[f][p] = 0;
@@ -1879,10 +1893,11 @@ module ric_top_tb;
     return $sformatf("valid %0b I %0d Q %0d", value[32], $signed(value[15:0]), $signed(value[31:16]));
   endfunction
 
-  // Check every residual against the range that holds its sample
+  // Check every residual against the range that holds its sample and lane
   always @(posedge clk_rif[0]) begin
     int sample;
     int index;
+    int formed;
     int mode;
     int run;
     int frame;
@@ -1894,98 +1909,151 @@ module ric_top_tb;
     logic [32:0] got;
     logic [32:0] input_value;
     logic [32:0] model_value;
+    logic [32:0] previous_out;
     logic [31:0] y;
     bit ok;
     int key;
     sample = rif_edge - 3;
-    index = -1;
-    for (int i = segment_count - 1; i >= 0 && index < 0; i--) begin
-      if (sample >= segment_from[i] && sample < segment_to[i]) begin
-        index = i;
-      end
-    end
-    mode = index < 0 ? EXPECT_SKIP : segment_mode[index];
-    if (mode != EXPECT_SKIP) begin
-      run = sample - segment_base[index];
-      frame = run / count_frame;
-      frame = frame > 3 ? 3 : frame;
-      n = (run % count_frame) % PERIOD;
-      for (int p = 0; p < P; p++) begin
-        u_i[p] = 0;
-        u_q[p] = 0;
-        if (mode == EXPECT_REPLICA || mode == EXPECT_EITHER) begin
-          regressor(config_source[frame], config_delay[frame][p], n, u_i[p], u_q[p]);
+    formed = -1;
+    run = 0;
+    frame = 0;
+    n = 0;
+    for (int k = 0; k < LANES; k++) begin
+      index = -1;
+      for (int i = segment_count - 1; i >= 0 && index < 0; i--) begin
+        if (sample >= segment_from[i] && sample < segment_to[i] && segment_lanes[i][k]) begin
+          index = i;
         end
       end
-      for (int k = 0; k < LANES; k++) begin
-        got = {ant_out_valid[k], ant_out_iq[k]};
-        input_value = driven[k][sample % RING];
-        y = input_value[31:0];
+      mode = index < 0 ? EXPECT_SKIP : segment_mode[index];
+      if (mode == EXPECT_SKIP) begin
+        continue;
+      end
 
-        // the first sample of a count has no regressor words
-        acc_i = 0;
-        acc_q = 0;
-        if (run > 0) begin
-          for (int p = 0; p < P; p++) begin
-            acc_i += config_tap_i[frame][k][p] * u_i[p] - config_tap_q[frame][k][p] * u_q[p];
-            acc_q += config_tap_i[frame][k][p] * u_q[p] + config_tap_q[frame][k][p] * u_i[p];
+      // regressors of the sample, once for every range that needs them
+      if (index != formed) begin
+        formed = index;
+        run = sample - segment_base[index];
+        frame = run / count_frame;
+        frame = frame >= CONFIG_FRAMES ? CONFIG_FRAMES - 1 : frame;
+        n = (run % count_frame) % PERIOD;
+        for (int p = 0; p < P; p++) begin
+          u_i[p] = 0;
+          u_q[p] = 0;
+          if (mode != EXPECT_INPUT && mode != EXPECT_INPUT_OR_IDLE && mode != EXPECT_IDLE) begin
+            regressor(config_source[frame], config_delay[frame][p], n, u_i[p], u_q[p]);
           end
         end
-        model_value = {1'b1, 16'(sat(longint'($signed(y[31:16])) - rnd(acc_q, 12), 16)),
-                       16'(sat(longint'($signed(y[15:0])) - rnd(acc_i, 12), 16))};
-        if (!input_value[32]) begin
-          model_value = 33'h0;
-        end
+      end
+      got = {ant_out_valid[k], ant_out_iq[k]};
+      input_value = driven[k][sample % RING];
+      previous_out = captured[k][((sample - 1) % RING + RING) % RING];
+      y = input_value[31:0];
 
-        // residuals that the reference model gives for the same case
+      // the first sample of a count has no regressor words
+      acc_i = 0;
+      acc_q = 0;
+      if (run > 0) begin
+        for (int p = 0; p < P; p++) begin
+          acc_i += config_tap_i[frame][k][p] * u_i[p] - config_tap_q[frame][k][p] * u_q[p];
+          acc_q += config_tap_i[frame][k][p] * u_q[p] + config_tap_q[frame][k][p] * u_i[p];
+        end
+      end
+      model_value = {1'b1, 16'(sat(longint'($signed(y[31:16])) - rnd(acc_q, 12), 16)),
+                     16'(sat(longint'($signed(y[15:0])) - rnd(acc_i, 12), 16))};
+      if (!input_value[32]) begin
+        model_value = 33'h0;
+      end
+
+      // residuals that the reference model gives for the same case
+      if (mode == EXPECT_MODEL || mode == EXPECT_MODEL_OR_INPUT) begin
+        key = k << 24 | segment_case[index] << 16 | run;
+        if (run < 0 || run >= PERIOD || !model_expect.exists(key)) begin
+          fail($sformatf("%s: antenna %0d sample %0d of count %0d has no residual in the case file", segment_tag[index],
+                         k, run, segment_case[index]));
+          continue;
+        end
+        model_checks++;
+        model_value = {1'b1, model_expect[key]};
+      end else begin
         key = k << 24 | (run / count_frame) << 16 | n;
-        if ((mode == EXPECT_REPLICA || mode == EXPECT_EITHER) && run % count_frame == n && model_expect.exists(key)) begin
+        if (mode != EXPECT_INPUT && mode != EXPECT_INPUT_OR_IDLE && mode != EXPECT_IDLE
+            && run % count_frame == n && model_expect.exists(key)) begin
           model_checks++;
           if (model_value[31:0] != model_expect[key]) begin
             fail($sformatf("%s: the bench's replica for antenna %0d sample %0d of frame %0d differs from the model's",
                            segment_tag[index], k, n, run / count_frame));
           end
         end
+      end
 
-        expect_checks++;
-        case (mode)
-          EXPECT_INPUT: ok = got == input_value;
-          EXPECT_REPLICA: ok = got == model_value;
-          EXPECT_INPUT_OR_IDLE: ok = got == input_value || got == 33'h0;
-          default: begin
-            if (segment_first_input[index] < 0 && got == model_value) begin
-              ok = 1'b1;
-            end else if (got == input_value) begin
-              ok = 1'b1;
-              if (segment_first_input[index] < 0) begin
-                segment_first_input[index] = sample;
-              end
-            end else begin
-              ok = 1'b0;
+      expect_checks++;
+      case (mode)
+        EXPECT_INPUT: ok = got == input_value;
+        EXPECT_REPLICA: ok = got == model_value;
+        EXPECT_INPUT_OR_IDLE: ok = got == input_value || got == 33'h0;
+        EXPECT_IDLE: ok = got == 33'h0;
+        EXPECT_REPLICA_OR_IDLE: ok = got == model_value || got == 33'h0;
+        EXPECT_SHORT_MOVE: ok = got == input_value || got == model_value || got == previous_out || got == 33'h0;
+        EXPECT_MODEL: ok = got == model_value;
+        EXPECT_MODEL_OR_INPUT: ok = got == model_value || got == input_value;
+        default: begin
+          if (segment_first_input[index] < 0 && got == model_value) begin
+            ok = 1'b1;
+          end else if (got == input_value) begin
+            ok = 1'b1;
+            if (segment_first_input[index] < 0) begin
+              segment_first_input[index] = sample;
             end
+          end else begin
+            ok = 1'b0;
+          end
+        end
+      endcase
+      if (!ok) begin
+        case (mode)
+          EXPECT_INPUT: begin
+            fail($sformatf("%s: antenna %0d sample %0d gives %s, expected its input %s", segment_tag[index], k,
+                           sample, iq_text(got), iq_text(input_value)));
+          end
+          EXPECT_REPLICA: begin
+            fail($sformatf("%s: antenna %0d sample %0d (%0d of frame %0d) gives %s, expected %s with the whole replica (input %s)",
+                           segment_tag[index], k, sample, n, run / count_frame, iq_text(got), iq_text(model_value),
+                           iq_text(input_value)));
+          end
+          EXPECT_INPUT_OR_IDLE: begin
+            fail($sformatf("%s: antenna %0d sample %0d gives %s, expected its input %s or an invalid zero",
+                           segment_tag[index], k, sample, iq_text(got), iq_text(input_value)));
+          end
+          EXPECT_IDLE: begin
+            fail($sformatf("%s: antenna %0d sample %0d gives %s, expected an invalid zero", segment_tag[index], k,
+                           sample, iq_text(got)));
+          end
+          EXPECT_REPLICA_OR_IDLE: begin
+            fail($sformatf("%s: antenna %0d sample %0d (%0d of frame %0d) gives %s, expected %s with the whole replica or an invalid zero",
+                           segment_tag[index], k, sample, n, run / count_frame, iq_text(got), iq_text(model_value)));
+          end
+          EXPECT_SHORT_MOVE: begin
+            fail($sformatf("%s: antenna %0d sample %0d (%0d of frame %0d) gives %s, neither its input %s, the input less the whole replica %s, the residual before it %s nor an invalid zero",
+                           segment_tag[index], k, sample, n, run / count_frame, iq_text(got), iq_text(input_value),
+                           iq_text(model_value), iq_text(previous_out)));
+          end
+          EXPECT_MODEL: begin
+            fail($sformatf("%s: antenna %0d sample %0d of count %0d gives %s, the model gives %s (input %s)",
+                           segment_tag[index], k, run, segment_case[index], iq_text(got), iq_text(model_value),
+                           iq_text(input_value)));
+          end
+          EXPECT_MODEL_OR_INPUT: begin
+            fail($sformatf("%s: antenna %0d sample %0d of count %0d gives %s, neither its input %s nor the model's %s",
+                           segment_tag[index], k, run, segment_case[index], iq_text(got), iq_text(input_value),
+                           iq_text(model_value)));
+          end
+          default: begin
+            fail($sformatf("%s: antenna %0d sample %0d (%0d of the count) gives %s, neither its input %s nor the input less the whole replica %s",
+                           segment_tag[index], k, sample, run, iq_text(got), iq_text(input_value),
+                           iq_text(model_value)));
           end
         endcase
-        if (!ok) begin
-          case (mode)
-            EXPECT_INPUT: begin
-              fail($sformatf("%s: antenna %0d sample %0d gives %s, expected its input %s", segment_tag[index], k,
-                             sample, iq_text(got), iq_text(input_value)));
-            end
-            EXPECT_REPLICA: begin
-              fail($sformatf("%s: antenna %0d sample %0d (%0d of frame %0d) gives %s, expected %s with the whole replica",
-                             segment_tag[index], k, sample, n, run / count_frame, iq_text(got), iq_text(model_value)));
-            end
-            EXPECT_INPUT_OR_IDLE: begin
-              fail($sformatf("%s: antenna %0d sample %0d gives %s, expected its input %s or an invalid zero",
-                             segment_tag[index], k, sample, iq_text(got), iq_text(input_value)));
-            end
-            default: begin
-              fail($sformatf("%s: antenna %0d sample %0d (%0d of the count) gives %s, neither its input %s nor the input less the whole replica %s",
-                             segment_tag[index], k, sample, run, iq_text(got), iq_text(input_value),
-                             iq_text(model_value)));
-            end
-          endcase
-        end
       end
     end
   end
@@ -2036,11 +2104,11 @@ module ric_top_tb;
     for (int k = 0; k < LANES; k++) begin
       for (int p = 0; p < P; p++) begin
         ahb_read(lane_reg(k, int'(LANE_TAP_BASE) + 2 * p), data);
-        for (int f = 0; f < 4; f++) begin
+        for (int f = 0; f < CONFIG_FRAMES; f++) begin
           config_tap_i[f][k][p] = longint'($signed(data));
         end
         ahb_read(lane_reg(k, int'(LANE_TAP_BASE) + 2 * p + 1), data);
-        for (int f = 0; f < 4; f++) begin
+        for (int f = 0; f < CONFIG_FRAMES; f++) begin
           config_tap_q[f][k][p] = longint'($signed(data));
         end
       end
@@ -2276,7 +2344,7 @@ module ric_top_tb;
     load_case("jump");
     clear_config();
     count_frame = PERIOD;
-    for (int f = 1; f < 4; f++) begin
+    for (int f = 1; f < CONFIG_FRAMES; f++) begin
       config_source[f] = 1;
       for (int p = 0; p < P; p++) begin
         config_delay[f][p] = int'(f == 1 ? case_mem[8 + p] : case_mem[16 + p]);
@@ -2492,6 +2560,124 @@ module ric_top_tb;
     note($sformatf("converge: %0d monitor windows judged", windows));
   endtask
 
+  // Hold rst_rif_n[0] low for the given core cycles from a point phase core cycles after a clk_rif
+  // edge, and expect on lane 0 what the Resets row of rst_rif_n gives, while the other lanes go on
+  // with their whole replicas. The samples in the lane at the assertion may be lost, every sample
+  // from the next edge up to the fifth edge after the release is an invalid zero, and the sample
+  // there is taken or, next to an edge, the one after it. A reset shorter than the minimum length
+  // may lose any sample up to there.
+  task automatic lane_zero_reset(input int phase, input real cycles, input string tag);
+    int asserted;
+    int released;
+    @(posedge clk_rif[0]);
+    #(period_ns * (phase + 0.3));
+    asserted = rif_edge;
+    released = asserted + int'($floor((phase + 0.3 + cycles) / 8.0));
+    rst_rif_n[0] = 1'b0;
+    expect_range(asserted - 1, asserted + 1, EXPECT_REPLICA_OR_IDLE, origin,
+                 {tag, ", sample in the lane at the assertion"}, 8'h01);
+    if (cycles >= 32.0) begin
+      expect_range(asserted + 1, released + 5, EXPECT_IDLE, origin, {tag, ", lane 0 in reset"}, 8'h01);
+    end else begin
+      expect_range(asserted + 1, released + 5, EXPECT_REPLICA_OR_IDLE, origin,
+                   {tag, ", lane 0 in a reset shorter than the minimum"}, 8'h01);
+    end
+    expect_range(released + 5, released + 6, EXPECT_REPLICA_OR_IDLE, origin,
+                 {tag, ", first sample after the release"}, 8'h01);
+    #(period_ns * cycles);
+    rst_rif_n[0] = 1'b1;
+    if (rif_edge != released) begin
+      fail($sformatf("%s: the bench released the reset after edge %0d, not %0d", tag, rif_edge, released));
+    end
+    note($sformatf("%s: rst_rif_n[0] low for %0.1f core cycles from %0d.3 core cycles after the edge of sample %0d of frame %0d",
+                   tag, cycles, phase, (asserted - origin) % PERIOD, (asserted - origin) / PERIOD));
+  endtask
+
+  // Read STATUS and FRAME_COUNT after a frame start: counting, bank 1, no early or missing strobe
+  task automatic check_frame_status(input int frame, input string tag);
+    logic [31:0] status;
+    ahb_read(REG_STATUS, status);
+    checked_reads++;
+    if (status[2:1] != 2'b00 || !status[8]) begin
+      fail($sformatf("%s: STATUS %08h after the start of frame %0d, expected counting and no early or missing strobe",
+                     tag, status, frame));
+    end
+    read_expect(REG_FRAME_COUNT, 32'(frame), $sformatf("%s: FRAME_COUNT in frame %0d", tag, frame));
+    ahb_write(REG_STATUS, 32'hF);
+  endtask
+
+  // Resets of lane 0's radio interface alone while counting with restored taps, in several slot
+  // phases, from 1 to 20 clk_rif cycles long, and one across the strobe of a frame that takes new
+  // delays. The gains stay zero, so every residual is known exactly, and lanes 1 to 7 and the top's
+  // counters must not notice.
+  task automatic run_rifreset();
+    localparam int RESETS = 8;
+    int phases [RESETS] = '{2, 5, 0, 6, 3, 7, 4, 1};
+    real lengths [RESETS] = '{8.0, 32.0, 37.0, 43.0, 58.0, 47.0, 160.0, 61.0};
+    load_case("jump");
+    clear_config();
+    count_frame = PERIOD;
+    for (int f = 1; f < CONFIG_FRAMES; f++) begin
+      config_source[f] = 1;
+      for (int p = 0; p < P; p++) begin
+        config_delay[f][p] = int'(f == 1 ? case_mem[8 + p] : case_mem[16 + p]);
+        for (int k = 0; k < LANES; k++) begin
+          config_tap_i[f][k][p] = longint'($signed(case_mem[128 + 10 * k + 2 * p]));
+          config_tap_q[f][k][p] = longint'($signed(case_mem[129 + 10 * k + 2 * p]));
+        end
+      end
+    end
+    bring_up();
+    own_samples = 1'b1;
+    ahb_write(REG_FRAME_PERIODS, 32'h1);
+    ahb_write(REG_UL_PATTERN, 32'h0);
+    ahb_write(REG_Q_NOISE, 32'h0);
+    count_from_strobe(20, 0, 1'b1, "rifreset");
+    for (int f = 1; f <= 3; f++) begin
+      strobe_at(f * PERIOD, 0);
+    end
+
+    // restored taps, bank 1 and the first delays for frame 1
+    write_bank(1, 1);
+    for (int i = 0; i < 64; i++) begin
+      ahb_write(STATE_BASE + 16'(5 * 'h100 + 4 * i), case_mem[32 + i]);
+    end
+    for (int p = 0; p < P; p++) begin
+      ahb_write(REG_DELAY + 16'(4 * p), case_mem[8 + p]);
+    end
+    ahb_write(REG_ARM, 32'h0000_500B);
+    if (rif_edge - origin > PERIOD - 128) begin
+      fail("rifreset: the bench armed the change for frame 1 too late");
+    end
+    wait_sample(PERIOD + 100);
+    read_expect(REG_STATUS, 32'h0000_0508, "rifreset: STATUS in frame 1 (change taken, bank 1)");
+    ahb_write(REG_STATUS, 32'hF);
+
+    // new delays alone for frame 2
+    for (int p = 0; p < P; p++) begin
+      ahb_write(REG_DELAY + 16'(4 * p), case_mem[16 + p]);
+    end
+    ahb_write(REG_ARM, 32'h1);
+
+    // resets alone in frame 1, the longest at sample 3012
+    for (int i = 0; i < RESETS; i++) begin
+      wait_sample(PERIOD + 500 + 440 * i - (i == 6 ? 129 : 0));
+      lane_zero_reset(phases[i], lengths[i], $sformatf("rifreset: reset %0d", i));
+    end
+    wait_sample(2 * PERIOD - 600);
+    read_expect(REG_FRAME_COUNT, 32'h1, "rifreset: FRAME_COUNT late in frame 1");
+
+    // a reset of 12 clk_rif cycles across the strobe of frame 2
+    wait_sample(2 * PERIOD - 7);
+    lane_zero_reset(2, 96.0, "rifreset: reset across the strobe of frame 2");
+    wait_sample(2 * PERIOD + 100);
+    check_frame_status(2, "rifreset");
+    wait_sample(3 * PERIOD + 100);
+    check_frame_status(3, "rifreset");
+    wait_sample(3 * PERIOD + 400);
+    note($sformatf("rifreset: %0d residuals checked, %0d of them also against the model", expect_checks, model_checks));
+  endtask
+
   // Power-up from the simulator's start state with the resets released in turn, then a core reset
   // alone while the taps are not zero. Every valid residual after a core reset is its input.
   task automatic run_powerup();
@@ -2564,6 +2750,8 @@ module ric_top_tb;
       run_converge();
     end else if (test_name == "powerup") begin
       run_powerup();
+    end else if (test_name == "rifreset") begin
+      run_rifreset();
     end else begin
       fail({"unknown run ", test_name});
     end
