@@ -100,9 +100,11 @@ module ric_top_tb;
   int hclk_edge = -1;
   real period_ns = 1.01725;
 
-  // core edges of the next clk_rif rise and fall, and the sum of all moves of clk_rif
+  // core edges of the next clk_rif rise and fall, and the sum of all moves of clk_rif. A slot of one
+  // core cycle drops clk_rif at the falling core edge after rif_fall_low.
   int rif_rise = 0;
   int rif_fall = 4;
+  int rif_fall_low = -1;
   int rif_offset = 0;
 
   // Generate clk_core and the eight clk_rif at 1:8 from one process, so their edges coincide
@@ -124,6 +126,9 @@ module ric_top_tb;
       end
       #(period_ns / 2.0);
       clk_core = 1'b0;
+      if (core_edge == rif_fall_low) begin
+        clk_rif = '0;
+      end
     end
   end
 
@@ -284,6 +289,7 @@ module ric_top_tb;
       "change": limit_us = 200.0;
       "converge": limit_us = 330.0;
       "rifreset": limit_us = 300.0;
+      "moves": limit_us = 1400.0;
       default: limit_us = 220.0;
     endcase
     #(limit_us * 1000.0);
@@ -2132,12 +2138,14 @@ module ric_top_tb;
   // of four core cycles or fewer falls half way, so that the moved edge still rises from low.
   task automatic move_clocks(input int cycles, output int moved);
     @(posedge clk_rif[0]);
-    if (8 + cycles < 2) begin
+    if (8 + cycles < 1) begin
       $display("BENCH FAIL a move of %0d core cycles leaves no clk_rif cycle", cycles);
       $finish;
     end
     rif_rise = rif_rise + cycles;
-    if (8 + cycles <= 4) begin
+    if (8 + cycles == 1) begin
+      rif_fall_low = core_edge;
+    end else if (8 + cycles <= 4) begin
       rif_fall = core_edge + (8 + cycles) / 2;
     end
     rif_offset = rif_offset + cycles;
@@ -2156,10 +2164,10 @@ module ric_top_tb;
   endtask
 
   // Read a case file of make_defect_cases.py for this P
-  logic [31:0] case_mem [8192];
+  logic [31:0] case_mem [16384];
 
   task automatic load_case(input string name);
-    for (int i = 0; i < 8192; i++) begin
+    for (int i = 0; i < 16384; i++) begin
       case_mem[i] = '0;
     end
     $readmemh($sformatf("tests/cases/defect_%s_p%0d.hex", name, P), case_mem);
@@ -2560,6 +2568,144 @@ module ric_top_tb;
     note($sformatf("converge: %0d monitor windows judged", windows));
   endtask
 
+  // Expect what the specification's Timing section gives next to a move of every clk_rif by cycles
+  // core cycles that makes the slot of sample moved - 1 that much longer or shorter. That sample and
+  // the two after it leave as their input or with the whole replica. The two samples after a shortened
+  // slot leave as their input, and at a slot of five core cycles or fewer the sample at the move may
+  // also repeat the residual before it or leave as an invalid zero. Every other sample is exact.
+  function automatic void expect_move(input int moved, input int cycles, input string tag);
+    int at_move;
+    at_move = moved - 1;
+    if (cycles > 0) begin
+      for (int n = at_move; n < at_move + 3; n++) begin
+        expect_range(n, n + 1, EXPECT_EITHER, origin, tag);
+      end
+    end else begin
+      expect_range(at_move, at_move + 1, 8 + cycles <= 5 ? EXPECT_SHORT_MOVE : EXPECT_EITHER, origin, tag);
+      expect_range(at_move + 1, at_move + 3, EXPECT_INPUT, origin, {tag, ", sample after a shortened slot"});
+    end
+  endfunction
+
+  // Move every clk_rif at sample at_move of the count, so that the slot of that sample is 8 + cycles
+  // core cycles long
+  task automatic move_at(input int at_move, input int cycles, input string tag);
+    int moved;
+    wait_sample(at_move - 1);
+    move_clocks(cycles, moved);
+    if (moved != origin + at_move + 1) begin
+      fail($sformatf("%s: the bench moved the edge of sample %0d instead of sample %0d", tag, moved - origin,
+                     at_move + 1));
+    end
+    expect_move(moved, cycles, tag);
+    note($sformatf("%s: every clk_rif moved by %0d core cycles, a slot of %0d at sample %0d of frame %0d", tag,
+                   cycles, 8 + cycles, (moved - 1 - origin) % PERIOD, (moved - 1 - origin) / PERIOD));
+  endtask
+
+  // Every clk_rif moved by each of -7 to -1 and +1 to +7 core cycles, once in mid-frame and once next to
+  // a frame start that takes new delays, mostly with a bank swap, and at frame 1 a restore. The gains
+  // stay zero (UL_PATTERN and the restored covariance are zero), so every residual is known exactly.
+  task automatic run_moves();
+    localparam int FRAMES = 14;
+    logic [31:0] arm [FRAMES + 1];
+    int delay_set [FRAMES + 1];
+    int near_move [FRAMES + 1];
+    int near_offset [FRAMES + 1];
+    int away_move [FRAMES + 1];
+    int away_sample [FRAMES + 1];
+    int bank;
+    logic [31:0] status;
+    load_case("moves");
+    for (int j = 0; j < 2048; j++) begin
+      wave[j] = case_mem[8192 + j][23:0];
+    end
+
+    // the bank, delays and taps of every frame, from the case file's schedule
+    clear_config();
+    count_frame = PERIOD;
+    bank = 0;
+    for (int f = 1; f <= FRAMES; f++) begin
+      arm[f] = case_mem[2400 + 8 * (f - 1)];
+      delay_set[f] = int'(case_mem[2401 + 8 * (f - 1)]);
+      near_move[f] = int'(case_mem[2402 + 8 * (f - 1)]);
+      near_offset[f] = int'(case_mem[2403 + 8 * (f - 1)]);
+      away_move[f] = int'(case_mem[2404 + 8 * (f - 1)]);
+      away_sample[f] = int'(case_mem[2405 + 8 * (f - 1)]);
+      bank = arm[f][1] ? 1 - bank : bank;
+      config_source[f] = bank;
+      for (int p = 0; p < P; p++) begin
+        config_delay[f][p] = arm[f][0] ? int'(case_mem[8 + 8 * delay_set[f] + p]) : config_delay[f - 1][p];
+        for (int k = 0; k < LANES; k++) begin
+          config_tap_i[f][k][p] = longint'($signed(case_mem[128 + 10 * k + 2 * p]));
+          config_tap_q[f][k][p] = longint'($signed(case_mem[129 + 10 * k + 2 * p]));
+        end
+      end
+    end
+    for (int f = FRAMES + 1; f < CONFIG_FRAMES; f++) begin
+      config_source[f] = config_source[FRAMES];
+      for (int p = 0; p < P; p++) begin
+        config_delay[f][p] = config_delay[FRAMES][p];
+        for (int k = 0; k < LANES; k++) begin
+          config_tap_i[f][k][p] = config_tap_i[FRAMES][k][p];
+          config_tap_q[f][k][p] = config_tap_q[FRAMES][k][p];
+        end
+      end
+    end
+
+    bring_up();
+    own_samples = 1'b1;
+    ahb_write(REG_FRAME_PERIODS, 32'h1);
+    ahb_write(REG_UL_PATTERN, 32'h0);
+    ahb_write(REG_Q_NOISE, 32'h0);
+    count_from_strobe(20, 0, 1'b1, "moves");
+
+    // bank 1 and the record of set 5 for frame 1
+    write_bank(1, 1);
+    for (int i = 0; i < 64; i++) begin
+      ahb_write(STATE_BASE + 16'(5 * 'h100 + 4 * i), case_mem[32 + i]);
+    end
+
+    for (int f = 1; f <= FRAMES; f++) begin
+
+      // arm the change of frame f and move every clk_rif next to its start
+      for (int p = 0; p < P; p++) begin
+        ahb_write(REG_DELAY + 16'(4 * p), case_mem[8 + 8 * delay_set[f] + p]);
+      end
+      ahb_write(REG_ARM, arm[f]);
+      if (rif_edge - origin > f * PERIOD - 128) begin
+        fail($sformatf("moves: the bench armed the change for frame %0d too late", f));
+      end
+      if (near_offset[f] < 0) begin
+        move_at(f * PERIOD + near_offset[f], near_move[f], $sformatf("moves: frame %0d, ARM %04h", f, arm[f]));
+        strobe_at(f * PERIOD, 0);
+      end else begin
+        strobe_at(f * PERIOD, 0);
+        move_at(f * PERIOD + near_offset[f], near_move[f], $sformatf("moves: frame %0d, ARM %04h", f, arm[f]));
+      end
+
+      // the change is taken and the count keeps step with the strobes
+      wait_sample(f * PERIOD + 40);
+      ahb_read(REG_STATUS, status);
+      checked_reads++;
+      if (status[3:1] != 3'b100 || !status[8] || status[10] != config_source[f][0]) begin
+        fail($sformatf("moves: STATUS %08h at frame %0d, expected the change taken, bank %0d and no early or missing strobe",
+                       status, f, config_source[f]));
+      end
+      read_expect(REG_FRAME_COUNT, 32'(f), $sformatf("moves: FRAME_COUNT in frame %0d", f));
+      ahb_write(REG_STATUS, 32'hF);
+
+      // bank 0 is written once bank 1 is active
+      move_at(f * PERIOD + away_sample[f], away_move[f], $sformatf("moves: mid-frame %0d", f));
+      if (f == 1) begin
+        write_bank(0, 0);
+      end
+    end
+    wait_sample(FRAMES * PERIOD + 5000);
+    note($sformatf("moves: %0d residuals checked, %0d of them also against the model", expect_checks, model_checks));
+    if (model_checks < 800) begin
+      fail($sformatf("moves: only %0d residuals checked against the model", model_checks));
+    end
+  endtask
+
   // Hold rst_rif_n[0] low for the given core cycles from a point phase core cycles after a clk_rif
   // edge, and expect on lane 0 what the Resets row of rst_rif_n gives, while the other lanes go on
   // with their whole replicas. The samples in the lane at the assertion may be lost, every sample
@@ -2752,6 +2898,8 @@ module ric_top_tb;
       run_powerup();
     end else if (test_name == "rifreset") begin
       run_rifreset();
+    end else if (test_name == "moves") begin
+      run_moves();
     end else begin
       fail({"unknown run ", test_name});
     end

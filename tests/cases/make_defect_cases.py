@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cases for the restore, realignment and tracking runs of the top bench"""
+"""Cases for the restore, realignment, clk_rif move and tracking runs of the top bench"""
 
 import math
 import random
@@ -36,13 +36,38 @@ WORD_DELAYS_B = 16
 WORD_RECORD = 32
 WORD_TAPS = 128
 WORD_BANK = 256
+WORD_DELAYS_C = 24
+WORD_SCHEDULE = 2400
 WORD_EXPECT = 4096
+WORD_BANK_SECOND = 8192
 
 # jump case: the delays that put path 4 across the bank's wrap, then a second set that moves every
 # path to other words
 JUMP_DELAYS_A = (2669, 8191, 7018, 2994, 5)
 JUMP_DELAYS_B = (5000, 110, 3100, 7777, 6100)
 JUMP_CHECKED = 64
+
+# moves case: per frame f from 1, the ARM value taken at its start, the delay set (A, B or all zero)
+# that it takes, a move of every clk_rif next to its start (core cycles, and the sample at the move
+# counted from the frame start), and a move in mid-frame (core cycles, sample of the frame)
+MOVE_DELAYS_C = (0, 0, 0, 0, 0)
+MOVE_SCHEDULE = (
+    (0x500B, 0, -6, -2, 2, 1405),
+    (0x0003, 2, -3, -3, 1, 405),
+    (0x0003, 1, 4, 6, -1, 2000),
+    (0x0001, 0, 1, -4, 3, 1234),
+    (0x0003, 2, -7, -1, 5, 777),
+    (0x0003, 1, 7, -2, -2, 3001),
+    (0x0003, 0, -1, 0, 6, 1500),
+    (0x0001, 2, 2, 1, -4, 2222),
+    (0x0003, 1, -2, -4, 7, 4321),
+    (0x0003, 0, 3, -1, -5, 999),
+    (0x0003, 2, -4, 1, 4, 3333),
+    (0x0001, 1, 5, 0, -6, 1717),
+    (0x0003, 0, -5, -2, -3, 2500),
+    (0x0003, 2, 6, -3, -7, 1100),
+)
+MOVE_CHECKED = (-1, 3, 4, 5)
 
 
 def hash32(value):
@@ -158,10 +183,71 @@ def converge_case(num_paths):
     write_case(f"defect_converge_p{num_paths}.hex", words)
 
 
+def moves_case(num_paths):
+    """Known taps restored at frame 1, then a delay change, mostly with a bank swap, at every frame start,
+    with every clk_rif moved next to each frame start and once in mid-frame."""
+    rng = random.Random(8300 + num_paths)
+    words = [0] * (WORD_BANK_SECOND + 2048)
+    bank = random_bank(rng, 400)
+    second_bank = random_bank(rng, 400)
+    taps = [[random_tap(rng, 20000, 100000) for _ in range(num_paths)] for _ in range(LANES)]
+    delay_sets = (JUMP_DELAYS_A[:num_paths], JUMP_DELAYS_B[:num_paths], MOVE_DELAYS_C[:num_paths])
+    place_common(words, num_paths, delay_sets[0], delay_sets[1], taps, bank)
+    for j, sample in enumerate(second_bank):
+        words[WORD_BANK_SECOND + j] = pack_complex(sample, 12)
+    record = pack_record(taps, [0] * (num_paths * num_paths), num_paths)
+    for i, value in enumerate(record_ahb_words(record)):
+        words[WORD_RECORD + i] = value
+    for f, entry in enumerate(MOVE_SCHEDULE):
+        for i, value in enumerate(entry):
+            words[WORD_SCHEDULE + 8 * f + i] = to_field(value, 32)
+
+    # bank and delays in force in each frame; frame 0 has zero taps
+    banks = [second_bank, bank]
+    frame_bank = [0]
+    frame_delays = [(0,) * num_paths]
+    for arm, delay_set, *_ in MOVE_SCHEDULE:
+        frame_bank.append(1 - frame_bank[-1] if arm & 2 else frame_bank[-1])
+        frame_delays.append(delay_sets[delay_set] if arm & 1 else frame_delays[-1])
+
+    # residuals of the sample before each move and of the first three after those it may affect
+    generator = RegressorGenerator(num_paths)
+    lanes = []
+    for lane in range(LANES):
+        model = Lane(num_paths)
+        model.taps = list(taps[lane])
+        lanes.append(model)
+    checked = set()
+    for f, (_, _, _, near_offset, _, away_sample) in enumerate(MOVE_SCHEDULE, start=1):
+        for moved in (f * PERIOD + near_offset, f * PERIOD + away_sample):
+            checked.update(moved + step for step in MOVE_CHECKED)
+    index = WORD_EXPECT
+    count = 0
+    for sample in sorted(checked):
+        frame, n = divmod(sample, PERIOD)
+        if frame == 0:
+            continue
+        bank_samples = banks[frame_bank[frame]]
+        regressors = [generator.regressor(bank_samples, frame_delays[frame][p], n) for p in range(num_paths)]
+        for lane in range(LANES):
+            y = bench_sample(lane, sample)
+            replica = lanes[lane].replica(regressors)
+            residual = (sat(y[0] - replica[0], 16), sat(y[1] - replica[1], 16))
+            words[index] = lane << 24 | frame << 16 | n
+            words[index + 1] = pack_complex(residual, 16)
+            index += 2
+            count += 1
+    if index > WORD_BANK_SECOND:
+        raise ValueError("moves case: too many residuals for the case file")
+    words[WORD_EXPECT_COUNT] = count
+    write_case(f"defect_moves_p{num_paths}.hex", words)
+
+
 def main():
     for num_paths in (3, 4, 5):
         jump_case(num_paths)
         converge_case(num_paths)
+        moves_case(num_paths)
 
 
 if __name__ == "__main__":
