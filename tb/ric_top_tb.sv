@@ -2568,6 +2568,135 @@ module ric_top_tb;
     note($sformatf("converge: %0d monitor windows judged", windows));
   endtask
 
+  // Set run and have the strobe sampled lead core cycles after the write can land, which the bridge
+  // allows from about 8 core cycles after the address phase. The count then starts at the sample that
+  // the strobe marks, and every residual up to the stop in block stop_block comes from the case file's
+  // count number count. GAIN_UPDATES must then read the updates of every earlier count, and the run
+  // bit's write alone must change nothing.
+  task automatic prerun_count(input int count, input int lead, input int stop_block, inout int updates,
+                              input string tag);
+    int address_edge;
+    int strobe_edge;
+    int marked;
+    int phase;
+    int first;
+    int last;
+    ahb_lock.get(1);
+    ahb_align();
+    ahb_lock.put(1);
+    first = rif_edge;
+    fork
+      ahb_write(REG_CTRL, 32'h1);
+      begin
+        @(posedge hclk);
+        address_edge = core_edge;
+        strobe_edge = address_edge + 10 + lead;
+        marked = (strobe_edge - rif_offset + 7) / 8;
+        phase = 8 * marked + rif_offset - strobe_edge;
+        origin = marked;
+        strobe_edges[strobe_next % 16] = strobe_edge;
+        strobe_next++;
+        expect_range(first, origin, EXPECT_INPUT, 0, {tag, ", run set and no strobe yet"});
+        expect_range(origin, origin + (phase < 2 ? 2 : 1), EXPECT_INPUT, 0,
+                     $sformatf("%s, sample without regressor words after a strobe at phase %0d", tag, phase));
+        expect_range(origin + (phase < 2 ? 2 : 1), OPEN_END, EXPECT_MODEL, origin, tag, ALL_LANES, count);
+      end
+    join
+    note($sformatf("%s: strobe sampled %0d core cycles after the address phase of the run bit's write, at phase %0d",
+                   tag, strobe_edge - address_edge, phase));
+    if (lead >= 240) begin
+      wait (core_edge >= address_edge + 200);
+      read_expect(REG_GAIN_UPDATES, 32'(updates), {tag, ": GAIN_UPDATES while waiting for the strobe"});
+      read_expect(REG_STATUS, 32'h0, {tag, ": STATUS while waiting for the strobe"});
+      if (rif_edge >= origin) begin
+        fail({tag, ": the bench read GAIN_UPDATES after the strobe"});
+      end
+    end
+
+    // stop in block stop_block, after its gains and before those of the next block
+    wait_sample(8 * stop_block);
+    write_ctrl(32'h0, first, last);
+    expect_range(first, OPEN_END, EXPECT_INPUT, 0, {tag, ", run cleared"});
+    expect_range(first, last + 4, EXPECT_MODEL_OR_INPUT, origin, {tag, ", run cleared in this span"}, ALL_LANES,
+                 count);
+    if (last + 4 - origin > 8 * stop_block + 8) begin
+      fail($sformatf("%s: the bench cleared run too late, at sample %0d of the count", tag, last - origin));
+    end
+
+    // the update kept by the stop ends within a block of the stop
+    updates += stop_block + 1;
+    wait (rif_edge >= last + 16);
+    read_expect(REG_GAIN_UPDATES, 32'(updates), {tag, ": GAIN_UPDATES after the stop"});
+  endtask
+
+  // Reset the core alone, which leaves zero taps and covariance, and bank 0 and zero delays in force
+  task automatic prerun_core_reset();
+    int attempts;
+    int released;
+    expect_range(rif_edge, OPEN_END, EXPECT_SKIP, 0, "prerun: core reset");
+    rst_core_n = 1'b0;
+    #(period_ns * 32.0);
+    rst_core_n = 1'b1;
+    released = rif_edge;
+    expect_range(released + 24, OPEN_END, EXPECT_INPUT, 0, "prerun: after the core reset");
+    wait_ahb_ready(attempts);
+    read_expect(REG_GAIN_UPDATES, 32'h0, "prerun: GAIN_UPDATES after rst_core_n");
+    ahb_write(REG_R_NOISE, case_mem[5]);
+    ahb_write(REG_Q_NOISE, case_mem[6]);
+    wait (rif_edge >= released + 30);
+  endtask
+
+  // The engine's full update of block 1 of frame 0, whenever the strobe comes after run is set, and
+  // nothing updated or counted before the count starts. Bank 0 is written while a swap has made it
+  // inactive, and rst_core_n then makes it active again with zero delays, taps and covariance.
+  task automatic run_prerun();
+    int first;
+    int last;
+    int updates;
+    int stop_block;
+    load_case("prerun");
+    stop_block = int'(case_mem[7]);
+    bring_up();
+    own_samples = 1'b1;
+
+    // a count whose frame 1 swaps to bank 1, so that bank 0 can be written
+    ahb_write(REG_FRAME_PERIODS, 32'h1);
+    count_from_strobe(20, 0, 1'b0, "prerun: first count");
+    strobe_at(PERIOD, 0);
+    ahb_write(REG_ARM, 32'h2);
+    wait_sample(PERIOD + 40);
+    read_expect(REG_STATUS, 32'h0000_0508, "prerun: STATUS in frame 1 (bank 1 active)");
+    write_bank(0, 1);
+    stop_counting(1'b0, "prerun: first count", first, last);
+    wait (rif_edge >= last + 12);
+
+    // counts from zero taps and covariance with the strobe 40 slots, 16 slots, at once and 4 slots
+    // after run is set
+    prerun_core_reset();
+    updates = 0;
+    prerun_count(0, 320, stop_block, updates, "prerun: count 0, strobe 40 slots after run is set");
+    prerun_count(1, 120, stop_block, updates, "prerun: count 1, strobe 16 slots after run is set");
+    prerun_count(2, 0, stop_block, updates, "prerun: count 2, strobe in the slot of the run bit's write");
+    prerun_count(3, 28, stop_block, updates, "prerun: count 3, strobe 4 slots after run is set");
+
+    // run set for 190 slots without a strobe and cleared, then count 0 again
+    prerun_core_reset();
+    write_ctrl(32'h1, first, last);
+    wait (rif_edge >= last + 190);
+    read_expect(REG_GAIN_UPDATES, 32'h0, "prerun: GAIN_UPDATES after 190 slots of waiting for a strobe");
+    read_expect(REG_STATUS, 32'h0, "prerun: STATUS while waiting for a strobe");
+    write_ctrl(32'h0, first, last);
+    read_expect(REG_GAIN_UPDATES, 32'h0, "prerun: GAIN_UPDATES after a start that ended before any strobe");
+    wait (rif_edge >= last + 16);
+    note("prerun: run set for 190 slots without a strobe and cleared again");
+    updates = 0;
+    prerun_count(0, 320, stop_block, updates, "prerun: count 0 again, strobe 40 slots after run is set");
+    note($sformatf("prerun: %0d residuals checked, %0d of them against the model", expect_checks, model_checks));
+    if (model_checks < 5 * 8 * 8 * stop_block) begin
+      fail($sformatf("prerun: only %0d residuals checked against the model", model_checks));
+    end
+  endtask
+
   // Expect what the specification's Timing section gives next to a move of every clk_rif by cycles
   // core cycles that makes the slot of sample moved - 1 that much longer or shorter. That sample and
   // the two after it leave as their input or with the whole replica. The two samples after a shortened
@@ -2900,6 +3029,8 @@ module ric_top_tb;
       run_rifreset();
     end else if (test_name == "moves") begin
       run_moves();
+    end else if (test_name == "prerun") begin
+      run_prerun();
     end else begin
       fail({"unknown run ", test_name});
     end

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cases for the restore, realignment, clk_rif move and tracking runs of the top bench"""
+"""Cases for the restore, realignment, clk_rif move, count start and tracking runs of the top bench"""
 
 import math
 import random
@@ -10,6 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from ric_model import (  # noqa: E402
+    Engine,
     Lane,
     RegressorGenerator,
     pack_complex,
@@ -68,6 +69,16 @@ MOVE_SCHEDULE = (
     (0x0003, 2, 6, -3, -7, 1100),
 )
 MOVE_CHECKED = (-1, 3, 4, 5)
+
+# prerun case: four counts after rst_core_n on bank 0 with zero delays, each stopped in the same block,
+# at these noise settings
+WORD_R_NOISE = 5
+WORD_Q_NOISE = 6
+WORD_STOP_BLOCK = 7
+PRERUN_COUNTS = 4
+PRERUN_STOP_BLOCK = 10
+PRERUN_R_NOISE = 0x100
+PRERUN_Q_NOISE = 0x2_0000
 
 
 def hash32(value):
@@ -243,11 +254,69 @@ def moves_case(num_paths):
     write_case(f"defect_moves_p{num_paths}.hex", words)
 
 
+def prerun_case(num_paths):
+    """Counts from zero taps and covariance, each stopped in the same block, on the gains that the
+    specification gives: block 0 of each count makes no update and block 1 a full one."""
+    rng = random.Random(9400 + num_paths)
+    words = [0] * (2 * WORD_BANK_SECOND)
+    bank = random_bank(rng, 1200)
+    words[WORD_P] = num_paths
+    words[WORD_R_NOISE] = PRERUN_R_NOISE
+    words[WORD_Q_NOISE] = PRERUN_Q_NOISE
+    words[WORD_STOP_BLOCK] = PRERUN_STOP_BLOCK
+    for j, sample in enumerate(bank):
+        words[WORD_BANK + j] = pack_complex(sample, 12)
+
+    # every path has delay 0, so all take the same regressor
+    generator = RegressorGenerator(num_paths)
+    length = 8 * PRERUN_STOP_BLOCK + 8
+    regressors = [[generator.regressor(bank, 0, n)] * num_paths for n in range(length + 8)]
+    engine = Engine(num_paths)
+    lanes = [Lane(num_paths) for _ in range(LANES)]
+    index = WORD_EXPECT
+    count = 0
+    for run in range(PRERUN_COUNTS):
+        for lane in lanes:
+            lane.pending_replica = (0, 0)
+            lane.pending_gains = None
+        gains = None
+        first_gains = None
+        for n in range(length):
+
+            # the engine works one block ahead, and a stop keeps the update of the block after the last
+            # one whose gains were sent
+            if n % 8 == 0:
+                gains = engine.full_update(regressors[n + 8], PRERUN_R_NOISE, PRERUN_Q_NOISE)
+                if n == 0:
+                    first_gains = gains[0]
+            sent = gains if (n + 1) % 8 == 0 else None
+            for lane_index, lane in enumerate(lanes):
+                residual, _, _ = lane.slot(bench_sample(lane_index, n), True, regressors[n + 1], sent)
+                words[index] = lane_index << 24 | run << 16 | n
+                words[index + 1] = pack_complex(residual, 16)
+                index += 2
+                count += 1
+        y = bench_sample(0, 10)
+        out = words[index - 2 * LANES * (length - 10) + 1]
+        print(f"prerun p{num_paths} count {run}: block 1 gain of path 0 {first_gains}, lane 0 sample 10 "
+              f"input {y}, residual ({to_signed_16(out)}, {to_signed_16(out >> 16)})")
+    if index > len(words):
+        raise ValueError("prerun case: too many residuals for the case file")
+    words[WORD_EXPECT_COUNT] = count
+    write_case(f"defect_prerun_p{num_paths}.hex", words)
+
+
+def to_signed_16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
 def main():
     for num_paths in (3, 4, 5):
         jump_case(num_paths)
         converge_case(num_paths)
         moves_case(num_paths)
+        prerun_case(num_paths)
 
 
 if __name__ == "__main__":
