@@ -2697,11 +2697,11 @@ module ric_top_tb;
     end
   endtask
 
-  // Expect what the specification's Timing section gives next to a move of every clk_rif by cycles
-  // core cycles that makes the slot of sample moved - 1 that much longer or shorter. That sample and
-  // the two after it leave as their input or with the whole replica. The two samples after a shortened
-  // slot leave as their input, and at a slot of five core cycles or fewer the sample at the move may
-  // also repeat the residual before it or leave as an invalid zero. Every other sample is exact.
+  // Set the expectations next to a move of every clk_rif by cycles core cycles, which makes the slot
+  // of sample moved - 1 that much longer or shorter. That sample and the two after it leave as their
+  // input or with the whole replica. The two samples after a shortened slot leave as their input, and
+  // at a slot of five core cycles or fewer the sample at the move may also repeat the residual before
+  // it or leave as an invalid zero. Every other sample is exact.
   function automatic void expect_move(input int moved, input int cycles, input string tag);
     int at_move;
     at_move = moved - 1;
@@ -2822,7 +2822,7 @@ module ric_top_tb;
       read_expect(REG_FRAME_COUNT, 32'(f), $sformatf("moves: FRAME_COUNT in frame %0d", f));
       ahb_write(REG_STATUS, 32'hF);
 
-      // bank 0 is written once bank 1 is active
+      // move every clk_rif in mid-frame, and write bank 0 once bank 1 is active
       move_at(f * PERIOD + away_sample[f], away_move[f], $sformatf("moves: mid-frame %0d", f));
       if (f == 1) begin
         write_bank(0, 0);
@@ -2836,11 +2836,11 @@ module ric_top_tb;
   endtask
 
   // Hold rst_rif_n[0] low for the given core cycles from a point phase core cycles after a clk_rif
-  // edge, and expect on lane 0 what the Resets row of rst_rif_n gives, while the other lanes go on
-  // with their whole replicas. The samples in the lane at the assertion may be lost, every sample
-  // from the next edge up to the fifth edge after the release is an invalid zero, and the sample
-  // there is taken or, next to an edge, the one after it. A reset shorter than the minimum length
-  // may lose any sample up to there.
+  // edge, and expect on lane 0 the samples that such a reset loses, while the other lanes go on with
+  // their whole replicas. The samples in the lane at the assertion may be lost, every sample from the
+  // next edge up to the fifth edge after the release is an invalid zero, and the sample there is taken
+  // or, next to an edge, the one after it. A reset shorter than the minimum length may lose any sample
+  // up to there.
   task automatic lane_zero_reset(input int phase, input real cycles, input string tag);
     int asserted;
     int released;
@@ -2868,7 +2868,7 @@ module ric_top_tb;
                    tag, cycles, phase, (asserted - origin) % PERIOD, (asserted - origin) / PERIOD));
   endtask
 
-  // Read STATUS and FRAME_COUNT after a frame start: counting, bank 1, no early or missing strobe
+  // Check STATUS and FRAME_COUNT after a frame start, then clear STATUS
   task automatic check_frame_status(input int frame, input string tag);
     logic [31:0] status;
     ahb_read(REG_STATUS, status);
