@@ -100,9 +100,11 @@ module ric_top_tb;
   int hclk_edge = -1;
   real period_ns = 1.01725;
 
-  // core edges of the next clk_rif rise and fall, and the sum of all moves of clk_rif
+  // core edges of the next clk_rif rise and fall, and the sum of all moves of clk_rif. A slot of one
+  // core cycle drops clk_rif at the falling core edge after rif_fall_low.
   int rif_rise = 0;
   int rif_fall = 4;
+  int rif_fall_low = -1;
   int rif_offset = 0;
 
   // Generate clk_core and the eight clk_rif at 1:8 from one process, so their edges coincide
@@ -124,6 +126,9 @@ module ric_top_tb;
       end
       #(period_ns / 2.0);
       clk_core = 1'b0;
+      if (core_edge == rif_fall_low) begin
+        clk_rif = '0;
+      end
     end
   end
 
@@ -283,6 +288,8 @@ module ric_top_tb;
       "restart": limit_us = 100.0;
       "change": limit_us = 200.0;
       "converge": limit_us = 330.0;
+      "rifreset": limit_us = 300.0;
+      "moves": limit_us = 1400.0;
       default: limit_us = 220.0;
     endcase
     #(limit_us * 1000.0);
@@ -1825,14 +1832,23 @@ module ric_top_tb;
   localparam int EXPECT_REPLICA = 2;
   localparam int EXPECT_EITHER = 3;
   localparam int EXPECT_INPUT_OR_IDLE = 4;
-  localparam int SEGMENTS = 256;
+  localparam int EXPECT_IDLE = 5;
+  localparam int EXPECT_REPLICA_OR_IDLE = 6;
+  localparam int EXPECT_SHORT_MOVE = 7;
+  localparam int EXPECT_MODEL = 8;
+  localparam int EXPECT_MODEL_OR_INPUT = 9;
+  localparam int SEGMENTS = 512;
   localparam int OPEN_END = 1 << 30;
+  localparam int CONFIG_FRAMES = 32;
+  localparam logic [LANES-1:0] ALL_LANES = '1;
 
   int segment_count = 0;
   int segment_from [SEGMENTS];
   int segment_to [SEGMENTS];
   int segment_mode [SEGMENTS];
   int segment_base [SEGMENTS];
+  int segment_case [SEGMENTS];
+  logic [LANES-1:0] segment_lanes [SEGMENTS];
   string segment_tag [SEGMENTS];
   int segment_first_input [SEGMENTS];
   int expect_checks = 0;
@@ -1840,15 +1856,17 @@ module ric_top_tb;
 
   // replica model of each frame of a count: bank, delays and every lane's taps
   int count_frame = PERIOD;
-  int config_source [4];
-  int config_delay [4][5];
-  longint config_tap_i [4][LANES][5];
-  longint config_tap_q [4][LANES][5];
+  int config_source [CONFIG_FRAMES];
+  int config_delay [CONFIG_FRAMES][5];
+  longint config_tap_i [CONFIG_FRAMES][LANES][5];
+  longint config_tap_q [CONFIG_FRAMES][LANES][5];
   logic [31:0] model_expect [int];
 
-  // Expect mode for samples from .. to - 1; a later range takes precedence over an earlier one
+  // Expect mode for samples from .. to - 1 of the given lanes; a later range takes precedence over an
+  // earlier one. The model modes take their residuals from the case file's count number case_index.
   function automatic void expect_range(input int from, input int to, input int mode, input int base,
-                                       input string tag);
+                                       input string tag, input logic [LANES-1:0] lanes = ALL_LANES,
+                                       input int case_index = 0);
     if (segment_count == SEGMENTS) begin
       $display("BENCH FAIL more than %0d expectation ranges", SEGMENTS);
       $finish;
@@ -1857,13 +1875,15 @@ module ric_top_tb;
     segment_to[segment_count] = to;
     segment_mode[segment_count] = mode;
     segment_base[segment_count] = base;
+    segment_case[segment_count] = case_index;
+    segment_lanes[segment_count] = lanes;
     segment_tag[segment_count] = tag;
     segment_first_input[segment_count] = -1;
     segment_count++;
   endfunction
 
   function automatic void clear_config();
-    for (int f = 0; f < 4; f++) begin
+    for (int f = 0; f < CONFIG_FRAMES; f++) begin
       config_source[f] = 0;
       for (int p = 0; p < 5; p++) begin
         config_delay[f][p] = 0;
@@ -1879,10 +1899,11 @@ module ric_top_tb;
     return $sformatf("valid %0b I %0d Q %0d", value[32], $signed(value[15:0]), $signed(value[31:16]));
   endfunction
 
-  // Check every residual against the range that holds its sample
+  // Check every residual against the range that holds its sample and lane
   always @(posedge clk_rif[0]) begin
     int sample;
     int index;
+    int formed;
     int mode;
     int run;
     int frame;
@@ -1894,98 +1915,151 @@ module ric_top_tb;
     logic [32:0] got;
     logic [32:0] input_value;
     logic [32:0] model_value;
+    logic [32:0] previous_out;
     logic [31:0] y;
     bit ok;
     int key;
     sample = rif_edge - 3;
-    index = -1;
-    for (int i = segment_count - 1; i >= 0 && index < 0; i--) begin
-      if (sample >= segment_from[i] && sample < segment_to[i]) begin
-        index = i;
-      end
-    end
-    mode = index < 0 ? EXPECT_SKIP : segment_mode[index];
-    if (mode != EXPECT_SKIP) begin
-      run = sample - segment_base[index];
-      frame = run / count_frame;
-      frame = frame > 3 ? 3 : frame;
-      n = (run % count_frame) % PERIOD;
-      for (int p = 0; p < P; p++) begin
-        u_i[p] = 0;
-        u_q[p] = 0;
-        if (mode == EXPECT_REPLICA || mode == EXPECT_EITHER) begin
-          regressor(config_source[frame], config_delay[frame][p], n, u_i[p], u_q[p]);
+    formed = -1;
+    run = 0;
+    frame = 0;
+    n = 0;
+    for (int k = 0; k < LANES; k++) begin
+      index = -1;
+      for (int i = segment_count - 1; i >= 0 && index < 0; i--) begin
+        if (sample >= segment_from[i] && sample < segment_to[i] && segment_lanes[i][k]) begin
+          index = i;
         end
       end
-      for (int k = 0; k < LANES; k++) begin
-        got = {ant_out_valid[k], ant_out_iq[k]};
-        input_value = driven[k][sample % RING];
-        y = input_value[31:0];
+      mode = index < 0 ? EXPECT_SKIP : segment_mode[index];
+      if (mode == EXPECT_SKIP) begin
+        continue;
+      end
 
-        // the first sample of a count has no regressor words
-        acc_i = 0;
-        acc_q = 0;
-        if (run > 0) begin
-          for (int p = 0; p < P; p++) begin
-            acc_i += config_tap_i[frame][k][p] * u_i[p] - config_tap_q[frame][k][p] * u_q[p];
-            acc_q += config_tap_i[frame][k][p] * u_q[p] + config_tap_q[frame][k][p] * u_i[p];
+      // regressors of the sample, once for every range that needs them
+      if (index != formed) begin
+        formed = index;
+        run = sample - segment_base[index];
+        frame = run / count_frame;
+        frame = frame >= CONFIG_FRAMES ? CONFIG_FRAMES - 1 : frame;
+        n = (run % count_frame) % PERIOD;
+        for (int p = 0; p < P; p++) begin
+          u_i[p] = 0;
+          u_q[p] = 0;
+          if (mode != EXPECT_INPUT && mode != EXPECT_INPUT_OR_IDLE && mode != EXPECT_IDLE) begin
+            regressor(config_source[frame], config_delay[frame][p], n, u_i[p], u_q[p]);
           end
         end
-        model_value = {1'b1, 16'(sat(longint'($signed(y[31:16])) - rnd(acc_q, 12), 16)),
-                       16'(sat(longint'($signed(y[15:0])) - rnd(acc_i, 12), 16))};
-        if (!input_value[32]) begin
-          model_value = 33'h0;
-        end
+      end
+      got = {ant_out_valid[k], ant_out_iq[k]};
+      input_value = driven[k][sample % RING];
+      previous_out = captured[k][((sample - 1) % RING + RING) % RING];
+      y = input_value[31:0];
 
-        // residuals that the reference model gives for the same case
+      // the first sample of a count has no regressor words
+      acc_i = 0;
+      acc_q = 0;
+      if (run > 0) begin
+        for (int p = 0; p < P; p++) begin
+          acc_i += config_tap_i[frame][k][p] * u_i[p] - config_tap_q[frame][k][p] * u_q[p];
+          acc_q += config_tap_i[frame][k][p] * u_q[p] + config_tap_q[frame][k][p] * u_i[p];
+        end
+      end
+      model_value = {1'b1, 16'(sat(longint'($signed(y[31:16])) - rnd(acc_q, 12), 16)),
+                     16'(sat(longint'($signed(y[15:0])) - rnd(acc_i, 12), 16))};
+      if (!input_value[32]) begin
+        model_value = 33'h0;
+      end
+
+      // residuals that the reference model gives for the same case
+      if (mode == EXPECT_MODEL || mode == EXPECT_MODEL_OR_INPUT) begin
+        key = k << 24 | segment_case[index] << 16 | run;
+        if (run < 0 || run >= PERIOD || !model_expect.exists(key)) begin
+          fail($sformatf("%s: antenna %0d sample %0d of count %0d has no residual in the case file", segment_tag[index],
+                         k, run, segment_case[index]));
+          continue;
+        end
+        model_checks++;
+        model_value = {1'b1, model_expect[key]};
+      end else begin
         key = k << 24 | (run / count_frame) << 16 | n;
-        if ((mode == EXPECT_REPLICA || mode == EXPECT_EITHER) && run % count_frame == n && model_expect.exists(key)) begin
+        if (mode != EXPECT_INPUT && mode != EXPECT_INPUT_OR_IDLE && mode != EXPECT_IDLE
+            && run % count_frame == n && model_expect.exists(key)) begin
           model_checks++;
           if (model_value[31:0] != model_expect[key]) begin
             fail($sformatf("%s: the bench's replica for antenna %0d sample %0d of frame %0d differs from the model's",
                            segment_tag[index], k, n, run / count_frame));
           end
         end
+      end
 
-        expect_checks++;
-        case (mode)
-          EXPECT_INPUT: ok = got == input_value;
-          EXPECT_REPLICA: ok = got == model_value;
-          EXPECT_INPUT_OR_IDLE: ok = got == input_value || got == 33'h0;
-          default: begin
-            if (segment_first_input[index] < 0 && got == model_value) begin
-              ok = 1'b1;
-            end else if (got == input_value) begin
-              ok = 1'b1;
-              if (segment_first_input[index] < 0) begin
-                segment_first_input[index] = sample;
-              end
-            end else begin
-              ok = 1'b0;
+      expect_checks++;
+      case (mode)
+        EXPECT_INPUT: ok = got == input_value;
+        EXPECT_REPLICA: ok = got == model_value;
+        EXPECT_INPUT_OR_IDLE: ok = got == input_value || got == 33'h0;
+        EXPECT_IDLE: ok = got == 33'h0;
+        EXPECT_REPLICA_OR_IDLE: ok = got == model_value || got == 33'h0;
+        EXPECT_SHORT_MOVE: ok = got == input_value || got == model_value || got == previous_out || got == 33'h0;
+        EXPECT_MODEL: ok = got == model_value;
+        EXPECT_MODEL_OR_INPUT: ok = got == model_value || got == input_value;
+        default: begin
+          if (segment_first_input[index] < 0 && got == model_value) begin
+            ok = 1'b1;
+          end else if (got == input_value) begin
+            ok = 1'b1;
+            if (segment_first_input[index] < 0) begin
+              segment_first_input[index] = sample;
             end
+          end else begin
+            ok = 1'b0;
+          end
+        end
+      endcase
+      if (!ok) begin
+        case (mode)
+          EXPECT_INPUT: begin
+            fail($sformatf("%s: antenna %0d sample %0d gives %s, expected its input %s", segment_tag[index], k,
+                           sample, iq_text(got), iq_text(input_value)));
+          end
+          EXPECT_REPLICA: begin
+            fail($sformatf("%s: antenna %0d sample %0d (%0d of frame %0d) gives %s, expected %s with the whole replica (input %s)",
+                           segment_tag[index], k, sample, n, run / count_frame, iq_text(got), iq_text(model_value),
+                           iq_text(input_value)));
+          end
+          EXPECT_INPUT_OR_IDLE: begin
+            fail($sformatf("%s: antenna %0d sample %0d gives %s, expected its input %s or an invalid zero",
+                           segment_tag[index], k, sample, iq_text(got), iq_text(input_value)));
+          end
+          EXPECT_IDLE: begin
+            fail($sformatf("%s: antenna %0d sample %0d gives %s, expected an invalid zero", segment_tag[index], k,
+                           sample, iq_text(got)));
+          end
+          EXPECT_REPLICA_OR_IDLE: begin
+            fail($sformatf("%s: antenna %0d sample %0d (%0d of frame %0d) gives %s, expected %s with the whole replica or an invalid zero",
+                           segment_tag[index], k, sample, n, run / count_frame, iq_text(got), iq_text(model_value)));
+          end
+          EXPECT_SHORT_MOVE: begin
+            fail($sformatf("%s: antenna %0d sample %0d (%0d of frame %0d) gives %s, neither its input %s, the input less the whole replica %s, the residual before it %s nor an invalid zero",
+                           segment_tag[index], k, sample, n, run / count_frame, iq_text(got), iq_text(input_value),
+                           iq_text(model_value), iq_text(previous_out)));
+          end
+          EXPECT_MODEL: begin
+            fail($sformatf("%s: antenna %0d sample %0d of count %0d gives %s, the model gives %s (input %s)",
+                           segment_tag[index], k, run, segment_case[index], iq_text(got), iq_text(model_value),
+                           iq_text(input_value)));
+          end
+          EXPECT_MODEL_OR_INPUT: begin
+            fail($sformatf("%s: antenna %0d sample %0d of count %0d gives %s, neither its input %s nor the model's %s",
+                           segment_tag[index], k, run, segment_case[index], iq_text(got), iq_text(input_value),
+                           iq_text(model_value)));
+          end
+          default: begin
+            fail($sformatf("%s: antenna %0d sample %0d (%0d of the count) gives %s, neither its input %s nor the input less the whole replica %s",
+                           segment_tag[index], k, sample, run, iq_text(got), iq_text(input_value),
+                           iq_text(model_value)));
           end
         endcase
-        if (!ok) begin
-          case (mode)
-            EXPECT_INPUT: begin
-              fail($sformatf("%s: antenna %0d sample %0d gives %s, expected its input %s", segment_tag[index], k,
-                             sample, iq_text(got), iq_text(input_value)));
-            end
-            EXPECT_REPLICA: begin
-              fail($sformatf("%s: antenna %0d sample %0d (%0d of frame %0d) gives %s, expected %s with the whole replica",
-                             segment_tag[index], k, sample, n, run / count_frame, iq_text(got), iq_text(model_value)));
-            end
-            EXPECT_INPUT_OR_IDLE: begin
-              fail($sformatf("%s: antenna %0d sample %0d gives %s, expected its input %s or an invalid zero",
-                             segment_tag[index], k, sample, iq_text(got), iq_text(input_value)));
-            end
-            default: begin
-              fail($sformatf("%s: antenna %0d sample %0d (%0d of the count) gives %s, neither its input %s nor the input less the whole replica %s",
-                             segment_tag[index], k, sample, run, iq_text(got), iq_text(input_value),
-                             iq_text(model_value)));
-            end
-          endcase
-        end
       end
     end
   end
@@ -2036,11 +2110,11 @@ module ric_top_tb;
     for (int k = 0; k < LANES; k++) begin
       for (int p = 0; p < P; p++) begin
         ahb_read(lane_reg(k, int'(LANE_TAP_BASE) + 2 * p), data);
-        for (int f = 0; f < 4; f++) begin
+        for (int f = 0; f < CONFIG_FRAMES; f++) begin
           config_tap_i[f][k][p] = longint'($signed(data));
         end
         ahb_read(lane_reg(k, int'(LANE_TAP_BASE) + 2 * p + 1), data);
-        for (int f = 0; f < 4; f++) begin
+        for (int f = 0; f < CONFIG_FRAMES; f++) begin
           config_tap_q[f][k][p] = longint'($signed(data));
         end
       end
@@ -2064,12 +2138,14 @@ module ric_top_tb;
   // of four core cycles or fewer falls half way, so that the moved edge still rises from low.
   task automatic move_clocks(input int cycles, output int moved);
     @(posedge clk_rif[0]);
-    if (8 + cycles < 2) begin
+    if (8 + cycles < 1) begin
       $display("BENCH FAIL a move of %0d core cycles leaves no clk_rif cycle", cycles);
       $finish;
     end
     rif_rise = rif_rise + cycles;
-    if (8 + cycles <= 4) begin
+    if (8 + cycles == 1) begin
+      rif_fall_low = core_edge;
+    end else if (8 + cycles <= 4) begin
       rif_fall = core_edge + (8 + cycles) / 2;
     end
     rif_offset = rif_offset + cycles;
@@ -2088,10 +2164,10 @@ module ric_top_tb;
   endtask
 
   // Read a case file of make_defect_cases.py for this P
-  logic [31:0] case_mem [8192];
+  logic [31:0] case_mem [16384];
 
   task automatic load_case(input string name);
-    for (int i = 0; i < 8192; i++) begin
+    for (int i = 0; i < 16384; i++) begin
       case_mem[i] = '0;
     end
     $readmemh($sformatf("tests/cases/defect_%s_p%0d.hex", name, P), case_mem);
@@ -2276,7 +2352,7 @@ module ric_top_tb;
     load_case("jump");
     clear_config();
     count_frame = PERIOD;
-    for (int f = 1; f < 4; f++) begin
+    for (int f = 1; f < CONFIG_FRAMES; f++) begin
       config_source[f] = 1;
       for (int p = 0; p < P; p++) begin
         config_delay[f][p] = int'(f == 1 ? case_mem[8 + p] : case_mem[16 + p]);
@@ -2492,6 +2568,391 @@ module ric_top_tb;
     note($sformatf("converge: %0d monitor windows judged", windows));
   endtask
 
+  // Set run and have the strobe sampled lead core cycles after the write can land, which the bridge
+  // allows from about 8 core cycles after the address phase. The count then starts at the sample that
+  // the strobe marks, and every residual up to the stop in block stop_block comes from the case file's
+  // count number count. GAIN_UPDATES must then read the updates of every earlier count, and the run
+  // bit's write alone must change nothing.
+  task automatic prerun_count(input int count, input int lead, input int stop_block, inout int updates,
+                              input string tag);
+    int address_edge;
+    int strobe_edge;
+    int marked;
+    int phase;
+    int first;
+    int last;
+    ahb_lock.get(1);
+    ahb_align();
+    ahb_lock.put(1);
+    first = rif_edge;
+    fork
+      ahb_write(REG_CTRL, 32'h1);
+      begin
+        @(posedge hclk);
+        address_edge = core_edge;
+        strobe_edge = address_edge + 10 + lead;
+        marked = (strobe_edge - rif_offset + 7) / 8;
+        phase = 8 * marked + rif_offset - strobe_edge;
+        origin = marked;
+        strobe_edges[strobe_next % 16] = strobe_edge;
+        strobe_next++;
+        expect_range(first, origin, EXPECT_INPUT, 0, {tag, ", run set and no strobe yet"});
+        expect_range(origin, origin + (phase < 2 ? 2 : 1), EXPECT_INPUT, 0,
+                     $sformatf("%s, sample without regressor words after a strobe at phase %0d", tag, phase));
+        expect_range(origin + (phase < 2 ? 2 : 1), OPEN_END, EXPECT_MODEL, origin, tag, ALL_LANES, count);
+      end
+    join
+    note($sformatf("%s: strobe sampled %0d core cycles after the address phase of the run bit's write, at phase %0d",
+                   tag, strobe_edge - address_edge, phase));
+    if (lead >= 240) begin
+      wait (core_edge >= address_edge + 200);
+      read_expect(REG_GAIN_UPDATES, 32'(updates), {tag, ": GAIN_UPDATES while waiting for the strobe"});
+      read_expect(REG_STATUS, 32'h0, {tag, ": STATUS while waiting for the strobe"});
+      if (rif_edge >= origin) begin
+        fail({tag, ": the bench read GAIN_UPDATES after the strobe"});
+      end
+    end
+
+    // stop in block stop_block, after its gains and before those of the next block
+    wait_sample(8 * stop_block);
+    write_ctrl(32'h0, first, last);
+    expect_range(first, OPEN_END, EXPECT_INPUT, 0, {tag, ", run cleared"});
+    expect_range(first, last + 4, EXPECT_MODEL_OR_INPUT, origin, {tag, ", run cleared in this span"}, ALL_LANES,
+                 count);
+    if (last + 4 - origin > 8 * stop_block + 8) begin
+      fail($sformatf("%s: the bench cleared run too late, at sample %0d of the count", tag, last - origin));
+    end
+
+    // the update kept by the stop ends within a block of the stop
+    updates += stop_block + 1;
+    wait (rif_edge >= last + 16);
+    read_expect(REG_GAIN_UPDATES, 32'(updates), {tag, ": GAIN_UPDATES after the stop"});
+  endtask
+
+  // Reset the core alone, which leaves zero taps and covariance, and bank 0 and zero delays in force
+  task automatic prerun_core_reset();
+    int attempts;
+    int released;
+    expect_range(rif_edge, OPEN_END, EXPECT_SKIP, 0, "prerun: core reset");
+    rst_core_n = 1'b0;
+    #(period_ns * 32.0);
+    rst_core_n = 1'b1;
+    released = rif_edge;
+    expect_range(released + 24, OPEN_END, EXPECT_INPUT, 0, "prerun: after the core reset");
+    wait_ahb_ready(attempts);
+    read_expect(REG_GAIN_UPDATES, 32'h0, "prerun: GAIN_UPDATES after rst_core_n");
+    ahb_write(REG_R_NOISE, case_mem[5]);
+    ahb_write(REG_Q_NOISE, case_mem[6]);
+    wait (rif_edge >= released + 30);
+  endtask
+
+  // The engine's full update of block 1 of frame 0, whenever the strobe comes after run is set, and
+  // nothing updated or counted before the count starts. Bank 0 is written while a swap has made it
+  // inactive, and rst_core_n then makes it active again with zero delays, taps and covariance.
+  task automatic run_prerun();
+    int first;
+    int last;
+    int updates;
+    int stop_block;
+    load_case("prerun");
+    stop_block = int'(case_mem[7]);
+    bring_up();
+    own_samples = 1'b1;
+
+    // a count whose frame 1 swaps to bank 1, so that bank 0 can be written
+    ahb_write(REG_FRAME_PERIODS, 32'h1);
+    count_from_strobe(20, 0, 1'b0, "prerun: first count");
+    strobe_at(PERIOD, 0);
+    ahb_write(REG_ARM, 32'h2);
+    wait_sample(PERIOD + 40);
+    read_expect(REG_STATUS, 32'h0000_0508, "prerun: STATUS in frame 1 (bank 1 active)");
+    write_bank(0, 1);
+    stop_counting(1'b0, "prerun: first count", first, last);
+    wait (rif_edge >= last + 12);
+
+    // counts from zero taps and covariance with the strobe 40 slots, 16 slots, at once and 4 slots
+    // after run is set
+    prerun_core_reset();
+    updates = 0;
+    prerun_count(0, 320, stop_block, updates, "prerun: count 0, strobe 40 slots after run is set");
+    prerun_count(1, 120, stop_block, updates, "prerun: count 1, strobe 16 slots after run is set");
+    prerun_count(2, 0, stop_block, updates, "prerun: count 2, strobe in the slot of the run bit's write");
+    prerun_count(3, 28, stop_block, updates, "prerun: count 3, strobe 4 slots after run is set");
+
+    // run set for 190 slots without a strobe and cleared, then count 0 again
+    prerun_core_reset();
+    write_ctrl(32'h1, first, last);
+    wait (rif_edge >= last + 190);
+    read_expect(REG_GAIN_UPDATES, 32'h0, "prerun: GAIN_UPDATES after 190 slots of waiting for a strobe");
+    read_expect(REG_STATUS, 32'h0, "prerun: STATUS while waiting for a strobe");
+    write_ctrl(32'h0, first, last);
+    read_expect(REG_GAIN_UPDATES, 32'h0, "prerun: GAIN_UPDATES after a start that ended before any strobe");
+    wait (rif_edge >= last + 16);
+    note("prerun: run set for 190 slots without a strobe and cleared again");
+    updates = 0;
+    prerun_count(0, 320, stop_block, updates, "prerun: count 0 again, strobe 40 slots after run is set");
+    note($sformatf("prerun: %0d residuals checked, %0d of them against the model", expect_checks, model_checks));
+    if (model_checks < 5 * 8 * 8 * stop_block) begin
+      fail($sformatf("prerun: only %0d residuals checked against the model", model_checks));
+    end
+  endtask
+
+  // Set the expectations next to a move of every clk_rif by cycles core cycles, which makes the slot
+  // of sample moved - 1 that much longer or shorter. That sample and the two after it leave as their
+  // input or with the whole replica. The two samples after a shortened slot leave as their input, and
+  // at a slot of five core cycles or fewer the sample at the move may also repeat the residual before
+  // it or leave as an invalid zero. Every other sample is exact.
+  function automatic void expect_move(input int moved, input int cycles, input string tag);
+    int at_move;
+    at_move = moved - 1;
+    if (cycles > 0) begin
+      for (int n = at_move; n < at_move + 3; n++) begin
+        expect_range(n, n + 1, EXPECT_EITHER, origin, tag);
+      end
+    end else begin
+      expect_range(at_move, at_move + 1, 8 + cycles <= 5 ? EXPECT_SHORT_MOVE : EXPECT_EITHER, origin, tag);
+      expect_range(at_move + 1, at_move + 3, EXPECT_INPUT, origin, {tag, ", sample after a shortened slot"});
+    end
+  endfunction
+
+  // Move every clk_rif at sample at_move of the count, so that the slot of that sample is 8 + cycles
+  // core cycles long
+  task automatic move_at(input int at_move, input int cycles, input string tag);
+    int moved;
+    wait_sample(at_move - 1);
+    move_clocks(cycles, moved);
+    if (moved != origin + at_move + 1) begin
+      fail($sformatf("%s: the bench moved the edge of sample %0d instead of sample %0d", tag, moved - origin,
+                     at_move + 1));
+    end
+    expect_move(moved, cycles, tag);
+    note($sformatf("%s: every clk_rif moved by %0d core cycles, a slot of %0d at sample %0d of frame %0d", tag,
+                   cycles, 8 + cycles, (moved - 1 - origin) % PERIOD, (moved - 1 - origin) / PERIOD));
+  endtask
+
+  // Every clk_rif moved by each of -7 to -1 and +1 to +7 core cycles, once in mid-frame and once next to
+  // a frame start that takes new delays, mostly with a bank swap, and at frame 1 a restore. The gains
+  // stay zero (UL_PATTERN and the restored covariance are zero), so every residual is known exactly.
+  task automatic run_moves();
+    localparam int FRAMES = 14;
+    logic [31:0] arm [FRAMES + 1];
+    int delay_set [FRAMES + 1];
+    int near_move [FRAMES + 1];
+    int near_offset [FRAMES + 1];
+    int away_move [FRAMES + 1];
+    int away_sample [FRAMES + 1];
+    int bank;
+    logic [31:0] status;
+    load_case("moves");
+    for (int j = 0; j < 2048; j++) begin
+      wave[j] = case_mem[8192 + j][23:0];
+    end
+
+    // the bank, delays and taps of every frame, from the case file's schedule
+    clear_config();
+    count_frame = PERIOD;
+    bank = 0;
+    for (int f = 1; f <= FRAMES; f++) begin
+      arm[f] = case_mem[2400 + 8 * (f - 1)];
+      delay_set[f] = int'(case_mem[2401 + 8 * (f - 1)]);
+      near_move[f] = int'(case_mem[2402 + 8 * (f - 1)]);
+      near_offset[f] = int'(case_mem[2403 + 8 * (f - 1)]);
+      away_move[f] = int'(case_mem[2404 + 8 * (f - 1)]);
+      away_sample[f] = int'(case_mem[2405 + 8 * (f - 1)]);
+      bank = arm[f][1] ? 1 - bank : bank;
+      config_source[f] = bank;
+      for (int p = 0; p < P; p++) begin
+        config_delay[f][p] = arm[f][0] ? int'(case_mem[8 + 8 * delay_set[f] + p]) : config_delay[f - 1][p];
+        for (int k = 0; k < LANES; k++) begin
+          config_tap_i[f][k][p] = longint'($signed(case_mem[128 + 10 * k + 2 * p]));
+          config_tap_q[f][k][p] = longint'($signed(case_mem[129 + 10 * k + 2 * p]));
+        end
+      end
+    end
+    for (int f = FRAMES + 1; f < CONFIG_FRAMES; f++) begin
+      config_source[f] = config_source[FRAMES];
+      for (int p = 0; p < P; p++) begin
+        config_delay[f][p] = config_delay[FRAMES][p];
+        for (int k = 0; k < LANES; k++) begin
+          config_tap_i[f][k][p] = config_tap_i[FRAMES][k][p];
+          config_tap_q[f][k][p] = config_tap_q[FRAMES][k][p];
+        end
+      end
+    end
+
+    bring_up();
+    own_samples = 1'b1;
+    ahb_write(REG_FRAME_PERIODS, 32'h1);
+    ahb_write(REG_UL_PATTERN, 32'h0);
+    ahb_write(REG_Q_NOISE, 32'h0);
+    count_from_strobe(20, 0, 1'b1, "moves");
+
+    // bank 1 and the record of set 5 for frame 1
+    write_bank(1, 1);
+    for (int i = 0; i < 64; i++) begin
+      ahb_write(STATE_BASE + 16'(5 * 'h100 + 4 * i), case_mem[32 + i]);
+    end
+
+    for (int f = 1; f <= FRAMES; f++) begin
+
+      // arm the change of frame f and move every clk_rif next to its start
+      for (int p = 0; p < P; p++) begin
+        ahb_write(REG_DELAY + 16'(4 * p), case_mem[8 + 8 * delay_set[f] + p]);
+      end
+      ahb_write(REG_ARM, arm[f]);
+      if (rif_edge - origin > f * PERIOD - 128) begin
+        fail($sformatf("moves: the bench armed the change for frame %0d too late", f));
+      end
+      if (near_offset[f] < 0) begin
+        move_at(f * PERIOD + near_offset[f], near_move[f], $sformatf("moves: frame %0d, ARM %04h", f, arm[f]));
+        strobe_at(f * PERIOD, 0);
+      end else begin
+        strobe_at(f * PERIOD, 0);
+        move_at(f * PERIOD + near_offset[f], near_move[f], $sformatf("moves: frame %0d, ARM %04h", f, arm[f]));
+      end
+
+      // the change is taken and the count keeps step with the strobes
+      wait_sample(f * PERIOD + 40);
+      ahb_read(REG_STATUS, status);
+      checked_reads++;
+      if (status[3:1] != 3'b100 || !status[8] || status[10] != config_source[f][0]) begin
+        fail($sformatf("moves: STATUS %08h at frame %0d, expected the change taken, bank %0d and no early or missing strobe",
+                       status, f, config_source[f]));
+      end
+      read_expect(REG_FRAME_COUNT, 32'(f), $sformatf("moves: FRAME_COUNT in frame %0d", f));
+      ahb_write(REG_STATUS, 32'hF);
+
+      // move every clk_rif in mid-frame, and write bank 0 once bank 1 is active
+      move_at(f * PERIOD + away_sample[f], away_move[f], $sformatf("moves: mid-frame %0d", f));
+      if (f == 1) begin
+        write_bank(0, 0);
+      end
+    end
+    wait_sample(FRAMES * PERIOD + 5000);
+    note($sformatf("moves: %0d residuals checked, %0d of them also against the model", expect_checks, model_checks));
+    if (model_checks < 800) begin
+      fail($sformatf("moves: only %0d residuals checked against the model", model_checks));
+    end
+  endtask
+
+  // Hold rst_rif_n[0] low for the given core cycles from a point phase core cycles after a clk_rif
+  // edge, and expect on lane 0 the samples that such a reset loses, while the other lanes go on with
+  // their whole replicas. The samples in the lane at the assertion may be lost, every sample from the
+  // next edge up to the fifth edge after the release is an invalid zero, and the sample there is taken
+  // or, next to an edge, the one after it. A reset shorter than the minimum length may lose any sample
+  // up to there.
+  task automatic lane_zero_reset(input int phase, input real cycles, input string tag);
+    int asserted;
+    int released;
+    @(posedge clk_rif[0]);
+    #(period_ns * (phase + 0.3));
+    asserted = rif_edge;
+    released = asserted + int'($floor((phase + 0.3 + cycles) / 8.0));
+    rst_rif_n[0] = 1'b0;
+    expect_range(asserted - 1, asserted + 1, EXPECT_REPLICA_OR_IDLE, origin,
+                 {tag, ", sample in the lane at the assertion"}, 8'h01);
+    if (cycles >= 32.0) begin
+      expect_range(asserted + 1, released + 5, EXPECT_IDLE, origin, {tag, ", lane 0 in reset"}, 8'h01);
+    end else begin
+      expect_range(asserted + 1, released + 5, EXPECT_REPLICA_OR_IDLE, origin,
+                   {tag, ", lane 0 in a reset shorter than the minimum"}, 8'h01);
+    end
+    expect_range(released + 5, released + 6, EXPECT_REPLICA_OR_IDLE, origin,
+                 {tag, ", first sample after the release"}, 8'h01);
+    #(period_ns * cycles);
+    rst_rif_n[0] = 1'b1;
+    if (rif_edge != released) begin
+      fail($sformatf("%s: the bench released the reset after edge %0d, not %0d", tag, rif_edge, released));
+    end
+    note($sformatf("%s: rst_rif_n[0] low for %0.1f core cycles from %0d.3 core cycles after the edge of sample %0d of frame %0d",
+                   tag, cycles, phase, (asserted - origin) % PERIOD, (asserted - origin) / PERIOD));
+  endtask
+
+  // Check STATUS and FRAME_COUNT after a frame start, then clear STATUS
+  task automatic check_frame_status(input int frame, input string tag);
+    logic [31:0] status;
+    ahb_read(REG_STATUS, status);
+    checked_reads++;
+    if (status[2:1] != 2'b00 || !status[8]) begin
+      fail($sformatf("%s: STATUS %08h after the start of frame %0d, expected counting and no early or missing strobe",
+                     tag, status, frame));
+    end
+    read_expect(REG_FRAME_COUNT, 32'(frame), $sformatf("%s: FRAME_COUNT in frame %0d", tag, frame));
+    ahb_write(REG_STATUS, 32'hF);
+  endtask
+
+  // Resets of lane 0's radio interface alone while counting with restored taps, in several slot
+  // phases, from 1 to 20 clk_rif cycles long, and one across the strobe of a frame that takes new
+  // delays. The gains stay zero, so every residual is known exactly, and lanes 1 to 7 and the top's
+  // counters must not notice.
+  task automatic run_rifreset();
+    localparam int RESETS = 8;
+    int phases [RESETS] = '{2, 5, 0, 6, 3, 7, 4, 1};
+    real lengths [RESETS] = '{8.0, 32.0, 37.0, 43.0, 58.0, 47.0, 160.0, 61.0};
+    load_case("jump");
+    clear_config();
+    count_frame = PERIOD;
+    for (int f = 1; f < CONFIG_FRAMES; f++) begin
+      config_source[f] = 1;
+      for (int p = 0; p < P; p++) begin
+        config_delay[f][p] = int'(f == 1 ? case_mem[8 + p] : case_mem[16 + p]);
+        for (int k = 0; k < LANES; k++) begin
+          config_tap_i[f][k][p] = longint'($signed(case_mem[128 + 10 * k + 2 * p]));
+          config_tap_q[f][k][p] = longint'($signed(case_mem[129 + 10 * k + 2 * p]));
+        end
+      end
+    end
+    bring_up();
+    own_samples = 1'b1;
+    ahb_write(REG_FRAME_PERIODS, 32'h1);
+    ahb_write(REG_UL_PATTERN, 32'h0);
+    ahb_write(REG_Q_NOISE, 32'h0);
+    count_from_strobe(20, 0, 1'b1, "rifreset");
+    for (int f = 1; f <= 3; f++) begin
+      strobe_at(f * PERIOD, 0);
+    end
+
+    // restored taps, bank 1 and the first delays for frame 1
+    write_bank(1, 1);
+    for (int i = 0; i < 64; i++) begin
+      ahb_write(STATE_BASE + 16'(5 * 'h100 + 4 * i), case_mem[32 + i]);
+    end
+    for (int p = 0; p < P; p++) begin
+      ahb_write(REG_DELAY + 16'(4 * p), case_mem[8 + p]);
+    end
+    ahb_write(REG_ARM, 32'h0000_500B);
+    if (rif_edge - origin > PERIOD - 128) begin
+      fail("rifreset: the bench armed the change for frame 1 too late");
+    end
+    wait_sample(PERIOD + 100);
+    read_expect(REG_STATUS, 32'h0000_0508, "rifreset: STATUS in frame 1 (change taken, bank 1)");
+    ahb_write(REG_STATUS, 32'hF);
+
+    // new delays alone for frame 2
+    for (int p = 0; p < P; p++) begin
+      ahb_write(REG_DELAY + 16'(4 * p), case_mem[16 + p]);
+    end
+    ahb_write(REG_ARM, 32'h1);
+
+    // resets alone in frame 1, the longest at sample 3012
+    for (int i = 0; i < RESETS; i++) begin
+      wait_sample(PERIOD + 500 + 440 * i - (i == 6 ? 129 : 0));
+      lane_zero_reset(phases[i], lengths[i], $sformatf("rifreset: reset %0d", i));
+    end
+    wait_sample(2 * PERIOD - 600);
+    read_expect(REG_FRAME_COUNT, 32'h1, "rifreset: FRAME_COUNT late in frame 1");
+
+    // a reset of 12 clk_rif cycles across the strobe of frame 2
+    wait_sample(2 * PERIOD - 7);
+    lane_zero_reset(2, 96.0, "rifreset: reset across the strobe of frame 2");
+    wait_sample(2 * PERIOD + 100);
+    check_frame_status(2, "rifreset");
+    wait_sample(3 * PERIOD + 100);
+    check_frame_status(3, "rifreset");
+    wait_sample(3 * PERIOD + 400);
+    note($sformatf("rifreset: %0d residuals checked, %0d of them also against the model", expect_checks, model_checks));
+  endtask
+
   // Power-up from the simulator's start state with the resets released in turn, then a core reset
   // alone while the taps are not zero. Every valid residual after a core reset is its input.
   task automatic run_powerup();
@@ -2564,6 +3025,12 @@ module ric_top_tb;
       run_converge();
     end else if (test_name == "powerup") begin
       run_powerup();
+    end else if (test_name == "rifreset") begin
+      run_rifreset();
+    end else if (test_name == "moves") begin
+      run_moves();
+    end else if (test_name == "prerun") begin
+      run_prerun();
     end else begin
       fail({"unknown run ", test_name});
     end
