@@ -24,13 +24,21 @@ echo "running the reference model's tests"
 python3 model/tests/test_model.py > build/ci/model.log 2>&1 || { echo "FAIL model tests"; status=1; }
 tail -n 1 build/ci/model.log
 
-# Run the top bench's five-path runs, which sign-off's bench, built at three paths, does not hold
+# Run the top bench's five-path runs, which sign-off's bench, built at three paths, does not hold,
+# and see the known-miss list refuse a run that passes
 echo "running the top bench at five paths"
 if make --no-print-directory -f tests/bench.mk bench-five BENCH_DIR=build/bench BENCH_JOBS=2 > build/ci/bench-five.log 2>&1; then
   grep -E "^five " build/ci/bench-five.log
 else
   echo "FAIL top bench at five paths"
   grep -E "^five |MISMATCH" build/ci/bench-five.log | head -n 20
+  status=1
+fi
+if make --no-print-directory -f tests/bench.mk test-known-misses BENCH_DIR=build/bench > build/ci/test-known-misses.log 2>&1; then
+  tail -n 1 build/ci/test-known-misses.log
+else
+  echo "FAIL make test-known-misses"
+  tail -n 5 build/ci/test-known-misses.log
   status=1
 fi
 

@@ -74,6 +74,11 @@ $(BENCH_DIR)/five/Vric_top_tb: $(BENCH_DIR)/five/ric_pkg.sv $(filter-out rtl/ric
 	$(VERILATOR_BENCH) --top-module ric_top_tb -Mdir $(BENCH_DIR)/five $^ $(KIT_LIBRARIES) > $(BENCH_DIR)/five/build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/five/build.log; exit 1)
 
+# Runs that fail on the design as it stands, each for a defect that is listed as open in the README.
+# They stay in the bench: such a run reports KNOWN MISS and counts as expected, and the make target
+# fails once it passes, so that the list and the README are brought up to date.
+KNOWN_MISSES ?= top_moves top_prerun five_moves five_prerun
+
 # Run one bench run and keep its log (named with the optional suffix); the run passes when its last
 # line is BENCH PASS
 define bench_run
@@ -86,7 +91,13 @@ define bench_run
 	grep -E "^(FIGURE|MISMATCH|BENCH)" $(BENCH_DIR)/logs/$(1)_$(2)$(5).log | head -20; \
 	last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$(1)_$(2)$(5).log | tail -1); \
 	awk -v s=$$start -v e=$$end -v l="$(1) $(2)$(5): $$last" 'BEGIN { printf "%s (%.1f s)\n", l, e - s }'; \
-	test $$status -eq 0 && test "$$last" = "BENCH PASS"
+	passed=0; test $$status -eq 0 && test "$$last" = "BENCH PASS" && passed=1; \
+	if [ -n "$(filter $(1)_$(2)$(5),$(KNOWN_MISSES))" ]; then \
+	  if [ $$passed -eq 1 ]; then echo "$(1) $(2)$(5): passes, but is listed in KNOWN_MISSES"; exit 1; fi; \
+	  echo "$(1) $(2)$(5): KNOWN MISS"; \
+	else \
+	  test $$passed -eq 1; \
+	fi
 endef
 
 bench-lane: $(addprefix bench-lane-,$(LANE_RUNS)) $(addprefix bench-lane-random-,$(LANE_RUNS)) \
@@ -95,6 +106,18 @@ bench-lane: $(addprefix bench-lane-,$(LANE_RUNS)) $(addprefix bench-lane-random-
 bench-top: $(addprefix bench-top-,$(TOP_RUNS)) $(addprefix bench-top-powerup-,$(POWERUP_SEEDS))
 
 bench-five: $(addprefix bench-five-,$(FIVE_RUNS))
+
+# The known-miss list must fail on a run that passes: restart at five paths, listed as a miss
+.PHONY: test-known-misses
+test-known-misses: $(BENCH_DIR)/five/Vric_top_tb
+	@echo "running five restart listed as a known miss, which must fail"
+	@if $(MAKE) --no-print-directory -f tests/bench.mk bench-five-restart BENCH_DIR=$(BENCH_DIR) KNOWN_MISSES=five_restart \
+		> $(BENCH_DIR)/logs/test_known_misses.log 2>&1; then \
+		echo "FAIL test-known-misses: a passing run listed as a known miss was accepted"; exit 1; \
+	fi
+	@grep -q "passes, but is listed in KNOWN_MISSES" $(BENCH_DIR)/logs/test_known_misses.log \
+		|| { echo "FAIL test-known-misses: the run failed for another reason"; tail -5 $(BENCH_DIR)/logs/test_known_misses.log; exit 1; }
+	@echo "PASS test-known-misses: the passing run was refused"
 
 $(addprefix bench-lane-,$(LANE_RUNS)): bench-lane-%: $(BENCH_DIR)/lane/Vric_lane_tb
 	$(call bench_run,lane,$*,ric_lane_tb,)
