@@ -66,7 +66,9 @@ Timing
 ``clk_rif`` edge. A sample of antenna k is captured at a ``clk_rif``\ k edge E; it enters the core
 domain at the second core edge after E, which starts slot cycle 0 of its slot. All lanes share one
 slot timing, which the top takes from a toggle register on ``clk_rif0`` sampled in ``clk_core``,
-because the eight radio-interface clocks are aligned. Paths between ``clk_rif``\ k and ``clk_core``
+because the eight radio-interface clocks are aligned. While ``rst_rif_n[0]`` holds that register,
+the top ends a slot every eight core cycles on its own, so its slots keep step with the other lanes'
+samples through a reset of lane 0's radio interface. Paths between ``clk_rif``\ k and ``clk_core``
 are ordinary single-cycle paths between related clocks. Each lane finds the edges E of its own
 ``clk_rif`` from a toggle register of its own, so a lane whose ``clk_rif`` phase moves by whole core
 cycles, as after a new SYSREF alignment, takes its slot timing from the new edges without a reset.
