@@ -661,6 +661,22 @@ on the lane's views from its placed database and are estimates.
      - not recorded
      - not routed
      - 94,529 (75%) at placement
+   * - 38 (lane)
+     - lane, commit 9c8abeb from lane run 37's tree stage (slew repaired to 15% inside the limit
+       at global route); the route stage's hold repair found +6.6 ps and added nothing;
+       ``signoff run``: every check passes but ``record``, open on its pending row; then
+       ``signoff run --record`` in a run of its own: ``SIGNOFF PASS``, 27 checks, figures in
+       ``runs/signoff.csv`` (``runs/ric_lane_signoff.txt``). ``make targets-lane``: insertion
+       374.1 / 214.7 ps and skew 76.3 / 41.2 ps (SS / FF), hold buffers 7.58% of the cell area,
+       utilization 60.2% against 58% (``signoff/pending``)
+     - final, abstract
+     - 27,449
+     - +75.4 (sign-off, SS)
+     - 0
+     - +6.6 at FF
+     - 0
+     - sign-off's ``drc`` passes
+     - 4,651 of cells in the frozen core of 7,767 (59.9%; 60.2% with the taps, ``make targets-lane``)
    * - 37 (lane)
      - lane, commit 2cca3b7 from synthesis (chain 3's scan ports timed on ``clk_rif``); the route
        stage's hold repair found +9.4 ps on the extracted wires and added nothing; ``signoff

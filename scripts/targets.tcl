@@ -85,6 +85,21 @@ if {[dict size $spefs] == [llength $::env(CORNERS)]} {
   estimate_parasitics -placement
 }
 
+# The number of clock gates' clock pins that a schedule pattern names. Such a
+# line moves the gate, so that its registers come near the mean.
+proc gate_clock_pins {pattern} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[string match $pattern "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -280,6 +295,10 @@ foreach corner $::env(CORNERS) {
       }
     }
     set target ${clock}_offset_${corner}_ps:$pattern
+    if {![llength $offsets] && [gate_clock_pins $pattern] > 0} {
+      puts "NOTE $target moves a clock gate's pin up the tree, and its registers count as unscheduled sinks"
+      continue
+    }
     if {![llength $offsets]} {
       verdict 0 $target none $offset_limit "names no $clock sink"
       continue

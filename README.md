@@ -84,6 +84,9 @@ three paths):
 | after a restart, the first counted samples of a path whose position sits at a word boundary of the bank took the wrong word | the window select takes those samples from the held word | top `jump` (a count in every strobe phase with a delay of 14 modulo 32) |
 | the covariance lost positive semidefiniteness at the reset values of `R_NOISE`, `Q_NOISE` and `P_INIT`, and the taps diverged | off-diagonal entries limited by the diagonal, `s` at least 16 (specification, Covariance and gain engine) | top `converge` (three and five paths), model tests |
 | the first sample after the power-up core reset could leave valid with an undefined value | the replica sums load the rounding constant in reset | top and lane `powerup` |
+| a reset of lane 0's radio interface stopped the top's slot timing for its length, and the count then lagged the samples for good | while `rst_rif_n[0]` holds the top's toggle, the sequencer ends a slot every eight core cycles on its own | top `rifreset` |
+| after a `clk_rif` move that stretched a slot, the sample after it took part of its replica; a one-cycle slot two samples before a frame start missed the new delays and bank | the lane bus sends no words in the slot after a stretched slot, so that sample leaves as its input; a one-cycle slot moves the paths on with its own frame flags | top `moves` (three and five paths; still a known miss, see below) |
+| block 1's update, made ahead while the sequencer waited, was lost with an early strobe, and made and counted when no strobe came | the engine makes block 1's update from the count start, on sample 8's regressors loaded while waiting | top `prerun` (three and five paths; still a known miss, see below) |
 
 Fixed in run 28, each from its cause (`runs/`): the `scan_in[35]` budget (timed on `hclk`, its chain's
 clock), the scan ports (each chain runs down and back up a strip, its ports above its ends), the
