@@ -138,11 +138,13 @@ TOP_FLOW_SOURCES := rtl/ric_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/to
 
 top-synth: $(TOP_DIR)/1_synth.v
 
-# The top reads the lane's LEF, which keeps its content while only the lane's
-# timing views change, so the top follows the LEF's content
+# The top follows the content of the lane's LEF, not its date. Synthesis,
+# floorplan and placement use only its outline and pins. Its obstructions move
+# by a few nm with each route of the lane (lane runs 37 and 38), so they count
+# from global routing on.
 $(TOP_DIR)/1_synth.v: $(call stamped,$(TOP_FLOW_SOURCES)) $(call stamped,constraints/ric_top.func.sdc) $(call stamped,flow/ric_top/config.mk) \
 		$(call stamped,flow/scripts/synth_keep_registers.tcl) \
-		$(call stamped,$(LANE_DIR)/abstract/ric_lane.lef)
+		$(call stamped,$(LANE_DIR)/abstract/ric_lane_pins.lef)
 	mkdir -p $(TOP_DIR)
 	$(call orfs,ric_top) clean_synth
 	$(call orfs,ric_top) synth
@@ -150,6 +152,12 @@ $(TOP_DIR)/1_synth.v: $(call stamped,$(TOP_FLOW_SOURCES)) $(call stamped,constra
 
 # Build the LEF before its checksum is taken
 $(call stamped,$(LANE_DIR)/abstract/ric_lane.lef): $(LANE_DIR)/abstract/ric_lane.lef
+$(call stamped,$(LANE_DIR)/abstract/ric_lane_pins.lef): $(LANE_DIR)/abstract/ric_lane_pins.lef
+
+# The LEF without its obstructions
+$(LANE_DIR)/abstract/ric_lane_pins.lef: $(LANE_DIR)/abstract/ric_lane.lef
+	awk '/^ *OBS *$$/ {skip = 1} !skip {print} skip && /^ *END *$$/ {skip = 0}' $< > $@
+	grep -q '^END ric_lane' $@
 
 # Top floorplan
 top-floorplan: $(TOP_DIR)/2_4_scan.odb
@@ -186,7 +194,8 @@ $(TOP_DIR)/4_cts.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/3_2_place
 		$(call stamped,flow/ric_top/clock_schedule.tsv)
 	$(call stage,ric_top,ric_top_clock_tree,4_cts)
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/4_cts.odb $(call stamped,flow/scripts/ric_top_global_route.tcl) $(STAGE_SCRIPTS)
+$(TOP_DIR)/5_1_grt.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/4_cts.odb $(call stamped,flow/scripts/ric_top_global_route.tcl) $(STAGE_SCRIPTS) \
+		$(call stamped,$(LANE_DIR)/abstract/ric_lane.lef)
 	$(call stage,ric_top,ric_top_global_route,5_1_grt)
 
 # The top's detailed route, with its hold repair and second route, is the
