@@ -9,23 +9,23 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 
 ![Top of the release run (run 40) after the ECOs, routing and fill, placement density](runs/release-1.0_top.png)
 
-**Status.** The design is not signed off. Eight function defects found against the requirements
-and the specification are mended in the RTL of both levels (listed under RTL freeze), and no run
-of the mended design has passed sign-off yet. Full run 5 (`runs/runs.rst`) built the lane six
-times in one checkout, cloned clean at commit 66b0b49 and moved to each later commit (lane runs 30
-to 35, up to commit 85ea7e0): the frozen outline,
-the lane's slew repair, its clock tree and its hold margin were reworked from each run's
-sign-off, and lane run 35 fails only `slack` (hold -0.7 ps at FF on one port path), `clocks` (port
-skew 57.2 ps against 50.9 ps on the feed's return registers) and `record` (the mended RTL's
-figures against the release's record), each listed in `signoff/pending`. The top of the mended
-RTL has been placed only in trials with estimated lane views (trial T: -22.9 ps at placement);
-its run 42 has not started. The last layout that `signoff run --release` passed is release 1.0
-(full run 3, `runs/release-1.0.rst`, branch `release-1.0`, commit df5b7c2), which carries the RTL
-before the mends and so no longer matches the design; even there the top missed the targets that
-`signoff` does not judge: its clock insertion, skew and offsets, its utilization and its channels
-(`signoff/pending`). The table gives release 1.0's figures (lane run 27, top run 40, commit
-df5b7c2) except where a row names the mended RTL; `runs/runs.rst` lists every run, and the README
-describes commit 85ea7e0 and the records after it.
+**Status.** The design is not signed off. Eleven function defects found against the requirements
+and the specification are mended in the RTL (listed under What is closed and what is open), and two
+more only in part, each with a bench run that stays in as a known miss: a `clk_rif` move that
+shortens a slot two or three samples before a frame start can still leave sample 0 of the new frame
+wrong, and a frame strobe that comes within 104 core cycles of the write that sets `CTRL.run` gives
+block 1 of frame 0 no update. The lane of the mended RTL is signed off: lane run 38 (commit
+9c8abeb) passes every check of `signoff run --record` (`runs/ric_lane_signoff.txt`), with +75.4 ps
+of setup at SS and +6.6 ps of hold at FF; only its utilization, 60.2% of the frozen core against
+58% within 2 points, misses a target that `signoff` does not judge. The top of the mended RTL is
+in layout: run 42 (full run 6, commit 5c8fb6a with lane run 37's views, then lane run 38's from its
+global route on) was placed at -5.2 ps and had reached its tree stage when this record was written; it
+has no routed database yet (`runs/runs.rst`). The last top that `signoff run --release` passed is
+release 1.0 (full run 3, `runs/release-1.0.rst`, branch `release-1.0`, commit df5b7c2), whose RTL
+precedes the mends; even there the top missed the targets that `signoff` does not judge: its clock
+insertion, skew and offsets, its utilization and its channels (`signoff/pending`). The table gives
+lane run 38's figures for the lane and release 1.0's (top run 40, commit df5b7c2) for the top,
+except where a row says otherwise; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,32 +34,32 @@ describes commit 85ea7e0 and the records after it.
 | west-to-east port latency | at most 3 `clk_rif` cycles, equal on every antenna | 3, spread 0 | top bench `workload` |
 | tap recursion | within 16 core cycles | 16 by construction, checked by the benches' bit-exact residuals | lane bench `datapath` |
 | covariance recursion | within 64 core cycles | within the engine's 64-cycle block, one full update a block | top bench `workload` and `frame` on the mended RTL, bit-exact at three paths |
-| lane setup slack, SS, routed and extracted | at least 0 | +52.3 ps | lane run 27 (release), sign-off |
-| lane hold slack, FF | at least 0 | +5.9 ps in mode `func`, +11.5 ps in mode `shift` | lane run 27 (release), sign-off |
+| lane setup slack, SS, routed and extracted | at least 0 | +75.4 ps | lane run 38, sign-off |
+| lane hold slack, FF | at least 0 | +6.6 ps | lane run 38, sign-off |
 | top setup slack, SS, routed and extracted | at least 0 | +10.5 ps in mode `func` (+181.0 / +268.6 ps at TT / FF), +508.7 ps in mode `shift` | run 40 (release, after the mode balance stage), sign-off |
 | top hold slack, FF | at least 0 | +3.8 ps in both modes, +4.6 ps at SS | run 40 (release), sign-off |
 | flat timing across the hierarchy | at least 0 | setup +10.5 / +276.1 ps (SS / FF) in mode `func`, +508.7 / +777.4 ps in mode `shift`; hold +4.6 / +3.8 ps in mode `func`, +4.6 / +3.1 ps in mode `shift` | run 40 (release), `make flat-timing` |
-| lane clock insertion and skew | at most 595 ps, 100 ps | 364.6 / 209.7 ps, 79.6 / 41.7 ps (SS / FF) | `make targets-lane`, lane run 27 |
+| lane clock insertion and skew | at most 595 ps, 100 ps | 374.1 / 214.7 ps, 76.3 / 41.2 ps (SS / FF) | `make targets-lane`, lane run 38 |
 | top clock insertion | at most 595 ps | **713.5** / 440.4 ps (SS / FF), routed (run 39: 736.5 / 455.4 ps) | `make targets-top`, run 40 |
 | top clock skew | at most 100 ps | **320.9 / 205.6** ps (SS / FF), with the lanes' own 79.6 ps (run 39: 298.6 / 189.8 ps) | `make targets-top`, run 40 |
 | SRAM and register file clock offsets | -75 ps planned, at most 150 ps, each pin on the planned side of the mean | SRAMs -63.5 ps with **3 pins** on the wrong side at SS (3 at FF), register files -62.5 ps with **2** (2); the tree stage of commit f3d6d1b puts all 29 pins on the planned side at both corners on run 40's placement (trial S3), not yet routed | `make targets-top`, run 40; trial S3 |
 | lane `clk_rif` pin against its `clk_core` pin | within 40 ps | mode `func`: every lane within -16.9 to +11.1 ps at SS and -24.0 to +1.0 ps at FF | `make targets-top`, run 40 |
-| hold buffers | under 8% (lane), 10% (top) | 5.20% (lane), 6.70% (top) | `make targets-lane`, lane run 27; `make targets-top`, run 40 |
+| hold buffers | under 8% (lane), 10% (top) | 7.58% (lane), 6.70% (top) | `make targets-lane`, lane run 38; `make targets-top`, run 40 |
 | top utilization without the lanes | 52% | **48.9%** | `make targets-top`, run 40 |
 | channel width | at most 12 um | **71.28 um** between two correlator macros | `make targets-top`, run 40 |
-| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 27, run 40 |
-| lane utilization | 58% | 58.3% | `make targets-lane`, lane run 27 |
-| static IR drop | 1% lane, 2% top | 0.28% (lane); 1.43% VDD, 1.74% VSS (top) | lane run 27, run 40, sign-off |
-| DRC, router violations, global route overflow | 0 | drc passes, 0, 0 at both levels | lane run 27, run 40, sign-off |
-| power | | 6.89 mW a lane; 209.27 mW the whole top as `signoff` counts it: its instance list (the top's and the lanes' cells, and the 21 SRAMs by their Liberty), plus each lane's own 6.892 mW, plus the SRAMs' stated 54.0 mW, so the lanes and the SRAMs are each counted twice, and the IR check, taken at that power, is pessimistic | lane run 27, run 40, sign-off |
-| cells, one lane | about 22,000 | 27,317 at synthesis | lane run 27 |
+| SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 38, run 40 |
+| lane utilization | 58% | **60.2%** | `make targets-lane`, lane run 38 |
+| static IR drop | 1% lane, 2% top | 0.29% (lane); 1.43% VDD, 1.74% VSS (top) | lane run 38, run 40, sign-off |
+| DRC, router violations, global route overflow | 0 | drc passes, 0, 0 at both levels | lane run 38, run 40, sign-off |
+| power | | 7.14 mW a lane (lane run 38); 209.27 mW the whole top (run 40) as `signoff` counts it: its instance list (the top's and the lanes' cells, and the 21 SRAMs by their Liberty), plus each lane's own 6.892 mW (lane run 27), plus the SRAMs' stated 54.0 mW, so the lanes and the SRAMs are each counted twice, and the IR check, taken at that power, is pessimistic | lane run 38, run 40, sign-off |
+| cells, one lane | about 22,000 | 27,449 at synthesis | lane run 38 |
 | cells, top without lanes | about 96,000 | 95,551 at synthesis (95,522 as `signoff` counts) | run 40 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the bit-accurate reference model (`model/`), the
-whole RTL at full size with `NUM_PATHS` = 3, the top and lane benches (every run passes on the RTL in
-`signoff`'s own bench check), coverage, mutants (the top's two survivors are proved equivalent by
+whole RTL at full size with `NUM_PATHS` = 3, the top and lane benches (every run of `signoff`'s own bench check
+passes; `make -f tests/bench.mk bench` has four known misses, listed below), coverage, mutants (the top's two survivors are proved equivalent by
 induction in `make proofs`, which CI runs, and the lane bench catches `rif_toggle` from its reset
 start), constraints for modes `func` and `shift` at both levels, and both levels from RTL to GDS
 with a whole `signoff` run that passes on the RTL before the function mends below (lane run 26;
@@ -121,6 +121,15 @@ which the port budgets count when it is read, so the flow picked it on timing wi
 ps from the mean at SS. Since commit 5152a98 the ECO stages read the wires first (-1.6 ps on that
 path against sign-off's -7.4 ps); no run has used that yet.
 
+Closed in lane runs 36 to 38 (`runs/runs.rst`), the lane of the mended RTL, `SIGNOFF PASS` with
+`--record` in lane run 38. The flow's extractions counted no via resistance, since the kit's
+technology LEF gives none, and now take the platform's. The 32 return registers behind the feed's
+output gate came 83 ps after the mean at SS, over the port skew limit: the lane's clock schedule
+moves the gate's pin up the tree. Chain 3's scan ports were timed on `clk_core` into a `clk_rif`
+chain, so the crossing's uncertainty left no delay that met both setup and hold: they are timed
+on `clk_rif`, as at the top. The route stage repairs hold again on its extracted wires, and global
+routing repairs slew to 15% inside the limit.
+
 Open, each listed in `signoff/pending` with its figure:
 - The top's clock tree: insertion 713.5 ps and skew 320.9 ps at SS (run 40; run 39: 736.5 and
   298.6 ps), and the SRAM and register-file offsets have 3 and 2 pins on the wrong side of the
@@ -146,10 +155,11 @@ Open, each listed in `signoff/pending` with its figure:
   that the shift sessions keep on port paths (50 ps of hold uncertainty on the lanes' `clk_rif`
   pins and the AHB slave's registers, 15 ps on the `scan_in` ports) were set while the ECO stages
   read it so too; a full run with commit 5152a98 has to measure them again.
-- The mended RTL has no signed-off layout. The lane's last run (lane run 35) misses hold by 0.7 ps
-  and port skew by 6.3 ps, and each rebuild has moved those figures by a few ps either way; the
-  top of the mended RTL has not been routed. Full run 4 (lane run 28, top run 41, commit f405f14)
-  was stopped at its top route and is superseded by the mends.
+- The top of the mended RTL has no routed database. Run 42 (full run 6) started from commit
+  5c8fb6a; it was placed at -5.2 ps of setup at SS (the state controller's `phase[1]` into
+  `sram_addr`), and the tree stage, global and detailed route, the ECO stages, the final stage and
+  the top's sign-off follow. Full run 4 (lane run 28, top run 41, commit f405f14) was stopped at
+  its top route and is superseded by the mends.
 - On input that holds nothing the taps can model (noise alone, or a path that is not tracked),
   the mended covariance update can leave the residual above the input, by up to 4.7 dB over a run
   and 6.4 dB in the worst 64-block window in the reference model (1.8 dB at the reset values),
@@ -159,13 +169,15 @@ Open, each listed in `signoff/pending` with its figure:
   random settings.
 - The limit on the off-diagonal entries slows convergence from a clear: about 40 blocks to -45 dB
   at five paths, against about 8 before the mend (reference model).
-- Found by reading or by directed runs outside the benches, and not covered by a bench run: with a
-  slot of one or two core cycles at a frame change, paths 0 to 2 may plan from the old position;
-  two full jumps in consecutive slots do not fit at five paths, which needs a SYSREF move on a
-  frame change; a directed run with moves of -1 to -6 and +1 to +7 also saw a third sample after
-  a lengthening move lose its first regressor words, which the bench runs' moves do not show; while
-  the sequencer waits, the engine computes block 1 ahead about 100 core cycles after `CTRL.run` is
-  set, which `GAIN_UPDATES` counts even if no strobe comes.
+- Two defects are mended only in part, and their bench runs stay in as known misses (`KNOWN_MISSES`
+  in `tests/bench.mk`; such a run reports KNOWN MISS, and the target fails once it passes). A
+  `clk_rif` move that shortens a slot two or three samples before a frame start at which delays
+  and a bank swap are taken leaves sample 0 of the new frame wrong, since every path then needs
+  two new words in a shortened slot (top `moves`: 8 wrong residuals at three paths, 24 at five,
+  among 14 frames with every move of -7 to +7 core cycles). A frame strobe sampled within 104
+  core cycles of the write that sets `CTRL.run` gives block 1 of frame 0 no update, and one in the
+  slot of the write gives sample 1 no replica (top `prerun`, three and five paths); the
+  specification asks for the strobe at least 13 slots after the write.
 - A mutant that holds the lane's sample load on (`ric_lane_input.sv`, `slot_q == 4'd7` stuck at 1)
   survives the benches: it changes the sample register only in the cycle before each slot end,
   where nothing reads it, except after a move of -5 or more, where it changes only which of two
@@ -191,7 +203,10 @@ that fail before it as its reason: the lane in commits 59540e2, ef27e23, 3c810d3
 registers and state controller in 80d700f and 4fe37bf; the regressor generator and lane bus in
 e909935, 593b021, 82a9ddf and 1cc054b; and the covariance
 engine, with the specification and the reference model, in 42c83c9, 64c1088, 731e0e0 and f72161a
-(its write path pipelined after a trial placement read -269.8 ps on it). The outline follows from the measured areas:
+(its write path pipelined after a trial placement read -269.8 ps on it). The third set: the sequencer in
+998cc71 and e37ca35, the lane bus and regressor generator in 9f37c4a and d2ae9e5, each with bench runs
+that fail before it; and the state controller's read select, registered a cycle ahead in bf7faed
+after trial T's placement read -22.9 ps on it (trial U: no longer among the worst paths). The outline follows from the measured areas:
 
 | level | cells at synthesis | cell area | macros | outline (width x height) | area |
 |---|---|---|---|---|---|
