@@ -648,6 +648,23 @@ on the lane's views from its placed database and are estimates.
      - 0
      - sign-off's ``drc`` passes
      - 4,528 (58%)
+   * - 42
+     - top, full run 6 from a clean checkout of commit 5c8fb6a (``make -j2 signoff RUN=42``) with
+       lane run 37's views, and lane run 38's from its global route on: synthesis (5 min),
+       placement (-5.2 ps, the state controller's ``phase[1]`` into ``sram_addr``), tree stage
+       (38 min; setup -38.7 ps on 22 levels from the engine's ``write_index`` into
+       ``limit_bound``, launched 133 ps after its capture, and -24.6 ps from the sampled
+       ``clk_rif0`` toggle through ``slot_sync`` into the generator; hold -171.3 ps), global route
+       (15 min; setup -24.3 ps on the engine's bound, -19.4 ps from ``part_sram`` into the read
+       stream; hold -58.9 ps); its detailed route had started when this record was written
+     - global route
+     - 98,762 at placement, 117,701 after global route (with the macros and lanes)
+     - -24.3 (-5.2 at placement, -38.7 after the tree stage)
+     - -223.6
+     - -58.9
+     - not recorded
+     - not routed
+     - 95,004 (75%) at placement
    * - 41
      - top, full run 4, the same checkout: synthesis, floorplan, placement, the tree stage of
        commit f3d6d1b (30 min 8 s, 3.1 GB; setup +0.9 ps, hold -28.5 ps), global route (7 min;
