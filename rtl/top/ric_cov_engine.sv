@@ -745,10 +745,14 @@ module ric_cov_engine
   // after the write and the value limited and stored in the next. The
   // controller writes the diagonal first and writes at most every other
   // cycle, so an off-diagonal value meets the new diagonal.
+  // Each off-diagonal value's bound is compared from the stored diagonals
+  // beside the write index's decode, not behind it: run 42's tree stage
+  // missed setup by 38.7 ps on 22 levels from write_index through the
+  // diagonals' multiplexer and the comparison.
   logic [22:0] row_choice [VALUES];
   logic [22:0] col_choice [VALUES];
-  logic [22:0] write_row_diagonal;
-  logic [22:0] write_col_diagonal;
+  logic [22:0] bound_choice [VALUES];
+  logic [22:0] write_bound;
   logic        limit_valid;
   logic [4:0]  limit_index;
   logic [23:0] limit_data;
@@ -758,15 +762,14 @@ module ric_cov_engine
   for (genvar index = 0; index < VALUES; index++) begin : g_write_limit
     assign row_choice[index] = value[pair_row(value_pair(index))][22:0];
     assign col_choice[index] = value[pair_col(value_pair(index))][22:0];
+    assign bound_choice[index] = cross_bound(row_choice[index], col_choice[index]);
   end
 
   always_comb begin
-    write_row_diagonal = '0;
-    write_col_diagonal = '0;
+    write_bound = '0;
     for (int v = NUM_PATHS; v < VALUES; v++) begin
       if (write_index == 5'(v)) begin
-        write_row_diagonal = row_choice[v];
-        write_col_diagonal = col_choice[v];
+        write_bound = bound_choice[v];
       end
     end
   end
@@ -779,7 +782,7 @@ module ric_cov_engine
     end
     limit_index <= write_index;
     limit_data <= write_data;
-    limit_bound <= cross_bound(write_row_diagonal, write_col_diagonal);
+    limit_bound <= write_bound;
   end
 
   always_comb begin

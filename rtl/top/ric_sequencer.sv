@@ -95,22 +95,27 @@ module ric_sequencer
 
   // Lock the slot phase to the toggle. The tracker has no reset on purpose:
   // it must keep the alignment through a core reset, and it locks at the first
-  // clk_rif0 edge after power-up. Phase 2 is the cycle in which the second flop
-  // still holds the old toggle value, two core edges before the lanes start
+  // clk_rif0 edge after power-up. Phase 2 is the cycle in which the sampled
+  // toggle still holds the old value, two core edges before the lanes start
   // slot cycle 0 and three before they see what the source register takes now.
   // The generator and the lane bus keep their own phase counters, locked by
   // slot_sync in the same way.
-  logic [1:0] rif_sampled;
-  logic       running_sampled;
+  logic       rif_sampled;
   logic [2:0] slot_phase;
   logic [2:0] phase_next;
   logic       slot_end;
 
-  // While rst_rif_n[0] holds the toggle, phase 2 makes its own sync, so the
-  // slots of the top and of every lane go on. The flag is sampled with the
-  // first toggle flop, so the sync of the edge that takes the reset comes in
-  // its usual cycle whether or not the toggle moves at that edge.
-  assign slot_sync = (rif_sampled[1] ^ rif_sampled[0]) || (!running_sampled && slot_phase == 3'd2);
+  // Take slot_sync from a register, a cycle after the toggle's first sample,
+  // since it fans out deep into the generator: run 42's tree stage missed
+  // setup by 24.6 ps from the sampled toggle through the sync's gates. While
+  // rst_rif_n[0] holds the toggle, phase 2 makes its own sync, so the slots
+  // of the top and of every lane go on. The running flag is sampled at the
+  // same edge as the toggle, so the sync of the edge that takes the reset
+  // comes in its usual cycle whether or not the toggle moves at that edge.
+  always_ff @(posedge clk) begin
+    rif_sampled <= rif_toggle;
+    slot_sync <= (rif_sampled ^ rif_toggle) || (!rif_toggle_running && phase_next == 3'd2);
+  end
 
   // A clk_rif0 edge that moves by whole core cycles lengthens or shortens one
   // slot. Phase 2 is held until the sync, and a sync that comes before phase 7
@@ -120,8 +125,6 @@ module ric_sequencer
   assign slot_end = slot_phase == 3'd7 || (slot_sync && slot_phase >= 3'd3);
 
   always_ff @(posedge clk) begin
-    rif_sampled <= {rif_sampled[0], rif_toggle};
-    running_sampled <= rif_toggle_running;
     slot_phase <= phase_next;
   end
 
