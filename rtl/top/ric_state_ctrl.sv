@@ -140,15 +140,21 @@ module ric_state_ctrl
     end
   end
 
-  // Select the word just read, and one 32-bit part of it, for the record
-  // stream or AHB
+  // Select the word just read, for the merge and AHB writes, and one 32-bit
+  // part of it, for the record stream or AHB reads. The part is picked in
+  // each word first, so that the SRAM select reaches the part through one
+  // multiplexer: run 42's global route missed setup by 19.4 ps from part_sram
+  // through the whole word into the read stream.
   logic         part_sram;
   logic [2:0]   part_index;
   logic [255:0] read_word;
+  logic [31:0]  part_choice [2];
   logic [31:0]  part_data;
 
   assign read_word = sram_rdata[part_sram];
-  assign part_data = read_word[32*part_index +: 32];
+  assign part_choice[0] = sram_rdata[0][32*part_index +: 32];
+  assign part_choice[1] = sram_rdata[1][32*part_index +: 32];
+  assign part_data = part_choice[part_sram];
 
   // ---------------------------------------------------------------
   // Record read stream: a window of three 32-bit parts. Offsets and fills
