@@ -10,7 +10,9 @@ module ric_lane_bus
   input  logic                    bc_words,
   input  logic                    bc_obs_slot,
   input  logic                    bc_gains,
+  input  logic                    bc_first,
   input  logic [23:0]             regressor,
+  input  logic [NUM_PATHS*24-1:0] first_u,
   input  logic [NUM_PATHS*32-1:0] gain,
   input  logic                    frame_action_slot,
   input  logic [1:0]              frame_action,
@@ -105,6 +107,7 @@ module ric_lane_bus
   logic        ahb_pending;
   logic        ahb_grant;
   logic [31:0] path_gain;
+  logic [23:0] path_word;
 
   // A slot that a SYSREF move ends before phase 7 would lose its frame action,
   // so the action then goes out in the cycle after the sync, ahead of any
@@ -135,11 +138,17 @@ module ric_lane_bus
     end
   end
 
+  // Send the first sample of a frame after a change of delays or bank with
+  // the regressors that the engine side formed a block ahead
   always_comb begin
     path_gain = 32'd0;
+    path_word = regressor;
     for (int p = 0; p < NUM_PATHS; p++) begin
       if (phase == 4'(p)) begin
         path_gain = gain[32*p +: 32];
+        if (bc_first) begin
+          path_word = first_u[24*p +: 24];
+        end
       end
     end
   end
@@ -181,7 +190,7 @@ module ric_lane_bus
   always_ff @(posedge clk) begin
     if (!traffic_cycle) begin
       source_addr <= {2'b00, phase[2:0]};
-      source_word <= {8'd0, bc_gains ? path_gain : 32'd0, regressor};
+      source_word <= {8'd0, bc_gains ? path_gain : 32'd0, path_word};
     end else if (action_now) begin
       source_addr <= {3'b000, frame_action};
       source_word <= 64'd0;

@@ -20,11 +20,15 @@ module ric_regressor_gen
   input  logic [12:0]             eng_target,
   input  logic                    eng_switch_delays,
   input  logic                    eng_switch_bank,
+  input  logic                    eng_next_delays,
+  input  logic                    eng_next_bank,
   input  logic                    swap_busy,
 
-  // regressor of path p in broadcast slot cycle p, and the engine's regressors
+  // regressor of path p in broadcast slot cycle p, the engine's regressors,
+  // and those of the sample after the engine's last block
   output logic [23:0]             regressor,
   output logic [NUM_PATHS*24-1:0] eng_u,
+  output logic [NUM_PATHS*24-1:0] first_u,
   output logic                    active_bank,
 
   // AHB memory port, addr = bank * 2048 + word * 8 + part
@@ -378,18 +382,34 @@ module ric_regressor_gen
   logic [7:0]  engine_word;
   logic        engine_grant;
   logic [12:0] engine_delay;
+  logic        engine_new_delays;
+  logic        engine_bank;
+  logic        engine_ahead;
   logic        select_engine;
+
+  // Take the delays and bank of the next frame for a job that serves it,
+  // which is the frame's first sample, or for the job at the switch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_new_delays <= 1'b0;
+      engine_bank <= 1'b0;
+      engine_ahead <= 1'b0;
+    end else if (eng_compute) begin
+      engine_new_delays <= eng_next_delays;
+      engine_bank <= bank_engine ^ (eng_next_bank | eng_switch_bank);
+      engine_ahead <= eng_next_delays | eng_next_bank;
+    end
+  end
 
   // Register the delay of the path that the next cycle serves: a start
   // switches to path 0 and possibly to the new delays at the same edge
   always_ff @(posedge clk) begin
     if (!rst_n || !run || eng_compute) begin
-      engine_delay <= (eng_compute && eng_switch_delays) ? delays_next[12:0] : delay_engine[0];
+      engine_delay <= (eng_compute && (eng_next_delays || eng_switch_delays)) ? delays_next[12:0] : delay_engine[0];
     end else if (engine_active && cycle == 4'd7 && select_engine) begin
-      engine_delay <= delay_engine[0];
       for (int p = 1; p < P; p++) begin
         if (engine_path + 3'd1 == 3'(p)) begin
-          engine_delay <= delay_engine[p];
+          engine_delay <= engine_new_delays ? delays_next[13*p +: 13] : delay_engine[p];
         end
       end
     end
@@ -514,12 +534,12 @@ module ric_regressor_gen
       bank_taken[path_grant_bank] = 1'b1;
     end
 
-    if (engine_request && !bank_taken[bank_engine]) begin
+    if (engine_request && !bank_taken[engine_bank]) begin
       engine_grant = 1'b1;
-      read_now[bank_engine] = 1'b1;
-      read_dest[bank_engine] = (cycle == 4'd4) ? DEST_SECOND : DEST_FIRST;
-      read_word[bank_engine] = engine_word;
-      bank_taken[bank_engine] = 1'b1;
+      read_now[engine_bank] = 1'b1;
+      read_dest[engine_bank] = (cycle == 4'd4) ? DEST_SECOND : DEST_FIRST;
+      read_word[engine_bank] = engine_word;
+      bank_taken[engine_bank] = 1'b1;
     end
 
     if (ahb_waiting && !bank_taken[ahb_bank]) begin
@@ -652,7 +672,7 @@ module ric_regressor_gen
   always_ff @(posedge clk) begin
     if (cycle == 4'd2) begin
       for (int i = 0; i < 4; i++) begin
-        engine_pick[i] <= 16'd1 << {bank_engine, 3'(engine_base + 3'(i))};
+        engine_pick[i] <= 16'd1 << {engine_bank, 3'(engine_base + 3'(i))};
         engine_second[i] <= 4'(engine_base) + 4'(i) >= 4'd8;
       end
     end
@@ -663,8 +683,8 @@ module ric_regressor_gen
       if (!rst_n) begin
         engine_load[i] <= 1'b0;
       end else begin
-        engine_load[i] <= (fetch_dest[bank_engine] == DEST_FIRST && !engine_second[i])
-            || (fetch_dest[bank_engine] == DEST_SECOND && engine_second[i]);
+        engine_load[i] <= (fetch_dest[engine_bank] == DEST_FIRST && !engine_second[i])
+            || (fetch_dest[engine_bank] == DEST_SECOND && engine_second[i]);
       end
     end
   end
@@ -1025,6 +1045,22 @@ module ric_regressor_gen
   always_ff @(posedge eng_u_clk) begin
     for (int p = 0; p < P; p++) begin
       eng_u[24*p +: 24] <= staging[p];
+    end
+  end
+
+  // Keep the regressors of a frame's first sample for the lane bus
+  logic first_u_clk;
+
+  ric_clock_gate u_first_u_gate (
+    .clk         (clk),
+    .enable      (eng_load && engine_ahead),
+    .test_enable (scan_en),
+    .gated_clk   (first_u_clk)
+  );
+
+  always_ff @(posedge first_u_clk) begin
+    for (int p = 0; p < P; p++) begin
+      first_u[24*p +: 24] <= staging[p];
     end
   end
 

@@ -38,6 +38,7 @@ module ric_sequencer
   output logic        bc_words,
   output logic        bc_obs_slot,
   output logic        bc_gains,
+  output logic        bc_first,
   output logic        frame_action_slot,
   output logic [1:0]  frame_action,
 
@@ -50,6 +51,8 @@ module ric_sequencer
   output logic [12:0] eng_target,
   output logic        eng_switch_delays,
   output logic        eng_switch_bank,
+  output logic        eng_next_delays,
+  output logic        eng_next_bank,
 
   // covariance engine
   output logic        engine_start,
@@ -481,6 +484,7 @@ module ric_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bc_words <= 1'b0;
+      bc_first <= 1'b0;
       bc_obs_slot <= 1'b0;
       bc_gains <= 1'b0;
       frame_action_slot <= 1'b0;
@@ -490,6 +494,7 @@ module ric_sequencer
     end else begin
       if (slot_end) begin
         bc_words <= counting_next;
+        bc_first <= generator_switch_next && sample_next == 13'd8191;
       end
       bc_obs_slot <= engine_slot_next;
       bc_gains <= engine_slot_next
@@ -505,7 +510,10 @@ module ric_sequencer
 
   // Generator events: engine block b starts in the last slot of block b - 2.
   // The engine events of a slot follow its phase 3 and read the count as it
-  // stood then.
+  // stood then. The engine side takes a change of delays or bank one block
+  // before the frame start. The block before that already forms the
+  // regressors of the frame's first sample with them, and the lane bus sends
+  // these in the last slot of the old frame in place of the generator's words.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_start <= 1'b0;
@@ -515,6 +523,8 @@ module ric_sequencer
       eng_compute <= 1'b0;
       eng_switch_delays <= 1'b0;
       eng_switch_bank <= 1'b0;
+      eng_next_delays <= 1'b0;
+      eng_next_bank <= 1'b0;
     end else begin
       count_start <= count_start_next;
       gen_last_old <= generator_switch_next && generator_sample_next == 13'd8191;
@@ -524,6 +534,8 @@ module ric_sequencer
           || (waiting_next && wait_count_next == 7'd1);
       eng_switch_delays <= engine_slot && at_handover && change_delays;
       eng_switch_bank <= engine_slot && at_handover && change_swap;
+      eng_next_delays <= engine_slot && at_uplink_wrap && change_delays;
+      eng_next_bank <= engine_slot && at_uplink_wrap && change_swap;
     end
   end
 

@@ -349,6 +349,7 @@ module ric_top
   logic        bc_words;
   logic        bc_obs_slot;
   logic        bc_gains;
+  logic        bc_first;
   logic        frame_action_slot;
   logic [1:0]  frame_action;
   logic        count_start;
@@ -361,6 +362,8 @@ module ric_top
   logic [12:0] eng_target;
   logic        eng_switch_delays;
   logic        eng_switch_bank;
+  logic        eng_next_delays;
+  logic        eng_next_bank;
   logic        engine_start;
   logic        engine_full;
   logic        engine_done;
@@ -405,6 +408,7 @@ module ric_top
     .bc_words           (bc_words),
     .bc_obs_slot        (bc_obs_slot),
     .bc_gains           (bc_gains),
+    .bc_first           (bc_first),
     .frame_action_slot  (frame_action_slot),
     .frame_action       (frame_action),
     .gen_last_old       (gen_last_old),
@@ -415,6 +419,8 @@ module ric_top
     .eng_target         (eng_target),
     .eng_switch_delays  (eng_switch_delays),
     .eng_switch_bank    (eng_switch_bank),
+    .eng_next_delays    (eng_next_delays),
+    .eng_next_bank      (eng_next_bank),
     .engine_start       (engine_start),
     .engine_full        (engine_full),
     .engine_done        (engine_done),
@@ -436,6 +442,7 @@ module ric_top
   // Regressor generator
   logic [23:0]     regressor;
   logic [P*24-1:0] eng_u;
+  logic [P*24-1:0] first_u;
 
   ric_regressor_gen u_regressor_gen (
     .clk               (clk_core_int),
@@ -454,9 +461,12 @@ module ric_top
     .eng_target        (eng_target),
     .eng_switch_delays (eng_switch_delays),
     .eng_switch_bank   (eng_switch_bank),
+    .eng_next_delays   (eng_next_delays),
+    .eng_next_bank     (eng_next_bank),
     .swap_busy         (swap_busy),
     .regressor         (regressor),
     .eng_u             (eng_u),
+    .first_u           (first_u),
     .active_bank       (active_bank),
     .wave_req          (wave_req),
     .wave_write        (wave_write),
@@ -555,7 +565,9 @@ module ric_top
     .bc_words           (bc_words),
     .bc_obs_slot        (bc_obs_slot),
     .bc_gains           (bc_gains),
+    .bc_first           (bc_first),
     .regressor          (regressor),
+    .first_u            (first_u),
     .gain               (gain),
     .frame_action_slot  (frame_action_slot),
     .frame_action       (frame_action),
