@@ -766,6 +766,25 @@ module ric_regressor_gen
     wave_rdata <= ahb_part_data;
   end
 
+  // Follow the lowest word bit that each path holds in the next cycle. A word
+  // granted late lands after the tag has moved, so the issue looks at this
+  // bit to find whether its samples are still in the old word.
+  logic held_bit [P];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < P; p++) begin
+      if (!rst_n) begin
+        held_bit[p] <= 1'b0;
+      end else begin
+        for (int b = 0; b < 2; b++) begin
+          if (fetch_dest[b] == DEST_PATH && fetch_index[b] == 3'(p)) begin
+            held_bit[p] <= fetch_word[b][0];
+          end
+        end
+      end
+    end
+  end
+
   // Select the source of the next issue a cycle ahead: the path's offset
   // (a + 3) mod 8 into its twelve samples, or the engine's four, and the fraction
   logic [3:0]  next_index;
@@ -786,10 +805,10 @@ module ric_regressor_gen
   // at here
   always_comb begin
     next_position = position[0][5:0];
-    next_word_bit = word_tag[0][0];
+    next_word_bit = held_bit[0];
     for (int p = 0; p < P; p++) begin
       if (next_index == 4'(p)) begin
-        next_word_bit = word_tag[p][0];
+        next_word_bit = held_bit[p];
         if (cycle == 4'd7 && run && !running) begin
           next_position = 6'd1 - delay_engine[p][5:0];
         end else if (count_start) begin
@@ -801,11 +820,12 @@ module ric_regressor_gen
     end
   end
 
-  // The first issues of a count use the words planned for sample 1 while
-  // waiting, and serve samples up to two later. When a + 3 of such a sample
-  // has moved into the next word (a mod 8 = 5), the held word is still W - 1,
-  // and the four samples are its last four, at offset 8. Word W - 1 differs
-  // from W in its lowest bit, which is bit 5 of the position there.
+  // An issue whose a + 3 has just moved into the next word (a mod 8 = 5) needs
+  // only the last four samples of the word before, at offset 8, and takes
+  // them there while that word is still held. This serves the first issues of
+  // a count, which use the words planned for sample 1 while waiting, and a
+  // word that a shortened slot leaves no time to read. Word W - 1 differs from
+  // W in its lowest bit, which is bit 5 of the position there.
   assign next_behind = next_position[4:2] == 3'd5 && next_word_bit == next_position[5];
   assign next_offset = next_position[4:2] + 3'd3;
   assign next_fraction = (next_index == 4'd7) ? engine_position[1:0] : next_position[1:0];
