@@ -91,11 +91,14 @@ one core cycle before it comes too late for them, and the second sample also has
 Sample the strobe at least two core cycles before the edge to avoid this. While the sequencer waits
 for the strobe, no regressor words are sent. The engine makes no
 update for block 0 of frame 0, so that block sends no gains, adds no Q and is not counted in
-``GAIN_UPDATES``. While it waits, the top loads the regressors of sample 8 into the engine, and the
-engine makes block 1's update from the count start, so a start that ends before a strobe leaves the
-covariance and ``GAIN_UPDATES`` as they were. The regressors take 101 core cycles from the write that
-sets ``CTRL.run``. A count whose strobe comes earlier makes no update for block 1 either, so sample
-the strobe at least 104 core cycles (13 slots) after that write to give block 1 its update.
+``GAIN_UPDATES``. While the counters are stopped, the top loads the regressors of sample 8 into the
+engine, once after the core reset and again after each stop, and the engine makes block 1's update
+from the count start, so a start that ends before a strobe leaves the covariance and
+``GAIN_UPDATES`` as they were. The delays and bank in force cannot change while the counters are
+stopped, so the loaded regressors hold however long the count waits. Loading takes 101 core cycles.
+A count whose strobe is sampled before the 105th ``clk_core`` edge after the release of
+``rst_core_n``, or less than 101 core cycles after the slot boundary at which counting stopped,
+makes no update for block 1 either.
 Until a change is taken the active delays are zero and bank 0 is active, and no
 change is taken at the start of frame 0. Bank 0 cannot be written before a swap makes it inactive,
 so until the first swap is taken the regressors come from whatever bank 0 holds. Keep

@@ -402,9 +402,11 @@ module ric_regressor_gen
   end
 
   // Register the delay of the path that the next cycle serves: a start
-  // switches to path 0 and possibly to the new delays at the same edge
+  // switches to path 0 and possibly to the new delays at the same edge. The
+  // engine's jobs also run while the generator does not, to form sample 8's
+  // regressors before a count starts.
   always_ff @(posedge clk) begin
-    if (!rst_n || !run || eng_compute) begin
+    if (!rst_n || eng_compute) begin
       engine_delay <= (eng_compute && (eng_next_delays || eng_switch_delays)) ? delays_next[12:0] : delay_engine[0];
     end else if (engine_active && cycle == 4'd7 && select_engine) begin
       for (int p = 1; p < P; p++) begin
@@ -422,7 +424,7 @@ module ric_regressor_gen
 
   always_comb begin
     engine_second_ok_next = engine_second_ok;
-    if (!rst_n || !run || eng_compute) begin
+    if (!rst_n || eng_compute) begin
       engine_second_ok_next = 1'b0;
     end else if (engine_active) begin
       if (cycle == 4'd4) begin
@@ -436,7 +438,7 @@ module ric_regressor_gen
 
   always_ff @(posedge clk) begin
     engine_second_ok <= engine_second_ok_next;
-    if (!rst_n || !run) begin
+    if (!rst_n) begin
       engine_active <= 1'b0;
       engine_path <= 3'd0;
       engine_sample <= 13'd0;
@@ -839,7 +841,7 @@ module ric_regressor_gen
     for (int p = 0; p < P; p++) begin
       select_path[p] <= running_next && next_index == 4'(p);
     end
-    select_engine <= running_next && next_index == 4'd7 && engine_second_ok_next && engine_landed;
+    select_engine <= next_index == 4'd7 && engine_second_ok_next && engine_landed;
     select_offset <= next_behind ? 9'h100 : 9'(8'd1 << next_offset);
     select_fraction <= 4'd1 << next_fraction;
   end

@@ -371,15 +371,16 @@ module ric_sequencer
     end
   end
 
-  // Load the regressors of sample 8 while waiting for the strobe, and run the
-  // engine on block 1 of frame 0 from the count start. The regressors take P
-  // generator slots, which the seven slots up to block 1's gains cannot also
-  // hold, so a count that starts before they are loaded makes no update for
-  // block 1.
+  // Load the regressors of sample 8 while not counting, and run the engine on
+  // block 1 of frame 0 from the count start. The delays and bank in force
+  // cannot change while not counting, so the regressors are formed once after
+  // reset and after each stop. They take P generator slots, which the seven
+  // slots up to block 1's gains cannot also hold, so a count that starts
+  // before they are loaded makes no update for block 1.
   logic       run_next;
-  logic       waiting_next;
-  logic [6:0] wait_count;
-  logic [6:0] wait_count_next;
+  logic       idle_next;
+  logic [6:0] idle_count;
+  logic [6:0] idle_count_next;
   logic       block1_ready;
   logic       block1_start;
   logic       block1_gains;
@@ -388,7 +389,7 @@ module ric_sequencer
   // The run output stays high while counting and falls for at least a cycle
   // at every stop, so that the generator starts its waiting slots afresh
   assign run_next = counting_next || (ctrl_run && !stop);
-  assign waiting_next = run_next && !counting_next;
+  assign idle_next = !counting_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -399,15 +400,15 @@ module ric_sequencer
   end
 
   always_comb begin
-    wait_count_next = wait_count;
-    if (!waiting) begin
-      wait_count_next = 7'd0;
-    end else if (wait_count != 7'd127) begin
-      wait_count_next = wait_count + 7'd1;
+    idle_count_next = idle_count;
+    if (counting) begin
+      idle_count_next = 7'd0;
+    end else if (idle_count != 7'd127) begin
+      idle_count_next = idle_count + 7'd1;
     end
   end
 
-  assign block1_ready = wait_count > 7'd100;
+  assign block1_ready = idle_count > 7'd100;
   assign block1_start = start && block1_ready;
 
   always_comb begin
@@ -421,10 +422,10 @@ module ric_sequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_count <= 7'd0;
+      idle_count <= 7'd0;
       block1_gains <= 1'b0;
     end else begin
-      wait_count <= wait_count_next;
+      idle_count <= idle_count_next;
       block1_gains <= block1_gains_next;
     end
   end
@@ -529,9 +530,9 @@ module ric_sequencer
       count_start <= count_start_next;
       gen_last_old <= generator_switch_next && generator_sample_next == 13'd8191;
       gen_last_old_next <= generator_switch_next && generator_sample_next == 13'd8190;
-      eng_load <= (engine_slot_next && phase_next == 3'd3) || (waiting_next && wait_count_next == 7'd100);
+      eng_load <= (engine_slot_next && phase_next == 3'd3) || (idle_next && idle_count_next == 7'd100);
       eng_compute <= (engine_slot && slot_phase == 3'd3) || count_start_next
-          || (waiting_next && wait_count_next == 7'd1);
+          || (idle_next && idle_count_next == 7'd1);
       eng_switch_delays <= engine_slot && at_handover && change_delays;
       eng_switch_bank <= engine_slot && at_handover && change_swap;
       eng_next_delays <= engine_slot && at_uplink_wrap && change_delays;
