@@ -96,9 +96,9 @@ engine, once after the core reset and again after each stop, and the engine make
 from the count start, so a start that ends before a strobe leaves the covariance and
 ``GAIN_UPDATES`` as they were. The delays and bank in force cannot change while the counters are
 stopped, so the loaded regressors hold however long the count waits. Loading takes 101 core cycles.
-A count whose strobe is sampled before the 105th ``clk_core`` edge after the release of
-``rst_core_n``, or less than 101 core cycles after the slot boundary at which counting stopped,
-makes no update for block 1 either.
+To give block 1 its update, sample the strobe at or after the 105th ``clk_core`` edge after the
+release of ``rst_core_n``, and at least 101 core cycles after the core edge at which counting
+stopped at a slot boundary. A strobe sampled earlier can leave block 1 without an update.
 Until a change is taken the active delays are zero and bank 0 is active, and no
 change is taken at the start of frame 0. Bank 0 cannot be written before a swap makes it inactive,
 so until the first swap is taken the regressors come from whatever bank 0 holds. Keep
