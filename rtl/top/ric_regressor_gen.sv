@@ -417,6 +417,25 @@ module ric_regressor_gen
     end
   end
 
+  // Count the engine's issue cycles left before the hand-over, seven from a
+  // block-end start. A path read yields to the engine once no issue cycle is
+  // left to spare, because path reads of a frame start and shortened slots
+  // can otherwise take three of them at five paths.
+  logic [2:0] engine_chances;
+  logic       engine_urgent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_chances <= 3'd0;
+    end else if (eng_compute) begin
+      engine_chances <= 3'd7;
+    end else if (cycle == 4'd7 && engine_chances != 3'd0) begin
+      engine_chances <= engine_chances - 3'd1;
+    end
+  end
+
+  assign engine_urgent = {1'b0, engine_chances} <= 4'(P) - {1'b0, engine_path};
+
   assign engine_previous = 8'((engine_position - 13'd4) >> 5);
   assign engine_request = engine_active
       && ((cycle == 4'd2) || (cycle == 4'd4 && engine_first_ok));
@@ -528,7 +547,8 @@ module ric_regressor_gen
     engine_grant = 1'b0;
     ahb_grant = 1'b0;
 
-    if (path_grant && !bank_taken[path_grant_bank]) begin
+    if (path_grant && !bank_taken[path_grant_bank]
+        && !(engine_urgent && engine_request && path_grant_bank == engine_bank)) begin
       read_now[path_grant_bank] = 1'b1;
       read_dest[path_grant_bank] = DEST_PATH;
       read_word[path_grant_bank] = path_grant_word;
