@@ -20,11 +20,15 @@ module ric_regressor_gen
   input  logic [12:0]             eng_target,
   input  logic                    eng_switch_delays,
   input  logic                    eng_switch_bank,
+  input  logic                    eng_next_delays,
+  input  logic                    eng_next_bank,
   input  logic                    swap_busy,
 
-  // regressor of path p in broadcast slot cycle p, and the engine's regressors
+  // regressor of path p in broadcast slot cycle p, the engine's regressors,
+  // and those of the sample after the engine's last block
   output logic [23:0]             regressor,
   output logic [NUM_PATHS*24-1:0] eng_u,
+  output logic [NUM_PATHS*24-1:0] first_u,
   output logic                    active_bank,
 
   // AHB memory port, addr = bank * 2048 + word * 8 + part
@@ -378,22 +382,59 @@ module ric_regressor_gen
   logic [7:0]  engine_word;
   logic        engine_grant;
   logic [12:0] engine_delay;
+  logic        engine_new_delays;
+  logic        engine_bank;
+  logic        engine_ahead;
   logic        select_engine;
 
-  // Register the delay of the path that the next cycle serves: a start
-  // switches to path 0 and possibly to the new delays at the same edge
+  // Take the delays and bank of the next frame for a job that serves it,
+  // which is the frame's first sample, or for the job at the switch
   always_ff @(posedge clk) begin
-    if (!rst_n || !run || eng_compute) begin
-      engine_delay <= (eng_compute && eng_switch_delays) ? delays_next[12:0] : delay_engine[0];
+    if (!rst_n) begin
+      engine_new_delays <= 1'b0;
+      engine_bank <= 1'b0;
+      engine_ahead <= 1'b0;
+    end else if (eng_compute) begin
+      engine_new_delays <= eng_next_delays;
+      engine_bank <= bank_engine ^ (eng_next_bank | eng_switch_bank);
+      engine_ahead <= eng_next_delays | eng_next_bank;
+    end
+  end
+
+  // Register the delay of the path that the next cycle serves: a start
+  // switches to path 0 and possibly to the new delays at the same edge. The
+  // engine's jobs also run while the generator does not, to form sample 8's
+  // regressors before a count starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n || eng_compute) begin
+      engine_delay <= (eng_compute && (eng_next_delays || eng_switch_delays)) ? delays_next[12:0] : delay_engine[0];
     end else if (engine_active && cycle == 4'd7 && select_engine) begin
-      engine_delay <= delay_engine[0];
       for (int p = 1; p < P; p++) begin
         if (engine_path + 3'd1 == 3'(p)) begin
-          engine_delay <= delay_engine[p];
+          engine_delay <= engine_new_delays ? delays_next[13*p +: 13] : delay_engine[p];
         end
       end
     end
   end
+
+  // Count the engine's issue cycles left before the hand-over, seven from a
+  // block-end start. A path read yields to the engine once no issue cycle is
+  // left to spare, because path reads of a frame start and shortened slots
+  // can otherwise take three of them at five paths.
+  logic [2:0] engine_chances;
+  logic       engine_urgent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_chances <= 3'd0;
+    end else if (eng_compute) begin
+      engine_chances <= 3'd7;
+    end else if (cycle == 4'd7 && engine_chances != 3'd0) begin
+      engine_chances <= engine_chances - 3'd1;
+    end
+  end
+
+  assign engine_urgent = {1'b0, engine_chances} <= 4'(P) - {1'b0, engine_path};
 
   assign engine_previous = 8'((engine_position - 13'd4) >> 5);
   assign engine_request = engine_active
@@ -402,7 +443,7 @@ module ric_regressor_gen
 
   always_comb begin
     engine_second_ok_next = engine_second_ok;
-    if (!rst_n || !run || eng_compute) begin
+    if (!rst_n || eng_compute) begin
       engine_second_ok_next = 1'b0;
     end else if (engine_active) begin
       if (cycle == 4'd4) begin
@@ -416,7 +457,7 @@ module ric_regressor_gen
 
   always_ff @(posedge clk) begin
     engine_second_ok <= engine_second_ok_next;
-    if (!rst_n || !run) begin
+    if (!rst_n) begin
       engine_active <= 1'b0;
       engine_path <= 3'd0;
       engine_sample <= 13'd0;
@@ -506,7 +547,8 @@ module ric_regressor_gen
     engine_grant = 1'b0;
     ahb_grant = 1'b0;
 
-    if (path_grant && !bank_taken[path_grant_bank]) begin
+    if (path_grant && !bank_taken[path_grant_bank]
+        && !(engine_urgent && engine_request && path_grant_bank == engine_bank)) begin
       read_now[path_grant_bank] = 1'b1;
       read_dest[path_grant_bank] = DEST_PATH;
       read_word[path_grant_bank] = path_grant_word;
@@ -514,12 +556,12 @@ module ric_regressor_gen
       bank_taken[path_grant_bank] = 1'b1;
     end
 
-    if (engine_request && !bank_taken[bank_engine]) begin
+    if (engine_request && !bank_taken[engine_bank]) begin
       engine_grant = 1'b1;
-      read_now[bank_engine] = 1'b1;
-      read_dest[bank_engine] = (cycle == 4'd4) ? DEST_SECOND : DEST_FIRST;
-      read_word[bank_engine] = engine_word;
-      bank_taken[bank_engine] = 1'b1;
+      read_now[engine_bank] = 1'b1;
+      read_dest[engine_bank] = (cycle == 4'd4) ? DEST_SECOND : DEST_FIRST;
+      read_word[engine_bank] = engine_word;
+      bank_taken[engine_bank] = 1'b1;
     end
 
     if (ahb_waiting && !bank_taken[ahb_bank]) begin
@@ -652,7 +694,7 @@ module ric_regressor_gen
   always_ff @(posedge clk) begin
     if (cycle == 4'd2) begin
       for (int i = 0; i < 4; i++) begin
-        engine_pick[i] <= 16'd1 << {bank_engine, 3'(engine_base + 3'(i))};
+        engine_pick[i] <= 16'd1 << {engine_bank, 3'(engine_base + 3'(i))};
         engine_second[i] <= 4'(engine_base) + 4'(i) >= 4'd8;
       end
     end
@@ -663,8 +705,8 @@ module ric_regressor_gen
       if (!rst_n) begin
         engine_load[i] <= 1'b0;
       end else begin
-        engine_load[i] <= (fetch_dest[bank_engine] == DEST_FIRST && !engine_second[i])
-            || (fetch_dest[bank_engine] == DEST_SECOND && engine_second[i]);
+        engine_load[i] <= (fetch_dest[engine_bank] == DEST_FIRST && !engine_second[i])
+            || (fetch_dest[engine_bank] == DEST_SECOND && engine_second[i]);
       end
     end
   end
@@ -746,6 +788,25 @@ module ric_regressor_gen
     wave_rdata <= ahb_part_data;
   end
 
+  // Follow the lowest word bit that each path holds in the next cycle. A word
+  // granted late lands after the tag has moved, so the issue looks at this
+  // bit to find whether its samples are still in the old word.
+  logic held_bit [P];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < P; p++) begin
+      if (!rst_n) begin
+        held_bit[p] <= 1'b0;
+      end else begin
+        for (int b = 0; b < 2; b++) begin
+          if (fetch_dest[b] == DEST_PATH && fetch_index[b] == 3'(p)) begin
+            held_bit[p] <= fetch_word[b][0];
+          end
+        end
+      end
+    end
+  end
+
   // Select the source of the next issue a cycle ahead: the path's offset
   // (a + 3) mod 8 into its twelve samples, or the engine's four, and the fraction
   logic [3:0]  next_index;
@@ -766,10 +827,10 @@ module ric_regressor_gen
   // at here
   always_comb begin
     next_position = position[0][5:0];
-    next_word_bit = word_tag[0][0];
+    next_word_bit = held_bit[0];
     for (int p = 0; p < P; p++) begin
       if (next_index == 4'(p)) begin
-        next_word_bit = word_tag[p][0];
+        next_word_bit = held_bit[p];
         if (cycle == 4'd7 && run && !running) begin
           next_position = 6'd1 - delay_engine[p][5:0];
         end else if (count_start) begin
@@ -781,11 +842,12 @@ module ric_regressor_gen
     end
   end
 
-  // The first issues of a count use the words planned for sample 1 while
-  // waiting, and serve samples up to two later. When a + 3 of such a sample
-  // has moved into the next word (a mod 8 = 5), the held word is still W - 1,
-  // and the four samples are its last four, at offset 8. Word W - 1 differs
-  // from W in its lowest bit, which is bit 5 of the position there.
+  // An issue whose a + 3 has just moved into the next word (a mod 8 = 5) needs
+  // only the last four samples of the word before, at offset 8, and takes
+  // them there while that word is still held. This serves the first issues of
+  // a count, which use the words planned for sample 1 while waiting, and a
+  // word that a shortened slot leaves no time to read. Word W - 1 differs from
+  // W in its lowest bit, which is bit 5 of the position there.
   assign next_behind = next_position[4:2] == 3'd5 && next_word_bit == next_position[5];
   assign next_offset = next_position[4:2] + 3'd3;
   assign next_fraction = (next_index == 4'd7) ? engine_position[1:0] : next_position[1:0];
@@ -799,7 +861,7 @@ module ric_regressor_gen
     for (int p = 0; p < P; p++) begin
       select_path[p] <= running_next && next_index == 4'(p);
     end
-    select_engine <= running_next && next_index == 4'd7 && engine_second_ok_next && engine_landed;
+    select_engine <= next_index == 4'd7 && engine_second_ok_next && engine_landed;
     select_offset <= next_behind ? 9'h100 : 9'(8'd1 << next_offset);
     select_fraction <= 4'd1 << next_fraction;
   end
@@ -1025,6 +1087,22 @@ module ric_regressor_gen
   always_ff @(posedge eng_u_clk) begin
     for (int p = 0; p < P; p++) begin
       eng_u[24*p +: 24] <= staging[p];
+    end
+  end
+
+  // Keep the regressors of a frame's first sample for the lane bus
+  logic first_u_clk;
+
+  ric_clock_gate u_first_u_gate (
+    .clk         (clk),
+    .enable      (eng_load && engine_ahead),
+    .test_enable (scan_en),
+    .gated_clk   (first_u_clk)
+  );
+
+  always_ff @(posedge first_u_clk) begin
+    for (int p = 0; p < P; p++) begin
+      first_u[24*p +: 24] <= staging[p];
     end
   end
 
