@@ -656,7 +656,9 @@ on the lane's views from its placed database and are estimates.
        ``limit_bound``, launched 133 ps after its capture, and -24.6 ps from the sampled
        ``clk_rif0`` toggle through ``slot_sync`` into the generator; hold -171.3 ps), global route
        (15 min; setup -24.3 ps on the engine's bound, -19.4 ps from ``part_sram`` into the read
-       stream; hold -58.9 ps); its detailed route had started when this record was written
+       stream; hold -58.9 ps); stopped in the first optimization pass of its detailed route (29 GB),
+       since commit 65b90d0 mends the three path families named above in the RTL and the
+       generator's mends changed the RTL too (run 43)
      - global route
      - 98,762 at placement, 117,701 after global route (with the macros and lanes)
      - -24.3 (-5.2 at placement, -38.7 after the tree stage)
