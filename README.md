@@ -9,23 +9,24 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 
 ![Top of the release run (run 40) after the ECOs, routing and fill, placement density](runs/release-1.0_top.png)
 
-**Status.** The design is not signed off. Eleven function defects found against the requirements
-and the specification are mended in the RTL (listed under What is closed and what is open), and two
-more only in part, each with a bench run that stays in as a known miss: a `clk_rif` move that
-shortens a slot two or three samples before a frame start can still leave sample 0 of the new frame
-wrong, and a frame strobe that comes within 104 core cycles of the write that sets `CTRL.run` gives
-block 1 of frame 0 no update. The lane of the mended RTL is signed off: lane run 38 (commit
-9c8abeb) passes every check of `signoff run --record` (`runs/ric_lane_signoff.txt`), with +75.4 ps
-of setup at SS and +6.6 ps of hold at FF; only its utilization, 60.2% of the frozen core against
-58% within 2 points, misses a target that `signoff` does not judge. The top of the mended RTL is
-in layout: run 42 (full run 6, commit 5c8fb6a with lane run 37's views, then lane run 38's from its
-global route on) was placed at -5.2 ps and had reached its tree stage when this record was written; it
-has no routed database yet (`runs/runs.rst`). The last top that `signoff run --release` passed is
-release 1.0 (full run 3, `runs/release-1.0.rst`, branch `release-1.0`, commit df5b7c2), whose RTL
-precedes the mends; even there the top missed the targets that `signoff` does not judge: its clock
-insertion, skew and offsets, its utilization and its channels (`signoff/pending`). The table gives
-lane run 38's figures for the lane and release 1.0's (top run 40, commit df5b7c2) for the top,
-except where a row says otherwise; `runs/runs.rst` lists every run.
+**Status.** The design is not signed off. Thirteen function defects found against the requirements
+and the specification are mended in the RTL (listed under What is closed and what is open), and one
+more only in part, with a bench run that stays in as a known miss: a frame strobe that comes soon
+after the write that sets `CTRL.run` can leave sample 1 without its replica, and one that comes
+soon after the core reset or a stop can leave block 1 of frame 0 without its update. The lane of
+the mended RTL is signed off: lane run 38 (commit 9c8abeb) passes every check of `signoff run
+--record` (`runs/ric_lane_signoff.txt`), with +75.4 ps of setup at SS and +6.6 ps of hold at FF;
+only its utilization, 60.2% of the frozen core against 58% within 2 points, misses a target that
+`signoff` does not judge. The top of the mended RTL is in layout: run 42 (commit 5c8fb6a) was
+placed and globally routed (-24.3 ps of setup), and its three worst path families are mended in
+the RTL (commit 65b90d0); run 43 (full run 6, commit a6193bc, with lane run 38) started from
+synthesis and had no routed database when this record was written (`runs/runs.rst`). The last top
+that `signoff run --release` passed is release 1.0 (full run 3, `runs/release-1.0.rst`, branch
+`release-1.0`, commit df5b7c2), whose RTL precedes the mends; even there the top missed the targets
+that `signoff` does not judge: its clock insertion, skew and offsets, its utilization and its
+channels (`signoff/pending`). The table gives lane run 38's figures for the lane and release 1.0's
+(top run 40, commit df5b7c2) for the top, except where a row says otherwise; `runs/runs.rst` lists
+every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -59,7 +60,7 @@ except where a row says otherwise; `runs/runs.rst` lists every run.
 
 Closed: the specification and interface (`doc/`), the bit-accurate reference model (`model/`), the
 whole RTL at full size with `NUM_PATHS` = 3, the top and lane benches (every run of `signoff`'s own bench check
-passes; `make -f tests/bench.mk bench` has four known misses, listed below), coverage, mutants (the top's two survivors are proved equivalent by
+passes; `make -f tests/bench.mk bench` has two known misses, listed below), coverage, mutants (the top's two survivors are proved equivalent by
 induction in `make proofs`, which CI runs, and the lane bench catches `rif_toggle` from its reset
 start), constraints for modes `func` and `shift` at both levels, and both levels from RTL to GDS
 with a whole `signoff` run that passes on the RTL before the function mends below (lane run 26;
@@ -85,8 +86,8 @@ three paths):
 | the covariance lost positive semidefiniteness at the reset values of `R_NOISE`, `Q_NOISE` and `P_INIT`, and the taps diverged | off-diagonal entries limited by the diagonal, `s` at least 16 (specification, Covariance and gain engine) | top `converge` (three and five paths), model tests |
 | the first sample after the power-up core reset could leave valid with an undefined value | the replica sums load the rounding constant in reset | top and lane `powerup` |
 | a reset of lane 0's radio interface stopped the top's slot timing for its length, and the count then lagged the samples for good | while `rst_rif_n[0]` holds the top's toggle, the sequencer ends a slot every eight core cycles on its own | top `rifreset` |
-| after a `clk_rif` move that stretched a slot, the sample after it took part of its replica; a one-cycle slot two samples before a frame start missed the new delays and bank | the lane bus sends no words in the slot after a stretched slot, so that sample leaves as its input; a one-cycle slot moves the paths on with its own frame flags | top `moves` (three and five paths; still a known miss, see below) |
-| block 1's update, made ahead while the sequencer waited, was lost with an early strobe, and made and counted when no strobe came | the engine makes block 1's update from the count start, on sample 8's regressors loaded while waiting | top `prerun` (three and five paths; still a known miss, see below) |
+| after a `clk_rif` move, a sample after the two next to it could take part of its replica or the wrong one: the sample after a stretched slot, sample 0 of a frame after a slot shortened two or three samples before it, a sample crossing a word boundary after a one-cycle slot, and at five paths an engine regressor at a frame change | the lane bus sends no words in the slot after a stretched slot, so that sample leaves as its input; a one-cycle slot moves the paths on with its own frame flags; sample 0's regressors after a change of delays or bank are formed a block early on the engine's side and sent in the last slot of the old frame; each path selects by the word it holds, not by its read's tag; path reads yield to the engine when it has no issue cycle to spare | top `moves` (three and five paths, every move of -7 to +7 core cycles in mid-frame and next to frame changes) |
+| block 1's update, made ahead while the sequencer waited, was lost with an early strobe, and made and counted when no strobe came | the engine makes block 1's update from the count start, on sample 8's regressors, which are loaded whenever the counters stop | top `prerun` (three and five paths; still a known miss, see below) |
 
 Fixed in run 28, each from its cause (`runs/`): the `scan_in[35]` budget (timed on `hclk`, its chain's
 clock), the scan ports (each chain runs down and back up a strip, its ports above its ends), the
@@ -155,11 +156,11 @@ Open, each listed in `signoff/pending` with its figure:
   that the shift sessions keep on port paths (50 ps of hold uncertainty on the lanes' `clk_rif`
   pins and the AHB slave's registers, 15 ps on the `scan_in` ports) were set while the ECO stages
   read it so too; a full run with commit 5152a98 has to measure them again.
-- The top of the mended RTL has no routed database. Run 42 (full run 6) started from commit
-  5c8fb6a; it was placed at -5.2 ps of setup at SS (the state controller's `phase[1]` into
-  `sram_addr`), and the tree stage, global and detailed route, the ECO stages, the final stage and
-  the top's sign-off follow. Full run 4 (lane run 28, top run 41, commit f405f14) was stopped at
-  its top route and is superseded by the mends.
+- The top of the mended RTL has no routed database. Run 42 (commit 5c8fb6a) reached -24.3 ps of
+  setup at global route, on the engine's bound, the state controller's read select and the slot
+  sync, which commit 65b90d0 mends in the RTL, and was stopped in its detailed route. Run 43 (full
+  run 6, commit a6193bc) starts again from synthesis with lane run 38; its tree stage, routes,
+  ECO stages, final stage and the top's sign-off follow.
 - On input that holds nothing the taps can model (noise alone, or a path that is not tracked),
   the mended covariance update can leave the residual above the input, by up to 4.7 dB over a run
   and 6.4 dB in the worst 64-block window in the reference model (1.8 dB at the reset values),
@@ -169,15 +170,13 @@ Open, each listed in `signoff/pending` with its figure:
   random settings.
 - The limit on the off-diagonal entries slows convergence from a clear: about 40 blocks to -45 dB
   at five paths, against about 8 before the mend (reference model).
-- Two defects are mended only in part, and their bench runs stay in as known misses (`KNOWN_MISSES`
-  in `tests/bench.mk`; such a run reports KNOWN MISS, and the target fails once it passes). A
-  `clk_rif` move that shortens a slot two or three samples before a frame start at which delays
-  and a bank swap are taken leaves sample 0 of the new frame wrong, since every path then needs
-  two new words in a shortened slot (top `moves`: 8 wrong residuals at three paths, 24 at five,
-  among 14 frames with every move of -7 to +7 core cycles). A frame strobe sampled within 104
-  core cycles of the write that sets `CTRL.run` gives block 1 of frame 0 no update, and one in the
-  slot of the write gives sample 1 no replica (top `prerun`, three and five paths); the
-  specification asks for the strobe at least 13 slots after the write.
+- One defect is mended only in part, and its bench run stays in as a known miss (`KNOWN_MISSES` in
+  `tests/bench.mk`; such a run reports KNOWN MISS, and the target fails once it passes). A frame
+  strobe sampled in the slot of the write that sets `CTRL.run` left sample 1 of the count without
+  its replica, and the counts after it differ from the model (top `prerun`: 1,077 mismatches at
+  three paths, 1,013 at five, commit a6193bc). Block 1 of frame 0 also gets no update when the
+  strobe is sampled before the 105th core edge after the release of `rst_core_n`, or less than
+  101 core cycles after counting stopped; the specification states that window.
 - A mutant that holds the lane's sample load on (`ric_lane_input.sv`, `slot_q == 4'd7` stuck at 1)
   survives the benches: it changes the sample register only in the cycle before each slot end,
   where nothing reads it, except after a move of -5 or more, where it changes only which of two
@@ -204,9 +203,12 @@ registers and state controller in 80d700f and 4fe37bf; the regressor generator a
 e909935, 593b021, 82a9ddf and 1cc054b; and the covariance
 engine, with the specification and the reference model, in 42c83c9, 64c1088, 731e0e0 and f72161a
 (its write path pipelined after a trial placement read -269.8 ps on it). The third set: the sequencer in
-998cc71 and e37ca35, the lane bus and regressor generator in 9f37c4a and d2ae9e5, each with bench runs
-that fail before it; and the state controller's read select, registered a cycle ahead in bf7faed
-after trial T's placement read -22.9 ps on it (trial U: no longer among the worst paths). The outline follows from the measured areas:
+998cc71, e37ca35 and f6dc6e4, the lane bus and regressor generator in 9f37c4a, d2ae9e5, b33e536,
+9c9fda0 and 4f619d4, each with bench runs that fail before it. Four timing mends keep the function:
+the state controller's read select, registered a cycle ahead in bf7faed after trial T's placement
+read -22.9 ps on it, and its part picked in each word first in e7e9a37; the engine's bounds
+compared beside the write index decode, and `slot_sync` taken from a register, in 9a2cc5e (run 42:
+-19.4, -38.7 and -24.6 ps). The outline follows from the measured areas:
 
 | level | cells at synthesis | cell area | macros | outline (width x height) | area |
 |---|---|---|---|---|---|
