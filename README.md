@@ -9,7 +9,7 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 
 ![Top of the release run (run 40) after the ECOs, routing and fill, placement density](runs/release-1.0_top.png)
 
-**Status.** The design is not signed off. Thirteen function defects found against the requirements
+**Status.** The design is not signed off. Ten function defects found against the requirements
 and the specification are mended in the RTL (listed under What is closed and what is open), and one
 more only in part, with a bench run that stays in as a known miss: a frame strobe that comes soon
 after the write that sets `CTRL.run` can leave sample 1 without its replica, and one that comes
