@@ -158,7 +158,11 @@ captured at the first ``clk_rif`` edge at or after the ``clk_core`` edge that sa
 starts counting at the first strobe after ``CTRL.run`` is set, and later strobes are checked against
 the count and never move it. Drive the strobe so that it is sampled at least two ``clk_core`` edges
 before the ``clk_rif`` edge of the frame's first sample. A strobe sampled later still marks that
-sample, but the second sample of the first frame then has no regressor words either.
+sample, but the second sample of the first frame then has no regressor words either. Block 1 of
+the first frame gets its covariance update only if the strobe is sampled at or after the 105th
+``clk_core`` edge after the release of ``rst_core_n`` and at least 101 core cycles after counting
+stopped; at a frame rate of 100 Hz no strobe comes that soon unless software sets ``CTRL.run``
+within a slot of the strobe.
 
 AHB-Lite
 --------
