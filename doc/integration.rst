@@ -161,8 +161,8 @@ before the ``clk_rif`` edge of the frame's first sample. A strobe sampled later 
 sample, but the second sample of the first frame then has no regressor words either. Block 1 of
 the first frame gets its covariance update only if the strobe is sampled at or after the 105th
 ``clk_core`` edge after the release of ``rst_core_n`` and at least 101 core cycles after counting
-stopped; at a frame rate of 100 Hz no strobe comes that soon unless software sets ``CTRL.run``
-within a slot of the strobe.
+stopped, which matters only when the core reset is released or counting stops within about 110 ns
+before a frame start.
 
 AHB-Lite
 --------
