@@ -648,6 +648,20 @@ on the lane's views from its placed database and are estimates.
      - 0
      - sign-off's ``drc`` passes
      - 4,528 (58%)
+   * - 43
+     - top, full run 6 from a clean checkout of commit a6193bc (``make -j2 signoff RUN=43``) with
+       lane run 38, whose sign-off the run repeated (``SIGNOFF PASS``, 28 checks, its record
+       compared): synthesis, placement (-1.1 ps, the engine's ``g_unit[1].bound`` into a stored
+       value; the three path families of run 42 are no longer among the worst); its tree stage
+       was running when this record was written
+     - detailed placement
+     - 99,755 at placement (with the macros and lanes)
+     - -1.1
+     - -1.7
+     - -38.1
+     - not routed
+     - not routed
+     - 95,097 (75%) at placement
    * - 42
      - top, full run 6 from a clean checkout of commit 5c8fb6a (``make -j2 signoff RUN=42``) with
        lane run 37's views, and lane run 38's from its global route on: synthesis (5 min),
