@@ -1005,6 +1005,13 @@ release run, with its mode balance stage) the latest and the first with ``--rele
    * - 5
      - lane runs 30 to 35 in one checkout, cloned clean at commit 66b0b49 and moved to each later
        commit up to 85ea7e0 after the last run's sign-off; none passes every check
-     - run 42 not started; trial T places the mended top RTL with estimated lane views
+     - not started; trial T places the mended top RTL with estimated lane views
      - lane ``SIGNOFF FAIL`` (run 35: ``slack``, ``clocks``, ``record``); top not reached
+     - not built
+   * - 6
+     - lane runs 36 to 38 (commits a4b148b to 9c8abeb), lane run 38 ``SIGNOFF PASS`` with
+       ``--record``, repeated in run 43's checkout with its record compared
+     - run 42 (commit 5c8fb6a), stopped in its detailed route for the RTL's timing mends; run 43
+       (commit a6193bc) from synthesis, in its tree stage when this record was written
+     - lane ``SIGNOFF PASS``, 28 checks; top not reached
      - not built
