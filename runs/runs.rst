@@ -652,13 +652,14 @@ on the lane's views from its placed database and are estimates.
      - top, full run 6 from a clean checkout of commit a6193bc (``make -j2 signoff RUN=43``) with
        lane run 38, whose sign-off the run repeated (``SIGNOFF PASS``, 28 checks, its record
        compared): synthesis, placement (-1.1 ps, the engine's ``g_unit[1].bound`` into a stored
-       value; the three path families of run 42 are no longer among the worst); its tree stage
-       was running when this record was written
-     - detailed placement
+       value; the three path families of run 42 are no longer among the worst), tree stage (35
+       min; setup +2.4 ps, correlator lane 4's feed word into its carry, the engine's bound +13.0
+       ps; hold -36.7 ps); its global route was running when this record was written
+     - tree stage
      - 99,755 at placement (with the macros and lanes)
-     - -1.1
-     - -1.7
-     - -38.1
+     - +2.4 (-1.1 at placement)
+     - 0
+     - -36.7
      - not routed
      - not routed
      - 95,097 (75%) at placement
@@ -1012,6 +1013,7 @@ release run, with its mode balance stage) the latest and the first with ``--rele
      - lane runs 36 to 38 (commits a4b148b to 9c8abeb), lane run 38 ``SIGNOFF PASS`` with
        ``--record``, repeated in run 43's checkout with its record compared
      - run 42 (commit 5c8fb6a), stopped in its detailed route for the RTL's timing mends; run 43
-       (commit a6193bc) from synthesis, in its tree stage when this record was written
+       (commit a6193bc) from synthesis, +2.4 ps after its tree stage, in its global route when
+       this record was written
      - lane ``SIGNOFF PASS``, 28 checks; top not reached
      - not built
