@@ -654,12 +654,14 @@ on the lane's views from its placed database and are estimates.
        compared): synthesis, placement (-1.1 ps, the engine's ``g_unit[1].bound`` into a stored
        value; the three path families of run 42 are no longer among the worst), tree stage (35
        min; setup +2.4 ps, correlator lane 4's feed word into its carry, the engine's bound +13.0
-       ps; hold -36.7 ps); its global route was running when this record was written
-     - tree stage
-     - 99,755 at placement (with the macros and lanes)
-     - +2.4 (-1.1 at placement)
-     - 0
-     - -36.7
+       ps; hold -36.7 ps), global route (13 min; setup -10.2 ps on 10 levels from the state
+       controller's ``base_index`` into the read stream's ``read_slot``, hold -66.8 ps); its
+       detailed route had started when this record was written
+     - global route
+     - 99,755 at placement, 118,629 after global route (with the macros and lanes)
+     - -10.2 (-1.1 at placement, +2.4 after the tree stage)
+     - -113.9
+     - -66.8
      - not routed
      - not routed
      - 95,097 (75%) at placement
@@ -1013,7 +1015,7 @@ release run, with its mode balance stage) the latest and the first with ``--rele
      - lane runs 36 to 38 (commits a4b148b to 9c8abeb), lane run 38 ``SIGNOFF PASS`` with
        ``--record``, repeated in run 43's checkout with its record compared
      - run 42 (commit 5c8fb6a), stopped in its detailed route for the RTL's timing mends; run 43
-       (commit a6193bc) from synthesis, +2.4 ps after its tree stage, in its global route when
-       this record was written
+       (commit a6193bc) from synthesis, +2.4 ps after its tree stage and -10.2 ps after its
+       global route, in its detailed route when this record was written
      - lane ``SIGNOFF PASS``, 28 checks; top not reached
      - not built

@@ -20,8 +20,9 @@ only its utilization, 60.2% of the frozen core against 58% within 2 points, miss
 `signoff` does not judge. The top of the mended RTL is in layout: run 42 (commit 5c8fb6a) was
 placed and globally routed (-24.3 ps of setup), and its three worst path families are mended in
 the RTL (commit 65b90d0); run 43 (full run 6, commit a6193bc, with lane run 38) started from
-synthesis, read +2.4 ps of setup and -36.7 ps of hold after its tree stage, and had no routed
-database when this record was written (`runs/runs.rst`). The last top
+synthesis, read +2.4 ps of setup after its tree stage and -10.2 ps after its global route (the
+state controller's `base_index` into the read stream), and was in its detailed route when this
+record was written (`runs/runs.rst`). The last top
 that `signoff run --release` passed is release 1.0 (full run 3, `runs/release-1.0.rst`, branch
 `release-1.0`, commit df5b7c2), whose RTL precedes the mends; even there the top missed the targets
 that `signoff` does not judge: its clock insertion, skew and offsets, its utilization and its
@@ -161,7 +162,8 @@ Open, each listed in `signoff/pending` with its figure:
   setup at global route, on the engine's bound, the state controller's read select and the slot
   sync, which commit 65b90d0 mends in the RTL, and was stopped in its detailed route. Run 43 (full
   run 6, commit a6193bc) starts again from synthesis with lane run 38 (placement -1.1 ps, tree
-  stage +2.4 ps); its routes, ECO stages, final stage and the top's sign-off follow.
+  stage +2.4 ps, global route -10.2 ps); its detailed route, ECO stages, final stage and the top's
+  sign-off follow.
 - On input that holds nothing the taps can model (noise alone, or a path that is not tracked),
   the mended covariance update can leave the residual above the input, by up to 4.7 dB over a run
   and 6.4 dB in the worst 64-block window in the reference model (1.8 dB at the reset values),
