@@ -77,7 +77,7 @@ $(BENCH_DIR)/five/Vric_top_tb: $(BENCH_DIR)/five/ric_pkg.sv $(filter-out rtl/ric
 # Runs that fail on the design as it stands, each for a defect that is listed as open in the README.
 # They stay in the bench: such a run reports KNOWN MISS and counts as expected, and the make target
 # fails once it passes, so that the list and the README are brought up to date.
-KNOWN_MISSES ?= top_prerun five_prerun
+KNOWN_MISSES ?=
 
 # Run one bench run and keep its log (named with the optional suffix); the run passes when its last
 # line is BENCH PASS

@@ -31,7 +31,7 @@ module ric_sequencer
 
   // slot timing
   output logic        slot_sync,
-  output logic        run,
+  output logic        gen_run,
   output logic        count_start,
 
   // broadcast of the current slot
@@ -156,6 +156,7 @@ module ric_sequencer
   logic        frame_last_slot;
   logic        block_end;
   logic        engine_slot;
+  logic        run;
   logic        waiting;
   logic        start;
   logic        stop_request;
@@ -389,16 +390,22 @@ module ric_sequencer
   logic       block1_gains;
   logic       block1_gains_next;
 
-  // The run output stays high while counting and falls for at least a cycle
-  // at every stop, so that the generator starts its waiting slots afresh
+  // The run flag stays high while counting and falls for at least a cycle at
+  // every stop
   assign run_next = counting_next || (ctrl_run && !stop);
   assign idle_next = !counting_next;
 
+  // The generator runs its waiting slots whether or not the run bit is set,
+  // so that the words of sample 1 are ready for a strobe sampled in the slot
+  // of the run bit's write. Its run input falls for a cycle at every stop, so
+  // that it starts its waiting slots afresh.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run <= 1'b0;
+      gen_run <= 1'b0;
     end else begin
       run <= run_next;
+      gen_run <= !stop;
     end
   end
 

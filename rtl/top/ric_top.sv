@@ -344,7 +344,7 @@ module ric_top
 
   // Sequencer
   logic        slot_sync;
-  logic        run;
+  logic        gen_run;
   logic        swap_busy;
   logic        bc_words;
   logic        bc_obs_slot;
@@ -403,7 +403,7 @@ module ric_top
     .gain_update        (gain_update),
     .swap_busy          (swap_busy),
     .slot_sync          (slot_sync),
-    .run                (run),
+    .gen_run            (gen_run),
     .count_start        (count_start),
     .bc_words           (bc_words),
     .bc_obs_slot        (bc_obs_slot),
@@ -449,7 +449,7 @@ module ric_top
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .slot_sync         (slot_sync),
-    .run               (run),
+    .run               (gen_run),
     .counting          (counting),
     .count_start       (count_start),
     .last_old          (gen_last_old),
