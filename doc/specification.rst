@@ -84,7 +84,10 @@ first one's replica may be incomplete and the second one's first regressor words
 against the old edges. Every later sample is exact.
 
 The top's slot, block, period and frame counters start at the first ``frame_strobe`` after reset
-while ``CTRL.run`` is 1. A ``frame_strobe`` sampled high at core edge S marks the sample captured at
+while ``CTRL.run`` is 1. A strobe sampled before the 36th ``clk_core`` edge after the release of
+``rst_core_n``, or less than 32 core cycles after the core edge at which counting stopped, starts
+nothing, and the count waits for the next strobe: the generator needs that long to plan the words of
+sample 1 and repeat them while the count waits. A ``frame_strobe`` sampled high at core edge S marks the sample captured at
 the first ``clk_rif`` edge at or after S as the first sample of a frame. The counters then run
 freely. The frame that the first strobe marks is frame 0. Its first sample gets no regressor words,
 so it has a zero replica, updates no tap and feeds zero to the correlator. The words of the second

@@ -158,6 +158,8 @@ module ric_sequencer
   logic        engine_slot;
   logic        run;
   logic        waiting;
+  logic        start_open;
+  logic [6:0]  idle_count;
   logic        start;
   logic        stop_request;
   logic        change_any;
@@ -175,9 +177,15 @@ module ric_sequencer
   // A strobe after the slot end and before the sync marks the sample of this
   // slot and starts the count at once. One from the sync on marks the next
   // sample and starts the count at the end of the slot.
+  // A strobe starts a count only from the 32nd core cycle after the core
+  // reset or a stop: by then the generator has planned the words of sample 1
+  // and repeats them, and the count start moves its paths on from there. An
+  // earlier strobe is ignored, and the count waits for the next one.
+  assign start_open = idle_count[6:5] != 2'd0;
   assign mark_current = strobe && !slot_sync && slot_phase <= 3'd2;
   assign start = waiting
-      && ((mark_current && !start_pending) || (slot_end && (start_pending || (strobe && !slot_sync))));
+      && ((mark_current && !start_pending && start_open)
+          || (slot_end && (start_pending || (strobe && !slot_sync && start_open))));
 
   // Stop at a slot end, so that every sample has all of its regressor words or
   // none. From the handover slot of a decided change on, the stop waits for
@@ -219,7 +227,7 @@ module ric_sequencer
       frame_count_next = 16'd0;
       last_period_index_next = period_limit;
     end else begin
-      if (strobe && waiting) begin
+      if (strobe && waiting && start_open) begin
         start_pending_next = 1'b1;
       end
       if (counting && slot_end) begin
@@ -383,7 +391,6 @@ module ric_sequencer
   // before they are loaded makes no update for block 1.
   logic       run_next;
   logic       idle_next;
-  logic [6:0] idle_count;
   logic [6:0] idle_count_next;
   logic       block1_ready;
   logic       block1_start;
