@@ -86,7 +86,7 @@ are synchronized inside the block. ``hresetn`` is synchronous to ``hclk``, as AH
      - after release
    * - ``rst_core_n``
      - 32 ``clk_core`` cycles and at least 4 ``hclk`` cycles, with both clocks running
-     - ``frame_strobe`` starts no count before the 36th ``clk_core`` edge, and AHB transfers get ERROR
+     - ``frame_strobe`` starts no count before the 105th ``clk_core`` edge, and AHB transfers get ERROR
        until four to five ``hclk`` edges have passed
    * - ``rst_rif_n[k]``
      - 4 ``clk_rif``\ k cycles
@@ -156,15 +156,13 @@ synchronizers within one ``clk_core`` period and have no hold check.
 ``frame_strobe`` is a one-cycle ``clk_core`` pulse at the start of each TDD frame. It marks the sample
 captured at the first ``clk_rif`` edge at or after the ``clk_core`` edge that samples it. The block
 starts counting at the first strobe after ``CTRL.run`` is set, and later strobes are checked against
-the count and never move it. A strobe sampled less than 32 ``clk_core`` cycles after counting stopped,
-or before the 36th ``clk_core`` edge after the release of ``rst_core_n``, is ignored, and counting
+the count and never move it. A strobe sampled less than 101 ``clk_core`` cycles after counting stopped,
+or before the 105th ``clk_core`` edge after the release of ``rst_core_n``, is ignored, and counting
 waits for the next strobe. Drive the strobe so that it is sampled at least two ``clk_core`` edges
 before the ``clk_rif`` edge of the frame's first sample. A strobe sampled later still marks that
-sample, but the second sample of the first frame then has no regressor words either. Block 1 of
-the first frame gets its covariance update only if the strobe is sampled at or after the 105th
-``clk_core`` edge after the release of ``rst_core_n`` and at least 101 core cycles after counting
-stopped, which matters only when the core reset is released or counting stops within about 110 ns
-before a frame start.
+sample, but the second sample of the first frame then has no regressor words either. The ignored
+strobes matter only when the core reset is released, or counting stops, within about 110 ns before a
+frame start, and the count then starts a frame later.
 
 AHB-Lite
 --------

@@ -387,7 +387,7 @@ Control and status registers (offset from 0x0000):
      - ``CTRL``
      - RW
      - 0
-     - [0] run: the sequencer waits for a frame strobe and then counts. A strobe sampled less than 32 ``clk_core`` cycles after counting stopped, or before the 36th ``clk_core`` edge after the release of ``rst_core_n``, is ignored, and the count waits for the next one. While it waits, the lanes get no regressor words. Clearing it stops the counters and the broadcast at the next slot boundary, or, from the last block before a frame start at which a change is taken, at that frame start. A stop keeps the engine's update of the block after the last one whose gains were sent, and ``GAIN_UPDATES`` counts that update, though its gains are not sent
+     - [0] run: the sequencer waits for a frame strobe and then counts. A strobe sampled less than 101 ``clk_core`` cycles after counting stopped, or before the 105th ``clk_core`` edge after the release of ``rst_core_n``, is ignored, and the count waits for the next one. While it waits, the lanes get no regressor words. Clearing it stops the counters and the broadcast at the next slot boundary, or, from the last block before a frame start at which a change is taken, at that frame start. A stop keeps the engine's update of the block after the last one whose gains were sent, and ``GAIN_UPDATES`` counts that update, though its gains are not sent
    * - 0x08
      - ``STATUS``
      - R, W1C
@@ -530,7 +530,7 @@ its release.
    * - ``rst_core_n``
      - every ``clk_core`` register at the top and in the lanes: counters stop and wait for a strobe, taps and covariance are zero, registers take their reset values; the ``hclk`` half of the bridge is held in reset through a synchronizer and answers ERROR
      - 32 ``clk_core`` cycles and at least 4 ``hclk`` cycles, with both clocks running
-     - a ``frame_strobe`` sampled before the 36th ``clk_core`` edge after release starts no count, and block 1 of frame 0 gets its covariance update only from a strobe sampled at or after the 105th; AHB transfers get ERROR until the release has passed the synchronizer into ``hclk`` (four to five ``hclk`` edges). Every ``ant_out`` is zero and invalid from the second ``clk_rif`` edge after the assertion, or the third where the assertion falls more than two ``clk_core`` cycles after a ``clk_rif`` edge, until the sample captured at the first ``clk_rif`` edge after the release, or the second where the release falls more than three ``clk_core`` cycles after a ``clk_rif`` edge. Close to either boundary both outcomes can occur
+     - a ``frame_strobe`` sampled before the 105th ``clk_core`` edge after release starts no count; AHB transfers get ERROR until the release has passed the synchronizer into ``hclk`` (four to five ``hclk`` edges). Every ``ant_out`` is zero and invalid from the second ``clk_rif`` edge after the assertion, or the third where the assertion falls more than two ``clk_core`` cycles after a ``clk_rif`` edge, until the sample captured at the first ``clk_rif`` edge after the release, or the second where the release falls more than three ``clk_core`` cycles after a ``clk_rif`` edge. Close to either boundary both outcomes can occur
    * - ``rst_rif_n[k]``
      - lane k's ``clk_rif`` registers: ``ant_out``\ k is zero and invalid, samples are not taken, and the core side of lane k goes on with an invalid sample in every slot
      - 4 ``clk_rif`` cycles

@@ -84,10 +84,9 @@ first one's replica may be incomplete and the second one's first regressor words
 against the old edges. Every later sample is exact.
 
 The top's slot, block, period and frame counters start at the first ``frame_strobe`` after reset
-while ``CTRL.run`` is 1. A strobe sampled before the 36th ``clk_core`` edge after the release of
-``rst_core_n``, or less than 32 core cycles after the core edge at which counting stopped, starts
-nothing, and the count waits for the next strobe: the generator needs that long to plan the words of
-sample 1 and repeat them while the count waits. A ``frame_strobe`` sampled high at core edge S marks the sample captured at
+while ``CTRL.run`` is 1. A strobe sampled before the 105th ``clk_core`` edge after the release of
+``rst_core_n``, or less than 101 core cycles after the core edge at which counting stopped, starts
+nothing, and the count waits for the next strobe. A ``frame_strobe`` sampled high at core edge S marks the sample captured at
 the first ``clk_rif`` edge at or after S as the first sample of a frame. The counters then run
 freely. The frame that the first strobe marks is frame 0. Its first sample gets no regressor words,
 so it has a zero replica, updates no tap and feeds zero to the correlator. The words of the second
@@ -96,14 +95,13 @@ one core cycle before it comes too late for them, and the second sample also has
 Sample the strobe at least two core cycles before the edge to avoid this. While the sequencer waits
 for the strobe, no regressor words are sent. The engine makes no
 update for block 0 of frame 0, so that block sends no gains, adds no Q and is not counted in
-``GAIN_UPDATES``. While the counters are stopped, the top loads the regressors of sample 8 into the
-engine, once after the core reset and again after each stop, and the engine makes block 1's update
-from the count start, so a start that ends before a strobe leaves the covariance and
-``GAIN_UPDATES`` as they were. The delays and bank in force cannot change while the counters are
-stopped, so the loaded regressors hold however long the count waits. Loading takes 101 core cycles.
-To give block 1 its update, sample the strobe at or after the 105th ``clk_core`` edge after the
-release of ``rst_core_n``, and at least 101 core cycles after the core edge at which counting
-stopped at a slot boundary. A strobe sampled earlier can leave block 1 without an update.
+``GAIN_UPDATES``. While the counters are stopped, the engine ends the update that a stop keeps, the
+top loads the regressors of sample 8 into it, once after the core reset and again after each stop,
+and the generator repeats the words of sample 1. This takes the 101 core cycles in which a strobe
+starts nothing. The engine makes block 1's update from the count start, so a start that ends before
+a strobe leaves the covariance and ``GAIN_UPDATES`` as they were. The delays and bank in force
+cannot change while the counters are stopped, so the loaded regressors and the repeated words hold
+however long the count waits.
 Until a change is taken the active delays are zero and bank 0 is active, and no
 change is taken at the start of frame 0. Bank 0 cannot be written before a swap makes it inactive,
 so until the first swap is taken the regressors come from whatever bank 0 holds. Keep

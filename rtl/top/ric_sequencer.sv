@@ -177,11 +177,12 @@ module ric_sequencer
   // A strobe after the slot end and before the sync marks the sample of this
   // slot and starts the count at once. One from the sync on marks the next
   // sample and starts the count at the end of the slot.
-  // A strobe starts a count only from the 32nd core cycle after the core
-  // reset or a stop: by then the generator has planned the words of sample 1
-  // and repeats them, and the count start moves its paths on from there. An
-  // earlier strobe is ignored, and the count waits for the next one.
-  assign start_open = idle_count[6:5] != 2'd0;
+  // A strobe starts a count only from the 101st core cycle after the core
+  // reset or a stop, once the engine has ended the update that a stop keeps
+  // and holds the regressors of sample 8 for block 1, and the generator
+  // repeats the words of sample 1. An earlier strobe is ignored, and the
+  // count waits for the next one.
+  assign start_open = idle_count > 7'd100;
   assign mark_current = strobe && !slot_sync && slot_phase <= 3'd2;
   assign start = waiting
       && ((mark_current && !start_pending && start_open)
@@ -386,16 +387,10 @@ module ric_sequencer
   // Load the regressors of sample 8 while not counting, and run the engine on
   // block 1 of frame 0 from the count start. The delays and bank in force
   // cannot change while not counting, so the regressors are formed once after
-  // reset and after each stop. They take P generator slots, which the seven
-  // slots up to block 1's gains cannot also hold, so a count that starts
-  // before they are loaded makes no update for block 1.
+  // reset and after each stop.
   logic       run_next;
   logic       idle_next;
   logic [6:0] idle_count_next;
-  logic       block1_ready;
-  logic       block1_start;
-  logic       block1_gains;
-  logic       block1_gains_next;
 
   // The run flag stays high while counting and falls for at least a cycle at
   // every stop
@@ -425,25 +420,11 @@ module ric_sequencer
     end
   end
 
-  assign block1_ready = idle_count > 7'd100;
-  assign block1_start = start && block1_ready;
-
-  always_comb begin
-    block1_gains_next = block1_gains;
-    if (!run) begin
-      block1_gains_next = 1'b0;
-    end else if (start) begin
-      block1_gains_next = block1_ready;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_count <= 7'd0;
-      block1_gains <= 1'b0;
     end else begin
       idle_count <= idle_count_next;
-      block1_gains <= block1_gains_next;
     end
   end
 
@@ -515,9 +496,7 @@ module ric_sequencer
         bc_first <= generator_switch_next && sample_next == 13'd8191;
       end
       bc_obs_slot <= engine_slot_next;
-      bc_gains <= engine_slot_next
-          && !(first_period_next && sample_next == 13'd7 && !block1_gains_next)
-          && !(frame_last_next && change_any_next);
+      bc_gains <= engine_slot_next && !(frame_last_next && change_any_next);
       frame_action_slot <= counting_next && change_handover_next && last_period_next
           && sample_next == 13'd8190;
       handover_start <= slot_end && counting_next && change_handover_next && at_handover_next;
@@ -635,7 +614,7 @@ module ric_sequencer
     if (!rst_n) begin
       engine_start <= 1'b0;
     end else begin
-      engine_start <= (engine_slot && slot_phase == 3'd3 && !(at_handover && change_handover)) || block1_start;
+      engine_start <= (engine_slot && slot_phase == 3'd3 && !(at_handover && change_handover)) || start;
     end
     if (waiting) begin
       engine_full <= ul_pattern[unit_single ? 1 : 0];
