@@ -9,10 +9,8 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 
 ![Top of the release run (run 40) after the ECOs, routing and fill, placement density](runs/release-1.0_top.png)
 
-**Status.** The design is not signed off. Eleven function defects found against the requirements
-and the specification are mended in the RTL (listed under What is closed and what is open); a
-frame strobe sampled within 101 core cycles of a stop, or before the 105th core edge after the core
-reset, still leaves block 1 of frame 0 without its update, as the specification states. The lane of
+**Status.** The design is not signed off. Thirteen function defects found against the requirements
+and the specification are mended in the RTL (listed under What is closed and what is open). The lane of
 the mended RTL is signed off: lane run 38 (commit 9c8abeb) passes every check of `signoff run
 --record` (`runs/ric_lane_signoff.txt`), with +75.4 ps of setup at SS and +6.6 ps of hold at FF;
 only its utilization, 60.2% of the frozen core against 58% within 2 points, misses a target that
@@ -90,6 +88,8 @@ three paths):
 | after a `clk_rif` move, a sample after the two next to it could take part of its replica or the wrong one: the sample after a stretched slot, sample 0 of a frame after a slot shortened two or three samples before it, a sample crossing a word boundary after a one-cycle slot, and at five paths an engine regressor at a frame change | the lane bus sends no words in the slot after a stretched slot, so that sample leaves as its input; a one-cycle slot moves the paths on with its own frame flags; sample 0's regressors after a change of delays or bank are formed a block early on the engine's side and sent in the last slot of the old frame; each path selects by the word it holds, not by its read's tag; path reads yield to the engine when it has no issue cycle to spare | top `moves` (three and five paths, every move of -7 to +7 core cycles in mid-frame and next to frame changes) |
 | block 1's update, made ahead while the sequencer waited, was lost with an early strobe, and made and counted when no strobe came | the engine makes block 1's update from the count start, on sample 8's regressors, which are loaded whenever the counters stop | top `prerun` (three and five paths) |
 | a strobe sampled in the slot of the write that sets `CTRL.run` left sample 1 of the count without its replica | the generator runs its waiting slots whether or not the run bit is set | top `prerun` (three and five paths) |
+| a count that started before the generator's first waiting slot after a stop kept every path's regressors one sample behind | a strobe within 101 core cycles of a stop, or before the 105th core edge after the core reset, starts no count | top `startwin` (three and five paths) |
+| a count that started within 101 core cycles of a stop ran block 1 without an update | the same window: every count that starts makes block 1's update | top `startwin` |
 
 Fixed in run 28, each from its cause (`runs/`): the `scan_in[35]` budget (timed on `hclk`, its chain's
 clock), the scan ports (each chain runs down and back up a strip, its ports above its ends), the
@@ -173,12 +173,11 @@ Open, each listed in `signoff/pending` with its figure:
   random settings.
 - The limit on the off-diagonal entries slows convergence from a clear: about 40 blocks to -45 dB
   at five paths, against about 8 before the mend (reference model).
-- Block 1 of frame 0 gets no update when the strobe is sampled before the 105th core edge after
-  the release of `rst_core_n`, or less than 101 core cycles after counting stopped; the
-  specification and the integration notes state that window. After a stop the engine first ends
-  the update that the stop keeps, which can take most of a block, and block 1's update must start
-  at the count start to give its gains at sample 7, so a strobe soon after a stop leaves no time
-  for both. No bench run samples the strobe inside the window.
+- A frame strobe sampled less than 101 core cycles after counting stopped, or before the 105th
+  core edge after the release of `rst_core_n`, starts no count, and the count starts a frame later
+  (the interface chapter, `CTRL`, and the integration notes state it). An engine schedule that
+  starts block 1's update as soon as the update kept by the stop ends could narrow the window after
+  a stop; it is not made.
 - A mutant that holds the lane's sample load on (`ric_lane_input.sv`, `slot_q == 4'd7` stuck at 1)
   survives the benches: it changes the sample register only in the cycle before each slot end,
   where nothing reads it, except after a move of -5 or more, where it changes only which of two
