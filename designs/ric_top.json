@@ -134,7 +134,9 @@
       "+test=converge",
       "+test=powerup +verilator+rand+reset+2 +verilator+seed+21",
       "+test=powerup +verilator+rand+reset+2 +verilator+seed+22",
-      "+test=powerup +verilator+rand+reset+2 +verilator+seed+23"
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+23",
+      "+test=rifreset",
+      "+test=prerun"
     ]
   },
   "spec": "doc/specification.rst",

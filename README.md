@@ -182,6 +182,13 @@ Open, each listed in `signoff/pending` with its figure:
   survives the benches: it changes the sample register only in the cycle before each slot end,
   where nothing reads it, except after a move of -5 or more, where it changes only which of two
   samples the feed takes, which the specification leaves open.
+- `signoff run --only mutants` on the RTL of commit 7cd9877 (before `rifreset` and `prerun` joined
+  sign-off's bench runs) passed with five survivors: the two that `make proofs` proves, the lane's
+  above, the sequencer's own slot sync while `rst_rif_n[0]` holds the toggle (`phase_next == 3'd2`
+  stuck at 1), which the `rifreset` run catches (its repeat with that run fails, 130,103
+  mismatches), and one in the generator's plan of paths 0 and 1 (`plan_index == 3'(p)` with a
+  constant bit inverted), which no run catches: at three paths both plan again in cycle 7, before
+  their issue, which would make it equivalent, but no proof has been written.
 - The release run's stages ran at different commits, each recorded with its command in
   `runs/release-1.0.rst`: through the shift clock ECO at 18bdeb2 and dfe42f9, the mode balance
   stage on at df5b7c2. Its tree stage is the one before commit f3d6d1b.
