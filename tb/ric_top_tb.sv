@@ -2580,7 +2580,6 @@ module ric_top_tb;
     int marked;
     int phase;
     int first;
-    int last;
     ahb_lock.get(1);
     ahb_align();
     ahb_lock.put(1);
@@ -2613,7 +2612,17 @@ module ric_top_tb;
       end
     end
 
-    // stop in block stop_block, after its gains and before those of the next block
+    stop_model_count(count, stop_block, updates, tag);
+  endtask
+
+  // Clear run in block stop_block of the count, after its gains and before those of the next block.
+  // Every residual up to the stop comes from the case file's count number count, and GAIN_UPDATES
+  // must then count the update that the stop keeps. Return the sample at the end of the write.
+  int stopped_at = 0;
+
+  task automatic stop_model_count(input int count, input int stop_block, inout int updates, input string tag);
+    int first;
+    int last;
     wait_sample(8 * stop_block);
     write_ctrl(32'h0, first, last);
     expect_range(first, OPEN_END, EXPECT_INPUT, 0, {tag, ", run cleared"});
@@ -2627,20 +2636,37 @@ module ric_top_tb;
     updates += stop_block + 1;
     wait (rif_edge >= last + 16);
     read_expect(REG_GAIN_UPDATES, 32'(updates), {tag, ": GAIN_UPDATES after the stop"});
+    stopped_at = last;
+  endtask
+
+  // Write the case's waveform into bank 0 in frame 1 of a count that swaps to bank 1, since the active
+  // bank refuses writes
+  task automatic write_bank_zero(input string name);
+    int first;
+    int last;
+    ahb_write(REG_FRAME_PERIODS, 32'h1);
+    count_from_strobe(20, 0, 1'b0, {name, ": first count"});
+    strobe_at(PERIOD, 0);
+    ahb_write(REG_ARM, 32'h2);
+    wait_sample(PERIOD + 40);
+    read_expect(REG_STATUS, 32'h0000_0508, {name, ": STATUS in frame 1 (bank 1 active)"});
+    write_bank(0, 1);
+    stop_counting(1'b0, {name, ": first count"}, first, last);
+    wait (rif_edge >= last + 12);
   endtask
 
   // Reset the core alone, which leaves zero taps and covariance, and bank 0 and zero delays in force
-  task automatic prerun_core_reset();
+  task automatic prerun_core_reset(input string name);
     int attempts;
     int released;
-    expect_range(rif_edge, OPEN_END, EXPECT_SKIP, 0, "prerun: core reset");
+    expect_range(rif_edge, OPEN_END, EXPECT_SKIP, 0, {name, ": core reset"});
     rst_core_n = 1'b0;
     #(period_ns * 32.0);
     rst_core_n = 1'b1;
     released = rif_edge;
-    expect_range(released + 24, OPEN_END, EXPECT_INPUT, 0, "prerun: after the core reset");
+    expect_range(released + 24, OPEN_END, EXPECT_INPUT, 0, {name, ": after the core reset"});
     wait_ahb_ready(attempts);
-    read_expect(REG_GAIN_UPDATES, 32'h0, "prerun: GAIN_UPDATES after rst_core_n");
+    read_expect(REG_GAIN_UPDATES, 32'h0, {name, ": GAIN_UPDATES after rst_core_n"});
     ahb_write(REG_R_NOISE, case_mem[5]);
     ahb_write(REG_Q_NOISE, case_mem[6]);
     wait (rif_edge >= released + 30);
@@ -2659,20 +2685,11 @@ module ric_top_tb;
     bring_up();
     own_samples = 1'b1;
 
-    // a count whose frame 1 swaps to bank 1, so that bank 0 can be written
-    ahb_write(REG_FRAME_PERIODS, 32'h1);
-    count_from_strobe(20, 0, 1'b0, "prerun: first count");
-    strobe_at(PERIOD, 0);
-    ahb_write(REG_ARM, 32'h2);
-    wait_sample(PERIOD + 40);
-    read_expect(REG_STATUS, 32'h0000_0508, "prerun: STATUS in frame 1 (bank 1 active)");
-    write_bank(0, 1);
-    stop_counting(1'b0, "prerun: first count", first, last);
-    wait (rif_edge >= last + 12);
+    write_bank_zero("prerun");
 
     // counts from zero taps and covariance with the strobe 40 slots, 16 slots, at once and 4 slots
     // after run is set
-    prerun_core_reset();
+    prerun_core_reset("prerun");
     updates = 0;
     prerun_count(0, 320, stop_block, updates, "prerun: count 0, strobe 40 slots after run is set");
     prerun_count(1, 120, stop_block, updates, "prerun: count 1, strobe 16 slots after run is set");
@@ -2680,7 +2697,7 @@ module ric_top_tb;
     prerun_count(3, 28, stop_block, updates, "prerun: count 3, strobe 4 slots after run is set");
 
     // run set for 190 slots without a strobe and cleared, then count 0 again
-    prerun_core_reset();
+    prerun_core_reset("prerun");
     write_ctrl(32'h1, first, last);
     wait (rif_edge >= last + 190);
     read_expect(REG_GAIN_UPDATES, 32'h0, "prerun: GAIN_UPDATES after 190 slots of waiting for a strobe");
