@@ -290,6 +290,7 @@ module ric_top_tb;
       "converge": limit_us = 330.0;
       "rifreset": limit_us = 300.0;
       "moves": limit_us = 1400.0;
+      "startwin": limit_us = 450.0;
       default: limit_us = 220.0;
     endcase
     #(limit_us * 1000.0);
@@ -2714,6 +2715,280 @@ module ric_top_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Steps of the startwin run
+
+  localparam int FROZEN_HEAD = 32;
+  localparam int FROZEN_TAIL = 16;
+
+  // Check the residuals already captured for samples from .. to - 1 against the case file's count
+  // number count, or against their inputs when model is clear
+  function automatic void check_captured(input int from, input int to, input int count, input bit model,
+                                         input string tag);
+    logic [32:0] got;
+    logic [32:0] want;
+    int key;
+    for (int sample = from; sample < to; sample++) begin
+      for (int k = 0; k < LANES; k++) begin
+        got = captured[k][sample % RING];
+        want = driven[k][sample % RING];
+        if (model) begin
+          key = k << 24 | count << 16 | (sample - origin);
+          if (!model_expect.exists(key)) begin
+            fail($sformatf("%s: antenna %0d sample %0d of count %0d has no residual in the case file", tag, k,
+                           sample - origin, count));
+            continue;
+          end
+          want = {1'b1, model_expect[key]};
+          model_checks++;
+        end
+        expect_checks++;
+        if (got != want) begin
+          fail($sformatf("%s: antenna %0d sample %0d of count %0d gives %s, %s %s (input %s)", tag, k,
+                         sample - origin, count, iq_text(got), model ? "the model gives" : "expected its input",
+                         iq_text(want), iq_text(driven[k][sample % RING])));
+        end
+      end
+    end
+  endfunction
+
+  // Set run with the strobe sampled lead core cycles after the address phase of the write. The write
+  // takes effect somewhere within its transfer, so the strobe either starts the count or is ignored.
+  // The bench tells which from samples 2 and 3, which differ from their inputs on some lane only in a
+  // count, and after an ignored strobe marks the count with a strobe 12 samples later. Either way every
+  // residual up to the stop in block stop_block comes from the case file's count number count.
+  task automatic strobe_near_run(input int count, input int lead, input int stop_block, inout int updates,
+                                 input string tag);
+    int address_edge;
+    int strobe_edge;
+    int phase;
+    int first;
+    int replica_from;
+    bit started;
+    logic [31:0] status;
+    ahb_lock.get(1);
+    ahb_align();
+    ahb_lock.put(1);
+    first = rif_edge;
+    fork
+      ahb_write(REG_CTRL, 32'h1);
+      begin
+        @(posedge hclk);
+        address_edge = core_edge;
+        strobe_edge = address_edge + lead;
+        origin = (strobe_edge - rif_offset + 7) / 8;
+        phase = 8 * origin + rif_offset - strobe_edge;
+        strobe_edges[strobe_next % 16] = strobe_edge;
+        strobe_next++;
+        replica_from = phase < 2 ? 2 : 1;
+        expect_range(first, origin + replica_from, EXPECT_INPUT, 0,
+                     $sformatf("%s, before the strobe or without regressor words after it at phase %0d", tag, phase));
+        expect_range(origin + replica_from, origin + 4, EXPECT_MODEL_OR_INPUT, origin, tag, ALL_LANES, count);
+      end
+    join
+
+    // decide from samples 2 and 3 once the capture has taken sample 3
+    wait (rif_edge >= origin + 6);
+    #(DRIVE_NS);
+    started = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      for (int sample = origin + 2; sample < origin + 4; sample++) begin
+        started |= captured[k][sample % RING] != driven[k][sample % RING];
+      end
+    end
+    if (started) begin
+      check_captured(origin + replica_from, origin + 4, count, 1'b1, tag);
+      expect_range(origin + 4, OPEN_END, EXPECT_MODEL, origin, tag, ALL_LANES, count);
+      note($sformatf("%s: strobe sampled %0d core cycles after the address phase (slot cycle %0d of the address phase), at phase %0d, started the count",
+                     tag, lead, ((address_edge - rif_offset - 2) % 8 + 8) % 8, phase));
+    end else begin
+      check_captured(origin + 1, origin + 4, count, 1'b0, {tag, ", strobe ignored"});
+      expect_range(origin + 4, origin + 13, EXPECT_INPUT, 0, {tag, ", strobe ignored"});
+      note($sformatf("%s: strobe sampled %0d core cycles after the address phase (slot cycle %0d of the address phase), at phase %0d, was ignored",
+                     tag, lead, ((address_edge - rif_offset - 2) % 8 + 8) % 8, phase));
+      origin = origin + 12;
+      strobe_at(0, 4);
+      expect_range(origin + 1, OPEN_END, EXPECT_MODEL, origin, {tag, ", count at the next strobe"}, ALL_LANES, count);
+    end
+    ahb_read(REG_STATUS, status);
+    if (status[8] != started) begin
+      fail($sformatf("%s: STATUS reads %08h after the strobe, counting must be %0b", tag, status, started));
+    end
+    stop_model_count(count, stop_block, updates, tag);
+  endtask
+
+  // Reset the core alone and set run with the first write that the bridge accepts after the release,
+  // then have a strobe sampled two core cycles after that write's transfer ends, before the 36th core
+  // edge after the release. That strobe must start nothing, and a strobe after the engine's loading
+  // starts the case file's count 0.
+  task automatic strobe_after_reset(input int stop_block, inout int updates);
+    int released_edge;
+    int released;
+    int attempts;
+    int strobe_edge;
+    logic [31:0] unused;
+    bit error;
+    expect_range(rif_edge, OPEN_END, EXPECT_SKIP, 0, "startwin: core reset");
+    rst_core_n = 1'b0;
+    #(period_ns * 32.0);
+    rst_core_n = 1'b1;
+    released_edge = core_edge;
+    released = rif_edge;
+    expect_range(released + 24, OPEN_END, EXPECT_INPUT, 0, "startwin: after the core reset with run set early");
+
+    // retry the write until the bridge is out of reset
+    attempts = 0;
+    do begin
+      ahb_access(1'b1, REG_CTRL, 32'h1, 3'd2, unused, error);
+      attempts++;
+      if (attempts > 100) begin
+        $display("BENCH FAIL the AHB slave still answers ERROR long after the core reset");
+        $finish;
+      end
+    end while (error);
+    strobe_edge = core_edge + 2;
+    note($sformatf("startwin: CTRL = 1 accepted at the %0d. attempt, its transfer ended at core edge %0d after the release, strobe at edge %0d",
+                   attempts, core_edge - released_edge, strobe_edge - released_edge));
+    if (strobe_edge - released_edge >= 36) begin
+      fail($sformatf("startwin: the run bit's write ends at core edge %0d after the release, too late for a strobe before the 36th",
+                     core_edge - released_edge));
+    end
+    strobe_edges[strobe_next % 16] = strobe_edge;
+    strobe_next++;
+    ahb_write(REG_R_NOISE, case_mem[5]);
+    ahb_write(REG_Q_NOISE, case_mem[6]);
+    read_expect(REG_STATUS, 32'h0, "startwin: STATUS after a strobe before the 36th core edge after the release");
+
+    // a strobe well after the engine's loading starts count 0
+    wait (core_edge >= released_edge + 400);
+    read_expect(REG_GAIN_UPDATES, 32'h0, "startwin: GAIN_UPDATES before the first counted strobe");
+    origin = rif_edge + 8;
+    strobe_at(0, 3);
+    expect_range(origin, origin + 1, EXPECT_INPUT, 0, "startwin: count 0 after the core reset, sample 0");
+    expect_range(origin + 1, OPEN_END, EXPECT_MODEL, origin, "startwin: count 0 after the core reset", ALL_LANES, 0);
+    stop_model_count(0, stop_block, updates, "startwin: count 0 after the core reset");
+  endtask
+
+  // Counts on the taps that count 0 left, held with UL_PATTERN at zero. Each count arms the next delay
+  // set in frame 0, and run is cleared and set again in the last block of frame 0, so the counters stop
+  // at the start of frame 1, where the change is taken. The strobe that marks that frame start comes 0,
+  // 1 or 2 core cycles after its clk_rif edge, within 32 core cycles of the stop, and must start
+  // nothing. The next count starts at a strobe 40 samples later, on the delays taken.
+  task automatic frozen_counts(input int first_count, input int updates);
+    int late [3] = '{0, 1, 2};
+    int phase [4] = '{4, 6, 1, 3};
+    int first;
+    int last;
+    int count;
+    int replica_from;
+    logic [31:0] status;
+    string tag;
+    ahb_write(REG_UL_PATTERN, 32'h0);
+    for (int p = 0; p < P; p++) begin
+      ahb_write(REG_DELAY + 16'(4 * p), case_mem[8 + p]);
+    end
+    write_ctrl(32'h1, first, last);
+    origin = rif_edge + 16;
+    expect_range(first, origin, EXPECT_INPUT, 0, "startwin: run set for the frozen counts, no strobe yet");
+    for (int step = 0; step < 4; step++) begin
+      count = first_count + step;
+      tag = $sformatf("startwin: frozen count %0d", step);
+      replica_from = phase[step] < 2 ? 2 : 1;
+      strobe_at(0, phase[step]);
+      expect_range(origin, origin + replica_from, EXPECT_INPUT, 0,
+                   $sformatf("%s, sample without regressor words after a strobe at phase %0d", tag, phase[step]));
+      expect_range(origin + replica_from, origin + FROZEN_HEAD, EXPECT_MODEL, origin, tag, ALL_LANES, count);
+
+      // last count: stop in its first samples
+      if (step == 3) begin
+        wait_sample(16);
+        write_ctrl(32'h0, first, last);
+        expect_range(first, OPEN_END, EXPECT_INPUT, 0, {tag, ", run cleared"});
+        expect_range(first, last + 4, EXPECT_MODEL_OR_INPUT, origin, {tag, ", run cleared in this span"}, ALL_LANES,
+                     count);
+        wait (rif_edge >= last + 16);
+        read_expect(REG_GAIN_UPDATES, 32'(updates), {tag, ": GAIN_UPDATES with UL_PATTERN at zero"});
+        break;
+      end
+
+      // frame 0 exact at its end, frame 1 stopped from its second sample on. The first sample of
+      // frame 1 gets its regressor words before the stop, on the new delays, and is left unchecked.
+      expect_range(origin + FROZEN_HEAD, origin + PERIOD - FROZEN_TAIL, EXPECT_SKIP, 0, tag);
+      expect_range(origin + PERIOD - FROZEN_TAIL, origin + PERIOD, EXPECT_MODEL, origin,
+                   {tag, ", end of frame 0"}, ALL_LANES, count);
+      expect_range(origin + PERIOD, origin + PERIOD + 1, EXPECT_SKIP, 0, tag);
+      expect_range(origin + PERIOD + 1, OPEN_END, EXPECT_INPUT, 0,
+                   $sformatf("%s, stopped at frame 1, strobe %0d core cycles after its clk_rif edge", tag, late[step]));
+      strobe_at(PERIOD, -late[step]);
+
+      // arm the next delay set
+      wait_sample(40);
+      if (step > 0) begin
+        for (int p = 0; p < P; p++) begin
+          ahb_write(REG_DELAY + 16'(4 * p), case_mem[8 * (step + 1) + p]);
+        end
+      end
+      ahb_write(REG_ARM, 32'h1);
+
+      // clear and set run in the last block of frame 0
+      wait_sample(PERIOD - 7);
+      write_ctrl(32'h0, first, last);
+      write_ctrl(32'h1, first, last);
+      if (last >= origin + PERIOD - 1) begin
+        fail($sformatf("%s: the bench set run again too late, at sample %0d", tag, last - origin));
+      end
+      wait_sample(PERIOD + 8);
+      ahb_read(REG_STATUS, status);
+      if (status[8]) begin
+        fail($sformatf("%s: STATUS reads %08h after the stop at frame 1 and a strobe %0d core cycles late, counting must be 0",
+                       tag, status, late[step]));
+      end
+      note($sformatf("%s: stopped at frame 1, strobe %0d core cycles after its clk_rif edge, STATUS %08h", tag,
+                     late[step], status));
+      origin = origin + PERIOD + 40;
+    end
+  endtask
+
+  // Counts that start next to the run bit's arrival, next to the release of rst_core_n and next to a
+  // stop at a frame start, each checked against the model from its start
+  task automatic run_startwin();
+    int updates;
+    int first_block;
+    int restart_block;
+    load_case("startwin");
+    first_block = int'(case_mem[7]);
+    restart_block = int'(case_mem[1]);
+    bring_up();
+    own_samples = 1'b1;
+    write_bank_zero("startwin");
+
+    // count 0 from zero taps, then restarts with the strobe 4 to 14 core cycles after the address
+    // phase of the run bit's write, 20 to 40 slots after each stop, from every cycle of the slot
+    prerun_core_reset("startwin");
+    updates = 0;
+    prerun_count(0, 320, first_block, updates, "startwin: count 0, strobe 40 slots after run is set");
+    for (int i = 0; i < 11; i++) begin
+      wait (rif_edge >= stopped_at + 20 + (7 * i) % 21);
+      wait_slot_cycle(i % 8);
+      strobe_near_run(i + 1, 4 + i, restart_block, updates, $sformatf("startwin: count %0d", i + 1));
+    end
+
+    // run set at once after a core reset
+    wait (rif_edge >= stopped_at + 12);
+    updates = 0;
+    strobe_after_reset(first_block, updates);
+
+    // stops at a frame start that takes a delay change, from count 0's taps
+    wait (rif_edge >= stopped_at + 12);
+    prerun_core_reset("startwin");
+    updates = 0;
+    prerun_count(0, 320, first_block, updates, "startwin: count 0 again");
+    wait (rif_edge >= stopped_at + 12);
+    ahb_write(REG_FRAME_PERIODS, 32'h1);
+    frozen_counts(12, updates);
+    note($sformatf("startwin: %0d residuals checked, %0d of them against the model", expect_checks, model_checks));
+  endtask
+
   // Set the expectations next to a move of every clk_rif by cycles core cycles, which makes the slot
   // of sample moved - 1 that much longer or shorter. That sample and the two after it leave as their
   // input or with the whole replica. The two samples after a shortened slot leave as their input, and
@@ -3048,6 +3323,8 @@ module ric_top_tb;
       run_moves();
     end else if (test_name == "prerun") begin
       run_prerun();
+    end else if (test_name == "startwin") begin
+      run_startwin();
     end else begin
       fail({"unknown run ", test_name});
     end

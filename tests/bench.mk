@@ -21,8 +21,8 @@ LANE_SOURCES := rtl/ric_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*
 TOP_SOURCES := $(LANE_SOURCES) $(wildcard rtl/top/*.sv)
 
 LANE_RUNS := datapath control move
-TOP_RUNS := workload frame resets scan restart change jump converge rifreset moves prerun
-FIVE_RUNS := restart jump converge moves prerun
+TOP_RUNS := workload frame resets scan restart change jump converge rifreset moves prerun startwin
+FIVE_RUNS := restart jump converge moves prerun startwin
 POWERUP_SEEDS := 21 22 23
 
 # The resets run starts from random register and memory contents, and so do the lane's random runs.

@@ -80,6 +80,18 @@ PRERUN_STOP_BLOCK = 10
 PRERUN_R_NOISE = 0x100
 PRERUN_Q_NOISE = 0x2_0000
 
+# startwin case: count 0 from zero taps and covariance, then restarts with the strobe next to the run
+# bit's arrival, each stopped in block STARTWIN_RESTART_BLOCK, then counts on frozen taps whose frame 1
+# takes the next delay set. Each frozen count is checked over its first and last samples of frame 0.
+WORD_RESTART_BLOCK = 1
+STARTWIN_FIRST_BLOCK = 12
+STARTWIN_RESTART_BLOCK = 3
+STARTWIN_RESTARTS = 11
+STARTWIN_DELAYS = ((0, 0, 0, 0, 0), (1400, 5210, 77, 6003, 3333), (813, 4000, 7990, 2222, 64),
+                   (6500, 18, 3071, 555, 7777))
+STARTWIN_HEAD = 32
+STARTWIN_TAIL = 16
+
 
 def hash32(value):
     """Integer hash of the bench's stimulus (the same steps as hash32 in the top bench)."""
@@ -306,6 +318,80 @@ def prerun_case(num_paths):
     write_case(f"defect_prerun_p{num_paths}.hex", words)
 
 
+def startwin_case(num_paths):
+    """Restarts of a count from a first count's taps and covariance, then counts on frozen taps with
+    a delay change at each frame 1."""
+    rng = random.Random(9700 + num_paths)
+    words = [0] * (2 * WORD_BANK_SECOND)
+    bank = random_bank(rng, 1200)
+    words[WORD_P] = num_paths
+    words[WORD_RESTART_BLOCK] = STARTWIN_RESTART_BLOCK
+    words[WORD_R_NOISE] = PRERUN_R_NOISE
+    words[WORD_Q_NOISE] = PRERUN_Q_NOISE
+    words[WORD_STOP_BLOCK] = STARTWIN_FIRST_BLOCK
+    for set_index, word in enumerate((WORD_DELAYS_A, WORD_DELAYS_B, WORD_DELAYS_C)):
+        for p in range(num_paths):
+            words[word + p] = STARTWIN_DELAYS[set_index + 1][p]
+    for j, sample in enumerate(bank):
+        words[WORD_BANK + j] = pack_complex(sample, 12)
+    generator = RegressorGenerator(num_paths)
+    engine = Engine(num_paths)
+    lanes = [Lane(num_paths) for _ in range(LANES)]
+    index = WORD_EXPECT
+    count = 0
+
+    # count 0 and the restarts, on zero delays, with the engine one block ahead as in the prerun case
+    stop_blocks = [STARTWIN_FIRST_BLOCK] + [STARTWIN_RESTART_BLOCK] * STARTWIN_RESTARTS
+    longest = 8 * STARTWIN_FIRST_BLOCK + 16
+    regressors = [[generator.regressor(bank, 0, n)] * num_paths for n in range(longest)]
+    frozen = None
+    for run, stop_block in enumerate(stop_blocks):
+        for lane in lanes:
+            lane.pending_replica = (0, 0)
+            lane.pending_gains = None
+        gains = None
+        length = 8 * stop_block + 8
+        for n in range(length):
+            if n % 8 == 0:
+                gains = engine.full_update(regressors[n + 8], PRERUN_R_NOISE, PRERUN_Q_NOISE)
+            sent = gains if (n + 1) % 8 == 0 else None
+            for lane_index, lane in enumerate(lanes):
+                residual, _, _ = lane.slot(bench_sample(lane_index, n), True, regressors[n + 1], sent)
+                words[index] = lane_index << 24 | run << 16 | n
+                words[index + 1] = pack_complex(residual, 16)
+                index += 2
+                count += 1
+        if run == 0:
+            frozen = [list(lane.taps) for lane in lanes]
+        print(f"startwin p{num_paths} count {run}: lane 0 taps {lanes[0].taps}")
+
+    # counts on the taps that count 0 left, with UL_PATTERN at zero, each on the delays that the
+    # count before it took at its frame 1
+    for step, delays in enumerate(STARTWIN_DELAYS):
+        run = len(stop_blocks) + step
+        checked = list(range(STARTWIN_HEAD))
+        if step < len(STARTWIN_DELAYS) - 1:
+            checked += list(range(PERIOD - STARTWIN_TAIL, PERIOD))
+        for lane_index in range(LANES):
+            model = Lane(num_paths)
+            model.taps = list(frozen[lane_index])
+            for n in checked:
+                y = bench_sample(lane_index, n)
+                if n == 0:
+                    replica = (0, 0)
+                else:
+                    replica = model.replica([generator.regressor(bank, delays[p], n) for p in range(num_paths)])
+                residual = (sat(y[0] - replica[0], 16), sat(y[1] - replica[1], 16))
+                words[index] = lane_index << 24 | run << 16 | n
+                words[index + 1] = pack_complex(residual, 16)
+                index += 2
+                count += 1
+    if index > len(words):
+        raise ValueError("startwin case: too many residuals for the case file")
+    words[WORD_EXPECT_COUNT] = count
+    write_case(f"defect_startwin_p{num_paths}.hex", words)
+
+
 def to_signed_16(value):
     value &= 0xFFFF
     return value - 0x10000 if value & 0x8000 else value
@@ -317,6 +403,7 @@ def main():
         converge_case(num_paths)
         moves_case(num_paths)
         prerun_case(num_paths)
+        startwin_case(num_paths)
 
 
 if __name__ == "__main__":
