@@ -2165,10 +2165,10 @@ module ric_top_tb;
   endtask
 
   // Read a case file of make_defect_cases.py for this P
-  logic [31:0] case_mem [16384];
+  logic [31:0] case_mem [32768];
 
   task automatic load_case(input string name);
-    for (int i = 0; i < 16384; i++) begin
+    for (int i = 0; i < 32768; i++) begin
       case_mem[i] = '0;
     end
     $readmemh($sformatf("tests/cases/defect_%s_p%0d.hex", name, P), case_mem);
@@ -2718,7 +2718,7 @@ module ric_top_tb;
   // ---------------------------------------------------------------------------
   // Steps of the startwin run
 
-  localparam int FROZEN_HEAD = 32;
+  localparam int FROZEN_HEAD = 24;
   localparam int FROZEN_TAIL = 16;
 
   // Check the residuals already captured for samples from .. to - 1 against the case file's count
@@ -2962,15 +2962,16 @@ module ric_top_tb;
     own_samples = 1'b1;
     write_bank_zero("startwin");
 
-    // count 0 from zero taps, then restarts with the strobe 4 to 14 core cycles after the address
-    // phase of the run bit's write, 20 to 40 slots after each stop, from every cycle of the slot
+    // count 0 from zero taps, then restarts 20 to 40 slots after each stop with the strobe 4 to 14
+    // core cycles after the address phase of the run bit's write, so that it meets every slot cycle
+    // of the run bit's arrival. The second round moves the address phase by half a slot.
     prerun_core_reset("startwin");
     updates = 0;
     prerun_count(0, 320, first_block, updates, "startwin: count 0, strobe 40 slots after run is set");
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < 22; i++) begin
       wait (rif_edge >= stopped_at + 20 + (7 * i) % 21);
-      wait_slot_cycle(i % 8);
-      strobe_near_run(i + 1, 4 + i, restart_block, updates, $sformatf("startwin: count %0d", i + 1));
+      wait_slot_cycle(i < 11 ? 0 : 4);
+      strobe_near_run(i + 1, 4 + i % 11, restart_block, updates, $sformatf("startwin: count %0d", i + 1));
     end
 
     // run set at once after a core reset
@@ -2985,7 +2986,7 @@ module ric_top_tb;
     prerun_count(0, 320, first_block, updates, "startwin: count 0 again");
     wait (rif_edge >= stopped_at + 12);
     ahb_write(REG_FRAME_PERIODS, 32'h1);
-    frozen_counts(12, updates);
+    frozen_counts(23, updates);
     note($sformatf("startwin: %0d residuals checked, %0d of them against the model", expect_checks, model_checks));
   endtask
 

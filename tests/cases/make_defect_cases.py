@@ -85,11 +85,11 @@ PRERUN_Q_NOISE = 0x2_0000
 # takes the next delay set. Each frozen count is checked over its first and last samples of frame 0.
 WORD_RESTART_BLOCK = 1
 STARTWIN_FIRST_BLOCK = 12
-STARTWIN_RESTART_BLOCK = 3
-STARTWIN_RESTARTS = 11
+STARTWIN_RESTART_BLOCK = 2
+STARTWIN_RESTARTS = 22
 STARTWIN_DELAYS = ((0, 0, 0, 0, 0), (1400, 5210, 77, 6003, 3333), (813, 4000, 7990, 2222, 64),
                    (6500, 18, 3071, 555, 7777))
-STARTWIN_HEAD = 32
+STARTWIN_HEAD = 24
 STARTWIN_TAIL = 16
 
 
@@ -322,7 +322,7 @@ def startwin_case(num_paths):
     """Restarts of a count from a first count's taps and covariance, then counts on frozen taps with
     a delay change at each frame 1."""
     rng = random.Random(9700 + num_paths)
-    words = [0] * (2 * WORD_BANK_SECOND)
+    words = [0] * (4 * WORD_BANK_SECOND)
     bank = random_bank(rng, 1200)
     words[WORD_P] = num_paths
     words[WORD_RESTART_BLOCK] = STARTWIN_RESTART_BLOCK
