@@ -648,6 +648,22 @@ on the lane's views from its placed database and are estimates.
      - 0
      - sign-off's ``drc`` passes
      - 4,528 (58%)
+   * - 44
+     - top, full run 7 from a clean checkout of commit f522d9e (``make -j2 signoff RUN=44``) with
+       lane run 38's databases and views copied in, whose sign-off the run repeats: synthesis (8
+       min), placement (+4.2 ps, correlator lane 4's ``absolute_i`` into ``larger``), tree stage
+       (54 min; setup +0.9 ps after its repair from -52.7 ps, the state controller's SRAM read into
+       ``read_slot``; hold -53.8 ps, 7,273 endpoints before its hold repair), global route (15 min;
+       setup +27.3 ps, the engine's ``bound`` into a stored value, 22 levels; hold -74.0 ps); its
+       detailed route was running when this record was written
+     - global route
+     - 98,675 at placement, 118,717 after global route (with the macros and lanes)
+     - +27.3 (+4.2 at placement, +0.9 after the tree stage)
+     - 0
+     - -74.0
+     - not routed
+     - not routed
+     - 94,997 (75%) at placement
    * - 43
      - top, full run 6 from a clean checkout of commit a6193bc (``make -j2 signoff RUN=43``) with
        lane run 38, whose sign-off the run repeated (``SIGNOFF PASS``, 28 checks, its record
@@ -655,14 +671,17 @@ on the lane's views from its placed database and are estimates.
        value; the three path families of run 42 are no longer among the worst), tree stage (35
        min; setup +2.4 ps, correlator lane 4's feed word into its carry, the engine's bound +13.0
        ps; hold -36.7 ps), global route (13 min; setup -10.2 ps on 10 levels from the state
-       controller's ``base_index`` into the read stream's ``read_slot``, hold -66.8 ps); its
-       detailed route had started when this record was written
-     - global route
+       controller's ``base_index`` into the read stream's ``read_slot``, hold -66.8 ps); detailed
+       route resumed from the saved global route on 12 threads: 0 violations after 1 h 36 min (33.6
+       GB at most), the route's hold repair (749 endpoints, 595 buffers), and its second route,
+       stopped in its first passes when run 44, of the RTL with the count-start mends, reached its
+       own detailed route; no timing report of the routed database was written
+     - detailed route, first route only
      - 99,755 at placement, 118,629 after global route (with the macros and lanes)
      - -10.2 (-1.1 at placement, +2.4 after the tree stage)
      - -113.9
      - -66.8
-     - not routed
+     - 0 at the first route's last pass
      - not routed
      - 95,097 (75%) at placement
    * - 42
@@ -1015,7 +1034,13 @@ release run, with its mode balance stage) the latest and the first with ``--rele
      - lane runs 36 to 38 (commits a4b148b to 9c8abeb), lane run 38 ``SIGNOFF PASS`` with
        ``--record``, repeated in run 43's checkout with its record compared
      - run 42 (commit 5c8fb6a), stopped in its detailed route for the RTL's timing mends; run 43
-       (commit a6193bc) from synthesis, +2.4 ps after its tree stage and -10.2 ps after its
-       global route, in its detailed route when this record was written
+       (commit a6193bc) from synthesis, -10.2 ps after its global route, routed once to 0
+       violations and stopped in its route repair for the RTL's count-start mends
      - lane ``SIGNOFF PASS``, 28 checks; top not reached
+     - not built
+   * - 7
+     - lane run 38, copied in (no lane file changed since commit 9c8abeb)
+     - run 44 (commit f522d9e) from synthesis: +27.3 ps after its global route, in its detailed
+       route when this record was written
+     - top not reached
      - not built

@@ -14,12 +14,11 @@ and the specification are mended in the RTL (listed under What is closed and wha
 the mended RTL is signed off: lane run 38 (commit 9c8abeb) passes every check of `signoff run
 --record` (`runs/ric_lane_signoff.txt`), with +75.4 ps of setup at SS and +6.6 ps of hold at FF;
 only its utilization, 60.2% of the frozen core against 58% within 2 points, misses a target that
-`signoff` does not judge. The top of the mended RTL is in layout: run 42 (commit 5c8fb6a) was
-placed and globally routed (-24.3 ps of setup), and its three worst path families are mended in
-the RTL (commit 65b90d0); run 43 (full run 6, commit a6193bc, with lane run 38) started from
-synthesis, read +2.4 ps of setup after its tree stage and -10.2 ps after its global route (the
-state controller's `base_index` into the read stream), and was in its detailed route when this
-record was written (`runs/runs.rst`). The last top
+`signoff` does not judge. The top of the mended RTL is in layout: run 44 (full run 7, commit
+f522d9e, with lane run 38) read +4.2 ps of setup at placement, +0.9 ps after its tree stage and
++27.3 ps after its global route (hold -74.0 ps before the route's repair), and was in its detailed
+route when this record was written; its ECO, final and sign-off stages follow (`runs/runs.rst`).
+Run 43, of the RTL before the count-start mends, was routed once and stopped for it. The last top
 that `signoff run --release` passed is release 1.0 (full run 3, `runs/release-1.0.rst`, branch
 `release-1.0`, commit df5b7c2), whose RTL precedes the mends; even there the top missed the targets
 that `signoff` does not judge: its clock insertion, skew and offsets, its utilization and its
@@ -158,12 +157,10 @@ Open, each listed in `signoff/pending` with its figure:
   that the shift sessions keep on port paths (50 ps of hold uncertainty on the lanes' `clk_rif`
   pins and the AHB slave's registers, 15 ps on the `scan_in` ports) were set while the ECO stages
   read it so too; a full run with commit 5152a98 has to measure them again.
-- The top of the mended RTL has no routed database. Run 42 (commit 5c8fb6a) reached -24.3 ps of
-  setup at global route, on the engine's bound, the state controller's read select and the slot
-  sync, which commit 65b90d0 mends in the RTL, and was stopped in its detailed route. Run 43 (full
-  run 6, commit a6193bc) starts again from synthesis with lane run 38 (placement -1.1 ps, tree
-  stage +2.4 ps, global route -10.2 ps); its detailed route, ECO stages, final stage and the top's
-  sign-off follow.
+- The top of the mended RTL is not signed off. Run 44 (full run 7, commit f522d9e, with lane run
+  38) reached +27.3 ps of setup at global route; its detailed route, ECO stages, final stage and
+  the top's sign-off follow. Runs 42 and 43, of earlier RTL, were stopped in their detailed routes
+  for the RTL's timing mends and count-start mends.
 - On input that holds nothing the taps can model (noise alone, or a path that is not tracked),
   the mended covariance update can leave the residual above the input, by up to 4.7 dB over a run
   and 6.4 dB in the worst 64-block window in the reference model (1.8 dB at the reset values),
