@@ -2818,9 +2818,9 @@ module ric_top_tb;
   endtask
 
   // Reset the core alone and set run with the first write that the bridge accepts after the release,
-  // then have a strobe sampled two core cycles after that write's transfer ends, before the 36th core
-  // edge after the release. That strobe must start nothing, and a strobe after the engine's loading
-  // starts the case file's count 0.
+  // then have a strobe sampled two core cycles after that write's transfer ends and another at the
+  // 90th core edge after the release, both before the 105th. They must start nothing, and a strobe
+  // after the engine's loading starts the case file's count 0.
   task automatic strobe_after_reset(input int stop_block, inout int updates);
     int released_edge;
     int released;
@@ -2849,15 +2849,18 @@ module ric_top_tb;
     strobe_edge = core_edge + 2;
     note($sformatf("startwin: CTRL = 1 accepted at the %0d. attempt, its transfer ended at core edge %0d after the release, strobe at edge %0d",
                    attempts, core_edge - released_edge, strobe_edge - released_edge));
-    if (strobe_edge - released_edge >= 36) begin
-      fail($sformatf("startwin: the run bit's write ends at core edge %0d after the release, too late for a strobe before the 36th",
+    if (strobe_edge - released_edge >= 90) begin
+      fail($sformatf("startwin: the run bit's write ends at core edge %0d after the release, too late for a strobe before the 90th",
                      core_edge - released_edge));
     end
     strobe_edges[strobe_next % 16] = strobe_edge;
     strobe_next++;
+    strobe_edges[strobe_next % 16] = released_edge + 90;
+    strobe_next++;
     ahb_write(REG_R_NOISE, case_mem[5]);
     ahb_write(REG_Q_NOISE, case_mem[6]);
-    read_expect(REG_STATUS, 32'h0, "startwin: STATUS after a strobe before the 36th core edge after the release");
+    wait (core_edge >= released_edge + 96);
+    read_expect(REG_STATUS, 32'h0, "startwin: STATUS after two strobes before the 105th core edge after the release");
 
     // a strobe well after the engine's loading starts count 0
     wait (core_edge >= released_edge + 400);
@@ -2871,11 +2874,12 @@ module ric_top_tb;
 
   // Counts on the taps that count 0 left, held with UL_PATTERN at zero. Each count arms the next delay
   // set in frame 0, and run is cleared and set again in the last block of frame 0, so the counters stop
-  // at the start of frame 1, where the change is taken. The strobe that marks that frame start comes 0,
-  // 1 or 2 core cycles after its clk_rif edge, within 32 core cycles of the stop, and must start
-  // nothing. The next count starts at a strobe 40 samples later, on the delays taken.
+  // at the start of frame 1, where the change is taken. A strobe 0, 1 or 48 core cycles after frame
+  // 1's clk_rif edge, and in the first count another one 88 cycles after it, comes within 101 core
+  // cycles of the stop and must start nothing. The next count starts at a strobe 40 samples later,
+  // on the delays taken.
   task automatic frozen_counts(input int first_count, input int updates);
-    int late [3] = '{0, 1, 2};
+    int late [3] = '{0, 1, 48};
     int phase [4] = '{4, 6, 1, 3};
     int first;
     int last;
@@ -2919,7 +2923,10 @@ module ric_top_tb;
       expect_range(origin + PERIOD, origin + PERIOD + 1, EXPECT_SKIP, 0, tag);
       expect_range(origin + PERIOD + 1, OPEN_END, EXPECT_INPUT, 0,
                    $sformatf("%s, stopped at frame 1, strobe %0d core cycles after its clk_rif edge", tag, late[step]));
-      strobe_at(PERIOD, -late[step]);
+      strobe_at(PERIOD + late[step] / 8, -(late[step] % 8));
+      if (step == 0) begin
+        strobe_at(PERIOD + 11, 0);
+      end
 
       // arm the next delay set
       wait_sample(40);
