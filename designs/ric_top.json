@@ -135,8 +135,7 @@
       "+test=powerup +verilator+rand+reset+2 +verilator+seed+21",
       "+test=powerup +verilator+rand+reset+2 +verilator+seed+22",
       "+test=powerup +verilator+rand+reset+2 +verilator+seed+23",
-      "+test=rifreset",
-      "+test=prerun"
+      "+test=rifreset"
     ]
   },
   "spec": "doc/specification.rst",

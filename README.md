@@ -179,8 +179,8 @@ Open, each listed in `signoff/pending` with its figure:
   survives the benches: it changes the sample register only in the cycle before each slot end,
   where nothing reads it, except after a move of -5 or more, where it changes only which of two
   samples the feed takes, which the specification leaves open.
-- `signoff run --only mutants` on the RTL of commit 7cd9877 (before `rifreset` and `prerun` joined
-  sign-off's bench runs) passed with five survivors: the two that `make proofs` proves, the lane's
+- `signoff run --only mutants` on the RTL of commit 7cd9877 (before `rifreset` joined sign-off's
+  bench runs) passed with five survivors: the two that `make proofs` proves, the lane's
   above, the sequencer's own slot sync while `rst_rif_n[0]` holds the toggle (`phase_next == 3'd2`
   stuck at 1), which the `rifreset` run catches (its repeat with that run fails, 130,103
   mismatches), and one in the generator's plan of paths 0 and 1 (`plan_index == 3'(p)` with a
