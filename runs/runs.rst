@@ -654,15 +654,18 @@ on the lane's views from its placed database and are estimates.
        min), placement (+4.2 ps, correlator lane 4's ``absolute_i`` into ``larger``), tree stage
        (54 min; setup +0.9 ps after its repair from -52.7 ps, the state controller's SRAM read into
        ``read_slot``; hold -53.8 ps, 7,273 endpoints before its hold repair), global route (15 min;
-       setup +27.3 ps, the engine's ``bound`` into a stored value, 22 levels; hold -74.0 ps); its
-       detailed route was running when this record was written
-     - global route
+       setup +27.3 ps, the engine's ``bound`` into a stored value, 22 levels; hold -74.0 ps),
+       detailed route on 12 threads with its repair (2 h 35 min, 35.2 GB at most): first route to 0
+       violations (setup -12.5 ps, hold -57.6 ps on its extracted wires), hold repair (818
+       endpoints, 639 buffers), second route to 0 violations (setup -15.2 ps, hold -31.0 ps); its
+       ECO stage had started when this record was written
+     - detailed route with its repair (``5_2_route.odb``)
      - 98,675 at placement, 118,717 after global route (with the macros and lanes)
-     - +27.3 (+4.2 at placement, +0.9 after the tree stage)
+     - -15.2 (+4.2 at placement, +0.9 after the tree stage, +27.3 after global route)
      - 0
-     - -74.0
-     - not routed
-     - not routed
+     - -31.0
+     - 0 at the second route's last pass
+     - not filled
      - 94,997 (75%) at placement
    * - 43
      - top, full run 6 from a clean checkout of commit a6193bc (``make -j2 signoff RUN=43``) with
@@ -1040,7 +1043,7 @@ release run, with its mode balance stage) the latest and the first with ``--rele
      - not built
    * - 7
      - lane run 38, copied in (no lane file changed since commit 9c8abeb)
-     - run 44 (commit f522d9e) from synthesis: +27.3 ps after its global route, in its detailed
-       route when this record was written
+     - run 44 (commit f522d9e) from synthesis: +27.3 ps after its global route, routed with its
+       repair (-15.2 ps, hold -31.0 ps), in its ECO stage when this record was written
      - top not reached
      - not built

@@ -16,8 +16,9 @@ the mended RTL is signed off: lane run 38 (commit 9c8abeb) passes every check of
 only its utilization, 60.2% of the frozen core against 58% within 2 points, misses a target that
 `signoff` does not judge. The top of the mended RTL is in layout: run 44 (full run 7, commit
 f522d9e, with lane run 38) read +4.2 ps of setup at placement, +0.9 ps after its tree stage and
-+27.3 ps after its global route (hold -74.0 ps before the route's repair), and was in its detailed
-route when this record was written; its ECO, final and sign-off stages follow (`runs/runs.rst`).
++27.3 ps after its global route, and -15.2 ps of setup and -31.0 ps of hold after its detailed
+route and the route's repair (run 40 read -82.8 ps there); it was in its ECO stage when this record
+was written, and its ECO, final and sign-off stages follow (`runs/runs.rst`).
 Run 43, of the RTL before the count-start mends, was routed once and stopped for it. The last top
 that `signoff run --release` passed is release 1.0 (full run 3, `runs/release-1.0.rst`, branch
 `release-1.0`, commit df5b7c2), whose RTL precedes the mends; even there the top missed the targets
@@ -158,8 +159,8 @@ Open, each listed in `signoff/pending` with its figure:
   pins and the AHB slave's registers, 15 ps on the `scan_in` ports) were set while the ECO stages
   read it so too; a full run with commit 5152a98 has to measure them again.
 - The top of the mended RTL is not signed off. Run 44 (full run 7, commit f522d9e, with lane run
-  38) reached +27.3 ps of setup at global route; its detailed route, ECO stages, final stage and
-  the top's sign-off follow. Runs 42 and 43, of earlier RTL, were stopped in their detailed routes
+  38) is routed (setup -15.2 ps, hold -31.0 ps after the route's repair); its ECO stages, final
+  stage and the top's sign-off follow. Runs 42 and 43, of earlier RTL, were stopped in their detailed routes
   for the RTL's timing mends and count-start mends.
 - On input that holds nothing the taps can model (noise alone, or a path that is not tracked),
   the mended covariance update can leave the residual above the input, by up to 4.7 dB over a run
