@@ -185,8 +185,20 @@ Open, each listed in `signoff/pending` with its figure:
   above, the sequencer's own slot sync while `rst_rif_n[0]` holds the toggle (`phase_next == 3'd2`
   stuck at 1), which the `rifreset` run catches (its repeat with that run fails, 130,103
   mismatches), and one in the generator's plan of paths 0 and 1 (`plan_index == 3'(p)` with a
-  constant bit inverted), which no run catches: at three paths both plan again in cycle 7, before
-  their issue, which would make it equivalent, but no proof has been written.
+  constant bit inverted), which no run catches. It is not equivalent: bounded model checks of the
+  generator alone (sby, from scratch files that are not committed), with every single-bit inversion
+  of that constant in the comparisons of paths 1 and 2, found a difference in `wave_ack` for each
+  within 13 cycles from free inputs. From inputs like the sequencer's (regular slots, one count
+  start), path 1's mutants differ within 243 cycles with bits 1 and 2 inverted, and with bit 0 only
+  after a change of path 1's delay (114 cycles); paths 0 and 2 were not searched so. The mutant
+  plans path 1's word in another slot cycle, so its bank read is granted a cycle earlier or later,
+  and an AHB read of the active waveform bank that waits on the generator's reads is served in
+  another cycle. The read data does not change, and the interface chapter (Where requests meet)
+  states only that such reads are served between the generator's reads, so no bench run written
+  from the specification can tell the two apart. Which bit sign-off inverts is not recorded.
+- `scripts/proofs/prove.py` maps no memories, so a proof of a module whose arrays Yosys keeps as
+  memories (the generator's, for one) would start them from arbitrary values. Neither proof in
+  `make proofs` has one.
 - The release run's stages ran at different commits, each recorded with its command in
   `runs/release-1.0.rst`: through the shift clock ECO at 18bdeb2 and dfe42f9, the mode balance
   stage on at df5b7c2. Its tree stage is the one before commit f3d6d1b.
