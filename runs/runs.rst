@@ -648,6 +648,36 @@ on the lane's views from its placed database and are estimates.
      - 0
      - sign-off's ``drc`` passes
      - 4,528 (58%)
+   * - 39 (lane)
+     - lane, full run 8 from a clean checkout of commit f518a8a (``make -j2 signoff RUN=45``), the
+       lane RTL and flow of lane run 38: synthesis to abstract in 40 minutes (detailed route 25
+       min, 12.2 GB at most); ``signoff run --record`` in a run of its own, with the project's
+       copy of the locked limits compared
+     - final, abstract; ``signoff run --record``: ``SIGNOFF PASS``, 27 checks, its 13 figures
+       equal to lane run 38's in ``signoff.csv``
+     - 27,449
+     - +75.4 (sign-off, SS)
+     - 0
+     - +6.6 at FF
+     - 0
+     - sign-off's ``drc`` passes
+     - 4,651 (60.2%)
+   * - 45
+     - top, full run 8 from the same checkout, with lane run 39: synthesis (4 min), floorplan,
+       placement (11 min; +4.2 ps), tree stage (42 min; +0.9 ps, hold -53.8 ps), global route
+       (11 min; +27.3 ps, hold -74.0 ps), detailed route on 12 threads with its repair (2 h 14
+       min, 35.3 GB at most): first route to 0 violations (-12.5 ps, hold -57.6 ps on its
+       extracted wires), hold repair (818 endpoints, 639 buffers), second route to 0 violations
+       (-15.2 ps, hold -31.0 ps); every figure run 44's; its ECO stage had started when this
+       record was written
+     - detailed route with its repair (``5_2_route.odb``)
+     - 98,675 at placement, 118,717 after global route (with the macros and lanes)
+     - -15.2 (+4.2 at placement, +0.9 after the tree stage, +27.3 after global route)
+     - 0
+     - -31.0
+     - 0 at the second route's last pass
+     - not filled
+     - 94,997 (75%) at placement, 96,899 (77%) after global route
    * - 44
      - top, full run 7 from a clean checkout of commit f522d9e (``make -j2 signoff RUN=44``) with
        lane run 38's databases and views copied in, whose sign-off the run repeats: synthesis (8
@@ -658,7 +688,7 @@ on the lane's views from its placed database and are estimates.
        detailed route on 12 threads with its repair (2 h 35 min, 35.2 GB at most): first route to 0
        violations (setup -12.5 ps, hold -57.6 ps on its extracted wires), hold repair (818
        endpoints, 639 buffers), second route to 0 violations (setup -15.2 ps, hold -31.0 ps); its
-       ECO stage had started when this record was written
+       ECO stage had started when its session ended, and its build was lost with its machine
      - detailed route with its repair (``5_2_route.odb``)
      - 98,675 at placement, 118,717 after global route (with the macros and lanes)
      - -15.2 (+4.2 at placement, +0.9 after the tree stage, +27.3 after global route)
@@ -1044,6 +1074,14 @@ release run, with its mode balance stage) the latest and the first with ``--rele
    * - 7
      - lane run 38, copied in (no lane file changed since commit 9c8abeb)
      - run 44 (commit f522d9e) from synthesis: +27.3 ps after its global route, routed with its
-       repair (-15.2 ps, hold -31.0 ps), in its ECO stage when this record was written
+       repair (-15.2 ps, hold -31.0 ps), stopped in its ECO stage; its build was lost with its
+       machine
      - top not reached
+     - not built
+   * - 8
+     - lane run 39, from a clean checkout of commit f518a8a, ``SIGNOFF PASS`` with ``--record``
+     - run 45 (commit f518a8a, the RTL and flow of f522d9e) from synthesis: run 44's figures at
+       every stage, routed with its repair (-15.2 ps, hold -31.0 ps), in its ECO stage when this
+       record was written
+     - lane ``SIGNOFF PASS``, 27 checks; top not reached
      - not built

@@ -11,19 +11,23 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 
 **Status.** The design is not signed off. Thirteen function defects found against the requirements
 and the specification are mended in the RTL (listed under What is closed and what is open). The lane of
-the mended RTL is signed off: lane run 38 (commit 9c8abeb) passes every check of `signoff run
---record` (`runs/ric_lane_signoff.txt`), with +75.4 ps of setup at SS and +6.6 ps of hold at FF;
-only its utilization, 60.2% of the frozen core against 58% within 2 points, misses a target that
-`signoff` does not judge. The top of the mended RTL is in layout: run 44 (full run 7, commit
-f522d9e, with lane run 38) read +4.2 ps of setup at placement, +0.9 ps after its tree stage and
-+27.3 ps after its global route, and -15.2 ps of setup and -31.0 ps of hold after its detailed
-route and the route's repair (run 40 read -82.8 ps there); it was in its ECO stage when this record
-was written, and its ECO, final and sign-off stages follow (`runs/runs.rst`).
+the mended RTL is signed off: lane run 39 (full run 8, from a clean checkout of commit f518a8a)
+passes every check of `signoff run --record` (`runs/ric_lane_signoff.txt`), with +75.4 ps of setup
+at SS and +6.6 ps of hold at FF, every figure equal to lane run 38's (commit 9c8abeb, the same lane
+RTL and flow); only its utilization, 60.2% of the frozen core against 58% within 2 points, misses a
+target that `signoff` does not judge. The top of the mended RTL is in layout. Run 44 (full run 7)
+was lost with its machine in its ECO stage, so run 45 (full run 8, `make -j2 signoff RUN=45` from a
+clean checkout of commit f518a8a, whose RTL and flow are those of commit f522d9e) built both levels
+again from the RTL. Its top gave run 44's figures at every stage: +4.2 ps of setup at placement,
++0.9 ps after the tree stage, +27.3 ps after global route, and -15.2 ps of setup and -31.0 ps of
+hold after the detailed route and the route's repair (run 40 read -82.8 ps there). Its ECO stage
+had started when this record was written; the ECO, shift clock ECO, mode balance, final and
+sign-off stages follow (`runs/runs.rst`).
 Run 43, of the RTL before the count-start mends, was routed once and stopped for it. The last top
 that `signoff run --release` passed is release 1.0 (full run 3, `runs/release-1.0.rst`, branch
 `release-1.0`, commit df5b7c2), whose RTL precedes the mends; even there the top missed the targets
 that `signoff` does not judge: its clock insertion, skew and offsets, its utilization and its
-channels (`signoff/pending`). The table gives lane run 38's figures for the lane and release 1.0's
+channels (`signoff/pending`). The table gives lane run 39's figures for the lane and release 1.0's
 (top run 40, commit df5b7c2) for the top, except where a row says otherwise; `runs/runs.rst` lists
 every run.
 
@@ -34,8 +38,8 @@ every run.
 | west-to-east port latency | at most 3 `clk_rif` cycles, equal on every antenna | 3, spread 0 | top bench `workload` |
 | tap recursion | within 16 core cycles | 16 by construction, checked by the benches' bit-exact residuals | lane bench `datapath` |
 | covariance recursion | within 64 core cycles | within the engine's 64-cycle block, one full update a block | top bench `workload` and `frame` on the mended RTL, bit-exact at three paths |
-| lane setup slack, SS, routed and extracted | at least 0 | +75.4 ps | lane run 38, sign-off |
-| lane hold slack, FF | at least 0 | +6.6 ps | lane run 38, sign-off |
+| lane setup slack, SS, routed and extracted | at least 0 | +75.4 ps | lane run 39, sign-off |
+| lane hold slack, FF | at least 0 | +6.6 ps | lane run 39, sign-off |
 | top setup slack, SS, routed and extracted | at least 0 | +10.5 ps in mode `func` (+181.0 / +268.6 ps at TT / FF), +508.7 ps in mode `shift` | run 40 (release, after the mode balance stage), sign-off |
 | top hold slack, FF | at least 0 | +3.8 ps in both modes, +4.6 ps at SS | run 40 (release), sign-off |
 | flat timing across the hierarchy | at least 0 | setup +10.5 / +276.1 ps (SS / FF) in mode `func`, +508.7 / +777.4 ps in mode `shift`; hold +4.6 / +3.8 ps in mode `func`, +4.6 / +3.1 ps in mode `shift` | run 40 (release), `make flat-timing` |
@@ -49,10 +53,10 @@ every run.
 | channel width | at most 12 um | **71.28 um** between two correlator macros | `make targets-top`, run 40 |
 | SLVT share of cells | at most 25% | 0% (synthesis maps to LVT and RVT) | lane run 38, run 40 |
 | lane utilization | 58% | **60.2%** | `make targets-lane`, lane run 38 |
-| static IR drop | 1% lane, 2% top | 0.29% (lane); 1.43% VDD, 1.74% VSS (top) | lane run 38, run 40, sign-off |
-| DRC, router violations, global route overflow | 0 | drc passes, 0, 0 at both levels | lane run 38, run 40, sign-off |
-| power | | 7.14 mW a lane (lane run 38); 209.27 mW the whole top (run 40) as `signoff` counts it: its instance list (the top's and the lanes' cells, and the 21 SRAMs by their Liberty), plus each lane's own 6.892 mW (lane run 27), plus the SRAMs' stated 54.0 mW, so the lanes and the SRAMs are each counted twice, and the IR check, taken at that power, is pessimistic | lane run 38, run 40, sign-off |
-| cells, one lane | about 22,000 | 27,449 at synthesis | lane run 38 |
+| static IR drop | 1% lane, 2% top | 0.29% (lane); 1.43% VDD, 1.74% VSS (top) | lane run 39, run 40, sign-off |
+| DRC, router violations, global route overflow | 0 | drc passes, 0, 0 at both levels | lane run 39, run 40, sign-off |
+| power | | 7.14 mW a lane (lane run 39); 209.27 mW the whole top (run 40) as `signoff` counts it: its instance list (the top's and the lanes' cells, and the 21 SRAMs by their Liberty), plus each lane's own 6.892 mW (lane run 27), plus the SRAMs' stated 54.0 mW, so the lanes and the SRAMs are each counted twice, and the IR check, taken at that power, is pessimistic | lane run 39, run 40, sign-off |
+| cells, one lane | about 22,000 | 27,449 at synthesis | lane run 39 |
 | cells, top without lanes | about 96,000 | 95,551 at synthesis (95,522 as `signoff` counts) | run 40 |
 
 ## What is closed and what is open
@@ -158,10 +162,11 @@ Open, each listed in `signoff/pending` with its figure:
   that the shift sessions keep on port paths (50 ps of hold uncertainty on the lanes' `clk_rif`
   pins and the AHB slave's registers, 15 ps on the `scan_in` ports) were set while the ECO stages
   read it so too; a full run with commit 5152a98 has to measure them again.
-- The top of the mended RTL is not signed off. Run 44 (full run 7, commit f522d9e, with lane run
-  38) is routed (setup -15.2 ps, hold -31.0 ps after the route's repair); its ECO stages, final
-  stage and the top's sign-off follow. Runs 42 and 43, of earlier RTL, were stopped in their detailed routes
-  for the RTL's timing mends and count-start mends.
+- The top of the mended RTL is not signed off. Run 45 (full run 8, commit f518a8a, with lane run
+  39) is routed (setup -15.2 ps, hold -31.0 ps after the route's repair, as run 44, whose build was
+  lost with its machine); its ECO stages, final stage and the top's sign-off follow. Runs 42 and 43,
+  of earlier RTL, were stopped in their detailed routes for the RTL's timing mends and count-start
+  mends. The last finished top is release 1.0 (run 40, commit df5b7c2).
 - On input that holds nothing the taps can model (noise alone, or a path that is not tracked),
   the mended covariance update can leave the residual above the input, by up to 4.7 dB over a run
   and 6.4 dB in the worst 64-block window in the reference model (1.8 dB at the reset values),
