@@ -248,8 +248,9 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_3_eco
 # The shift clock ECO on the ECO's routed database: the pads that delay
 # scan_clk into each lane's clk_rif multiplexer are judged on the ECO's own
 # extracted wires and come out where the lane's clk_rif pin arrives late,
-# hold in mode shift is repaired on the new arrivals, and only the changed
-# nets are routed again (eco_shift_clock.tcl).
+# hold in mode shift is repaired on the new arrivals, the whole top is routed
+# again from its guides, and slew, setup and hold are repaired on its wires
+# with the changed nets routed once more (eco_shift_clock.tcl).
 .PHONY: top-eco-shift
 top-eco-shift: $(TOP_DIR)/5_4_eco_shift.odb
 $(TOP_DIR)/5_4_eco_shift.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_3_eco.odb $(STAGE_SCRIPTS) \
@@ -259,11 +260,12 @@ $(TOP_DIR)/5_4_eco_shift.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5
 # Mode balance on the shift clock ECO's routed database: hold buffers on
 # functional setup paths short of their margin come out where hold in both
 # modes at both corners, each timed in a session of its own as sign-off
-# times it, leaves room; their nets are routed again (eco_balance.tcl).
+# times it, leaves room; the top is routed again and repaired as in the
+# shift clock ECO (eco_balance.tcl).
 .PHONY: top-balance
 top-balance: $(TOP_DIR)/5_5_balance.odb
 $(TOP_DIR)/5_5_balance.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_4_eco_shift.odb $(STAGE_SCRIPTS) \
-		$(call stamped,flow/scripts/eco_balance.tcl flow/scripts/eco_balance_time.tcl flow/scripts/eco_balance_route.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl flow/ric_top/balance.mk constraints/ric_top.shift.sdc constraints/ric_top.func.sdc)
+		$(call stamped,flow/scripts/eco_balance.tcl flow/scripts/eco_balance_time.tcl flow/scripts/eco_balance_route.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl flow/ric_top/balance.mk flow/ric_top/eco.mk constraints/ric_top.shift.sdc constraints/ric_top.func.sdc)
 	$(call stage,ric_top,eco_balance,5_5_balance) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_BALANCE_ARGS)
 
 $(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_5_balance.odb $(call stamped,flow/scripts/final.tcl flow/scripts/via_resistance.tcl) $(STAGE_SCRIPTS)

@@ -40,11 +40,13 @@ ECO_SKEW_REACH = 40
 # repair follows
 ECO_SKEW_HOLD_FLOOR = -40
 
-# Registers that sign-off's port skew bar judges against the mean arrival of
-# ECO_PORT_CLOCK (run 28: u_sequencer's frame strobe register, 58.6 ps from
-# the mean against 50.9 ps)
-ECO_PORT_REGISTERS = u_sequencer/strobe*
+# The registers on the port paths of ECO_PORT_CLOCK, which sign-off's port
+# skew bar holds within 50.9 ps of the clock's mean register arrival at every
+# corner, are moved or delayed where they are more than ECO_PORT_TOLERANCE
+# (ps) from it at either corner; the half that is left is room for the later
+# routes and the sign-off's own extraction
 ECO_PORT_CLOCK = clk_core
+ECO_PORT_TOLERANCE = 25
 
 # Repair margins: slew in percent of the limit, setup and hold in ps. Run
 # 32's route from guides left 3 pins up to 0.341 ns against 0.32 ns after
@@ -71,7 +73,7 @@ ECO_GRT_CRITICAL_NETS = 10
 
 TOP_ECO_ARGS = ECO_SHIFT_MARGIN=$(ECO_SHIFT_MARGIN) 'ECO_SHIFT_PINS=$(ECO_SHIFT_PINS)' ECO_SHIFT_PIN_HOLD_UNCERTAINTY=$(ECO_SHIFT_PIN_HOLD_UNCERTAINTY) ECO_GRT_CRITICAL_NETS=$(ECO_GRT_CRITICAL_NETS) ECO_ROUTE_SETUP_REPAIR=$(ECO_ROUTE_SETUP_REPAIR) ECO_ROUTE_SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN) \
 	ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) ECO_SKEW_REACH=$(ECO_SKEW_REACH) ECO_SKEW_HOLD_FLOOR=$(ECO_SKEW_HOLD_FLOOR) \
-	'ECO_PORT_REGISTERS=$(ECO_PORT_REGISTERS)' ECO_PORT_CLOCK=$(ECO_PORT_CLOCK) \
+	ECO_PORT_CLOCK=$(ECO_PORT_CLOCK) ECO_PORT_TOLERANCE=$(ECO_PORT_TOLERANCE) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	'ECO_BARE_END_PINS=$(ECO_BARE_END_PINS)' SHIFT_SDC_FILE=$(CURDIR)/constraints/ric_top.shift.sdc
 # The shift clock ECO's settings on top of TOP_ECO_ARGS

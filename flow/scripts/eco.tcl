@@ -12,8 +12,9 @@
 #  3. registers whose clock pin sees more slew than the tree's limit, hung on
 #     a trunk net (run 28: lane_rst_n[5], 138.9 ps at TT), move to the nearest
 #     leaf net that arrives as early;
-#  4. the registers named in ECO_PORT_REGISTERS move to the net that arrives
-#     nearest the mean register arrival, for the port skew bar;
+#  4. the registers on the port paths of ECO_PORT_CLOCK that arrive more
+#     than ECO_PORT_TOLERANCE from its mean register arrival move to a leaf
+#     net nearer it, or take delay buffers, for the port skew bar;
 #  5. repair of slew and capacitance, setup and hold, with every placed cell
 #     held in place;
 #  6. the new and changed cells are legalized, scan registers with a cell
@@ -253,39 +254,107 @@ foreach pin [all_registers -clock_pins] {
 puts "ECO slew: $slewed registers moved to leaf nets"
 repair_clock_slew $::env(CLOCK_SLEW_LIMIT)
 
-# 4. Port registers to the mean arrival
-if {[info exists ::env(ECO_PORT_REGISTERS)]} {
-  set arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] $::env(ECO_PORT_CLOCK)] {
-    if {[dict exists $corners slow]} {
-      lappend arrivals [expr {[dict get $corners slow] * 1e12}]
+# 4. Port registers to the mean arrival. Sign-off holds the registers on
+# the port paths of each clock within its port skew bar of the mean register
+# arrival, at every corner. Which registers those are follows the netlist
+# and the scan chains' ends, so they are found on the paths
+# (eco_port_registers). One more than ECO_PORT_TOLERANCE (ps) from the mean
+# at either corner moves to the leaf net within reach that brings it nearest
+# the mean, and one still early by more than that at the slow corner takes
+# delay buffers on its clock pin until it is within it.
+proc port_offsets {name means} {
+  set offsets {}
+  foreach corner {slow fast} {
+    lappend offsets [expr {[clock_arrival_ps $name/CLK $corner] - [dict get $means $corner]}]
+  }
+  return $offsets
+}
+proc port_off {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+# A delay buffer between a register's clock pin and its net, beside the
+# register, made in the database as the tree stage hangs its pins: the
+# resizer's insert_buffer refuses to run after the clock moves above, which
+# change nets outside it (EST-0104)
+proc pad_clock_pin {block inst x y tag} {
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  set name [string map {/ _ [ _ ] _ \\ {} $ _} [$inst getName]]_port_$tag
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {int(($x + 2.0) * $::micron)}] [expr {int($y * $::micron)}]
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create $block ${name}_net]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  $clock disconnect
+  [$buffer findITerm Y] connect $pin_net
+  $clock connect $pin_net
+  dict set ::moved_nets [$net getName] 1
+  dict set ::moved_nets ${name}_net 1
+  return $buffer
+}
+proc unpad_clock_pin {inst buffer} {
+  set clock [$inst findITerm CLK]
+  set pin_net [$clock getNet]
+  set pin_name [$pin_net getName]
+  set net [[$buffer findITerm A] getNet]
+  $clock disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $pin_net
+  $clock connect $net
+  dict unset ::moved_nets $pin_name
+}
+set port_clock $::env(ECO_PORT_CLOCK)
+set port_tolerance $::env(ECO_PORT_TOLERANCE)
+set means [dict create]
+foreach corner {slow fast} {
+  dict set means $corner [mean_clock_arrival $port_clock $corner]
+}
+set port_registers [eco_port_registers $port_clock]
+puts [format "ECO port registers: %d on the port paths of %s, mean register arrival %.1f ps (slow), %.1f ps (fast)" \
+  [llength $port_registers] $port_clock [dict get $means slow] [dict get $means fast]]
+foreach name $port_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    error "ECO port registers: no register $name with a CLK pin"
+  }
+  set offsets [port_offsets $name $means]
+  if {[port_off $offsets] <= $port_tolerance} {
+    puts [format "ECO port registers: %s stays, %+.1f / %+.1f ps from the mean (slow / fast)" $name {*}$offsets]
+    continue
+  }
+  lassign [inst_xy $inst] x y
+  set best [nearest_tree_net $leaves [expr {[dict get $means slow] - 10.0}] $x $y $::env(ECO_SKEW_REACH)]
+  if {$best ne "" && $best ne [[$inst findITerm CLK] getNet]} {
+    set old [move_clock $inst $best]
+    set moved [port_offsets $name $means]
+    if {[port_off $moved] >= [port_off $offsets]} {
+      move_clock $inst $old
+    } else {
+      puts [format "ECO port registers: %s to %s, %+.1f / %+.1f -> %+.1f / %+.1f ps" $name [$best getName] \
+        {*}$offsets {*}$moved]
+      set offsets $moved
     }
   }
-  set mean [mean_of $arrivals]
-  puts [format "ECO port registers: mean register arrival %.1f ps (slow), %d registers" $mean [llength $arrivals]]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set match 0
-    foreach pattern $::env(ECO_PORT_REGISTERS) {
-      if {[string match $pattern $name]} {
-        set match 1
-      }
+  # A buffer that takes the register farther from the mean than it was
+  # comes out again
+  set count 0
+  while {[lindex $offsets 0] < -$port_tolerance && $count < 10} {
+    set buffer [pad_clock_pin $block $inst $x $y $count]
+    set padded [port_offsets $name $means]
+    if {[port_off $padded] >= [port_off $offsets]} {
+      unpad_clock_pin $inst $buffer
+      break
     }
-    if {$match} {
-      if {[$inst findITerm CLK] eq "NULL"} continue
-      set arrival [clock_arrival_ps $name/CLK slow]
-      lassign [inst_xy $inst] x y
-      set best [nearest_tree_net $leaves [expr {$mean - 10.0}] $x $y $::env(ECO_SKEW_REACH)]
-      if {$best eq "" || $best eq [[$inst findITerm CLK] getNet]} continue
-      set old [move_clock $inst $best]
-      set moved [clock_arrival_ps $name/CLK slow]
-      if {abs($moved - $mean) >= abs($arrival - $mean)} {
-        move_clock $inst $old
-        puts [format "ECO port registers: %s kept at %.1f ps (%.1f ps on %s)" $name $arrival $moved [$best getName]]
-      } else {
-        puts [format "ECO port registers: %s %.1f -> %.1f ps against the mean %.1f ps" $name $arrival $moved $mean]
-      }
-    }
+    incr count
+    set offsets $padded
+  }
+  if {$count} {
+    puts [format "ECO port registers: %s behind %d delay buffers, %+.1f / %+.1f ps" $name $count {*}$offsets]
+  }
+  if {[port_off $offsets] > $port_tolerance} {
+    puts [format "ECO port registers: %s left %+.1f / %+.1f ps from the mean" $name {*}$offsets]
   }
 }
 

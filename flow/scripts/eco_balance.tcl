@@ -28,8 +28,9 @@
 #  4. the loads of each buffer taken out join its input net, which the
 #     incremental global route guides again; every signal net then loses its
 #     wires and keeps its guides, and a session of its own routes the whole
-#     top from them (eco_balance_route.tcl), with the DRT-1231 recovery of
-#     the other ECO stages;
+#     top from them, then repairs slew, setup and hold on its extracted
+#     wires and routes the changed nets again (eco_balance_route.tcl), with
+#     the DRT-1231 recovery of the other ECO stages;
 #  5. the four sessions time the result again on its extracted wires and
 #     report each balanced endpoint (task report).
 # With no endpoint short of the margin, the stage keeps the shift clock

@@ -436,3 +436,151 @@ proc eco_guide_bare_nets {block} {
   }
   return $guided
 }
+
+# The registers on the port paths of a clock in mode func: the registers
+# that capture a timed path from an input port and those that launch a timed
+# path to an output port, of the ports with a delay against the clock (the
+# reset inputs, bounded by set_max_delay alone, have none).
+# scan_en is held at 0 while they are found, as in sign-off's mode func,
+# where the flow's sessions leave it free (FLOW_SCAN_FREE). The SRAMs and
+# the lanes are macros, not registers, and are left out. Returns the
+# instance names as the database spells them, sorted.
+proc eco_port_registers {clock} {
+  set held 0
+  if {[info exists ::env(FLOW_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set held 1
+  }
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    if {![get_property $cell is_macro]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  set names [dict create]
+  foreach path_end [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
+    set launch [get_property $path_end startpoint_clock]
+    if {$launch eq "" || $launch eq "NULL" || [get_name $launch] ne $clock} continue
+    if {[get_name [get_property $path_end endpoint_clock]] ne $clock} continue
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    if {[dict exists $registers [get_full_name $cell]]} {
+      dict set names [[sta::sta_to_db_inst $cell] getName] 1
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat -trace_arcs all] {
+      set cell [get_cells -of_objects $pin]
+      if {![dict exists $registers [get_full_name $cell]]} continue
+      set clock_pins [get_pins -of_objects $cell -filter "is_clock"]
+      if {![llength $clock_pins]} continue
+      set ends [find_timing_paths -path_delay max -from $clock_pins -to $port -group_path_count 1]
+      if {![llength $ends]} continue
+      if {[get_name [get_property [lindex $ends 0] startpoint_clock]] ne $clock} continue
+      dict set names [[sta::sta_to_db_inst $cell] getName] 1
+    }
+  }
+  if {$held} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  return [lsort [dict keys $names]]
+}
+
+# Time a saved database on its extracted wires at every corner
+proc eco_route_timing {odb name label} {
+  eco_extract $odb $name.spef
+  eco_read_spef $::env(STAGE_DIR)/$name.spef
+  report_worst $label
+}
+
+# Repair after a route from guides, in the router's own session, with
+# stage's route saved as ${stage}_drt.odb and timed on its extracted wires
+# (eco_route_timing). A route from guides draws every wire anew, so the
+# slack of the paths that a stage closed before its route moves: run 32's
+# route left setup at -83.0 ps at SS (u_state_ctrl/ahb_read into read_slot,
+# its long wires) against +4.0 ps before routing. Where the setup repair is
+# on (ECO_ROUTE_SETUP_REPAIR=1), slew, setup and hold are repaired on the
+# extracted wires in the router's own session, whose second route then
+# takes only the changed nets. Run 33 did so, without the incremental global
+# route that now frames the repair: the repair reached -28.2 ps before
+# routing (8 cells added, 23 resized), and the second route reached 0
+# violations and then crashed in its connectivity check, on nets of cells
+# that the legalization had moved, whose guides were the old ones. Run 36
+# framed it with the incremental global route: the second route finished
+# with 0 violations, but setup stayed at -41.0 ps, since the repair had seen
+# the changed nets without wires (eco_read_spef) and reported +20.7 ps. The
+# changed nets now take the placement estimate, and the repair keeps
+# ECO_ROUTE_SETUP_MARGIN (ps) for the difference between that estimate and
+# their routes (run 37: +19.2 ps after the repair, +14.5 ps after the second
+# route). Otherwise only hold is repaired, as the detailed route stage does
+# (run 32). The stage's database is ${stage}.odb, with its extracted wires
+# in ${stage}.spef, either way.
+proc eco_route_repair {stage args} {
+  set route_args $args
+  set block [ord::get_db_block]
+  set setup_repair [expr {[info exists ::env(ECO_ROUTE_SETUP_REPAIR)] && $::env(ECO_ROUTE_SETUP_REPAIR)}]
+  set setup_margin $::env(ECO_ROUTE_SETUP_MARGIN)
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  # Slew counts too, against the margin that the repair keeps: a pin within
+  # ECO_SLEW_MARGIN (percent) of its limit on the flow's extraction may pass
+  # it on sign-off's, which is made after fill
+  set slew_room [expr {100.0 * [sta::max_slew_check_slack_limit]}]
+  puts [format "ECO route repair: the worst pin keeps %.1f%% of its slew limit" $slew_room]
+  if {(!$setup_repair || ([worst slow max] >= 0 && $slew_room >= $::env(ECO_SLEW_MARGIN)))
+      && [worst fast min] >= $hold_margin} {
+    puts "ECO route repair: nothing to repair"
+    save_stage ${stage}.odb
+    file copy -force $::env(STAGE_DIR)/${stage}_drt.spef $::env(STAGE_DIR)/${stage}.spef
+    return
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set count [llength [$block getInsts]]
+  if {$setup_repair} {
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
+    report_worst "route repair, after slew and capacitance repair"
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal -repair_tns 100 -max_passes 20
+    report_worst "route repair, after setup repair"
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_size_down -skip_buffer_removal
+  } else {
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_size_down -match_cell_footprint
+  }
+  report_worst "route repair, after hold repair"
+  # Only new and resized cells move in the legalization
+  set held {}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    } else {
+      incr resized
+    }
+  }
+  puts "ECO route repair: [expr {[llength [$block getInsts]] - $count}] cells added, $resized resized"
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
+  check_placement -verbose
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$setup_repair} {
+    # New guides for the nets of new, resized and moved cells
+    global_route -end_incremental -congestion_report_file \
+      $::env(STAGE_DIR)/reports/${stage}_route_repair_congestion.rpt
+  }
+  global_connect
+  detailed_route {*}$route_args
+  save_stage ${stage}.odb
+  eco_route_timing ${stage}.odb ${stage} "route repair"
+}

@@ -17,7 +17,9 @@
 #  2. the new cells are legalized with every other cell held, the nets
 #     without wires are routed globally (incremental), every signal net then
 #     loses its wires and keeps its guides, and a session of its own routes
-#     the whole top from the guides (eco_shift_route.tcl). Should the router
+#     the whole top from the guides, then repairs slew, setup and hold on
+#     its extracted wires and routes the changed nets again
+#     (eco_shift_route.tcl). Should the router
 #     stop with DRT-1231, the instance of the pin moves clear of the worker
 #     edge and its nets lose their wires, as in the ECO stage, and a new
 #     session routes again.
