@@ -26,6 +26,6 @@ ric_top,max_delays_ns,3.2845
 ric_top,period_ns,1.01725
 ric_top,power_mw,209.3
 ric_top,setup_slack_ns,0.017212
-ric_top,synth_cells,95522
+ric_top,synth_cells,99865
 ric_top,timed_endpoints,62594
 ric_top,wire_length_um,959941
