@@ -648,6 +648,49 @@ on the lane's views from its placed database and are estimates.
      - 0
      - sign-off's ``drc`` passes
      - 4,528 (58%)
+   * - 40 (lane)
+     - lane, full run 9 from a clean checkout of commit d63e3a4 (``make -j2 signoff RUN=46``),
+       the lane RTL and flow of lane runs 38 and 39: synthesis to abstract in about 30 minutes
+       (detailed route 17 min, 11.9 GB at most); ``signoff run`` in the same run
+     - final, abstract; ``signoff run``: ``SIGNOFF PASS``, 28 checks, every figure lane run 39's
+     - 27,449
+     - +75.4 (sign-off, SS)
+     - 0
+     - +6.6 at FF
+     - 0
+     - sign-off's ``drc`` passes
+     - 4,651 (60.2%)
+   * - 46
+     - top, full run 9 from the same checkout, with lane run 40: synthesis, floorplan, placement
+       (+4.2 ps), tree stage (started again after a stop of the run; 29 min; +0.9 ps), global route (9 min; +27.3 ps), detailed route on
+       12 threads with its repair (1 h 54 min, 35.4 GB at most; -12.5 ps and hold -57.6 ps on the
+       first route, -15.2 ps and -31.0 ps on the second), every figure run 45's; the run's session
+       ended in the ECO stage, which was started again at commit e66b3b3 (the ECO stages of commit
+       1cffe49) on the same routed database: ECO stage (2 h 15 min, 36.0 GB at most): the 8 port
+       registers of ``clk_core`` found on the port paths, 6 brought within 25 ps of the mean
+       register arrival at both corners by a nearer leaf net or delay buffers on their clock pins
+       (``select_lag[5]`` of correlator lane 3 to -1.3 / -4.8 ps at SS / FF behind 3 buffers), 2
+       within 15 ps left as they were; slew, setup and hold repair (+9.4 ps, hold +5.0 ps on the placement estimate),
+       route of the changed nets from guides (-17.0 ps, hold -15.3 ps, a pin 28.6% over its slew
+       limit), the route session's repair (+19.7 ps estimated, 86 cells added, 5 resized), second
+       route (-9.4 ps, hold +4.3 ps at FF, on the state controller's path from ``write_empty`` to
+       ``sram_addr[1][0]``, whose capturing registers sit on a leaf net of the tree 97 ps earlier
+       than the launching register's); shift clock ECO (2 h 9 min, 36.1 GB at most): 46 of the
+       ``scan_clk`` pads out, hold repair in mode ``shift`` (143 cells), route of the whole top from
+       its guides (-4.4 ps, hold +4.0 ps at FF, a pin 5.6% over its slew limit), the route
+       session's repair (+15.6 ps estimated, 18 cells added, 3 resized), second route (-27.2 ps on
+       the same path, hold +5.0 ps at FF); the mode balance stage (commit c9342cf, its route
+       repair with 40 ps of setup margin) took no buffer out (-27.2 ps) and was stopped in its
+       first route so that the session's work could land: the final stage and the top's sign-off
+       were not reached
+     - shift clock ECO, routed and extracted (``5_4_eco_shift.odb``)
+     - 99,865 as ``signoff`` counts
+     - -27.2 (-9.4 after the ECO stage)
+     - -111.0 (-9.4 after the ECO stage)
+     - +5.0
+     - 0 at the second route's last pass
+     - not filled
+     - 97,147 (77%)
    * - 39 (lane)
      - lane, full run 8 from a clean checkout of commit f518a8a (``make -j2 signoff RUN=45``), the
        lane RTL and flow of lane run 38: synthesis to abstract in 40 minutes (detailed route 25
@@ -668,8 +711,13 @@ on the lane's views from its placed database and are estimates.
        (11 min; +27.3 ps, hold -74.0 ps), detailed route on 12 threads with its repair (2 h 14
        min, 35.3 GB at most): first route to 0 violations (-12.5 ps, hold -57.6 ps on its
        extracted wires), hold repair (818 endpoints, 639 buffers), second route to 0 violations
-       (-15.2 ps, hold -31.0 ps); every figure run 44's; its ECO stage had started when this
-       record was written
+       (-15.2 ps, hold -31.0 ps); every figure run 44's; its session ended in its ECO stage,
+       and its build was lost with its machine. A ``make signoff`` from a clean checkout of commit
+       d63e3a4, whose RTL and flow are run 45's, failed at the top: setup -43.3 ps at SS in mode
+       ``func`` (``u_state_ctrl/write_empty`` to ``sram_we[0]``, 12 endpoints), slew at SS in both
+       modes (8 pins, 325.5 ps against 320 ps), the ``clk_core`` port skew (62.8 ps against 50.9
+       ps, 2 of 8 port registers) and the record (cell area 16,292 um2, setup -43.3 ps,
+       synthesis 99,865 cells)
      - detailed route with its repair (``5_2_route.odb``)
      - 98,675 at placement, 118,717 after global route (with the macros and lanes)
      - -15.2 (+4.2 at placement, +0.9 after the tree stage, +27.3 after global route)
@@ -1081,7 +1129,18 @@ release run, with its mode balance stage) the latest and the first with ``--rele
    * - 8
      - lane run 39, from a clean checkout of commit f518a8a, ``SIGNOFF PASS`` with ``--record``
      - run 45 (commit f518a8a, the RTL and flow of f522d9e) from synthesis: run 44's figures at
-       every stage, routed with its repair (-15.2 ps, hold -31.0 ps), in its ECO stage when this
-       record was written
-     - lane ``SIGNOFF PASS``, 27 checks; top not reached
+       every stage, routed with its repair (-15.2 ps, hold -31.0 ps), stopped in its ECO stage; its
+       build was lost with its machine
+     - lane ``SIGNOFF PASS``, 27 checks; top not reached (a ``make signoff`` from a clean
+       checkout of commit d63e3a4, of the same RTL and flow, failed at the top: ``slack``,
+       ``electrical``, ``clocks`` and ``record``)
+     - not built
+   * - 9
+     - lane run 40, from a clean checkout of commit d63e3a4, ``SIGNOFF PASS``
+     - run 46 from synthesis, every stage through the detailed route as run 45; ECO stages from
+       commit e66b3b3 on, the mode balance stage at commit c9342cf: through the detailed route every figure
+       run 45's; the ECO stage -9.4 ps, the shift clock ECO -27.2 ps (hold +5.0 ps), both on the
+       state controller's path from ``write_empty`` to its SRAM address and write registers; the
+       mode balance stage stopped in its first route
+     - lane ``SIGNOFF PASS``, 28 checks; top not reached
      - not built

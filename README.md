@@ -10,26 +10,34 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 ![Top of the release run (run 40) after the ECOs, routing and fill, placement density](runs/release-1.0_top.png)
 
 **Status.** The design is not signed off. Thirteen function defects found against the requirements
-and the specification are mended in the RTL (listed under What is closed and what is open). The lane of
-the mended RTL is signed off: lane run 39 (full run 8, from a clean checkout of commit f518a8a)
-passes every check of `signoff run --record` (`runs/ric_lane_signoff.txt`), with +75.4 ps of setup
-at SS and +6.6 ps of hold at FF, every figure equal to lane run 38's (commit 9c8abeb, the same lane
-RTL and flow); only its utilization, 60.2% of the frozen core against 58% within 2 points, misses a
-target that `signoff` does not judge. The top of the mended RTL is in layout. Run 44 (full run 7)
-was lost with its machine in its ECO stage, so run 45 (full run 8, `make -j2 signoff RUN=45` from a
-clean checkout of commit f518a8a, whose RTL and flow are those of commit f522d9e) built both levels
-again from the RTL. Its top gave run 44's figures at every stage: +4.2 ps of setup at placement,
-+0.9 ps after the tree stage, +27.3 ps after global route, and -15.2 ps of setup and -31.0 ps of
-hold after the detailed route and the route's repair (run 40 read -82.8 ps there). Its ECO stage
-had started when this record was written; the ECO, shift clock ECO, mode balance, final and
-sign-off stages follow (`runs/runs.rst`).
-Run 43, of the RTL before the count-start mends, was routed once and stopped for it. The last top
-that `signoff run --release` passed is release 1.0 (full run 3, `runs/release-1.0.rst`, branch
-`release-1.0`, commit df5b7c2), whose RTL precedes the mends; even there the top missed the targets
-that `signoff` does not judge: its clock insertion, skew and offsets, its utilization and its
-channels (`signoff/pending`). The table gives lane run 39's figures for the lane and release 1.0's
-(top run 40, commit df5b7c2) for the top, except where a row says otherwise; `runs/runs.rst` lists
-every run.
+and the specification are mended in the RTL (listed under What is closed and what is open); the
+loss of a frame strobe sampled soon after a stop is open. The lane of the mended RTL is signed
+off: lane run 40 (full run 9, `make -j2 signoff RUN=46` from a clean checkout of commit d63e3a4)
+passes every check of `signoff run`, every figure equal to lane run 39's, which passed with
+`--record` (`runs/ric_lane_signoff.txt`): +75.4 ps of setup at SS and +6.6 ps of hold at FF; only
+its utilization, 60.2% of the frozen core against 58% within 2 points, misses a target that
+`signoff` does not judge. The top of the mended RTL is not signed off. A `make signoff` from a
+clean checkout of commit d63e3a4 (run 45's RTL and flow) failed at the top on setup (-43.3 ps at
+SS in mode `func`, on the state controller's path from `write_empty` to `sram_we[0]`), slew (8
+pins at SS, 325.5 ps against 320 ps), the `clk_core` port skew (62.8 ps against 50.9 ps, 2 of 8
+port registers) and the record. The ECO stage now moves each port register that arrives more than
+25 ps from the mean register arrival to a nearer leaf net or behind delay buffers, and the ECO
+stages repair slew, setup and hold after every route from guides (commits 1cffe49 and c9342cf). Run 46 (full run 9, with lane run 40) gave run 45's figures through its
+detailed route. On its routed database the ECO stage brought six of the eight port registers
+within 25 ps of the mean register arrival (the other two were within 15 ps) and ended at -9.4 ps of
+setup at SS, and the shift clock ECO at -27.2 ps (hold +5.0 ps at FF). In each, the route session's
+repair estimated +19.7 and +15.6 ps, and the route of the repaired nets lost 29.1 and 42.8 ps on the
+state controller's path from `write_empty` to its SRAM address and write registers, whose
+capturing registers sit on a leaf net of the tree 97 ps earlier than the launching register's.
+Its mode balance stage, with 40 ps of repair margin, was stopped in its first route: the final
+stage and the top's sign-off were not reached, so no failure of that `make signoff` is measured as
+mended.
+The last top that `signoff run --release` passed, and the last finished top, is release 1.0 (full
+run 3, `runs/release-1.0.rst`, branch `release-1.0`, commit df5b7c2), whose RTL precedes the
+mends; even there the top missed the targets that `signoff` does not judge: its clock insertion,
+skew and offsets, its utilization and its channels (`signoff/pending`). The table gives lane run
+39's figures for the lane and release 1.0's (top run 40, commit df5b7c2) for the top, except where
+a row says otherwise; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,7 +65,7 @@ every run.
 | DRC, router violations, global route overflow | 0 | drc passes, 0, 0 at both levels | lane run 39, run 40, sign-off |
 | power | | 7.14 mW a lane (lane run 39); 209.27 mW the whole top (run 40) as `signoff` counts it: its instance list (the top's and the lanes' cells, and the 21 SRAMs by their Liberty), plus each lane's own 6.892 mW (lane run 27), plus the SRAMs' stated 54.0 mW, so the lanes and the SRAMs are each counted twice, and the IR check, taken at that power, is pessimistic | lane run 39, run 40, sign-off |
 | cells, one lane | about 22,000 | 27,449 at synthesis | lane run 39 |
-| cells, top without lanes | about 96,000 | 95,551 at synthesis (95,522 as `signoff` counts) | run 40 |
+| cells, top without lanes | about 96,000 | 95,551 at synthesis (95,522 as `signoff` counts); the mended RTL 99,865 as `signoff` counts | run 40; run 46 |
 
 ## What is closed and what is open
 
@@ -162,11 +170,17 @@ Open, each listed in `signoff/pending` with its figure:
   that the shift sessions keep on port paths (50 ps of hold uncertainty on the lanes' `clk_rif`
   pins and the AHB slave's registers, 15 ps on the `scan_in` ports) were set while the ECO stages
   read it so too; a full run with commit 5152a98 has to measure them again.
-- The top of the mended RTL is not signed off. Run 45 (full run 8, commit f518a8a, with lane run
-  39) is routed (setup -15.2 ps, hold -31.0 ps after the route's repair, as run 44, whose build was
-  lost with its machine); its ECO stages, final stage and the top's sign-off follow. Runs 42 and 43,
-  of earlier RTL, were stopped in their detailed routes for the RTL's timing mends and count-start
-  mends. The last finished top is release 1.0 (run 40, commit df5b7c2).
+- The top of the mended RTL is not signed off. A `make signoff` of commit d63e3a4 failed at the
+  top on setup (-43.3 ps at SS in mode `func`, 12 endpoints, -254.7 ps in all), slew (8 pins at SS
+  in both modes, 325.5 ps against 320 ps), the `clk_core` port skew (62.8 ps against 50.9 ps) and
+  the record (cell area 16,292 um2 against 15,741 um2, setup -43.3 ps against +17.2 ps; the
+  record's layout figures are still run 40's, of the RTL before the mends, and its synthesis
+  figure run 46's). Run 46, with the ECO stages of commits 1cffe49 and c9342cf, reached the end of
+  its shift clock ECO at -27.2 ps of setup at SS, on the path from `write_empty` whose repair the
+  routes do not keep; a clock-side remedy for its capturing registers, on a leaf net 97 ps early,
+  is not made. Its mode balance stage, final stage and sign-off have not run. Runs 42 to 45, of the same or earlier
+  RTL, were stopped or lost before their final stage (`runs/runs.rst`). The last finished top is
+  release 1.0 (run 40, commit df5b7c2).
 - On input that holds nothing the taps can model (noise alone, or a path that is not tracked),
   the mended covariance update can leave the residual above the input, by up to 4.7 dB over a run
   and 6.4 dB in the worst 64-block window in the reference model (1.8 dB at the reset values),
