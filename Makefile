@@ -207,18 +207,25 @@ TOP_ROUTE_CORES := 12
 $(TOP_DIR)/5_2_route.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_1_grt.odb $(call stamped,flow/scripts/detail_route.tcl flow/scripts/route_repair.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl) $(STAGE_SCRIPTS)
 	$(call stage,ric_top,detail_route,5_2_route) NUM_CORES=$(TOP_ROUTE_CORES)
 
-# ECO on the routed top: hold at the ports in mode shift, scheduled skew for
-# the last setup misses, clock pins over the slew limit, the port registers'
-# skew, and slew, setup and hold repair; only the changed nets are routed
-# again. It routes like the detailed route stage, on the same cores.
+# ECO on the globally routed top (ECO_INPUT_ODB and ECO_WIRES in eco.mk):
+# hold at the ports in mode shift, scheduled skew for the setup paths with
+# the least slack, clock pins over the slew limit, the port registers' skew,
+# and slew, setup and hold repair, on the placement estimate; then the top is
+# routed globally again, and in detail from its guides in the stage's route
+# session, which takes out the scan_clk pads ahead of the lanes' clk_rif
+# multiplexers that its routed wires judge too many, and repairs slew, setup
+# and hold with the changed nets routed again. It routes on the detailed
+# route stage's cores. The detailed route stage (top-route), the shift clock
+# ECO (top-eco-shift) and the mode balance stage (top-balance) stay as
+# targets outside the chain to the final stage.
 include flow/ric_top/eco.mk
 include flow/ric_top/balance.mk
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/5_3_eco.odb
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_2_route.odb $(STAGE_SCRIPTS) \
-		$(call stamped,flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
-	$(call stage,ric_top,eco,5_3_eco) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ECO_ARGS)
+$(TOP_DIR)/5_3_eco.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/$(ECO_INPUT_ODB) $(STAGE_SCRIPTS) \
+		$(call stamped,flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/eco_unpad_plan.tcl flow/scripts/clock_schedule.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
+	$(call stage,ric_top,eco,5_3_eco) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ECO_ARGS) $(TOP_ECO_ROUTE_ARGS)
 
 # Global-route trial on a saved top database (global_route_trial.tcl); it
 # saves nothing. Example, as in runs/top_eco.rst:
@@ -268,8 +275,8 @@ $(TOP_DIR)/5_5_balance.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_4
 		$(call stamped,flow/scripts/eco_balance.tcl flow/scripts/eco_balance_time.tcl flow/scripts/eco_balance_route.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl flow/ric_top/balance.mk flow/ric_top/eco.mk constraints/ric_top.shift.sdc constraints/ric_top.func.sdc)
 	$(call stage,ric_top,eco_balance,5_5_balance) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_BALANCE_ARGS)
 
-$(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_5_balance.odb $(call stamped,flow/scripts/final.tcl flow/scripts/via_resistance.tcl) $(STAGE_SCRIPTS)
-	$(call stage,ric_top,final,6_final) FINAL_SOURCE=5_5_balance.odb
+$(TOP_DIR)/6_final.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/5_3_eco.odb $(call stamped,flow/scripts/final.tcl flow/scripts/via_resistance.tcl) $(STAGE_SCRIPTS)
+	$(call stage,ric_top,final,6_final) FINAL_SOURCE=5_3_eco.odb
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 	$(call orfs,ric_top) do-gds

@@ -1,7 +1,19 @@
-# Top ECO settings, for the ECO stage on the routed database (eco.tcl)
+# Top ECO settings, for the ECO stage (eco.tcl)
 #
 # Read by the project's Makefile and passed to the stage, so that these
 # settings rerun the ECO stage alone.
+
+# The database that the ECO stage starts from, and the wires that it times
+# its edits on: the global route stage's database on the placement estimate
+# (estimate), so that the top is routed in detail once, in the ECO stage's
+# route session, or the detailed route stage's on its extracted wires
+# (ECO_INPUT_ODB = 5_2_route.odb, ECO_WIRES = extracted), as up to run 46,
+# whose chain of three routed ECO stages took longer than a session
+ECO_INPUT_ODB = 5_1_grt.odb
+ECO_WIRES = estimate
+# Hold margin (ps) of the repair after the edits on the estimate, as in the
+# global route stage (HOLD_MARGIN of the tree's settings)
+ECO_ESTIMATE_HOLD_MARGIN = 15
 
 # Mode shift: hold repair margin (ps), at both corners
 ECO_SHIFT_MARGIN = 10
@@ -22,20 +34,27 @@ ECO_SHIFT_MARGIN = 10
 ECO_SHIFT_PINS = u_ahb_slave/*/CLK u_lane*/clk_rif
 ECO_SHIFT_PIN_HOLD_UNCERTAINTY = 50
 
-# Input ports (patterns) whose paths the shift clock ECO's hold repair
-# (stage 5_4_eco_shift only) leaves ECO_SHIFT_PORT_HOLD_MARGIN (ps) more
-# slack than the others. Run 38b's flat timing missed hold by 2.1 ps at FF
-# on scan_in[18], [21] and [8] into the lanes' first scan registers, which
+# Input ports (patterns) whose paths the mode shift hold repair leaves
+# ECO_SHIFT_PORT_HOLD_MARGIN (ps) more slack than the others. Run 38b's
+# flat timing missed hold by 2.1 ps at FF on scan_in[18], [21] and [8] into
+# the lanes' first scan registers, which
 # the top's sign-off passed: the port budget counts from the register at the
 # mean arrival, about 5 ps earlier at FF among the top's and the lanes'
 # registers than among the top's alone.
 ECO_SHIFT_PORTS = scan_in*
 ECO_SHIFT_PORT_HOLD_MARGIN = 15
 
-# Scheduled skew: a register on a failing setup path moves to a tree net
-# within this reach (um) whose arrival mends the path by this margin (ps)
-ECO_SKEW_MARGIN = 10
+# Scheduled skew: a register on a setup path with less slack than
+# ECO_SKEW_SLACK (ps) moves to a tree net within this reach (um) whose
+# arrival gives the path this margin (ps), or, capturing with no later net
+# in reach, takes up to ECO_SKEW_PADS delay buffers on its clock pin. On
+# the estimate the margins leave room for the detailed route, which took
+# the state controller's write_empty paths 29.1 and 42.8 ps below their
+# repair estimates in run 46's two ECO route sessions.
+ECO_SKEW_SLACK = 20
+ECO_SKEW_MARGIN = 30
 ECO_SKEW_REACH = 40
+ECO_SKEW_PADS = 4
 # Hold that a skew move may cost, down to this slack (ps), since the hold
 # repair follows
 ECO_SKEW_HOLD_FLOOR = -40
@@ -71,13 +90,27 @@ ECO_ROUTE_SETUP_MARGIN = 15
 # incremental route's guides (run 32)
 ECO_GRT_CRITICAL_NETS = 10
 
-TOP_ECO_ARGS = ECO_SHIFT_MARGIN=$(ECO_SHIFT_MARGIN) 'ECO_SHIFT_PINS=$(ECO_SHIFT_PINS)' ECO_SHIFT_PIN_HOLD_UNCERTAINTY=$(ECO_SHIFT_PIN_HOLD_UNCERTAINTY) ECO_GRT_CRITICAL_NETS=$(ECO_GRT_CRITICAL_NETS) ECO_ROUTE_SETUP_REPAIR=$(ECO_ROUTE_SETUP_REPAIR) ECO_ROUTE_SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN) \
+# The route session of the ECO stage: the scan_clk pads ahead of the lanes'
+# clk_rif multiplexers are judged on its routed wires and come out there
+# (eco_unpad_plan.tcl), as the shift clock ECO took them out on the ECO
+# stage's wires up to run 46, and the repair and route of the changed nets
+# run up to ECO_ROUTE_REPAIR_ROUNDS times
+ECO_ROUTE_UNPAD = 1
+ECO_ROUTE_REPAIR_ROUNDS = 2
+
+TOP_ECO_ARGS = ECO_INPUT_ODB=$(ECO_INPUT_ODB) ECO_WIRES=$(ECO_WIRES) ECO_ESTIMATE_HOLD_MARGIN=$(ECO_ESTIMATE_HOLD_MARGIN) \
+	ECO_SKEW_SLACK=$(ECO_SKEW_SLACK) ECO_SKEW_PADS=$(ECO_SKEW_PADS) \
+	'ECO_SHIFT_PORTS=$(ECO_SHIFT_PORTS)' ECO_SHIFT_PORT_HOLD_MARGIN=$(ECO_SHIFT_PORT_HOLD_MARGIN) \
+	ECO_SHIFT_MARGIN=$(ECO_SHIFT_MARGIN) 'ECO_SHIFT_PINS=$(ECO_SHIFT_PINS)' ECO_SHIFT_PIN_HOLD_UNCERTAINTY=$(ECO_SHIFT_PIN_HOLD_UNCERTAINTY) ECO_GRT_CRITICAL_NETS=$(ECO_GRT_CRITICAL_NETS) ECO_ROUTE_SETUP_REPAIR=$(ECO_ROUTE_SETUP_REPAIR) ECO_ROUTE_SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN) \
 	ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) ECO_SKEW_REACH=$(ECO_SKEW_REACH) ECO_SKEW_HOLD_FLOOR=$(ECO_SKEW_HOLD_FLOOR) \
 	ECO_PORT_CLOCK=$(ECO_PORT_CLOCK) ECO_PORT_TOLERANCE=$(ECO_PORT_TOLERANCE) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	'ECO_BARE_END_PINS=$(ECO_BARE_END_PINS)' SHIFT_SDC_FILE=$(CURDIR)/constraints/ric_top.shift.sdc
-# The shift clock ECO's settings on top of TOP_ECO_ARGS
-TOP_ECO_SHIFT_ARGS = $(TOP_ECO_ARGS) 'ECO_SHIFT_PORTS=$(ECO_SHIFT_PORTS)' ECO_SHIFT_PORT_HOLD_MARGIN=$(ECO_SHIFT_PORT_HOLD_MARGIN)
+# The ECO stage's route session
+TOP_ECO_ROUTE_ARGS = ECO_ROUTE_UNPAD=$(ECO_ROUTE_UNPAD) ECO_ROUTE_REPAIR_ROUNDS=$(ECO_ROUTE_REPAIR_ROUNDS)
+# The shift clock ECO's settings (a stage outside the chain to the final
+# stage since the ECO stage starts from the global route)
+TOP_ECO_SHIFT_ARGS = $(TOP_ECO_ARGS)
 # Master pins whose bare M2 end must hold no global-routing cell edge before
 # the ECO's detailed route (eco_bare_ends in eco_common.tcl). Empty since the
 # route session routes every net from its guides (run 32): the moves served

@@ -1,14 +1,18 @@
-# ECO on the routed database
+# ECO on the routed or the globally routed database
 #
-# The last violations of the routed top are mended here, on its extracted
-# wires, and only the changed nets are routed again:
+# The ECO stage works on the database ECO_INPUT_ODB. With ECO_WIRES =
+# extracted (the detailed route stage's 5_2_route.odb), its steps time the
+# routed top on its extracted wires; with ECO_WIRES = estimate (the global
+# route stage's 5_1_grt.odb), on the placement estimate with clock wires on
+# M5, as the tree and global route stages do, so that the top is routed in
+# detail once, in this stage's route session. The steps:
 #  1. mode shift: hold repair, in a session of its own with the shift SDC
 #     (eco_shift_ports.tcl);
-#  2. scheduled skew: a register that launches a failing setup path while its
-#     clock arrives later than its capture's moves to an earlier net of the
-#     same tree, and a failing capture to a later one, where the paths on its
-#     other side keep their margins (top run 28: u_state_ctrl/write_empty
-#     took its clock 218 ps after read_part's, for -60.1 ps at SS);
+#  2. scheduled skew: a register that launches a setup path under
+#     ECO_SKEW_SLACK moves to an earlier net of the same tree, and a capture
+#     to a later one or behind delay buffers, where the paths on its other
+#     side keep their margins (top run 28: u_state_ctrl/write_empty took its
+#     clock 218 ps after read_part's, for -60.1 ps at SS);
 #  3. registers whose clock pin sees more slew than the tree's limit, hung on
 #     a trunk net (run 28: lane_rst_n[5], 138.9 ps at TT), move to the nearest
 #     leaf net that arrives as early;
@@ -24,7 +28,9 @@
 #     above 0, the whole top is routed globally again, its most critical
 #     nets on the layers of least resistance;
 #  7. the detailed router routes every net from its guides in a session of
-#     its own (eco_route.tcl), which saves and times the stage's database.
+#     its own (eco_route.tcl), which times the route on its extracted wires,
+#     takes out the scan_clk pads that they judge too many, repairs, routes
+#     the changed nets again, and saves the stage's database.
 
 source $::env(PROJECT_SCRIPTS)/load.tcl
 source $::env(PROJECT_SCRIPTS)/report.tcl
@@ -32,14 +38,26 @@ source $::env(PROJECT_SCRIPTS)/clock_schedule.tcl
 source $::env(PROJECT_SCRIPTS)/clock_balance.tcl
 source $::env(PROJECT_SCRIPTS)/eco_common.tcl
 
-set input_odb 5_2_route.odb
+set input_odb $::env(ECO_INPUT_ODB)
+set estimate [expr {$::env(ECO_WIRES) eq "estimate"}]
+if {!$estimate && $::env(ECO_WIRES) ne "extracted"} {
+  error "ECO: ECO_WIRES is '$::env(ECO_WIRES)', not extracted or estimate"
+}
+if {$estimate && $::env(ECO_GRT_CRITICAL_NETS) <= 0} {
+  error "ECO: ECO_WIRES = estimate needs the full global route (ECO_GRT_CRITICAL_NETS above 0)"
+}
 set micron 0
 
 
 # 1. Mode shift, in its own session
-eco_extract $input_odb 5_3_eco_in.spef
+if {$estimate} {
+  set wires estimate
+} else {
+  eco_extract $input_odb 5_3_eco_in.spef
+  set wires $::env(STAGE_DIR)/5_3_eco_in.spef
+}
 exec env ECO_SHIFT_IN=$::env(STAGE_DIR)/$input_odb \
-  ECO_SHIFT_SPEF=$::env(STAGE_DIR)/5_3_eco_in.spef \
+  ECO_SHIFT_SPEF=$wires \
   ECO_SHIFT_SDC=$::env(SHIFT_SDC_FILE) \
   ECO_SHIFT_OUT=$::env(STAGE_DIR)/5_3_eco_shift.odb \
   ECO_SHIFT_NEW=$::env(STAGE_DIR)/5_3_eco_shift.cells \
@@ -47,8 +65,14 @@ exec env ECO_SHIFT_IN=$::env(STAGE_DIR)/$input_odb \
   $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
   $::env(PROJECT_SCRIPTS)/eco_shift_ports.tcl >@ stdout 2>@ stderr
 
-# The functional mode on the extracted wires
-load_stage 5_3_eco_shift.odb 1 $::env(STAGE_DIR)/5_3_eco_in.spef
+# The functional mode on the extracted wires, or on the estimate, which is
+# made once the SDC has named the clock nets
+if {$estimate} {
+  load_stage 5_3_eco_shift.odb 1
+  estimate_wires
+} else {
+  load_stage 5_3_eco_shift.odb 1 $wires
+}
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -59,7 +83,12 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 
 report_worst "start"
 
-global_route -start_incremental
+# A database with wires keeps them where no edit touches them, and the
+# incremental global route gives the changed nets their guides; on the
+# global route the whole top is routed globally again after the edits
+if {!$estimate} {
+  global_route -start_incremental
+}
 
 
 # The state of every cell before the edits; the shift session's cells count
@@ -136,13 +165,51 @@ proc inst_xy {inst} {
             [expr {([$box yMin] + [$box yMax]) / 2 / $::micron}]]
 }
 
-# 2. Scheduled skew for failing register paths
+# A delay buffer between a register's clock pin and its net, beside the
+# register, made in the database as the tree stage hangs its pins: the
+# resizer's insert_buffer refuses to run after the clock moves above, which
+# change nets outside it (EST-0104). Steps 2 and 4 use it.
+proc pad_clock_pin {block inst x y tag} {
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  set name [string map {/ _ [ _ ] _ \\ {} $ _} [$inst getName]]_$tag
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {int(($x + 2.0) * $::micron)}] [expr {int($y * $::micron)}]
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create $block ${name}_net]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  $clock disconnect
+  [$buffer findITerm Y] connect $pin_net
+  $clock connect $pin_net
+  dict set ::moved_nets [$net getName] 1
+  dict set ::moved_nets ${name}_net 1
+  return $buffer
+}
+proc unpad_clock_pin {inst buffer} {
+  set clock [$inst findITerm CLK]
+  set pin_net [$clock getNet]
+  set pin_name [$pin_net getName]
+  set net [[$buffer findITerm A] getNet]
+  $clock disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $pin_net
+  $clock connect $net
+  dict unset ::moved_nets $pin_name
+}
+# 2. Scheduled skew for register paths with less setup slack at SS than
+# ECO_SKEW_SLACK (ps): 0 on extracted wires; on the estimate, room for the
+# detailed route, which took the state controller's path from write_empty
+# to its SRAM address and write registers 29.1 and 42.8 ps below the repair
+# estimates of run 46's two ECO route sessions
 set margin $::env(ECO_SKEW_MARGIN)
+set skew_slack $::env(ECO_SKEW_SLACK)
 set nets [leaf_nets [tree_nets $block]]
 set launches [dict create]
 set captures [dict create]
 foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 500 \
-                    -endpoint_path_count 1 -slack_max 0 \
+                    -endpoint_path_count 1 -slack_max $skew_slack \
                     -from [all_registers -clock_pins] -to [all_registers -data_pins]] {
   set slack [get_property $path_end slack]
   set from [get_cells -of_objects [get_property $path_end startpoint]]
@@ -155,10 +222,15 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
     }
   }
 }
-puts "ECO skew: [dict size $launches] launching and [dict size $captures] capturing registers on failing paths"
+puts "ECO skew: [dict size $launches] launching and [dict size $captures] capturing registers on paths under $skew_slack ps"
 
 # Try a register earlier (launch) or later (capture) by need; keep the move
-# only where the register's other side keeps the margin at both corners
+# only where the register's other side keeps the margin at both corners. A
+# capturing register with no later leaf net within reach takes up to
+# ECO_SKEW_PADS delay buffers on its clock pin instead (pad_clock_pin), as
+# the port registers do in step 4: in run 46 the registers that capture
+# write_empty's paths sat on a leaf net 97 ps earlier than write_empty's, and
+# no leaf within reach arrived later.
 proc try_skew {block nets name need direction margin} {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
@@ -174,14 +246,26 @@ proc try_skew {block nets name need direction margin} {
   set target [expr {$direction eq "early" ? $arrival - $need : $arrival + $need}]
   lassign [inst_xy $inst] x y
   set best [nearest_tree_net $nets $target $x $y $::env(ECO_SKEW_REACH)]
-  if {$best eq "" || $best eq $old_net} {
+  set padded {}
+  if {($best eq "" || $best eq $old_net) && ($direction ne "late" || $::env(ECO_SKEW_PADS) <= 0)} {
     puts [format "ECO skew: %s %s left, no other leaf net within reach arrives near %.1f ps" $name $direction $target]
     return 0
   }
   set pins [data_pins $name]
   set before [list [pin_slack max slow -from $name/CLK] [pin_slack max slow -to $pins] \
                 [pin_slack min fast -from $name/CLK] [pin_slack min fast -to $pins]]
-  move_clock $inst $best
+  if {$best eq "" || $best eq $old_net} {
+    while {[llength $padded] < $::env(ECO_SKEW_PADS) && [clock_arrival_ps $name/CLK slow] < $target - 5.0} {
+      lappend padded [pad_clock_pin $block $inst $x $y skew_[llength $padded]]
+    }
+    if {![llength $padded]} {
+      return 0
+    }
+    set via "behind [llength $padded] delay buffers"
+  } else {
+    move_clock $inst $best
+    set via "on [$best getName]"
+  }
   set after [list [pin_slack max slow -from $name/CLK] [pin_slack max slow -to $pins] \
                [pin_slack min fast -from $name/CLK] [pin_slack min fast -to $pins]]
   set moved [clock_arrival_ps $name/CLK slow]
@@ -206,14 +290,20 @@ proc try_skew {block nets name need direction margin} {
     }
   }
   if {!$keep} {
-    move_clock $inst $old_net
-    puts [format "ECO skew: %s %s by %.0f ps refused (%.1f -> %.1f ps), slacks %s -> %s" \
-      $name $direction $need $arrival $moved \
+    if {[llength $padded]} {
+      foreach buffer [lreverse $padded] {
+        unpad_clock_pin $inst $buffer
+      }
+    } else {
+      move_clock $inst $old_net
+    }
+    puts [format "ECO skew: %s %s by %.0f ps refused (%.1f -> %.1f ps %s), slacks %s -> %s" \
+      $name $direction $need $arrival $moved $via \
       [lmap v $before {format %.1f $v}] [lmap v $after {format %.1f $v}]]
     return 0
   }
-  puts [format "ECO skew: %s %s, clock %.1f -> %.1f ps on %s, slacks %s -> %s" \
-    $name $direction $arrival $moved [$best getName] \
+  puts [format "ECO skew: %s %s, clock %.1f -> %.1f ps %s, slacks %s -> %s" \
+    $name $direction $arrival $moved $via \
     [lmap v $before {format %.1f $v}] [lmap v $after {format %.1f $v}]]
   return 1
 }
@@ -223,7 +313,7 @@ dict for {name need} $launches {
   incr skewed [try_skew $block $nets $name $need early $margin]
 }
 dict for {name need} $captures {
-  if {[pin_slack max slow -to [data_pins $name]] >= 0} continue
+  if {[pin_slack max slow -to [data_pins $name]] >= $skew_slack} continue
   incr skewed [try_skew $block $nets $name $need late $margin]
 }
 puts "ECO skew: $skewed registers moved"
@@ -272,39 +362,6 @@ proc port_offsets {name means} {
 proc port_off {offsets} {
   return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
 }
-# A delay buffer between a register's clock pin and its net, beside the
-# register, made in the database as the tree stage hangs its pins: the
-# resizer's insert_buffer refuses to run after the clock moves above, which
-# change nets outside it (EST-0104)
-proc pad_clock_pin {block inst x y tag} {
-  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-  set clock [$inst findITerm CLK]
-  set net [$clock getNet]
-  set name [string map {/ _ [ _ ] _ \\ {} $ _} [$inst getName]]_port_$tag
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation [expr {int(($x + 2.0) * $::micron)}] [expr {int($y * $::micron)}]
-  $buffer setPlacementStatus PLACED
-  set pin_net [odb::dbNet_create $block ${name}_net]
-  $pin_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  $clock disconnect
-  [$buffer findITerm Y] connect $pin_net
-  $clock connect $pin_net
-  dict set ::moved_nets [$net getName] 1
-  dict set ::moved_nets ${name}_net 1
-  return $buffer
-}
-proc unpad_clock_pin {inst buffer} {
-  set clock [$inst findITerm CLK]
-  set pin_net [$clock getNet]
-  set pin_name [$pin_net getName]
-  set net [[$buffer findITerm A] getNet]
-  $clock disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $pin_net
-  $clock connect $net
-  dict unset ::moved_nets $pin_name
-}
 set port_clock $::env(ECO_PORT_CLOCK)
 set port_tolerance $::env(ECO_PORT_TOLERANCE)
 set means [dict create]
@@ -341,7 +398,7 @@ foreach name $port_registers {
   # comes out again
   set count 0
   while {[lindex $offsets 0] < -$port_tolerance && $count < 10} {
-    set buffer [pad_clock_pin $block $inst $x $y $count]
+    set buffer [pad_clock_pin $block $inst $x $y port_$count]
     set padded [port_offsets $name $means]
     if {[port_off $padded] >= [port_off $offsets]} {
       unpad_clock_pin $inst $buffer
@@ -362,7 +419,7 @@ foreach name $port_registers {
 # outside the resizer, which leaves its estimate with nets to update that it
 # refuses to repair on (EST-0104, run 37's first attempt), so the estimate
 # and the extracted wires are read again first.
-eco_read_spef $::env(STAGE_DIR)/5_3_eco_in.spef
+eco_read_spef $wires
 report_worst "before the repairs"
 set held {}
 foreach inst [$block getInsts] {
@@ -375,7 +432,10 @@ report_worst "after slew and capacitance repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -repair_tns 100 -max_passes 20
 report_worst "after setup repair"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
+# On the estimate, hold keeps the global route stage's margin for the
+# difference from the routed wires (ECO_ESTIMATE_HOLD_MARGIN)
+set hold_margin [expr {$estimate ? $::env(ECO_ESTIMATE_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffer_removal
 report_worst "after hold repair"
 
@@ -436,7 +496,11 @@ puts "ECO: $changed cells new or changed, $unwired nets lose their wires"
 # touched net loses its extracted wire in the timer (run 29's first ECO:
 # hold fell from +1.9 to -99.8 ps at FF where the touch came first).
 set touched 0
-foreach net [$block getNets] {
+set untouched {}
+if {!$estimate} {
+  set untouched [$block getNets]
+}
+foreach net $untouched {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
@@ -447,7 +511,9 @@ foreach net [$block getNets] {
 }
 puts "ECO: $touched nets without wires marked for routing"
 
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/5_3_eco_congestion.rpt
+if {!$estimate} {
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/5_3_eco_congestion.rpt
+}
 global_connect
 
 # Every signal net then loses its wires and keeps its global-routing guides,

@@ -10,7 +10,20 @@ proc eco_extract {odb spef} {
 # Read a database's extracted wires again (read_wires in load.tcl). A
 # session that times with them reads them at load_stage, before the SDC.
 proc eco_read_spef {spef} {
-  read_wires $spef
+  if {$spef eq "estimate"} {
+    estimate_wires
+  } else {
+    read_wires $spef
+  }
+}
+
+# Wires of a database that is not routed yet, for the ECO stage on the
+# global route: the placement estimate, with clock wires on M5 as the tree
+# stage estimates them. The resizer then takes the changed nets from the same
+# estimate.
+proc estimate_wires {} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
 }
 
 proc worst {corner side} {
@@ -303,29 +316,13 @@ proc eco_clear_bare_ends {block pins} {
 # where the input is joined once they are gone. The input net loses its
 # wires, so that the ECO routes it again. Needs the shift SDC (scan_clk
 # through the multiplexers) and clock_schedule.tcl. Returns the number of
-# pads removed.
-proc eco_unpad_rif_scan_clock {block mux_pattern cell} {
-  set mux_pattern [string map {\\ ""} $mux_pattern]
+# pads removed, or with plan_only the pads to remove as a list of lane and
+# count pairs, with nothing removed (eco_unpad_plan.tcl).
+proc eco_unpad_rif_scan_clock {block mux_pattern cell {plan_only 0}} {
   set removed 0
+  set plan {}
   for {set lane 0} {[$block findInst u_lane$lane] ne "NULL"} {incr lane} {
-    set mux_name [string map [list * $lane] $mux_pattern]
-    set mux [eco_find_inst $block $mux_name]
-    if {$mux eq "NULL"} {
-      error "ECO unpad: no multiplexer $mux_name for u_lane$lane"
-    }
-    set b1 [$mux findITerm B1]
-    # The chain, nearest the multiplexer first
-    set pads {}
-    set net [$b1 getNet]
-    while {$net ne "NULL"} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      if {![string match *_pad_* [$inst getName]] || [[$inst getMaster] getName] ne $cell} break
-      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
-      lappend pads $inst
-      set net [[$inst findITerm A] getNet]
-    }
+    lassign [eco_rif_pad_chain $block $mux_pattern $cell $lane] mux pads
     set offsets {}
     foreach corner {slow fast} {
       lappend offsets [expr {[clock_arrival_ps u_lane$lane/clk_rif $corner] \
@@ -348,28 +345,71 @@ proc eco_unpad_rif_scan_clock {block mux_pattern cell} {
         set best_after $after
       }
     }
-    puts [format "ECO unpad: u_lane%d clk_rif - clk_core %.1f ps (slow), %.1f ps (fast); %d pads, %d removed, %.1f ps (slow), %.1f ps (fast) expected" \
+    puts [format "ECO unpad: u_lane%d clk_rif - clk_core %.1f ps (slow), %.1f ps (fast); %d pads, %d to remove, %.1f ps (slow), %.1f ps (fast) expected" \
       $lane {*}$offsets [llength $pads] $best_k {*}$best_after]
-    if {!$best_k} continue
-    set keep [[[lindex $pads [expr {$best_k - 1}]] findITerm A] getNet]
-    set nets {}
-    foreach pad [lrange $pads 0 [expr {$best_k - 1}]] {
-      lappend nets [[$pad findITerm Y] getNet]
-    }
-    $b1 disconnect
-    foreach pad [lrange $pads 0 [expr {$best_k - 1}]] {
-      odb::dbInst_destroy $pad
-      incr removed
-    }
-    foreach net $nets {
-      odb::dbNet_destroy $net
-    }
-    $b1 connect $keep
-    if {[$keep getWire] ne "NULL"} {
-      odb::dbWire_destroy [$keep getWire]
-    }
+    lappend plan $lane $best_k
+    if {$plan_only || !$best_k} continue
+    incr removed [eco_remove_rif_pads $block $mux_pattern $cell $lane $best_k]
+  }
+  if {$plan_only} {
+    return $plan
   }
   return $removed
+}
+
+# The chain of pads (CLOCK_DELAY_BUFFER cells named *_pad_*) that drives
+# the B1 input of a lane's clk_rif multiplexer, nearest the multiplexer
+# first. Returns {multiplexer pads}.
+proc eco_rif_pad_chain {block mux_pattern cell lane} {
+  set mux_pattern [string map {\\ ""} $mux_pattern]
+  set mux_name [string map [list * $lane] $mux_pattern]
+  set mux [eco_find_inst $block $mux_name]
+  if {$mux eq "NULL"} {
+    error "ECO unpad: no multiplexer $mux_name for u_lane$lane"
+  }
+  set pads {}
+  set net [[$mux findITerm B1] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match *_pad_* [$inst getName]] || [[$inst getMaster] getName] ne $cell} break
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+    lappend pads $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list $mux $pads]
+}
+
+# Remove the k pads nearest a lane's clk_rif multiplexer and join its B1
+# input to the net ahead of them, which loses its wires so that the ECO
+# routes it again. Returns the number removed.
+proc eco_remove_rif_pads {block mux_pattern cell lane k} {
+  lassign [eco_rif_pad_chain $block $mux_pattern $cell $lane] mux pads
+  if {$k > [llength $pads]} {
+    error "ECO unpad: u_lane$lane has [llength $pads] pads, $k to remove"
+  }
+  if {!$k} {
+    return 0
+  }
+  set b1 [$mux findITerm B1]
+  set keep [[[lindex $pads [expr {$k - 1}]] findITerm A] getNet]
+  set nets {}
+  foreach pad [lrange $pads 0 [expr {$k - 1}]] {
+    lappend nets [[$pad findITerm Y] getNet]
+  }
+  $b1 disconnect
+  foreach pad [lrange $pads 0 [expr {$k - 1}]] {
+    odb::dbInst_destroy $pad
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  $b1 connect $keep
+  if {[$keep getWire] ne "NULL"} {
+    odb::dbWire_destroy [$keep getWire]
+  }
+  return $k
 }
 
 # Guides for the signal nets that the incremental global route leaves
@@ -513,74 +553,121 @@ proc eco_route_timing {odb name label} {
 # ECO_ROUTE_SETUP_MARGIN (ps) for the difference between that estimate and
 # their routes (run 37: +19.2 ps after the repair, +14.5 ps after the second
 # route). Otherwise only hold is repaired, as the detailed route stage does
-# (run 32). The stage's database is ${stage}.odb, with its extracted wires
-# in ${stage}.spef, either way.
+# (run 32). With ECO_ROUTE_REPAIR_ROUNDS above 1, the repair and the route
+# of the changed nets are made again, up to that many times, while the
+# routed database misses setup, hold or the slew margin. The stage's
+# database is ${stage}.odb, with its extracted wires in ${stage}.spef,
+# either way.
 proc eco_route_repair {stage args} {
   set route_args $args
   set block [ord::get_db_block]
   set setup_repair [expr {[info exists ::env(ECO_ROUTE_SETUP_REPAIR)] && $::env(ECO_ROUTE_SETUP_REPAIR)}]
   set setup_margin $::env(ECO_ROUTE_SETUP_MARGIN)
   set hold_margin $::env(ECO_HOLD_MARGIN)
-  # Slew counts too, against the margin that the repair keeps: a pin within
-  # ECO_SLEW_MARGIN (percent) of its limit on the flow's extraction may pass
-  # it on sign-off's, which is made after fill
-  set slew_room [expr {100.0 * [sta::max_slew_check_slack_limit]}]
-  puts [format "ECO route repair: the worst pin keeps %.1f%% of its slew limit" $slew_room]
-  if {(!$setup_repair || ([worst slow max] >= 0 && $slew_room >= $::env(ECO_SLEW_MARGIN)))
-      && [worst fast min] >= $hold_margin} {
-    puts "ECO route repair: nothing to repair"
-    save_stage ${stage}.odb
-    file copy -force $::env(STAGE_DIR)/${stage}_drt.spef $::env(STAGE_DIR)/${stage}.spef
-    return
-  }
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set before [$inst getName] [[$inst getMaster] getName]
+  set rounds [expr {[info exists ::env(ECO_ROUTE_REPAIR_ROUNDS)] ? $::env(ECO_ROUTE_REPAIR_ROUNDS) : 1}]
+  # With ECO_ROUTE_UNPAD = 1, the scan_clk pads ahead of the lanes' clk_rif
+  # multiplexers are judged on this route's extracted wires in a session of
+  # its own with the shift SDC (eco_unpad_plan.tcl), and come out in the
+  # first round, so that this session's router routes the joined nets
+  unset -nocomplain ::eco_unpad_plan
+  set unpads 0
+  if {[info exists ::env(ECO_ROUTE_UNPAD)] && $::env(ECO_ROUTE_UNPAD)} {
+    set plan_file $::env(STAGE_DIR)/${stage}_unpad.txt
+    file delete -force $plan_file
+    exec env UNPAD_ODB=$::env(STAGE_DIR)/${stage}_drt.odb UNPAD_SPEF=$::env(STAGE_DIR)/${stage}_drt.spef \
+      UNPAD_SDC=$::env(SHIFT_SDC_FILE) UNPAD_PLAN=$plan_file \
+      $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+      $::env(PROJECT_SCRIPTS)/eco_unpad_plan.tcl >@ stdout 2>@ stderr
+    set file [open $plan_file]
+    set plan [string trim [read $file]]
+    close $file
+    foreach {lane count} $plan {
+      if {![string is integer -strict $lane] || ![string is integer -strict $count]} {
+        error "ECO route repair: unreadable unpad plan line '$lane $count' in $plan_file"
+      }
+      incr unpads $count
     }
+    puts "ECO route repair: $unpads scan_clk pads to remove ($plan)"
   }
-  set count [llength [$block getInsts]]
-  if {$setup_repair} {
-    global_route -start_incremental
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
-    report_worst "route repair, after slew and capacitance repair"
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
-      -skip_buffer_removal -repair_tns 100 -max_passes 20
-    report_worst "route repair, after setup repair"
-    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
-      -skip_size_down -skip_buffer_removal
-  } else {
-    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
-      -skip_size_down -match_cell_footprint
-  }
-  report_worst "route repair, after hold repair"
-  # Only new and resized cells move in the legalization
-  set held {}
-  set resized 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[dict get $before $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Slew counts too, against the margin that the repair keeps: a pin within
+    # ECO_SLEW_MARGIN (percent) of its limit on the flow's extraction may pass
+    # it on sign-off's, which is made after fill
+    set slew_room [expr {100.0 * [sta::max_slew_check_slack_limit]}]
+    puts [format "ECO route repair, round %d: the worst pin keeps %.1f%% of its slew limit" $round $slew_room]
+    set unpad [expr {$round == 1 && $unpads > 0}]
+    if {!$unpad && (!$setup_repair || ([worst slow max] >= 0 && $slew_room >= $::env(ECO_SLEW_MARGIN)))
+        && [worst fast min] >= $hold_margin} {
+      puts "ECO route repair, round $round: nothing to repair"
+      if {$round == 1} {
+        save_stage ${stage}.odb
+        file copy -force $::env(STAGE_DIR)/${stage}_drt.spef $::env(STAGE_DIR)/${stage}.spef
+      }
+      return
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+      }
+    }
+    set count [llength [$block getInsts]]
+    set incremental [expr {$setup_repair || $unpad}]
+    if {$incremental} {
+      global_route -start_incremental
+    }
+    if {$unpad} {
+      set removed 0
+      foreach {lane k} $plan {
+        incr removed [eco_remove_rif_pads $block $::env(RIF_MUX) $::env(CLOCK_DELAY_BUFFER) $lane $k]
+      }
+      puts "ECO route repair: $removed scan_clk pads removed"
+      # The joined nets take the placement estimate, every other net its
+      # extracted wires
+      eco_read_spef $::env(STAGE_DIR)/${stage}_drt.spef
+      report_worst "route repair, after the pads came out"
+    }
+    if {$setup_repair} {
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
+      report_worst "route repair, after slew and capacitance repair"
+      repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -repair_tns 100 -max_passes 20
+      report_worst "route repair, after setup repair"
+      repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
+        -skip_size_down -skip_buffer_removal
     } else {
-      incr resized
+      repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
+        -skip_size_down -match_cell_footprint
     }
+    report_worst "route repair, after hold repair"
+    # Only new and resized cells move in the legalization
+    set held {}
+    set resized 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} continue
+      if {[dict get $before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      } else {
+        incr resized
+      }
+    }
+    puts "ECO route repair, round $round: [expr {[llength [$block getInsts]] - $count}] cells added, $resized resized"
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
+    check_placement -verbose
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    if {$incremental} {
+      # New guides for the nets of new, resized and moved cells
+      global_route -end_incremental -congestion_report_file \
+        $::env(STAGE_DIR)/reports/${stage}_route_repair_congestion_$round.rpt
+    }
+    global_connect
+    detailed_route {*}$route_args
+    save_stage ${stage}.odb
+    eco_route_timing ${stage}.odb ${stage} "route repair, round $round"
   }
-  puts "ECO route repair: [expr {[llength [$block getInsts]] - $count}] cells added, $resized resized"
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
-  check_placement -verbose
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  if {$setup_repair} {
-    # New guides for the nets of new, resized and moved cells
-    global_route -end_incremental -congestion_report_file \
-      $::env(STAGE_DIR)/reports/${stage}_route_repair_congestion.rpt
-  }
-  global_connect
-  detailed_route {*}$route_args
-  save_stage ${stage}.odb
-  eco_route_timing ${stage}.odb ${stage} "route repair"
 }

@@ -6,8 +6,12 @@
 # is negative, it repairs them, legalizes the new and resized cells with every
 # other cell held in place, and routes again in this same session, which then
 # routes only the changed nets, as the detailed route stage's hold repair
-# does (route_repair.tcl; eco_route_repair in eco_common.tcl). The stage's
-# database is 5_3_eco.odb either way.
+# does (route_repair.tcl; eco_route_repair in eco_common.tcl). With
+# ECO_ROUTE_UNPAD = 1 the repair first takes out the scan_clk pads ahead of
+# the lanes' clk_rif multiplexers that the route's wires judge too many, in
+# mode shift (eco_unpad_plan.tcl), and with ECO_ROUTE_REPAIR_ROUNDS above 1
+# it repairs and routes again while the route misses. The stage's database
+# is 5_3_eco.odb either way.
 
 source $::env(PROJECT_SCRIPTS)/load.tcl
 source $::env(PROJECT_SCRIPTS)/report.tcl

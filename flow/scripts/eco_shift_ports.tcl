@@ -17,7 +17,8 @@
 # met the margin: it left the bridge paths at -149 ps, and its gain estimate,
 # taken from the first buffer of a chain, put up to 83 buffers on a port.
 #
-# Inputs: ECO_SHIFT_IN (database), ECO_SHIFT_SPEF (its extracted wires),
+# Inputs: ECO_SHIFT_IN (database), ECO_SHIFT_SPEF (its extracted wires, or
+# estimate),
 # ECO_SHIFT_SDC, ECO_SHIFT_OUT (database written), ECO_SHIFT_NEW (file: the
 # names of the cells added), ECO_SHIFT_MARGIN (ps), ECO_SHIFT_UNPAD (0 or
 # 1); optional ECO_SHIFT_PINS with ECO_SHIFT_PIN_HOLD_UNCERTAINTY and
@@ -30,13 +31,20 @@ source $::env(PROJECT_SCRIPTS)/eco_common.tcl
 source $::env(PLATFORM_TCL)
 read_libraries
 read_db $::env(ECO_SHIFT_IN)
-# The wires before the SDC, which picks its port budgets' reference register
-# when it is read (load_stage in load.tcl)
+# Extracted wires before the SDC, which picks its port budgets' reference
+# register when it is read (load_stage in load.tcl); with ECO_SHIFT_SPEF =
+# estimate (the ECO stage on the global route), the estimate after it, once
+# it has named the clock nets (estimate_wires in eco_common.tcl)
 set_layers
-read_wires $::env(ECO_SHIFT_SPEF)
+if {$::env(ECO_SHIFT_SPEF) ne "estimate"} {
+  read_wires $::env(ECO_SHIFT_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+if {$::env(ECO_SHIFT_SPEF) eq "estimate"} {
+  estimate_wires
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
