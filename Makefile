@@ -224,7 +224,7 @@ include flow/ric_top/balance.mk
 top-eco: $(TOP_DIR)/5_3_eco.odb
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/$(ECO_INPUT_ODB) $(STAGE_SCRIPTS) \
-		$(call stamped,flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/eco_unpad_plan.tcl flow/scripts/clock_schedule.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
+		$(call stamped,flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/scripts/eco_shift_ports.tcl flow/scripts/eco_unpad_plan.tcl flow/scripts/clock_schedule.tcl flow/scripts/clock_balance.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl flow/ric_top/eco.mk constraints/ric_top.shift.sdc)
 	$(call stage,ric_top,eco,5_3_eco) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ECO_ARGS) $(TOP_ECO_ROUTE_ARGS)
 
 # Global-route trial on a saved top database (global_route_trial.tcl); it

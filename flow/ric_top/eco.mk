@@ -97,6 +97,10 @@ ECO_GRT_CRITICAL_NETS = 10
 # run up to ECO_ROUTE_REPAIR_ROUNDS times
 ECO_ROUTE_UNPAD = 1
 ECO_ROUTE_REPAIR_ROUNDS = 2
+# The route session brings the port registers to the mean arrival again on
+# its routed wires (eco_port_skew), since the route moves the arrivals that
+# the ECO's edits were judged on
+ECO_ROUTE_PORT_SKEW = 1
 
 TOP_ECO_ARGS = ECO_INPUT_ODB=$(ECO_INPUT_ODB) ECO_WIRES=$(ECO_WIRES) ECO_ESTIMATE_HOLD_MARGIN=$(ECO_ESTIMATE_HOLD_MARGIN) \
 	ECO_SKEW_SLACK=$(ECO_SKEW_SLACK) ECO_SKEW_PADS=$(ECO_SKEW_PADS) \
@@ -107,7 +111,8 @@ TOP_ECO_ARGS = ECO_INPUT_ODB=$(ECO_INPUT_ODB) ECO_WIRES=$(ECO_WIRES) ECO_ESTIMAT
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	'ECO_BARE_END_PINS=$(ECO_BARE_END_PINS)' SHIFT_SDC_FILE=$(CURDIR)/constraints/ric_top.shift.sdc
 # The ECO stage's route session
-TOP_ECO_ROUTE_ARGS = ECO_ROUTE_UNPAD=$(ECO_ROUTE_UNPAD) ECO_ROUTE_REPAIR_ROUNDS=$(ECO_ROUTE_REPAIR_ROUNDS)
+TOP_ECO_ROUTE_ARGS = ECO_ROUTE_UNPAD=$(ECO_ROUTE_UNPAD) ECO_ROUTE_REPAIR_ROUNDS=$(ECO_ROUTE_REPAIR_ROUNDS) \
+	ECO_ROUTE_PORT_SKEW=$(ECO_ROUTE_PORT_SKEW)
 # The shift clock ECO's settings (a stage outside the chain to the final
 # stage since the ECO stage starts from the global route)
 TOP_ECO_SHIFT_ARGS = $(TOP_ECO_ARGS)

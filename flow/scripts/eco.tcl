@@ -117,26 +117,6 @@ proc pin_slack {side corner args} {
   return [get_property [lindex $ends 0] slack]
 }
 
-# The clock tree's nets with their arrivals, and the leaves among them
-proc tree_nets {block} {
-  return [buffer_tree_nets $block [$block findNet $::env(CLOCK_ROOT_NET)]]
-}
-proc leaf_nets {nets} {
-  set leaves {}
-  foreach entry $nets {
-    set buffers 0
-    foreach iterm [[lindex $entry 0] getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        incr buffers
-      }
-    }
-    if {!$buffers} {
-      lappend leaves $entry
-    }
-  }
-  return $leaves
-}
-
 # A register's data input pins
 proc data_pins {name} {
   set pins {}
@@ -148,56 +128,6 @@ proc data_pins {name} {
   return $pins
 }
 
-# Move a register's clock pin to another net; returns the old net
-proc move_clock {inst net} {
-  set clock [$inst findITerm CLK]
-  set old [$clock getNet]
-  $clock disconnect
-  $clock connect $net
-  dict set ::moved_nets [$old getName] 1
-  dict set ::moved_nets [$net getName] 1
-  return $old
-}
-
-proc inst_xy {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2 / $::micron}] \
-            [expr {([$box yMin] + [$box yMax]) / 2 / $::micron}]]
-}
-
-# A delay buffer between a register's clock pin and its net, beside the
-# register, made in the database as the tree stage hangs its pins: the
-# resizer's insert_buffer refuses to run after the clock moves above, which
-# change nets outside it (EST-0104). Steps 2 and 4 use it.
-proc pad_clock_pin {block inst x y tag} {
-  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-  set clock [$inst findITerm CLK]
-  set net [$clock getNet]
-  set name [string map {/ _ [ _ ] _ \\ {} $ _} [$inst getName]]_$tag
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation [expr {int(($x + 2.0) * $::micron)}] [expr {int($y * $::micron)}]
-  $buffer setPlacementStatus PLACED
-  set pin_net [odb::dbNet_create $block ${name}_net]
-  $pin_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  $clock disconnect
-  [$buffer findITerm Y] connect $pin_net
-  $clock connect $pin_net
-  dict set ::moved_nets [$net getName] 1
-  dict set ::moved_nets ${name}_net 1
-  return $buffer
-}
-proc unpad_clock_pin {inst buffer} {
-  set clock [$inst findITerm CLK]
-  set pin_net [$clock getNet]
-  set pin_name [$pin_net getName]
-  set net [[$buffer findITerm A] getNet]
-  $clock disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $pin_net
-  $clock connect $net
-  dict unset ::moved_nets $pin_name
-}
 # 2. Scheduled skew for register paths with less setup slack at SS than
 # ECO_SKEW_SLACK (ps): 0 on extracted wires; on the estimate, room for the
 # detailed route, which took the state controller's path from write_empty
@@ -344,76 +274,9 @@ foreach pin [all_registers -clock_pins] {
 puts "ECO slew: $slewed registers moved to leaf nets"
 repair_clock_slew $::env(CLOCK_SLEW_LIMIT)
 
-# 4. Port registers to the mean arrival. Sign-off holds the registers on
-# the port paths of each clock within its port skew bar of the mean register
-# arrival, at every corner. Which registers those are follows the netlist
-# and the scan chains' ends, so they are found on the paths
-# (eco_port_registers). One more than ECO_PORT_TOLERANCE (ps) from the mean
-# at either corner moves to the leaf net within reach that brings it nearest
-# the mean, and one still early by more than that at the slow corner takes
-# delay buffers on its clock pin until it is within it.
-proc port_offsets {name means} {
-  set offsets {}
-  foreach corner {slow fast} {
-    lappend offsets [expr {[clock_arrival_ps $name/CLK $corner] - [dict get $means $corner]}]
-  }
-  return $offsets
-}
-proc port_off {offsets} {
-  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
-}
-set port_clock $::env(ECO_PORT_CLOCK)
-set port_tolerance $::env(ECO_PORT_TOLERANCE)
-set means [dict create]
-foreach corner {slow fast} {
-  dict set means $corner [mean_clock_arrival $port_clock $corner]
-}
-set port_registers [eco_port_registers $port_clock]
-puts [format "ECO port registers: %d on the port paths of %s, mean register arrival %.1f ps (slow), %.1f ps (fast)" \
-  [llength $port_registers] $port_clock [dict get $means slow] [dict get $means fast]]
-foreach name $port_registers {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
-    error "ECO port registers: no register $name with a CLK pin"
-  }
-  set offsets [port_offsets $name $means]
-  if {[port_off $offsets] <= $port_tolerance} {
-    puts [format "ECO port registers: %s stays, %+.1f / %+.1f ps from the mean (slow / fast)" $name {*}$offsets]
-    continue
-  }
-  lassign [inst_xy $inst] x y
-  set best [nearest_tree_net $leaves [expr {[dict get $means slow] - 10.0}] $x $y $::env(ECO_SKEW_REACH)]
-  if {$best ne "" && $best ne [[$inst findITerm CLK] getNet]} {
-    set old [move_clock $inst $best]
-    set moved [port_offsets $name $means]
-    if {[port_off $moved] >= [port_off $offsets]} {
-      move_clock $inst $old
-    } else {
-      puts [format "ECO port registers: %s to %s, %+.1f / %+.1f -> %+.1f / %+.1f ps" $name [$best getName] \
-        {*}$offsets {*}$moved]
-      set offsets $moved
-    }
-  }
-  # A buffer that takes the register farther from the mean than it was
-  # comes out again
-  set count 0
-  while {[lindex $offsets 0] < -$port_tolerance && $count < 10} {
-    set buffer [pad_clock_pin $block $inst $x $y port_$count]
-    set padded [port_offsets $name $means]
-    if {[port_off $padded] >= [port_off $offsets]} {
-      unpad_clock_pin $inst $buffer
-      break
-    }
-    incr count
-    set offsets $padded
-  }
-  if {$count} {
-    puts [format "ECO port registers: %s behind %d delay buffers, %+.1f / %+.1f ps" $name $count {*}$offsets]
-  }
-  if {[port_off $offsets] > $port_tolerance} {
-    puts [format "ECO port registers: %s left %+.1f / %+.1f ps from the mean" $name {*}$offsets]
-  }
-}
+# 4. Port registers to the mean arrival, for sign-off's port skew bar
+# (eco_port_skew in eco_common.tcl)
+eco_port_skew $block $leaves port
 
 # 5. Repairs, with every placed cell held. The moves above change nets
 # outside the resizer, which leaves its estimate with nets to update that it

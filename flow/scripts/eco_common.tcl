@@ -477,6 +477,156 @@ proc eco_guide_bare_nets {block} {
   return $guided
 }
 
+# Clock tree edits shared by the ECO stage (eco.tcl) and its route
+# session (eco_route.tcl); they need clock_balance.tcl and clock_schedule.tcl
+
+# The clock tree's nets with their arrivals, and the leaves among them
+proc tree_nets {block} {
+  return [buffer_tree_nets $block [$block findNet $::env(CLOCK_ROOT_NET)]]
+}
+proc leaf_nets {nets} {
+  set leaves {}
+  foreach entry $nets {
+    set buffers 0
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      }
+    }
+    if {!$buffers} {
+      lappend leaves $entry
+    }
+  }
+  return $leaves
+}
+
+# Move a register's clock pin to another net; returns the old net
+proc move_clock {inst net} {
+  set clock [$inst findITerm CLK]
+  set old [$clock getNet]
+  $clock disconnect
+  $clock connect $net
+  dict set ::moved_nets [$old getName] 1
+  dict set ::moved_nets [$net getName] 1
+  return $old
+}
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2 / $::micron}] \
+            [expr {([$box yMin] + [$box yMax]) / 2 / $::micron}]]
+}
+
+# A delay buffer between a register's clock pin and its net, beside the
+# register, made in the database as the tree stage hangs its pins: the
+# resizer's insert_buffer refuses to run after the clock moves above, which
+# change nets outside it (EST-0104). Steps 2 and 4 use it.
+proc pad_clock_pin {block inst x y tag} {
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  set name [string map {/ _ [ _ ] _ \\ {} $ _} [$inst getName]]_$tag
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {int(($x + 2.0) * $::micron)}] [expr {int($y * $::micron)}]
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create $block ${name}_net]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  $clock disconnect
+  [$buffer findITerm Y] connect $pin_net
+  $clock connect $pin_net
+  dict set ::moved_nets [$net getName] 1
+  dict set ::moved_nets ${name}_net 1
+  return $buffer
+}
+proc unpad_clock_pin {inst buffer} {
+  set clock [$inst findITerm CLK]
+  set pin_net [$clock getNet]
+  set pin_name [$pin_net getName]
+  set net [[$buffer findITerm A] getNet]
+  $clock disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $pin_net
+  $clock connect $net
+  dict unset ::moved_nets $pin_name
+}
+# The registers on the port paths of ECO_PORT_CLOCK, to its mean register
+# arrival. Sign-off holds the registers on the port paths of each clock
+# within its port skew bar of the mean register arrival, at every corner.
+# Which registers those are follows the netlist and the scan chains' ends,
+# so they are found on the paths (eco_port_registers). One more than
+# ECO_PORT_TOLERANCE (ps) from the mean at either corner moves to the leaf
+# net within ECO_SKEW_REACH that brings it nearest the mean, and one still
+# early by more than that at the slow corner takes delay buffers on its
+# clock pin, named with tag, until it is within it. Needs ::micron and
+# ::moved_nets. Returns the number of registers moved or padded.
+proc port_offsets {name means} {
+  set offsets {}
+  foreach corner {slow fast} {
+    lappend offsets [expr {[clock_arrival_ps $name/CLK $corner] - [dict get $means $corner]}]
+  }
+  return $offsets
+}
+proc port_off {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+proc eco_port_skew {block leaves tag} {
+  set changed 0
+  set port_clock $::env(ECO_PORT_CLOCK)
+  set port_tolerance $::env(ECO_PORT_TOLERANCE)
+  set means [dict create]
+  foreach corner {slow fast} {
+    dict set means $corner [mean_clock_arrival $port_clock $corner]
+  }
+  set port_registers [eco_port_registers $port_clock]
+  puts [format "ECO port registers: %d on the port paths of %s, mean register arrival %.1f ps (slow), %.1f ps (fast)" \
+    [llength $port_registers] $port_clock [dict get $means slow] [dict get $means fast]]
+  foreach name $port_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      error "ECO port registers: no register $name with a CLK pin"
+    }
+    set offsets [port_offsets $name $means]
+    if {[port_off $offsets] <= $port_tolerance} {
+      puts [format "ECO port registers: %s stays, %+.1f / %+.1f ps from the mean (slow / fast)" $name {*}$offsets]
+      continue
+    }
+    lassign [inst_xy $inst] x y
+    set best [nearest_tree_net $leaves [expr {[dict get $means slow] - 10.0}] $x $y $::env(ECO_SKEW_REACH)]
+    if {$best ne "" && $best ne [[$inst findITerm CLK] getNet]} {
+      set old [move_clock $inst $best]
+      set moved [port_offsets $name $means]
+      if {[port_off $moved] >= [port_off $offsets]} {
+        move_clock $inst $old
+      } else {
+        puts [format "ECO port registers: %s to %s, %+.1f / %+.1f -> %+.1f / %+.1f ps" $name [$best getName] \
+          {*}$offsets {*}$moved]
+        set offsets $moved
+      }
+    }
+    # A buffer that takes the register farther from the mean than it was
+    # comes out again
+    set count 0
+    while {[lindex $offsets 0] < -$port_tolerance && $count < 10} {
+      set buffer [pad_clock_pin $block $inst $x $y ${tag}_$count]
+      set padded [port_offsets $name $means]
+      if {[port_off $padded] >= [port_off $offsets]} {
+        unpad_clock_pin $inst $buffer
+        break
+      }
+      incr count
+      set offsets $padded
+    }
+    if {$count} {
+      puts [format "ECO port registers: %s behind %d delay buffers, %+.1f / %+.1f ps" $name $count {*}$offsets]
+    }
+    if {[port_off $offsets] > $port_tolerance} {
+      puts [format "ECO port registers: %s left %+.1f / %+.1f ps from the mean" $name {*}$offsets]
+    }
+  }
+  return $changed
+}
+
 # The registers on the port paths of a clock in mode func: the registers
 # that capture a timed path from an input port and those that launch a timed
 # path to an output port, of the ports with a delay against the clock (the
@@ -565,11 +715,14 @@ proc eco_route_repair {stage args} {
   set setup_margin $::env(ECO_ROUTE_SETUP_MARGIN)
   set hold_margin $::env(ECO_HOLD_MARGIN)
   set rounds [expr {[info exists ::env(ECO_ROUTE_REPAIR_ROUNDS)] ? $::env(ECO_ROUTE_REPAIR_ROUNDS) : 1}]
+  # With ECO_ROUTE_PORT_SKEW = 1, the port registers of ECO_PORT_CLOCK are
+  # brought to its mean register arrival on the routed wires in the first
+  # round (eco_port_skew), as the ECO stage brings them on its own wires
+  set port_skew [expr {[info exists ::env(ECO_ROUTE_PORT_SKEW)] && $::env(ECO_ROUTE_PORT_SKEW)}]
   # With ECO_ROUTE_UNPAD = 1, the scan_clk pads ahead of the lanes' clk_rif
   # multiplexers are judged on this route's extracted wires in a session of
   # its own with the shift SDC (eco_unpad_plan.tcl), and come out in the
   # first round, so that this session's router routes the joined nets
-  unset -nocomplain ::eco_unpad_plan
   set unpads 0
   if {[info exists ::env(ECO_ROUTE_UNPAD)] && $::env(ECO_ROUTE_UNPAD)} {
     set plan_file $::env(STAGE_DIR)/${stage}_unpad.txt
@@ -596,8 +749,10 @@ proc eco_route_repair {stage args} {
     set slew_room [expr {100.0 * [sta::max_slew_check_slack_limit]}]
     puts [format "ECO route repair, round %d: the worst pin keeps %.1f%% of its slew limit" $round $slew_room]
     set unpad [expr {$round == 1 && $unpads > 0}]
-    if {!$unpad && (!$setup_repair || ([worst slow max] >= 0 && $slew_room >= $::env(ECO_SLEW_MARGIN)))
-        && [worst fast min] >= $hold_margin} {
+    set skew [expr {$round == 1 && $port_skew}]
+    set need [expr {!((!$setup_repair || ([worst slow max] >= 0 && $slew_room >= $::env(ECO_SLEW_MARGIN)))
+                      && [worst fast min] >= $hold_margin)}]
+    if {!$need && !$unpad && !$skew} {
       puts "ECO route repair, round $round: nothing to repair"
       if {$round == 1} {
         save_stage ${stage}.odb
@@ -612,20 +767,45 @@ proc eco_route_repair {stage args} {
       }
     }
     set count [llength [$block getInsts]]
-    set incremental [expr {$setup_repair || $unpad}]
+    set incremental [expr {$setup_repair || $unpad || $skew}]
     if {$incremental} {
       global_route -start_incremental
     }
+    set edits 0
+    set ::moved_nets [dict create]
     if {$unpad} {
       set removed 0
       foreach {lane k} $plan {
         incr removed [eco_remove_rif_pads $block $::env(RIF_MUX) $::env(CLOCK_DELAY_BUFFER) $lane $k]
       }
       puts "ECO route repair: $removed scan_clk pads removed"
-      # The joined nets take the placement estimate, every other net its
+      incr edits $removed
+    }
+    if {$skew} {
+      # The port registers on the routed wires (eco_port_skew); the clock
+      # nets that gain or lose a pin lose their wires
+      set ::micron [expr {double([$block getDbUnitsPerMicron])}]
+      set ported [eco_port_skew $block [leaf_nets [tree_nets $block]] port_route]
+      puts "ECO route repair: $ported port registers moved or padded"
+      incr edits $ported
+      foreach name [dict keys $::moved_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    if {$edits} {
+      # The changed nets take the placement estimate, every other net its
       # extracted wires
       eco_read_spef $::env(STAGE_DIR)/${stage}_drt.spef
-      report_worst "route repair, after the pads came out"
+      report_worst "route repair, after the clock edits"
+    } elseif {!$need} {
+      puts "ECO route repair, round $round: no clock edit and nothing to repair"
+      global_route -end_incremental
+      save_stage ${stage}.odb
+      file copy -force $::env(STAGE_DIR)/${stage}_drt.spef $::env(STAGE_DIR)/${stage}.spef
+      return
     }
     if {$setup_repair} {
       repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint

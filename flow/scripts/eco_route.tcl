@@ -9,13 +9,17 @@
 # does (route_repair.tcl; eco_route_repair in eco_common.tcl). With
 # ECO_ROUTE_UNPAD = 1 the repair first takes out the scan_clk pads ahead of
 # the lanes' clk_rif multiplexers that the route's wires judge too many, in
-# mode shift (eco_unpad_plan.tcl), and with ECO_ROUTE_REPAIR_ROUNDS above 1
+# mode shift (eco_unpad_plan.tcl), with ECO_ROUTE_PORT_SKEW = 1 it brings
+# the port registers to the mean register arrival (eco_port_skew), and with
+# ECO_ROUTE_REPAIR_ROUNDS above 1
 # it repairs and routes again while the route misses. The stage's database
 # is 5_3_eco.odb either way.
 
 source $::env(PROJECT_SCRIPTS)/load.tcl
 source $::env(PROJECT_SCRIPTS)/report.tcl
 source $::env(PROJECT_SCRIPTS)/eco_common.tcl
+source $::env(PROJECT_SCRIPTS)/clock_schedule.tcl
+source $::env(PROJECT_SCRIPTS)/clock_balance.tcl
 
 load_stage $::env(ECO_ROUTE_IN) 1
 set block [ord::get_db_block]
