@@ -591,6 +591,7 @@ proc eco_port_skew {block leaves tag} {
       puts [format "ECO port registers: %s stays, %+.1f / %+.1f ps from the mean (slow / fast)" $name {*}$offsets]
       continue
     }
+    set moved_here 0
     lassign [inst_xy $inst] x y
     set best [nearest_tree_net $leaves [expr {[dict get $means slow] - 10.0}] $x $y $::env(ECO_SKEW_REACH)]
     if {$best ne "" && $best ne [[$inst findITerm CLK] getNet]} {
@@ -602,6 +603,7 @@ proc eco_port_skew {block leaves tag} {
         puts [format "ECO port registers: %s to %s, %+.1f / %+.1f -> %+.1f / %+.1f ps" $name [$best getName] \
           {*}$offsets {*}$moved]
         set offsets $moved
+        set moved_here 1
       }
     }
     # A buffer that takes the register farther from the mean than it was
@@ -619,6 +621,9 @@ proc eco_port_skew {block leaves tag} {
     }
     if {$count} {
       puts [format "ECO port registers: %s behind %d delay buffers, %+.1f / %+.1f ps" $name $count {*}$offsets]
+    }
+    if {$moved_here || $count} {
+      incr changed
     }
     if {[port_off $offsets] > $port_tolerance} {
       puts [format "ECO port registers: %s left %+.1f / %+.1f ps from the mean" $name {*}$offsets]
