@@ -501,14 +501,20 @@ functional clocks enter where their trees start. The clock stage therefore delay
 the ``hclk`` multiplexer until the ``hclk`` registers switch with the ``clk_core`` registers, and into
 each ``clk_rif`` multiplexer until the lane's ``clk_rif`` pin arrives with its ``clk_core`` pin, as in
 mode ``func``. Without this the ``hclk`` registers took ``scan_clk`` about 580 ps ahead of the others.
-The clock stage judges the ``clk_rif`` chains on placement estimates. The shift clock ECO, on the
-routed and extracted top after the ECO stage, judges them again: for each lane it takes out the pads
-nearest the multiplexer, as many as bring the lane's two pins closest together at the worse of SS and
-FF, and then repairs hold in mode ``shift`` on the new arrivals. That repair sees mode ``shift`` only,
-so a mode balance stage follows it: on each functional setup path with less than 10 ps of slack at SS,
-hold buffers come out while every path through them keeps 10 ps of hold in both modes at SS and FF,
-each mode and corner timed in a session of its own with the wires read before the SDC, as sign-off
-times them.
+The clock stage judges the ``clk_rif`` chains on placement estimates. The top is then routed in
+detail once, in the ECO stage, which starts from the global route. It repairs hold in mode ``shift``
+on the placement estimate first, with 50 ps of hold uncertainty on the lanes' ``clk_rif`` pins and the
+AHB slave's registers and 15 ps of margin on the ``scan_in`` ports, for what the route moves; then,
+in mode ``func``, it gives each register pair on a setup path under 20 ps of slack at SS a scheduled
+skew of 30 ps (a launching register to an earlier leaf net of the tree, a capturing one to a later
+leaf net, or behind up to four delay buffers on its clock pin where no later leaf net lies within
+40 um), brings the ``clk_core`` port registers within 25 ps of the mean register arrival, and repairs
+slew, setup and hold. After the route, on the extracted top, it judges the ``clk_rif`` chains again:
+for each lane it takes out the pads nearest the multiplexer, as many as bring the lane's two pins
+closest together at the worse of SS and FF, brings the port registers to the mean arrival again, and
+repairs slew, setup and hold in mode ``func``, routing the changed nets again, up to twice. Hold in
+mode ``shift`` is not repaired after the route. The final stage takes that database. This chain has
+not yet made a finished top.
 
 Power
 -----

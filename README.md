@@ -269,15 +269,17 @@ and is needed for the checks below.
 - Flow: `make lane-gds`, `make lane-abstract`, `make top-place`, `make top-cts`, `make top-gds`;
   each stage saves a database under `build/<level>/` and reruns when the content of its sources
   or settings changes.
-- Top ECO stages: `make top-eco` (the ECO on the routed top), `make top-eco-shift` (the shift
-  clock ECO on the ECO's routed database: the lanes' `scan_clk` pads judged on its extracted wires,
-  hold repair in mode `shift`, and a route from guides), `make top-balance` (the mode balance
-  stage on the shift clock ECO's database: hold buffers off functional setup paths short of their
-  margin where both modes keep their hold, and a route from guides; the final stage takes its
-  database),
-  `make top-eco-late` (a late repair on the ECO's routed database, outside the chain; it stopped
-  with DRT-1231 on run 35) and `make top-grt-trial` (a global-route trial on a saved database
-  that saves nothing, `runs/top_eco.rst`).
+- Top ECO stages: `make top-eco` (the ECO stage, from the global route's database: hold repair in
+  mode `shift` and scheduled skew, port registers, slew, setup and hold in mode `func`, all on the
+  placement estimate; then the top's one detailed route, after which its route session takes out
+  the lanes' `scan_clk` pads that the extracted wires judge too many, brings the port registers to
+  the mean arrival again and repairs, up to twice; the final stage takes its database). Outside the
+  chain, and run in it last at commit 0f898a8 (run 46): `make top-route` (the detailed route stage
+  on the global route), `make top-eco-shift` (the shift clock ECO on the ECO's routed database) and
+  `make top-balance` (the mode balance stage on the shift clock ECO's database), which release 1.0
+  ran in its chain (commit df5b7c2); `make top-eco-late` (a late repair on the ECO's routed
+  database; it stopped with DRT-1231 on run 35) and `make top-grt-trial` (a global-route trial on a
+  saved database that saves nothing, `runs/top_eco.rst`).
 - Project checks: `make checks` (scan shift, four-state simulation, targets and flat timing on
   the stage that `CHECKS_STAGE` names) and `make test-checks` (each on its bad input).
 - Mutant proofs: `make proofs`, and `make test-proofs` for their failing mutants.
