@@ -82,6 +82,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 
 report_worst "start"
+eco_worst_paths "start" 10
 
 # A database with wires keeps them where no edit touches them, and the
 # incremental global route gives the changed nets their guides; on the
@@ -146,7 +147,11 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
   set to [get_cells -of_objects [get_property $path_end endpoint]]
   set need [expr {$margin - $slack}]
   foreach {store cell} [list launches $from captures $to] {
-    set name [get_full_name $cell]
+    # The database's name, whose brackets are escaped, so that findInst and
+    # the timer's get_cells and get_pins find the register: run 47's first
+    # ECO took the timer's full name and found none of the three capturing
+    # registers of write_empty's paths (sram_addr[1][0] and the like)
+    set name [[sta::sta_to_db_inst $cell] getName]
     if {![dict exists [set $store] $name] || [dict get [set $store] $name] < $need} {
       dict set $store $name $need
     }
@@ -261,13 +266,14 @@ foreach pin [all_registers -clock_pins] {
   if {$net eq "NULL" || [lsearch -exact $leaf_names [$net getName]] >= 0} continue
   set inst [$iterm getInst]
   set name [$inst getName]
-  set arrival [clock_arrival_ps [get_full_name $pin] slow]
+  set pin_name [iterm_name $iterm]
+  set arrival [clock_arrival_ps $pin_name slow]
   lassign [inst_xy $inst] x y
   set best [nearest_tree_net $leaves $arrival $x $y $::env(ECO_SKEW_REACH)]
   if {$best eq ""} continue
   move_clock $inst $best
   puts [format "ECO slew: %s from %s to %s, arrival %.1f -> %.1f ps, slew %.1f ps" $name \
-    [$net getName] [$best getName] $arrival [clock_arrival_ps [get_full_name $pin] slow] \
+    [$net getName] [$best getName] $arrival [clock_arrival_ps $pin_name slow] \
     [get_property $pin slew_max]]
   incr slewed
 }
@@ -419,6 +425,16 @@ if {$::env(ECO_GRT_CRITICAL_NETS) > 0} {
   global_connect
   estimate_parasitics -global_routing
   report_worst "estimated on the global route"
+}
+
+eco_worst_paths "before the route" 10
+
+# With ECO_STOP_BEFORE_ROUTE = 1 (a trial on a copy of the stage's inputs),
+# the stage saves its globally routed database and stops before the route
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  save_stage 5_3_eco_grt.odb
+  puts "ECO: stopped before the route (ECO_STOP_BEFORE_ROUTE)"
+  exit 0
 }
 
 # The detailed route runs in a session of its own (eco_route.tcl), which

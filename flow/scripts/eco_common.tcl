@@ -33,6 +33,18 @@ proc report_worst {label} {
   puts [format "ECO %s: setup %.1f ps (slow), hold %.1f ps (fast), %.1f ps (slow)" $label \
     [worst slow max] [worst fast min] [worst slow min]]
 }
+# The count worst setup endpoints at SS, with their startpoints
+proc eco_worst_paths {label count} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $count \
+                      -endpoint_path_count 1] {
+    lappend ends [list [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  foreach end [lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]] {
+    puts [format "ECO %s, worst setup: %.1f ps from %s to %s" $label {*}$end]
+  }
+}
 
 # The instance of a pin named as the router prints it, escapes or not
 proc eco_find_inst {block name} {
@@ -686,6 +698,7 @@ proc eco_route_timing {odb name label} {
   eco_extract $odb $name.spef
   eco_read_spef $::env(STAGE_DIR)/$name.spef
   report_worst $label
+  eco_worst_paths $label 10
 }
 
 # Repair after a route from guides, in the router's own session, with
