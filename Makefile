@@ -11,6 +11,11 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 LANE_DIR := $(abspath $(BUILD))/ric_lane
 TOP_DIR := $(abspath $(BUILD))/ric_top
 
+# The lane's views that the top's stages read: committed, generated from a
+# lane run by `make lane-views`, and held to the built lane's by `make
+# check-lane-views`, which `make signoff` runs
+LANE_VIEWS_DIR := flow/ric_lane/views
+
 # The flow's own makefile runs one job at a time: under make -j its synthesis
 # steps write the same files at once
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -19,7 +24,7 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	NUM_CORES=$(NUM_CORES) \
 	STAGE_DIR=$(abspath $(BUILD))/$(1) \
-	LANE_VIEWS=$(LANE_DIR)/abstract \
+	LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS_DIR) \
 	LANE_GDS=$(LANE_DIR)/6_final.gds \
 	PROJECT_SCRIPTS=$(CURDIR)/flow/scripts \
 	FLOW_LEVEL_DIR=$(CURDIR)/flow/$(1)
@@ -138,26 +143,47 @@ TOP_FLOW_SOURCES := rtl/ric_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/to
 
 top-synth: $(TOP_DIR)/1_synth.v
 
-# The top follows the content of the lane's LEF, not its date. Synthesis,
-# floorplan and placement use only its outline and pins. Its obstructions move
-# by a few nm with each route of the lane (lane runs 37 and 38), so they count
-# from global routing on.
+# The top reads the lane's committed views (LANE_VIEWS_DIR), so that it
+# need not wait for the lane's route, and follows their content. Synthesis,
+# floorplan and placement use only the LEF's outline and pins, with the
+# Liberty views. The obstructions move by a few nm with each route of the
+# lane (lane runs 37 and 38), so they count from global routing on.
 $(TOP_DIR)/1_synth.v: $(call stamped,$(TOP_FLOW_SOURCES)) $(call stamped,constraints/ric_top.func.sdc) $(call stamped,flow/ric_top/config.mk) \
 		$(call stamped,flow/scripts/synth_keep_registers.tcl) \
-		$(call stamped,$(LANE_DIR)/abstract/ric_lane_pins.lef)
+		$(call stamped,$(addprefix $(LANE_VIEWS_DIR)/,ric_lane_pins.lef ric_lane_slow.lib ric_lane_fast.lib))
 	mkdir -p $(TOP_DIR)
 	$(call orfs,ric_top) clean_synth
 	$(call orfs,ric_top) synth
 	cp $(TOP_DIR)/orfs/results/asap7/ric_top/base/1_2_yosys.v $@
 
-# Build the LEF before its checksum is taken
-$(call stamped,$(LANE_DIR)/abstract/ric_lane.lef): $(LANE_DIR)/abstract/ric_lane.lef
-$(call stamped,$(LANE_DIR)/abstract/ric_lane_pins.lef): $(LANE_DIR)/abstract/ric_lane_pins.lef
-
 # The LEF without its obstructions
 $(LANE_DIR)/abstract/ric_lane_pins.lef: $(LANE_DIR)/abstract/ric_lane.lef
 	awk '/^ *OBS *$$/ {skip = 1} !skip {print} skip && /^ *END *$$/ {skip = 0}' $< > $@
 	grep -q '^END ric_lane' $@
+
+# The committed views from the built lane (scripts/lane_views.py), with the
+# lane's run number (RUN) and the commit in their first line; and the check
+# of the built lane's views against them, which fails on any difference
+.PHONY: lane-views check-lane-views test-check-lane-views
+lane-views: $(LANE_DIR)/abstract/ric_lane_pins.lef
+	$(PYTHON) scripts/lane_views.py write $(LANE_DIR)/abstract $(LANE_VIEWS_DIR) --run $(RUN) --commit $$(git rev-parse --short HEAD)
+
+check-lane-views: $(LANE_DIR)/abstract/ric_lane_pins.lef
+	$(PYTHON) scripts/lane_views.py check $(LANE_DIR)/abstract $(LANE_VIEWS_DIR)
+
+# The check on its bad input: the committed views without their first line
+# pass, and fail with one timing value changed (tests/cases/bad_lane_views.sed)
+LANE_VIEWS_CASE := $(abspath $(BUILD))/checks/cases/lane_views
+test-check-lane-views:
+	rm -rf $(LANE_VIEWS_CASE) && mkdir -p $(LANE_VIEWS_CASE)
+	for f in $(LANE_VIEWS_DIR)/*.lef $(LANE_VIEWS_DIR)/*.lib; do tail -n +2 $$f > $(LANE_VIEWS_CASE)/$$(basename $$f); done
+	$(PYTHON) scripts/lane_views.py check $(LANE_VIEWS_CASE) $(LANE_VIEWS_DIR)
+	sed -i -f tests/cases/bad_lane_views.sed $(LANE_VIEWS_CASE)/ric_lane_slow.lib
+	if $(PYTHON) scripts/lane_views.py check $(LANE_VIEWS_CASE) $(LANE_VIEWS_DIR); then \
+	  echo "FAIL test-check-lane-views: a changed view passed"; exit 1; fi
+	@echo "PASS test-check-lane-views: the check fails on a changed view"
+
+test-checks: test-check-lane-views
 
 # Top floorplan
 top-floorplan: $(TOP_DIR)/2_4_scan.odb
@@ -195,7 +221,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/3_2_place
 	$(call stage,ric_top,ric_top_clock_tree,4_cts)
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/4_cts.odb $(call stamped,flow/scripts/ric_top_global_route.tcl) $(STAGE_SCRIPTS) \
-		$(call stamped,$(LANE_DIR)/abstract/ric_lane.lef)
+		$(call stamped,$(LANE_VIEWS_DIR)/ric_lane.lef)
 	$(call stage,ric_top,ric_top_global_route,5_1_grt)
 
 # The top's detailed route, with its hold repair and second route, is the
@@ -399,6 +425,7 @@ signoff-lane-kept: $(LANE_DIR)/6_final.gds $(LANE_DIR)/abstract/ric_lane.lef
 signoff: signoff-lane-kept $(TOP_DIR)/6_final.gds
 	@failed=""; \
 	test "$$(cat $(SIGNOFF_STATUS)/ric_lane 2>/dev/null)" = 0 || failed="$$failed signoff-lane"; \
+	$(MAKE) --no-print-directory check-lane-views || failed="$$failed check-lane-views"; \
 	signoff run signoff/ric_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-top"; \
 	$(MAKE) --no-print-directory -k checks test-flat-timing CHECKS_STAGE=6_final || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \

@@ -268,7 +268,11 @@ and is needed for the checks below.
 - Benches alone: `make -f tests/bench.mk bench`; vectors: `make -f tests/bench.mk bench-vectors`.
 - Flow: `make lane-gds`, `make lane-abstract`, `make top-place`, `make top-cts`, `make top-gds`;
   each stage saves a database under `build/<level>/` and reruns when the content of its sources
-  or settings changes.
+  or settings changes. The top's stages read the lane's committed LEF and Liberty views
+  (`flow/ric_lane/views`, generated files: `make lane-views RUN=N` writes them from a built lane,
+  now lane run 41), so that the top starts without waiting for the lane's route; `make
+  check-lane-views`, which `make signoff` runs, fails where the built lane's views differ from
+  them, and `make test-check-lane-views` shows it failing on a changed view.
 - Top ECO stages: `make top-eco` (the ECO stage, from the global route's database: hold repair in
   mode `shift` and scheduled skew, port registers, slew, setup and hold in mode `func`, all on the
   placement estimate; then the top's one detailed route, after which its route session takes out
