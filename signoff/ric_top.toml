@@ -66,13 +66,14 @@ model = ["models/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
-# The lane's views come from its routed and extracted database, one corner to
-# a session
+# The lane's views, committed (make lane-views) from its routed and extracted
+# database, one corner to a session; make check-lane-views holds the built
+# lane's views to them
 [[macro]]
 name = "ric_lane"
-lef = "build/ric_lane/abstract/ric_lane.lef"
+lef = "flow/ric_lane/views/ric_lane.lef"
 gds = "build/ric_lane/6_final.gds"
-lib = { slow = "build/ric_lane/abstract/ric_lane_slow.lib", typical = "build/ric_lane/abstract/ric_lane_typical.lib", fast = "build/ric_lane/abstract/ric_lane_fast.lib" }
+lib = { slow = "flow/ric_lane/views/ric_lane_slow.lib", typical = "flow/ric_lane/views/ric_lane_typical.lib", fast = "flow/ric_lane/views/ric_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
