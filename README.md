@@ -12,26 +12,32 @@ all antennas, with 21 SRAMs and an AHB-Lite register interface. The target is AS
 **Status.** The design is not signed off. Thirteen function defects found against the requirements
 and the specification are mended in the RTL (listed under What is closed and what is open); the
 loss of a frame strobe sampled soon after a stop is open. The lane of the mended RTL is signed
-off: lane run 40 (full run 9, `make -j2 signoff RUN=46` from a clean checkout of commit d63e3a4)
-passes every check of `signoff run`, every figure equal to lane run 39's, which passed with
+off: lane run 41 (full run 10, `make -j2 signoff` from a clean checkout of commit 71a8056), as
+lane run 40 before it, passes every check of `signoff run`, every figure equal to lane run 39's, which passed with
 `--record` (`runs/ric_lane_signoff.txt`): +75.4 ps of setup at SS and +6.6 ps of hold at FF; only
 its utilization, 60.2% of the frozen core against 58% within 2 points, misses a target that
 `signoff` does not judge. The top of the mended RTL is not signed off. A `make signoff` from a
 clean checkout of commit d63e3a4 (run 45's RTL and flow) failed at the top on setup (-43.3 ps at
 SS in mode `func`, on the state controller's path from `write_empty` to `sram_we[0]`), slew (8
 pins at SS, 325.5 ps against 320 ps), the `clk_core` port skew (62.8 ps against 50.9 ps, 2 of 8
-port registers) and the record. The ECO stage now moves each port register that arrives more than
-25 ps from the mean register arrival to a nearer leaf net or behind delay buffers, and the ECO
-stages repair slew, setup and hold after every route from guides (commits 1cffe49 and c9342cf). Run 46 (full run 9, with lane run 40) gave run 45's figures through its
-detailed route. On its routed database the ECO stage brought six of the eight port registers
-within 25 ps of the mean register arrival (the other two were within 15 ps) and ended at -9.4 ps of
-setup at SS, and the shift clock ECO at -27.2 ps (hold +5.0 ps at FF). In each, the route session's
-repair estimated +19.7 and +15.6 ps, and the route of the repaired nets lost 29.1 and 42.8 ps on the
-state controller's path from `write_empty` to its SRAM address and write registers, whose
-capturing registers sit on a leaf net of the tree 97 ps earlier than the launching register's.
-Its mode balance stage, with 40 ps of repair margin, was stopped in its first route: the final
-stage and the top's sign-off were not reached, so no failure of that `make signoff` is measured as
-mended.
+port registers) and the record. Since commit 1e25b7b the top is routed in detail once, in the
+ECO stage, which starts from the global route (the specification's Clock tree section states the
+chain). In full run 10, top run 47 reached its ECO stage, whose scheduled
+skew found none of the three capturing registers of the `write_empty` paths, since it looked
+them up by the timer's names, which hold brackets (mended in commit a9b4196); the stage then
+stopped before its route on an error from one of its scripts, edited while it ran. From run 47's
+global route, the ECO stage of commit a9b4196, stopped before its route (run 47b), put those
+three registers 14 to 27 ps later on their clock, which took their paths from +2.2, +3.2 and
++8.5 ps to +20.6, +26.2 and +30.6 ps on the placement estimate; on its own global route every
+path keeps +22.9 ps at SS except two scan input ports' paths into the scan inputs of
+`u_cov_engine/g_unit[1].u_cmac/sum_im[21]` and `u_correlator/g_lane[0].u_lane/write_valid`
+(-24.8 and -16.8 ps in the flow's timing, which leaves `scan_en` free), whose hold buffers the
+mode `shift` repair lengthens (17 on `scan_in[34]`), and hold is +3.7 ps at FF. Its
+route session, on 12 threads, was in its detailed route when the run was stopped for this
+session's end: 27,756 violations after the first pass (50 minutes), 19,467 at 40% of the second;
+the route, its repair and their timing on extracted wires are not measured.
+The final stage, the top's sign-off, flat timing, the project checks and the hand-off of this
+RTL have not run, so no failure of that `make signoff` is measured as mended.
 The last top that `signoff run --release` passed, and the last finished top, is release 1.0 (full
 run 3, `runs/release-1.0.rst`, branch `release-1.0`, commit df5b7c2), whose RTL precedes the
 mends; even there the top missed the targets that `signoff` does not judge: its clock insertion,
@@ -175,12 +181,26 @@ Open, each listed in `signoff/pending` with its figure:
   in both modes, 325.5 ps against 320 ps), the `clk_core` port skew (62.8 ps against 50.9 ps) and
   the record (cell area 16,292 um2 against 15,741 um2, setup -43.3 ps against +17.2 ps; the
   record's layout figures are still run 40's, of the RTL before the mends, and its synthesis
-  figure run 46's). Run 46, with the ECO stages of commits 1cffe49 and c9342cf, reached the end of
-  its shift clock ECO at -27.2 ps of setup at SS, on the path from `write_empty` whose repair the
-  routes do not keep; a clock-side remedy for its capturing registers, on a leaf net 97 ps early,
-  is not made. Its mode balance stage, final stage and sign-off have not run. Runs 42 to 45, of the same or earlier
-  RTL, were stopped or lost before their final stage (`runs/runs.rst`). The last finished top is
-  release 1.0 (run 40, commit df5b7c2).
+  figure run 46's). The chain of commit 1e25b7b, which routes the top once, in the ECO stage, has
+  not made a finished top: run 47 stopped in its ECO stage, and run 47b, from run 47's global
+  route with the ECO stage of commit a9b4196, was stopped in
+  its detailed route (Status above). Runs 42 to 46, of the
+  same or earlier RTL, were stopped or lost before their final stage (`runs/runs.rst`). The last
+  finished top is release 1.0 (run 40, commit df5b7c2).
+- In the new chain, hold in mode `shift` is repaired on the placement estimate before the route,
+  and nothing weighs it against mode `func` afterwards, as the mode balance stage did in release
+  1.0: the repair lengthens the hold buffer chains of the scan input ports' paths, which the
+  functional budgets (500 ps outside of the 1017.25 ps period) also bound. On run 47's global
+  route, `scan_in[34]`'s path into `sum_im[21]` took 6 more buffers (17 in all) and read -68.0 ps
+  at SS in the flow's timing, which the ECO stage's setup repair took to +5.3 ps on the placement
+  estimate and -24.8 ps on its global route. That register arrives 19.4 ps after the mean register
+  arrival of `clk_core` at FF in mode `func`, and in mode `shift` 132 ps after the register from
+  which the shift budgets count (trial on run 47's global route). Hold after the route in mode
+  `shift` is not repaired, and not measured for this chain.
+- In the ECO stage on the placement estimate, the SDC is read before the estimate, so the register
+  from which the port budgets count is picked on timing without wires: on run 47's global route,
+  `scan_in[34]`'s hold at FF in mode `shift` read -18.5 ps so, and -30.9 ps with the estimate made
+  before the SDC was read.
 - On input that holds nothing the taps can model (noise alone, or a path that is not tracked),
   the mended covariance update can leave the residual above the input, by up to 4.7 dB over a run
   and 6.4 dB in the worst 64-block window in the reference model (1.8 dB at the reset values),
@@ -277,8 +297,9 @@ and is needed for the checks below.
   mode `shift` and scheduled skew, port registers, slew, setup and hold in mode `func`, all on the
   placement estimate; then the top's one detailed route, after which its route session takes out
   the lanes' `scan_clk` pads that the extracted wires judge too many, brings the port registers to
-  the mean arrival again and repairs, up to twice; the final stage takes its database). Outside the
-  chain, and run in it last at commit 0f898a8 (run 46): `make top-route` (the detailed route stage
+  the mean arrival again and repairs, up to twice; the final stage takes its database; with `ECO_STOP_BEFORE_ROUTE=1` it saves its
+  globally routed database and stops before the route, for trials). Outside the chain, and run in
+  it last at commit 0f898a8 (run 46): `make top-route` (the detailed route stage
   on the global route), `make top-eco-shift` (the shift clock ECO on the ECO's routed database) and
   `make top-balance` (the mode balance stage on the shift clock ECO's database), which release 1.0
   ran in its chain (commit df5b7c2); `make top-eco-late` (a late repair on the ECO's routed
